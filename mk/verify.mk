@@ -10,10 +10,9 @@ SIGNOFF_JOBS ?= 4
 # ===========================================================================
 # Function
 # ===========================================================================
-# Mutants run with the bench, which passes on the RTL; coverage joins at
-# RTL freeze.
+# Mutants and coverage run with the bench, which passes on the RTL.
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function-lane signoff-function-top
 signoff-function-lane:
