@@ -9,8 +9,8 @@ BBRX Plan Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it. Each finding is listed in the following
+The plan's review worked concrete cases through it before design work.
+Each finding is listed in the following
 table with its severity, the fix now in the design (or the reason for none),
 and the test or run that covers it. The result of each cover is kept in the
 verification plan and in runs/.
