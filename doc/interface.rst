@@ -105,10 +105,11 @@ set is in force on clk_lane. The set is taken in force in one clk_lane cycle,
 so the lane works either with the old set or with the new one. Words without
 a following ``cfg_last`` are held and never take effect alone.
 
-The ``pay`` port carries each received packet as its header word, its
-timestamp word, its payload words and its trailer word, in that order, with ``pay_last`` on the
-trailer. Bits 31:30 of the header word are 0 at the lane port and are
-replaced by the lane number in the output merge.
+The ``pay`` port carries records in the format of section 5.2 (header,
+timestamp, AGE, payload words, trailer), with ``pay_last`` on the trailer.
+Bits 31:30 of the header word are 0 at the lane port and are replaced by the
+lane number in the output merge. The AGE word at the lane port already holds
+the full age as it will appear on ``lc_out`` (section 5.4).
 
 3. Configuration Packets
 ========================
@@ -146,6 +147,12 @@ word of the next packet to lane k and then holds ``lc_in_ready`` at 0 until
 the commit is acknowledged. Packets to other lanes and to the front end are
 not held. A lane therefore works with the old set or the new one, never a
 mix, and the next hop's values can follow a commit without a gap.
+
+A commit that is taken into force in a lane while that lane is receiving a
+packet ends the packet at once (section 5.5). To keep a packet whose early
+record it has seen, the link controller must not commit to that lane before
+the packet's full record has arrived. A lane that has delivered no early
+record within 2 us of the end of a header slot can be committed at once.
 
 3.2 Front-end writes
 --------------------
@@ -248,12 +255,32 @@ whitening register defined in section 4. A payload LENGTH field above the
 type's limit stops storage at the limit and sets LENGTH_ERROR, so the
 buffer address never wraps.
 
-5.2 Output packet format
-------------------------
+5.2 Output records
+------------------
 
-Every packet on ``lc_out`` is a header word, a timestamp word,
-ceil(LENGTH / 4) payload words and a trailer word. The header word is shown
-in the following table.
+Every packet is delivered on ``lc_out`` as a record of 32-bit words, in the
+order below. ``lc_out_valid`` rises with the header word.
+
+===== ============================ ==========================================
+Word  Content                      Present in
+===== ============================ ==========================================
+0     header                       every record
+1     timestamp                    every record
+2     AGE                          every record
+3 on  ceil(LENGTH / 4) payload     full records with LENGTH above 0
+last  trailer                      every record
+===== ============================ ==========================================
+
+A lane delivers three kinds of record, told apart by the header word:
+
+- A full record is delivered once a packet and its status are complete.
+  EARLY and ID are 0.
+- An early record is delivered as soon as a header that announces a payload
+  has passed its HEC (section 5.3). EARLY is 1 and LENGTH is 0.
+- An ID record is delivered at the correlator hit on a lane with ID_MODE set.
+  ID is 1 and every other header field is 0.
+
+The header word is shown in the following table.
 
 ======= ========== ===========================================================
 Bits    Field      Meaning
@@ -267,7 +294,8 @@ Bits    Field      Meaning
 19      ARQN       header ARQN bit
 18      SEQN       header SEQN bit
 17      ID         1 for an access code alone (ID_MODE), all other fields 0
-16:11   --         0
+16      EARLY      1 for an early record
+15:11   --         0
 10:0    LENGTH     payload bytes that follow in the payload words
 ======= ========== ===========================================================
 
@@ -281,7 +309,8 @@ The timestamp word is the number of samples that the lane has taken on
 sample that completed the detection of the sync word. The link controller
 uses it to track the timing of the remote device. The testbench uses the
 difference between two timestamps of one lane, against the air-time
-difference of the two packets, to measure the lane's sample rate.
+difference of the two packets, to measure the lane's sample rate. The early
+record and the full record of one packet carry the same timestamp.
 
 The trailer word is shown in the following table.
 
@@ -295,7 +324,7 @@ Bits    Field          Meaning
 27      CUT            the write side was reset while the packet was read
 26      EDR_SYNC_ERR   the EDR sync sequence failed, payload not decoded
 25      UNSUPPORTED    type not decoded, header only
-24      --             0
+24      ABORTED        a commit ended the packet (section 5.5)
 23:16   FEC_FIXED      FEC 1/3 triplets and FEC 2/3 code words corrected, saturating
 15:8    LANE_GAIN      lane gain code held during the packet
 7       --             0
@@ -303,7 +332,60 @@ Bits    Field          Meaning
 ======= ============== =======================================================
 
 A verifying testbench compares LANE_GAIN and CORR_PEAK against ranges only,
-and FEC_FIXED exactly only for a stimulus without noise.
+and FEC_FIXED exactly only for a stimulus without noise. The trailer of an
+early record and of an ID record carries LANE_GAIN and CORR_PEAK as at
+detection, and bits 31:16 are 0.
+
+5.3 Early records
+-----------------
+
+An early record is delivered for every packet whose HEC passes and whose
+type carries a payload: DM1, HV1, DH1, DH3, DH5, 2-DH1, 2-DH3, 2-DH5,
+3-DH1, 3-DH3 and 3-DH5. NULL, POLL, ID packets, unsupported types and
+headers that fail the HEC give none. The early record has EARLY = 1,
+LENGTH = 0, HEC_OK = 1, and EDR, TYPE, LT_ADDR, FLOW, ARQN and SEQN as
+decoded. It tells the link controller that a payload follows, so that an
+occupied slot is not taken for an empty one.
+
+With clk_lc running and ``pay_ready`` at 1, the header word of an early
+record is offered at the lane's ``pay`` port within 2 us of the end of the
+packet header on air. It goes ahead of every buffered record that has not
+started. A record whose header word has already been offered at the port
+is finished first, and the 2 us then count from the cycle after its trailer
+is taken.
+
+A lane holds one early record that has not started. A header that passes
+while one is held gives no early record of its own. Its full record follows
+as usual, and nothing else changes. The packet's full record follows later
+with EARLY = 0 and the same timestamp.
+
+5.4 AGE
+-------
+
+AGE is the time from the lane sample that the timestamp counts to the clk_lc
+edge at which ``lc_out_valid`` rises with the record's header word. The unit
+is 1/48 MHz (20.833 ns), and the count saturates at 2^32 - 1. AGE is
+measured against the clk_rf family, so it does not follow the frequency error
+of clk_lc. For ages up to 10 ms and clk_lc within 100 ppm of 48 MHz, AGE is
+within 24 units of the true age. A link controller that times a response to
+an ID packet 625 us after its arrival therefore needs no knowledge of how
+long the record waited in BBRX, whether behind records of other lanes or
+behind ``lc_out_ready`` at 0.
+
+Ages above 2^32 lane samples (268 s) wrap before they reach the saturation
+value and are not valid. The AGE of a record read across a family reset is
+not valid either.
+
+5.5 Commit during a packet
+--------------------------
+
+A commit that is taken into force in a lane between the cycle that detects
+a packet's sync word and the end of that packet ends the packet in that
+cycle. The new set is in force from the same cycle, and the tuning word at
+the top changes with the same commit. The packet's full record is delivered
+with the payload bytes received so far (LENGTH counts them), CRC_OK = 0 and
+ABORTED = 1. A commit that ends the header leaves HEC_OK at 0 and LENGTH at
+0. An ID packet is complete at its hit and is never aborted.
 
 6. Order and Conflicts
 ======================
@@ -317,11 +399,16 @@ Case                                             Outcome
 Two lanes take one context                       Both receive every sample of that context
 Packet to lane k while its commit is pending     Header accepted, then lc_in_ready held at 0 until acknowledged
 Second COMMIT to lane k before the first ends    Held as above, then commits the shadow set as it stands
+Commit taken into force during a packet          The packet ends with ABORTED (section 5.5)
 Front-end packet while a front-end set is moving Header accepted, then held until the set is in force
 Packet on lc_in while either reset is asserted   lc_in_ready is 0 while either reset is seen in clk_lc
 Both payload buffers of a lane hold packets      The next packet is dropped and OVERRUN is set
-Packets of several lanes complete together       Round robin between whole packets, order across lanes free
-Packets of one lane                              Delivered in the order received
+Second early record while one is held            The newer early record is dropped, its full record follows
+Records of several lanes complete together       Round robin between whole records, order across lanes free
+Full records of one lane                         Delivered in the order received
+Early records of one lane                        Delivered in the order received
+Early record and full record of one packet       The early record comes first
+Early record and an earlier full record          The early record may overtake it
 ================================================ ==============================================================
 
 7. Lane Payload Buffers
@@ -356,7 +443,8 @@ Pending commits and front-end transfers are cancelled, and ``lc_in_ready``
 is 0 until the reset has been released in clk_lc. The shadow registers keep
 their values, so a COMMIT restores a lane. In each lane, a packet that is
 being read out on ``pay`` is completed to its stated length with CUT set.
-Packets waiting in a buffer are discarded.
+Packets waiting in a buffer are discarded. An early record that is held and has not
+started is discarded, and one that has started is completed.
 
 8.2 rst_lc_n alone
 ------------------
@@ -365,8 +453,8 @@ The clk_lc logic returns to its reset state: configuration decode, shadow
 registers, output merge, and the read side of every payload buffer.
 ``lc_out_valid`` is 0 and ``lc_in_ready`` is 0 until the reset has been
 released. The lanes keep receiving with the set in force. A packet waiting
-in a buffer or being written is discarded. Packets that start after the
-reset has been released are delivered.
+in a buffer or being written is discarded, and so is a held early record.
+Packets that start after the reset has been released are delivered.
 
 9. Test Mode
 ============

@@ -34,6 +34,8 @@ Module                       Clock        Function
 ``bbrx_whitening``           gated        whitening register
 ``bbrx_hec``                 gated        header error check register
 ``bbrx_crc16``               gated        payload CRC register
+``bbrx_record_output``       clk_lane,    early record hold and crossing, sample time
+                             clk_lc       crossing, record order, AGE, ``pay`` port queue
 ============================ ============ ===================================================
 
 Coding, header, HEC, CRC, whitening, the EDR guard and sync sequence and the
@@ -78,7 +80,15 @@ dec_done           out   1      pulse, the packet is complete
 dec_header         out   32     header word, LANE bits 0
 dec_timestamp      out   32     ``sample_count`` at ``sync_found``
 dec_status         out   32     trailer word, OVERRUN and CUT bits 0
+abort              in    1      a commit is taken into force in this cycle
+early_valid        out   1      pulse, a header with a payload passed its HEC
+early_header       out   32     early record header word, LANE bits 0
+early_timestamp    out   32     ``sample_count`` at ``sync_found``
+early_status       out   32     early record trailer word
 ================== ===== ====== =============================================================
+
+The three early words are set with ``early_valid`` and held until the next
+one.
 
 3. Clocks and Gating
 ====================
@@ -109,13 +119,17 @@ The decoder waits for ``sync_found`` and then:
 4. takes 54 header bits through the FEC 1/3 decoder, dewhitens the 18
    decoded bits, shifts all of them into the HEC register and keeps the
    first ten as the header fields,
-5. looks the type up in the table of section 4.2 and decodes the payload
-   with its coding,
+5. looks the type up in the table of section 4.2, pulses ``early_valid``
+   if the HEC passed and the type is supported and carries a payload, and
+   decodes the payload with its coding,
 6. flushes a partly filled last word, sets the output words and pulses
    ``dec_done``, and drops ``rx_active`` in the next cycle.
 
 An ID packet (``id_mode`` = 1) goes from step 2 straight to step 6 with the
-header word 0x00020000.
+header word 0x00020000 and a trailer that holds only LANE_GAIN and
+CORR_PEAK, so the ID record already leaves at the hit. The early record's
+header has EARLY (bit 16) and HEC_OK set, the decoded fields and LENGTH 0.
+Its trailer holds LANE_GAIN and CORR_PEAK and is otherwise 0.
 
 The whitening register holds s[6:0]. Every decoded bit is XORed with s[6],
 and the register then advances as
@@ -193,11 +207,22 @@ Bits stop in the header     fields as received so far, the rest   CRC bits 0
                             0, HEC_OK 0, LENGTH 0
 Bits stop in the payload    LENGTH = whole bytes received         CRC_PRESENT as the type gives it,
                                                                   CRC_OK 0
+``abort`` in the header     fields as received so far, HEC_OK 0,  ABORTED, CRC bits 0
+                            LENGTH 0
+``abort`` in the payload    LENGTH = whole bytes received         ABORTED, CRC_PRESENT as the type
+                                                                  gives it, CRC_OK 0
 =========================== ===================================== ====================================
 
 A packet with a length error therefore takes the same time on air as a
 packet of the limit length, and never waits for bits that a corrupted
 LENGTH field promises.
+
+``abort`` is the lane configuration's load pulse. It ends a packet from the
+cycle of ``sync_found`` (when ``id_mode`` is 0) up to the last cycle before
+the flush, and it is ignored at other times. The decoder goes straight to
+the flush, the demodulator is stopped, and a partly received byte is not
+delivered. A header that ends in the same cycle as ``abort`` gives no early
+record.
 
 The lane front stops its bits when the lane is disabled in mid-packet. A
 watchdog therefore ends the packet after 2,047 cycles (32 symbols) without a
@@ -233,7 +258,7 @@ magnitude sum peaks near the pulse centre whatever the symbols are. A fit of
 the phase error to the expected sync steps does not, because the
 interference on the alternating 3pi/4 steps of the sync sequence depends on
 the timing in the same way as the fit, and it chose a phase one sample away
-from the best in the EDR packets of the top-level bench (section 7.1).
+from the best in the EDR packets of the top-level bench (section 8.1).
 
 The demodulator starts at ``sync_found`` of a packet on an EDR link and is
 stopped by the decoder when the header does not name a DQPSK or 8DPSK type.
@@ -253,7 +278,7 @@ The differential phase of symbol n is
 in units of 4096 per turn, where F is ``freq_offset`` at ``sync_found``,
 held for the whole packet. The lane front tracks its offset from GFSK
 decisions, which carry no information in the DPSK part, and in the lane
-bench of section 7 that tracking had pulled a 25 kHz offset (12.8 units)
+bench of section 8 that tracking had pulled a 25 kHz offset (12.8 units)
 from 14 to between -1 and 4 units by the reference symbol. Subtracting the
 tracked value cost the 3-DH1 and 3-DH3 packets 30 to 40 wrong payload
 words, and the held value none. The decisions and bit mappings are given in the
@@ -281,6 +306,7 @@ cycles.
 Event                            Timing
 ================================ ===============================================
 ``dec_start``, ``rx_active`` = 1 1 cycle after ``sync_found``
+``early_valid``                  1 cycle after the 18th header bit
 ``dec_word_valid``               at least 8 cycles apart
 ``dec_done``                     at least 1 cycle after the last word
 ``rx_active`` = 0                1 cycle after ``dec_done``
@@ -290,7 +316,81 @@ Event                            Timing
 
 A ``sync_found`` while ``rx_active`` is 1 is ignored.
 
-7. Verification
+7. Record Output
+================
+
+7.1 Normal operation
+--------------------
+
+``bbrx_record_output`` stands between the payload buffers' stream and the
+lane's ``pay`` port. It adds the AGE word to every record, and sends early
+records ahead of buffered records that have not started. Its output queue is
+a second ``bbrx_pay_output``, so the port pins are flops as before.
+
+Early records cross from clk_lane to clk_lc as a held set of three words and
+a toggle handshake. An ``early_valid`` pulse loads the header, timestamp and
+trailer into clk_lane registers and flips the request toggle, if the
+synchronized acknowledge equals the request (nothing held). Otherwise the
+pulse is dropped. The request reaches clk_lc through a two-stage
+synchronizer. The held words have no reset and change only while nothing is
+held.
+
+The clk_lc side works record by record. Between records it starts an early
+record if the synchronized request differs from its acknowledge, and
+otherwise a full record if the buffers' stream offers a header. Starting an
+early record pushes its header word, copies its timestamp and trailer into
+clk_lc registers and flips the acknowledge, so the lane can take the next
+early record while this one is sent. A full record passes word by word from
+the buffers' stream, and its timestamp word is copied on the way. After the
+timestamp the AGE word is inserted.
+
+The lane's time base is its sample count. A Gray-coded copy of it, on
+clk_lane, crosses to clk_lc through a two-stage synchronizer per bit and is
+decoded into a binary time register. The count steps once per lane sample
+(62.5 ns, three units of AGE), and a Gray code changes one bit per step, so
+the decoded time is never off by more than one step. At the clk_lc edge
+where the record's header word is taken at the ``pay`` port, the time is
+captured, and the AGE word is
+
+  AGE = 3 x (time - timestamp) + 5, saturating at 2^32 - 1.
+
+The AGE word is pushed only after the header has been taken, which costs
+about four idle cycles per record at the port. The constant counts the
+synchronizer and decoder delay of the time (about three clk_lc cycles, less
+half a sample) and the output merge's fixed two cycles from taking a header
+word to presenting it (section 6 of the top logic specification). The
+record waits for a free output queue slot at every word, so the port moves
+one word per cycle within a record.
+
+7.2 Resets
+----------
+
+The held early words and the request toggle are on the clk_lane side and
+are cleared with the payload buffers' write side. The acknowledge, the
+record sequence and the output queue are on the clk_lc side and are cleared
+with the read side, so a record that has started is completed through a
+family reset, as the buffers complete a cut packet. The time register is
+cleared by the clk_lc reset, and the Gray copy by the family reset, so the
+AGE of a record read across a family reset is not valid.
+
+7.3 Crossings
+-------------
+
+The crossings of the record output are listed in the following table. They
+are entered in the lane's sign-off configuration with the existing ones.
+
+=============================== =============== ============================================
+Signal                          Scheme          Receiving side
+=============================== =============== ============================================
+``early_request``               synchronizer    clk_lc, two stages
+``early_acknowledge``           synchronizer    clk_lane, two stages
+``time_gray``                   synchronizer    clk_lc, two stages per bit, Gray code
+``early_header``,               qualified       read on clk_lc only at the start of an early
+``early_timestamp``,                            record, after the synchronized request
+``early_trailer``
+=============================== =============== ============================================
+
+8. Verification
 ===============
 
 The unit benches are run by ``tests/unit/decoder/run_units.py``, which
@@ -353,7 +453,7 @@ its forms and the four-state simulator all give the result in the table.
 The history reads were also checked against a copy of the written samples
 (2,023 reads, no mismatch).
 
-7.1 Top-level bench
+8.1 Top-level bench
 -------------------
 
 The top-level bench (Verification Plan) runs the lane on the channelizer's
@@ -388,7 +488,7 @@ five-tap symbol-spaced equalizer lowered the worst error to about 160
 units. The same taps would add interference to samples that are already
 matched-filtered, such as those of ``lane_back_tb``.
 
-8. Size and Timing
+9. Size and Timing
 ==================
 
 Trial synthesis of each unit alone, at the slow corner (1.08 V, 125 C) for a

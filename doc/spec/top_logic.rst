@@ -214,11 +214,23 @@ last one served, so four waiting lanes are served in turn 0, 1, 2, 3. The
 LANE field (bits 31:30) of each header word is replaced by the granted lane's
 number, and every other word passes unchanged. ``lc_out_valid`` and
 ``lc_out_data`` come from the output register, which holds its word until
-``lc_out_ready`` is 1. One idle cycle separates two packets.
+``lc_out_ready`` is 1.
 
-A clk_lc reset clears the input registers, the grant and ``lc_out_valid``.
-A reset of the family alone does not touch the merge, because each lane
-completes the packet being read with CUT set.
+The merge knows which word of a lane is a header, since a header follows
+every word with ``pay_last`` and the first word after a reset. A header word
+is left waiting at the lane's port until its lane holds the grant and the
+output register has been empty for one cycle. ``pay_ready`` then rises for
+one cycle, and the header reaches ``lc_out`` exactly two clk_lc cycles after
+the edge that takes it: it is taken at edge n, moved into the output register
+at edge n + 1, and ``lc_out_valid`` is 1 from edge n + 2. A header therefore
+never waits inside the merge, and the lane, which measures AGE up to the
+edge that takes the header, adds the two cycles as a constant. The cost is
+three to four idle cycles between two records, against one without this
+rule. Payload words move as before.
+
+A clk_lc reset clears the input registers, the grant and ``lc_out_valid``,
+and marks every lane's next word as a header. A reset of the family alone
+does not touch the merge, because each lane completes the record being read.
 
 7. Top Integration
 ==================
