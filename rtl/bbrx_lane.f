@@ -27,6 +27,7 @@ bbrx_crc16.sv
 bbrx_packet_decoder.sv
 bbrx_payload_buffer.sv
 bbrx_pay_output.sv
+bbrx_record_output.sv
 bbrx_lane_config.sv
 bbrx_lane_front.sv
 bbrx_lane_back.sv

@@ -114,6 +114,7 @@ module bbrx_lane #(
   logic        edr;
   logic        lane_enable;
   logic [6:0]  corr_threshold;
+  logic        set_loaded;
 
   bbrx_lane_config u_config (
     .clk_lc          (clk_lc),
@@ -132,7 +133,8 @@ module bbrx_lane #(
     .id_mode         (id_mode),
     .edr             (edr),
     .enable          (lane_enable),
-    .corr_threshold  (corr_threshold)
+    .corr_threshold  (corr_threshold),
+    .loaded          (set_loaded)
   );
 
   // =========================================================================
@@ -197,6 +199,10 @@ module bbrx_lane #(
   logic [31:0] dec_header;
   logic [31:0] dec_timestamp;
   logic [31:0] dec_status;
+  logic        early_valid;
+  logic [31:0] early_header;
+  logic [31:0] early_timestamp;
+  logic [31:0] early_status;
 
   bbrx_clock_gate u_decode_gate (
     .clk         (clk_lane),
@@ -227,18 +233,28 @@ module bbrx_lane #(
     .gfsk_bit       (gfsk_bit),
     .rx_active      (rx_active),
     .hold_gain      (hold_gain),
+    .abort          (set_loaded),
     .dec_start      (dec_start),
     .dec_word_valid (dec_word_valid),
     .dec_word       (dec_word),
     .dec_done       (dec_done),
     .dec_header     (dec_header),
     .dec_timestamp  (dec_timestamp),
-    .dec_status     (dec_status)
+    .dec_status     (dec_status),
+    .early_valid    (early_valid),
+    .early_header   (early_header),
+    .early_timestamp (early_timestamp),
+    .early_status   (early_status)
   );
 
   // =========================================================================
   // Payload buffers and stream
   // =========================================================================
+
+  logic        buffer_valid;
+  logic        buffer_ready;
+  logic [31:0] buffer_data;
+  logic        buffer_last;
 
   bbrx_payload_buffer u_payload (
     .clk_lane       (clk_lane),
@@ -254,10 +270,32 @@ module bbrx_lane #(
     .rst_read_n     (rst_lc_sync_n),
     .rst_own_n      (rst_lc_both_n),
     .rst_rf_n       (rst_rf_n),
-    .pay_valid      (pay_valid),
-    .pay_ready      (pay_ready),
-    .pay_data       (pay_data),
-    .pay_last       (pay_last)
+    .pay_valid      (buffer_valid),
+    .pay_ready      (buffer_ready),
+    .pay_data       (buffer_data),
+    .pay_last       (buffer_last)
+  );
+
+  bbrx_record_output u_record (
+    .clk_lane           (clk_lane),
+    .rst_write_n        (rst_lane_both_n),
+    .rst_time_n         (rst_lane_n),
+    .sample_count       (sample_count),
+    .early_valid        (early_valid),
+    .early_header_in    (early_header),
+    .early_timestamp_in (early_timestamp),
+    .early_status_in    (early_status),
+    .clk_lc             (clk_lc),
+    .rst_read_n         (rst_lc_sync_n),
+    .rst_own_n          (rst_lc_both_n),
+    .buffer_valid       (buffer_valid),
+    .buffer_ready       (buffer_ready),
+    .buffer_data        (buffer_data),
+    .buffer_last        (buffer_last),
+    .pay_valid          (pay_valid),
+    .pay_ready          (pay_ready),
+    .pay_data           (pay_data),
+    .pay_last           (pay_last)
   );
 
   // =========================================================================

@@ -28,6 +28,9 @@ module bbrx_lane_back (
   output logic        rx_active,
   output logic        hold_gain,
 
+  // lane configuration
+  input  logic        abort,
+
   // payload buffer
   output logic        dec_start,
   output logic        dec_word_valid,
@@ -35,7 +38,13 @@ module bbrx_lane_back (
   output logic        dec_done,
   output logic [31:0] dec_header,
   output logic [31:0] dec_timestamp,
-  output logic [31:0] dec_status
+  output logic [31:0] dec_status,
+
+  // early record
+  output logic        early_valid,
+  output logic [31:0] early_header,
+  output logic [31:0] early_timestamp,
+  output logic [31:0] early_status
 );
 
   // =========================================================================
@@ -111,6 +120,7 @@ module bbrx_lane_back (
     .gfsk_bit_valid     (gfsk_bit_valid),
     .gfsk_bit           (gfsk_bit),
     .rx_active          (rx_active),
+    .abort              (abort),
     .demod_start        (demod_start),
     .demod_enable       (demod_enable),
     .demod_three_bits   (demod_three_bits),
@@ -124,7 +134,11 @@ module bbrx_lane_back (
     .dec_done           (dec_done),
     .dec_header         (dec_header),
     .dec_timestamp      (dec_timestamp),
-    .dec_status         (dec_status)
+    .dec_status         (dec_status),
+    .early_valid        (early_valid),
+    .early_header       (early_header),
+    .early_timestamp    (early_timestamp),
+    .early_status       (early_status)
   );
 
   assign hold_gain = rx_active;

@@ -21,7 +21,8 @@ module bbrx_lane_config (
   output logic        id_mode,
   output logic        edr,
   output logic        enable,
-  output logic [6:0]  corr_threshold
+  output logic [6:0]  corr_threshold,
+  output logic        loaded
 );
 
   localparam logic [2:0] ADDR_SYNC_LO = 3'd0;
@@ -128,6 +129,8 @@ module bbrx_lane_config (
   );
 
   assign load = request_sync ^ acknowledge;
+
+  assign loaded = load;
 
   always_ff @(posedge clk_lane or negedge rst_lane_both_n) begin
     if (!rst_lane_both_n) begin

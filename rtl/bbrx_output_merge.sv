@@ -20,12 +20,23 @@ module bbrx_output_merge (
   // =========================================================================
   // One register per lane with a registered ready takes at most one word in
   // two cycles from a lane, far above a lane's packet rate.
+  //
+  // A header word is taken only when its lane holds the grant and the output
+  // register is empty and stays so, so every header reaches lc_out exactly
+  // two cycles after it is taken. The lane adds those two cycles to AGE
+  // itself, and a record never waits for lc_out_ready inside the merge.
   logic [3:0]       held_valid;
   logic [3:0]       held_next;
   logic [3:0][31:0] held_data;
   logic [3:0]       held_last;
   logic [3:0]       take;
   logic [3:0]       release_word;
+  logic [3:0]       expect_header;
+  logic [3:0]       header_go;
+  logic             packet_active;
+  logic [1:0]       grant;
+  logic             output_free;
+  logic             move;
 
   assign take = pay_valid & pay_ready;
 
@@ -35,13 +46,24 @@ module bbrx_output_merge (
     held_next = held_next | take;
   end
 
+  always_comb begin
+    header_go        = 4'b0000;
+    header_go[grant] = packet_active & ~held_valid[grant] & output_free & ~move;
+  end
+
   always_ff @(posedge clk_lc or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
-      held_valid <= 4'b0000;
-      pay_ready  <= 4'b0000;
+      held_valid    <= 4'b0000;
+      pay_ready     <= 4'b0000;
+      expect_header <= 4'b1111;
     end else begin
       held_valid <= held_next;
-      pay_ready  <= ~held_next;
+      pay_ready  <= ~held_next & (~expect_header | (header_go & ~take));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (take[lane]) begin
+          expect_header[lane] <= pay_last[lane];
+        end
+      end
     end
   end
 
@@ -58,22 +80,22 @@ module bbrx_output_merge (
   // Arbiter
   // =========================================================================
   // The grant is held from a packet's header to its trailer, and the next
-  // search starts at the lane after the last one served.
-  logic       packet_active;
-  logic [1:0] grant;
+  // search starts at the lane after the last one served. A lane competes
+  // with the header word waiting at its port.
   logic       header_next;
   logic [1:0] pick;
   logic       pick_found;
   logic [1:0] candidate;
-  logic       output_free;
-  logic       move;
+  logic [3:0] offer;
+
+  assign offer = pay_valid & expect_header & ~held_valid;
 
   always_comb begin
     pick       = grant;
     pick_found = 1'b0;
     for (int step = 1; step <= 4; step++) begin
       candidate = grant + 2'(step);
-      if (!pick_found && held_valid[candidate]) begin
+      if (!pick_found && offer[candidate]) begin
         pick       = candidate;
         pick_found = 1'b1;
       end

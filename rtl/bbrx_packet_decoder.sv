@@ -20,6 +20,9 @@ module bbrx_packet_decoder (
   input  logic        gfsk_bit,
   output logic        rx_active,
 
+  // lane configuration
+  input  logic        abort,
+
   // demodulator
   output logic        demod_start,
   output logic        demod_enable,
@@ -36,7 +39,13 @@ module bbrx_packet_decoder (
   output logic        dec_done,
   output logic [31:0] dec_header,
   output logic [31:0] dec_timestamp,
-  output logic [31:0] dec_status
+  output logic [31:0] dec_status,
+
+  // early record
+  output logic        early_valid,
+  output logic [31:0] early_header,
+  output logic [31:0] early_timestamp,
+  output logic [31:0] early_status
 );
 
   typedef enum logic [3:0] {
@@ -70,6 +79,26 @@ module bbrx_packet_decoder (
   logic        accept;
 
   assign accept = (state == IDLE) && sync_found;
+
+  // A commit taken into force during a packet ends it at once. An ID packet
+  // is complete at its hit and has nothing to end.
+  logic receiving;
+  logic aborting;
+  logic aborted;
+
+  assign receiving = state == TRAILER || state == HEADER || state == HEADER_CHECK || state == EDR_SYNC ||
+                     state == PAYLOAD;
+  assign aborting  = abort && (receiving || (accept && !id_mode));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted <= 1'b0;
+    end else if (accept) begin
+      aborted <= aborting;
+    end else if (aborting) begin
+      aborted <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -560,6 +589,9 @@ module bbrx_packet_decoder (
     if (!rst_n) begin
       state     <= IDLE;
       id_packet <= 1'b0;
+    end else if (aborting) begin
+      id_packet <= (state == IDLE) ? 1'b0 : id_packet;
+      state     <= FLUSH;
     end else begin
       case (state)
         IDLE: begin
@@ -629,15 +661,15 @@ module bbrx_packet_decoder (
       demod_enable <= 1'b0;
     end else begin
       dec_start   <= accept;
-      demod_start <= accept && edr && !id_mode;
+      demod_start <= accept && edr && !id_mode && !aborting;
       if (accept) begin
         rx_active <= 1'b1;
       end else if (state == CLOSE) begin
         rx_active <= 1'b0;
       end
       if (accept) begin
-        demod_enable <= edr && !id_mode;
-      end else if (state == FLUSH || (state == HEADER_CHECK && (!hec_zero || type_coding != CODING_DPSK))) begin
+        demod_enable <= edr && !id_mode && !aborting;
+      end else if (aborting || state == FLUSH || (state == HEADER_CHECK && (!hec_zero || type_coding != CODING_DPSK))) begin
         demod_enable <= 1'b0;
       end
     end
@@ -653,14 +685,14 @@ module bbrx_packet_decoder (
   always_comb begin
     if (!has_payload) begin
       delivered_length = '0;
-    end else if (timed_out && !in_crc) begin
+    end else if ((timed_out || aborted) && !in_crc) begin
       delivered_length = payload_count[13:3];
     end else begin
       delivered_length = stored_bytes;
     end
   end
 
-  assign crc_ok      = has_crc && crc_zero && !timed_out;
+  assign crc_ok      = has_crc && crc_zero && !timed_out && !aborted;
   assign length_flag = has_payload && length_error && !in_payload_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -678,8 +710,33 @@ module bbrx_packet_decoder (
         end else begin
           dec_header <= {2'b00, packet_edr, hec_ok, packet_type, lt_addr, flow, arqn, seqn, 1'b0, 6'b000000, delivered_length};
         end
-        dec_status <= {crc_ok, has_crc, 1'b0, length_flag, 1'b0, sync_error, unsupported, 1'b0,
+        dec_status <= {crc_ok, has_crc, 1'b0, length_flag, 1'b0, sync_error, unsupported, aborted,
                        fec_fixed, gain_code, 1'b0, peak};
+      end
+    end
+  end
+
+  // =========================================================================
+  // Early record
+  // =========================================================================
+  // Sent for a header that passed its HEC and announces a payload, so the
+  // link controller learns of a long packet before its full record.
+  logic early_now;
+
+  assign early_now = state == HEADER_CHECK && hec_zero && type_supported && type_limit != 11'd0 && !abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_valid     <= 1'b0;
+      early_header    <= '0;
+      early_timestamp <= '0;
+      early_status    <= '0;
+    end else begin
+      early_valid <= early_now;
+      if (early_now) begin
+        early_header    <= {2'b00, packet_edr, 1'b1, packet_type, lt_addr, flow, arqn, seqn, 1'b0, 1'b1, 16'h0000};
+        early_timestamp <= timestamp;
+        early_status    <= {16'h0000, gain_code, 1'b0, peak};
       end
     end
   end
