@@ -96,5 +96,15 @@ scheme = "qualified"
 from   = ["u_payload.header", "u_payload.status", "u_payload.timestamp"]
 reason = "header, status and timestamp held beside a full buffer, read on clk_lc after its synchronized fill toggle"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_record.early_request", "u_record.early_acknowledge", "u_record.time_gray"]
+reason = "request and acknowledge of the held early record, and the Gray-coded sample count that times AGE"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_record.early_header", "u_record.early_timestamp", "u_record.early_trailer"]
+reason = "early record words held on clk_lane, read on clk_lc when the synchronized request starts the record"
+
 [decks]
 extra_rules = false               # as at a release, since each level is over 10,000 cells
