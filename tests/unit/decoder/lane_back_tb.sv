@@ -16,6 +16,7 @@ module lane_back_tb;
   always #7.8125 clk = ~clk;
 
   int errors = 0;
+  int cycle  = 0;
 
   // =========================================================================
   // Stimulus and expected words
@@ -60,6 +61,11 @@ module lane_back_tb;
   logic [31:0] dec_header;
   logic [31:0] dec_timestamp;
   logic [31:0] dec_status;
+  logic        abort = 1'b0;
+  logic        early_valid;
+  logic [31:0] early_header;
+  logic [31:0] early_timestamp;
+  logic [31:0] early_status;
 
   // =========================================================================
   // Decoder clock gate
@@ -110,13 +116,18 @@ module lane_back_tb;
     .gfsk_bit       (gfsk_bit),
     .rx_active      (rx_active),
     .hold_gain      (hold_gain),
+    .abort          (abort),
     .dec_start      (dec_start),
     .dec_word_valid (dec_word_valid),
     .dec_word       (dec_word),
     .dec_done       (dec_done),
     .dec_header     (dec_header),
     .dec_timestamp  (dec_timestamp),
-    .dec_status     (dec_status)
+    .dec_status     (dec_status),
+    .early_valid    (early_valid),
+    .early_header   (early_header),
+    .early_timestamp (early_timestamp),
+    .early_status   (early_status)
   );
 
   // =========================================================================
@@ -135,6 +146,10 @@ module lane_back_tb;
   int         bit_pointer;
   logic [31:0] detected_count;
   int          detection_timer = 0;
+  int          bits_sent;
+  int          abort_after = 0;
+  int          abort_timer = 0;
+  int          header_end_cycle = -1;
 
   function automatic logic [15:0] sample_at(input int position);
     if (armed && position >= sample_base && position < sample_base + sample_total) begin
@@ -188,6 +203,18 @@ module lane_back_tb;
       if (armed && tick == 3'd3 && since >= 8 && since % 8 == 0 && since / 8 <= bit_total) begin
         gfsk_bit_valid <= 1'b1;
         gfsk_bit       <= stream[bit_pointer + (since / 8 - 1) / 32][(since / 8 - 1) % 32];
+        bits_sent      = since / 8;
+        // the last header bit is the 58th after the access code
+        if (bits_sent == 58) begin
+          header_end_cycle <= cycle;
+        end
+        if (abort_after != 0 && bits_sent == abort_after) begin
+          abort_timer <= 6;
+        end
+      end
+      abort <= abort_timer == 1;
+      if (abort_timer != 0) begin
+        abort_timer <= abort_timer - 1;
       end
     end
   end
@@ -227,9 +254,34 @@ module lane_back_tb;
     end
   end
 
+  // Early record pulses of the current packet
+  int          early_count = 0;
+  int          early_cycle;
+  logic [31:0] early_header_seen;
+  logic [31:0] early_timestamp_seen;
+  logic [31:0] early_status_seen;
+
+  always @(posedge clk) begin
+    if (early_valid) begin
+      early_count          <= early_count + 1;
+      early_cycle          <= cycle;
+      early_header_seen    <= early_header;
+      early_timestamp_seen <= early_timestamp;
+      early_status_seen    <= early_status;
+    end
+  end
+
+  function automatic logic payload_type(input logic [31:0] header);
+    logic [3:0] type_code;
+    type_code = header[27:24];
+    if (type_code == 4'd3 || type_code == 4'd4 || type_code == 4'd5 || type_code == 4'd11 || type_code == 4'd15) begin
+      return 1'b1;
+    end
+    return header[29] && (type_code == 4'd8 || type_code == 4'd10 || type_code == 4'd14);
+  endfunction
+
   // Words must be at least eight cycles apart.
   int last_word_cycle = -100;
-  int cycle = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -293,6 +345,7 @@ module lane_back_tb;
       edr         = stream[pointer][16];
       reset_in_packet = stream[pointer][31];
       freq_offset = stream[pointer + 1][11:0];
+      abort_after = stream[pointer + 1][31:16];
       bit_total   = stream[pointer + 2];
       bit_pointer = pointer + 3;
       pointer     = bit_pointer + (bit_total + 31) / 32;
@@ -304,6 +357,19 @@ module lane_back_tb;
       pointer++;
 
       received.delete();
+
+      // a commit while idle must not touch the decoder
+      early_count = 0;
+      @(posedge clk);
+      abort <= 1'b1;
+      @(posedge clk);
+      abort <= 1'b0;
+      repeat (2) @(posedge clk);
+      if (rx_active !== 1'b0 || early_count != 0) begin
+        errors++;
+        $display("  packet %0d: a commit while idle started something", packet);
+      end
+      header_end_cycle = -1;
       @(posedge clk);
       sample_base = written + 4;
       sync_sample = sample_base + sync_offset;
@@ -364,10 +430,30 @@ module lane_back_tb;
         errors++;
         $display("  packet %0d: gain or peak not carried", packet);
       end
+
+      // Early record: a header that passed its HEC and names a type with a payload
+      if (stream[pointer][28] && !stream[pointer][17] && payload_type(stream[pointer])) begin
+        if (early_count != 1) begin
+          errors++;
+          $display("  packet %0d: %0d early records, expected 1", packet, early_count);
+        end else begin
+          check("early header", early_header_seen, {stream[pointer][31:17], 1'b1, 16'h0000}, 32'hFFFF_FFFF);
+          check("early timestamp", early_timestamp_seen, detected_count, 32'hFFFF_FFFF);
+          check("early trailer", early_status_seen, 32'h0000_5A3D, 32'hFFFF_FFFF);
+          if (header_end_cycle < 0 || early_cycle - header_end_cycle > 8 || early_cycle < header_end_cycle) begin
+            errors++;
+            $display("  packet %0d: early record %0d cycles after the last header bit", packet,
+                     early_cycle - header_end_cycle);
+          end
+        end
+      end else if (early_count != 0) begin
+        errors++;
+        $display("  packet %0d: %0d early records, expected none", packet, early_count);
+      end
       pointer = pointer + 2 * expected_count;
 
-      $display("packet %0d: header %h trailer %h, %0d words, %s", packet, dec_header, dec_status,
-               received.size(), (errors == errors_before) ? "ok" : "MISMATCH");
+      $display("packet %0d: header %h trailer %h, %0d words, %0d early, %s", packet, dec_header, dec_status,
+               received.size(), early_count, (errors == errors_before) ? "ok" : "MISMATCH");
       repeat (50) @(posedge clk);
     end
 

@@ -160,11 +160,14 @@ def trailer_mask():
 
 
 RESET_IN_PACKET = 1 << 31
+ABORT_IN_PACKET = 1 << 30
+ABORTED = 1 << 24
 
 
-def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0):
+def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0, abort_after=0):
     bits = np.asarray(gfsk_bits[68:], dtype=np.uint8)
-    record = [link.link_word() | (RESET_IN_PACKET if reset else 0), offset & 0xFFF, bits.size]
+    flags = (RESET_IN_PACKET if reset else 0) | (ABORT_IN_PACKET if abort_after else 0)
+    record = [link.link_word() | flags, (offset & 0xFFF) | (abort_after << 16), bits.size]
     padded = np.concatenate([bits, np.zeros((-bits.size) % 32, dtype=np.uint8)])
     record += [bits_value(chunk) for chunk in padded.reshape(-1, 32)]
     record += [len(samples), SYNC_OFFSET - early] + list(samples)
@@ -257,6 +260,28 @@ def packet_vectors(folder, rng):
              (0, trailer_mask())]
     names.append("DH1 cut in the header")
     records.append(packet_record(basic, air.gfsk_bits[:68 + 4 + 15], [], words))
+
+    # A commit taken into force in the payload and in the header
+    item = packet.Packet("DH3", body(60))
+    air = packet.build_air(item, other)
+    kept = item.payload_bytes()[:23]
+    words = [(header_word(other, 11, True, 23, coding.header_data_bits(1, 11, 1, 0, 0)),
+              packet.FULL_MASK), (0, 0)]
+    padded = kept + bytes((-len(kept)) % 4)
+    words += [(int.from_bytes(padded[index:index + 4], "little"), packet.FULL_MASK)
+              for index in range(0, len(padded), 4)]
+    words.append((packet.CRC_PRESENT | ABORTED, trailer_mask()))
+    names.append("DH3 aborted in the payload")
+    records.append(packet_record(other, air.gfsk_bits, [], words, abort_after=4 + 54 + 8 * 23 + 5))
+
+    item = packet.Packet("DH1", body(20))
+    air = packet.build_air(item, basic)
+    partial = coding.header_data_bits(1, 4, 1, 0, 0)
+    partial[5:] = 0
+    words = [(header_word(basic, 4, False, 0, partial), packet.FULL_MASK), (0, 0),
+             (ABORTED, trailer_mask())]
+    names.append("DH1 aborted in the header")
+    records.append(packet_record(basic, air.gfsk_bits, [], words, abort_after=4 + 15))
 
     # Enhanced data rate
     modelled("2-DH1", enhanced, packet.Packet("2-DH1", body(54)), use_samples=True)
