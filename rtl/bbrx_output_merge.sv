@@ -23,8 +23,8 @@ module bbrx_output_merge (
   //
   // A header word is taken only when its lane holds the grant and the output
   // register is empty and stays so, so every header reaches lc_out exactly
-  // two cycles after it is taken. The lane adds those two cycles to AGE
-  // itself, and a record never waits for lc_out_ready inside the merge.
+  // one cycle after it is taken. The lane adds that cycle to AGE itself,
+  // and a record never waits for lc_out_ready inside the merge.
   logic [3:0]       held_valid;
   logic [3:0]       held_next;
   logic [3:0][31:0] held_data;

@@ -2,7 +2,7 @@
 // bbrx_record_output.sv : early records, AGE word and pay port order
 // ---------------------------------------------------------------------------
 module bbrx_record_output #(
-  parameter logic [31:0] AGE_OFFSET = 32'd8
+  parameter logic [31:0] AGE_OFFSET = 32'd6
 ) (
   // lane side
   input  logic        clk_lane,
@@ -273,7 +273,7 @@ module bbrx_record_output #(
   // Age at the header's departure
   // =========================================================================
   // AGE_OFFSET covers the delay of the time through its synchronizer and
-  // register, half a sample of rounding, and the merge's two cycles from
+  // register, half a sample of rounding, and the merge's one cycle from
   // taking a header to presenting it on lc_out.
 
   logic        pop;

@@ -23,6 +23,7 @@ module front_back_tb;
   logic [31:0] settings [4];
   logic [23:0] samples  [MAX_SAMPLES];
   logic [31:0] expected [MAX_WORDS];
+  logic [31:0] header_end [MAX_PACKETS];
   string       folder;
 
   initial begin
@@ -32,6 +33,7 @@ module front_back_tb;
     $readmemh({folder, "/lane_settings.hex"}, settings);
     $readmemh({folder, "/lane_samples.hex"}, samples);
     $readmemh({folder, "/lane_expected.hex"}, expected);
+    $readmemh({folder, "/lane_header_end.hex"}, header_end);
   end
 
   // =========================================================================
@@ -58,6 +60,7 @@ module front_back_tb;
   logic               dec_word_valid;
   logic [31:0]        dec_word;
   logic               dec_done;
+  logic               early_valid;
   logic [31:0]        dec_header;
   logic [31:0]        dec_timestamp;
   logic [31:0]        dec_status;
@@ -115,7 +118,12 @@ module front_back_tb;
     .dec_done       (dec_done),
     .dec_header     (dec_header),
     .dec_timestamp  (dec_timestamp),
-    .dec_status     (dec_status)
+    .dec_status     (dec_status),
+    .abort          (1'b0),
+    .early_valid    (early_valid),
+    .early_header   (),
+    .early_timestamp (),
+    .early_status   ()
   );
 
   // =========================================================================
@@ -160,6 +168,45 @@ module front_back_tb;
       headers[received]  <= dec_header;
       trailers[received] <= dec_status;
       received           <= received + 1;
+    end
+  end
+
+  // Early record: from the end of the header on air (in lane samples) to the
+  // decoder's pulse. The record output adds under 300 ns towards the
+  // specification's 2 us at the lane port.
+  localparam real EARLY_LIMIT_NS = 1700.0;
+
+  int  early_count = 0;
+  logic [31:0] expected_packets;
+
+  assign expected_packets = expected[0];
+  real early_worst_ns = 0.0;
+
+  always @(posedge clk) begin
+    if (early_valid) begin
+      int  packet;
+      int  end_sample;
+      real latency_ns;
+      packet     = -1;
+      end_sample = 0;
+      for (int index = 0; index < int'(expected_packets); index++) begin
+        if (int'(header_end[index]) <= sample_pointer) begin
+          packet     = index;
+          end_sample = int'(header_end[index]);
+        end
+      end
+      latency_ns = 62.5 * (sample_pointer - end_sample);
+      if (packet < 0) begin
+        latency_ns = 1.0e9;
+      end
+      early_count++;
+      if (latency_ns > early_worst_ns) begin
+        early_worst_ns = latency_ns;
+      end
+      if (latency_ns > EARLY_LIMIT_NS) begin
+        errors++;
+        $display("  early record %.0f ns after the end of the header of packet %0d", latency_ns, packet);
+      end
     end
   end
 
@@ -209,6 +256,11 @@ module front_back_tb;
       pointer = pointer + 2 * count;
     end
 
+    $display("%0d early records, at most %.0f ns after the end of the header on air", early_count, early_worst_ns);
+    if (early_count != packets - 1) begin
+      errors++;
+      $display("  %0d early records, expected %0d (every packet but NULL)", early_count, packets - 1);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -345,9 +345,12 @@ def lane_vectors(folder, rng):
              packet.Packet("3-DH3", bytes(rng.integers(0, 256, 300, dtype=np.uint8)))]
     transmissions = []
     expected = [len(items)]
+    header_ends = []
     start = 60.0e-6
     for item in items:
         air = packet.build_air(item, link)
+        # access code with trailer (72 bits) and header (54 bits), 1 us each
+        header_ends.append(int(round((start + 126.0e-6) * radio.SAMPLE_RATE / 2.0)))
         transmissions.append(radio.Transmission(air.gfsk_bits, air.dpsk_steps, start, 0.0,
                                                 LANE_LEVEL_DBFS, LANE_CARRIER_HZ,
                                                 float(rng.uniform(0.0, 2.0 * math.pi))))
@@ -373,6 +376,7 @@ def lane_vectors(folder, rng):
     write_hex(folder / "lane_settings.hex",
               [link.link_word(), sync_word & 0xFFFFFFFF, sync_word >> 32, len(i_values)], 32)
     write_hex(folder / "lane_expected.hex", expected, 32)
+    write_hex(folder / "lane_header_end.hex", header_ends, 32)
     return [item.kind for item in items]
 
 

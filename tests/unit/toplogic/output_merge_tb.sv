@@ -151,6 +151,33 @@ module output_merge_tb;
     lc_out_ready <= ($urandom_range(99) >= sink_stall_percent);
   end
 
+  // Every header reaches lc_out one cycle after the edge that takes it, so
+  // the lane can count that wait into AGE.
+  int cycle = 0;
+  int header_taken [4];
+  int header_delay_errors = 0;
+  logic previous_valid = 1'b0;
+  logic header_due = 1'b1;
+  int   due_lane;
+
+  always @(posedge clk_lc) begin
+    cycle <= cycle + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (pay_valid[lane] && pay_ready[lane] && pay_data[lane][15:11] == 5'd0 && rst_sync_n) begin
+        header_taken[lane] = cycle;
+      end
+    end
+    if (lc_out_valid && !previous_valid && rst_sync_n && lc_out_data[15:11] == 5'd0) begin
+      if (cycle - 1 - header_taken[lc_out_data[31:30]] != 1) begin
+        errors++;
+        header_delay_errors++;
+        $display("ERROR %0t header of lane %0d on lc_out %0d cycles after it was taken", $time, lc_out_data[31:30],
+                 cycle - 1 - header_taken[lc_out_data[31:30]]);
+      end
+    end
+    previous_valid = lc_out_valid;
+  end
+
   always @(posedge clk_lc) begin
     if (!rst_lc_n && (lc_out_valid || pay_ready != 4'b0000)) begin
       $display("ERROR %0t lc_out_valid %b pay_ready %b in reset", $time, lc_out_valid, pay_ready);

@@ -28,6 +28,8 @@ sources() {
       echo "rtl/bbrx_sync.sv" ;;
     output_merge)
       echo "rtl/bbrx_output_merge.sv rtl/bbrx_reset_sync.sv" ;;
+    record_age)
+      echo "rtl/bbrx_record_output.sv rtl/bbrx_pay_output.sv rtl/bbrx_sync.sv rtl/bbrx_output_merge.sv" ;;
     top_smoke)
       echo "$here/cell_models.sv -F rtl/bbrx_top.f $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
       echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
@@ -35,7 +37,7 @@ sources() {
   esac
 }
 
-benches=${*:-"handshake clock_reset config_decode output_merge top_smoke"}
+benches=${*:-"handshake clock_reset config_decode output_merge record_age top_smoke"}
 seed=${SEED:-1}
 failed=0
 
