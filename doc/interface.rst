@@ -363,7 +363,10 @@ with EARLY = 0 and the same timestamp.
 -------
 
 AGE is the time from the lane sample that the timestamp counts to the clk_lc
-edge at which ``lc_out_valid`` rises with the record's header word. The unit
+edge at which ``lc_out_valid`` rises with the record's header word. The
+start is the clk_lane edge at which the lane's sample count takes the
+timestamp's value, which is within one lane sample (62.5 ns) of the sample
+that completed the detection. The unit
 is 1/48 MHz (20.833 ns), and the count saturates at 2^32 - 1. AGE is
 measured against the clk_rf family, so it does not follow the frequency error
 of clk_lc. For ages up to 10 ms and clk_lc within 100 ppm of 48 MHz, AGE is

@@ -258,7 +258,7 @@ magnitude sum peaks near the pulse centre whatever the symbols are. A fit of
 the phase error to the expected sync steps does not, because the
 interference on the alternating 3pi/4 steps of the sync sequence depends on
 the timing in the same way as the fit, and it chose a phase one sample away
-from the best in the EDR packets of the top-level bench (section 8.1).
+from the best in the EDR packets of the top-level bench (section 8.3).
 
 The demodulator starts at ``sync_found`` of a packet on an EDR link and is
 stopped by the decoder when the header does not name a DQPSK or 8DPSK type.
@@ -352,15 +352,16 @@ the decoded time is never off by more than one step. At the clk_lc edge
 where the record's header word is taken at the ``pay`` port, the time is
 captured, and the AGE word is
 
-  AGE = 3 x (time - timestamp) + 5, saturating at 2^32 - 1.
+  AGE = 3 x (time - timestamp) + 6, saturating at 2^32 - 1.
 
-The AGE word is pushed only after the header has been taken, which costs
-about four idle cycles per record at the port. The constant counts the
-synchronizer and decoder delay of the time (about three clk_lc cycles, less
-half a sample) and the output merge's fixed two cycles from taking a header
-word to presenting it (section 6 of the top logic specification). The
-record waits for a free output queue slot at every word, so the port moves
-one word per cycle within a record.
+The constant holds the delay of the time through its synchronizer and
+register (three to four clk_lc cycles), half a lane sample for the rounding
+of the count, and the output merge's fixed cycle from taking a header word
+to presenting it (section 6 of the top logic specification). It was set so
+that the error in the record bench of section 8 is centred. The AGE word is
+pushed only after the header has been taken, which costs about four idle
+cycles per record at the port. Within a record the port moves one word per
+cycle.
 
 7.2 Resets
 ----------
@@ -406,16 +407,76 @@ Bench               Check                                                      R
 ``coding_tb``       whitening from 64 seeds, HEC and CRC on 64 vectors each    pass
                     (half with one wrong bit), FEC 1/3 on 64 triplets, FEC
                     2/3 on 64 code words with 0, 1 and 2 errors
-``lane_back_tb``    27 packets from the model's bit streams and, for EDR,      pass,
-                    history samples made from its waveform                     27 of 27
+``lane_back_tb``    29 packets from the model's bit streams and, for EDR,      pass,
+                    history samples made from its waveform, the early record   29 of 29
+                    of each packet and ``abort`` in the payload, in the
+                    header and before every packet while idle
 ``lane_back_tb``    the same with the decoder clock gated by ``sync_found``    pass,
-+gated              or ``rx_active``                                           27 of 27
++gated              or ``rx_active``                                           29 of 29
 ``front_back_tb``   ``bbrx_lane_front`` (32 taps) and ``bbrx_lane_back``       pass,
                     together on 16 MS/s samples of the model's waveforms:      7 of 7
                     DM1, 2-DH1, 3-DH1, HV1, 2-DH3, NULL and 3-DH3 on one
                     EDR link at -20 dBFS, 25 kHz carrier offset, noise at
-                    -55 dBFS over 32 MHz
+                    -55 dBFS over 32 MHz, and the time from the end of each
+                    header on air to its early record
 =================== ========================================================== ==========
+
+For every packet ``lane_back_tb`` requires one early record exactly when the
+model's header has HEC_OK set, ID clear and a type with a payload, with the
+header, timestamp and trailer of section 4.1, and at most 8 cycles after the
+last header bit. The two aborted packets are a DH3 stopped 5 bits into its
+24th byte (23 bytes, CRC_PRESENT and ABORTED) and a DH1 stopped after 5
+header bits (HEC_OK 0, ABORTED alone). In ``front_back_tb`` the early
+records came at most 1,312 ns after the end of the header on air, against
+a limit of 1,700 ns in the bench, which leaves 300 ns for the record output
+(section 7) inside the 2 us of the Interface Description. The samples of this
+bench start at the lane input, so the channelizer's delay at the top is not
+in that figure.
+
+Each new check was seen to fail on a changed copy of the decoder: an early
+record for NULL and POLL, no ABORTED bit, ``abort`` ignored, the early
+timestamp taken live instead of latched, and the early record sent at the
+flush. The early timing check of ``front_back_tb`` failed with the header
+ends moved 1 us earlier (2,312 ns).
+
+8.2 Record output
+-----------------
+
+``bbrx_record_output`` is tested with the output merge in the ``record_age``
+bench of the top logic units (``tests/unit/toplogic``). Four record outputs
+take sample counts from a 64 MHz clk_lane and records from stand-ins of the
+payload buffers, and clk_lc runs 100 ppm fast for the first half of the run
+and 100 ppm slow for the second. The bench checks every record on
+``lc_out``: the words, the order rules of the Interface Description,
+section 6, and AGE against the simulated time from the sample count's edge
+to the rise of ``lc_out_valid``. The results are given in the following
+table.
+
+=================================== ======== ================ ==========
+Run                                 Records  AGE error        Result
+=================================== ======== ================ ==========
+single records, port free           16       -2 to 1          pass
+ID record behind three 1,023-byte   4        -2 to 1          pass
+records of other lanes
+``lc_out_ready`` at 0 for 3 ms      5        -2 to 1          pass
+``lc_out_ready`` at 0 for 10 ms     5        -2 to 1          pass
+four early records into a stalled   7        -2 to 1          pass, the
+port                                                          fourth dropped
+early record with a full record     4        -2 to 1          pass, order
+started and one waiting                                       F E F F
+400 random packets, 70% ready,      518      -2 to 1          pass
+clk_lc slow
+``lc_out_ready`` at 0 for 5 ms,     5        -2 to 1          pass
+clk_lc slow
+=================================== ======== ================ ==========
+
+AGE errors are in units of 1/48 MHz against the Interface Description's
+limit of 24. An early record's header reached the lane port at most 83 ns
+after the decoder's pulse. The bench failed on a changed copy of each of
+these: the merge as it was before this change (headers waiting inside the
+merge, 300 errors), the time taken when the header enters the queue rather
+than when it leaves the port, AGE_OFFSET 30 units high, a hold that never
+drops, and full records preferred over a held early record.
 
 The packets of ``lane_back_tb`` are DH1, DM1 with nine single errors in
 nine code words, a short DM1, HV1 with one wrong bit in every triplet, DH3,
@@ -453,7 +514,7 @@ its forms and the four-state simulator all give the result in the table.
 The history reads were also checked against a copy of the written samples
 (2,023 reads, no mismatch).
 
-8.1 Top-level bench
+8.3 Top-level bench
 -------------------
 
 The top-level bench (Verification Plan) runs the lane on the channelizer's

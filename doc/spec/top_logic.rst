@@ -219,14 +219,14 @@ number, and every other word passes unchanged. ``lc_out_valid`` and
 The merge knows which word of a lane is a header, since a header follows
 every word with ``pay_last`` and the first word after a reset. A header word
 is left waiting at the lane's port until its lane holds the grant and the
-output register has been empty for one cycle. ``pay_ready`` then rises for
-one cycle, and the header reaches ``lc_out`` exactly two clk_lc cycles after
+output register is empty or is being emptied. ``pay_ready`` then rises for
+one cycle, and the header reaches ``lc_out`` exactly one clk_lc cycle after
 the edge that takes it: it is taken at edge n, moved into the output register
-at edge n + 1, and ``lc_out_valid`` is 1 from edge n + 2. A header therefore
+at edge n + 1, and ``lc_out_valid`` is 1 from edge n + 1. A header therefore
 never waits inside the merge, and the lane, which measures AGE up to the
-edge that takes the header, adds the two cycles as a constant. The cost is
-three to four idle cycles between two records, against one without this
-rule. Payload words move as before.
+edge that takes the header, adds the cycle as a constant. The cost is three
+idle cycles between two records with ``lc_out_ready`` at 1, against one
+without this rule. Payload words move as before.
 
 A clk_lc reset clears the input registers, the grant and ``lc_out_valid``,
 and marks every lane's next word as a header. A reset of the family alone
@@ -284,7 +284,12 @@ Bench               Checks
                     taken within four cycles of each release, 400 random packets, and every
                     lane set and clk_rf word equal to a committed set
 ``output_merge``    strict rotation with four lanes waiting, 300 random packets under 70%
-                    back-pressure, 12 resets in mid-traffic, words never withdrawn
+                    back-pressure, 12 resets in mid-traffic, words never withdrawn, every
+                    header on ``lc_out`` one cycle after the edge that took it
+``record_age``      four lane record outputs and the merge: AGE within 24 units with
+                    ``lc_out_ready`` at 0 for up to 10 ms and clk_lc 100 ppm off, early
+                    record order and the one held early record (Lane Back End and
+                    Decoder, section 8.2)
 ``top_smoke``       the whole top elaborates, the front-end group and a tuning word reach the
                     front end and the channelizer, every lane sees ``smp_valid`` at exactly one
                     clk_lane edge in four
@@ -296,7 +301,9 @@ domain's reset, a wrong counter load value, a wrong clk_adc enable phase, no
 header hold, ``lc_in_ready`` high during a hold, an 8-bit address counter,
 no LANE insertion, a grant released on every word, fixed priority, a word
 dropped under back-pressure, ``pay_ready`` high in reset, and a swapped
-crossbar entry at the top. The smoke bench reaches each lane's cfg port and
+crossbar entry at the top. The one-cycle header check failed on the merge
+as it was before headers were held at the lane port (248 headers late by up
+to 52 cycles). The smoke bench reaches each lane's cfg port and
 waits for the lane to acknowledge a commit, but sends no packet through the
 lanes, so the merge is covered by its unit bench alone. Every bench starts
 from random register values. The unit benches and the smoke bench also pass
