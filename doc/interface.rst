@@ -446,6 +446,9 @@ Pending commits and front-end transfers are cancelled, and ``lc_in_ready``
 is 0 until the reset has been released in clk_lc. The shadow registers keep
 their values, so a COMMIT restores a lane. In each lane, a packet that is
 being read out on ``pay`` is completed to its stated length with CUT set.
+Words that had already left the payload buffer when the reset was seen are
+delivered as read, so a packet with fewer than 12 words still to come on
+``lc_out`` at the assertion of ``rst_rf_n`` may arrive whole without CUT.
 Packets waiting in a buffer are discarded. An early record that is held and has not
 started is discarded, and one that has started is completed.
 

@@ -314,7 +314,11 @@ module bbrx_record_output #(
   // Port queue
   // =========================================================================
 
-  bbrx_pay_output u_queue (
+  // Two slots keep the port at the merge's rate of one word in two cycles,
+  // and keep few words past the buffers, which a family reset cannot cut.
+  bbrx_pay_output #(
+    .DEPTH (2)
+  ) u_queue (
     .clk       (clk_lc),
     .rst_n     (rst_read_n),
     .reserve   (push),

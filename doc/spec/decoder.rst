@@ -325,7 +325,10 @@ A ``sync_found`` while ``rx_active`` is 1 is ignored.
 ``bbrx_record_output`` stands between the payload buffers' stream and the
 lane's ``pay`` port. It adds the AGE word to every record, and sends early
 records ahead of buffered records that have not started. Its output queue is
-a second ``bbrx_pay_output``, so the port pins are flops as before.
+a second ``bbrx_pay_output`` with two slots, so the port pins are flops as
+before. Two slots keep up with the output merge, which takes at most one
+word in two cycles from a lane, and keep the number of words past the
+payload buffers small (Interface Description, section 8.1).
 
 Early records cross from clk_lane to clk_lc as a held set of three words and
 a toggle handshake. An ``early_valid`` pulse loads the header, timestamp and
@@ -460,11 +463,11 @@ ID record behind three 1,023-byte   4        -2 to 1          pass
 records of other lanes
 ``lc_out_ready`` at 0 for 3 ms      5        -2 to 1          pass
 ``lc_out_ready`` at 0 for 10 ms     5        -2 to 1          pass
-four early records into a stalled   7        -2 to 1          pass, the
-port                                                          fourth dropped
+three early records into a stalled  5        -2 to 1          pass, the
+port                                                          third dropped
 early record with a full record     4        -2 to 1          pass, order
 started and one waiting                                       F E F F
-400 random packets, 70% ready,      518      -2 to 1          pass
+400 random packets, 70% ready,      522      -2 to 1          pass
 clk_lc slow
 ``lc_out_ready`` at 0 for 5 ms,     5        -2 to 1          pass
 clk_lc slow
@@ -474,7 +477,7 @@ AGE errors are in units of 1/48 MHz against the Interface Description's
 limit of 24. An early record's header reached the lane port at most 83 ns
 after the decoder's pulse. The bench failed on a changed copy of each of
 these: the merge as it was before this change (headers waiting inside the
-merge, 300 errors), the time taken when the header enters the queue rather
+merge, 224 errors), the time taken when the header enters the queue rather
 than when it leaves the port, AGE_OFFSET 30 units high, a hold that never
 drops, and full records preferred over a held early record.
 
@@ -516,6 +519,15 @@ The history reads were also checked against a copy of the written samples
 
 8.3 Top-level bench
 -------------------
+
+The top-level bench of the Verification Plan checks the record format of
+the Interface Description as it was before the AGE word, early records and
+ABORTED, so all twelve of its runs fail on this design at the first record
+(a reserved header bit, three words where more are expected, or the AGE word
+taken as the trailer). A build whose record output was changed to send no
+early record and no AGE word, with everything else as designed, passed
+eleven runs. The twelfth, ``basic``, failed only on ABORTED in the trailer of
+the packet that its commit ends, which is the behaviour of section 4.3.
 
 The top-level bench (Verification Plan) runs the lane on the channelizer's
 output with the reference model's transmit pulse and carrier offsets of up

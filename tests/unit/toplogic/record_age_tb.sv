@@ -130,6 +130,8 @@ module record_age_tb;
   real         hit_time [4][logic [31:0]];
   logic [31:0] full_expected [4][$];
   logic [31:0] early_sent [4][$];
+  logic [31:0] early_history [4][$];
+  logic [31:0] early_delivered [4][$];
   word_queue_t full_words [4][logic [31:0]];
   logic        full_done [4][logic [31:0]];
   int          early_dropped = 0;
@@ -149,6 +151,7 @@ module record_age_tb;
     early_timestamp[lane] <= timestamp;
     early_status[lane]    <= 32'h0000_5A3D;
     early_sent[lane].push_back(timestamp);
+    early_history[lane].push_back(timestamp);
     @(posedge clk_lane);
     early_pulse[lane] = $realtime;
     early_valid[lane] <= 1'b0;
@@ -278,6 +281,7 @@ module record_age_tb;
     if (header[16]) begin
       // early record: in order among early records, ahead of its own full record
       order_log[lane] = {order_log[lane], "E"};
+      early_delivered[lane].push_back(timestamp);
       while (early_sent[lane].size() > 0 && early_sent[lane][0] != timestamp) begin
         void'(early_sent[lane].pop_front());
         early_dropped++;
@@ -420,12 +424,14 @@ module record_age_tb;
       drain(hold == 0 ? "lc_out_ready low 3 ms" : "lc_out_ready low 10 ms");
     end
 
-    // one early record held: with the port stalled two early records start
-    // and fill the lane's queue, the third is held and the fourth is dropped
+    // one early record held: with the port stalled the first early record
+    // starts, the second is held and the third, the newest, is dropped
     dropped_before = early_dropped;
+    early_history[2].delete();
+    early_delivered[2].delete();
     @(posedge clk_lc);
     lc_out_ready <= 1'b0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 3; index++) begin
       packet(2, 1, 40, 40000.0, 1000.0);
       #3000;
     end
@@ -434,10 +440,11 @@ module record_age_tb;
     lc_out_ready <= 1'b1;
     order_log[2] = "";
     drain("one early record held");
-    if (early_dropped - dropped_before != 1) begin
+    if (early_dropped - dropped_before != 1 || early_delivered[2].size() != 2 ||
+        early_delivered[2][0] != early_history[2][0] || early_delivered[2][1] != early_history[2][1]) begin
       errors++;
-      $display("ERROR %0d early records dropped with four sent into a stalled port, expected 1",
-               early_dropped - dropped_before);
+      $display("ERROR early records %p delivered of %p sent into a stalled port, expected the first two",
+               early_delivered[2], early_history[2]);
     end
 
     // an early record overtakes a buffered full record that has not started
