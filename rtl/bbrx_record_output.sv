@@ -2,7 +2,7 @@
 // bbrx_record_output.sv : early records, AGE word and pay port order
 // ---------------------------------------------------------------------------
 module bbrx_record_output #(
-  parameter logic [31:0] AGE_OFFSET = 32'd6
+  parameter logic [31:0] AGE_OFFSET = 32'd5
 ) (
   // lane side
   input  logic        clk_lane,
@@ -274,9 +274,12 @@ module bbrx_record_output #(
   // =========================================================================
   // AGE_OFFSET covers the delay of the time through its synchronizer and
   // register, half a sample of rounding, and the merge's one cycle from
-  // taking a header to presenting it on lc_out.
+  // taking a header to presenting it on lc_out. The pop is registered
+  // first, so that pay_ready reaches only the queue and this one flop.
 
   logic        pop;
+  logic        popped;
+  logic        popped_last;
   logic        at_record_start;
   logic        header_taken;
   logic [31:0] header_time;
@@ -287,18 +290,28 @@ module bbrx_record_output #(
 
   always_ff @(posedge clk_lc or negedge rst_read_n) begin
     if (!rst_read_n) begin
+      popped      <= 1'b0;
+      popped_last <= 1'b0;
+    end else begin
+      popped      <= pop;
+      popped_last <= pay_last;
+    end
+  end
+
+  always_ff @(posedge clk_lc or negedge rst_read_n) begin
+    if (!rst_read_n) begin
       at_record_start <= 1'b1;
       header_taken    <= 1'b0;
       header_time     <= '0;
       age_ready       <= 1'b0;
       age_word        <= '0;
     end else begin
-      if (pop) begin
-        at_record_start <= pay_last;
+      if (popped) begin
+        at_record_start <= popped_last;
       end
       if (start_early || start_buffer) begin
         header_taken <= 1'b0;
-      end else if (pop && at_record_start) begin
+      end else if (popped && at_record_start) begin
         header_taken <= 1'b1;
         header_time  <= time_now;
       end

@@ -353,13 +353,15 @@ decoded into a binary time register. The count steps once per lane sample
 (62.5 ns, three units of AGE), and a Gray code changes one bit per step, so
 the decoded time is never off by more than one step. At the clk_lc edge
 where the record's header word is taken at the ``pay`` port, the time is
-captured, and the AGE word is
+captured one cycle later (the pop is registered, so that ``pay_ready``
+reaches only the queue and one flop), and the AGE word is
 
-  AGE = 3 x (time - timestamp) + 6, saturating at 2^32 - 1.
+  AGE = 3 x (time - timestamp) + 5, saturating at 2^32 - 1.
 
 The constant holds the delay of the time through its synchronizer and
-register (three to four clk_lc cycles), half a lane sample for the rounding
-of the count, and the output merge's fixed cycle from taking a header word
+registers (three to four clk_lc cycles, less the cycle of the registered
+pop), half a lane sample for the rounding of the count, and the output
+merge's fixed cycle from taking a header word
 to presenting it (section 6 of the top logic specification). It was set so
 that the error in the record bench of section 8 is centred. The AGE word is
 pushed only after the header has been taken, which costs about four idle
@@ -467,7 +469,7 @@ three early records into a stalled  5        -2 to 1          pass, the
 port                                                          third dropped
 early record with a full record     4        -2 to 1          pass, order
 started and one waiting                                       F E F F
-400 random packets, 70% ready,      522      -2 to 1          pass
+400 random packets, 70% ready,      533      -2 to 1          pass
 clk_lc slow
 ``lc_out_ready`` at 0 for 5 ms,     5        -2 to 1          pass
 clk_lc slow
