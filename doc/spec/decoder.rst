@@ -596,3 +596,21 @@ above were taken. With only the clock constraint, the demodulator alone went
 from 3,220 to 3,339 cells and from 421 to 445 registers, with its clock met.
 Synthesis of the whole lane with the flow's settings gave 27,666 cells
 (4,873 registers) against 27,597 before, and the clock met by the estimate.
+
+The early records, ABORTED and the record output with its AGE word were
+added after that. The project's synthesis of each level, with the flow's
+settings, gave the figures in the following table. Spare time is the
+synthesis estimate of the layout, and the longest lane path stayed in the
+lane front's CORDIC.
+
+============= ========================== ========================== ==============
+Level         Cells (registers) before   Cells (registers) after    Spare time (ns)
+============= ========================== ========================== ==============
+``bbrx_lane`` 27,666 (4,873)             29,630 (5,409)             0.18, 0.24
+``bbrx_top``  19,967 (3,567)             19,998 (3,571)             0.19, 0.14
+============= ========================== ========================== ==============
+
+The lane's area went from 692,355 to 731,928 um2 (5.7%). Most of the added
+registers are the record output's: the Gray copy of the sample count and its
+two synchronizer stages (96), the held early words and their clk_lc copies
+(160), the header time and AGE word (64) and the two-slot queue.
