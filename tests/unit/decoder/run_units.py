@@ -160,11 +160,14 @@ def trailer_mask():
 
 
 RESET_IN_PACKET = 1 << 31
+ABORT_IN_PACKET = 1 << 30
+ABORTED = 1 << 24
 
 
-def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0):
+def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0, abort_after=0):
     bits = np.asarray(gfsk_bits[68:], dtype=np.uint8)
-    record = [link.link_word() | (RESET_IN_PACKET if reset else 0), offset & 0xFFF, bits.size]
+    flags = (RESET_IN_PACKET if reset else 0) | (ABORT_IN_PACKET if abort_after else 0)
+    record = [link.link_word() | flags, (offset & 0xFFF) | (abort_after << 16), bits.size]
     padded = np.concatenate([bits, np.zeros((-bits.size) % 32, dtype=np.uint8)])
     record += [bits_value(chunk) for chunk in padded.reshape(-1, 32)]
     record += [len(samples), SYNC_OFFSET - early] + list(samples)
@@ -258,6 +261,28 @@ def packet_vectors(folder, rng):
     names.append("DH1 cut in the header")
     records.append(packet_record(basic, air.gfsk_bits[:68 + 4 + 15], [], words))
 
+    # A commit taken into force in the payload and in the header
+    item = packet.Packet("DH3", body(60))
+    air = packet.build_air(item, other)
+    kept = item.payload_bytes()[:23]
+    words = [(header_word(other, 11, True, 23, coding.header_data_bits(1, 11, 1, 0, 0)),
+              packet.FULL_MASK), (0, 0)]
+    padded = kept + bytes((-len(kept)) % 4)
+    words += [(int.from_bytes(padded[index:index + 4], "little"), packet.FULL_MASK)
+              for index in range(0, len(padded), 4)]
+    words.append((packet.CRC_PRESENT | ABORTED, trailer_mask()))
+    names.append("DH3 aborted in the payload")
+    records.append(packet_record(other, air.gfsk_bits, [], words, abort_after=4 + 54 + 8 * 23 + 5))
+
+    item = packet.Packet("DH1", body(20))
+    air = packet.build_air(item, basic)
+    partial = coding.header_data_bits(1, 4, 1, 0, 0)
+    partial[5:] = 0
+    words = [(header_word(basic, 4, False, 0, partial), packet.FULL_MASK), (0, 0),
+             (ABORTED, trailer_mask())]
+    names.append("DH1 aborted in the header")
+    records.append(packet_record(basic, air.gfsk_bits, [], words, abort_after=4 + 15))
+
     # Enhanced data rate
     modelled("2-DH1", enhanced, packet.Packet("2-DH1", body(54)), use_samples=True)
     modelled("3-DH1", enhanced, packet.Packet("3-DH1", body(83)), use_samples=True)
@@ -320,9 +345,12 @@ def lane_vectors(folder, rng):
              packet.Packet("3-DH3", bytes(rng.integers(0, 256, 300, dtype=np.uint8)))]
     transmissions = []
     expected = [len(items)]
+    header_ends = []
     start = 60.0e-6
     for item in items:
         air = packet.build_air(item, link)
+        # access code with trailer (72 bits) and header (54 bits), 1 us each
+        header_ends.append(int(round((start + 126.0e-6) * radio.SAMPLE_RATE / 2.0)))
         transmissions.append(radio.Transmission(air.gfsk_bits, air.dpsk_steps, start, 0.0,
                                                 LANE_LEVEL_DBFS, LANE_CARRIER_HZ,
                                                 float(rng.uniform(0.0, 2.0 * math.pi))))
@@ -348,6 +376,7 @@ def lane_vectors(folder, rng):
     write_hex(folder / "lane_settings.hex",
               [link.link_word(), sync_word & 0xFFFFFFFF, sync_word >> 32, len(i_values)], 32)
     write_hex(folder / "lane_expected.hex", expected, 32)
+    write_hex(folder / "lane_header_end.hex", header_ends, 32)
     return [item.kind for item in items]
 
 
