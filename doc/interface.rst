@@ -56,8 +56,14 @@ therefore captured one clk_adc period after it was launched. The divider
 keeps running after reset is released and ignores the strobe until the next
 reset. A reset must contain at least one strobe (section 8).
 
-``rf_gain`` is updated on clk_adc. Its meaning (dB per step) belongs to the
-radio. A larger code means more gain.
+``rf_gain`` is updated on clk_adc. Each step of the code is a factor of
+2^(1/4) in amplitude (1.505 dB), and a larger code means more gain. The
+radio must apply a new word to the ADC samples from the eighth clk_adc edge
+after the edge at which the word changed, so the sample that BBRX captures
+at that eighth edge is the first one at the new gain. The lanes undo the
+radio's gain relative to code 32 with this step size and this latency, and
+a radio that differs in either leaves a level error or a transient in every
+lane (see section 2).
 
 1.2 Valid/ready streams
 -----------------------
@@ -83,6 +89,7 @@ rst_rf_n       in    1        raw family reset, synchronized inside the lane
 rst_lc_n       in    1        raw link controller reset, synchronized inside the lane
 smp_i, smp_q   in    12       channelized sample, two's complement, on clk_lane
 smp_valid      in    1        sample valid, high at one clk_lane edge in every four
+smp_gain       in    6        ``rf_gain`` code in force for the sample, on clk_lane
 cfg_valid      in    1        configuration word valid, on clk_lc
 cfg_ready      out   1        configuration word accepted
 cfg_addr       in    3        lane register address (section 5.1)
@@ -97,6 +104,13 @@ scan_en        in    1        as at the top
 scan_in        in    2        chain 0 on the clk_lane tree, chain 1 on the clk_lc tree
 scan_out       out   2        chain outputs
 ============== ===== ======== ===========================================================
+
+``smp_gain`` is valid with ``smp_valid``. It is the ``rf_gain`` code in force
+for the ADC sample at the centre of the sample's channelizer response, so a
+gain step reaches the lane at the first sample whose response is centred at
+or after the first ADC sample at the new gain. The lane scales each sample
+by 2^((32 - smp_gain) / 4) before its history and discriminator see it, and
+its gain loop and LANE_GAIN are therefore independent of ``rf_gain``.
 
 The ``cfg`` port carries one committed set as a burst of words in address
 order, the last one marked with ``cfg_last``. ``cfg_ready`` is 0 in the

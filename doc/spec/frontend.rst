@@ -29,6 +29,7 @@ Half-band decimator                 11 taps, 7 non-zero           at least 77 dB
 Passband flatness                   within 0.001 dB to 2 MHz      from the taps
 Gain, ADC to channelizer output     +6.02 dB in LSBs              a full-scale ADC tone leaves at -6.02 dBFS
 Channelizer output to lane input    3 clk_rf cycles               every lane and every crossbar setting
+Gain code, ``rf_gain`` to lane      76 + 2c or 80 + 2c clk_rf     context c, section 6.4
 First valid output after reset      58 to 65 clk_rf cycles        eight frame boundaries
 =================================== ============================= ===========================================
 
@@ -64,14 +65,19 @@ bbrx_dc_remove       ``rst_n``                               in    1       famil
 bbrx_dc_remove       ``dc_shift``                            in    4       DC_SHIFT
 bbrx_dc_remove       ``sample_i``, ``sample_q``              in    10      captured sample
 bbrx_dc_remove       ``out_i``, ``out_q``                    out   12      DC-removed sample, registered
+bbrx_dc_remove       ``sample_gain``                         in    6       gain code of the input sample
+bbrx_dc_remove       ``out_gain``                            out   6       gain code of the output sample
 bbrx_iq_correct      ``iq_gain``, ``iq_phase``               in    16      G and P of IQ_CORR
 bbrx_iq_correct      ``sample_i``, ``sample_q``              in    12      DC-removed sample
 bbrx_iq_correct      ``out_i``, ``out_q``                    out   12      corrected sample, registered
+bbrx_iq_correct      ``sample_gain``                         in    6       gain code of the input sample
+bbrx_iq_correct      ``out_gain``                            out   6       gain code of the output sample
 bbrx_agc             ``rst_n``                               in    1       family reset, synchronized
 bbrx_agc             ``sample_i``, ``sample_q``              in    12      DC-removed sample
 bbrx_agc             ``agc_window``, ``agc_target``          in    4, 8    AGC_WINDOW, AGC_TARGET
 bbrx_agc             ``agc_enable``, ``agc_manual``          in    1, 6    AGC_ENABLE, AGC_MANUAL
 bbrx_agc             ``rf_gain``                             out   6       radio gain word, registered
+bbrx_agc             ``captured_gain``                       out   6       code in force for the captured sample
 ==================== ======================================= ===== ======= ==========================================
 
 Every clk_adc unit also has the clock port ``clk_adc``. The ports of the
@@ -82,15 +88,19 @@ clk_rf units are given in the following table. Both also have ``clk_rf``,
 Module               Port                                    Dir   Width      Function
 ==================== ======================================= ===== ========== ==========================================
 bbrx_channelizer     ``adc_sample_i``, ``adc_sample_q``      in    12         corrected sample from the clk_adc register
+bbrx_channelizer     ``adc_gain``                            in    6          code of the corrected sample
 bbrx_channelizer     ``tuning_word``                         in    4 x 24     TUNING_WORD of each context, clk_rf
 bbrx_channelizer     ``out_context``                         out   2          context in the output register
 bbrx_channelizer     ``out_i``, ``out_q``                    out   12         context sample
 bbrx_channelizer     ``out_valid``                           out   1          output register holds a sample
+bbrx_channelizer     ``out_gain``                            out   6          code at the centre of the output's response
 bbrx_crossbar        ``in_context``, ``in_i``, ``in_q``      in    2, 12      channelizer output register
 bbrx_crossbar        ``in_valid``                            in    1          channelizer output valid
+bbrx_crossbar        ``in_gain``                             in    6          channelizer output code
 bbrx_crossbar        ``xbar_entry``                          in    4 x 2      XBAR_ENTRY of each lane, clk_rf
 bbrx_crossbar        ``smp_i``, ``smp_q``                    out   4 x 12     to each lane's sample port
 bbrx_crossbar        ``smp_valid``                           out   4          to each lane's ``smp_valid``
+bbrx_crossbar        ``smp_gain``                            out   4 x 6      to each lane's ``smp_gain``
 ==================== ======================================= ===== ========== ==========================================
 
 3. ADC Path
@@ -285,7 +295,90 @@ spacing between the last sample of the old context and the first of the
 new one differs from eight cycles. An assertion in each port checks that
 the port changes only at slot edges.
 
-6. Gain and Number Formats
+6. Gain Code Path
+=================
+
+Every lane sample carries the ``rf_gain`` code in force for the ADC sample
+at the centre of its half-band response, so that the lane can undo each
+radio gain step (BBRX Interface Description, sections 1.1 and 2). The code
+travels beside the data in registers of its own and is never taken from
+``rf_gain`` further down the path. With AGC_ENABLE at 0 a new AGC_MANUAL
+takes the same path.
+
+6.1 Radio and ADC path
+----------------------
+
+The AGC keeps a delay line of eight clk_adc registers behind ``rf_gain``,
+set to 32 by reset like the gain word. Its last register, ``captured_gain``,
+is the code in force for the sample in the capture register, because the
+radio applies a new word from the eighth clk_adc edge after the word
+changed. DC removal and I/Q correction each carry the code in one register
+beside the sample. The corrected sample that is first at the new gain and
+its code are therefore registered together ten clk_adc edges (40 clk_rf
+cycles) after the edge at which ``rf_gain`` changed.
+
+6.2 Channelizer
+---------------
+
+The half-band output of pair p is centred on the even sample of pair p-2
+(section 4.5), and the four contexts mix the same ADC samples, so one code
+per pair serves every context. The even sample's code is taken with the
+even sample and passes through three more registers, all of them loaded
+once per frame at the edge to frame cycle 1. The output code register
+loads from the last of them at the same edge and holds the code for the
+four output slots of the frame. The registers are listed in the following
+table, for the pair p whose even sample is registered at the edge to frame
+cycle 1 of frame F.
+
+=============================== ==================== =============================
+Register                        Loaded at            Holds the code of
+=============================== ==================== =============================
+Even sample code                F, frame cycle 1     even sample of pair p
+Centre delay 1 to 3             F+1 to F+3           even sample of pair p
+Output code (``out_gain``)      F+4, frame cycle 1   even sample of pair p
+Output slots of that frame      F+4, cycles 1 to 7   pair p+2, centred on pair p
+=============================== ==================== =============================
+
+The outputs leave 33 + 2c clk_rf cycles after their centre sample was
+registered, which is the same delay as that of the code.
+
+6.3 Crossbar
+------------
+
+Stage 1 carries the code in the common bus register, and each port loads it
+with its slot, so ``smp_gain`` changes only together with ``smp_i`` and
+``smp_q`` and keeps the three-cycle latency of section 5. The code of a
+slot does not depend on the context or on the lane's crossbar entry.
+
+6.4 Latency
+-----------
+
+The latency from a change of ``rf_gain`` to the first lane sample that
+carries the new code is given in the following table for context c. It
+depends on whether the first ADC sample at the new gain is even or odd,
+which is fixed by the frame cycle at which ``rf_gain`` changed. A change in
+frame cycle 0 puts the first new sample at an even position, which is a
+filter centre. After a change in frame cycle 4 the first new sample is
+odd, and the first centre at or after it is the next even sample.
+
+=========================== =========================== =========================== ===========================
+Change of ``rf_gain``       Radio and ADC path          Channelizer output          Lane input register
+=========================== =========================== =========================== ===========================
+edge to frame cycle 0       10 clk_adc (40 clk_rf)      73 + 2c clk_rf              76 + 2c clk_rf
+edge to frame cycle 4       10 clk_adc (40 clk_rf)      77 + 2c clk_rf              80 + 2c clk_rf
+=========================== =========================== =========================== ===========================
+
+The half-band filter spans 11 ADC samples, so five consecutive outputs of a
+context mix samples at both gains. With the first new sample even, the code
+changes at the third of them, and with it odd, at the fourth. Every output
+before them carries the old code and only old-gain samples, and every
+output after them the new code and only new-gain samples.
+
+After reset the delay line holds 32 and the channelizer's code registers
+fill during the eight frames before ``out_valid`` rises, so every valid
+output carries a defined code.
+
+7. Gain and Number Formats
 ==========================
 
 The number formats along the path are given in the following table. One
@@ -308,7 +401,7 @@ The gain from the corrected sample to the channelizer output is
 full-scale ADC tone (amplitude 512 LSB) leaves the channelizer with an
 amplitude of 1023 (-6.02 dBFS) and cannot overflow.
 
-7. Timing and Size
+8. Timing and Size
 ==================
 
 Each unit was synthesized alone at the slow corner (1.08 V, 125 C) with a
@@ -342,7 +435,7 @@ the strip from the northeast corner to the lane furthest west. Their logic
 takes about 1.2 ns, so nearly the whole clk_rf period is left to wires and
 buffers.
 
-8. Verification
+9. Verification
 ===============
 
 The unit benches in ``tests/unit/frontend`` run in Verilator and are

@@ -45,6 +45,7 @@ test_mode        in    1      test enable of the correlator's clock gate
 sample_i         in    12     in-phase sample, two's complement
 sample_q         in    12     quadrature sample, two's complement
 sample_valid     in    1      one cycle in every four (16 MS/s)
+sample_gain      in    6      ``rf_gain`` code of the sample, from ``smp_gain``
 lane_enable      in    1      1 lets the correlator search and keeps its clock running
 sync_word        in    64     sync word, bit 0 is the first sync bit on air
 corr_threshold   in    7      sync bits that must match for a detection, 0 to 64
@@ -103,37 +104,84 @@ Taps   Pass ripple  Stop band from  Stop attenuation At 1 MHz
 4. Lane Gain
 ============
 
+4.1 Stage code
+--------------
+
 The lane gain scales the filter output so that the 8-bit history sits near
--12 dBFS whatever level the lane receives. The gain in force is
+-12 dBFS whatever level the lane receives, and it undoes the radio's gain
+steps. It applies the stage code
 
-  gain = (8 + code[2:0]) x 2^code[6:3] / 2^11
+  stage = clamp(code + 2 x (32 - rf), 0, 127)
 
-for a gain code from 0 (-48 dB) to 127 (+48 dB), about 0.75 dB per step.
-``gain_code[7]`` is always 0. After reset the code is 64 (0 dB).
+where ``code`` is the loop's gain code and ``rf`` is the sample's
+``rf_gain`` code (section 4.2). Two stage steps are one ``rf_gain`` step,
+so for a held gain code the product of the radio's gain and the stage's
+gain stays constant. The gain in force is
+
+  gain = (8 + stage[2:0]) x 2^stage[6:3] / 2^11
+
+from -48 dB at stage 0 to +47.6 dB at stage 127, about 0.75 dB per step.
+A step of 16 in ``rf`` moves the stage by 32 codes, four octaves, and is
+undone exactly. Other steps are undone within 0.51 dB, the largest
+difference between the mantissa and 2^(stage[2:0]/8).
+
+The gain code ranges from 0 to 189 and is the stage code that applies at
+``rf`` = 32. After reset it is 64 (0 dB at ``rf`` = 32). A packet at L dBFS
+at the ADC while ``rf_gain`` is g settles at a gain code of about
+32 - 1.329 L + 2 (g - 32), and this is what ``gain_code`` and LANE_GAIN in
+the trailer report. The code cannot go below 0, so with ``rf`` under 32
+the stage cannot go below 2 x (32 - ``rf``). At ``rf`` = 0 that is stage 64
+(0 dB), which leaves a channel at -20 dBFS at the ADC 4 dB over the
+history target and clear of clipping.
 
 The gained sample goes out twice, both rounded half up and saturated:
 
 * to the discriminator as 12 bits (the product divided by 2^11),
 * to the history as 8 bits (the product divided by 2^15).
 
-The level loop sums ``|I| + |Q|`` of the 12-bit output over blocks of 64 samples.
+4.2 Alignment with the filter
+-----------------------------
+
+``smp_gain`` is registered at the lane port with the sample. The lane front
+carries it beside the filter's delay line in a line of CHANNEL_TAPS/2 + 1
+registers, and the filter output whose newest input is sample k is gained
+with the ``rf`` code of sample k - CHANNEL_TAPS/2, the older of its two
+centre taps. The stage therefore changes at the first output whose centre
+lies at or after the first sample with the new code. The line is set to 32
+by reset.
+
+A step disturbs only the history samples whose filter window holds one of
+the five channelizer outputs that mix both gains (Front End, Channelizer
+and Crossbar, section 6.4), at most CHANNEL_TAPS/2 + 3 history samples (19
+at 32 taps, 2.4 symbols). The history samples before and after them stay
+at one level, within 0.51 dB, and exactly for a step of 16.
+
+4.3 Level loop
+--------------
+
+The level loop sums ``|I| + |Q|`` of the 12-bit output over blocks of 64
+samples, so it measures the signal with the radio's steps already undone.
 At the end of each block it takes the base-2 logarithm of the sum in eighth
 octaves (the position of the leading one and the three bits after it) and
-adds the difference from the target, 122, to the code, clamped to 0 to 127.
-The target is the block sum of a constant envelope of 512 at 12 bits, which is
-32 at 8 bits (-12 dBFS). A signal change is therefore corrected within two
-blocks (16 symbols), with at most one step of error.
+adds the difference from the target, 122, to the stage code of the latest
+sample. The result is clamped to 0 to 127, and the new gain code is that
+stage code less 2 x (32 - ``rf``), not below 0. Working on the stage code
+keeps the gain code from running on while the stage is clamped. The target
+is the block sum of a constant envelope of 512 at 12 bits, which is 32 at 8
+bits (-12 dBFS). A signal change is therefore corrected within two blocks
+(16 symbols), with at most one step of error.
 
 A strong signal that arrives at a high gain is clipped, and the block sum then
 understates how far the level is over. The loop therefore also sums every
 group of eight samples (one symbol). When such a sum reaches 20,864, four
-times its target (12 dB over), the code drops by 16 steps (12 dB) at once and
-a new block starts. A signal 48 dB over the target is thus brought within
-12 dB in four symbols, before the sync word.
+times its target (12 dB over), the stage code drops by 16 steps (12 dB), not
+below 0, at once and a new block starts. A signal 48 dB over the target is
+thus brought within 12 dB in four symbols, before the sync word.
 
 While ``hold_gain`` is 1, and from the correlator's detection until it
-resumes its search, the code is frozen and the block sum is cleared, so the
-first block after the hold is a whole one.
+resumes its search, the gain code is frozen and the block sum is cleared,
+so the first block after the hold is a whole one. The stage still follows
+``rf`` during the hold.
 
 5. Phase and Discriminator
 ==========================
