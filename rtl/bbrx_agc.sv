@@ -13,7 +13,8 @@ module bbrx_agc (
   input  logic        agc_enable,
   input  logic [5:0]  agc_manual,
 
-  output logic [5:0]  rf_gain
+  output logic [5:0]  rf_gain,
+  output logic [5:0]  radio_gain
 );
 
   // ==========================================================================
@@ -101,5 +102,26 @@ module bbrx_agc (
       end
     end
   end
+
+  // ==========================================================================
+  // Radio latency
+  // ==========================================================================
+
+  // The radio applies a new word from the eighth clk_adc edge after it
+  // changed, so the last stage holds the code of the sample in the capture
+  // register. Reset fills the line with the word's own reset value.
+  localparam int RADIO_LATENCY = 8;
+
+  logic [RADIO_LATENCY-1:0][5:0] radio_line;
+
+  always_ff @(posedge clk_adc or negedge rst_n) begin
+    if (!rst_n) begin
+      radio_line <= {RADIO_LATENCY{6'd32}};
+    end else begin
+      radio_line <= {radio_line[RADIO_LATENCY-2:0], rf_gain};
+    end
+  end
+
+  assign radio_gain = radio_line[RADIO_LATENCY-1];
 
 endmodule

@@ -8,12 +8,14 @@ module bbrx_channelizer (
   input  logic [2:0]       frame_cycle,
   input  logic [11:0]      adc_sample_i,
   input  logic [11:0]      adc_sample_q,
+  input  logic [5:0]       adc_gain,
   input  logic [3:0][23:0] tuning_word,
 
   output logic [1:0]       out_context,
   output logic [11:0]      out_i,
   output logic [11:0]      out_q,
-  output logic             out_valid
+  output logic             out_valid,
+  output logic [5:0]       out_gain
 );
 
   // ==========================================================================
@@ -144,6 +146,24 @@ module bbrx_channelizer (
   always_ff @(posedge clk_rf) begin
     out_i <= filtered_i;
     out_q <= filtered_q;
+  end
+
+  // ==========================================================================
+  // Gain code at the filter centre
+  // ==========================================================================
+
+  // The half-band output of a pair is centred on the even sample two pairs
+  // back, and every context mixes the same samples, so one code per pair is
+  // carried. The even sample's code moves one register per frame, and the
+  // output code loads at the edge to frame cycle 1, ahead of the context 0
+  // slot, holding the code of the pair two back from the one in the slots.
+  logic [3:0][5:0] centre_line;
+
+  always_ff @(posedge clk_rf) begin
+    if (frame_cycle == 3'd0) begin
+      centre_line <= {centre_line[2:0], adc_gain};
+      out_gain    <= centre_line[3];
+    end
   end
 
 endmodule

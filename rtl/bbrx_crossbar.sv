@@ -10,11 +10,13 @@ module bbrx_crossbar (
   input  logic [11:0]      in_i,
   input  logic [11:0]      in_q,
   input  logic             in_valid,
+  input  logic [5:0]       in_gain,
   input  logic [3:0][1:0]  xbar_entry,
 
   output logic [3:0][11:0] smp_i,
   output logic [3:0][11:0] smp_q,
-  output logic [3:0]       smp_valid
+  output logic [3:0]       smp_valid,
+  output logic [3:0][5:0]  smp_gain
 );
 
   // ==========================================================================
@@ -25,6 +27,7 @@ module bbrx_crossbar (
   logic        bus_valid;
   logic [11:0] bus_i;
   logic [11:0] bus_q;
+  logic [5:0]  bus_gain;
 
   always_ff @(posedge clk_rf or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,8 +40,9 @@ module bbrx_crossbar (
   end
 
   always_ff @(posedge clk_rf) begin
-    bus_i <= in_i;
-    bus_q <= in_q;
+    bus_i    <= in_i;
+    bus_q    <= in_q;
+    bus_gain <= in_gain;
   end
 
   // ==========================================================================
@@ -63,11 +67,13 @@ module bbrx_crossbar (
       .bus_context (bus_context),
       .bus_i       (bus_i),
       .bus_q       (bus_q),
+      .bus_gain    (bus_gain),
       .bus_valid   (bus_valid),
       .entry       (xbar_entry[lane]),
       .smp_i       (smp_i[lane]),
       .smp_q       (smp_q[lane]),
-      .smp_valid   (smp_valid[lane])
+      .smp_valid   (smp_valid[lane]),
+      .smp_gain    (smp_gain[lane])
     );
   end
 

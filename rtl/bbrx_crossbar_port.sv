@@ -10,12 +10,14 @@ module bbrx_crossbar_port (
   input  logic [1:0]  bus_context,
   input  logic [11:0] bus_i,
   input  logic [11:0] bus_q,
+  input  logic [5:0]  bus_gain,
   input  logic        bus_valid,
   input  logic [1:0]  entry,
 
   output logic [11:0] smp_i,
   output logic [11:0] smp_q,
-  output logic        smp_valid
+  output logic        smp_valid,
+  output logic [5:0]  smp_gain
 );
 
   // The entry is sampled once per frame, at the same edge as the context 3
@@ -43,8 +45,9 @@ module bbrx_crossbar_port (
 
   always_ff @(posedge clk_rf) begin
     if (slot_edge && take) begin
-      smp_i <= bus_i;
-      smp_q <= bus_q;
+      smp_i    <= bus_i;
+      smp_q    <= bus_q;
+      smp_gain <= bus_gain;
     end
   end
 
@@ -56,7 +59,7 @@ module bbrx_crossbar_port (
   // held for two clk_rf cycles.
   held_between_slots: assert property (
     @(posedge clk_rf) disable iff (!rst_n)
-    !slot_edge |=> $stable(smp_valid) && $stable(smp_i) && $stable(smp_q)
+    !slot_edge |=> $stable(smp_valid) && $stable(smp_i) && $stable(smp_q) && $stable(smp_gain)
   );
 
 endmodule

@@ -9,8 +9,11 @@ module bbrx_dc_remove (
   input  logic [9:0]  sample_i,
   input  logic [9:0]  sample_q,
 
+  input  logic [5:0]  in_gain,
+
   output logic [11:0] out_i,
-  output logic [11:0] out_q
+  output logic [11:0] out_q,
+  output logic [5:0]  out_gain
 );
 
   // The setting arrives from a clk_rf register and is copied on clk_adc, so
@@ -36,5 +39,9 @@ module bbrx_dc_remove (
     .sample   (sample_q),
     .out      (out_q)
   );
+
+  always_ff @(posedge clk_adc) begin
+    out_gain <= in_gain;
+  end
 
 endmodule

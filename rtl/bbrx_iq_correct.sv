@@ -8,9 +8,11 @@ module bbrx_iq_correct (
   input  logic [15:0] iq_phase,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
+  input  logic [5:0]  in_gain,
 
   output logic [11:0] out_i,
-  output logic [11:0] out_q
+  output logic [11:0] out_q,
+  output logic [5:0]  out_gain
 );
 
   // The settings arrive from clk_rf registers. They are copied on clk_adc so
@@ -30,7 +32,8 @@ module bbrx_iq_correct (
   assign rounded = 15'((sum + 29'sd8192) >>> 14);
 
   always_ff @(posedge clk_adc) begin
-    out_i <= sample_i;
+    out_i    <= sample_i;
+    out_gain <= in_gain;
     if (rounded > 15'sd2047) begin
       out_q <= 12'h7ff;
     end else if (rounded < -15'sd2048) begin

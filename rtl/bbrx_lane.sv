@@ -14,6 +14,7 @@ module bbrx_lane #(
   input  logic [11:0] smp_i,
   input  logic [11:0] smp_q,
   input  logic        smp_valid,
+  input  logic [5:0]  smp_gain,
 
   // configuration write port
   input  logic        cfg_valid,
@@ -84,11 +85,13 @@ module bbrx_lane #(
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic               sample_valid;
+  logic [5:0]         sample_gain;
   logic [31:0]        sample_count;
 
   always_ff @(posedge clk_lane) begin
-    sample_i <= smp_i;
-    sample_q <= smp_q;
+    sample_i    <= smp_i;
+    sample_q    <= smp_q;
+    sample_gain <= smp_gain;
   end
 
   always_ff @(posedge clk_lane or negedge rst_lane_n) begin
@@ -162,6 +165,7 @@ module bbrx_lane #(
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sample_valid   (sample_valid),
+    .sample_gain    (sample_gain),
     .lane_enable    (lane_enable),
     .sync_word      (sync_word),
     .corr_threshold (corr_threshold),

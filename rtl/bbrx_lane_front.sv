@@ -12,6 +12,7 @@ module bbrx_lane_front #(
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
   input  logic               sample_valid,
+  input  logic [5:0]         sample_gain,
 
   // configuration and decoder control
   input  logic               lane_enable,
@@ -55,6 +56,47 @@ module bbrx_lane_front #(
   );
 
   // -------------------------------------------------------------------------
+  // Radio gain code at the filter centre
+  // -------------------------------------------------------------------------
+  // The code moves beside the filter's delay line, and each output takes the
+  // code of the older of its two centre taps, so the compensation changes at
+  // the first output centred on a sample with the new code.
+  localparam int CENTRE_TAP = CHANNEL_TAPS / 2;
+
+  logic [5:0] gain_line [CENTRE_TAP];
+  logic [5:0] filtered_gain;
+  logic       filter_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < CENTRE_TAP; tap++) begin
+        gain_line[tap] <= 6'd32;
+      end
+    end else if (sample_valid) begin
+      gain_line[0] <= sample_gain;
+      for (int tap = 1; tap < CENTRE_TAP; tap++) begin
+        gain_line[tap] <= gain_line[tap-1];
+      end
+    end
+  end
+
+  // The filter computes after every second input sample and holds its
+  // output for eight cycles, so one register per output is enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_phase  <= 1'b0;
+      filtered_gain <= 6'd32;
+    end else begin
+      if (sample_valid) begin
+        filter_phase <= ~filter_phase;
+      end
+      if (sample_valid & filter_phase) begin
+        filtered_gain <= gain_line[CENTRE_TAP-1];
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Lane gain
   // -------------------------------------------------------------------------
   logic signed [11:0] gained_i;
@@ -70,6 +112,7 @@ module bbrx_lane_front #(
     .in_i       (filtered_i),
     .in_q       (filtered_q),
     .in_valid   (filtered_valid),
+    .in_gain    (filtered_gain),
     .hold       (hold_gain | correlator_locked),
     .out_i      (gained_i),
     .out_q      (gained_q),

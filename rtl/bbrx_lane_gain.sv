@@ -7,6 +7,7 @@ module bbrx_lane_gain (
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   input  logic               in_valid,
+  input  logic [5:0]         in_gain,
   input  logic               hold,
   output logic signed [11:0] out_i,
   output logic signed [11:0] out_q,
@@ -21,17 +22,38 @@ module bbrx_lane_gain (
   // -------------------------------------------------------------------------
   // Loop settings
   // -------------------------------------------------------------------------
-  // Gain is (8 + code[2:0]) * 2^code[6:3] / 2^11, from -48 dB at code 0 to
-  // +48 dB at code 127, about 0.75 dB a step.
-  localparam logic [6:0] RESET_CODE  = 7'd64;
-  localparam logic [6:0] MAX_CODE    = 7'd127;
+  // The stage applies code + 2 * (32 - in_gain), clamped to 0 to 127, as
+  // (8 + stage[2:0]) * 2^stage[6:3] / 2^11, from -48 dB to +48 dB. The code
+  // is the stage that applies at radio gain 32, so it goes up to 127 + 62.
+  localparam logic [7:0] RESET_CODE  = 8'd64;
+  localparam logic [6:0] MAX_STAGE   = 7'd127;
+  localparam logic [7:0] RADIO_ZERO  = 8'd32;
   // log2 of 64 * 652 in eighth octaves: the block sum of |I|+|Q| for a
   // constant envelope of 512, which is -12 dBFS at 12 and at 8 bits
   localparam logic [7:0] TARGET_LOG  = 8'd122;
   localparam int         BLOCK_BITS  = 6;
   localparam int         SUM_WIDTH   = 13 + BLOCK_BITS;
 
-  logic [6:0] code;
+  logic [7:0] code;
+
+  function automatic logic [6:0] clamp_stage(input logic signed [9:0] value);
+    if (value < 0) begin
+      return '0;
+    end else if (value > 10'(MAX_STAGE)) begin
+      return MAX_STAGE;
+    end else begin
+      return value[6:0];
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Stage code
+  // -------------------------------------------------------------------------
+  logic signed [9:0] radio_offset;
+  logic [6:0]        stage;
+
+  assign radio_offset = 10'(signed'({1'b0, RADIO_ZERO} - {3'b000, in_gain})) <<< 1;
+  assign stage        = clamp_stage(10'(code) + radio_offset);
 
   // -------------------------------------------------------------------------
   // Mantissa multiply
@@ -39,16 +61,27 @@ module bbrx_lane_gain (
   logic signed [19:0] product_i;
   logic signed [19:0] product_q;
   logic [3:0]         product_shift;
+  logic signed [9:0]  product_offset;
   logic               product_valid;
   logic signed [4:0]  mantissa;
 
-  assign mantissa = {2'b01, code[2:0]};
+  assign mantissa = {2'b01, stage[2:0]};
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       product_i     <= in_i * mantissa;
       product_q     <= in_q * mantissa;
-      product_shift <= code[6:3];
+      product_shift <= stage[6:3];
+    end
+  end
+
+  // The loop works on the stage of the latest sample, so this copy of the
+  // offset is reset with the loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_offset <= '0;
+    end else if (in_valid) begin
+      product_offset <= radio_offset;
     end
   end
 
@@ -146,7 +179,7 @@ module bbrx_lane_gain (
   // strong packet that starts at a high gain is clipped for two blocks or
   // more, which distorts the phase of the preamble and the first sync bits.
   localparam logic [14:0] ATTACK_SUM  = 15'd20864;
-  localparam logic [6:0]  ATTACK_STEP = 7'd16;
+  localparam logic [7:0]  ATTACK_STEP = 8'd16;
 
   logic [14:0] symbol_sum;
   logic [14:0] next_symbol_sum;
@@ -225,26 +258,26 @@ module bbrx_lane_gain (
   // -------------------------------------------------------------------------
   // Gain code update
   // -------------------------------------------------------------------------
+  // The update is made on the stage and taken back to the code, so the code
+  // never runs on while the stage sits at a limit.
+  logic [6:0]        current_stage;
+  logic signed [9:0] level_step;
+  logic [6:0]        next_stage;
   logic signed [9:0] next_code;
 
-  assign next_code = 10'(code) + 10'(TARGET_LOG) - 10'(measured_log);
+  assign current_stage = clamp_stage(10'(code) + product_offset);
+  assign level_step    = attack ? -10'(ATTACK_STEP) : 10'(TARGET_LOG) - 10'(measured_log);
+  assign next_stage    = clamp_stage(10'(current_stage) + level_step);
+  assign next_code     = 10'(next_stage) - product_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code <= RESET_CODE;
-    end else if (attack & ~hold) begin
-      code <= (code > ATTACK_STEP) ? code - ATTACK_STEP : '0;
-    end else if (log_valid & ~hold) begin
-      if (next_code < 0) begin
-        code <= '0;
-      end else if (next_code > 10'(MAX_CODE)) begin
-        code <= MAX_CODE;
-      end else begin
-        code <= next_code[6:0];
-      end
+    end else if ((attack | log_valid) & ~hold) begin
+      code <= (next_code < 0) ? '0 : next_code[7:0];
     end
   end
 
-  assign gain_code = {1'b0, code};
+  assign gain_code = code;
 
 endmodule

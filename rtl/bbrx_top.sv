@@ -120,6 +120,9 @@ module bbrx_top (
   logic [11:0] dc_q;
   logic [11:0] corrected_i;
   logic [11:0] corrected_q;
+  logic [5:0]  captured_gain;
+  logic [5:0]  dc_gain;
+  logic [5:0]  corrected_gain;
 
   bbrx_adc_capture u_adc_capture (
     .clk_adc  (clk_adc),
@@ -135,8 +138,10 @@ module bbrx_top (
     .dc_shift (dc_shift),
     .sample_i (captured_i),
     .sample_q (captured_q),
+    .in_gain  (captured_gain),
     .out_i    (dc_i),
-    .out_q    (dc_q)
+    .out_q    (dc_q),
+    .out_gain (dc_gain)
   );
 
   bbrx_iq_correct u_iq_correct (
@@ -145,8 +150,10 @@ module bbrx_top (
     .iq_phase (iq_phase),
     .sample_i (dc_i),
     .sample_q (dc_q),
+    .in_gain  (dc_gain),
     .out_i    (corrected_i),
-    .out_q    (corrected_q)
+    .out_q    (corrected_q),
+    .out_gain (corrected_gain)
   );
 
   bbrx_agc u_agc (
@@ -158,7 +165,8 @@ module bbrx_top (
     .agc_target (agc_target),
     .agc_enable (agc_enable),
     .agc_manual (agc_manual),
-    .rf_gain    (rf_gain)
+    .rf_gain    (rf_gain),
+    .radio_gain (captured_gain)
   );
 
   // =========================================================================
@@ -169,9 +177,11 @@ module bbrx_top (
   logic [11:0]      channel_i;
   logic [11:0]      channel_q;
   logic             channel_valid;
+  logic [5:0]       channel_gain;
   logic [3:0][11:0] smp_i;
   logic [3:0][11:0] smp_q;
   logic [3:0]       smp_valid;
+  logic [3:0][5:0]  smp_gain;
 
   bbrx_channelizer u_channelizer (
     .clk_rf       (clk_rf_root),
@@ -179,11 +189,13 @@ module bbrx_top (
     .frame_cycle  (frame_cycle),
     .adc_sample_i (corrected_i),
     .adc_sample_q (corrected_q),
+    .adc_gain     (corrected_gain),
     .tuning_word  (tuning_word),
     .out_context  (channel_context),
     .out_i        (channel_i),
     .out_q        (channel_q),
-    .out_valid    (channel_valid)
+    .out_valid    (channel_valid),
+    .out_gain     (channel_gain)
   );
 
   bbrx_crossbar u_crossbar (
@@ -194,10 +206,12 @@ module bbrx_top (
     .in_i        (channel_i),
     .in_q        (channel_q),
     .in_valid    (channel_valid),
+    .in_gain     (channel_gain),
     .xbar_entry  (xbar_entry),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
-    .smp_valid   (smp_valid)
+    .smp_valid   (smp_valid),
+    .smp_gain    (smp_gain)
   );
 
   // =========================================================================
@@ -217,6 +231,7 @@ module bbrx_top (
     .smp_i     (smp_i[0]),
     .smp_q     (smp_q[0]),
     .smp_valid (smp_valid[0]),
+    .smp_gain  (smp_gain[0]),
     .cfg_valid (cfg_valid[0]),
     .cfg_ready (cfg_ready[0]),
     .cfg_addr  (cfg_addr[0]),
@@ -240,6 +255,7 @@ module bbrx_top (
     .smp_i     (smp_i[1]),
     .smp_q     (smp_q[1]),
     .smp_valid (smp_valid[1]),
+    .smp_gain  (smp_gain[1]),
     .cfg_valid (cfg_valid[1]),
     .cfg_ready (cfg_ready[1]),
     .cfg_addr  (cfg_addr[1]),
@@ -263,6 +279,7 @@ module bbrx_top (
     .smp_i     (smp_i[2]),
     .smp_q     (smp_q[2]),
     .smp_valid (smp_valid[2]),
+    .smp_gain  (smp_gain[2]),
     .cfg_valid (cfg_valid[2]),
     .cfg_ready (cfg_ready[2]),
     .cfg_addr  (cfg_addr[2]),
@@ -286,6 +303,7 @@ module bbrx_top (
     .smp_i     (smp_i[3]),
     .smp_q     (smp_q[3]),
     .smp_valid (smp_valid[3]),
+    .smp_gain  (smp_gain[3]),
     .cfg_valid (cfg_valid[3]),
     .cfg_ready (cfg_ready[3]),
     .cfg_addr  (cfg_addr[3]),
