@@ -62,7 +62,7 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set sample_ports [get_ports {smp_i[*] smp_q[*] smp_valid}]
+set sample_ports [get_ports {smp_i[*] smp_q[*] smp_valid smp_gain[*]}]
 set lane_clock [at_mean_arrival clk_lane]
 set_input_delay {*}$lane_clock -max 9.8125 $sample_ports
 set_input_delay {*}$lane_clock -min 7.4    $sample_ports

@@ -70,7 +70,7 @@ set_output_delay {*}$scan_clock -min 0.0  [get_ports {scan_out[*]}]
 # Data ports get the scan budgets too, so that every port register stays
 # constrained while the chains shift.
 
-set data_inputs [get_ports {smp_i[*] smp_q[*] smp_valid cfg_valid cfg_addr[*] cfg_data[*] cfg_last pay_ready}]
+set data_inputs [get_ports {smp_i[*] smp_q[*] smp_valid smp_gain[*] cfg_valid cfg_addr[*] cfg_data[*] cfg_last pay_ready}]
 set data_outputs [get_ports {cfg_ready pay_valid pay_data[*] pay_last}]
 set_input_delay  {*}$scan_clock -max 16.0 $data_inputs
 set_input_delay  {*}$scan_clock -min 1.0  $data_inputs

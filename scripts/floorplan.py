@@ -212,6 +212,7 @@ def plan_lane(args):
         + ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]", "scan_en", "test_mode"]
         + ["rst_rf_n", "clk_lane", "smp_valid"]
         + ["smp_i[%d]" % bit for bit in range(12)] + ["smp_q[%d]" % bit for bit in range(12)]
+        + ["smp_gain[%d]" % bit for bit in range(6)]
     )
     pins = spread_pins(pin_order, "N", LANE_MARGIN[0] + 10, width - LANE_MARGIN[0] - 10, height, "Metal4")
 
