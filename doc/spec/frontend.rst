@@ -65,19 +65,19 @@ bbrx_dc_remove       ``rst_n``                               in    1       famil
 bbrx_dc_remove       ``dc_shift``                            in    4       DC_SHIFT
 bbrx_dc_remove       ``sample_i``, ``sample_q``              in    10      captured sample
 bbrx_dc_remove       ``out_i``, ``out_q``                    out   12      DC-removed sample, registered
-bbrx_dc_remove       ``sample_gain``                         in    6       gain code of the input sample
+bbrx_dc_remove       ``in_gain``                             in    6       gain code of the input sample
 bbrx_dc_remove       ``out_gain``                            out   6       gain code of the output sample
 bbrx_iq_correct      ``iq_gain``, ``iq_phase``               in    16      G and P of IQ_CORR
 bbrx_iq_correct      ``sample_i``, ``sample_q``              in    12      DC-removed sample
 bbrx_iq_correct      ``out_i``, ``out_q``                    out   12      corrected sample, registered
-bbrx_iq_correct      ``sample_gain``                         in    6       gain code of the input sample
+bbrx_iq_correct      ``in_gain``                             in    6       gain code of the input sample
 bbrx_iq_correct      ``out_gain``                            out   6       gain code of the output sample
 bbrx_agc             ``rst_n``                               in    1       family reset, synchronized
 bbrx_agc             ``sample_i``, ``sample_q``              in    12      DC-removed sample
 bbrx_agc             ``agc_window``, ``agc_target``          in    4, 8    AGC_WINDOW, AGC_TARGET
 bbrx_agc             ``agc_enable``, ``agc_manual``          in    1, 6    AGC_ENABLE, AGC_MANUAL
 bbrx_agc             ``rf_gain``                             out   6       radio gain word, registered
-bbrx_agc             ``captured_gain``                       out   6       code in force for the captured sample
+bbrx_agc             ``radio_gain``                          out   6       code in force for the captured sample
 ==================== ======================================= ===== ======= ==========================================
 
 Every clk_adc unit also has the clock port ``clk_adc``. The ports of the
@@ -309,7 +309,7 @@ takes the same path.
 ----------------------
 
 The AGC keeps a delay line of eight clk_adc registers behind ``rf_gain``,
-set to 32 by reset like the gain word. Its last register, ``captured_gain``,
+set to 32 by reset like the gain word. Its last register, ``radio_gain``,
 is the code in force for the sample in the capture register, because the
 radio applies a new word from the eighth clk_adc edge after the word
 changed. DC removal and I/Q correction each carry the code in one register

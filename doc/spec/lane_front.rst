@@ -143,7 +143,7 @@ The gained sample goes out twice, both rounded half up and saturated:
 -----------------------------
 
 ``smp_gain`` is registered at the lane port with the sample. The lane front
-carries it beside the filter's delay line in a line of CHANNEL_TAPS/2 + 1
+carries it beside the filter's delay line in a line of CHANNEL_TAPS/2
 registers, and the filter output whose newest input is sample k is gained
 with the ``rf`` code of sample k - CHANNEL_TAPS/2, the older of its two
 centre taps. The stage therefore changes at the first output whose centre
