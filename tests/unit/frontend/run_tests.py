@@ -5,6 +5,7 @@
 """Build the unit benches with Verilator, run them and check the results."""
 
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -16,7 +17,8 @@ import frontend_model as model
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "frontend" / "unit"
-RTL = ROOT / "rtl"
+# another RTL folder can be named to see the checks fail on a broken copy
+RTL = pathlib.Path(os.environ.get("FRONTEND_RTL", ROOT / "rtl"))
 
 BENCHES = {
     "tb_channelizer": ["bbrx_channelizer.sv", "bbrx_nco.sv", "bbrx_sincos_table.sv",
@@ -25,6 +27,11 @@ BENCHES = {
     "tb_adc_path": ["bbrx_adc_capture.sv", "bbrx_dc_remove.sv", "bbrx_dc_remove_rail.sv",
                     "bbrx_iq_correct.sv", "bbrx_agc.sv"],
     "tb_crossbar": ["bbrx_crossbar.sv", "bbrx_crossbar_port.sv"],
+    "tb_gain_path": ["bbrx_adc_capture.sv", "bbrx_dc_remove.sv", "bbrx_dc_remove_rail.sv",
+                     "bbrx_iq_correct.sv", "bbrx_agc.sv", "bbrx_channelizer.sv", "bbrx_nco.sv",
+                     "bbrx_sincos_table.sv", "bbrx_sincos_rom.sv", "bbrx_mixer.sv",
+                     "bbrx_halfband.sv", "bbrx_halfband_rail.sv", "bbrx_crossbar.sv",
+                     "bbrx_crossbar_port.sv"],
 }
 
 SAMPLE_RATE = 32e6
@@ -362,6 +369,141 @@ def check_crossbar(binary, perturb):
     return summary[0]
 
 
+# ==========================================================================
+# Gain code path
+# ==========================================================================
+
+# The bench reads base samples in 1/64 ADC LSB at radio gain 32.
+BASE_SCALE = 64
+GAIN_EDGES = 6000
+QUIET_EDGES = 100
+
+
+def write_words(name, values, digits):
+    path = BUILD / f"{name}.hex"
+    mask = (1 << (4 * digits)) - 1
+    path.write_text("".join(f"{int(value) & mask:0{digits}x}\n" for value in values))
+    return path
+
+
+def gain_path_run(binary, name, envelope, manual, *extra):
+    """Run the bench; return captured samples, channelizer outputs and lane samples."""
+    time = np.arange(len(envelope))
+    angle = 2 * np.pi * 1.0e6 / SAMPLE_RATE * time + 0.7
+    real = np.round(BASE_SCALE * envelope * np.cos(angle)).astype(np.int64)
+    imag = np.round(BASE_SCALE * envelope * np.sin(angle)).astype(np.int64)
+    words = ((real & 0xFFFFF) << 20) | (imag & 0xFFFFF)
+    base = write_words(f"{name}_base", words, 10)
+    schedule = write_words(f"{name}_manual", manual, 2)
+    lines = run(binary, f"+base={base}", f"+manual={schedule}", f"+edges={len(envelope) - 2}", *extra)
+    captured = {}
+    outputs = [[] for _ in range(4)]
+    lanes = [[] for _ in range(4)]
+    for line in lines:
+        fields = line.split()
+        if fields[0] == "CAP":
+            edge, frame_cycle, gain, value_i, value_q = (int(value) for value in fields[1:])
+            captured[edge] = (frame_cycle, gain, value_i, value_q)
+        elif fields[0] == "OUT":
+            _, _, context, value_i, value_q, gain = (int(value) for value in fields[1:])
+            outputs[context].append((value_i, value_q, gain))
+        elif fields[0] == "SMP":
+            _, lane, value_i, value_q, gain = (int(value) for value in fields[1:])
+            lanes[lane].append((value_i, value_q, gain))
+    return captured, outputs, lanes
+
+
+def check_gain_alignment(captured, outputs, lanes, perturb):
+    """Every output's code must be the radio gain of the sample at its filter centre."""
+    # The base signal is zero at first, so the model starts from the first even sample.
+    first = min(edge for edge, row in captured.items() if row[0] == 0)
+    last = max(captured)
+    edges = np.arange(first, last + 1)
+    sample_i = np.array([captured[edge][2] for edge in edges])
+    sample_q = np.array([captured[edge][3] for edge in edges])
+    applied = np.array([captured[edge][1] for edge in edges])
+    dc_i = model.dc_remove(sample_i, 8)
+    dc_q = model.dc_remove(sample_q, 8)
+    corrected_i, corrected_q = model.iq_correct(dc_i, dc_q, 16384, 0)
+    reference = model.channelize(corrected_i, corrected_q, [0, 0, 0, 0], 0)
+    rtl = [np.array([complex(real, imag) for real, imag, _ in values]) for values in outputs]
+    found = align(rtl, lambda first_pair: reference, [0], range(0, 200))
+    if found is None:
+        raise Failure("channelizer output differs from the model, so no output can be placed")
+    _, start = found
+
+    # The centre tap of pair k meets the even sample of pair k - 2.
+    centre_offset = -4 if not perturb else -2
+    changes = np.nonzero(np.diff(applied))[0] + 1
+    wrong = 0
+    compared = 0
+    levels = []
+    for context in range(4):
+        codes = np.array([gain for _, _, gain in outputs[context]])
+        pairs = start + np.arange(len(codes))
+        centre = 2 * pairs + centre_offset
+        usable = (centre >= 0) & (centre < len(applied)) & (pairs >= 5)
+        wrong += np.count_nonzero(codes[usable] != applied[centre[usable]])
+        compared += np.count_nonzero(usable)
+        # Tone level of each stretch between changes, scaled back to gain 32
+        # with the output's own code. Projecting on the tone keeps out the
+        # DC estimate's slow recovery after a step.
+        low = 2 * pairs - 9
+        high = 2 * pairs + 1
+        onset = QUIET_EDGES + 300 - first
+        compensated = rtl[context] * 2.0 ** ((32 - codes) / 4)
+        probe = np.exp(-2j * np.pi * 1.0e6 / 16e6 * pairs)
+        bounds = [onset] + list(changes) + [len(applied)]
+        for begin, end in zip(bounds[:-1], bounds[1:]):
+            inside = usable & (low >= begin) & (high < end)
+            if np.count_nonzero(inside) >= 64:
+                levels.append(abs(np.mean(compensated[inside] * probe[inside])))
+    if compared == 0:
+        raise Failure("no output to compare")
+    if wrong:
+        raise Failure(f"{wrong} of {compared} outputs carry a code other than that of their centre sample")
+    spread_db = 20 * np.log10(max(levels) / min(levels))
+    for lane in range(4):
+        count = len(lanes[lane])
+        if count == 0 or lanes[lane] != outputs[lane][:count]:
+            raise Failure(f"lane {lane} samples differ from context {lane} at the channelizer output")
+    parities = {captured[first + change][0] for change in changes}
+    return changes, compared, spread_db, parities
+
+
+def check_gain_code_open(binary, perturb):
+    count = GAIN_EDGES
+    envelope = np.full(count, 120.0)
+    envelope[:QUIET_EDGES] = 0.0
+    manual = np.full(count, 32)
+    # Steps of -8, +16, -16, +8 and single steps, at both frame phases
+    for edge, value in ((800, 24), (1601, 40), (2400, 24), (3201, 32), (4000, 33), (4401, 31), (4800, 32)):
+        manual[edge:] = value
+    captured, outputs, lanes = gain_path_run(binary, "gain_open", envelope, manual)
+    changes, compared, spread_db, parities = check_gain_alignment(captured, outputs, lanes, perturb)
+    if len(changes) != 7 or parities != {0, 4}:
+        raise Failure(f"{len(changes)} gain changes at frame cycles {sorted(parities)}, expected 7 at 0 and 4")
+    if spread_db > 0.2:
+        raise Failure(f"tone level scaled back by the codes spreads {spread_db:.2f} dB over the gain steps")
+    return (f"{len(changes)} radio gain changes at frame cycles 0 and 4, {compared} outputs carry the code "
+            f"of their centre sample, tone level scaled back by the codes within {spread_db:.2f} dB")
+
+
+def check_gain_code_closed(binary, perturb):
+    count = GAIN_EDGES
+    envelope = np.concatenate([np.zeros(QUIET_EDGES), np.full(1900, 12.0), np.full(2000, 250.0),
+                               np.full(count - QUIET_EDGES - 3900, 12.0)])
+    manual = np.full(count, 32)
+    captured, outputs, lanes = gain_path_run(binary, "gain_closed", envelope, manual,
+                                             "+agc_enable=1", "+agc_window=4", "+agc_target=64")
+    changes, compared, _, _ = check_gain_alignment(captured, outputs, lanes, perturb)
+    gains = [row[1] for row in captured.values()]
+    if len(changes) < 20:
+        raise Failure(f"only {len(changes)} gain changes in the closed loop")
+    return (f"{len(changes)} radio gain changes from {min(gains)} to {max(gains)}, {compared} outputs "
+            f"carry the code of their centre sample")
+
+
 def check_table_current(binary, perturb):
     generated = BUILD / "bbrx_sincos_rom.sv"
     result = subprocess.run([sys.executable, str(ROOT / "model" / "gen_sincos_table.py"),
@@ -386,6 +528,8 @@ TESTS = [
     ("adc_path_exact", "tb_adc_path", check_adc_path),
     ("agc_steps", "tb_adc_path", check_agc_steps),
     ("crossbar_latency", "tb_crossbar", check_crossbar),
+    ("gain_code_open", "tb_gain_path", check_gain_code_open),
+    ("gain_code_closed", "tb_gain_path", check_gain_code_closed),
 ]
 
 

@@ -24,6 +24,9 @@ module tb_adc_path;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic [5:0]  rf_gain;
+  logic [5:0]  radio_gain;
+  logic [5:0]  dc_gain;
+  logic [5:0]  out_gain;
 
   bbrx_adc_capture u_capture (
     .clk_adc  (clk_adc),
@@ -39,8 +42,10 @@ module tb_adc_path;
     .dc_shift (dc_shift),
     .sample_i (captured_i),
     .sample_q (captured_q),
+    .in_gain  (radio_gain),
     .out_i    (dc_i),
-    .out_q    (dc_q)
+    .out_q    (dc_q),
+    .out_gain (dc_gain)
   );
 
   bbrx_iq_correct u_iq (
@@ -49,8 +54,10 @@ module tb_adc_path;
     .iq_phase (iq_phase),
     .sample_i (dc_i),
     .sample_q (dc_q),
+    .in_gain  (dc_gain),
     .out_i    (out_i),
-    .out_q    (out_q)
+    .out_q    (out_q),
+    .out_gain (out_gain)
   );
 
   bbrx_agc u_agc (
@@ -62,7 +69,8 @@ module tb_adc_path;
     .agc_target (agc_target),
     .agc_enable (agc_enable),
     .agc_manual (agc_manual),
-    .rf_gain    (rf_gain)
+    .rf_gain    (rf_gain),
+    .radio_gain (radio_gain)
   );
 
   // ==========================================================================

@@ -15,6 +15,7 @@ module tb_channelizer;
   logic [11:0]      out_i;
   logic [11:0]      out_q;
   logic             out_valid;
+  logic [5:0]       out_gain;
 
   bbrx_channelizer dut (
     .clk_rf       (clk_rf),
@@ -22,11 +23,13 @@ module tb_channelizer;
     .frame_cycle  (frame_cycle),
     .adc_sample_i (adc_sample_i),
     .adc_sample_q (adc_sample_q),
+    .adc_gain     (6'd32),
     .tuning_word  (tuning_word),
     .out_context  (out_context),
     .out_i        (out_i),
     .out_q        (out_q),
-    .out_valid    (out_valid)
+    .out_valid    (out_valid),
+    .out_gain     (out_gain)
   );
 
   // ==========================================================================

@@ -12,10 +12,12 @@ module tb_crossbar;
   logic [11:0]      in_i = '0;
   logic [11:0]      in_q = '0;
   logic             in_valid = 1'b0;
+  logic [5:0]       in_gain = '0;
   logic [3:0][1:0]  xbar_entry;
   logic [3:0][11:0] smp_i;
   logic [3:0][11:0] smp_q;
   logic [3:0]       smp_valid;
+  logic [3:0][5:0]  smp_gain;
 
   bbrx_crossbar dut (
     .clk_rf      (clk_rf),
@@ -25,10 +27,12 @@ module tb_crossbar;
     .in_i        (in_i),
     .in_q        (in_q),
     .in_valid    (in_valid),
+    .in_gain     (in_gain),
     .xbar_entry  (xbar_entry),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
-    .smp_valid   (smp_valid)
+    .smp_valid   (smp_valid),
+    .smp_gain    (smp_gain)
   );
 
   always #3.90625 clk_rf = ~clk_rf;
@@ -40,22 +44,25 @@ module tb_crossbar;
   // Context c is loaded at the edge after which frame_cycle is 2c+1. The
   // history keeps what the register held after each edge.
   int          edge_count = 0;
-  logic [26:0] history [0:65535];
+  logic [32:0] history [0:65535];
 
   always @(posedge clk_rf) begin
     logic [1:0]  context_next;
     logic [11:0] value_i;
     logic [11:0] value_q;
+    logic [5:0]  value_gain;
     frame_cycle <= frame_cycle + 3'd1;
     edge_count <= edge_count + 1;
     context_next = frame_cycle[2:1];
     value_i = 12'($urandom);
     value_q = 12'($urandom);
+    value_gain = 6'($urandom);
     in_i <= value_i;
     in_q <= value_q;
+    in_gain <= value_gain;
     in_context <= context_next;
     in_valid <= !frame_cycle[0];
-    history[edge_count + 1] <= {!frame_cycle[0], context_next, value_i, value_q};
+    history[edge_count + 1] <= {value_gain, !frame_cycle[0], context_next, value_i, value_q};
   end
 
   // ==========================================================================
@@ -69,8 +76,9 @@ module tb_crossbar;
   int settle_edge = 0;
   int window_count [0:3];
 
+  // Counting starts right after a frame check, so the first window is whole.
   always @(posedge clk_rf) begin
-    if (rst_n && edge_count > 16) begin
+    if (rst_n && edge_count > 18) begin
       if (frame_cycle == 3'd2) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (window_count[lane] != 1) begin
@@ -83,10 +91,11 @@ module tb_crossbar;
       if (frame_cycle[0]) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (smp_valid[lane]) begin
-            logic [26:0] expected;
+            logic [32:0] expected;
             expected = history[edge_count + 1 - latency];
             window_count[lane]++;
-            if (!expected[26] || smp_i[lane] != expected[23:12] || smp_q[lane] != expected[11:0]) begin
+            if (!expected[26] || smp_i[lane] != expected[23:12] || smp_q[lane] != expected[11:0]
+                || smp_gain[lane] != expected[32:27]) begin
               $error("lane %0d captured a sample that left the channelizer %0d edges before", lane, latency);
               errors++;
             end
@@ -107,7 +116,7 @@ module tb_crossbar;
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
-      window_count[lane] = 1;
+      window_count[lane] = 0;
     end
     if ($test$plusargs("break_latency")) begin
       latency = 2;
