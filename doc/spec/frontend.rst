@@ -458,9 +458,18 @@ halfband_response    passband gain -6.02 dB within 0.1 dB and flat to 2 MHz, tap
 adc_path_exact       DC removal, I/Q correction and gain word equal to the model for four settings
 agc_steps            gain steps down and up with the level, AGC_MANUAL holds the gain word
 crossbar_latency     all 256 crossbar settings, changed at random cycles, three-cycle latency to the
-                     lane input register and one sample per lane per frame
+                     lane input register of the sample and its gain code, one sample per lane per frame
+gain_code_open       AGC_MANUAL steps of -8, +16, -16, +8 and single steps, at frame cycles 0 and 4, with
+                     the bench's radio applying each word from the eighth clk_adc edge: every channelizer
+                     output and lane sample equal to the model and carrying the code of the ADC sample
+                     at its filter centre, the tone level scaled back by the codes within 0.2 dB
+gain_code_closed     the AGC in a closed loop with the bench's radio over a 26 dB level step and back:
+                     every output carrying the code of the ADC sample at its filter centre
 ==================== ===================================================================================
 
 ``python3 tests/unit/frontend/run_tests.py`` runs them all, and with
 ``--perturb`` it checks each against a wrong expectation, where every test
-must fail.
+must fail. ``FRONTEND_RTL`` names another RTL folder, so that a broken copy
+can be run. Both gain code tests fail on a copy whose code leaves the
+channelizer one frame early (28 and 148 outputs wrong), and the open-loop
+test on a copy with a radio latency of seven edges (12 outputs wrong).
