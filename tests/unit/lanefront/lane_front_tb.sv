@@ -18,6 +18,7 @@ module lane_front_tb #(
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic               sample_valid;
+  logic [5:0]         sample_gain;
   logic               lane_enable;
   logic [63:0]        sync_word;
   logic [6:0]         corr_threshold;
@@ -42,6 +43,7 @@ module lane_front_tb #(
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sample_valid   (sample_valid),
+    .sample_gain    (sample_gain),
     .lane_enable    (lane_enable),
     .sync_word      (sync_word),
     .corr_threshold (corr_threshold),
@@ -114,7 +116,10 @@ module lane_front_tb #(
   // Stimulus
   // -------------------------------------------------------------------------
   logic [23:0] stimulus [MAX_SAMPLES];
+  logic [5:0]  radio_gain [MAX_SAMPLES];
   string       stimulus_file;
+  string       gain_file;
+  int          hold_from;
   int          count;
   int          threshold;
   int          disable_at;
@@ -141,10 +146,14 @@ module lane_front_tb #(
     if (!$value$plusargs("bits=%d", packet_bits)) packet_bits = 64;
     if (!$value$plusargs("disable_at=%d", disable_at)) disable_at = -1;
     if (!$value$plusargs("enable_at=%d", enable_at)) enable_at = -1;
+    if (!$value$plusargs("hold_from=%d", hold_from)) hold_from = -1;
     gated_edges = 0;
     disabled_cycles = 0;
     corr_threshold = 7'(threshold);
     $readmemh(stimulus_file, stimulus);
+    for (int n = 0; n < MAX_SAMPLES; n++) radio_gain[n] = 6'd32;
+    if ($value$plusargs("gains=%s", gain_file)) $readmemh(gain_file, radio_gain);
+    sample_gain = 6'd32;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
@@ -154,7 +163,9 @@ module lane_front_tb #(
       @(negedge clk);
       if (n == disable_at) lane_enable = 1'b0;
       if (n == enable_at) lane_enable = 1'b1;
+      if (n == hold_from) hold_gain = 1'b1;
       sample_valid = 1'b1;
+      sample_gain = radio_gain[n];
       sample_i = stimulus[n][23:12];
       sample_q = stimulus[n][11:0];
       @(negedge clk);

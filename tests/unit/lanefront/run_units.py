@@ -280,6 +280,104 @@ PACKET_CASES = [
 
 
 # ---------------------------------------------------------------------------
+# Held gain across radio gain steps
+# ---------------------------------------------------------------------------
+RADIO_STEP = 2.0 ** 0.25
+LANE_STEP_DB = 20 * np.log10(2.0 ** 0.125)
+
+
+def check_radio_steps(taps):
+    """A held lane gain keeps the history level across rf_gain steps of -16 and +16."""
+    binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
+    settle = 2400
+    segment = 600
+    codes = [32, 16, 32, 48, 32]
+    radio = np.concatenate([np.full(settle, codes[0])] + [np.full(segment, code) for code in codes[1:]])
+    count = len(radio)
+    time = np.arange(count)
+    # The radio scales the signal by its own gain, as the channelizer output would carry it.
+    amplitude = 120.0 * RADIO_STEP ** (radio - 32)
+    angle = 2 * np.pi * 0.1e6 / 16e6 * time + 0.4
+    i_values = np.round(amplitude * np.cos(angle)).astype(int)
+    q_values = np.round(amplitude * np.sin(angle)).astype(int)
+    hold_from = settle - 200
+
+    # Then a single sample at rf_gain 16 among silence at 32: only the output
+    # whose older centre tap is that sample may take its code, and that
+    # output stands 24 dB over its neighbours.
+    probe = count + 400 + (taps // 2 + 1) % 2
+    tail = probe + 2 * taps + 8 - count
+    radio = np.concatenate([radio, np.full(tail, 32)])
+    i_values = np.concatenate([i_values, np.zeros(tail, int)])
+    q_values = np.concatenate([q_values, np.zeros(tail, int)])
+    radio[probe] = 16
+    i_values[probe] = 180
+    count = len(radio)
+
+    name = "front%d" % taps
+    stimulus = BUILD / name / "radio_steps.hex"
+    gains = BUILD / name / "radio_steps_gain.hex"
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    write_hex(gains, radio, 8)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+gains=%s" % gains, "+count=%d" % count,
+                         "+sync_hi=%08x" % (SYNC_WORDS[0] >> 32),
+                         "+sync_lo=%08x" % (SYNC_WORDS[0] & 0xFFFFFFFF),
+                         "+threshold=64", "+hold_from=%d" % hold_from])
+    syncs, _, hist, failures = parse_front(lines)
+    if syncs:
+        failures.append("%d detections of a plain tone" % len(syncs))
+
+    # History sample j has input 2j + 1 as its newest filter tap. A step at
+    # input n disturbs the outputs whose window holds n, up to n + taps - 1.
+    newest = 2 * np.arange(len(hist)) + 1
+    magnitude = np.sqrt(hist[:, 1].astype(float) ** 2 + hist[:, 2].astype(float) ** 2)
+    held = hist[newest >= hold_from + taps, 3]
+    if len(set(held)) != 1:
+        failures.append("gain code moved while held: %s" % sorted(set(held)))
+    starts = [hold_from + taps] + [settle + k * segment for k in range(len(codes) - 1)]
+    ends = [settle + k * segment for k in range(len(codes) - 1)] + [probe - 400]
+    levels = []
+    worst = 0.0
+    for code, start, end in zip(codes, starts, ends):
+        inside = (newest >= start + taps) & (newest < end)
+        level = np.mean(magnitude[inside])
+        levels.append(level)
+        worst = max(worst, np.max(np.abs(20 * np.log10(magnitude[inside] / level))))
+    report = "code %s held, history %s dBFS at rf_gain %s" % (
+        held[0] if len(held) else "-",
+        " ".join("%.2f" % (20 * np.log10(level / 128.0)) for level in levels),
+        " ".join(str(code) for code in codes))
+    for before, after, code in zip(levels, levels[1:], codes[1:]):
+        change = 20 * np.log10(after / before)
+        if abs(change) > LANE_STEP_DB:
+            failures.append("history level moves %+.2f dB at the step to rf_gain %d" % (change, code))
+    if worst > LANE_STEP_DB:
+        failures.append("a history sample outside the transients is %.2f dB off its level" % worst)
+
+    # Within a transient a sample may be off, but only while the step is in
+    # the filter window and for no more than taps/2 + 3 samples.
+    longest = 0
+    for step in starts[1:]:
+        near = (newest >= step - 2 * taps) & (newest < step + 3 * taps)
+        level = levels[starts.index(step)]
+        off = np.abs(20 * np.log10(np.maximum(magnitude[near], 0.5) / level)) > LANE_STEP_DB
+        longest = max(longest, int(np.count_nonzero(off)))
+    report += ", at most %d samples off per step" % longest
+    if longest > taps // 2 + 3:
+        failures.append("%d history samples off their level at one step, more than %d" % (longest, taps // 2 + 3))
+
+    window = np.nonzero((newest >= probe) & (newest < probe + taps + 4))[0]
+    peak = window[np.argmax(magnitude[window])]
+    expected = (probe + taps // 2 - 1) // 2
+    report += ", probe code at history sample %+d of the centre" % (peak - expected)
+    if peak != expected or magnitude[peak] < 8 * np.max(np.delete(magnitude[window], peak - window[0])):
+        failures.append("single-sample code taken by history sample %d, centre is %d" % (peak, expected))
+    if not -14.0 <= 20 * np.log10(levels[0] / 128.0) <= -10.0:
+        failures.append("held level %.1f dBFS" % (20 * np.log10(levels[0] / 128.0)))
+    return [("radio steps %d taps" % taps, failures, report)]
+
+
+# ---------------------------------------------------------------------------
 # Lane front sequences: restart, disable, drift and a negative control
 # ---------------------------------------------------------------------------
 def packet_stream(parts):
@@ -580,7 +678,8 @@ def check_cases(taps):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", default="8,32,40")
-    parser.add_argument("--only", default="", choices=["", "cordic", "filter", "front", "cases", "interference"])
+    parser.add_argument("--only", default="",
+                        choices=["", "cordic", "filter", "front", "radio", "cases", "interference"])
     arguments = parser.parse_args()
     results = []
     if not arguments.only or arguments.only == "cordic":
@@ -603,6 +702,13 @@ def main():
             continue
         results += check_front(taps, PACKET_CASES)
         results += check_sequences(taps)
+    for taps in [int(value) for value in arguments.taps.split(",")]:
+        if arguments.only and arguments.only != "radio":
+            continue
+        try:
+            results += check_radio_steps(taps)
+        except Exception as error:  # a bench that cannot run is a failure
+            results.append(("radio steps %d taps" % taps, [str(error)], ""))
     for taps in [int(value) for value in arguments.taps.split(",")]:
         if arguments.only and arguments.only != "cases":
             continue
