@@ -341,6 +341,12 @@ drifting by 20 kHz              the carrier at the end
 noise 8 dB below it over 16 MHz bit error
 (about 20 dB in the channel)
 Packet with another sync word   no detection                                    3 of 3 pass
+Tone at -12 dBFS in the         gain code unchanged, history level after each   3 of 3 pass, levels
+history, gain held, smp_gain    step within 0.75 dB of the level before it,     within 0.17 dB, 3, 10
+stepping 32, 16, 32, 48, 32     every sample outside the steps' filter windows  and 11 samples off per
+with the signal scaled by       within 0.75 dB, at most CHANNEL_TAPS/2 + 3      step, single sample at
+2^((smp_gain - 32) / 4), then   samples off per step, the single sample gained  the centre
+one sample at smp_gain 16       only at the output centred on it
 Interferer at -6 dBFS at the    one detection within one sample, at most one    40 taps: 6 of 6 pass.
 ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       32 taps: 5 of 6, misses
 2 MHz at -30 dB, 3 MHz at                                                       +1 MHz with 4 errors.
@@ -354,7 +360,12 @@ workload) at 8, 32 and 40 taps  triplet corrected (access codes alone only
 
 Every bench after the first two runs at 8, 32 and 40 taps. Each check was
 also seen to fail on a copy of the RTL with one constant changed (a CORDIC
-angle, the filter's output shift, the gain's rounding shift). A four-state
+angle, the filter's output shift, the gain's rounding shift). The radio step
+bench fails on a copy whose stage ignores ``smp_gain``, which is the lane
+before the compensation (the level moves by 24 dB at the steps to and from
+16 and by 14 dB, clipped, at the step to 48), and on a copy that applies the
+code without the centre delay (single sample one or two history samples
+early). A four-state
 simulation of one packet at 32 taps gave the same detection, offset and gain
 as the two-state run, with no unknown value at any output that was printed.
 The interference misses stand as measured. At 32 taps the filter gives
