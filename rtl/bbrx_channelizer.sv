@@ -156,7 +156,7 @@ module bbrx_channelizer (
   // back, and every context mixes the same samples, so one code per pair is
   // carried. The even sample's code moves one register per frame, and the
   // output code loads at the edge to frame cycle 1, ahead of the context 0
-  // slot, holding the code of the pair two back from the one in the slots.
+  // slot, with the code of the sample at the centre of that frame's slots.
   logic [3:0][5:0] centre_line;
 
   always_ff @(posedge clk_rf) begin
