@@ -435,6 +435,11 @@ the strip from the northeast corner to the lane furthest west. Their logic
 takes about 1.2 ns, so nearly the whole clk_rf period is left to wires and
 buffers.
 
+The table does not include the gain code path of section 6, which adds 120
+registers to the top: 48 in the AGC's delay line, 12 in DC removal and I/Q
+correction, 30 in the channelizer and 30 in the crossbar. The top's
+synthesis grows from 19,967 to 20,198 cells with it.
+
 9. Verification
 ===============
 

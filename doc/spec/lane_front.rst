@@ -407,6 +407,12 @@ whole front, 40 taps     19,269   3,316      0.80 ns
 With inferred clock gates the whole front comes to 8,962 cells at 8 taps,
 12,896 at 32 and 14,039 at 40.
 
+The rows above do not include the radio gain compensation. Synthesized the
+same way with and without it, the lane gain grows from 1,855 to 1,938 cells
+and from 181 to 189 registers (3.88 ns to spare), and the whole front at 32
+taps from 17,581 to 18,091 cells and from 3,017 to 3,127 registers, most of
+it the code line of section 4.2. The front's latest path stays in the CORDIC.
+
 The latest path is two CORDIC iterations within one register stage. The
 slack figures are synthesis estimates, with area preferred to speed, and
 include no scan flops or derates. The whole front at 32 taps also meets an
