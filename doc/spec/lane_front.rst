@@ -129,7 +129,10 @@ The gain code ranges from 0 to 189 and is the stage code that applies at
 ``rf`` = 32. After reset it is 64 (0 dB at ``rf`` = 32). A packet at L dBFS
 at the ADC while ``rf_gain`` is g settles at a gain code of about
 32 - 1.329 L + 2 (g - 32), and this is what ``gain_code`` and LANE_GAIN in
-the trailer report. The code cannot go below 0, so with ``rf`` under 32
+the trailer report. A packet that would be at L dBFS with ``rf_gain`` at 32
+therefore reports about 32 - 1.329 L whatever ``rf_gain`` the AGC has
+chosen, as long as the radio follows the BBRX Interface Description,
+section 1.1. The code cannot go below 0, so with ``rf`` under 32
 the stage cannot go below 2 x (32 - ``rf``). At ``rf`` = 0 that is stage 64
 (0 dB), which leaves a channel at -20 dBFS at the ADC 4 dB over the
 history target and clear of clipping.
