@@ -45,6 +45,7 @@ test_mode        in    1      test enable of the correlator's clock gate
 sample_i         in    12     in-phase sample, two's complement
 sample_q         in    12     quadrature sample, two's complement
 sample_valid     in    1      one cycle in every four (16 MS/s)
+sample_gain      in    6      ``rf_gain`` code of the sample, from ``smp_gain``
 lane_enable      in    1      1 lets the correlator search and keeps its clock running
 sync_word        in    64     sync word, bit 0 is the first sync bit on air
 corr_threshold   in    7      sync bits that must match for a detection, 0 to 64
@@ -103,37 +104,87 @@ Taps   Pass ripple  Stop band from  Stop attenuation At 1 MHz
 4. Lane Gain
 ============
 
+4.1 Stage code
+--------------
+
 The lane gain scales the filter output so that the 8-bit history sits near
--12 dBFS whatever level the lane receives. The gain in force is
+-12 dBFS whatever level the lane receives, and it undoes the radio's gain
+steps. It applies the stage code
 
-  gain = (8 + code[2:0]) x 2^code[6:3] / 2^11
+  stage = clamp(code + 2 x (32 - rf), 0, 127)
 
-for a gain code from 0 (-48 dB) to 127 (+48 dB), about 0.75 dB per step.
-``gain_code[7]`` is always 0. After reset the code is 64 (0 dB).
+where ``code`` is the loop's gain code and ``rf`` is the sample's
+``rf_gain`` code (section 4.2). Two stage steps are one ``rf_gain`` step,
+so for a held gain code the product of the radio's gain and the stage's
+gain stays constant. The gain in force is
+
+  gain = (8 + stage[2:0]) x 2^stage[6:3] / 2^11
+
+from -48 dB at stage 0 to +47.6 dB at stage 127, about 0.75 dB per step.
+A step of 16 in ``rf`` moves the stage by 32 codes, four octaves, and is
+undone exactly. Other steps are undone within 0.51 dB, the largest
+difference between the mantissa and 2^(stage[2:0]/8).
+
+The gain code ranges from 0 to 189 and is the stage code that applies at
+``rf`` = 32. After reset it is 64 (0 dB at ``rf`` = 32). A packet at L dBFS
+at the ADC while ``rf_gain`` is g settles at a gain code of about
+32 - 1.329 L + 2 (g - 32), and this is what ``gain_code`` and LANE_GAIN in
+the trailer report. A packet that would be at L dBFS with ``rf_gain`` at 32
+therefore reports about 32 - 1.329 L whatever ``rf_gain`` the AGC has
+chosen, as long as the radio follows the BBRX Interface Description,
+section 1.1. The code cannot go below 0, so with ``rf`` under 32
+the stage cannot go below 2 x (32 - ``rf``). At ``rf`` = 0 that is stage 64
+(0 dB), which leaves a channel at -20 dBFS at the ADC 4 dB over the
+history target and clear of clipping.
 
 The gained sample goes out twice, both rounded half up and saturated:
 
 * to the discriminator as 12 bits (the product divided by 2^11),
 * to the history as 8 bits (the product divided by 2^15).
 
-The level loop sums ``|I| + |Q|`` of the 12-bit output over blocks of 64 samples.
+4.2 Alignment with the filter
+-----------------------------
+
+``smp_gain`` is registered at the lane port with the sample. The lane front
+carries it beside the filter's delay line in a line of CHANNEL_TAPS/2
+registers, and the filter output whose newest input is sample k is gained
+with the ``rf`` code of sample k - CHANNEL_TAPS/2, the older of its two
+centre taps. The stage therefore changes at the first output whose centre
+lies at or after the first sample with the new code. The line is set to 32
+by reset.
+
+A step disturbs only the history samples whose filter window holds one of
+the five channelizer outputs that mix both gains (Front End, Channelizer
+and Crossbar, section 6.4), at most CHANNEL_TAPS/2 + 3 history samples (19
+at 32 taps, 2.4 symbols). The history samples before and after them stay
+at one level, within 0.51 dB, and exactly for a step of 16.
+
+4.3 Level loop
+--------------
+
+The level loop sums ``|I| + |Q|`` of the 12-bit output over blocks of 64
+samples, so it measures the signal with the radio's steps already undone.
 At the end of each block it takes the base-2 logarithm of the sum in eighth
 octaves (the position of the leading one and the three bits after it) and
-adds the difference from the target, 122, to the code, clamped to 0 to 127.
-The target is the block sum of a constant envelope of 512 at 12 bits, which is
-32 at 8 bits (-12 dBFS). A signal change is therefore corrected within two
-blocks (16 symbols), with at most one step of error.
+adds the difference from the target, 122, to the stage code of the latest
+sample. The result is clamped to 0 to 127, and the new gain code is that
+stage code less 2 x (32 - ``rf``), not below 0. Working on the stage code
+keeps the gain code from running on while the stage is clamped. The target
+is the block sum of a constant envelope of 512 at 12 bits, which is 32 at 8
+bits (-12 dBFS). A signal change is therefore corrected within two blocks
+(16 symbols), with at most one step of error.
 
 A strong signal that arrives at a high gain is clipped, and the block sum then
 understates how far the level is over. The loop therefore also sums every
 group of eight samples (one symbol). When such a sum reaches 20,864, four
-times its target (12 dB over), the code drops by 16 steps (12 dB) at once and
-a new block starts. A signal 48 dB over the target is thus brought within
-12 dB in four symbols, before the sync word.
+times its target (12 dB over), the stage code drops by 16 steps (12 dB), not
+below 0, at once and a new block starts. A signal 48 dB over the target is
+thus brought within 12 dB in four symbols, before the sync word.
 
 While ``hold_gain`` is 1, and from the correlator's detection until it
-resumes its search, the code is frozen and the block sum is cleared, so the
-first block after the hold is a whole one.
+resumes its search, the gain code is frozen and the block sum is cleared,
+so the first block after the hold is a whole one. The stage still follows
+``rf`` during the hold.
 
 5. Phase and Discriminator
 ==========================
@@ -293,6 +344,12 @@ drifting by 20 kHz              the carrier at the end
 noise 8 dB below it over 16 MHz bit error
 (about 20 dB in the channel)
 Packet with another sync word   no detection                                    3 of 3 pass
+Tone at -12 dBFS in the         gain code unchanged, history level after each   3 of 3 pass, levels
+history, gain held, smp_gain    step within 0.75 dB of the level before it,     within 0.17 dB, 3, 10
+stepping 32, 16, 32, 48, 32     every sample outside the steps' filter windows  and 11 samples off per
+with the signal scaled by       within 0.75 dB, at most CHANNEL_TAPS/2 + 3      step, single sample at
+2^((smp_gain - 32) / 4), then   samples off per step, the single sample gained  the centre
+one sample at smp_gain 16       only at the output centred on it
 Interferer at -6 dBFS at the    one detection within one sample, at most one    40 taps: 6 of 6 pass.
 ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       32 taps: 5 of 6, misses
 2 MHz at -30 dB, 3 MHz at                                                       +1 MHz with 4 errors.
@@ -306,7 +363,12 @@ workload) at 8, 32 and 40 taps  triplet corrected (access codes alone only
 
 Every bench after the first two runs at 8, 32 and 40 taps. Each check was
 also seen to fail on a copy of the RTL with one constant changed (a CORDIC
-angle, the filter's output shift, the gain's rounding shift). A four-state
+angle, the filter's output shift, the gain's rounding shift). The radio step
+bench fails on a copy whose stage ignores ``smp_gain``, which is the lane
+before the compensation (the level moves by 24 dB at the steps to and from
+16 and by 14 dB, clipped, at the step to 48), and on a copy that applies the
+code without the centre delay (single sample one or two history samples
+early). A four-state
 simulation of one packet at 32 taps gave the same detection, offset and gain
 as the two-state run, with no unknown value at any output that was printed.
 The interference misses stand as measured. At 32 taps the filter gives
@@ -347,6 +409,12 @@ whole front, 40 taps     19,269   3,316      0.80 ns
 
 With inferred clock gates the whole front comes to 8,962 cells at 8 taps,
 12,896 at 32 and 14,039 at 40.
+
+The rows above do not include the radio gain compensation. Synthesized the
+same way with and without it, the lane gain grows from 1,855 to 1,938 cells
+and from 181 to 189 registers (3.88 ns to spare), and the whole front at 32
+taps from 17,581 to 18,091 cells and from 3,017 to 3,127 registers, most of
+it the code line of section 4.2. The front's latest path stays in the CORDIC.
 
 The latest path is two CORDIC iterations within one register stage. The
 slack figures are synthesis estimates, with area preferred to speed, and
