@@ -270,9 +270,88 @@ def case_r6_commit():
     return scene
 
 
+def case_commit_mid_packet():
+    scene = Scenario(
+        "commit_mid_packet",
+        "Lane 0 receives a 2-DH5 of 120 body bytes on hop n, and the testbench commits "
+        "the next hop to lane 0 in the middle of its payload. The packet must end at "
+        "once with ABORTED, and a 2-DH1 sent later on the next hop must arrive.",
+        seed=110, impairments=radio.Impairments(noise_dbfs=-64.0))
+    next_hop = Link(lap=0x1D6E43, uap=0x6B, whiten_init=0x39, edr=True)
+    scene.add_lane(0, "link", LINK_A_EDR, -5.0 * MHZ)
+    scene.config += pk.lane_write(0, next_hop, 4.0 * MHZ)
+    end = scene.send(0, Packet("2-DH5", scene.payload(120), lt_addr=1), 50.0, -18.0, 30.0e3,
+                     note="ended by the commit")
+    scene.send(0, Packet("2-DH1", scene.payload(27), lt_addr=2), end + GAP_US, -18.0, -20.0e3,
+               link=next_hop, offset_hz=4.0 * MHZ, receivers=[0], note="next hop")
+    scene.notes += COMMON_NOTES + [
+        "The next hop is written into lane 0's shadow registers after hop n's commit "
+        "and is committed by the testbench during the 2-DH5. It differs from hop n in "
+        "sync word, WHITEN_INIT and tuning word. It keeps UAP and EDR, which are all "
+        "that the expected words take from a lane's settings.",
+        "The 2-DH5 is expected in full here. The testbench compares its LENGTH bytes "
+        "with the first bytes of the expected packet.",
+        "The behavioural receiver applies the last committed set of a lane to the whole "
+        "case, so it finds only the 2-DH5 on lane 0 and reports the next-hop packet as "
+        "missing."]
+    return scene
+
+
+def case_id_age():
+    scene = Scenario(
+        "id_age",
+        "Lanes 0 to 2 receive a 3-DH3 of 552 body bytes each, ending within 20 us of "
+        "each other, and lane 3 in page scan receives an ID packet whose sync word ends "
+        "15 us after the last of them. An earlier ID packet on lane 3 sets the merge's "
+        "turn, so the second ID record waits behind the three long records.",
+        seed=111, impairments=radio.Impairments(noise_dbfs=-62.0, dc_i=3.0, dc_q=-2.0))
+    offsets = (-8.0, -3.0, 2.0)
+    levels = (-16.0, -18.0, -20.0)
+    carrier = (40.0e3, -25.0e3, 60.0e3)
+    links = (LINK_A_EDR, LINK_B, RELAY_EDR)
+    for lane in range(3):
+        scene.add_lane(lane, "relay" if lane == 2 else "link", links[lane], offsets[lane] * MHZ)
+    scene.add_lane(3, "page scan", PAGE_SCAN, 7.0 * MHZ)
+    last_end = 0.0
+    for lane in range(3):
+        end = scene.send(lane, Packet("3-DH3", scene.payload(552), lt_addr=lane + 1),
+                         50.0 + 10.0 * lane, levels[lane], carrier[lane])
+        last_end = max(last_end, end)
+    scene.send(3, Packet("ID"), 300.0, -24.0, -50.0e3)
+    scene.send(3, Packet("ID"), last_end + 15.0 - 68.0, -24.0, -50.0e3,
+               note="waits behind three records")
+    scene.notes += COMMON_NOTES
+    return scene
+
+
+def case_cut_readout():
+    scene = Scenario(
+        "cut_readout",
+        "Lane 0 receives a 3-DH5 of 1,021 body bytes as its first packet, so it lands "
+        "in payload buffer 0. Lane 1 receives a POLL and then a 3-DH5 of 1,021 body "
+        "bytes, which lands in buffer 1 and ends 40 us after lane 0's. Both lanes then "
+        "receive a 2-DH1 of 15 body bytes (LENGTH 17).",
+        seed=112, impairments=radio.Impairments(noise_dbfs=-62.0, dc_i=-2.0, dc_q=3.0))
+    scene.add_lane(0, "link", LINK_A_EDR, -7.0 * MHZ)
+    scene.add_lane(1, "link", LINK_B, -2.0 * MHZ)
+    scene.send(1, Packet("POLL", lt_addr=2), 50.0, -18.0, -30.0e3)
+    scene.send(0, Packet("3-DH5", scene.payload(1021), lt_addr=1), 160.0, -16.0, 50.0e3)
+    end = scene.send(1, Packet("3-DH5", scene.payload(1021), lt_addr=2), 200.0, -18.0, -30.0e3)
+    start = end + GAP_US
+    scene.send(0, Packet("2-DH1", scene.payload(15), lt_addr=1, seqn=1), start, -16.0, 50.0e3)
+    scene.send(1, Packet("2-DH1", scene.payload(15), lt_addr=2, seqn=1), start + 10.3,
+               -18.0, -30.0e3)
+    scene.notes += COMMON_NOTES + [
+        "The testbench plays the case twice. It stops lc_out_ready after 100 payload "
+        "words of lane 0's 3-DH5 the first time and of lane 1's the second, and pulses "
+        "rst_rf_n while the port is stalled."]
+    return scene
+
+
 CASES = [case_workload, case_basic, case_r1_3dh5, case_r3_levels,
          lambda: image_case(False), lambda: image_case(True),
-         case_r8_hv1, case_edr_mix, case_dm1_fec, case_r6_commit]
+         case_r8_hv1, case_edr_mix, case_dm1_fec, case_r6_commit,
+         case_commit_mid_packet, case_id_age, case_cut_readout]
 
 
 # ---------------------------------------------------------------------------
