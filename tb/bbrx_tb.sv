@@ -148,6 +148,7 @@ module bbrx_tb;
   task automatic finish_run();
     int total;
     total = errors + u_monitor.errors + u_checks.errors;
+    u_monitor.report();
     $display("bench: %0d packets received, %0d cut, %0d tolerated, %0d partial packets dropped by rst_lc_n",
              u_monitor.received_packets, u_monitor.cut_packets, u_monitor.tolerated_packets,
              u_monitor.dropped_partials);
@@ -165,6 +166,8 @@ module bbrx_tb;
   always @(posedge rst_rf_n) begin
     prior_release  = release_launch;
     release_launch = u_radio.launch_count;
+    u_monitor.prior_release_time = u_monitor.release_time;
+    u_monitor.release_time       = $realtime;
   end
 
   // A packet can only arrive after its sync word has been launched
@@ -172,6 +175,7 @@ module bbrx_tb;
     u_monitor.stamp_origin = release_launch - u_radio.start_launch;
     u_monitor.prior_origin = prior_release - u_radio.start_launch;
     u_monitor.now_sample   = u_radio.scenario_done ? 32'h7fff_ffff : u_radio.scenario_sample;
+    u_monitor.start_launch = u_radio.start_launch;
   end
 
   // =========================================================================
@@ -464,8 +468,10 @@ module bbrx_tb;
       fail("the case has no second packet on lane 2");
       return;
     end
-    u_radio.repeat_at    = u_monitor.packet_sample[2][ALONE_PACKET] + GUARD_AFTER_SYNC;
-    u_radio.repeat_count = GUARD_REPEATS;
+    u_radio.repeat_at        = u_monitor.packet_sample[2][ALONE_PACKET] + GUARD_AFTER_SYNC;
+    u_radio.repeat_count     = GUARD_REPEATS;
+    u_monitor.delay_from     = u_radio.repeat_at;
+    u_monitor.delay_launches = GUARD_REPEATS;
     plain_case_loaded(90, 0);
   endtask
 
@@ -707,6 +713,146 @@ module bbrx_tb;
     drain();
   endtask
 
+
+  // =========================================================================
+  // Commit during a packet
+  // =========================================================================
+  // The case writes the next hop into lane 0's shadow registers, and the
+  // COMMIT goes out when PAYLOAD_BYTES bytes of the 2-DH5 are on air. Its
+  // payload starts 16 us after the header (guard, reference symbol and EDR
+  // sync sequence), and each byte takes four DQPSK symbols. The lane may
+  // store a byte up to about 3 us after it ends on air, and takes the set
+  // in force within about 1 us of the COMMIT.
+  localparam int  PAYLOAD_START    = 58 * 32 + 16 * 32;
+  localparam int  BYTE_SAMPLES     = 4 * 32;
+  localparam int  PAYLOAD_BYTES    = 60;
+  localparam real ABORT_DEADLINE   = 5_000.0;
+
+  task automatic run_commit_mid_packet();
+    bit          loaded;
+    logic [31:0] commit [$];
+
+    load_case("commit_mid_packet", loaded);
+    if (!loaded)
+      return;
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    u_monitor.abort_lane  = 0;
+    u_monitor.abort_index = 0;
+    u_monitor.abort_low   = PAYLOAD_BYTES - 1;
+    u_monitor.abort_high  = PAYLOAD_BYTES + 1;
+    u_radio.start();
+    wait_sample(u_monitor.packet_sample[0][0] + PAYLOAD_START + PAYLOAD_BYTES * BYTE_SAMPLES);
+    commit = '{commit_word(0)};
+    u_source.send(commit);
+    u_monitor.abort_deadline = $realtime + ABORT_DEADLINE;
+    $display("bench: lane 0 committed to the next hop at scenario sample %0d (%0t)",
+             u_radio.scenario_sample, $realtime);
+    drain(1'b1);
+  endtask
+
+  // =========================================================================
+  // ID record behind long records
+  // =========================================================================
+  // lc_out_ready is held low from 80 us before the second ID packet's sync
+  // end, ahead of the end of the three long packets, until 20 us after it.
+  // The ID record then waits behind the three long records. The hold gives
+  // about 18 us from the hit and each record of 143 words 3 us more, so a
+  // wait under 26 us means that the ID record did not come last.
+  localparam int  ID_HOLD_BEFORE = 80 * 32;
+  localparam int  ID_HOLD_AFTER  = 20 * 32;
+  localparam real ID_WAIT_MIN    = 26_000.0;
+
+  task automatic run_id_age();
+    bit loaded;
+    int id_sample;
+
+    load_case("id_age", loaded);
+    if (!loaded)
+      return;
+    if (u_monitor.packet_sample[3].size() < 2) begin
+      fail("the case has no second ID packet on lane 3");
+      return;
+    end
+    id_sample               = u_monitor.packet_sample[3][1];
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    u_monitor.largest_id_wait = 0.0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    u_radio.start();
+    wait_sample(id_sample - ID_HOLD_BEFORE);
+    u_monitor.hold_ready_low = 1'b1;
+    wait_sample(id_sample + ID_HOLD_AFTER);
+    u_monitor.hold_ready_low = 1'b0;
+    drain(1'b1);
+    $display("bench: the ID record was presented %.1f us after its hit",
+             u_monitor.largest_id_wait / 1000.0);
+    if (u_monitor.largest_id_wait < ID_WAIT_MIN)
+      fail("the ID record did not wait behind the long records");
+  endtask
+
+  // =========================================================================
+  // Family reset during a stalled read-out
+  // =========================================================================
+  // The read-out of the given lane's 3-DH5 stops after 100 payload words,
+  // and rst_rf_n is pulsed at its minimum length while lc_out_ready stays
+  // low. The lanes are committed again, and the port stays stalled until
+  // the 2-DH1 packets have been received into the buffers.
+  localparam int  CUT_AFTER_WORDS = 100;
+  localparam real CUT_PAUSE       = 500.0;
+  localparam int  SHORT_AIR       = 200 * 32;
+
+  task automatic run_cut_readout(input int lane);
+    bit loaded;
+    int last_sample;
+
+    load_case("cut_readout", loaded);
+    if (!loaded)
+      return;
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    u_monitor.stall_lane  = lane;
+    u_monitor.stall_words = CUT_AFTER_WORDS;
+    u_monitor.cut_genuine = -1;
+    u_radio.start();
+    while (!u_monitor.stalled && !u_radio.scenario_done)
+      @(posedge clk_lc);
+    if (!u_monitor.stalled) begin
+      fail($sformatf("lane %0d's long record never reached %0d payload words", lane, CUT_AFTER_WORDS));
+      return;
+    end
+    #(CUT_PAUSE);
+    family_reset(RESET_MIN);
+
+    // Only the stalled packet may carry CUT
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        u_monitor.cut_allowed[other] = 1'b0;
+    recommit();
+
+    last_sample = 0;
+    for (int other = 0; other < 4; other++)
+      foreach (u_monitor.packet_sample[other][index])
+        if (u_monitor.packet_sample[other][index] > last_sample)
+          last_sample = u_monitor.packet_sample[other][index];
+    wait_sample(last_sample + SHORT_AIR);
+    u_monitor.hold_ready_low = 1'b0;
+    drain(1'b1);
+    if (u_monitor.cut_genuine < 0)
+      fail($sformatf("lane %0d's stalled packet did not arrive with CUT", lane));
+    else if (u_monitor.cut_genuine < u_monitor.cut_words)
+      $display("bench: NOTE lane %0d's cut packet ends in %0d zero words where the stored words could follow",
+               lane, u_monitor.cut_words - u_monitor.cut_genuine);
+  endtask
+
   // =========================================================================
   // Run selection
   // =========================================================================
@@ -716,7 +862,9 @@ module bbrx_tb;
     if ($test$plusargs("period_is_clk_lane"))
       rf_period = rf_period / 2.0;
     void'($value$plusargs("case_dir=%s", case_root));
-    u_monitor.verbose = $test$plusargs("verbose");
+    u_monitor.verbose    = $test$plusargs("verbose");
+    u_monitor.old_format = $test$plusargs("old_format");
+    u_monitor.rf_period  = rf_period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     if (!$value$plusargs("seed=%d", seed))
@@ -742,10 +890,20 @@ module bbrx_tb;
       "reset_rf":  run_reset_rf();
       "reset_lc":  run_reset_lc();
       "reset_min": run_reset_min();
-      "r1_3dh5":   plain_case("r1_3dh5", 80, 10);
-      "r2":        run_r2();
+      "r1_3dh5": begin
+        plain_case("r1_3dh5", 80, 10);
+        run_id_age();
+      end
+      "r2": begin
+        run_r2();
+        run_cut_readout(0);
+        run_cut_readout(1);
+      end
       "r3_levels": run_r3_levels();
-      "r6_commit": plain_case("r6_commit", 100, 0);
+      "r6_commit": begin
+        plain_case("r6_commit", 100, 0);
+        run_commit_mid_packet();
+      end
       "r7_image": begin
         u_monitor.lenient_lanes = 4'b0100;
         plain_case("r7_image_iq_reset", 100, 0);

@@ -24,6 +24,16 @@ module bbrx_tb_monitor (
   localparam int  STAMP_OFFSET  = 29;
   localparam int  STAMP_WINDOW  = 5;
 
+  // Early records and the AGE word
+  localparam real LC_NOMINAL    = 1000.0 / 48.0;
+  localparam real LC_PERIOD     = 20.833;
+  localparam int  AGE_WINDOW    = 24;
+  localparam real EARLY_LIMIT   = 2000.0;
+  localparam int  MERGE_CYCLES  = 4;
+  localparam int  HEADER_SAMPLES = 58 * 32;
+  localparam real HIT_DELAY     = 40.0;
+  localparam logic [31:0] CUT_TRAILER = 32'h0800_0000;
+
   // =========================================================================
   // Settings and results
   // =========================================================================
@@ -37,6 +47,10 @@ module bbrx_tb_monitor (
   bit         verbose = 1'b0;
   int  errors = 0;
   int  reports = 0;
+
+  // Record format of the design before early records and the AGE word:
+  // header, timestamp, payload words, trailer
+  bit  old_format = 1'b0;
 
   // Set while a packet is being received on lc_out
   bit          in_packet = 1'b0;
@@ -95,6 +109,63 @@ module bbrx_tb_monitor (
 
   // Sync bits that the bench inverted in the lanes' sync words
   int          peak_loss = 0;
+
+  // Air timing: the radio launches scenario sample n at clk_rf launch
+  // start_launch + n, and samples after delay_from come delay_launches later
+  real         rf_period = 7.8125;
+  longint      start_launch = 0;
+  int          delay_from = -1;
+  int          delay_launches = 0;
+
+  // Release times of the family reset, for the hit time behind a timestamp
+  real         release_time = 0.0;
+  real         prior_release_time = 0.0;
+
+  // Early records of each expected packet
+  bit          packet_early  [LANES][$];
+  bit          early_seen    [LANES][$];
+  logic [31:0] early_header  [LANES][$];
+  logic [31:0] early_stamp   [LANES][$];
+  logic [31:0] early_trailer [LANES][$];
+  real         early_time    [LANES][$];
+  real         header_time   [LANES][$];
+  longint      header_blocked [LANES][$];
+  int          header_watch  [LANES];
+  int          early_next    [LANES];
+  int          early_records = 0;
+  real         latest_early  = 0.0;
+
+  // lc_out cycles taken by other words or a stall, and the presentation of
+  // the header word now on the port
+  longint      blocked_cycles = 0;
+  bit          header_pending = 1'b0;
+  real         header_present = 0.0;
+  longint      header_present_blocked = 0;
+  real         record_present = 0.0;
+  longint      record_blocked = 0;
+
+  // AGE against the bench's own measurement
+  int          aged_records = 0;
+  int          largest_age_error = 0;
+  real         largest_id_wait = 0.0;
+
+  // A packet that its lane ends when a commit takes effect in its payload
+  int          abort_lane  = -1;
+  int          abort_index = -1;
+  int          abort_low   = 0;
+  int          abort_high  = 0;
+  real         abort_deadline = 0.0;
+
+  // lc_out_ready is held low once the given payload word of a lane's long
+  // record has been taken
+  int          stall_lane  = -1;
+  int          stall_words = 0;
+  bit          stalled     = 1'b0;
+
+  // The last cut packet: payload words equal to the stored packet, and all
+  int          cut_genuine = -1;
+  int          cut_words   = 0;
+  logic [31:0] cut_trailer = '0;
 
   function automatic void fail(input string message);
     errors++;
@@ -181,6 +252,11 @@ module bbrx_tb_monitor (
       timing_lines[index] = '1;
     if (line_count > MAX_LINES)
       return 1'b0;
+    abort_lane     = -1;
+    stall_lane     = -1;
+    stalled        = 1'b0;
+    delay_from     = -1;
+    delay_launches = 0;
     $readmemh({folder, "/expect.hex"}, expect_lines);
     $readmemh({folder, "/timing.hex"}, timing_lines);
     if (line_count > 0 && expect_lines[line_count - 1] === '1)
@@ -194,6 +270,16 @@ module bbrx_tb_monitor (
       packet_length[lane].delete();
       packet_sample[lane].delete();
       packet_optional[lane].delete();
+      packet_early[lane].delete();
+      early_seen[lane].delete();
+      early_header[lane].delete();
+      early_stamp[lane].delete();
+      early_trailer[lane].delete();
+      early_time[lane].delete();
+      header_time[lane].delete();
+      header_blocked[lane].delete();
+      header_watch[lane] = 0;
+      early_next[lane]   = 0;
       next_packet[lane]  = 0;
       matched[lane]      = 0;
       stamp_valid[lane]  = 1'b0;
@@ -212,6 +298,16 @@ module bbrx_tb_monitor (
         packet_first[lane].push_back(index);
         packet_length[lane].push_back(length);
         packet_optional[lane].push_back(1'b0);
+        packet_early[lane].push_back(index + length <= lane_words[lane].size()
+                                     && takes_early(lane_words[lane][index][31:0],
+                                                    lane_words[lane][index + length - 1][31:0]));
+        early_seen[lane].push_back(1'b0);
+        early_header[lane].push_back('0);
+        early_stamp[lane].push_back('0);
+        early_trailer[lane].push_back('0);
+        early_time[lane].push_back(-1.0);
+        header_time[lane].push_back(-1.0);
+        header_blocked[lane].push_back(0);
         index += length;
       end
       if (index != lane_words[lane].size()) begin
@@ -299,6 +395,12 @@ module bbrx_tb_monitor (
     endcase
   endfunction
 
+  // An expected packet gets an early record when its header passes and its
+  // type carries a payload
+  function automatic bit takes_early(input logic [31:0] header, input logic [31:0] trailer);
+    return header[28] && !header[17] && !trailer[25] && type_limit(header[29], header[27:24]) > 0;
+  endfunction
+
   function automatic void check_framing(input logic [31:0] words [$]);
     logic [31:0] header;
     logic [31:0] trailer;
@@ -310,10 +412,13 @@ module bbrx_tb_monitor (
     length  = int'(header[10:0]);
     limit   = type_limit(header[29], header[27:24]);
 
-    if (header[16:11] != 0)
+    if (header[15:11] != 0 || (old_format && header[16]))
       fail($sformatf("lane %0d header %h has reserved bits set", header[31:30], header));
-    if (trailer[24] || trailer[7])
+    if ((trailer[24] && old_format) || trailer[7])
       fail($sformatf("lane %0d trailer %h has reserved bits set", header[31:30], trailer));
+    else if (trailer[24] && int'(header[31:30]) != abort_lane)
+      fail($sformatf("lane %0d trailer %h has ABORTED set with no commit during the packet",
+                     header[31:30], trailer));
     if (header[17] && header[27:18] != 0)
       fail($sformatf("lane %0d ID packet header %h carries fields", header[31:30], header));
     if (header[17] && length != 0)
@@ -466,9 +571,298 @@ module bbrx_tb_monitor (
     matched[lane]++;
   endfunction
 
+
+  // =========================================================================
+  // AGE word and early records
+  // =========================================================================
+  // The hit is the lane sample that the timestamp counts. Lane samples are
+  // taken one per eight clk_rf cycles from the release of the family reset,
+  // and HIT_DELAY covers the reset synchronizer and the port register.
+  function automatic real hit_time(input int lane, input int index, input logic [31:0] stamp);
+    real origin;
+    origin = (longint'(packet_sample[lane][index]) < stamp_origin) ? prior_release_time : release_time;
+    return origin + HIT_DELAY + real'(stamp) * 8.0 * rf_period;
+  endfunction
+
+  // AGE counts nominal clk_lc cycles from the hit to the edge at which the
+  // header word was first presented on lc_out
+  function automatic void check_age(input int lane, input int index, input logic [31:0] stamp,
+                                    input logic [31:0] age, input string what);
+    real measured;
+    int  error;
+
+    measured = (record_present - hit_time(lane, index, stamp)) / LC_NOMINAL;
+    if (old_format) begin
+      if (verbose)
+        $display("bench: lane %0d %s %0d presented %.1f clk_lc cycles after its hit, %.0f ns after its header",
+                 lane, what, index, measured, record_present - header_time[lane][index]);
+      return;
+    end
+    error    = int'(real'(age) - measured);
+    aged_records++;
+    if (error > largest_age_error || -error > largest_age_error)
+      largest_age_error = (error < 0) ? -error : error;
+    if (verbose)
+      $display("bench: lane %0d %s %0d AGE %0d, bench %.1f", lane, what, index, age, measured);
+    if (error > AGE_WINDOW || error < -AGE_WINDOW)
+      fail($sformatf("lane %0d %s %0d AGE %0d where the bench measures %.1f +/- %0d",
+                     lane, what, index, age, measured, AGE_WINDOW));
+  endfunction
+
+  function automatic real air_time(input int sample);
+    longint launch;
+    launch = start_launch + longint'(sample);
+    if (delay_from >= 0 && sample > delay_from)
+      launch += delay_launches;
+    return (4.0 * real'(launch) - 3.5) * rf_period;
+  endfunction
+
+  // Notes the time and the blocked count at the end of each expected
+  // packet's header on air
+  function automatic void watch_headers();
+    for (int lane = 0; lane < LANES; lane++)
+      while (header_watch[lane] < packet_sample[lane].size()
+             && packet_sample[lane][header_watch[lane]] + HEADER_SAMPLES <= now_sample) begin
+        header_time[lane][header_watch[lane]]    = air_time(packet_sample[lane][header_watch[lane]]
+                                                            + HEADER_SAMPLES);
+        header_blocked[lane][header_watch[lane]] = blocked_cycles;
+        header_watch[lane]++;
+      end
+  endfunction
+
+  // The lane holds one early record, so a newer one may be dropped while the
+  // early record of the lane's previous payload packet had not yet reached
+  // lc_out at the end of this header
+  function automatic bit early_excused(input int lane, input int index);
+    for (int previous = index - 1; previous >= 0; previous--)
+      if (packet_early[lane][previous])
+        return !early_seen[lane][previous] || early_time[lane][previous] < 0.0
+               || header_time[lane][index] < 0.0 || early_time[lane][previous] > header_time[lane][index];
+    return 1'b0;
+  endfunction
+
+  // Header fields of an early record against an expected header
+  function automatic bit early_matches(input int lane, input int index, input logic [31:0] header);
+    logic [31:0] mask;
+    logic [31:0] data;
+    {mask, data} = lane_words[lane][packet_first[lane][index]];
+    mask[31:30] = 2'b00;
+    mask[16]    = 1'b0;
+    mask[10:0]  = '0;
+    if (lane == sync_error_lane && index == sync_error_index)
+      mask[29] = 1'b0;
+    return ((header ^ data) & mask) == 0 && !$isunknown(header);
+  endfunction
+
+  function automatic void check_early(input int lane, input logic [31:0] words [$],
+                                      input logic [31:0] age);
+    logic [31:0] header;
+    logic [31:0] trailer;
+    int          found;
+    int          start;
+    real         free_time;
+
+    header  = words[0];
+    trailer = words[words.size() - 1];
+    early_records++;
+    if (words.size() != 3 || header[10:0] != 0 || header[17] || !header[28]
+        || type_limit(header[29], header[27:24]) <= 0)
+      fail($sformatf("lane %0d early record with header %h and %0d words", lane, header,
+                     words.size() + 1));
+    if (trailer[31:16] != 0 || trailer[7])
+      fail($sformatf("lane %0d early record trailer %h has status bits set", lane, trailer));
+    if (words.size() != 3)
+      return;
+
+    // Early records of a lane come in the order received, each before its
+    // own packet's full record
+    start = (early_next[lane] > next_packet[lane]) ? early_next[lane] : next_packet[lane];
+    // Among packets with the same header, the timestamp picks the closest
+    found = -1;
+    for (int index = start; index < packet_first[lane].size(); index++)
+      if (packet_early[lane][index] && packet_sample[lane][index] <= now_sample
+          && early_matches(lane, index, header)
+          && (found < 0 || stamp_distance(lane, index, words[1]) < stamp_distance(lane, found, words[1])))
+        found = index;
+    if (found < 0) begin
+      if (lenient_lanes[lane])
+        tolerated_packets++;
+      else
+        fail($sformatf("lane %0d early record %h matches no expected packet after packet %0d",
+                       lane, header, start - 1));
+      return;
+    end
+
+    early_seen[lane][found]    = 1'b1;
+    early_header[lane][found]  = header;
+    early_stamp[lane][found]   = words[1];
+    early_trailer[lane][found] = trailer;
+    early_time[lane][found]    = record_present;
+    early_next[lane]           = found + 1;
+    check_stamp(lane, found, words[1]);
+    check_age(lane, found, words[1], age, "early record");
+
+    // Time from the end of the header on air, less the cycles in which lc_out
+    // carried other words or was stalled
+    if (header_time[lane][found] < 0.0 || record_present < header_time[lane][found])
+      fail($sformatf("lane %0d early record of packet %0d ahead of its header on air", lane, found));
+    else begin
+      free_time = record_present - header_time[lane][found]
+                  - real'(record_blocked - header_blocked[lane][found]) * LC_PERIOD;
+      if (free_time > latest_early)
+        latest_early = free_time;
+      if (verbose)
+        $display("bench: lane %0d early record of packet %0d, %.0f ns after the header, %.0f ns free (%0t)",
+                 lane, found, record_present - header_time[lane][found], free_time, $realtime);
+      if (free_time > EARLY_LIMIT + MERGE_CYCLES * LC_PERIOD)
+        fail($sformatf("lane %0d early record of packet %0d presented %.0f ns after the header ended on air, lc_out free",
+                       lane, found, free_time));
+    end
+  endfunction
+
+  // A full record against its early record: the same decoded fields,
+  // timestamp, LANE_GAIN and CORR_PEAK
+  function automatic void check_after_early(input int lane, input int index,
+                                            input logic [31:0] words [$], input bit cut);
+    logic [31:0] header;
+    if (old_format || !packet_early[lane][index])
+      return;
+    if (!early_seen[lane][index]) begin
+      if (!packet_optional[lane][index] && !early_excused(lane, index))
+        fail($sformatf("lane %0d packet %0d arrived without its early record", lane, index));
+      return;
+    end
+    if (cut)
+      return;
+    header = words[0];
+    if ((header[29:17] != early_header[lane][index][29:17]) || header[31:30] != early_header[lane][index][31:30])
+      fail($sformatf("lane %0d packet %0d header %h differs from its early record %h",
+                     lane, index, header, early_header[lane][index]));
+    if (words[1] != early_stamp[lane][index])
+      fail($sformatf("lane %0d packet %0d timestamp %h differs from its early record's %h",
+                     lane, index, words[1], early_stamp[lane][index]));
+    if (words[words.size() - 1][15:0] != early_trailer[lane][index][15:0])
+      fail($sformatf("lane %0d packet %0d trailer %h differs in LANE_GAIN or CORR_PEAK from its early record's %h",
+                     lane, index, words[words.size() - 1], early_trailer[lane][index]));
+  endfunction
+
+  // =========================================================================
+  // Cut and aborted packets
+  // =========================================================================
+  // Payload words up to the cut mark are the stored words, and the rest are
+  // 0. The trailer is CUT alone, or the stored trailer with CUT.
+  function automatic void check_cut(input int lane, input int index, input logic [31:0] words [$]);
+    int          first;
+    int          genuine;
+    int          zero_from;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] trailer;
+
+    first     = packet_first[lane][index];
+    genuine   = 0;
+    zero_from = -1;
+    for (int word = 2; word < words.size() - 1; word++) begin
+      {mask, data} = lane_words[lane][first + word];
+      if (zero_from < 0 && ((words[word] ^ data) & mask) == 0)
+        genuine++;
+      else if (words[word] == 0) begin
+        if (zero_from < 0)
+          zero_from = word - 2;
+      end
+      else begin
+        fail($sformatf("lane %0d cut packet %0d payload word %0d is %h, neither the stored %h nor 0",
+                       lane, index, word - 2, words[word], data));
+        break;
+      end
+    end
+    trailer = words[words.size() - 1];
+    {mask, data} = lane_words[lane][first + words.size() - 1];
+    mask[27] = 1'b0;
+    if (trailer != CUT_TRAILER && (!trailer[27] || ((trailer ^ data) & mask) != 0))
+      fail($sformatf("lane %0d cut packet %0d trailer %h is neither %h nor the stored %h with CUT",
+                     lane, index, trailer, CUT_TRAILER, data));
+    cut_genuine = genuine;
+    cut_words   = words.size() - 3;
+    cut_trailer = trailer;
+    $display("bench: lane %0d cut packet %0d, %0d of %0d payload words as stored, trailer %h (%0t)",
+             lane, index, genuine, words.size() - 3, trailer, $realtime);
+  endfunction
+
+  // The header matches but for LENGTH, the payload holds the first LENGTH
+  // bytes of the expected packet
+  function automatic bit prefix_matches(input int lane, input int index,
+                                        input logic [31:0] words [$], input string what);
+    int          first;
+    int          length;
+    int          full_length;
+    logic [31:0] mask;
+    logic [31:0] data;
+    bit          good;
+
+    good        = 1'b1;
+    first       = packet_first[lane][index];
+    {mask, data} = lane_words[lane][first];
+    mask[31:30] = 2'b00;
+    mask[10:0]  = '0;
+    length      = int'(words[0][10:0]);
+    full_length = int'(data[10:0]);
+    if (((words[0] ^ data) & mask) != 0) begin
+      fail($sformatf("lane %0d packet %s has header %h where %h is expected",
+                     lane, what, words[0], data));
+      good = 1'b0;
+    end
+    if (length == 0 || length >= full_length) begin
+      fail($sformatf("lane %0d packet %s has LENGTH %0d of %0d", lane, what, length, full_length));
+      good = 1'b0;
+    end
+    for (int word = 0; word < (length + 3) / 4 && word + 2 < words.size() - 1; word++) begin
+      logic [31:0] byte_mask;
+      {mask, data} = lane_words[lane][first + 2 + word];
+      byte_mask = (length - 4 * word >= 4) ? 32'hffff_ffff : (32'h1 << (8 * (length % 4))) - 1;
+      if (((words[2 + word] ^ data) & mask & byte_mask) != 0) begin
+        fail($sformatf("lane %0d packet %s: payload word %0d is %h where %h is expected",
+                       lane, what, word, words[2 + word], data));
+        good = 1'b0;
+        break;
+      end
+    end
+    return good;
+  endfunction
+
+  // A commit in the payload ends the packet at once with ABORTED, CRC_OK 0
+  // and the bytes stored so far
+  function automatic void check_aborted(input int lane, input logic [31:0] words [$],
+                                        input logic [31:0] age);
+    logic [31:0] trailer;
+    int          length;
+
+    trailer = words[words.size() - 1];
+    length  = int'(words[0][10:0]);
+    void'(prefix_matches(lane, abort_index, words, "ended by a commit"));
+    if (length < abort_low || length > abort_high)
+      fail($sformatf("lane %0d packet ended by a commit has LENGTH %0d, the air gives %0d to %0d",
+                     lane, length, abort_low, abort_high));
+    if (!trailer[24] || trailer[31])
+      fail($sformatf("lane %0d packet ended by a commit has trailer %h (ABORTED %b, CRC_OK %b)",
+                     lane, trailer, trailer[24], trailer[31]));
+    if (record_present > abort_deadline)
+      fail($sformatf("lane %0d packet ended by a commit presented %.0f ns after the commit's deadline",
+                     lane, record_present - abort_deadline));
+    check_stamp(lane, abort_index, words[1]);
+    check_trailer(lane, abort_index, trailer);
+    check_age(lane, abort_index, words[1], age, "packet");
+    check_after_early(lane, abort_index, words, 1'b0);
+    $display("bench: lane %0d packet %0d ended by a commit, LENGTH %0d, trailer %h (%0t)",
+             lane, abort_index, length, trailer, $realtime);
+    next_packet[lane] = abort_index + 1;
+    abort_lane        = -1;
+  endfunction
+
   // The header matches but for LENGTH, the payload holds the first LENGTH
   // bytes of the expected packet, and the CRC is not good
-  function automatic void check_short(input int lane, input logic [31:0] words [$]);
+  function automatic void check_short(input int lane, input logic [31:0] words [$],
+                                      input logic [31:0] age);
     int          first;
     int          length;
     int          full_length;
@@ -502,6 +896,8 @@ module bbrx_tb_monitor (
       fail($sformatf("lane %0d packet ended by disabling the lane has trailer %h", lane, trailer));
     check_stamp(lane, short_index, words[1]);
     check_trailer(lane, short_index, trailer);
+    check_age(lane, short_index, words[1], age, "packet");
+    check_after_early(lane, short_index, words, 1'b0);
     if (verbose)
       $display("bench: lane %0d packet %0d ended by disabling the lane, LENGTH %0d of %0d (%0t)",
                lane, short_index, length, full_length, $realtime);
@@ -511,7 +907,8 @@ module bbrx_tb_monitor (
 
   // The header matches with EDR set and LENGTH 0, and the trailer has
   // EDR_SYNC_ERR and no CRC bits
-  function automatic void check_sync_error(input int lane, input logic [31:0] words [$]);
+  function automatic void check_sync_error(input int lane, input logic [31:0] words [$],
+                                           input logic [31:0] age);
     logic [31:0] mask;
     logic [31:0] data;
     logic [31:0] trailer;
@@ -527,6 +924,8 @@ module bbrx_tb_monitor (
       fail($sformatf("lane %0d packet with an EDR sync error has trailer %h", lane, trailer));
     check_stamp(lane, sync_error_index, words[1]);
     check_trailer(lane, sync_error_index, trailer);
+    check_age(lane, sync_error_index, words[1], age, "packet");
+    check_after_early(lane, sync_error_index, words, 1'b0);
     if (verbose)
       $display("bench: lane %0d packet %0d with an EDR sync error, header %h, trailer %h (%0t)",
                lane, sync_error_index, words[0], trailer, $realtime);
@@ -535,13 +934,26 @@ module bbrx_tb_monitor (
   endfunction
 
   function automatic void check_packet(input logic [31:0] words [$]);
-    int lane;
-    int found;
-    bit cut;
-    int index;
-    bit after_reset;
+    int          lane;
+    int          found;
+    bit          cut;
+    int          index;
+    bit          after_reset;
+    logic [31:0] age;
 
-    lane        = int'(words[0][31:30]);
+    // The AGE word is taken out, so that the rest compares with the
+    // expected words
+    lane = int'(words[0][31:30]);
+    age  = '0;
+    if (!old_format) begin
+      age = words[2];
+      words.delete(2);
+      if (words[0][16]) begin
+        check_early(lane, words, age);
+        return;
+      end
+    end
+
     after_reset = cut_allowed[lane];
     cut  = words[words.size() - 1][27];
     received_packets++;
@@ -557,11 +969,15 @@ module bbrx_tb_monitor (
     cut_allowed[lane] = 1'b0;
 
     if (lane == short_lane && !cut) begin
-      check_short(lane, words);
+      check_short(lane, words, age);
       return;
     end
     if (lane == sync_error_lane && !cut) begin
-      check_sync_error(lane, words);
+      check_sync_error(lane, words, age);
+      return;
+    end
+    if (lane == abort_lane && !cut) begin
+      check_aborted(lane, words, age);
       return;
     end
 
@@ -596,7 +1012,10 @@ module bbrx_tb_monitor (
           && packet_sample[lane][next_packet[lane]] <= now_sample)
         index = next_packet[lane];
       if (index == packet_first[lane].size()) begin
-        fail($sformatf("lane %0d extra packet, header %h", lane, words[0]));
+        if (lenient_lanes[lane] && !words[words.size() - 1][31])
+          tolerated_packets++;
+        else
+          fail($sformatf("lane %0d extra packet, header %h", lane, words[0]));
         return;
       end
       fail($sformatf("lane %0d wrong packet %0d, header %h: %s", lane, index, words[0],
@@ -612,10 +1031,20 @@ module bbrx_tb_monitor (
     if (verbose)
       $display("bench: lane %0d packet %0d, header %h, %0d words, trailer %h (%0t)", lane, found,
                words[0], words.size(), words[words.size() - 1], $realtime);
-    if (!cut) begin
+    check_after_early(lane, found, words, cut);
+    if (cut)
+      check_cut(lane, found, words);
+    else begin
       check_stamp(lane, found, words[1]);
       check_trailer(lane, found, words[words.size() - 1]);
+      check_age(lane, found, words[1], age, words[0][17] ? "ID record" : "packet");
       record_match(lane, found, words[1], after_reset);
+      if (words[0][17]) begin
+        real wait_time;
+        wait_time = record_present - hit_time(lane, found, words[1]);
+        if (wait_time > largest_id_wait)
+          largest_id_wait = wait_time;
+      end
     end
   endfunction
 
@@ -626,6 +1055,9 @@ module bbrx_tb_monitor (
     if (sync_error_lane >= 0)
       fail($sformatf("lane %0d packet %0d with an EDR sync error did not arrive",
                      sync_error_lane, sync_error_index));
+    if (abort_lane >= 0)
+      fail($sformatf("lane %0d packet %0d was not ended by the commit during it",
+                     abort_lane, abort_index));
     for (int lane = 0; lane < LANES; lane++)
       for (int index = next_packet[lane]; index < packet_first[lane].size(); index++)
         if (!packet_optional[lane][index])
@@ -662,33 +1094,65 @@ module bbrx_tb_monitor (
     return slowest;
   endfunction
 
+  function automatic void report();
+    if (old_format)
+      return;
+    $display("bench: %0d early records, the latest %.0f ns after its header with lc_out free",
+             early_records, latest_early);
+    $display("bench: AGE of %0d records within %0d clk_lc cycles of the bench's measurement",
+             aged_records, largest_age_error);
+  endfunction
+
   // =========================================================================
   // Collection
   // =========================================================================
   initial lc_out_ready = 1'b0;
 
+  // The port's values seen at an edge were set at the edge before, so a
+  // header word first seen at this edge was presented one period earlier.
   initial begin
     forever begin
       @(posedge clk_lc);
+      watch_headers();
+      if (rst_lc_n === 1'b1 && !in_packet && lc_out_valid === 1'b1 && !header_pending) begin
+        header_pending         = 1'b1;
+        header_present         = $realtime - LC_PERIOD;
+        header_present_blocked = blocked_cycles;
+      end
+      if (lc_out_valid === 1'b1)
+        blocked_cycles++;
+
       if (rst_lc_n !== 1'b1) begin
         if (in_packet)
           dropped_partials++;
-        in_packet = 1'b0;
+        in_packet      = 1'b0;
+        header_pending = 1'b0;
         packet.delete();
       end
       else if (lc_out_valid === 1'b1 && lc_out_ready === 1'b1) begin
         packet.push_back(lc_out_data);
         if (!in_packet) begin
-          in_packet  = 1'b1;
-          words_left = payload_words(lc_out_data) + 2;
+          in_packet      = 1'b1;
+          words_left     = payload_words(lc_out_data) + (old_format ? 2 : 3);
+          record_present = header_present;
+          record_blocked = header_present_blocked;
+          header_pending = 1'b0;
         end
         else if (words_left == 1) begin
-          in_packet  = 1'b0;
+          in_packet = 1'b0;
+          blocked_cycles++;
           check_packet(packet);
           packet.delete();
         end
         else
           words_left--;
+        if (in_packet && stall_lane >= 0 && int'(packet[0][31:30]) == stall_lane && !packet[0][16]
+            && int'(packet[0][10:0]) > 4 * stall_words
+            && packet.size() == stall_words + (old_format ? 2 : 3)) begin
+          hold_ready_low = 1'b1;
+          stalled        = 1'b1;
+          stall_lane     = -1;
+        end
       end
       #(OUTPUT_DELAY);
       lc_out_ready = !hold_ready_low && ($urandom_range(99) < ready_percent);
