@@ -85,10 +85,15 @@ states, or whose ``case.txt`` has no lane or packet table, prints
 3.1 Packets
 -----------
 
-The monitor collects ``lc_out`` words into packets, using the header's
-LENGTH to find the trailer (Interface Description, section 5.2). Each packet
-is compared with the expected packets of the lane named in its header, under
-the model's mask. The header's LANE bits are excluded from the comparison
+The monitor collects ``lc_out`` words into records, using the header's
+LENGTH to find the trailer (Interface Description, section 5.2). A record is
+a header word, a timestamp word, an AGE word, ceil(LENGTH / 4) payload words
+and a trailer word. The monitor takes the AGE word out and checks it on its
+own (section 3.5), and compares the rest with the expected packets of the
+lane named in the header, under the model's mask. The plusarg
+``+old_format`` selects the format without early records and AGE word, in
+which the design before those records was built, and turns off the checks
+of sections 3.5 and 3.6. The header's LANE bits are excluded from the comparison
 because the lane already selects the expected sequence. Packets of one lane
 must arrive in the order of the case, and the order across lanes is free.
 
@@ -104,7 +109,9 @@ over, or that has not arrived at the end, is reported as missing.
 Every packet is also held to the framing rules of the Interface Description,
 sections 5.1 and 5.2:
 
-* header bits 16:11 and trailer bits 24 and 7 are 0
+* header bits 15:11 and trailer bit 7 are 0
+* trailer bit 24 (ABORTED) is set only in the packet during which the bench
+  commits its lane (section 3.3)
 * an ID packet has TYPE, LT_ADDR, FLOW, ARQN, SEQN and LENGTH 0
 * a packet whose HEC fails, or that is UNSUPPORTED, has LENGTH 0
 * LENGTH is within the type's limit, and a type that is not decoded is UNSUPPORTED
@@ -170,6 +177,48 @@ accepts a centre up to two samples away (Lane Back End and Decoder,
 section 5.1), so the packet must arrive exact. Later packets are three lane
 samples late, which the timestamp window allows.
 
+The directed parts in the following table play cases of their own after
+the run's first case.
+
+================= ===================== =====================================================
+Run               Case                  Stimulus and checks
+================= ===================== =====================================================
+r6_commit         commit_mid_packet     lane 0 receives a 2-DH5 of 122 bytes, and the bench
+                                        sends a COMMIT of the next hop to lane 0 when 60
+                                        payload bytes are on air
+r1_3dh5           id_age                lanes 0 to 2 each deliver a 3-DH3 record of 143
+                                        words, and lc_out_ready is held low from 80 us
+                                        before lane 3's second ID packet ends its sync word
+                                        until 20 us after
+r2                cut_readout, twice    lc_out_ready falls after 100 payload words of
+                                        lane 0's 3-DH5 (buffer 0), and the second time of
+                                        lane 1's (buffer 1, after a POLL). rst_rf_n is
+                                        pulsed for 250 ns, every lane is committed again,
+                                        and the port stays stalled until both lanes have
+                                        received a 2-DH1 with LENGTH 17
+================= ===================== =====================================================
+
+In ``commit_mid_packet`` the packet must arrive with the expected header
+apart from LENGTH, a LENGTH of 59 to 61 bytes, payload bytes equal to the
+first LENGTH bytes of the expected packet, ABORTED 1 and CRC_OK 0. Its header
+must be presented within 5 us of the COMMIT. The payload of a 2-DH5 starts
+16 us after the header (guard, reference symbol and EDR sync sequence) and
+each byte takes 4 us, so 60 bytes are on air at the COMMIT, and the window
+allows one byte for the decoder pipeline and one for the commit handshake.
+The next-hop 2-DH1, on another channel and access code, must then arrive.
+The behavioural receiver of the reference model applies one set per lane to
+the whole case, so it reports this packet as missing.
+
+In ``id_age`` an earlier ID packet of lane 3 is the last record served
+before the stall, so the merge serves lanes 0, 1 and 2 before the second ID
+record. The stall gives about 18 us from the hit and each long record 3 us
+more, so the bench requires the ID record's header to be presented at least
+26 us after its hit.
+
+In ``cut_readout`` the stalled packet must end with CUT and its stated
+length, its words must follow section 3.4, and each lane's 2-DH1 must
+arrive exact and without CUT.
+
 A packet of these parts that does not arrive by the end of the drain fails
 the run.
 
@@ -196,9 +245,13 @@ rst_rf_n        access code, plus 57 us for the commits,     4,000 (125 us)
 After ``rst_rf_n`` the packet that is on ``lc_out`` with eight or more words
 still to come must end with CUT set. The first packet of each lane after the
 reset may also carry CUT, because its read may have begun inside the block.
-A packet with CUT is compared by its header alone, and every packet without
-CUT must match its expected packet word by word, so a CRC-good header can
-never carry another packet's words. A packet that arrives with CUT at any
+A packet with CUT is compared by its header, and its payload words must be
+the stored words up to some word and 0 from there on. Its trailer must be
+0x0800_0000 (CUT alone) or the stored trailer with CUT set. The Lane
+Integration specification, section 4.2, gives the zeros. Stored words to the
+end are also accepted, and the bench prints a NOTE with the number of zero
+words. Every packet without CUT must match its expected packet word by word,
+so a CRC-good header can never carry another packet's words. A packet that arrives with CUT at any
 other time fails. After ``rst_lc_n`` the monitor discards the packet it was
 collecting, as a link controller in reset would.
 
@@ -207,7 +260,55 @@ allows. After ``rst_rf_n`` they send a COMMIT to each lane and the case's
 front-end packets again, and after ``rst_lc_n`` they write the shadow
 registers again without a commit, since the lanes keep their sets in force.
 
-3.5 Assertions
+3.5 AGE word
+------------
+
+The bench measures the age of every record that is not cut and compares it
+with the AGE word. The hit is the lane sample that the timestamp T counts.
+Lane samples are taken every eight clk_rf cycles from the release of
+``rst_rf_n``, so the hit is at
+
+   t_hit = t_release + 40 ns + T x 8 x clk_rf period
+
+where 40 ns stands for the reset synchronizer and the port register (the
+uncertainty is about 3 clk_lc cycles). The presentation time is the clk_lc
+edge at which ``lc_out_valid`` rose with the header word. The AGE word must
+be within 24 cycles of (presentation - t_hit) / 20.8333 ns. The timestamp
+itself is checked against the case timing (section 3.2), so the detection
+jitter of the access code does not widen this window.
+
+3.6 Early records
+-----------------
+
+Every expected packet whose HEC passes and whose type carries a payload has
+an early record: the header with EARLY (bit 16) set and LENGTH 0, the
+timestamp, the AGE word and a trailer with bits 31:16 and 7 at 0. The
+monitor checks the following rules.
+
+* an early record matches the next expected packets of its lane in header
+  fields apart from LENGTH, and arrives before that packet's full record
+* early records of a lane come in the order of their packets, and an early
+  record may overtake the full record of an earlier packet
+* the full record has the early record's header fields, timestamp,
+  LANE_GAIN and CORR_PEAK
+* a full record without an early record fails, unless the packet was
+  optional or the lane's previous early record had not yet reached
+  ``lc_out`` when this header ended on air (the lane holds one early record)
+* the early record's header is presented within 2 us, plus 4 clk_lc cycles
+  for the output merge, of the end of the packet header on air, less every
+  clk_lc cycle in which ``lc_out_valid`` was 1 with another word or the
+  port was stalled
+
+The header ends on air 58 symbols (1,856 ADC samples) after the sync end of
+``timing.hex``. The radio launches scenario sample n at the clk_rf edge
+4 (s + n) - 3 of the run, where s is the launch count at the start of the
+case, so the bench knows the air time to one clk_rf period. The 2 us limit
+applies at the lane's ``pay`` port, which the bench cannot see, so time that
+``lc_out`` spent on other lanes' records is not charged. On the design
+before early records, a POLL record was presented 1.85 us after its header
+ended on air.
+
+3.7 Assertions
 --------------
 
 The assertions in the following table run in every run. Each one ends the
@@ -251,7 +352,9 @@ every sample gives 8.000, within the timing jitter of sync detection.
 5. Runs
 =======
 
-The bench has the twelve runs in the following table. A run is named by its
+The bench has the twelve runs in the following table, which is as many as
+the sign-off bench check takes, so the directed parts of section 3.3 are
+played within existing runs. A run is named by its
 plusargs, and ``+period_ns`` is added to each.
 
 ================== ======================== ===================================================== =========
@@ -271,16 +374,19 @@ test=reset_lc      workload                 rst_lc_n for 400 ns on a packet in m
 test=reset_min     basic                    rst_rf_n, rst_lc_n and both at 250 ns, each at        R2
 +seed=3                                     every clk_rf offset over a commit handshake
                                             (section 5.2), then the case
-test=r1_3dh5       r1_3dh5                  back-to-back 3-DH5 on four lanes word by word, a      R1
-                                            1,023-byte length with bad CRC, 80% ready
-test=r2            workload                 (B) rst_lc_n at every clk_rf offset over a            R2
+test=r1_3dh5       r1_3dh5, id_age          back-to-back 3-DH5 on four lanes word by word, a      R1
+                                            1,023-byte length with bad CRC, 80% ready; an ID
+                                            record behind three long records (section 3.3)
+test=r2            workload, cut_readout    (B) rst_lc_n at every clk_rf offset over a            R2
                                             commit to lane 0, then every lane-0 packet
                                             required; (A) rst_lc_n, then rst_rf_n, each while
-                                            packets wait on lc_out_ready = 0
+                                            packets wait on lc_out_ready = 0; rst_rf_n during
+                                            a stalled 3-DH5 read-out from each buffer
 test=r3_levels     r3_levels                lane 0 at -6 dBFS, lane 2 at -46 dBFS, the EDR        R3
                                             timing step of section 3.3
-test=r6_commit     r6_commit                commits back to back and the next hop's writes        R6
-                                            with no gap, no back-pressure
+test=r6_commit     r6_commit,               commits back to back and the next hop's writes        R6
+                   commit_mid_packet        with no gap, no back-pressure; a commit during a
+                                            2-DH5 (section 3.3)
 test=r7_image      r7_image_iq_reset,       image 2 dB over lane 2's signal, at reset values      R7
                    r7_image_iq_corrected    (a lane-2 packet without good CRC tolerated) and
                                             with the model's G and P
@@ -352,7 +458,67 @@ timestamp fell within 4 of its prediction and every LANE_GAIN within 1 code
 of its level. The workload's figure of 8.000 meets the specification's goal
 of 8.0.
 
-6.1 Mutants
+6.1 Directed parts and record format
+------------------------------------
+
+The directed parts of section 3.3 and the checks of sections 3.5 and 3.6
+were run on the RTL of commit d1fae2b, which builds records without early
+records and AGE word. The results are listed in the following table.
+
+================ ======================= ======================= ========
+Run              Record format of        Default record format   Time
+                 ``+old_format``
+================ ======================= ======================= ========
+workload         PASS                    FAIL                    3.2 s
+basic            PASS                    FAIL                    2.7 s
+reset_rf         PASS                    FAIL                    3.3 s
+reset_lc         PASS                    FAIL                    3.4 s
+reset_min        PASS                    FAIL                    1.2 s
+r1_3dh5          PASS                    FAIL                    17.6 s
+r2               PASS                    FAIL                    18.7 s
+r3_levels        PASS                    FAIL                    3.4 s
+r6_commit        FAIL                    FAIL                    3.6 s
+r7_image         PASS                    FAIL                    6.0 s
+r8_hv1           PASS                    FAIL                    2.3 s
+edr_mix          PASS                    FAIL                    5.6 s
+Total                                                            72.0 s
+================ ======================= ======================= ========
+
+Times are processor seconds of the ``+old_format`` runs on Verilator 5.046,
+three runs at a time on a busy machine. On a quieter machine the same runs
+took 57.5 s, against 40.3 s for the runs before the directed parts. The
+directed parts add about 10 s to ``r2``, 3 s to ``r1_3dh5`` and 2 s to
+``r6_commit``, so the bench is over the 40 s that it is allowed. In the
+default format every run fails at its first record, because the record has
+no AGE word and the monitor frames it one word off.
+
+The outcome of each directed part with ``+old_format`` is given in the
+following table.
+
+================== ============================================================
+Part               Outcome on commit d1fae2b
+================== ============================================================
+commit_mid_packet  fails: the 2-DH5 runs on to its LENGTH of 122 without
+                   ABORTED (trailer 0x4000_3840, CRC_OK 0), its words from
+                   payload word 15 on are not the packet's, and it is
+                   presented 252 us after the 5 us deadline. The next-hop
+                   2-DH1 arrives exact.
+id_age             passes the ``+old_format`` checks. The ID record was
+                   presented 35.9 us after its hit, behind the three 3-DH3
+                   records, and the record carries no AGE word to check.
+cut_readout,       passes: the cut packet keeps LENGTH 1,023 and CUT, 106 of
+buffer 0           its 256 payload words are the stored words and the other
+                   150 are 0, its trailer is 0x0800_0000, and the 2-DH1 of
+                   each lane follows exact
+cut_readout,       passes, with the same figures
+buffer 1
+================== ============================================================
+
+The cut packets follow the Lane Integration specification, which ends a cut
+packet in zero words. Its stored words could follow instead, and the bench
+accepts both.
+
+6.2 Mutants
 -----------
 
 The lane's sign-off draws 30 mutants over all modules and 20 in control
@@ -389,11 +555,30 @@ CUT after rst_rf_n                  a stand-in without CUT: ``packet read across
 no lc_in_ready in rst_rf_n          a stand-in with ready high in rst_rf_n: assertion
 unknown value after reset           the port shell in four states: rf_gain, lc_out_valid and lc_in_ready unknown
 watchdog                            configuration stalled on lc_in_ready: ``BENCH FAIL: watchdog``
-timestamp, LANE_GAIN, CORR_PEAK     the lane mutants of section 6.1
-packets ended early                 the lane mutants of section 6.1
+timestamp, LANE_GAIN, CORR_PEAK     the lane mutants of section 6.2
+packets ended early                 the lane mutants of section 6.2
+AGE word                            a stand-in that added 30 to every AGE word:
+                                    ``AGE 14353 where the bench measures 14323.2 +/- 24``
+early record missing                a stand-in without lane 2's early records:
+                                    ``lane 2 packet 0 arrived without its early record``
+early record against full record    a stand-in whose early timestamp was one higher:
+                                    ``timestamp 0000077f differs from its early record's``
+early record timing                 a stand-in that sent each early record just ahead of
+                                    its full record: ``presented 242056 ns after the header``
+ID record behind long records       the stall started at the ID sync end, after the long
+                                    records had left: ``the ID record did not wait``
+ABORTED, LENGTH and deadline        commit d1fae2b in ``commit_mid_packet`` (section 6.1)
+cut packet words                    an expected payload word inverted: ``payload word 48
+                                    is 28bdc2fe, neither the stored d7423d01 nor 0``
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
+The early record and AGE stand-in rebuilt the records of commit d1fae2b in
+the default format, with each early record sent just ahead of its full
+record. With it, every check of sections 3.5 and 3.6 other than the early
+record timing passed in ``workload``, ``basic``, ``r1_3dh5``, ``edr_mix``,
+``r3_levels``, ``r7_image`` and ``r8_hv1``, with every AGE word within one
+cycle of the bench's measurement.
 
 8. Not Covered
 ==============
@@ -406,6 +591,12 @@ The stand-ins were replay models of the ports, kept outside the repository.
   whose read had begun inside the block.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
+* The 2 us limit of an early record is checked at ``lc_out``, where another
+  lane's record can stand ahead of it. Cycles in which the port carried
+  other words are not charged, so a lane that holds its early record while
+  the merge serves other lanes is not caught.
+* An early record that a reset cuts is not expected by any rule and would
+  fail on its status bits.
 * Four lane mutants change nothing that the ports show at the levels of the
   cases: a low bit of the discriminator's CORDIC, a bit of the lane gain's
   block sum (under one code of gain), a bit of the correlator's offset

@@ -839,21 +839,21 @@ module bbrx_tb_monitor (
 
     trailer = words[words.size() - 1];
     length  = int'(words[0][10:0]);
-    void'(prefix_matches(lane, abort_index, words, "ended by a commit"));
+    void'(prefix_matches(lane, abort_index, words, "with a commit in its payload"));
     if (length < abort_low || length > abort_high)
-      fail($sformatf("lane %0d packet ended by a commit has LENGTH %0d, the air gives %0d to %0d",
+      fail($sformatf("lane %0d packet with a commit in its payload has LENGTH %0d, the air gives %0d to %0d",
                      lane, length, abort_low, abort_high));
     if (!trailer[24] || trailer[31])
-      fail($sformatf("lane %0d packet ended by a commit has trailer %h (ABORTED %b, CRC_OK %b)",
+      fail($sformatf("lane %0d packet with a commit in its payload has trailer %h (ABORTED %b, CRC_OK %b)",
                      lane, trailer, trailer[24], trailer[31]));
     if (record_present > abort_deadline)
-      fail($sformatf("lane %0d packet ended by a commit presented %.0f ns after the commit's deadline",
+      fail($sformatf("lane %0d packet with a commit in its payload presented %.0f ns after the commit's deadline",
                      lane, record_present - abort_deadline));
     check_stamp(lane, abort_index, words[1]);
     check_trailer(lane, abort_index, trailer);
     check_age(lane, abort_index, words[1], age, "packet");
     check_after_early(lane, abort_index, words, 1'b0);
-    $display("bench: lane %0d packet %0d ended by a commit, LENGTH %0d, trailer %h (%0t)",
+    $display("bench: lane %0d packet %0d received across the commit, LENGTH %0d, trailer %h (%0t)",
              lane, abort_index, length, trailer, $realtime);
     next_packet[lane] = abort_index + 1;
     abort_lane        = -1;
