@@ -199,12 +199,13 @@ r2                cut_readout, twice    lc_out_ready falls after 100 payload wor
 ================= ===================== =====================================================
 
 In ``commit_mid_packet`` the packet must arrive with the expected header
-apart from LENGTH, a LENGTH of 59 to 61 bytes, payload bytes equal to the
+apart from LENGTH, a LENGTH of 56 to 61 bytes, payload bytes equal to the
 first LENGTH bytes of the expected packet, ABORTED 1 and CRC_OK 0. Its header
 must be presented within 5 us of the COMMIT. The payload of a 2-DH5 starts
 16 us after the header (guard, reference symbol and EDR sync sequence) and
-each byte takes 4 us, so 60 bytes are on air at the COMMIT, and the window
-allows one byte for the decoder pipeline and one for the commit handshake.
+each byte takes 4 us, so 60 bytes are on air at the COMMIT. The window
+allows four bytes (16 us) for the decoder's pipeline and one for the commit
+handshake.
 The next-hop 2-DH1, on another channel and access code, must then arrive.
 The behavioural receiver of the reference model applies one set per lane to
 the whole case, so it reports this packet as missing.

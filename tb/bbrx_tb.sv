@@ -713,20 +713,20 @@ module bbrx_tb;
     drain();
   endtask
 
-
   // =========================================================================
   // Commit during a packet
   // =========================================================================
   // The case writes the next hop into lane 0's shadow registers, and the
   // COMMIT goes out when PAYLOAD_BYTES bytes of the 2-DH5 are on air. Its
   // payload starts 16 us after the header (guard, reference symbol and EDR
-  // sync sequence), and each byte takes four DQPSK symbols. The lane may
-  // store a byte up to about 3 us after it ends on air, and takes the set
-  // in force within about 1 us of the COMMIT.
-  localparam int  PAYLOAD_START    = 58 * 32 + 16 * 32;
-  localparam int  BYTE_SAMPLES     = 4 * 32;
-  localparam int  PAYLOAD_BYTES    = 60;
-  localparam real ABORT_DEADLINE   = 5_000.0;
+  // sync sequence), and each byte takes four DQPSK symbols. LENGTH may
+  // fall four bytes short for the decoder's pipeline (16 us) and run one
+  // over for the commit handshake.
+  localparam int  PAYLOAD_START  = 58 * 32 + 16 * 32;
+  localparam int  BYTE_SAMPLES   = 4 * 32;
+  localparam int  PAYLOAD_BYTES  = 60;
+  localparam int  PIPELINE_BYTES = 4;
+  localparam real ABORT_DEADLINE = 5_000.0;
 
   task automatic run_commit_mid_packet();
     bit          loaded;
@@ -742,7 +742,7 @@ module bbrx_tb;
     configure();
     u_monitor.abort_lane  = 0;
     u_monitor.abort_index = 0;
-    u_monitor.abort_low   = PAYLOAD_BYTES - 1;
+    u_monitor.abort_low   = PAYLOAD_BYTES - PIPELINE_BYTES;
     u_monitor.abort_high  = PAYLOAD_BYTES + 1;
     u_radio.start();
     wait_sample(u_monitor.packet_sample[0][0] + PAYLOAD_START + PAYLOAD_BYTES * BYTE_SAMPLES);
@@ -777,9 +777,9 @@ module bbrx_tb;
       fail("the case has no second ID packet on lane 3");
       return;
     end
-    id_sample               = u_monitor.packet_sample[3][1];
-    u_monitor.ready_percent = 100;
-    u_source.gap_percent    = 0;
+    id_sample                 = u_monitor.packet_sample[3][1];
+    u_monitor.ready_percent   = 100;
+    u_source.gap_percent      = 0;
     u_monitor.largest_id_wait = 0.0;
     start_watchdog(50_000.0);
     reset_both(400.0);
