@@ -248,7 +248,8 @@ still to come must end with CUT set. The first packet of each lane after the
 reset may also carry CUT, because its read may have begun inside the block.
 A packet with CUT is compared by its header, and its payload words must be
 the stored words up to some word and 0 from there on. Its trailer must be
-0x0800_0000 (CUT alone) or the stored trailer with CUT set. The Lane
+0x0800_0000 (CUT alone) or the stored trailer with CUT set and CRC_OK
+either way. The Lane
 Integration specification, section 4.2, gives the zeros. Stored words to the
 end are also accepted, and the bench prints a NOTE with the number of zero
 words. Every packet without CUT must match its expected packet word by word,

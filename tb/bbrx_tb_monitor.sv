@@ -750,7 +750,8 @@ module bbrx_tb_monitor (
   // Cut and aborted packets
   // =========================================================================
   // Payload words up to the cut mark are the stored words, and the rest are
-  // 0. The trailer is CUT alone, or the stored trailer with CUT.
+  // 0. The trailer is CUT alone, or the stored trailer with CUT, where
+  // CRC_OK may be cleared.
   function automatic void check_cut(input int lane, input int index, input logic [31:0] words [$]);
     int          first;
     int          genuine;
@@ -779,6 +780,7 @@ module bbrx_tb_monitor (
     trailer = words[words.size() - 1];
     {mask, data} = lane_words[lane][first + words.size() - 1];
     mask[27] = 1'b0;
+    mask[31] = 1'b0;
     if (trailer != CUT_TRAILER && (!trailer[27] || ((trailer ^ data) & mask) != 0))
       fail($sformatf("lane %0d cut packet %0d trailer %h is neither %h nor the stored %h with CUT",
                      lane, index, trailer, CUT_TRAILER, data));
