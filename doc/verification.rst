@@ -575,12 +575,20 @@ cut packet words                    an expected payload word inverted: ``payload
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
-The early record and AGE stand-in rebuilt the records of commit d1fae2b in
-the default format, with each early record sent just ahead of its full
-record. With it, every check of sections 3.5 and 3.6 other than the early
-record timing passed in ``workload``, ``basic``, ``r1_3dh5``, ``edr_mix``,
-``r3_levels``, ``r7_image`` and ``r8_hv1``, with every AGE word within one
-cycle of the bench's measurement.
+The last one rebuilt the records of commit d1fae2b in the default format. It
+sent each early record 1.5 us after its header ended on air, with the
+expected header and the predicted timestamp, which it also wrote into the
+full record, and it took each record whole from the design before sending
+it. With it ``workload``, ``r1_3dh5``, ``edr_mix``, ``r3_levels``,
+``r7_image``, ``r8_hv1``, ``reset_lc`` and ``reset_min`` passed, with every
+AGE word within one cycle of the bench's measurement and every early record
+1.52 us or less after its header. The other runs failed only where the
+stand-in departs from the design: it never stalls the design's port, so no
+packet is cut, it takes the hit of a record detected before a family reset
+from the new release, and its early record in the EDR sync error part
+carries the basic-rate header. The stand-in also showed that a second case
+in one run saw every header of the case at once, from the last case's
+scenario position, which the monitor now clears when it loads a case.
 
 8. Not Covered
 ==============

@@ -257,6 +257,10 @@ module bbrx_tb_monitor (
     stalled        = 1'b0;
     delay_from     = -1;
     delay_launches = 0;
+
+    // The scenario position of the last case stays until the next clk_rf
+    // edge, and would pass every header of this case at once
+    now_sample     = -1;
     $readmemh({folder, "/expect.hex"}, expect_lines);
     $readmemh({folder, "/timing.hex"}, timing_lines);
     if (line_count > 0 && expect_lines[line_count - 1] === '1)
