@@ -471,28 +471,28 @@ records and AGE word. The results are listed in the following table.
 Run              Record format of        Default record format   Time
                  ``+old_format``
 ================ ======================= ======================= ========
-workload         PASS                    FAIL                    3.2 s
-basic            PASS                    FAIL                    2.7 s
-reset_rf         PASS                    FAIL                    3.3 s
-reset_lc         PASS                    FAIL                    3.4 s
-reset_min        PASS                    FAIL                    1.2 s
-r1_3dh5          PASS                    FAIL                    17.6 s
-r2               PASS                    FAIL                    18.7 s
-r3_levels        PASS                    FAIL                    3.4 s
-r6_commit        FAIL                    FAIL                    3.6 s
-r7_image         PASS                    FAIL                    6.0 s
-r8_hv1           PASS                    FAIL                    2.3 s
-edr_mix          PASS                    FAIL                    5.6 s
-Total                                                            72.0 s
+workload         PASS                    FAIL                    2.8 s
+basic            PASS                    FAIL                    2.5 s
+reset_rf         PASS                    FAIL                    2.8 s
+reset_lc         PASS                    FAIL                    3.0 s
+reset_min        PASS                    FAIL                    1.1 s
+r1_3dh5          PASS                    FAIL                    15.3 s
+r2               PASS                    FAIL                    15.4 s
+r3_levels        PASS                    FAIL                    2.9 s
+r6_commit        FAIL                    FAIL                    3.1 s
+r7_image         PASS                    FAIL                    4.2 s
+r8_hv1           PASS                    FAIL                    1.8 s
+edr_mix          PASS                    FAIL                    4.6 s
+Total                                                            59.5 s
 ================ ======================= ======================= ========
 
 Times are processor seconds of the ``+old_format`` runs on Verilator 5.046,
-three runs at a time on a busy machine. On a quieter machine the same runs
-took 57.5 s, against 40.3 s for the runs before the directed parts. The
-directed parts add about 10 s to ``r2``, 3 s to ``r1_3dh5`` and 2 s to
-``r6_commit``, so the bench is over the 40 s that it is allowed. In the
-default format every run fails at its first record, because the record has
-no AGE word and the monitor frames it one word off.
+three runs at a time on a busy machine, where the runs before the directed
+parts took 40.3 s. The directed parts add about 10 s to ``r2``, 4 s to
+``r1_3dh5`` and 2 s to ``r6_commit``, so the bench is over the 40 s that it
+is allowed. On a busier machine the same runs took up to 72 s. In the
+default format every run fails, because the design's records have no AGE
+word and the monitor frames them one word off.
 
 The outcome of each directed part with ``+old_format`` is given in the
 following table.
