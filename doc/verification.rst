@@ -516,6 +516,10 @@ cut_readout,       passes, with the same figures
 buffer 1
 ================== ============================================================
 
+The twelve ``+old_format`` runs were repeated in the four-state simulator
+(without timing checks in the SRAM models). Every run had the same outcome,
+with the same cut packet and ID record figures.
+
 The cut packets follow the Lane Integration specification, which ends a cut
 packet in zero words. Its stored words could follow instead, and the bench
 accepts both.
