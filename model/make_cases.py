@@ -9,7 +9,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from bbrx_model import packet as pk, radio  # noqa: E402
+from bbrx_model import agc, packet as pk, radio, receiver  # noqa: E402
+from bbrx_model.modulation import RAMP_TIME  # noqa: E402
 from bbrx_model.packet import Link, Packet  # noqa: E402
 from bbrx_model.scenario import Scenario  # noqa: E402
 
@@ -270,9 +271,109 @@ def case_r6_commit():
     return scene
 
 
+# ---------------------------------------------------------------------------
+# Closed-loop AGC steps
+# ---------------------------------------------------------------------------
+# The radio follows rf_gain in these cases. The AGC window is 32 samples, so
+# that it steps once a microsecond, and the target settles the strong signal
+# near code 32, where the case samples apply.
+AGC_TARGET     = 200
+AGC_WINDOW     = 5
+GAIN_TOLERANCE = 2
+GAIN_LEAD_US   = 4.0
+GAIN_SETTLE_US = 30.0
+RAMP_US        = RAMP_TIME * 1e6
+
+
+def sample_at(time_us):
+    return round(time_us * 32.0)
+
+
+def add_gain_check(scene, first_us, last_us):
+    state = scene.rng.bit_generator.state
+    adc_i, adc_q = scene.adc()
+    scene.rng.bit_generator.state = state
+    codes, out_i, out_q = agc.closed_loop(adc_i, adc_q, AGC_TARGET, AGC_WINDOW)
+    first, last = sample_at(first_us), sample_at(last_us)
+    step = int(codes[last]) - int(codes[first])
+    if not 14 <= abs(step) <= 18:
+        raise ValueError(f"{scene.name}: the model moves rf_gain by {step} steps")
+
+    # A lane that undoes the radio's gain must be able to receive every packet
+    factor = agc.gain_factor(codes)
+    received = receiver.receive(out_i / factor, out_q / factor, scene.config)
+    for lane, packets in scene.expected().items():
+        words = [found for _, found in received.get(lane, [])]
+        for _, expected in packets:
+            if not any(len(found) == len(expected)
+                       and all(value & mask == data & mask
+                               for value, (data, mask) in zip(found, expected))
+                       for found in words):
+                raise ValueError(f"{scene.name}: lane {lane} loses a packet in the closed loop")
+    scene.gain_checks.append((first, last, step, GAIN_TOLERANCE))
+    scene.notes.append(
+        f"Closed loop: the model's rf_gain is {codes[first]} at ADC sample {first} and "
+        f"{codes[last]} at ADC sample {last}, a step of {step:+d}. The bench requires the "
+        f"same step within {GAIN_TOLERANCE} codes (gain.hex).")
+
+
+def agc_scene(name, summary, seed):
+    scene = Scenario(name, summary, seed=seed,
+                     impairments=radio.Impairments(noise_dbfs=-55.0))
+    scene.config += [pk.config_header(pk.TARGET_FRONT_END, pk.OP_WRITE, 1, 1),
+                     agc.front_end_agc_word(AGC_TARGET, AGC_WINDOW)]
+    scene.add_lane(0, "link", LINK_B, 3.0 * MHZ)
+    scene.add_lane(1, "link", LINK_A, -4.0 * MHZ)
+    scene.notes.append(
+        f"Front-end DC_AGC: AGC_TARGET = {AGC_TARGET}, AGC_WINDOW = {AGC_WINDOW}, "
+        "DC_SHIFT = 8, AGC_ENABLE = 1. The ADC samples are the radio's output at "
+        "rf_gain 32. The bench's radio scales them by 2^((rf_gain - 32) / 4).")
+    return scene
+
+
+def case_agc_step_down():
+    scene = agc_scene(
+        "agc_step_down",
+        "Lane 0 receives a weak 3-DH1 at -32 dBFS. In its 8DPSK payload a DH1 at "
+        "-8 dBFS starts on lane 1, and the closed-loop AGC lowers rf_gain by about "
+        "16 steps (24 dB) while lane 0 holds its gain.", seed=110)
+    weak = Packet("3-DH1", scene.payload(27), lt_addr=1)
+    weak_end = scene.send(0, weak, 50.0, -32.0, 20.0e3)
+    strong_start = 128.0
+    strong_end = scene.send(1, Packet("DH1", scene.payload(3), lt_addr=2), strong_start,
+                            -8.0, -30.0e3, note="starts in lane 0's header")
+    if strong_end < weak_end:
+        raise ValueError("agc_step_down: the strong packet ends before the weak one")
+    ramp = strong_start - 2.0 * RAMP_US
+    add_gain_check(scene, ramp - GAIN_LEAD_US, ramp + GAIN_SETTLE_US)
+    return scene
+
+
+def case_agc_step_up():
+    scene = agc_scene(
+        "agc_step_up",
+        "Lane 1 receives a DH1 at -8 dBFS, and lane 0 a weak 3-DH1 at -36 dBFS that "
+        "starts during it. The strong packet ends in lane 0's 8DPSK payload, and the "
+        "closed-loop AGC raises rf_gain by about 16 steps while lane 0 holds its gain.",
+        seed=111)
+    strong_end = scene.send(1, Packet("DH1", scene.payload(5), lt_addr=2), 50.0, -8.0, -30.0e3)
+    weak_end = scene.send(0, Packet("3-DH1", scene.payload(27), lt_addr=1), 84.0, -36.0,
+                          20.0e3, note="strong packet ends in its payload")
+    fall_end = strong_end + 2.0 * RAMP_US
+    if fall_end + GAIN_SETTLE_US > weak_end - 20.0:
+        raise ValueError("agc_step_up: the weak packet ends too soon")
+    add_gain_check(scene, strong_end - GAIN_LEAD_US, fall_end + GAIN_SETTLE_US)
+    scene.notes.append(
+        "The weak packet is 28 dB below the strong one here, 4 dB more than in "
+        "agc_step_down, because a rising AGC stops at the lower edge of its 6 dB "
+        "dead band.")
+    return scene
+
+
 CASES = [case_workload, case_basic, case_r1_3dh5, case_r3_levels,
          lambda: image_case(False), lambda: image_case(True),
          case_r8_hv1, case_edr_mix, case_dm1_fec, case_r6_commit]
+CASES += [case_agc_step_down, case_agc_step_up]
 
 
 # ---------------------------------------------------------------------------

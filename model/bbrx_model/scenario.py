@@ -62,6 +62,7 @@ class Scenario:
     sends: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     length_us: float = None
+    gain_checks: list = field(default_factory=list)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -141,7 +142,7 @@ class Scenario:
                 for data, mask in words:
                     expect_lines.append(f"{(lane << 64) | (mask << 32) | data:017x}\n")
         sizes = [adc_i.size, len(self.config), len(expect_lines)]
-        return {
+        files = {
             "adc.hex": adc_text,
             "lc_in.hex": lc_text,
             "expect.hex": "".join(expect_lines),
@@ -149,6 +150,11 @@ class Scenario:
             "sizes.hex": "".join(f"{value:08x}\n" for value in sizes),
             "case.txt": self.description(adc_i, adc_q, expected),
         }
+        if self.gain_checks:
+            files["gain.hex"] = "".join(
+                f"{(first << 48) | (last << 16) | ((step & 0xFF) << 8) | tolerance:020x}\n"
+                for first, last, step, tolerance in self.gain_checks)
+        return files
 
     # -----------------------------------------------------------------------
     # Description
