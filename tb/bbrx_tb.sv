@@ -92,6 +92,7 @@ module bbrx_tb;
 
   bbrx_tb_radio u_radio (
     .clk_rf     (clk_rf),
+    .rf_gain    (rf_gain),
     .adc_i      (adc_i),
     .adc_q      (adc_q),
     .adc_strobe (adc_strobe)
@@ -147,7 +148,7 @@ module bbrx_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + u_monitor.errors + u_checks.errors;
+    total = errors + u_monitor.errors + u_checks.errors + u_radio.errors;
     $display("bench: %0d packets received, %0d cut, %0d tolerated, %0d partial packets dropped by rst_lc_n",
              u_monitor.received_packets, u_monitor.cut_packets, u_monitor.tolerated_packets,
              u_monitor.dropped_partials);
@@ -469,6 +470,18 @@ module bbrx_tb;
     plain_case_loaded(90, 0);
   endtask
 
+  // =========================================================================
+  // Shared AGC step during a held lane gain
+  // =========================================================================
+  // The radio follows rf_gain here, and each case's gain.hex makes the run
+  // fail when rf_gain does not move by the step that the case is built for.
+  task automatic run_agc_step();
+    u_radio.closed_loop = 1'b1;
+    plain_case("agc_step_down", 100, 0);
+    plain_case("agc_step_up", 100, 0);
+    u_radio.closed_loop = 1'b0;
+  endtask
+
   task automatic report_rate();
     real rate;
     int  lane;
@@ -744,7 +757,10 @@ module bbrx_tb;
       "reset_min": run_reset_min();
       "r1_3dh5":   plain_case("r1_3dh5", 80, 10);
       "r2":        run_r2();
-      "r3_levels": run_r3_levels();
+      "r3_levels": begin
+        run_r3_levels();
+        run_agc_step();
+      end
       "r6_commit": plain_case("r6_commit", 100, 0);
       "r7_image": begin
         u_monitor.lenient_lanes = 4'b0100;
@@ -753,6 +769,7 @@ module bbrx_tb;
         plain_case("r7_image_iq_corrected", 100, 0);
       end
       "r8_hv1":    plain_case("r8_hv1", 100, 20);
+      "agc_step":  run_agc_step();
       "edr_mix": begin
         plain_case("edr_mix", 75, 20);
         plain_case("dm1_fec", 100, 0);

@@ -1,8 +1,9 @@
 // ---------------------------------------------------------------------------
-// bbrx_tb_radio.sv : radio ADC and sample strobe model
+// bbrx_tb_radio.sv : radio ADC, sample strobe and gain model
 // ---------------------------------------------------------------------------
 module bbrx_tb_radio (
   input  logic       clk_rf,
+  input  logic [5:0] rf_gain,
   output logic [9:0] adc_i,
   output logic [9:0] adc_q,
   output logic       adc_strobe
@@ -33,11 +34,44 @@ module bbrx_tb_radio (
   int          repeat_at    = -1;
   int          repeat_count = 0;
 
+  // Closed loop: with +closed_loop every sample is scaled by
+  // 2^((rf_gain - 32) / 4), the case samples being the radio's output at
+  // code 32. The sample launched seven launches after the edge that changed
+  // rf_gain, which is captured at the eighth clk_adc edge, is the first at
+  // the new gain.
+  localparam int UNITY_CODE  = 32;
+  localparam int GAIN_DELAY  = 7;
+  localparam int MAX_CHECKS  = 8;
+
+  bit          closed_loop = 1'b0;
+  logic [5:0]  gain_seen [GAIN_DELAY + 1];
+  logic [5:0]  gain_applied = 6'(UNITY_CODE);
+  logic [5:0]  gain_traced = 6'(UNITY_CODE);
+  string       gain_trace = "";
+  int          errors = 0;
+
+  // Gain checks of a case (gain.hex): rf_gain in force at scenario sample
+  // last minus that at sample first must equal step within tolerance.
+  logic [79:0] gain_checks [MAX_CHECKS];
+  int          check_count = 0;
+  int          gain_at_first [MAX_CHECKS];
+  int          traced_sample = -1;
+
   initial begin
     adc_i      = '0;
     adc_q      = '0;
     adc_strobe = 1'b0;
+    foreach (gain_seen[index])
+      gain_seen[index] = 6'(UNITY_CODE);
+    closed_loop = $test$plusargs("closed_loop");
+    if (closed_loop)
+      $display("bench: the radio follows rf_gain");
   end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s (%0t)", message, $realtime);
+  endtask
 
   // =========================================================================
   // Case loading
@@ -51,12 +85,102 @@ module bbrx_tb_radio (
     scenario_sample  = -1;
     scenario_running = 1'b0;
     scenario_done    = 1'b0;
+    if (closed_loop)
+      load_gain_checks(path.substr(0, path.len() - 9));
+  endtask
+
+  // A closed-loop case must say how rf_gain moves, so that it cannot pass
+  // with the AGC standing still.
+  task automatic load_gain_checks(input string folder);
+    int file;
+
+    check_count   = 0;
+    traced_sample = -1;
+    gain_trace    = "";
+    foreach (gain_checks[index])
+      gain_checks[index] = '1;
+    file = $fopen({folder, "/gain.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("missing case %s: no gain.hex for the closed loop", folder));
+      return;
+    end
+    $fclose(file);
+    $readmemh({folder, "/gain.hex"}, gain_checks);
+    while (check_count < MAX_CHECKS && gain_checks[check_count] !== '1)
+      check_count++;
+    if (check_count == 0)
+      fail($sformatf("missing case %s: gain.hex is empty", folder));
   endtask
 
   task automatic start();
     start_request = 1'b1;
     wait (scenario_running || scenario_done);
   endtask
+
+  // =========================================================================
+  // Gain trace and checks
+  // =========================================================================
+  function automatic int check_first(input int index);
+    return int'(gain_checks[index][79:48]);
+  endfunction
+
+  function automatic int check_last(input int index);
+    return int'(gain_checks[index][47:16]);
+  endfunction
+
+  task automatic trace_gain();
+    if (!closed_loop || scenario_sample < 0 || scenario_sample == traced_sample)
+      return;
+    traced_sample = scenario_sample;
+    if (scenario_sample == 0 || gain_applied != gain_traced)
+      gain_trace = {gain_trace, $sformatf(" %0d:%0d", scenario_sample, gain_applied)};
+    gain_traced = gain_applied;
+
+    for (int index = 0; index < check_count; index++) begin
+      int step;
+      int tolerance;
+      int moved;
+
+      if (scenario_sample == check_first(index))
+        gain_at_first[index] = int'(gain_applied);
+      if (scenario_sample != check_last(index))
+        continue;
+      step      = int'($signed(gain_checks[index][15:8]));
+      tolerance = int'(gain_checks[index][7:0]);
+      moved     = int'(gain_applied) - gain_at_first[index];
+      $display("bench: rf_gain %0d at scenario sample %0d, %0d at %0d, step %0d, expected %0d +/- %0d",
+               gain_at_first[index], check_first(index), gain_applied, check_last(index),
+               moved, step, tolerance);
+      if (moved < step - tolerance || moved > step + tolerance)
+        fail($sformatf("rf_gain moved by %0d steps where %0d +/- %0d are expected",
+                       moved, step, tolerance));
+    end
+
+    if (scenario_done) begin
+      $display("bench: rf_gain trace (scenario sample:code)%s", gain_trace);
+      for (int index = 0; index < check_count; index++)
+        if (check_last(index) >= sample_count)
+          fail($sformatf("gain check at scenario sample %0d lies beyond the case",
+                         check_last(index)));
+    end
+  endtask
+
+  // Scaled, rounded half up and saturated to 10 bits like the ADC
+  function automatic logic [9:0] gained(input logic [9:0] rail, input logic [5:0] code);
+    real value;
+    value = $floor(real'($signed(rail)) * 2.0 ** ((real'(code) - real'(UNITY_CODE)) / 4.0) + 0.5);
+    if (value > 511.0)
+      return 10'sd511;
+    if (value < -512.0)
+      return -10'sd512;
+    return 10'($rtoi(value));
+  endfunction
+
+  function automatic logic [19:0] apply_gain(input logic [19:0] sample);
+    if (!closed_loop)
+      return sample;
+    return {gained(sample[19:10], gain_applied), gained(sample[9:0], gain_applied)};
+  endfunction
 
   // =========================================================================
   // Sample launch
@@ -95,14 +219,21 @@ module bbrx_tb_radio (
     return samples[int'(launch_count % longint'(noise_length))];
   endfunction
 
+  // rf_gain is read 1 ns after each launching edge, which is a clk_adc edge,
+  // so a change made at that edge is seen at once and never races it.
   initial begin
     logic [19:0] sample;
+    int          slot;
 
     forever begin
       @(posedge clk_rf);
       launch_count++;
-      sample = next_sample();
+      slot         = int'(launch_count % longint'(GAIN_DELAY + 1));
+      gain_applied = gain_seen[(slot + 1) % (GAIN_DELAY + 1)];
+      sample       = apply_gain(next_sample());
+      trace_gain();
       #(STROBE_DELAY);
+      gain_seen[slot] = $isunknown(rf_gain) ? 6'(UNITY_CODE) : rf_gain;
       adc_strobe = 1'b1;
       #(DATA_DELAY - STROBE_DELAY);
       {adc_i, adc_q} = sample;
