@@ -31,6 +31,7 @@ bbrx_model/modulation.py GFSK and DPSK burst waveforms at 32 MS/s
 bbrx_model/radio.py      sum of bursts, noise, I/Q error, DC offset, ADC quantization
 bbrx_model/packet.py     bits on air, expected ``lc_out`` words, configuration words
 bbrx_model/scenario.py   case assembly and the case files
+bbrx_model/agc.py        radio gain and wideband AGC in a closed loop (section 6)
 bbrx_model/receiver.py   behavioural receiver
 make_cases.py            the case list, generation and ``--check``
 receive_cases.py         decodes every committed case and compares it with expect.hex
@@ -226,6 +227,9 @@ expect.hex  one expected lc_out word per line, 17 digits: bits 65:64 lane,
 timing.hex  one line per expected packet, 9 digits: bits 33:32 lane, 31:0 ADC
             sample index of the end of the sync word, in each lane's order
 case.txt    lanes, packets on air with start times, expected packets, notes
+gain.hex    closed-loop cases only, one gain check per line, 20 digits: bits
+            79:48 first ADC sample, 47:16 last ADC sample, 15:8 expected
+            rf_gain step (two's complement), 7:0 tolerance in steps
 =========== ================================================================
 
 The masks follow three rules. The timestamp word is not compared. LANE_GAIN
@@ -235,8 +239,8 @@ exceptions given in section 5.
 
 The first packet starts 50 us into a case, and its ramp 4 us earlier. The
 ``lc_in`` words are meant to be sent from the start as fast as
-``lc_in_ready`` allows. The ADC samples do not follow ``rf_gain``, so the
-AGC loop is open in every case. The end of the sync word of a packet that
+``lc_in_ready`` allows. Outside the closed-loop cases of section 6 the ADC
+samples do not follow ``rf_gain``, so the AGC loop is open. The end of the sync word of a packet that
 starts at time t (first preamble bit) is t + 68 us.
 
 The cases are regenerated with ``python3 model/make_cases.py`` (fixed seeds)
@@ -275,6 +279,10 @@ dm1_fec               1.51 ms  DM1 with 5 corrected code words, then with 16, th
                                a header that fails its HEC (LENGTH 0)
 r6_commit             0.55 ms  back-to-back commits, next hop written behind         R6
                                lane 0's commit, one packet per lane on hop n
+agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from      AGC step
+                               its header on, rf_gain falls by 16 steps
+agc_step_up           0.37 ms  strong DH1 on lane 1 ending in the 8DPSK payload of  AGC step
+                               a weak 3-DH1 on lane 0, rf_gain rises by 16 steps
 ===================== ======== ===================================================== ========
 
 In r1_3dh5 the LENGTH_ERROR packet was sent with a CRC computed for 1,021
@@ -299,7 +307,82 @@ WHITEN_INIT, EDR, tuning word and crossbar entry, and a packet with the next
 hop's access code is sent on the next hop's channel, which no lane may
 deliver.
 
-6. Limits
+6. Closed-Loop Radio
+====================
+
+In a closed-loop case the testbench's radio follows ``rf_gain``. The case
+samples are the radio's output at code 32, and the radio scales every
+sample, the noise before and after the case included, by
+
+   2^((rf_gain - 32) / 4)
+
+which is 1.505 dB per step, a larger code giving more gain. The result is
+rounded half up and saturated to 10-bit two's complement (-512 to 511).
+The radio reads ``rf_gain`` 1 ns after each launching edge, which is a
+clk_adc edge. A code that changes at clk_adc edge E is first applied to the
+sample launched at edge E+7, which BBRX captures at edge E+8, as the
+interface description requires of the radio.
+
+The loop is closed for the cases below and open in every other case, so the
+existing runs see the ADC samples unchanged. The radio's ``+closed_loop``
+plusarg closes it for a whole run, and the testbench's sequence for the
+cases below closes it for those cases alone. A closed-loop case must carry
+``gain.hex``, and a case without it fails as a missing case. Each line
+compares the code in force at its last ADC sample with that at its first,
+so a run in which the AGC does not move fails even when every packet
+arrives.
+
+The AGC settings of both cases are given in the following table.
+
+============ ======= ================================================================
+Register     Value   Reason
+============ ======= ================================================================
+AGC_WINDOW   5       32 samples, one step per microsecond, 16 steps in about 16 us
+AGC_TARGET   200     a -8 dBFS GFSK signal (mean abs(I) + abs(Q) of 259) settles at
+                     code 32, where the case samples apply
+DC_SHIFT     8       reset value, the cases have no DC offset
+AGC_ENABLE   1       the loop is closed
+============ ======= ================================================================
+
+The AGC changes the code only outside its dead band of 91/128 to 181/128
+of the target, which is 6 dB wide. A falling gain stops near the top of the
+band and a rising one near the bottom. In ``agc_step_down`` the AGC falls
+to the weak signal from the noise and later to the strong one, so a 24 dB
+step gives 16 codes. In ``agc_step_up`` it falls to the strong signal and
+then rises to the weak one, so the weak packet is 28 dB below the strong one
+to give 16 codes. The cases are listed in the following table. Levels are at
+code 32.
+
+=============== ======================================================================
+Case            Content
+=============== ======================================================================
+agc_step_down   lane 0 receives a 3-DH1 of 27 bytes at -32 dBFS from 50 us. Lane 1's
+                DH1 at -8 dBFS starts at 128 us, in lane 0's header, after lane 0
+                has held its gain. rf_gain falls from 48 to 32 while lane 0's whole
+                8DPSK payload is still to come
+agc_step_up     lane 1 receives a DH1 at -8 dBFS from 50 to 240 us, and lane 0 a
+                3-DH1 of 27 bytes at -36 dBFS from 84 us. The strong packet ends in
+                lane 0's 8DPSK payload, and rf_gain rises from 32 to 48 there
+=============== ======================================================================
+
+The channels are 3 MHz (lane 0) and -4 MHz (lane 1). The odd harmonics of a
+clipped tone at -4 MHz fold to -4 and 12 MHz, so the clipping before the
+AGC has settled leaves lane 0's channel clear. The strong packet's change
+of level is placed where lane 0's own EDR guard time is covered by it,
+because a weak signal alone would let the AGC rise in the guard time.
+
+``bbrx_model/agc.py`` simulates the loop on the generated samples and the
+generator writes its step into ``gain.hex`` with a tolerance of 2 codes.
+The model starts its windows at case sample 0, leaves out the DC estimate
+and puts 10 samples between the end of a window and the first sample at the
+new code. These can move the step by about one code. The generator refuses
+a case whose modelled step is not 14 to 18 codes. It also refuses one in
+which the behavioural receiver misses an expected packet in the closed-loop
+samples divided by their gain, which is what a lane that undoes the radio's
+gain receives. On the testbench the RTL's AGC moved by -16 and +17 codes,
+within one code of the model.
+
+7. Limits
 =========
 
 The model was checked as follows. The coding functions match the sample
@@ -310,5 +393,5 @@ and a round trip. The behavioural receiver decodes every committed case as
 expected, but with floating-point filters and ideal timing, not the RTL's
 word widths. With the project's half-band and channel filter coefficients
 (still in floating point) every case decodes at 12, 16, 24 and 32 taps, and
-at 8 taps 4 of the 10 cases fail (r1_3dh5, r6_commit, r7_image_iq_corrected,
-workload). The waveform in the EDR guard time is the model's own choice.
+at 8 taps 5 of the 12 cases fail (agc_step_up, r1_3dh5, r6_commit,
+r7_image_iq_corrected, workload). The waveform in the EDR guard time is the model's own choice.
