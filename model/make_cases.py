@@ -334,9 +334,9 @@ def agc_scene(name, summary, seed):
 def case_agc_step_down():
     scene = agc_scene(
         "agc_step_down",
-        "Lane 0 receives a weak 3-DH1 at -32 dBFS. In its 8DPSK payload a DH1 at "
-        "-8 dBFS starts on lane 1, and the closed-loop AGC lowers rf_gain by about "
-        "16 steps (24 dB) while lane 0 holds its gain.", seed=110)
+        "Lane 0 receives a weak 3-DH1 at -32 dBFS. In its header, after its gain is "
+        "held, a DH1 at -8 dBFS starts on lane 1, and the closed-loop AGC lowers "
+        "rf_gain by about 16 steps (24 dB) before lane 0's 8DPSK payload.", seed=110)
     weak = Packet("3-DH1", scene.payload(27), lt_addr=1)
     weak_end = scene.send(0, weak, 50.0, -32.0, 20.0e3)
     strong_start = 128.0
