@@ -34,11 +34,11 @@ module bbrx_tb_radio (
   int          repeat_at    = -1;
   int          repeat_count = 0;
 
-  // Closed loop: with +closed_loop every sample is scaled by
-  // 2^((rf_gain - 32) / 4), the case samples being the radio's output at
-  // code 32. The sample launched seven launches after the edge that changed
-  // rf_gain, which is captured at the eighth clk_adc edge, is the first at
-  // the new gain.
+  // In closed loop (+closed_loop, or set by a run sequence) every sample is
+  // scaled by 2^((rf_gain - 32) / 4), the case samples being the radio's
+  // output at code 32. The sample launched seven launches after the edge
+  // that changed rf_gain, captured at the eighth clk_adc edge, is the first
+  // at the new gain.
   localparam int UNITY_CODE  = 32;
   localparam int GAIN_DELAY  = 7;
   localparam int MAX_CHECKS  = 8;
