@@ -92,6 +92,7 @@ module bbrx_tb;
 
   bbrx_tb_radio u_radio (
     .clk_rf     (clk_rf),
+    .rf_gain    (rf_gain),
     .adc_i      (adc_i),
     .adc_q      (adc_q),
     .adc_strobe (adc_strobe)
@@ -147,7 +148,7 @@ module bbrx_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + u_monitor.errors + u_checks.errors;
+    total = errors + u_monitor.errors + u_checks.errors + u_radio.errors;
     u_monitor.report();
     $display("bench: %0d packets received, %0d cut, %0d tolerated, %0d partial packets dropped by rst_lc_n",
              u_monitor.received_packets, u_monitor.cut_packets, u_monitor.tolerated_packets,
@@ -473,6 +474,18 @@ module bbrx_tb;
     u_monitor.delay_from     = u_radio.repeat_at;
     u_monitor.delay_launches = GUARD_REPEATS;
     plain_case_loaded(90, 0);
+  endtask
+
+  // =========================================================================
+  // Shared AGC step during a held lane gain
+  // =========================================================================
+  // The radio follows rf_gain here, and each case's gain.hex makes the run
+  // fail when rf_gain does not move by the step that the case is built for.
+  task automatic run_agc_step();
+    u_radio.closed_loop = 1'b1;
+    plain_case("agc_step_down", 100, 0);
+    plain_case("agc_step_up", 100, 0);
+    u_radio.closed_loop = 1'b0;
   endtask
 
   task automatic report_rate();
@@ -899,7 +912,10 @@ module bbrx_tb;
         run_cut_readout(0);
         run_cut_readout(1);
       end
-      "r3_levels": run_r3_levels();
+      "r3_levels": begin
+        run_r3_levels();
+        run_agc_step();
+      end
       "r6_commit": begin
         plain_case("r6_commit", 100, 0);
         run_commit_mid_packet();
@@ -911,6 +927,7 @@ module bbrx_tb;
         plain_case("r7_image_iq_corrected", 100, 0);
       end
       "r8_hv1":    plain_case("r8_hv1", 100, 20);
+      "agc_step":  run_agc_step();
       "edr_mix": begin
         plain_case("edr_mix", 75, 20);
         plain_case("dm1_fec", 100, 0);
