@@ -21,7 +21,7 @@
     "rtl/bbrx_crc16.sv",
     "rtl/bbrx_packet_decoder.sv",
     "rtl/bbrx_payload_buffer.sv",
-    "rtl/bbrx_pay_output.sv",
+    "rtl/bbrx_pay_output.sv", "rtl/bbrx_record_output.sv",
     "rtl/bbrx_lane_config.sv",
     "rtl/bbrx_lane_front.sv",
     "rtl/bbrx_lane_back.sv",
