@@ -137,7 +137,14 @@ def case_r3_levels():
     scene.send(0, Packet("3-DH1", scene.payload(83), lt_addr=1, seqn=1), strong_start, -6.0, 25.0e3)
     scene.send(2, Packet("3-DH1", scene.payload(83), lt_addr=3), strong_start + 50.7,
                -46.0, -35.0e3)
-    scene.notes += COMMON_NOTES
+    scene.config += [pk.config_header(pk.TARGET_FRONT_END, pk.OP_WRITE, 1, 1),
+                     agc.front_end_agc_word(64, 10, enable=False)]
+    scene.notes += COMMON_NOTES + [
+        "Front-end DC_AGC: AGC_ENABLE = 0 with AGC_MANUAL = 32 and the other fields at "
+        "their reset values. The radio follows rf_gain, and a gain that rose while the "
+        "strong signal is off would drive it far into clipping when it returns, so the "
+        "case keeps the radio at the gain that its samples were made for. The AGC cases "
+        "cover the AGC."]
     return scene
 
 

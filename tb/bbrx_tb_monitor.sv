@@ -30,6 +30,8 @@ module bbrx_tb_monitor (
   localparam int  AGE_WINDOW    = 24;
   localparam real EARLY_LIMIT   = 2000.0;
   localparam int  MERGE_CYCLES  = 4;
+  // The merge leaves three idle cycles between records
+  localparam int  RECORD_GAP    = 3;
   localparam int  HEADER_SAMPLES = 58 * 32;
   localparam real HIT_DELAY     = 40.0;
   localparam logic [31:0] CUT_TRAILER = 32'h0800_0000;
@@ -420,7 +422,7 @@ module bbrx_tb_monitor (
       fail($sformatf("lane %0d header %h has reserved bits set", header[31:30], header));
     if ((trailer[24] && old_format) || trailer[7])
       fail($sformatf("lane %0d trailer %h has reserved bits set", header[31:30], trailer));
-    else if (trailer[24] && int'(header[31:30]) != abort_lane)
+    else if (trailer[24] && int'(header[31:30]) != abort_lane && int'(header[31:30]) != short_lane)
       fail($sformatf("lane %0d trailer %h has ABORTED set with no commit during the packet",
                      header[31:30], trailer));
     if (header[17] && header[27:18] != 0)
@@ -900,6 +902,9 @@ module bbrx_tb_monitor (
     {mask, data} = lane_words[lane][first + packet_length[lane][short_index] - 1];
     if (trailer[31] || trailer[30] != data[30])
       fail($sformatf("lane %0d packet ended by disabling the lane has trailer %h", lane, trailer));
+    if (!old_format && !trailer[24])
+      fail($sformatf("lane %0d packet ended by the commit that disables the lane has no ABORTED: %h",
+                     lane, trailer));
     check_stamp(lane, short_index, words[1]);
     check_trailer(lane, short_index, trailer);
     check_age(lane, short_index, words[1], age, "packet");
@@ -1146,7 +1151,7 @@ module bbrx_tb_monitor (
         end
         else if (words_left == 1) begin
           in_packet = 1'b0;
-          blocked_cycles++;
+          blocked_cycles += RECORD_GAP;
           check_packet(packet);
           packet.delete();
         end

@@ -34,11 +34,12 @@ module bbrx_tb_radio (
   int          repeat_at    = -1;
   int          repeat_count = 0;
 
-  // In closed loop (+closed_loop, or set by a run sequence) every sample is
-  // scaled by 2^((rf_gain - 32) / 4), the case samples being the radio's
-  // output at code 32. The sample launched seven launches after the edge
-  // that changed rf_gain, captured at the eighth clk_adc edge, is the first
-  // at the new gain.
+  // Every sample is scaled by 2^((rf_gain - 32) / 4), the case samples
+  // being the radio's output at code 32. The sample launched seven launches
+  // after the edge that changed rf_gain, captured at the eighth clk_adc
+  // edge, is the first at the new gain. A closed-loop case (+closed_loop,
+  // or set by a run sequence) also traces rf_gain and checks its steps
+  // against the case's gain.hex.
   localparam int UNITY_CODE  = 32;
   localparam int GAIN_DELAY  = 7;
   localparam int MAX_CHECKS  = 8;
@@ -65,7 +66,7 @@ module bbrx_tb_radio (
       gain_seen[index] = 6'(UNITY_CODE);
     closed_loop = $test$plusargs("closed_loop");
     if (closed_loop)
-      $display("bench: the radio follows rf_gain");
+      $display("bench: rf_gain is traced and its steps are checked");
   end
 
   task automatic fail(input string message);
@@ -177,8 +178,6 @@ module bbrx_tb_radio (
   endfunction
 
   function automatic logic [19:0] apply_gain(input logic [19:0] sample);
-    if (!closed_loop)
-      return sample;
     return {gained(sample[19:10], gain_applied), gained(sample[9:0], gain_applied)};
   endfunction
 

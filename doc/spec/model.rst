@@ -239,8 +239,8 @@ exceptions given in section 5.
 
 The first packet starts 50 us into a case, and its ramp 4 us earlier. The
 ``lc_in`` words are meant to be sent from the start as fast as
-``lc_in_ready`` allows. Outside the closed-loop cases of section 6 the ADC
-samples do not follow ``rf_gain``, so the AGC loop is open. The end of the sync word of a packet that
+``lc_in_ready`` allows. The testbench's radio applies ``rf_gain`` to the
+ADC samples in every case (section 6). The end of the sync word of a packet that
 starts at time t (first preamble bit) is t + 68 us.
 
 The cases are regenerated with ``python3 model/make_cases.py`` (fixed seeds)
@@ -310,8 +310,10 @@ deliver.
 6. Closed-Loop Radio
 ====================
 
-In a closed-loop case the testbench's radio follows ``rf_gain``. The case
-samples are the radio's output at code 32, and the radio scales every
+The testbench's radio follows ``rf_gain`` in every case, because the lanes
+undo the radio's gain steps and would otherwise see steps that the radio
+never made. The case samples are the radio's output at code 32, and the
+radio scales every
 sample, the noise before and after the case included, by
 
    2^((rf_gain - 32) / 4)
@@ -323,10 +325,12 @@ clk_adc edge. A code that changes at clk_adc edge E is first applied to the
 sample launched at edge E+7, which BBRX captures at edge E+8, as the
 interface description requires of the radio.
 
-The loop is closed for the cases below and open in every other case, so the
-existing runs see the ADC samples unchanged. The radio's ``+closed_loop``
-plusarg closes it for a whole run, and the testbench's sequence for the
-cases below closes it for those cases alone. A closed-loop case must carry
+The two cases below are the closed-loop cases, built around an AGC step.
+In the other cases the AGC runs at its reset settings, or is held at code
+32 where the case says so, and the bench does not check its steps. The
+radio's ``+closed_loop`` plusarg adds the step checks for a whole run, and
+the testbench's sequence for the cases below adds them for those cases
+alone. A closed-loop case must carry
 ``gain.hex``, and a case without it fails as a missing case. Each line
 compares the code in force at its last ADC sample with that at its first,
 so a run in which the AGC does not move fails even when every packet
