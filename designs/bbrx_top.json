@@ -85,6 +85,7 @@
       "tb/bbrx_tb_lc_source.sv",
       "tb/bbrx_tb_monitor.sv",
       "tb/bbrx_tb_checks.sv",
+      "tb/bbrx_tb_agc_ref.sv",
       "tb/bbrx_tb.sv"
     ],
     "inc": [],

@@ -9,4 +9,5 @@ tb/bbrx_tb_radio.sv
 tb/bbrx_tb_lc_source.sv
 tb/bbrx_tb_monitor.sv
 tb/bbrx_tb_checks.sv
+tb/bbrx_tb_agc_ref.sv
 tb/bbrx_tb.sv

@@ -126,6 +126,8 @@ module bbrx_tb;
     .lc_out_ready (lc_out_ready)
   );
 
+  bbrx_tb_agc_ref u_agc_ref (.*);
+
   // =========================================================================
   // Run state
   // =========================================================================
@@ -529,8 +531,18 @@ module bbrx_tb;
                u_radio.scenario_sample, $realtime);
   endtask
 
+  // The first AGC window after the reset runs with AGC_TARGET 5, which puts
+  // the noise and DC of the case's lead-in between the two thresholds only
+  // while the DC estimate is still settling. The reset values follow before
+  // the first packet.
+  localparam logic [31:0] FRONT_END_SET  = 32'h4101_0101;
+  localparam logic [31:0] LOW_TARGET     = 32'h201a_0508;
+  localparam logic [31:0] RESET_DC_AGC   = 32'h201a_4008;
+  localparam int          WINDOW_SAMPLES = 1024;
+
   task automatic run_reset_rf();
-    bit loaded;
+    bit          loaded;
+    logic [31:0] words [$];
     load_case("workload", loaded);
     if (!loaded)
       return;
@@ -539,7 +551,12 @@ module bbrx_tb;
     start_watchdog(50_000.0);
     reset_both(400.0);
     configure();
+    words = '{FRONT_END_SET, LOW_TARGET};
+    u_source.send(words);
     u_radio.start();
+    wait_sample(WINDOW_SAMPLES);
+    words = '{FRONT_END_SET, RESET_DC_AGC};
+    u_source.send(words);
     wait_sample(adc_samples / 4);
     wait_mid_packet();
     family_reset(400.0);
