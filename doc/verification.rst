@@ -27,6 +27,7 @@ tb/bbrx_tb_radio.sv       ADC samples and sample strobe
 tb/bbrx_tb_lc_source.sv   configuration words on ``lc_in``
 tb/bbrx_tb_monitor.sv     ``lc_out`` back-pressure, packet collection, scoreboard
 tb/bbrx_tb_checks.sv      stream, reset and unknown-value assertions
+tb/bbrx_tb_agc_ref.sv     DC removal and AGC reference for ``rf_gain``
 tb/bbrx_tb.f              file list from the repository root
 ========================= ====================================================
 
@@ -232,6 +233,55 @@ The first clk_lc edge in ``rst_lc_n`` is let pass because a register
 started from a random state, whose reset fell at time zero, meets the reset
 only at its clock edge in simulation.
 
+3.6 Radio gain word
+-------------------
+
+``bbrx_tb_agc_ref`` predicts ``rf_gain`` from what the bench drives at the
+top's ports. It takes each ADC sample at the third clk_rf edge after the
+edge that samples ``adc_strobe`` high, which is the clk_adc edge that
+captures it (Interface Description, section 1.1), and it keeps its own copy
+of the front-end shadow registers from the WRITE packets taken on ``lc_in``
+(sections 3.2 and 4.1). The DC removal and AGC arithmetic follows the Front
+End, Channelizer and Crossbar specification, sections 3.2 and 3.4, bit for
+bit. ``rf_gain`` must also hold its reset value of 32 from the third clk_rf
+edge of ``rst_rf_n`` on (Interface Description, section 8.1). Because only
+the ports are watched, the check is the same whether or not the radio model
+applies the gain word to its samples.
+
+The specification does not give the timings in the following table. The
+reference follows every candidate within these bounds and drops a candidate
+at the first clk_adc cycle in which ``rf_gain`` differs from it. A run fails
+with ``BENCH FAIL`` when no candidate is left, and candidates that reach the
+same state are merged.
+
+=============================================== ======================================== ==========
+Timing                                          Bound taken by the reference             Candidates
+=============================================== ======================================== ==========
+first sample of the DC estimate after the       from the capture before the release to   6
+release of ``rst_rf_n``                         the fourth capture after it
+first sample of the first AGC window            one sample before the DC estimate (its   4
+                                                output cleared or not), with it, or one
+                                                sample after it
+ADC capture to ``rf_gain``                      1 to 3 clk_adc cycles (the stages of     3
+                                                section 3.1 give 2)
+front-end set in force after the last word of   0 to 32 ADC samples (1 us)               one per
+its packet is taken                                                                      sample
+=============================================== ======================================== ==========
+
+In every run of section 5, five to nine candidates remain after the first
+gain step. They differ by a sample in the window's position and predict the
+same steps. When AGC_ENABLE returns to 1 the reference lets the window either
+continue or restart, since the specification leaves that open. No run clears
+AGC_ENABLE.
+
+``reset_rf`` sends AGC_TARGET 5 with its configuration and the reset value 64
+again from scenario sample 1,024, before the first packet. Over the first
+window the lead-in noise and DC offset of the workload case sum to about
+10,500 with DC_SHIFT 8, below the lower threshold of 14,560, so the gain word
+rises to 33. An estimate 16 times slower leaves about 36,000, above the upper
+threshold of 28,960, and the gain word falls instead. The lanes are not
+affected, because the case's ADC samples do not follow ``rf_gain``.
+
 4. Rate Measurement
 ===================
 
@@ -264,7 +314,8 @@ test=basic         basic                    one DH1 on lane 0, no back-pressure,
 test=reset_rf      workload                 rst_rf_n for 400 ns on a packet in mid-read at        R2
                                             one quarter of the case, 60% ready, lc_in gaps,
                                             commits from the first clk_lc cycle after the
-                                            reset, CUT and recovery checked
+                                            reset, CUT and recovery checked, AGC_TARGET 5
+                                            over the first AGC window (section 3.6)
 test=reset_lc      workload                 rst_lc_n for 400 ns on a packet in mid-read,          R2
                                             a reserved-target packet from the first clk_lc
                                             cycle after the reset, recovery checked
@@ -347,7 +398,9 @@ Total                    59.5 s
 ============== ========= =======
 
 The twelve runs are over the 40 s that the bench is allowed. ``r1_3dh5``
-alone, with 6.1 ms of air time, takes 13.8 s. Across the runs every
+alone, with 6.1 ms of air time, takes 13.8 s. The reference of section 3.6
+adds no measurable time, and with it the top's sign-off reported 44 s for
+the twelve runs. Across the runs every
 timestamp fell within 4 of its prediction and every LANE_GAIN within 1 code
 of its level. The workload's figure of 8.000 meets the specification's goal
 of 8.0.
@@ -372,6 +425,29 @@ EDR sync error not recorded (control)               basic         wrong trailer 
 DPSK magnitude sums all accumulated                 r3_levels     wrong payload word in lane 2
 =================================================== ============= =====================================
 
+The top's sign-off draws its own 30 and 20 mutants against the same bars.
+The bench caught 18 and 16 of them before the reference of section 3.6, and
+20 and 17 with it. The survivors that the reference caught are listed in the
+following table.
+
+=================================================== ============= =====================================
+Survivor                                            Caught by     Failure
+=================================================== ============= =====================================
+AGC window end, count bit 10 stuck at 1             reset_min     rf_gain 33 two samples after the
+                                                                  release, where 32 is expected
+AGC gain decrement, bit 0 stuck at 0 (control)      reset_min     rf_gain 32 at the first window end,
+                                                                  where 33 is expected
+DC_SHIFT bit 2 stuck at 1                           reset_rf      rf_gain 31 at the first window end,
+                                                                  where 33 is expected
+=================================================== ============= =====================================
+
+Ten survivors over all modules and three in control logic remain, so the
+top is still short of 26. They lie in the channelizer (mixer, half-band,
+cosine table and the frame schedule of the even sample), the configuration
+decode (a shadow register without reset and one data bit of a handshake), a
+lane's sample history read, the decoder's type check, a channel filter
+register without reset and the payload buffer's write controls.
+
 7. Checks Seen to Fail
 ======================
 
@@ -391,6 +467,10 @@ unknown value after reset           the port shell in four states: rf_gain, lc_o
 watchdog                            configuration stalled on lc_in_ready: ``BENCH FAIL: watchdog``
 timestamp, LANE_GAIN, CORR_PEAK     the lane mutants of section 6.1
 packets ended early                 the lane mutants of section 6.1
+rf_gain reference                   a high threshold of 120/128 (``+agc_high_ratio=120``) in
+                                    ``workload``: ``rf_gain 33 at ADC sample 2049 after the
+                                    family reset, where the reference expects 32``
+rf_gain reference                   the top mutants of section 6.1
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
@@ -406,6 +486,15 @@ The stand-ins were replay models of the ports, kept outside the repository.
   whose read had begun inside the block.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
+* The DC-removed and I/Q-corrected samples do not reach a port. The
+  reference of section 3.6 sees the DC removal only through ``rf_gain``, and
+  the I/Q correction is seen only in the lanes' packets (``r7_image``).
+* No run writes a DC_SHIFT other than 8 or an AGC_WINDOW other than 10, or
+  clears AGC_ENABLE. A trial outside the twelve runs played the workload case
+  with six front-end sets (DC_SHIFT 0, 2, 3, 9 and 11, AGC_WINDOW 8 to 12,
+  AGC_ENABLE cleared and set again, AGC_MANUAL 10 and 21), and ``rf_gain``
+  matched the reference throughout. It is not among the runs, because at
+  DC_SHIFT 0 and 2 the lanes lose enough signal to fail their packet checks.
 * Four lane mutants change nothing that the ports show at the levels of the
   cases: a low bit of the discriminator's CORDIC, a bit of the lane gain's
   block sum (under one code of gain), a bit of the correlator's offset
