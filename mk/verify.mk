@@ -33,6 +33,16 @@ model-check:
 	python3 model/make_cases.py --check
 
 # ===========================================================================
+# Reset domains
+# ===========================================================================
+# Every asynchronous reset pin of a synthesized level must come from its
+# own domain's reset port or synchronizer.
+
+.PHONY: check-reset-domains
+check-reset-domains: $(LANE)/synth/bbrx_lane.v $(TOP)/synth/bbrx_top.v
+	python3 scripts/check_reset_domains.py --liberty $(CELL_SLOW_LIB) --rtl rtl $^
+
+# ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
