@@ -174,6 +174,8 @@ module payload_buffer_tb;
 
   record_t     delivered[$];
   int          ready_percent = 100;
+  int          take_left     = -1;
+  bit          exact_cut     = 1'b0;
   logic [31:0] words[$];
   int          last_number = -1;
   logic        held_valid  = 1'b0;
@@ -183,7 +185,9 @@ module payload_buffer_tb;
   // falling edge, where both sides are settled for the next rising edge.
   always @(posedge clk_lc) begin
     #1;
-    if (ready_percent >= 100) begin
+    if (take_left >= 0) begin
+      pay_ready = (take_left > 0);
+    end else if (ready_percent >= 100) begin
       pay_ready = 1'b1;
     end else if (ready_percent <= 0) begin
       pay_ready = 1'b0;
@@ -206,6 +210,7 @@ module payload_buffer_tb;
     if (!rst_read_n) begin
       words.delete();
     end else if (pay_valid && pay_ready) begin
+      if (take_left > 0) take_left--;
       words.push_back(pay_data);
       if (pay_last) begin
         check_packet();
@@ -241,7 +246,7 @@ module payload_buffer_tb;
       fail($sformatf("packet %0d after packet %0d", number, last_number));
     end
     last_number = number;
-    cut = (words[payload + 2] == CUT_TRAILER);
+    cut = words[payload + 2][27];
     if (!cut) begin
       if (words[1] != timestamp_of(number)) begin
         fail($sformatf("packet %0d timestamp %08x", number, words[1]));
@@ -254,6 +259,21 @@ module payload_buffer_tb;
       end
       if ((words[payload + 2] & ~32'h2000_0000) != status_of(number)) begin
         fail($sformatf("packet %0d trailer %08x", number, words[payload + 2]));
+      end
+    end else if (exact_cut) begin
+      // The cut packet's buffer stays owned, so every word is the stored one
+      if (words[1] != timestamp_of(number)) begin
+        fail($sformatf("cut packet %0d timestamp %08x", number, words[1]));
+      end
+      for (int index = 0; index < payload; index++) begin
+        if (words[index + 2] != word_of(number, index)) begin
+          fail($sformatf("cut packet %0d word %0d is %08x, expected %08x", number, index,
+                         words[index + 2], word_of(number, index)));
+        end
+      end
+      if (words[payload + 2] != (status_of(number) | CUT_TRAILER)) begin
+        fail($sformatf("cut packet %0d trailer %08x, expected %08x", number,
+                       words[payload + 2], status_of(number) | CUT_TRAILER));
       end
     end else begin
       // A cut packet may hold words read before the reset, then only zeros
@@ -548,6 +568,43 @@ module payload_buffer_tb;
              steps, whole, cut, lost);
   endtask
 
+  // A 1,023-byte packet is read out up to its 100th word and the port
+  // stalls. rst_rf_n is pulsed alone for the specification's minimum
+  // length, the set transfer after the new commit is given its bench time
+  // of 135 ns, and a 17-byte packet arrives. The cut packet must keep its
+  // stated length and stored words, and the new packet must follow intact.
+  task automatic stalled_cut(int buffer);
+    int earlier;
+    int first;
+    word_gap      = 0;
+    ready_percent = 100;
+    earlier = next_number;
+    if (buffer == 1) begin
+      send_next(8);
+      wait_quiet(40);
+    end
+    exact_cut = 1'b1;
+    take_left = 100;
+    first = next_number;
+    send_next(1023);
+    wait (take_left == 0);
+    repeat (20) @(negedge clk_lc);
+    pulse_reset(1, 0);
+    after_write_reset();
+    #135.0;
+    lane_cycles(1);
+    send_next(17);
+    lane_cycles(200);
+    take_left     = -1;
+    ready_percent = 100;
+    wait_quiet(40);
+    if (buffer == 1) begin
+      expect_delivered('{earlier, first, first + 1}, '{0, 1, 0}, '{0, 0, 0});
+    end else begin
+      expect_delivered('{first, first + 1}, '{1, 0}, '{0, 0});
+    end
+  endtask
+
   // Decoder offers a 257th word: the buffer must drop it, and the
   // assertion must report it
   task automatic too_many_words();
@@ -581,6 +638,8 @@ module payload_buffer_tb;
     end
     if (test == "all" || test == "random_resets") random_resets(30);
     if (test == "all" || test == "handoff_sweep") handoff_sweep(240, 1.7);
+    if (test == "stalled_cut_buffer0") stalled_cut(0);
+    if (test == "stalled_cut_buffer1") stalled_cut(1);
     if (test == "too_many_words") too_many_words();
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -34,6 +34,7 @@ BENCHES = {
         "bench": "payload_buffer_tb.sv",
         "runs": ["+test=back_to_back", "+test=overrun", "+test=full_buffers",
                  "+test=family_reset", "+test=link_reset", "+test=handoff_sweep",
+                 "+test=stalled_cut_buffer0", "+test=stalled_cut_buffer1",
                  "+test=random_resets +verilator+seed+1",
                  "+test=random_resets +verilator+seed+2",
                  "+test=random_resets +verilator+seed+3"],
