@@ -108,37 +108,83 @@ its latency.
 3. Resets
 =========
 
-There are two resets, each asserted asynchronously and released through a
-synchronizer in every domain that it clears. ``rst_rf_n`` clears the
-synchronous family at both levels and ``rst_lc_n`` the clk_lc logic at both
-levels. Each lane receives both raw resets and synchronizes them itself.
+There are two resets, ``rst_rf_n`` for the synchronous family and
+``rst_lc_n`` for the clk_lc logic, at both levels. In its own domain each
+reset is asserted asynchronously and released through a two-stage
+synchronizer (``bbrx_reset_sync``). Each lane receives both raw resets and
+synchronizes them itself.
 
-Every crossing between clk_lc and the family is a handshake whose two halves
-must restart together. At each such crossing (the configuration commit at the
-top and in each lane, and each lane's payload buffers) either reset is also
-synchronized into the other side, so a reset of one domain clears the
-ownership and handshake state on both sides. Data registers held across a
-crossing have no reset. With ``test_mode`` at 1 every synchronized reset is
-taken from its raw port, the synchronizer flops stay off the scan chains, and
-the shift SDC holds both reset ports inactive by case analysis.
+Every crossing between clk_lc and the family is a handshake or an ownership
+exchange whose two halves must restart together. These are the
+configuration commit at the top and in each lane, and each lane's payload
+buffers. A reset also clears the state of the other domain's half, but never
+through an asynchronous reset pin. It is passed through a two-stage
+synchronizer (``bbrx_reset_clear``) on the free-running clock of that domain
+(clk_lc, clk_rf, or clk_lane in a lane), for assertion and release alike,
+and the result is used as a synchronous clear. A clear therefore never
+lands inside a setup window of logic that keeps running. The synchronizers
+are listed in the following table.
+
+================================ ===== ======== ============ ===============================================
+Instance                         Level Clock    Input        Use
+================================ ===== ======== ============ ===============================================
+``u_clock_reset.u_rf_reset``     top   clk_rf   ``rst_rf_n`` asynchronous reset of the family
+``u_clock_reset.u_lc_reset``     top   clk_lc   ``rst_lc_n`` asynchronous reset of the clk_lc logic
+``u_clock_reset.u_link_clear``   top   clk_rf   ``rst_lc_n`` clear of the clk_rf handshake halves
+``u_clock_reset.u_family_clear`` top   clk_lc   ``rst_rf_n`` clear of the clk_lc handshake halves
+``u_lane_reset``                 lane  clk_lane ``rst_rf_n`` asynchronous reset of the lane
+``u_lc_reset``                   lane  clk_lc   ``rst_lc_n`` asynchronous reset of the lane's clk_lc logic
+``u_link_clear``                 lane  clk_lane ``rst_lc_n`` clear of the buffer write side and set transfer
+``u_family_clear``               lane  clk_lc   ``rst_rf_n`` clear of the ``cfg`` port, CUT mark
+================================ ===== ======== ============ ===============================================
+
+Data registers held across a crossing have no reset. The read side's
+ownership of a payload buffer is cleared by ``rst_lc_n`` alone, so a packet
+being read when ``rst_rf_n`` arrives is completed from its own buffer. With
+``test_mode`` at 1 every synchronizer passes its raw input, the
+synchronizer flops stay off the scan chains, and the shift SDC holds both
+reset ports inactive by case analysis.
+
+Every asynchronous reset pin of a synthesized level must trace back, through
+combinational cells only, to its own domain's reset port or to a
+synchronizer clocked in its own domain. ``scripts/check_reset_domains.py``
+checks this on both netlists (``make check-reset-domains``). A register's
+domain is found by tracing its clock pin back through buffers, the test
+clock multiplexers and clock gates to clk_rf, clk_lane or clk_lc.
 
 3.1 Minimum reset length
 ------------------------
 
-Each reset must be asserted for at least 250 ns. The length is derived in
-the following table from what the reset must clear.
+Each reset must be asserted for at least 250 ns. The longest chain that a
+reset must complete while it is asserted is the payload buffer ownership
+after ``rst_rf_n``. The buffer's write side drops its ``full`` flags at the
+assertion, the read side can still take a buffer until the fall has passed
+its synchronizer, and the write side must see that read ownership before it
+leaves reset. The chains are derived in the following table, counting three
+edges for each two-stage synchronizer because its input is asynchronous.
 
 ======================================================= ==========
 Item                                                    Time
 ======================================================= ==========
 One radio strobe seen while the family is in reset      31.3 ns
-Family synchronizer, two clk_rf (or clk_lane) periods   31.3 ns
-Cross copy into clk_lc, two clk_lc periods              41.7 ns
-Handshake return path, two clk_lc and two clk_lane      72.9 ns
+Family clear in clk_lc, three clk_lc edges, then one    83.3 ns
+edge to act
+Link controller clear in clk_lane, three edges, then    62.5 ns
+one edge to act (clk_rf at the top, 31.3 ns)
+``full`` fall into clk_lc, three clk_lc edges           62.5 ns
+Read ownership into clk_lane, three clk_lane edges      46.9 ns
+Ownership chain, the sum of the two rows above          109.4 ns
 Margin for the asynchronous clk_lc phase, one period    20.8 ns
-Sum                                                     198.0 ns
+Longest chain with margin                               130.2 ns
 Specified minimum                                       250 ns
 ======================================================= ==========
+
+The release takes two more clock edges in each domain. A synchronous clear
+is released up to three edges of its clock after the port, so the other
+domain's half of a handshake may restart up to 62.5 ns after the own half.
+Neither half starts a transfer in that time, because the clk_lc side waits
+for its own ``cfg_ready`` or ``busy`` and the family side waits for a
+request.
 
 What a reset of each domain alone does is given in the Interface
 Description, section 8.

@@ -21,7 +21,8 @@ The lane top contains the units in the following table.
 =========================== ================ ===========================================================
 Module                      Clock            Function
 =========================== ================ ===========================================================
-``bbrx_reset_sync`` (x4)    clk_lane, clk_lc family and link controller resets, and the two crossing copies
+``bbrx_reset_sync`` (x2)    clk_lane, clk_lc family and link controller resets, each in its own domain
+``bbrx_reset_clear`` (x2)   clk_lane, clk_lc each reset as a synchronous clear of the other domain
 ``bbrx_lane_config``        clk_lc, clk_lane ``cfg`` port, holding registers, set transfer, set in force
 ``bbrx_lane_front``         clk_lane         channel filter, lane gain, discriminator, correlator
 ``bbrx_clock_gate``         clk_lane         ``clk_decode`` for the demodulator and decoder
@@ -33,23 +34,26 @@ Module                      Clock            Function
 2. Resets and Clocks
 ====================
 
-Each raw reset is synchronized in the domain that it clears. Each crossing
-between clk_lane and clk_lc also takes the AND of both raw resets, through a
-synchronizer on each side, so that a reset of either domain clears the
-handshake and ownership state of both halves at once. With ``test_mode`` = 1
-every synchronizer passes its raw input.
+Each raw reset is synchronized in its own domain, where it acts through the
+registers' asynchronous reset pins. Where it must also clear handshake or
+ownership state of the other domain, it is passed through a two-stage
+``bbrx_reset_clear`` on the other domain's clock and acts as a synchronous
+clear. With ``test_mode`` = 1 every synchronizer passes its raw input.
 
-The four synchronized resets are listed in the following table.
+The reset signals are listed in the following table.
 
-=================== ========== ============== ==========================================================
-Reset               Clock      Raw input      Clears
-=================== ========== ============== ==========================================================
-``rst_lane_n``      clk_lane   ``rst_rf_n``   lane front, back end, set in force, sample count
-``rst_lane_both_n`` clk_lane   both           buffer write side, lane half of the set transfer
-``rst_lc_sync_n``   clk_lc     ``rst_lc_n``   buffer word sequence and ``pay`` queue
-``rst_lc_both_n``   clk_lc     both           ``cfg`` port, clk_lc half of the set transfer, buffer
-                                              read ownership
-=================== ========== ============== ==========================================================
+=================== ========== ============== ==============================================================
+Signal              Clock      Raw input      Clears
+=================== ========== ============== ==============================================================
+``rst_lane_n``      clk_lane   ``rst_rf_n``   lane front, back end, set in force, sample count, buffer write
+                                              side and lane half of the set transfer (asynchronous)
+``rst_lc_sync_n``   clk_lc     ``rst_lc_n``   ``cfg`` port, clk_lc half of the set transfer, buffer read
+                                              side and ownership, ``pay`` queue (asynchronous)
+``link_clear_lane`` clk_lane   ``rst_lc_n``   buffer write side and lane half of the set transfer
+                                              (synchronous)
+``family_clear_lc`` clk_lc     ``rst_rf_n``   ``cfg`` port and clk_lc half of the set transfer
+                                              (synchronous), and marks a packet being read as cut
+=================== ========== ============== ==============================================================
 
 The demodulator and decoder run on ``clk_decode``, which is clk_lane through
 ``u_decode_gate``. Its enable is ``sync_found`` OR ``rx_active`` OR the
@@ -85,26 +89,30 @@ LINK (bits 24:0). Words at addresses 3 to 7 are accepted and discarded. The
 holding registers have no reset, because the lane side may load them while
 the clk_lc side is in reset.
 
-An accepted word with ``cfg_last`` toggles the request register. The lane
-side synchronizes the request in two clk_lane stages. When the synchronized
-request differs from the acknowledge register, the whole set is loaded into
-the registers in force in one clk_lane cycle, and the acknowledge register
-takes the request's value. The clk_lc side synchronizes the acknowledge back
-in two stages. The set transfer is complete when the two agree.
+An accepted word with ``cfg_last`` commits the set. The set crosses by a
+four-phase handshake. The clk_lc side raises ``request``, and the lane side
+synchronizes it in two clk_lane stages. In the first cycle in which the
+synchronized request is 1 and the acknowledge register is 0, the whole set
+is loaded into the registers in force in one clk_lane cycle, and the
+acknowledge register follows the synchronized request. The clk_lc side
+synchronizes the acknowledge back in two stages and lowers the request when
+it sees it, and the lane side then lowers the acknowledge. A commit that
+arrives before the previous return phase has ended waits until both are 0.
 
 ``cfg_ready`` is a register. It falls on the clk_lc edge that takes the last
 word, because the ``cfg_valid`` and ``cfg_last`` pins reach it through one
-gate. It stays 0 while the last word is in the port register and while the
-transfer is pending, and it is 0 while ``rst_lc_both_n`` is asserted. From
-the last word to ``cfg_ready`` = 1 took 115 to 135 ns in the bench.
+gate. It stays 0 while the last word is in the port register and until the
+acknowledge of its set is seen, so the holding registers never change while
+the lane side can load them. It is 0 while ``rst_lc_sync_n`` is asserted,
+and from the clk_lc edge after ``family_clear_lc`` asserts. From the last
+word to ``cfg_ready`` = 1 took 115 to 135 ns in the bench.
 
-The registers in force are cleared by the family reset alone. A reset of
-either domain clears the request, the acknowledge and both synchronizers at
-the same instant, through their asynchronous reset. The lane side loads
-only on a difference between a synchronized request and its acknowledge, so
-it either has loaded the complete set before the reset or loads nothing.
-The holding registers cannot change while the transfer is pending, because
-``cfg_ready`` is 0.
+The registers in force are cleared by the family reset alone. The handshake
+state of each side is cleared by its own reset at once and by the other
+domain's reset as a synchronous clear. A reset only ever lowers the request
+or the acknowledge, and the lane side loads only while the synchronized
+request is 1 and the acknowledge 0. A set is therefore loaded whole, from
+holding registers that hold exactly the committed words, or not at all.
 
 4. Payload Buffers
 ==================
@@ -121,14 +129,17 @@ side registers for the header, timestamp and trailer status. The RAM holds
 only the payload words, so a 1,023-byte packet fills words 0 to 255 and
 nothing else is written to the RAM.
 
-Ownership is kept by one toggle per buffer on each side. The write side
-flips ``fill`` when it hands a buffer over, the read side flips ``free``
-when it gives it back, and each toggle reaches the other side through a
-two-stage synchronizer. A buffer is free on the write side while the
-toggles agree, and full on the read side while they differ. This plays the
-part of the datasheet's buffer full and empty status bits. Both sides use
-the buffers in turn from buffer 0, so packets leave in the order in which
-they were written.
+Ownership is kept by one level per buffer on each side, each reaching the
+other side through a two-stage synchronizer. The write side raises ``full``
+when it hands a buffer over and lowers it once it sees ``taken``. The read
+side raises ``taken`` when it starts the packet and lowers it once the
+trailer has entered the queue and ``full`` has fallen. A buffer is free to
+the write side while both are 0, and waiting on the read side while
+``full`` is 1 and ``taken`` is 0. This plays the part of the datasheet's
+buffer full and empty status bits. Both sides take the buffers in turn from
+buffer 0, so packets leave in the order in which they were written. Each
+side takes the other buffer only where the one in turn is not available,
+which happens only after a reset of one side.
 
 The decoder interface is given in the following table. All signals are on
 clk_lane, and the pulses last one cycle.
@@ -145,23 +156,24 @@ dec_timestamp      in    32     timestamp word
 dec_status         in    32     trailer word without OVERRUN
 ================== ===== ====== ==========================================================
 
-At ``dec_start`` the write side claims the next buffer if it is free. If it
-is not, the packet is dropped and the sticky OVERRUN flag is set, as the
-datasheet's Frame Missed bit is. Payload words are written from address 0
+At ``dec_start`` the write side claims the next buffer if it is free, or
+else the other buffer if that one is free. If neither is, the packet is
+dropped and the sticky OVERRUN flag is set, as the datasheet's Frame Missed
+bit is. Payload words are written from address 0
 while the buffer is claimed, and writing stops after 256 words. At
 ``dec_done`` the header, the timestamp and the status with OVERRUN in bit 29
 go into the buffer's side registers, OVERRUN is cleared and the buffer is
 handed over. ``dec_header``, ``dec_timestamp`` and ``dec_status`` are
 sampled only at ``dec_done``.
 
-The read side starts a packet when the next buffer is full, and launches one
+The read side starts a packet when a buffer is waiting, and launches one
 word per clk_lc cycle while the queue has room: header, timestamp,
 ceil(LENGTH / 4) payload words and trailer. The RAM read enable is set only
 for payload words. Every word passes two pipeline stages, the RAM access and
 the read data register at the RAM, so header and payload words keep their
 order. The queue reserves a slot when a word is launched and frees it when the
 port takes a word, so four slots sustain one word per cycle. The buffer is
-given back when its trailer enters the queue. From ``dec_done`` the header
+given back once its trailer has entered the queue. From ``dec_done`` the header
 reached ``pay_data`` in 114 to 134 ns in the bench, six clk_lc cycles or so.
 
 4.2 Resets
@@ -173,28 +185,35 @@ section 8, requires. The cases are listed in the following table.
 ======================================= ===================================================================
 Case                                    Outcome
 ======================================= ===================================================================
-``rst_rf_n`` while a packet is read     completed to its stated length with CUT set (see below)
-``rst_rf_n`` while a packet waits       discarded, both buffers free on both sides after the release
+``rst_rf_n`` while a packet is read     completed from its own buffer to its stated length, CUT set
+``rst_rf_n`` while a packet waits       discarded, unless the read side takes it within the three clk_lc
+                                        edges before the fall of ``full`` has crossed (then read with CUT)
 ``rst_rf_n`` while a packet is written  discarded with the decoder's own reset
 ``rst_lc_n`` at any time                ``pay_valid`` is 0 from the assertion, every waiting and written
                                         packet is discarded, packets starting after the release arrive
 Both resets                             as ``rst_lc_n``
 ======================================= ===================================================================
 
-Only ``rst_lc_n`` clears the word sequence. The family reset reaches it as a
-level through a two-stage synchronizer and marks a packet that has launched
-its header as cut. From then on the packet launches no RAM reads, its
-remaining timestamp and payload words are 0, and its trailer is 0x0800_0000
-(CUT alone, CRC_OK clear). Words already launched before the mark arrive as
-read. This is needed because the write side may claim the same buffer once
-the reset is released, so its RAM and side registers can hold a newer
-packet while the port is still stalled. A cut packet gives no buffer back,
-since the reset has already freed both.
+Only ``rst_lc_n`` clears the word sequence and the read side's ``taken``
+flags. A buffer being read therefore stays owned by the read side through
+``rst_rf_n`` until its trailer has been sent. The packet is finished from its
+own RAM and side registers, which the write side cannot claim, and its
+trailer is the stored status with CUT (bit 27) set. ``family_clear_lc`` marks
+a packet as cut when it is seen while the packet is being read. Words
+already in the queue are unchanged.
 
-The mark is set within three clk_lc cycles (62.5 ns) of the assertion, and
-the write side cannot write before two clk_lane cycles after the release,
-so any family reset of the specification's minimum length, 250 ns, leaves a
-margin of over 180 ns.
+The write side's ``taken`` synchronizers have no reset, so the write side
+sees the read side's ownership in its first cycle after the release. After
+``rst_rf_n`` alone the next packet therefore goes to the other buffer while
+the cut packet is still stalled at the port, and follows it intact. If both
+buffers are owned, it is dropped and the next delivered packet carries
+OVERRUN. The minimum reset length covers the read side taking a waiting
+buffer in the cycles before the fall of ``full`` reaches it (section 3.1 of
+the specification).
+
+After ``rst_lc_n`` alone the write side is cleared by ``link_clear_lane``
+within four clk_lane edges, long before the read side leaves its reset, so
+no packet written before the reset is delivered.
 
 4.3 Decisions
 -------------
@@ -213,6 +232,7 @@ Point                                         Decision
 Content of a cut packet                       see section 4.2
 ``dec_start`` while a packet is open          the packet restarts in the same buffer
 OVERRUN on a reset                            cleared by either reset with the rest of the write side
+Claim after a reset of one side               the buffer in turn if free, else the other one
 More than 256 payload words                   words past 255 are dropped, and an assertion reports it
 LENGTH over 1,024 at ``dec_done``             an assertion reports it
 ============================================= =============================================================
@@ -224,8 +244,9 @@ Three unit benches in ``tests/unit/lanetop`` run in Verilator with the
 kit's functional SRAM models. The payload buffer bench drives a behavioural decoder
 stub whose packets carry their number in the header, so the checker can
 recompute every word of any packet that arrives. It checks the valid/ready
-rule, the word count, the order of packets, every word and trailer, and
-that a cut packet holds genuine words followed only by zeros. The
+rule, the word count, the order of packets, and every word and trailer,
+including those of a cut packet, whose trailer must be the stored status
+with CUT set. The
 configuration bench checks the ``cfg_ready`` timing, that the set in force
 is at every clk_lane edge one of the allowed sets, and the outcome of a
 reset at each of 160 offsets, 1.3 ns apart, from the last word through the
@@ -246,13 +267,18 @@ payload ``back_to_back``               24 packets of 0 to 1,023 bytes, 80% ready
 payload ``overrun``                    third packet while both buffers wait, OVERRUN on the next   pass
 payload ``full_buffers``               two 1,023-byte packets in a row, then a 1,021-byte one      pass
 payload ``family_reset``               ``rst_rf_n`` while one packet waits at the port and one     pass
-                                       in the other buffer, the next packet overwrites the first
+                                       in the other buffer, then a new packet
+payload ``stalled_cut_buffer0``        a 1,023-byte packet in buffer 0 stalls after 100 words,     pass
+                                       ``rst_rf_n`` alone for 250 ns, 135 ns for the new commit,
+                                       then a 17-byte packet. The cut packet keeps its length
+                                       and stored words, the new one follows intact
+payload ``stalled_cut_buffer1``        the same with the cut packet in buffer 1                    pass
 payload ``link_reset``                 ``rst_lc_n`` while one packet waits and the next is         pass
                                        written, and while both buffers wait
 payload ``handoff_sweep``              a reset (family, link controller or both in turn) at        pass
                                        240 offsets 1.7 ns apart from ``dec_done`` through the
-                                       readout and the return. The packet arrived whole 115
-                                       times, cut 16 and was discarded 109. Each time two
+                                       readout and the return. The packet arrived whole 117
+                                       times, cut 24 and was discarded 99. Each time two
                                        packets then wait and a third gets OVERRUN
 payload ``random_resets`` (3 seeds)    30 resets of one domain or both at random times             pass
 payload ``too_many_words``             the stub offers 258 words                                   fails, as
@@ -266,13 +292,19 @@ lane                                   reset, commit, 400 idle cycles, each rese
 ====================================== =========================================================== ==========
 
 Each bench is also run on copies of the RTL with one seeded fault each
-(cut words read from the RAM, a cut packet returning its buffer, OVERRUN
-never set, the write side ignoring ``rst_lc_n``, the read ownership kept
-through ``rst_rf_n``, a queue one slot short,
-``cfg_ready`` late, the set in force cleared by ``rst_lc_n``, a request
-synchronizer without the crossing reset, the decoder gate shut during the
-family reset, and the sample count cleared by ``rst_lc_n``). Each of the
-eleven faults fails at least one run. ``run_units.py`` runs all of it.
+(a cut packet giving its buffer back at the family reset, a cut packet
+without CUT, a write side that claims only the buffer in turn, OVERRUN
+never set, the write side ignoring ``rst_lc_n``, a queue one slot short,
+the decoder gate shut during the family reset, the sample count cleared by
+``rst_lc_n``, ``cfg_ready`` high after the last word, the set in force
+cleared by the link controller clear, a lane side that loads on either edge
+of the request, and a port side that ignores the family reset). Each of the
+twelve faults fails at least one run. ``run_units.py`` runs all of it.
+
+The two ``stalled_cut`` runs fail on the buffer as it was before ownership
+was kept through ``rst_rf_n``. There the cut packet carried zeros from
+payload word 102 on and a trailer of CUT alone, because its buffer could be
+claimed again once the family reset was released.
 
 Synthesis of the units alone at the slow corner, with no clock constraint,
 gives the cell counts in the following table. The whole lane, with the

@@ -74,26 +74,35 @@ the crossbar as their frame position.
 3. Resets
 =========
 
-The four synchronized resets are given in the following table. Each is a
-``bbrx_reset_sync``, asserted asynchronously and released on its domain's
-clock, and each passes its raw input when ``test_mode`` is 1.
+Each reset acts in its own domain through the registers' asynchronous reset
+pins, from a ``bbrx_reset_sync`` that asserts at once and releases on the
+domain's clock. Where it also clears the other domain's half of a
+handshake, it reaches that domain through a ``bbrx_reset_clear``, a
+two-stage synchronizer for assertion and release alike, and acts there as a
+synchronous clear. Both pass their raw input when ``test_mode`` is 1. The
+four signals are given in the following table.
 
-======================= ========= =============================== ================================================
-Reset                   Domain    Input                           Clears
-======================= ========= =============================== ================================================
-``rst_rf_sync_n``       clk_rf    ``rst_rf_n``                    front end, channelizer, crossbar, registers in
-                                                                  force, and selects the counter load
-``rst_lc_sync_n``       clk_lc    ``rst_lc_n``                    parser, shadow registers, output merge
-``rst_rf_either_n``     clk_rf    ``rst_rf_n`` and ``rst_lc_n``   clk_rf halves of the top's handshakes
-``rst_lc_either_n``     clk_lc    ``rst_rf_n`` and ``rst_lc_n``   clk_lc halves of the top's handshakes, the lane
-                                                                  cfg senders and ``lc_in_ready``
-======================= ========= =============================== ================================================
+======================= ========= ============== ================================================
+Signal                  Domain    Input          Clears
+======================= ========= ============== ================================================
+``rst_rf_sync_n``       clk_rf    ``rst_rf_n``   front end, channelizer, crossbar, registers in
+                                                 force and the clk_rf handshake halves, and
+                                                 selects the counter load (asynchronous)
+``rst_lc_sync_n``       clk_lc    ``rst_lc_n``   parser, shadow registers, output merge, the
+                                                 clk_lc handshake halves, the lane cfg senders
+                                                 and ``lc_in_ready`` (asynchronous)
+``link_clear_rf``       clk_rf    ``rst_lc_n``   clk_rf handshake halves (synchronous)
+``family_clear_lc``     clk_lc    ``rst_rf_n``   clk_lc handshake halves, the lane cfg senders
+                                                 and ``lc_in_ready`` (synchronous)
+======================= ========= ============== ================================================
 
-The two ports are combined by an AND gate ahead of each "either"
-synchronizer, so a reset of one domain alone clears both halves of every
-crossing at the top. The clk_adc registers use ``rst_rf_sync_n``, whose
-release is a timed clk_rf to clk_adc path. The lanes receive the raw ports
-and synchronize them themselves.
+Both clears run on the free-running roots, clk_rf and clk_lc, never on a
+gated branch. A clear asserts on the third edge of its clock after the port
+at the latest and acts on the next one, so ``lc_in_ready`` falls within four
+clk_lc edges (83.3 ns) of ``rst_rf_n`` and the clk_rf halves are cleared
+within four clk_rf edges (31.3 ns) of ``rst_lc_n``. The clk_adc registers
+use ``rst_rf_sync_n``, whose release is a timed clk_rf to clk_adc path. The
+lanes receive the raw ports and synchronize them themselves.
 
 4. Handshake Crossing
 =====================
@@ -110,14 +119,16 @@ the following table.
 ============ ====================== ===== ======= ===============================================================
 Module       Port                   Dir   Width   Function
 ============ ====================== ===== ======= ===============================================================
-source       ``clk``, ``rst_n``     in    1       source clock, handshake reset (either reset of this domain)
+source       ``clk``, ``rst_n``     in    1       source clock, own-domain reset
+source       ``clear``              in    1       synchronous clear from the other domain's reset
 source       ``send``               in    1       capture ``send_data`` and start; ignored while ``busy``
 source       ``send_data``          in    WIDTH   word to send
 source       ``busy``               out   1       request or acknowledge still high
 source       ``request``            out   1       to the sink
 source       ``acknowledge``        in    1       from the sink, synchronized inside
 source       ``held_data``          out   WIDTH   held word, no reset, to the sink
-sink         ``clk``, ``rst_n``     in    1       sink clock, handshake reset (either reset of this domain)
+sink         ``clk``, ``rst_n``     in    1       sink clock, own-domain reset
+sink         ``clear``              in    1       synchronous clear from the other domain's reset
 sink         ``data_rst_n``         in    1       own-domain reset of the register in force
 sink         ``request``            in    1       from the source, synchronized inside
 sink         ``acknowledge``        out   1       to the source
@@ -127,9 +138,11 @@ sink         ``data_out``           out   WIDTH   register in force, reset to ``
 ============ ====================== ===== ======= ===============================================================
 
 The held register has no reset, so a reset that meets a sink in the act of
-loading never changes the word under it. The register in force is cleared
-only by its own domain's reset, so a reset of the other domain cancels the
-handshake and leaves the word in force. The path from ``held_data`` to
+loading never changes the word under it. A reset only lowers ``request`` or
+``acknowledge``, and the sink loads only on a synchronized request of 1, so
+a reset of the source can at most let the sink load the complete held word.
+The register in force is cleared only by its own domain's reset, so a clear
+from the other domain cancels the handshake and leaves the word in force. The path from ``held_data`` to
 ``data_out`` is held to one clk_lc period by the crossing constraint of the
 Datasheet, section 4.2. The word is stable for at least two sink cycles
 before the sink's synchronized request rises. The register in force loads on
@@ -194,7 +207,8 @@ reset values are those of the Interface Description, section 4.1.
 ----------------------------
 
 A reset of either domain cancels every pending commit and front-end transfer
-and clears the cfg senders. A lane's three cfg words and its clk_rf word are
+and clears the cfg senders, at once in its own domain and through the
+synchronous clear in the other. A lane's three cfg words and its clk_rf word are
 each taken in one cycle, so each holds the old value or the new one. A reset
 that arrives between the two parts of one commit can leave the lane's TUNE
 new and its cfg set old, or the reverse. The link controller should repeat
@@ -229,7 +243,7 @@ The connections made by ``bbrx_top`` are listed in the following table.
 Instance                   Clock                             Reset
 ========================== ================================= =================================================
 ``u_clock_reset``          clk_rf, clk_lc, scan_clk          raw ports
-``u_config_decode``        clk_lc root, clk_rf root          ``rst_lc_sync_n``, ``rst_rf_sync_n``, both either
+``u_config_decode``        clk_lc root, clk_rf root          ``rst_lc_sync_n``, ``rst_rf_sync_n``, both clears
 ``u_adc_capture``          clk_adc                           none (data register)
 ``u_dc_remove``            clk_adc                           ``rst_rf_sync_n``
 ``u_iq_correct``           clk_adc                           none (data registers)
@@ -257,20 +271,24 @@ following table.
 =================== ==============================================================================
 Bench               Checks
 =================== ==============================================================================
-``handshake``       300 back-to-back transfers between unrelated clocks, then a reset in each of
-                    24 sink cycles of a transfer: the word in force is always the old word or
-                    the new one, and the first transfer after each reset arrives
+``handshake``       300 back-to-back transfers between unrelated clocks, then a reset of both
+                    sides, of the source alone and of the sink alone (the other side taking it
+                    as a synchronous clear) in each of 24 sink cycles of a transfer: the word
+                    in force is always the old word or the new one, and the first transfer
+                    after each reset arrives
 ``clock_reset``     clk_adc captures the word launched one clk_adc period earlier for all four
                     radio phases, clk_lane registers see odd frame_cycle values, the divider
-                    ignores a strobe shift outside reset, each reset alone reaches both
-                    "either" resets, test mode passes scan_clk and the raw resets
+                    ignores a strobe shift outside reset, each reset alone asserts its own
+                    synchronized reset at once and the other domain's clear within 250 ns,
+                    and both clears release, test mode passes scan_clk and the raw resets
 ``config_decode``   writes and commits to every lane and the front end, a commit with the next
                     hop's packet behind it and a second commit while pending, reserved targets
                     and ops, writes beyond the map (ADDR 255), ``rst_rf_n``, ``rst_lc_n`` and
                     both at 128 offsets 3.9 ns apart from the COMMIT header on (the longest
-                    commit took 354 ns), ``lc_in_ready`` low in every reset, the first word
-                    taken within four cycles of each release, 400 random packets, and every
-                    lane set and clk_rf word equal to a committed set
+                    commit took 354 ns), ``lc_in_ready`` low from the edge after each reset or
+                    clear is seen, the first word taken within four cycles of each release,
+                    400 random packets, and every lane set and clk_rf word equal to a
+                    committed set
 ``output_merge``    strict rotation with four lanes waiting, 300 random packets under 70%
                     back-pressure, 12 resets in mid-traffic, words never withdrawn
 ``top_smoke``       the whole top elaborates, the front-end group and a tuning word reach the
