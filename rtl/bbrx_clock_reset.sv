@@ -18,8 +18,8 @@ module bbrx_clock_reset (
 
   output logic       rst_rf_sync_n,
   output logic       rst_lc_sync_n,
-  output logic       rst_rf_either_n,
-  output logic       rst_lc_either_n
+  output logic       link_clear_rf,
+  output logic       family_clear_lc
 );
 
   // =========================================================================
@@ -58,24 +58,20 @@ module bbrx_clock_reset (
     .rst_out_n (rst_lc_sync_n)
   );
 
-  // Handshake state on either side of a crossing is cleared by both resets,
-  // so both ports are combined ahead of one synchronizer per domain.
-  logic rst_either_n;
-
-  assign rst_either_n = rst_rf_n & rst_lc_n;
-
-  bbrx_reset_sync u_rf_either_reset (
+  // Each reset reaches the handshake state of the other domain as a
+  // synchronous clear on that domain's free-running root.
+  bbrx_reset_clear u_link_clear (
     .clk       (clk_rf_root),
-    .rst_in_n  (rst_either_n),
+    .rst_in_n  (rst_lc_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_rf_either_n)
+    .clear     (link_clear_rf)
   );
 
-  bbrx_reset_sync u_lc_either_reset (
+  bbrx_reset_clear u_family_clear (
     .clk       (clk_lc_root),
-    .rst_in_n  (rst_either_n),
+    .rst_in_n  (rst_rf_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_lc_either_n)
+    .clear     (family_clear_lc)
   );
 
   // =========================================================================

@@ -5,7 +5,7 @@ module bbrx_config_decode (
   // link controller side
   input  logic             clk_lc,
   input  logic             rst_lc_n,
-  input  logic             rst_lc_either_n,
+  input  logic             family_clear,
 
   input  logic [31:0]      lc_in_data,
   input  logic             lc_in_valid,
@@ -20,7 +20,7 @@ module bbrx_config_decode (
   // clk_rf side, registers in force
   input  logic             clk_rf,
   input  logic             rst_rf_n,
-  input  logic             rst_rf_either_n,
+  input  logic             link_clear,
 
   output logic [3:0][23:0] tuning_word,
   output logic [3:0][1:0]  xbar_entry,
@@ -91,8 +91,10 @@ module bbrx_config_decode (
     end
   end
 
-  always_ff @(posedge clk_lc or negedge rst_lc_either_n) begin
-    if (!rst_lc_either_n) begin
+  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    if (!rst_lc_n) begin
+      lc_in_ready <= 1'b0;
+    end else if (family_clear) begin
       lc_in_ready <= 1'b0;
     end else begin
       lc_in_ready <= ready_next;
@@ -176,8 +178,10 @@ module bbrx_config_decode (
 
   // Send one cycle after the packet's last write, so that the held word
   // takes the shadow with that write in it.
-  always_ff @(posedge clk_lc or negedge rst_lc_either_n) begin
-    if (!rst_lc_either_n) begin
+  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    if (!rst_lc_n) begin
+      front_end_send <= 1'b0;
+    end else if (family_clear) begin
       front_end_send <= 1'b0;
     end else begin
       front_end_send <= (go && target == TARGET_FRONT_END && op == OP_WRITE && remaining == 8'd0) ||
@@ -187,7 +191,8 @@ module bbrx_config_decode (
 
   bbrx_handshake_source #(.WIDTH(FRONT_END_WIDTH)) u_front_end_source (
     .clk         (clk_lc),
-    .rst_n       (rst_lc_either_n),
+    .rst_n       (rst_lc_n),
+    .clear       (family_clear),
     .send        (front_end_send),
     .send_data   (front_end_shadow),
     .busy        (front_end_source_busy),
@@ -198,7 +203,8 @@ module bbrx_config_decode (
 
   bbrx_handshake_sink #(.WIDTH(FRONT_END_WIDTH), .RESET_VALUE(FRONT_END_RESET)) u_front_end_sink (
     .clk         (clk_rf),
-    .rst_n       (rst_rf_either_n),
+    .rst_n       (rst_rf_n),
+    .clear       (link_clear),
     .data_rst_n  (rst_rf_n),
     .request     (front_end_request),
     .acknowledge (front_end_acknowledge),
@@ -288,8 +294,13 @@ module bbrx_config_decode (
     // -----------------------------------------------------------------------
     // Lane cfg port
     // -----------------------------------------------------------------------
-    always_ff @(posedge clk_lc or negedge rst_lc_either_n) begin
-      if (!rst_lc_either_n) begin
+    always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+      if (!rst_lc_n) begin
+        cfg_valid[lane] <= 1'b0;
+        cfg_addr[lane]  <= 3'd0;
+        cfg_last[lane]  <= 1'b0;
+        cfg_wait        <= 1'b0;
+      end else if (family_clear) begin
         cfg_valid[lane] <= 1'b0;
         cfg_addr[lane]  <= 3'd0;
         cfg_last[lane]  <= 1'b0;
@@ -325,7 +336,8 @@ module bbrx_config_decode (
     // -----------------------------------------------------------------------
     bbrx_handshake_source #(.WIDTH(26)) u_rf_source (
       .clk         (clk_lc),
-      .rst_n       (rst_lc_either_n),
+      .rst_n       (rst_lc_n),
+      .clear       (family_clear),
       .send        (commit),
       .send_data   (tune),
       .busy        (rf_busy),
@@ -336,7 +348,8 @@ module bbrx_config_decode (
 
     bbrx_handshake_sink #(.WIDTH(26), .RESET_VALUE(TUNE_RESET)) u_rf_sink (
       .clk         (clk_rf),
-      .rst_n       (rst_rf_either_n),
+      .rst_n       (rst_rf_n),
+      .clear       (link_clear),
       .data_rst_n  (rst_rf_n),
       .request     (rf_request),
       .acknowledge (rf_acknowledge),

@@ -7,6 +7,7 @@ module bbrx_handshake_sink #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             data_rst_n,
   input  logic             request,
   output logic             acknowledge,
@@ -20,6 +21,7 @@ module bbrx_handshake_sink #(
   bbrx_sync u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .clear    (clear),
     .data_in  (request),
     .data_out (request_sync)
   );
@@ -32,6 +34,8 @@ module bbrx_handshake_sink #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+    end else if (clear) begin
+      acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
     end
@@ -40,8 +44,8 @@ module bbrx_handshake_sink #(
   // -------------------------------------------------------------------------
   // Word in force
   // -------------------------------------------------------------------------
-  // Only the own-domain reset clears this register. A reset of the other
-  // domain cancels the handshake but leaves the word in force.
+  // Only the own-domain reset clears this register. The other domain's
+  // clear cancels the handshake but leaves the word in force.
   always_ff @(posedge clk or negedge data_rst_n) begin
     if (!data_rst_n) begin
       data_out <= RESET_VALUE;

@@ -6,6 +6,7 @@ module bbrx_handshake_source #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             send,
   input  logic [WIDTH-1:0] send_data,
   output logic             busy,
@@ -19,6 +20,7 @@ module bbrx_handshake_source #(
   bbrx_sync u_acknowledge_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .clear    (clear),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
@@ -31,6 +33,8 @@ module bbrx_handshake_source #(
   // A send while busy is ignored, so the caller must wait for busy to fall.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request <= 1'b0;
+    end else if (clear) begin
       request <= 1'b0;
     end else if (send && !busy) begin
       request <= 1'b1;

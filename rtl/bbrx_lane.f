@@ -6,6 +6,7 @@
 // wrappers
 bbrx_sync.sv
 bbrx_reset_sync.sv
+bbrx_reset_clear.sv
 bbrx_clock_gate.sv
 bbrx_sram_history.sv
 bbrx_sram_payload.sv

@@ -38,29 +38,20 @@ module bbrx_lane #(
   // =========================================================================
   // Resets
   // =========================================================================
-  // Each crossing to clk_lc also takes the other domain's reset, so both
-  // halves of a handshake restart together.
+  // Each raw reset clears its own domain asynchronously. Where it also
+  // clears handshake and ownership state of the other domain, it arrives
+  // there as a synchronous clear on that domain's clock.
 
   logic rst_lane_n;
-  logic rst_lane_both_n;
   logic rst_lc_sync_n;
-  logic rst_lc_both_n;
-  logic rst_both_n;
-
-  assign rst_both_n = rst_rf_n & rst_lc_n;
+  logic link_clear_lane;
+  logic family_clear_lc;
 
   bbrx_reset_sync u_lane_reset (
     .clk       (clk_lane),
     .rst_in_n  (rst_rf_n),
     .test_mode (test_mode),
     .rst_out_n (rst_lane_n)
-  );
-
-  bbrx_reset_sync u_lane_both_reset (
-    .clk       (clk_lane),
-    .rst_in_n  (rst_both_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_lane_both_n)
   );
 
   bbrx_reset_sync u_lc_reset (
@@ -70,11 +61,18 @@ module bbrx_lane #(
     .rst_out_n (rst_lc_sync_n)
   );
 
-  bbrx_reset_sync u_lc_both_reset (
-    .clk       (clk_lc),
-    .rst_in_n  (rst_both_n),
+  bbrx_reset_clear u_link_clear (
+    .clk       (clk_lane),
+    .rst_in_n  (rst_lc_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_lc_both_n)
+    .clear     (link_clear_lane)
+  );
+
+  bbrx_reset_clear u_family_clear (
+    .clk       (clk_lc),
+    .rst_in_n  (rst_rf_n),
+    .test_mode (test_mode),
+    .clear     (family_clear_lc)
   );
 
   // =========================================================================
@@ -117,7 +115,8 @@ module bbrx_lane #(
 
   bbrx_lane_config u_config (
     .clk_lc          (clk_lc),
-    .rst_lc_both_n   (rst_lc_both_n),
+    .rst_lc_n        (rst_lc_sync_n),
+    .family_clear    (family_clear_lc),
     .cfg_valid       (cfg_valid),
     .cfg_ready       (cfg_ready),
     .cfg_addr        (cfg_addr),
@@ -125,7 +124,7 @@ module bbrx_lane #(
     .cfg_last        (cfg_last),
     .clk_lane        (clk_lane),
     .rst_lane_n      (rst_lane_n),
-    .rst_lane_both_n (rst_lane_both_n),
+    .link_clear      (link_clear_lane),
     .sync_word       (sync_word),
     .uap             (uap),
     .whiten_init     (whiten_init),
@@ -242,7 +241,8 @@ module bbrx_lane #(
 
   bbrx_payload_buffer u_payload (
     .clk_lane       (clk_lane),
-    .rst_write_n    (rst_lane_both_n),
+    .rst_write_n    (rst_lane_n),
+    .link_clear     (link_clear_lane),
     .dec_start      (dec_start),
     .dec_word_valid (dec_word_valid),
     .dec_word       (dec_word),
@@ -252,8 +252,7 @@ module bbrx_lane #(
     .dec_status     (dec_status),
     .clk_lc         (clk_lc),
     .rst_read_n     (rst_lc_sync_n),
-    .rst_own_n      (rst_lc_both_n),
-    .rst_rf_n       (rst_rf_n),
+    .family_clear   (family_clear_lc),
     .pay_valid      (pay_valid),
     .pay_ready      (pay_ready),
     .pay_data       (pay_data),

@@ -4,7 +4,8 @@
 module bbrx_lane_config (
   // link controller side
   input  logic        clk_lc,
-  input  logic        rst_lc_both_n,
+  input  logic        rst_lc_n,
+  input  logic        family_clear,
   input  logic        cfg_valid,
   output logic        cfg_ready,
   input  logic [2:0]  cfg_addr,
@@ -14,7 +15,7 @@ module bbrx_lane_config (
   // lane side
   input  logic        clk_lane,
   input  logic        rst_lane_n,
-  input  logic        rst_lane_both_n,
+  input  logic        link_clear,
   output logic [63:0] sync_word,
   output logic [7:0]  uap,
   output logic [6:0]  whiten_init,
@@ -37,8 +38,11 @@ module bbrx_lane_config (
   logic [2:0]  word_addr;
   logic [31:0] word_data;
 
-  always_ff @(posedge clk_lc or negedge rst_lc_both_n) begin
-    if (!rst_lc_both_n) begin
+  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    if (!rst_lc_n) begin
+      word_taken <= 1'b0;
+      word_last  <= 1'b0;
+    end else if (family_clear) begin
       word_taken <= 1'b0;
       word_last  <= 1'b0;
     end else begin
@@ -77,38 +81,59 @@ module bbrx_lane_config (
   // =========================================================================
   // Request and ready
   // =========================================================================
+  // Four-phase handshake. A reset only ever lowers request or acknowledge,
+  // which the other side never takes for a new set, so a reset of either
+  // side alone cannot load a set whose words are still being written.
 
   logic commit;
+  logic commit_wait;
   logic request;
   logic acknowledge;
   logic acknowledge_sync;
-  logic pending;
+  logic idle;
+  logic raise;
 
-  assign commit  = word_taken & word_last;
-  assign pending = request ^ acknowledge_sync;
+  assign commit = word_taken & word_last;
+  assign idle   = ~request & ~acknowledge_sync;
+  assign raise  = (commit | commit_wait) & idle;
 
-  always_ff @(posedge clk_lc or negedge rst_lc_both_n) begin
-    if (!rst_lc_both_n) begin
-      request <= 1'b0;
-    end else if (commit) begin
-      request <= ~request;
+  // A commit that follows the previous one before its return phase has
+  // ended waits here, because the lane side still shows the old acknowledge.
+  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    if (!rst_lc_n) begin
+      commit_wait <= 1'b0;
+      request     <= 1'b0;
+    end else if (family_clear) begin
+      commit_wait <= 1'b0;
+      request     <= 1'b0;
+    end else begin
+      commit_wait <= (commit | commit_wait) & ~idle;
+      if (raise) begin
+        request <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request <= 1'b0;
+      end
     end
   end
 
   // Ready falls on the edge that takes the last word, so the port pins
   // reach this register through one gate. It rises again once the lane
-  // side has returned the request.
-  always_ff @(posedge clk_lc or negedge rst_lc_both_n) begin
-    if (!rst_lc_both_n) begin
+  // side has loaded the set.
+  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    if (!rst_lc_n) begin
+      cfg_ready <= 1'b0;
+    end else if (family_clear) begin
       cfg_ready <= 1'b0;
     end else begin
-      cfg_ready <= ~(cfg_valid & cfg_ready & cfg_last) & ~commit & ~pending;
+      cfg_ready <= ~(cfg_valid & cfg_ready & cfg_last) & ~commit & ~commit_wait & ~raise
+                   & ~(request & ~acknowledge_sync);
     end
   end
 
   bbrx_sync u_acknowledge_sync (
     .clk      (clk_lc),
-    .rst_n    (rst_lc_both_n),
+    .rst_n    (rst_lc_n),
+    .clear    (family_clear),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
@@ -122,15 +147,18 @@ module bbrx_lane_config (
 
   bbrx_sync u_request_sync (
     .clk      (clk_lane),
-    .rst_n    (rst_lane_both_n),
+    .rst_n    (rst_lane_n),
+    .clear    (link_clear),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  assign load = request_sync ^ acknowledge;
+  assign load = request_sync & ~acknowledge;
 
-  always_ff @(posedge clk_lane or negedge rst_lane_both_n) begin
-    if (!rst_lane_both_n) begin
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
+      acknowledge <= 1'b0;
+    end else if (link_clear) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;

@@ -5,6 +5,7 @@ module bbrx_payload_buffer (
   // write side, from the decoder
   input  logic        clk_lane,
   input  logic        rst_write_n,
+  input  logic        link_clear,
   input  logic        dec_start,
   input  logic        dec_word_valid,
   input  logic [31:0] dec_word,
@@ -16,8 +17,7 @@ module bbrx_payload_buffer (
   // read side
   input  logic        clk_lc,
   input  logic        rst_read_n,
-  input  logic        rst_own_n,
-  input  logic        rst_rf_n,
+  input  logic        family_clear,
   output logic        pay_valid,
   input  logic        pay_ready,
   output logic [31:0] pay_data,
@@ -29,19 +29,21 @@ module bbrx_payload_buffer (
   localparam logic [1:0]  KIND_PAYLOAD   = 2'd2;
   localparam logic [1:0]  KIND_TRAILER   = 2'd3;
   localparam int          OVERRUN_BIT    = 29;
-  localparam logic [31:0] CUT_TRAILER    = 32'h0800_0000;
+  localparam logic [31:0] CUT_BIT        = 32'h0800_0000;
 
   // =========================================================================
   // Write side ownership
   // =========================================================================
-  // Each buffer has a toggle on either side. A buffer is free on the write
-  // side while the two agree, and full on the read side while they differ.
-  // Both sides take the buffers in turn, starting at buffer 0, so packets
-  // leave in the order in which they were written.
+  // Each buffer has a level on either side. The write side raises full when
+  // it hands the buffer over and drops it once it sees taken. The read side
+  // raises taken when it starts the packet and drops it once the trailer
+  // has left and full has fallen. A buffer is free to the write side while
+  // both are low.
 
-  logic [1:0] fill;
+  logic [1:0] full;
+  logic [1:0] taken;
+  logic [1:0] taken_sync;
   logic [1:0] free;
-  logic [1:0] free_sync;
   logic       write_pointer;
   logic       writing;
   logic [8:0] write_count;
@@ -50,48 +52,68 @@ module bbrx_payload_buffer (
   logic       write_enable;
   logic       finish;
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_free_sync
-    bbrx_sync u_free_sync (
+  // No reset: the read side's ownership must be known to the write side
+  // from the first cycle after its own reset, and it does not change with
+  // that reset.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_taken_sync
+    bbrx_sync u_taken_sync (
       .clk      (clk_lane),
-      .rst_n    (rst_write_n),
-      .data_in  (free[buffer]),
-      .data_out (free_sync[buffer])
+      .rst_n    (1'b1),
+      .clear    (1'b0),
+      .data_in  (taken[buffer]),
+      .data_out (taken_sync[buffer])
     );
   end
 
-  assign claim_ok     = fill[write_pointer] == free_sync[write_pointer];
+  assign free         = ~full & ~taken_sync;
+  assign claim_ok     = free[write_pointer] | free[~write_pointer];
   assign write_enable = writing & dec_word_valid & ~write_count[8];
   assign finish       = writing & dec_done;
 
-  // A start while a packet is open restarts it in the same buffer.
+  // The next buffer in turn is claimed if it is free, else the other one.
+  // The other one can be the only free buffer only after a family reset,
+  // while the read side still holds the buffer that it was reading. A start
+  // while a packet is open restarts it in the same buffer.
   always_ff @(posedge clk_lane or negedge rst_write_n) begin
     if (!rst_write_n) begin
-      fill          <= '0;
+      full          <= '0;
       write_pointer <= 1'b0;
       writing       <= 1'b0;
       write_count   <= '0;
       overrun       <= 1'b0;
-    end else if (dec_start) begin
-      writing     <= claim_ok;
-      write_count <= '0;
-      if (!claim_ok) begin
-        overrun <= 1'b1;
+    end else if (link_clear) begin
+      full          <= '0;
+      write_pointer <= 1'b0;
+      writing       <= 1'b0;
+      write_count   <= '0;
+      overrun       <= 1'b0;
+    end else begin
+      full <= full & ~taken_sync;
+      if (dec_start) begin
+        writing     <= claim_ok;
+        write_count <= '0;
+        if (!free[write_pointer] && free[~write_pointer]) begin
+          write_pointer <= ~write_pointer;
+        end
+        if (!claim_ok) begin
+          overrun <= 1'b1;
+        end
+      end else if (finish) begin
+        writing             <= 1'b0;
+        full[write_pointer] <= 1'b1;
+        write_pointer       <= ~write_pointer;
+        overrun             <= 1'b0;
+      end else if (write_enable) begin
+        write_count <= write_count + 1'b1;
       end
-    end else if (finish) begin
-      writing             <= 1'b0;
-      fill[write_pointer] <= ~fill[write_pointer];
-      write_pointer       <= ~write_pointer;
-      overrun             <= 1'b0;
-    end else if (write_enable) begin
-      write_count <= write_count + 1'b1;
     end
   end
 
   // =========================================================================
   // Header, timestamp and status beside each buffer
   // =========================================================================
-  // Written on clk_lane while the read side does not own the buffer, read
-  // on clk_lc once the fill toggle has crossed. No reset.
+  // Written on clk_lane into a claimed buffer only, read on clk_lc once the
+  // buffer is taken. No reset.
 
   logic [29:0] header    [2];
   logic [31:0] timestamp [2];
@@ -129,42 +151,34 @@ module bbrx_payload_buffer (
   // =========================================================================
   // Read side ownership
   // =========================================================================
+  // Only the read side's own reset clears taken, so a buffer being read
+  // stays owned through a family reset until its trailer has left.
 
-  logic [1:0] fill_sync;
+  logic [1:0] full_sync;
+  logic [1:0] waiting;
+  logic [1:0] sent;
   logic       read_pointer;
-  logic       full;
-  logic       family_up;
+  logic       start_buffer;
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_fill_sync
-    bbrx_sync u_fill_sync (
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_full_sync
+    bbrx_sync u_full_sync (
       .clk      (clk_lc),
-      .rst_n    (rst_own_n),
-      .data_in  (fill[buffer]),
-      .data_out (fill_sync[buffer])
+      .rst_n    (rst_read_n),
+      .clear    (1'b0),
+      .data_in  (full[buffer]),
+      .data_out (full_sync[buffer])
     );
   end
 
-  // The family reset as a level, to mark a packet in progress as cut
-  bbrx_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_family_sync (
-    .clk      (clk_lc),
-    .rst_n    (rst_read_n),
-    .data_in  (rst_rf_n),
-    .data_out (family_up)
-  );
-
-  assign full = fill_sync[read_pointer] ^ free[read_pointer];
+  assign waiting      = full_sync & ~taken;
+  assign start_buffer = waiting[read_pointer] ? read_pointer : ~read_pointer;
 
   // =========================================================================
   // Word sequence
   // =========================================================================
   // Header, timestamp, payload words and trailer are launched one per cycle
-  // while the output queue has room. Only the read side's reset clears
-  // this state, so a packet that the family reset meets is finished at
-  // its stated length. From then on it carries zeros and a trailer with
-  // CUT alone, because its buffer and side registers may already hold a
-  // newer packet.
+  // while the output queue has room. A packet that a family reset meets is
+  // finished from its own buffer and marked CUT.
 
   logic       busy;
   logic       start;
@@ -175,10 +189,13 @@ module bbrx_payload_buffer (
   logic       space;
   logic       launch;
   logic [8:0] length_words;
+  logic       push;
+  logic       push_last;
+  logic       stage2_buffer;
 
-  assign start        = ~busy & full;
+  assign start        = ~busy & (|waiting);
   assign launch       = busy & space;
-  assign length_words = 9'((12'(header[read_pointer][10:0]) + 12'd3) >> 2);
+  assign length_words = 9'((12'(header[start_buffer][10:0]) + 12'd3) >> 2);
 
   always_ff @(posedge clk_lc or negedge rst_read_n) begin
     if (!rst_read_n) begin
@@ -190,7 +207,7 @@ module bbrx_payload_buffer (
     end else if (start) begin
       busy         <= 1'b1;
       phase        <= KIND_HEADER;
-      buffer_read  <= read_pointer;
+      buffer_read  <= start_buffer;
       words_left   <= length_words;
       read_address <= '0;
     end else if (launch) begin
@@ -220,13 +237,35 @@ module bbrx_payload_buffer (
       cut <= 1'b0;
     end else if (start) begin
       cut <= 1'b0;
-    end else if (busy && !family_up) begin
+    end else if (busy && family_clear) begin
       cut <= 1'b1;
     end
   end
 
+  always_ff @(posedge clk_lc or negedge rst_read_n) begin
+    if (!rst_read_n) begin
+      taken        <= '0;
+      sent         <= '0;
+      read_pointer <= 1'b0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (taken[buffer] && sent[buffer] && !full_sync[buffer]) begin
+          taken[buffer] <= 1'b0;
+          sent[buffer]  <= 1'b0;
+        end
+      end
+      if (start) begin
+        taken[start_buffer] <= 1'b1;
+        read_pointer        <= ~start_buffer;
+      end
+      if (push && push_last) begin
+        sent[stage2_buffer] <= 1'b1;
+      end
+    end
+  end
+
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_read_enable
-    assign read_enable[buffer] = launch & (phase == KIND_PAYLOAD) & ~cut & (buffer_read == buffer);
+    assign read_enable[buffer] = launch & (phase == KIND_PAYLOAD) & (buffer_read == buffer);
   end
 
   // =========================================================================
@@ -235,14 +274,13 @@ module bbrx_payload_buffer (
   // Stage 1 is the RAM access, stage 2 the read data register at the RAM.
   // Every word passes both stages, so the words stay in order.
 
-  logic       stage1_valid;
-  logic [1:0] stage1_kind;
-  logic       stage1_buffer;
-  logic       stage1_cut;
-  logic       stage2_valid;
-  logic [1:0] stage2_kind;
-  logic       stage2_buffer;
-  logic       stage2_cut;
+  logic        stage1_valid;
+  logic [1:0]  stage1_kind;
+  logic        stage1_buffer;
+  logic        stage1_cut;
+  logic        stage2_valid;
+  logic [1:0]  stage2_kind;
+  logic        stage2_cut;
   logic [31:0] read_word;
 
   always_ff @(posedge clk_lc or negedge rst_read_n) begin
@@ -268,18 +306,16 @@ module bbrx_payload_buffer (
   end
 
   always_ff @(posedge clk_lc) begin
-    if (stage1_valid && stage1_kind == KIND_PAYLOAD && !stage1_cut) begin
+    if (stage1_valid && stage1_kind == KIND_PAYLOAD) begin
       read_word <= ram_data[stage1_buffer];
     end
   end
 
   // =========================================================================
-  // Queue input and buffer return
+  // Queue input
   // =========================================================================
 
-  logic        push;
   logic [31:0] push_data;
-  logic        push_last;
 
   assign push      = stage2_valid;
   assign push_last = stage2_kind == KIND_TRAILER;
@@ -287,26 +323,10 @@ module bbrx_payload_buffer (
   always_comb begin
     case (stage2_kind)
       KIND_HEADER:    push_data = {2'b00, header[stage2_buffer]};
-      KIND_TIMESTAMP: push_data = stage2_cut ? '0 : timestamp[stage2_buffer];
-      KIND_PAYLOAD:   push_data = stage2_cut ? '0 : read_word;
-      default:        push_data = stage2_cut ? CUT_TRAILER : status[stage2_buffer];
+      KIND_TIMESTAMP: push_data = timestamp[stage2_buffer];
+      KIND_PAYLOAD:   push_data = read_word;
+      default:        push_data = status[stage2_buffer] | (stage2_cut ? CUT_BIT : '0);
     endcase
-  end
-
-  // The buffer goes back once its trailer has left the side registers. A
-  // cut packet returns nothing, since the reset has already freed both.
-  always_ff @(posedge clk_lc or negedge rst_own_n) begin
-    if (!rst_own_n) begin
-      free         <= '0;
-      read_pointer <= 1'b0;
-    end else begin
-      if (start) begin
-        read_pointer <= ~read_pointer;
-      end
-      if (push && push_last && !stage2_cut) begin
-        free[stage2_buffer] <= ~free[stage2_buffer];
-      end
-    end
   end
 
   bbrx_pay_output u_output (

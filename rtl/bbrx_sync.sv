@@ -6,6 +6,7 @@ module bbrx_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic data_in,
   output logic data_out
 );
@@ -15,6 +16,9 @@ module bbrx_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else if (clear) begin
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
     end else begin

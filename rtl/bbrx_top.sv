@@ -43,8 +43,8 @@ module bbrx_top (
   logic [2:0] frame_cycle;
   logic       rst_rf_sync_n;
   logic       rst_lc_sync_n;
-  logic       rst_rf_either_n;
-  logic       rst_lc_either_n;
+  logic       link_clear_rf;
+  logic       family_clear_lc;
 
   bbrx_clock_reset u_clock_reset (
     .clk_rf          (clk_rf),
@@ -61,8 +61,8 @@ module bbrx_top (
     .frame_cycle     (frame_cycle),
     .rst_rf_sync_n   (rst_rf_sync_n),
     .rst_lc_sync_n   (rst_lc_sync_n),
-    .rst_rf_either_n (rst_rf_either_n),
-    .rst_lc_either_n (rst_lc_either_n)
+    .link_clear_rf   (link_clear_rf),
+    .family_clear_lc (family_clear_lc)
   );
 
   // =========================================================================
@@ -87,7 +87,7 @@ module bbrx_top (
   bbrx_config_decode u_config_decode (
     .clk_lc          (clk_lc_root),
     .rst_lc_n        (rst_lc_sync_n),
-    .rst_lc_either_n (rst_lc_either_n),
+    .family_clear    (family_clear_lc),
     .lc_in_data      (lc_in_data),
     .lc_in_valid     (lc_in_valid),
     .lc_in_ready     (lc_in_ready),
@@ -98,7 +98,7 @@ module bbrx_top (
     .cfg_last        (cfg_last),
     .clk_rf          (clk_rf_root),
     .rst_rf_n        (rst_rf_sync_n),
-    .rst_rf_either_n (rst_rf_either_n),
+    .link_clear      (link_clear_rf),
     .tuning_word     (tuning_word),
     .xbar_entry      (xbar_entry),
     .iq_gain         (iq_gain),

@@ -27,15 +27,16 @@ module lane_config_tb;
 
   always #(LC_PERIOD / 2.0) clk_lc = ~clk_lc;
 
-  logic rst_lc_both_n;
+  logic rst_lc_sync_n;
   logic rst_lane_n;
-  logic rst_lane_both_n;
+  logic family_clear;
+  logic link_clear;
 
-  bbrx_reset_sync u_lc_both_reset (
+  bbrx_reset_sync u_lc_reset (
     .clk       (clk_lc),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
+    .rst_in_n  (rst_lc_n),
     .test_mode (1'b0),
-    .rst_out_n (rst_lc_both_n)
+    .rst_out_n (rst_lc_sync_n)
   );
 
   bbrx_reset_sync u_lane_reset (
@@ -45,11 +46,18 @@ module lane_config_tb;
     .rst_out_n (rst_lane_n)
   );
 
-  bbrx_reset_sync u_lane_both_reset (
-    .clk       (clk_lane),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
+  bbrx_reset_clear u_family_clear (
+    .clk       (clk_lc),
+    .rst_in_n  (rst_rf_n),
     .test_mode (1'b0),
-    .rst_out_n (rst_lane_both_n)
+    .clear     (family_clear)
+  );
+
+  bbrx_reset_clear u_link_clear (
+    .clk       (clk_lane),
+    .rst_in_n  (rst_lc_n),
+    .test_mode (1'b0),
+    .clear     (link_clear)
   );
 
   // =========================================================================
@@ -71,7 +79,8 @@ module lane_config_tb;
 
   bbrx_lane_config dut (
     .clk_lc          (clk_lc),
-    .rst_lc_both_n   (rst_lc_both_n),
+    .rst_lc_n        (rst_lc_sync_n),
+    .family_clear    (family_clear),
     .cfg_valid       (cfg_valid),
     .cfg_ready       (cfg_ready),
     .cfg_addr        (cfg_addr),
@@ -79,7 +88,7 @@ module lane_config_tb;
     .cfg_last        (cfg_last),
     .clk_lane        (clk_lane),
     .rst_lane_n      (rst_lane_n),
-    .rst_lane_both_n (rst_lane_both_n),
+    .link_clear      (link_clear),
     .sync_word       (sync_word),
     .uap             (uap),
     .whiten_init     (whiten_init),
@@ -186,9 +195,16 @@ module lane_config_tb;
     end
   end
 
-  // No word is taken while either reset is seen in clk_lc
+  // No word is taken while either reset is seen in clk_lc. The family
+  // clear reaches cfg_ready one clk_lc edge after it asserts.
+  logic family_seen = 1'b0;
+
+  always @(posedge clk_lc) family_seen <= family_clear;
+
   always @(negedge clk_lc) begin
-    if (!rst_lc_both_n && cfg_ready) fail("cfg_ready high during reset");
+    if ((!rst_lc_sync_n || (family_seen && family_clear)) && cfg_ready) begin
+      fail("cfg_ready high during reset");
+    end
   end
 
   // =========================================================================

@@ -102,13 +102,20 @@ module lane_tb;
   bit  started = 1'b0;
   int  decode_edges = 0;
 
+  // The family clear reaches cfg_ready one clk_lc edge after it asserts
+  logic family_seen = 1'b0;
+
+  always @(posedge clk_lc) family_seen <= dut.family_clear_lc;
+
   always @(negedge clk_lc) begin
     if (started && $isunknown({cfg_ready, pay_valid, pay_last, scan_out})) begin
       fail("control output unknown after reset");
     end
     if (started && scan_out != 2'b00) fail("scan_out not tied low");
     if (started && pay_valid) fail("pay_valid without a packet");
-    if (!dut.rst_lc_both_n && cfg_ready) fail("cfg_ready high during reset");
+    if ((!dut.rst_lc_sync_n || (family_seen && dut.family_clear_lc)) && cfg_ready) begin
+      fail("cfg_ready high during reset");
+    end
   end
 
   always @(posedge dut.clk_decode) decode_edges++;

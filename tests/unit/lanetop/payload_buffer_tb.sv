@@ -12,7 +12,7 @@ module payload_buffer_tb;
   localparam realtime LANE_PERIOD = 15.625;
   localparam realtime LC_PERIOD   = 20.833;
   localparam realtime RESET_TIME  = 250.0;
-  localparam logic [31:0] CUT_TRAILER = 32'h0800_0000;
+  localparam logic [31:0] CUT_BIT = 32'h0800_0000;
 
   logic clk_lane = 1'b0;
   logic clk_lc   = 1'b0;
@@ -31,11 +31,12 @@ module payload_buffer_tb;
 
   logic rst_write_n;
   logic rst_read_n;
-  logic rst_own_n;
+  logic link_clear;
+  logic family_clear;
 
   bbrx_reset_sync u_write_reset (
     .clk       (clk_lane),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
+    .rst_in_n  (rst_rf_n),
     .test_mode (1'b0),
     .rst_out_n (rst_write_n)
   );
@@ -47,11 +48,18 @@ module payload_buffer_tb;
     .rst_out_n (rst_read_n)
   );
 
-  bbrx_reset_sync u_own_reset (
-    .clk       (clk_lc),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
+  bbrx_reset_clear u_link_clear (
+    .clk       (clk_lane),
+    .rst_in_n  (rst_lc_n),
     .test_mode (1'b0),
-    .rst_out_n (rst_own_n)
+    .clear     (link_clear)
+  );
+
+  bbrx_reset_clear u_family_clear (
+    .clk       (clk_lc),
+    .rst_in_n  (rst_rf_n),
+    .test_mode (1'b0),
+    .clear     (family_clear)
   );
 
   // =========================================================================
@@ -73,6 +81,7 @@ module payload_buffer_tb;
   bbrx_payload_buffer dut (
     .clk_lane       (clk_lane),
     .rst_write_n    (rst_write_n),
+    .link_clear     (link_clear),
     .dec_start      (dec_start),
     .dec_word_valid (dec_word_valid),
     .dec_word       (dec_word),
@@ -82,8 +91,7 @@ module payload_buffer_tb;
     .dec_status     (dec_status),
     .clk_lc         (clk_lc),
     .rst_read_n     (rst_read_n),
-    .rst_own_n      (rst_own_n),
-    .rst_rf_n       (rst_rf_n),
+    .family_clear   (family_clear),
     .pay_valid      (pay_valid),
     .pay_ready      (pay_ready),
     .pay_data       (pay_data),
@@ -175,7 +183,6 @@ module payload_buffer_tb;
   record_t     delivered[$];
   int          ready_percent = 100;
   int          take_left     = -1;
-  bit          exact_cut     = 1'b0;
   logic [31:0] words[$];
   int          last_number = -1;
   logic        held_valid  = 1'b0;
@@ -229,7 +236,6 @@ module payload_buffer_tb;
     int      length;
     int      payload;
     bit      cut;
-    bit      zeros;
     record_t record;
     number  = int'(words[0][29:17]);
     length  = int'(words[0][10:0]);
@@ -260,7 +266,7 @@ module payload_buffer_tb;
       if ((words[payload + 2] & ~32'h2000_0000) != status_of(number)) begin
         fail($sformatf("packet %0d trailer %08x", number, words[payload + 2]));
       end
-    end else if (exact_cut) begin
+    end else begin
       // The cut packet's buffer stays owned, so every word is the stored one
       if (words[1] != timestamp_of(number)) begin
         fail($sformatf("cut packet %0d timestamp %08x", number, words[1]));
@@ -271,22 +277,9 @@ module payload_buffer_tb;
                          words[index + 2], word_of(number, index)));
         end
       end
-      if (words[payload + 2] != (status_of(number) | CUT_TRAILER)) begin
+      if ((words[payload + 2] & ~32'h2000_0000) != (status_of(number) | CUT_BIT)) begin
         fail($sformatf("cut packet %0d trailer %08x, expected %08x", number,
-                       words[payload + 2], status_of(number) | CUT_TRAILER));
-      end
-    end else begin
-      // A cut packet may hold words read before the reset, then only zeros
-      zeros = (words[1] == '0);
-      if (!zeros && words[1] != timestamp_of(number)) begin
-        fail($sformatf("cut packet %0d timestamp %08x", number, words[1]));
-      end
-      for (int index = 0; index < payload; index++) begin
-        if (words[index + 2] == '0) begin
-          zeros = 1'b1;
-        end else if (zeros || words[index + 2] != word_of(number, index)) begin
-          fail($sformatf("cut packet %0d word %0d is %08x", number, index, words[index + 2]));
-        end
+                       words[payload + 2], status_of(number) | CUT_BIT));
       end
     end
     record.number  = number;
@@ -358,7 +351,7 @@ module payload_buffer_tb;
 
   // Wait for the write side to leave reset, then act in its first cycle
   task automatic after_write_reset();
-    wait (rst_write_n === 1'b1);
+    wait (rst_write_n === 1'b1 && link_clear === 1'b0);
     #1;
   endtask
 
@@ -583,7 +576,6 @@ module payload_buffer_tb;
       send_next(8);
       wait_quiet(40);
     end
-    exact_cut = 1'b1;
     take_left = 100;
     first = next_number;
     send_next(1023);

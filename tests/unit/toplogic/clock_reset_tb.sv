@@ -27,8 +27,8 @@ module clock_reset_tb;
   logic [2:0] frame_cycle;
   logic       rst_rf_sync_n;
   logic       rst_lc_sync_n;
-  logic       rst_rf_either_n;
-  logic       rst_lc_either_n;
+  logic       link_clear_rf;
+  logic       family_clear_lc;
 
   bbrx_clock_reset u_dut (
     .clk_rf          (clk_rf),
@@ -45,8 +45,8 @@ module clock_reset_tb;
     .frame_cycle     (frame_cycle),
     .rst_rf_sync_n   (rst_rf_sync_n),
     .rst_lc_sync_n   (rst_lc_sync_n),
-    .rst_rf_either_n (rst_rf_either_n),
-    .rst_lc_either_n (rst_lc_either_n)
+    .link_clear_rf   (link_clear_rf),
+    .family_clear_lc (family_clear_lc)
   );
 
   // -------------------------------------------------------------------------
@@ -149,9 +149,16 @@ module clock_reset_tb;
     end
   end
 
-  task automatic expect_resets(input logic rf, input logic lc, input logic rf_either, input logic lc_either, input string what);
-    if (rst_rf_sync_n !== rf || rst_lc_sync_n !== lc || rst_rf_either_n !== rf_either || rst_lc_either_n !== lc_either) begin
-      $display("ERROR %s: resets rf %b lc %b rf_either %b lc_either %b", what, rst_rf_sync_n, rst_lc_sync_n, rst_rf_either_n, rst_lc_either_n);
+  task automatic expect_resets(input logic rf, input logic lc, input string what);
+    if (rst_rf_sync_n !== rf || rst_lc_sync_n !== lc) begin
+      $display("ERROR %s: resets rf %b lc %b", what, rst_rf_sync_n, rst_lc_sync_n);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_clears(input logic link, input logic family, input string what);
+    if (link_clear_rf !== link || family_clear_lc !== family) begin
+      $display("ERROR %s: link clear %b family clear %b", what, link_clear_rf, family_clear_lc);
       errors++;
     end
   endtask
@@ -177,12 +184,14 @@ module clock_reset_tb;
       rst_rf_n = 1'b0;
       rst_lc_n = 1'b0;
       #1;
-      expect_resets(1'b0, 1'b0, 1'b0, 1'b0, "both asserted");
+      expect_resets(1'b0, 1'b0, "both asserted");
       #250;
+      expect_clears(1'b1, 1'b1, "both held");
       rst_rf_n = 1'b1;
       rst_lc_n = 1'b1;
       #60;
-      expect_resets(1'b1, 1'b1, 1'b1, 1'b1, "both released");
+      expect_resets(1'b1, 1'b1, "both released");
+      expect_clears(1'b0, 1'b0, "both released");
       checking = 1'b1;
       edges_before = adc_edges;
       #500;
@@ -208,22 +217,27 @@ module clock_reset_tb;
     checking = 1'b1;
     #500;
 
-    // each reset alone reaches the handshake resets of both domains
+    // each reset alone clears its own domain at once and the other
+    // domain's handshake state through a synchronized clear
     rst_lc_n = 1'b0;
     #1;
-    expect_resets(1'b1, 1'b0, 1'b0, 1'b0, "rst_lc_n alone");
+    expect_resets(1'b1, 1'b0, "rst_lc_n alone");
     #250;
+    expect_clears(1'b1, 1'b0, "rst_lc_n held");
     rst_lc_n = 1'b1;
     #60;
-    expect_resets(1'b1, 1'b1, 1'b1, 1'b1, "rst_lc_n released");
+    expect_resets(1'b1, 1'b1, "rst_lc_n released");
+    expect_clears(1'b0, 1'b0, "rst_lc_n released");
     checking = 1'b0;
     rst_rf_n = 1'b0;
     #1;
-    expect_resets(1'b0, 1'b1, 1'b0, 1'b0, "rst_rf_n alone");
+    expect_resets(1'b0, 1'b1, "rst_rf_n alone");
     #250;
+    expect_clears(1'b0, 1'b1, "rst_rf_n held");
     rst_rf_n = 1'b1;
     #60;
-    expect_resets(1'b1, 1'b1, 1'b1, 1'b1, "rst_rf_n released");
+    expect_resets(1'b1, 1'b1, "rst_rf_n released");
+    expect_clears(1'b0, 1'b0, "rst_rf_n released");
     checking = 1'b1;
     #500;
 
@@ -232,10 +246,12 @@ module clock_reset_tb;
     test_mode = 1'b1;
     rst_rf_n  = 1'b0;
     #0.1;
-    expect_resets(1'b0, 1'b1, 1'b0, 1'b0, "test mode rst_rf_n");
+    expect_resets(1'b0, 1'b1, "test mode rst_rf_n");
+    expect_clears(1'b0, 1'b1, "test mode rst_rf_n");
     rst_rf_n = 1'b1;
     #0.1;
-    expect_resets(1'b1, 1'b1, 1'b1, 1'b1, "test mode released");
+    expect_resets(1'b1, 1'b1, "test mode released");
+    expect_clears(1'b0, 1'b0, "test mode released");
     @(posedge scan_clk);
     #1;
     if (clk_rf_root !== 1'b1 || clk_lc_root !== 1'b1 || clk_adc !== 1'b1 || clk_lane !== 4'b1111) begin

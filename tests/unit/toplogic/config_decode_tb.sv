@@ -29,8 +29,8 @@ module config_decode_tb;
   logic             clk_lc_root;
   logic             rst_rf_sync_n;
   logic             rst_lc_sync_n;
-  logic             rst_rf_either_n;
-  logic             rst_lc_either_n;
+  logic             link_clear_rf;
+  logic             family_clear_lc;
   logic [31:0]      lc_in_data  = '0;
   logic             lc_in_valid = 1'b0;
   logic             lc_in_ready;
@@ -64,14 +64,14 @@ module config_decode_tb;
     .frame_cycle     (),
     .rst_rf_sync_n   (rst_rf_sync_n),
     .rst_lc_sync_n   (rst_lc_sync_n),
-    .rst_rf_either_n (rst_rf_either_n),
-    .rst_lc_either_n (rst_lc_either_n)
+    .link_clear_rf   (link_clear_rf),
+    .family_clear_lc (family_clear_lc)
   );
 
   bbrx_config_decode u_dut (
     .clk_lc          (clk_lc_root),
     .rst_lc_n        (rst_lc_sync_n),
-    .rst_lc_either_n (rst_lc_either_n),
+    .family_clear    (family_clear_lc),
     .lc_in_data      (lc_in_data),
     .lc_in_valid     (lc_in_valid),
     .lc_in_ready     (lc_in_ready),
@@ -82,7 +82,7 @@ module config_decode_tb;
     .cfg_last        (cfg_last),
     .clk_rf          (clk_rf_root),
     .rst_rf_n        (rst_rf_sync_n),
-    .rst_rf_either_n (rst_rf_either_n),
+    .link_clear      (link_clear_rf),
     .tuning_word     (tuning_word),
     .xbar_entry      (xbar_entry),
     .iq_gain         (iq_gain),
@@ -270,18 +270,9 @@ module config_decode_tb;
   // =========================================================================
   // Each lane takes the three words, holds cfg_ready low for a few cycles
   // while the set crosses into its own clock, then puts the set in force.
-  logic        lane_either_n;
+  // The lane's port side is cleared as the decoder's is: at once by
+  // rst_lc_n, and by the synchronized family clear.
   int          lane_applied [4] = '{0, 0, 0, 0};
-  logic        rst_either_raw_n;
-
-  assign rst_either_raw_n = rst_rf_n & rst_lc_n;
-
-  bbrx_reset_sync u_lane_reset (
-    .clk       (clk_lc),
-    .rst_in_n  (rst_either_raw_n),
-    .test_mode (1'b0),
-    .rst_out_n (lane_either_n)
-  );
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_model
     logic [31:0] pending [3];
@@ -297,8 +288,8 @@ module config_decode_tb;
       lane_set[lane][2] = 32'd0;
     end
 
-    always @(posedge clk_lc or negedge lane_either_n) begin
-      if (!lane_either_n) begin
+    always @(posedge clk_lc or negedge rst_lc_sync_n) begin
+      if (!rst_lc_sync_n || family_clear_lc) begin
         cfg_ready[lane] <= 1'b0;
         received  = 3'b000;
         delay     = 0;
@@ -378,11 +369,18 @@ module config_decode_tb;
     end
   end
 
+  // Ready is low from the edge after the link controller reset or the
+  // family clear is seen in clk_lc
+  logic lc_seen_n    = 1'b1;
+  logic family_seen  = 1'b0;
+
   always @(posedge clk_lc) begin
-    if ((!rst_rf_n || !rst_lc_n) && lc_in_ready) begin
+    if ((!lc_seen_n || family_seen) && lc_in_ready) begin
       $display("ERROR %0t lc_in_ready high during reset", $time);
       errors++;
     end
+    lc_seen_n   <= rst_lc_sync_n;
+    family_seen <= family_clear_lc;
   end
 
   // longest commit, from the start of the transfers to the acknowledgement

@@ -10,7 +10,8 @@ module handshake_tb;
 
   logic clk_source = 1'b0;
   logic clk_sink   = 1'b0;
-  logic rst_raw_n  = 1'b1;
+  logic rst_source_raw_n = 1'b1;
+  logic rst_sink_raw_n   = 1'b1;
   logic data_rst_n = 1'b1;
 
   always #10.4165 clk_source = ~clk_source;
@@ -21,6 +22,8 @@ module handshake_tb;
   // -------------------------------------------------------------------------
   logic             rst_source_n;
   logic             rst_sink_n;
+  logic             source_clear;
+  logic             sink_clear;
   logic             send = 1'b0;
   logic [WIDTH-1:0] send_data = '0;
   logic             busy;
@@ -32,21 +35,37 @@ module handshake_tb;
 
   bbrx_reset_sync u_source_reset (
     .clk       (clk_source),
-    .rst_in_n  (rst_raw_n),
+    .rst_in_n  (rst_source_raw_n),
     .test_mode (1'b0),
     .rst_out_n (rst_source_n)
   );
 
   bbrx_reset_sync u_sink_reset (
     .clk       (clk_sink),
-    .rst_in_n  (rst_raw_n),
+    .rst_in_n  (rst_sink_raw_n),
     .test_mode (1'b0),
     .rst_out_n (rst_sink_n)
+  );
+
+  // each side's reset reaches the other side as a synchronous clear
+  bbrx_reset_clear u_source_clear (
+    .clk       (clk_source),
+    .rst_in_n  (rst_sink_raw_n),
+    .test_mode (1'b0),
+    .clear     (source_clear)
+  );
+
+  bbrx_reset_clear u_sink_clear (
+    .clk       (clk_sink),
+    .rst_in_n  (rst_source_raw_n),
+    .test_mode (1'b0),
+    .clear     (sink_clear)
   );
 
   bbrx_handshake_source #(.WIDTH(WIDTH)) u_source (
     .clk         (clk_source),
     .rst_n       (rst_source_n),
+    .clear       (source_clear),
     .send        (send),
     .send_data   (send_data),
     .busy        (busy),
@@ -58,6 +77,7 @@ module handshake_tb;
   bbrx_handshake_sink #(.WIDTH(WIDTH), .RESET_VALUE(26'h2000000)) u_sink (
     .clk         (clk_sink),
     .rst_n       (rst_sink_n),
+    .clear       (sink_clear),
     .data_rst_n  (data_rst_n),
     .request     (request),
     .acknowledge (acknowledge),
@@ -106,20 +126,23 @@ module handshake_tb;
   // -------------------------------------------------------------------------
   int sent;
   int cut_at;
+  int side;
 
   // the resets fall at 1 ns, so that every asynchronous reset acts at once
   initial begin
     #1;
-    rst_raw_n = 1'b0;
-    data_rst_n = 1'b0;
+    rst_source_raw_n = 1'b0;
+    rst_sink_raw_n   = 1'b0;
+    data_rst_n       = 1'b0;
   end
 
   initial begin
     word_in_force  = 26'h2000000;
     word_in_flight = 26'h2000000;
     #100;
-    rst_raw_n  = 1'b1;
-    data_rst_n = 1'b1;
+    rst_source_raw_n = 1'b1;
+    rst_sink_raw_n   = 1'b1;
+    data_rst_n       = 1'b1;
     repeat (3) @(posedge clk_source);
 
     // back-to-back transfers
@@ -136,8 +159,11 @@ module handshake_tb;
       errors++;
     end
 
-    // handshake reset in each sink cycle of a transfer
-    for (cut_at = 0; cut_at < 24; cut_at++) begin
+    // a reset of both sides, of the source alone and of the sink alone, in
+    // each sink cycle of a transfer
+    for (int run = 0; run < 72; run++) begin
+      side   = run / 24;
+      cut_at = run % 24;
       @(posedge clk_source);
       while (busy) @(posedge clk_source);
       word_in_flight = WIDTH'($urandom());
@@ -149,20 +175,22 @@ module handshake_tb;
       send = 1'b0;
       repeat (cut_at) @(posedge clk_sink);
       #1.3;
-      rst_raw_n = 1'b0;
+      if (side != 2) rst_source_raw_n = 1'b0;
+      if (side != 1) rst_sink_raw_n   = 1'b0;
       #250;
-      rst_raw_n = 1'b1;
+      rst_source_raw_n = 1'b1;
+      rst_sink_raw_n   = 1'b1;
       if (data_out === word_in_flight) begin
         word_in_force = word_in_flight;
       end
       repeat (6) @(posedge clk_source);
       if (busy) begin
-        $display("ERROR handshake still busy after reset at sink cycle %0d", cut_at);
+        $display("ERROR handshake still busy after reset %0d at sink cycle %0d", side, cut_at);
         errors++;
       end
       transfer(WIDTH'($urandom()));
       if (data_out !== word_in_force) begin
-        $display("ERROR first transfer after reset at sink cycle %0d lost", cut_at);
+        $display("ERROR first transfer after reset %0d at sink cycle %0d lost", side, cut_at);
         errors++;
       end
     end

@@ -18,14 +18,15 @@ cd "$root" || exit 1
 sources() {
   case "$1" in
     handshake)
-      echo "rtl/bbrx_handshake_source.sv rtl/bbrx_handshake_sink.sv rtl/bbrx_sync.sv rtl/bbrx_reset_sync.sv" ;;
+      echo "rtl/bbrx_handshake_source.sv rtl/bbrx_handshake_sink.sv rtl/bbrx_sync.sv rtl/bbrx_reset_sync.sv"
+      echo "rtl/bbrx_reset_clear.sv" ;;
     clock_reset)
       echo "$here/cell_models.sv rtl/bbrx_clock_reset.sv rtl/bbrx_clock_mux.sv rtl/bbrx_clock_gate.sv"
-      echo "rtl/bbrx_reset_sync.sv" ;;
+      echo "rtl/bbrx_reset_sync.sv rtl/bbrx_reset_clear.sv" ;;
     config_decode)
       echo "$here/cell_models.sv rtl/bbrx_config_decode.sv rtl/bbrx_clock_reset.sv rtl/bbrx_handshake_source.sv"
       echo "rtl/bbrx_handshake_sink.sv rtl/bbrx_clock_mux.sv rtl/bbrx_clock_gate.sv rtl/bbrx_reset_sync.sv"
-      echo "rtl/bbrx_sync.sv" ;;
+      echo "rtl/bbrx_sync.sv rtl/bbrx_reset_clear.sv" ;;
     output_merge)
       echo "rtl/bbrx_output_merge.sv rtl/bbrx_reset_sync.sv" ;;
     top_smoke)
