@@ -79,12 +79,18 @@ reason = "lockup latches where a scan chain passes between the clk_lane and clk_
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_rf_n", "rst_lc_n"]
-reason = "asynchronous resets, released through the lane's own synchronizers in each domain they clear"
+reason = "asynchronous resets, released through the lane's own synchronizer in their own domain and taken into the other domain as a clear through a two-stage synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config.request", "u_config.acknowledge"]
+gated_by = ["u_family_clear.stage2", "u_link_clear.stage2"]
+reason   = "request and acknowledge of the configuration transfer, each synchronizer cleared by the other domain's reset through its clear synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.request", "u_config.acknowledge", "u_payload.fill", "u_payload.free"]
-reason = "request and acknowledge of the configuration transfer, and the payload buffers' fill and free toggles"
+from   = ["u_payload.full", "u_payload.taken"]
+reason = "the payload buffers' full and taken ownership levels"
 
 [[crossing]]
 scheme = "qualified"
@@ -94,7 +100,7 @@ reason = "configuration words held on clk_lc and loaded on clk_lane when the syn
 [[crossing]]
 scheme = "qualified"
 from   = ["u_payload.header", "u_payload.status", "u_payload.timestamp"]
-reason = "header, status and timestamp held beside a full buffer, read on clk_lc after its synchronized fill toggle"
+reason = "header, status and timestamp held beside a full buffer, read on clk_lc after its synchronized full level"
 
 [decks]
 extra_rules = false               # as at a release, since each level is over 10,000 cells

@@ -75,7 +75,7 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_rf_n", "rst_lc_n"]
 to     = ["u_clock_reset.*"]
-reason = "asynchronous resets, released through the top's synchronizers in each domain they clear"
+reason = "asynchronous resets, released through the top's synchronizer in their own domain and taken into the other domain as a clear through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -85,9 +85,10 @@ to     = ["u_lane*.rst_rf_n", "u_lane*.rst_lc_n"]
 reason = "each lane takes both raw resets and synchronizes them itself, which the lane's own sign-off checks"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_config_decode.gen_lane[*].u_rf_source.request", "u_config_decode.gen_lane[*].u_rf_sink.acknowledge", "u_config_decode.u_front_end_source.request", "u_config_decode.u_front_end_sink.acknowledge"]
-reason = "request and acknowledge of the commit and front-end transfers into the clk_rf family"
+scheme   = "synchroniser"
+from     = ["u_config_decode.gen_lane[*].u_rf_source.request", "u_config_decode.gen_lane[*].u_rf_sink.acknowledge", "u_config_decode.u_front_end_source.request", "u_config_decode.u_front_end_sink.acknowledge"]
+gated_by = ["u_clock_reset.u_family_clear.stage2", "u_clock_reset.u_link_clear.stage2"]
+reason   = "request and acknowledge of the commit and front-end transfers into the clk_rf family, each synchronizer cleared by the other domain's reset through its clear synchronizer"
 
 [[crossing]]
 scheme = "qualified"
