@@ -63,14 +63,12 @@ module bbrx_clock_reset (
   bbrx_reset_clear u_link_clear (
     .clk       (clk_rf_root),
     .rst_in_n  (rst_lc_n),
-    .test_mode (test_mode),
     .clear     (link_clear_rf)
   );
 
   bbrx_reset_clear u_family_clear (
     .clk       (clk_lc_root),
     .rst_in_n  (rst_rf_n),
-    .test_mode (test_mode),
     .clear     (family_clear_lc)
   );
 

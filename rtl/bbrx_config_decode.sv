@@ -91,15 +91,21 @@ module bbrx_config_decode (
     end
   end
 
+  logic ready_register;
+
   always_ff @(posedge clk_lc or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
-      lc_in_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else if (family_clear) begin
-      lc_in_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      lc_in_ready <= ready_next;
+      ready_register <= ready_next;
     end
   end
+
+  // The family clear also gates the port directly, so that no word is
+  // taken from the clk_lc edge after the clear synchronizer's output rises.
+  assign lc_in_ready = ready_register & ~family_clear;
 
   // =========================================================================
   // Parser

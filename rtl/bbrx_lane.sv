@@ -64,14 +64,12 @@ module bbrx_lane #(
   bbrx_reset_clear u_link_clear (
     .clk       (clk_lane),
     .rst_in_n  (rst_lc_n),
-    .test_mode (test_mode),
     .clear     (link_clear_lane)
   );
 
   bbrx_reset_clear u_family_clear (
     .clk       (clk_lc),
     .rst_in_n  (rst_rf_n),
-    .test_mode (test_mode),
     .clear     (family_clear_lc)
   );
 

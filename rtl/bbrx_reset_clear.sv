@@ -4,7 +4,6 @@
 module bbrx_reset_clear (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic clear
 );
 
@@ -12,12 +11,14 @@ module bbrx_reset_clear (
   logic stage2;
 
   // Assertion and release both pass the two stages, so the clear never
-  // lands inside a setup window of this domain. No reset of its own.
+  // lands inside a setup window of this domain. There is no test bypass,
+  // because the clear reaches only data inputs, which scan_en overrides in
+  // shift, and the raw port must reach nothing but the first stage.
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
     stage2 <= stage1;
   end
 
-  assign clear = test_mode ? ~rst_in_n : ~stage2;
+  assign clear = ~stage2;
 
 endmodule

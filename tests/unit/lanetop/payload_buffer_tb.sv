@@ -51,14 +51,12 @@ module payload_buffer_tb;
   bbrx_reset_clear u_link_clear (
     .clk       (clk_lane),
     .rst_in_n  (rst_lc_n),
-    .test_mode (1'b0),
     .clear     (link_clear)
   );
 
   bbrx_reset_clear u_family_clear (
     .clk       (clk_lc),
     .rst_in_n  (rst_rf_n),
-    .test_mode (1'b0),
     .clear     (family_clear)
   );
 

@@ -247,7 +247,7 @@ module clock_reset_tb;
     rst_rf_n  = 1'b0;
     #0.1;
     expect_resets(1'b0, 1'b1, "test mode rst_rf_n");
-    expect_clears(1'b0, 1'b1, "test mode rst_rf_n");
+    expect_clears(1'b0, 1'b0, "test mode rst_rf_n, clear not bypassed");
     rst_rf_n = 1'b1;
     #0.1;
     expect_resets(1'b1, 1'b1, "test mode released");

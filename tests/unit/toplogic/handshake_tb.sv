@@ -51,14 +51,12 @@ module handshake_tb;
   bbrx_reset_clear u_source_clear (
     .clk       (clk_source),
     .rst_in_n  (rst_sink_raw_n),
-    .test_mode (1'b0),
     .clear     (source_clear)
   );
 
   bbrx_reset_clear u_sink_clear (
     .clk       (clk_sink),
     .rst_in_n  (rst_source_raw_n),
-    .test_mode (1'b0),
     .clear     (sink_clear)
   );
 
