@@ -140,10 +140,14 @@ Instance                         Level Clock    Input        Use
 
 Data registers held across a crossing have no reset. The read side's
 ownership of a payload buffer is cleared by ``rst_lc_n`` alone, so a packet
-being read when ``rst_rf_n`` arrives is completed from its own buffer. With
-``test_mode`` at 1 every synchronizer passes its raw input, the
-synchronizer flops stay off the scan chains, and the shift SDC holds both
-reset ports inactive by case analysis.
+being read when ``rst_rf_n`` arrives is completed from its own buffer.
+
+With ``test_mode`` at 1 every reset synchronizer passes its raw input, and
+both of its flops stay off the scan chains. A clear synchronizer has no
+bypass, because its output reaches only data inputs, which ``scan_en``
+overrides in shift. Only its first stage stays off the chains, as in every
+data synchronizer. The shift SDC holds both reset ports inactive by case
+analysis.
 
 Every asynchronous reset pin of a synthesized level must trace back, through
 combinational cells only, to its own domain's reset port or to a

@@ -38,7 +38,10 @@ Each raw reset is synchronized in its own domain, where it acts through the
 registers' asynchronous reset pins. Where it must also clear handshake or
 ownership state of the other domain, it is passed through a two-stage
 ``bbrx_reset_clear`` on the other domain's clock and acts as a synchronous
-clear. With ``test_mode`` = 1 every synchronizer passes its raw input.
+clear. With ``test_mode`` = 1 each ``bbrx_reset_sync`` passes its raw input.
+A ``bbrx_reset_clear`` has no bypass, because its output reaches only data
+inputs, which ``scan_en`` overrides in shift, and the raw port must reach
+nothing but its first stage.
 
 The reset signals are listed in the following table.
 

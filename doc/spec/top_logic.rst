@@ -79,7 +79,8 @@ pins, from a ``bbrx_reset_sync`` that asserts at once and releases on the
 domain's clock. Where it also clears the other domain's half of a
 handshake, it reaches that domain through a ``bbrx_reset_clear``, a
 two-stage synchronizer for assertion and release alike, and acts there as a
-synchronous clear. Both pass their raw input when ``test_mode`` is 1. The
+synchronous clear. A ``bbrx_reset_sync`` passes its raw input when
+``test_mode`` is 1, and a ``bbrx_reset_clear`` has no bypass. The
 four signals are given in the following table.
 
 ======================= ========= ============== ================================================
@@ -97,10 +98,13 @@ Signal                  Domain    Input          Clears
 ======================= ========= ============== ================================================
 
 Both clears run on the free-running roots, clk_rf and clk_lc, never on a
-gated branch. A clear asserts on the third edge of its clock after the port
-at the latest and acts on the next one, so ``lc_in_ready`` falls within four
-clk_lc edges (83.3 ns) of ``rst_rf_n`` and the clk_rf halves are cleared
-within four clk_rf edges (31.3 ns) of ``rst_lc_n``. The clk_adc registers
+gated branch. A clear asserts on the second edge of its clock after the
+port, or the third where the first edge meets the first stage's setup
+window, and the registers take it on the next edge. ``lc_in_ready`` is the
+parser's ready register AND NOT ``family_clear_lc``, so it is 0 from the
+clear's own edge, within three clk_lc edges (62.5 ns) of ``rst_rf_n``. The
+clk_rf halves are cleared within four clk_rf edges (31.3 ns) of
+``rst_lc_n``. The clk_adc registers
 use ``rst_rf_sync_n``, whose release is a timed clk_rf to clk_adc path. The
 lanes receive the raw ports and synchronize them themselves.
 
@@ -157,7 +161,7 @@ about 5 source cycles and 3 sink cycles after that.
 
 ``lc_in_data`` is registered on every accepted word. The parser knows from
 its word count whether the next word is a header, so ``lc_in_ready`` comes
-from a flop and never depends on the incoming word. After every header
+from registers alone and never depends on the incoming word. After every header
 ``lc_in_ready`` is 0 for at least two cycles, one to decode the header and one
 to check its target. If the target is busy, the header is held and
 ``lc_in_ready`` stays 0 until the target is free. A WRITE of N words
