@@ -42,6 +42,15 @@ model-check:
 check-reset-domains: $(LANE)/synth/bbrx_lane.v $(TOP)/synth/bbrx_top.v
 	python3 scripts/check_reset_domains.py --liberty $(CELL_SLOW_LIB) --rtl rtl $^
 
+# The same netlist with one write-side register reset from rst_lc_n must
+# fail and name that register.
+.PHONY: check-reset-domains-broken
+check-reset-domains-broken: $(LANE)/synth/bbrx_lane.v
+	! python3 scripts/check_reset_domains.py --liberty $(CELL_SLOW_LIB) --rtl rtl \
+	  --rewire u_payload.writing=rst_lc_n $< > $(LANE)/synth/reset_domains_broken.txt
+	grep -q "^      u_payload.writing$$" $(LANE)/synth/reset_domains_broken.txt
+	echo "reset domains: the rewired netlist fails, as it must"
+
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================

@@ -308,12 +308,25 @@ def register_name(instance):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
-def check(netlist_path, liberty_paths, rtl_folder):
+def rewire(netlist, cells, register, port):
+    """Connects the reset pin of one register to a port, for the check's
+    own test on a bad netlist."""
+    for instance, (cell_name, pins) in netlist.instances.items():
+        cell = cells.get(cell_name)
+        if register_name(instance) == register and cell is not None and cell.resets:
+            pins[cell.resets[0]] = port
+            return
+    raise SystemExit(f"no register {register} with a reset pin")
+
+
+def check(netlist_path, liberty_paths, rtl_folder, rewires=()):
     cells = {}
     for path in liberty_paths:
         read_liberty(path, cells)
     top, netlist = read_netlist(netlist_path, cells)
     modules, synchronizers = synchronizer_instances(rtl_folder)
+    for register, port in rewires:
+        rewire(netlist, cells, register, port)
 
     clock_cache = {}
     counts = collections.Counter()
@@ -379,7 +392,10 @@ def main():
     parser.add_argument("netlist", nargs="+")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--rewire", action="append", default=[], metavar="REGISTER=PORT",
+                        help="drive a register's reset from a port before the check")
     arguments = parser.parse_args()
+    rewires = [tuple(item.split("=", 1)) for item in arguments.rewire]
 
     passed = True
     for path in arguments.netlist:
@@ -387,7 +403,7 @@ def main():
             print(f"{path}: FAIL, no netlist")
             passed = False
             continue
-        passed &= check(path, arguments.liberty, arguments.rtl)
+        passed &= check(path, arguments.liberty, arguments.rtl, rewires)
     sys.exit(0 if passed else 1)
 
 

@@ -23,7 +23,7 @@ STEPS = [
     ("lane front unit tests",    "python3 tests/unit/lanefront/run_units.py"),
     ("decoder unit tests",       "python3 tests/unit/decoder/run_units.py"),
     ("lane top unit tests",      "python3 tests/unit/lanetop/run_units.py"),
-    ("reset domains",            "make check-reset-domains FLOW_THREADS=2"),
+    ("reset domains",            "make check-reset-domains check-reset-domains-broken FLOW_THREADS=2"),
     ("lane sign-off, function",  "make signoff-function-lane"),
     ("top sign-off, function",   "make signoff-function-top"),
     ("lane layout",              "make place-lane final-lane"),
