@@ -2,7 +2,7 @@
   "top": "bbrx_top",
   "files": [
     "rtl/bbrx_sync.sv",
-    "rtl/bbrx_reset_sync.sv",
+    "rtl/bbrx_reset_sync.sv", "rtl/bbrx_reset_clear.sv",
     "rtl/bbrx_clock_gate.sv",
     "rtl/bbrx_sram_history.sv",
     "rtl/bbrx_sram_payload.sv",

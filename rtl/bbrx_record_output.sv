@@ -7,7 +7,7 @@ module bbrx_record_output #(
   // lane side
   input  logic        clk_lane,
   input  logic        rst_write_n,
-  input  logic        rst_time_n,
+  input  logic        link_clear,
   input  logic [31:0] sample_count,
   input  logic        early_valid,
   input  logic [31:0] early_header_in,
@@ -17,7 +17,7 @@ module bbrx_record_output #(
   // link controller side
   input  logic        clk_lc,
   input  logic        rst_read_n,
-  input  logic        rst_own_n,
+  input  logic        family_clear,
 
   // records from the payload buffers
   input  logic        buffer_valid,
@@ -35,9 +35,11 @@ module bbrx_record_output #(
   // =========================================================================
   // Early record hold, clk_lane
   // =========================================================================
-  // The held words change only while request and acknowledge agree, so the
-  // clk_lc side reads them stable once it sees the request. A header that
-  // passes while a record is held is dropped.
+  // Four-phase handshake: the held words change only while request and
+  // acknowledge are both low, so the clk_lc side reads them stable once it
+  // sees the request. A reset of either side only lowers its own level,
+  // which never starts a transfer. A header that passes while a record is
+  // held is dropped.
 
   logic        early_request;
   logic        early_acknowledge;
@@ -51,18 +53,21 @@ module bbrx_record_output #(
   bbrx_sync u_acknowledge_sync (
     .clk      (clk_lane),
     .rst_n    (rst_write_n),
+    .clear    (link_clear),
     .data_in  (early_acknowledge),
     .data_out (early_acknowledge_sync)
   );
 
-  assign early_free = early_request == early_acknowledge_sync;
+  assign early_free = !early_request && !early_acknowledge_sync;
   assign early_load = early_valid & early_free;
 
   always_ff @(posedge clk_lane or negedge rst_write_n) begin
     if (!rst_write_n) begin
       early_request <= 1'b0;
+    end else if (link_clear || early_acknowledge_sync) begin
+      early_request <= 1'b0;
     end else if (early_load) begin
-      early_request <= ~early_request;
+      early_request <= 1'b1;
     end
   end
 
@@ -85,8 +90,8 @@ module bbrx_record_output #(
   logic [31:0] time_binary;
   logic [31:0] time_now;
 
-  always_ff @(posedge clk_lane or negedge rst_time_n) begin
-    if (!rst_time_n) begin
+  always_ff @(posedge clk_lane or negedge rst_write_n) begin
+    if (!rst_write_n) begin
       time_gray <= '0;
     end else begin
       time_gray <= sample_count ^ (sample_count >> 1);
@@ -97,6 +102,7 @@ module bbrx_record_output #(
     bbrx_sync u_sync (
       .clk      (clk_lc),
       .rst_n    (rst_read_n),
+      .clear    (1'b0),
       .data_in  (time_gray[bit_index]),
       .data_out (time_gray_sync[bit_index])
     );
@@ -124,18 +130,21 @@ module bbrx_record_output #(
 
   bbrx_sync u_request_sync (
     .clk      (clk_lc),
-    .rst_n    (rst_own_n),
+    .rst_n    (rst_read_n),
+    .clear    (family_clear),
     .data_in  (early_request),
     .data_out (early_request_sync)
   );
 
-  assign early_pending = early_request_sync ^ early_acknowledge;
+  assign early_pending = early_request_sync & ~early_acknowledge;
 
-  always_ff @(posedge clk_lc or negedge rst_own_n) begin
-    if (!rst_own_n) begin
+  always_ff @(posedge clk_lc or negedge rst_read_n) begin
+    if (!rst_read_n) begin
+      early_acknowledge <= 1'b0;
+    end else if (family_clear || !early_request_sync) begin
       early_acknowledge <= 1'b0;
     end else if (start_early) begin
-      early_acknowledge <= ~early_acknowledge;
+      early_acknowledge <= 1'b1;
     end
   end
 
@@ -276,6 +285,8 @@ module bbrx_record_output #(
   // register, half a sample of rounding, and the merge's one cycle from
   // taking a header to presenting it on lc_out. The pop is registered
   // first, so that pay_ready reaches only the queue and this one flop.
+  // The sample time restarts at a family reset, so a record under way
+  // while the family clear is seen carries an AGE of all ones.
 
   logic        pop;
   logic        popped;
@@ -283,6 +294,7 @@ module bbrx_record_output #(
   logic        at_record_start;
   logic        header_taken;
   logic [31:0] header_time;
+  logic        stale;
   logic [31:0] age_samples;
   logic [33:0] age_units;
 
@@ -303,9 +315,15 @@ module bbrx_record_output #(
       at_record_start <= 1'b1;
       header_taken    <= 1'b0;
       header_time     <= '0;
+      stale           <= 1'b0;
       age_ready       <= 1'b0;
       age_word        <= '0;
     end else begin
+      if (family_clear) begin
+        stale <= 1'b1;
+      end else if (start_early || start_buffer) begin
+        stale <= 1'b0;
+      end
       if (popped) begin
         at_record_start <= popped_last;
       end
@@ -316,7 +334,7 @@ module bbrx_record_output #(
         header_time  <= time_now;
       end
       age_ready <= state == AGE && header_taken;
-      age_word  <= (age_units[33:32] != 2'b00) ? '1 : age_units[31:0];
+      age_word  <= (stale || age_units[33:32] != 2'b00) ? '1 : age_units[31:0];
     end
   end
 

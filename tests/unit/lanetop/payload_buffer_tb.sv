@@ -12,7 +12,7 @@ module payload_buffer_tb;
   localparam realtime LANE_PERIOD = 15.625;
   localparam realtime LC_PERIOD   = 20.833;
   localparam realtime RESET_TIME  = 250.0;
-  localparam logic [31:0] CUT_TRAILER = 32'h0800_0000;
+  localparam logic [31:0] CUT_BIT = 32'h0800_0000;
 
   logic clk_lane = 1'b0;
   logic clk_lc   = 1'b0;
@@ -31,11 +31,12 @@ module payload_buffer_tb;
 
   logic rst_write_n;
   logic rst_read_n;
-  logic rst_own_n;
+  logic link_clear;
+  logic family_clear;
 
   bbrx_reset_sync u_write_reset (
     .clk       (clk_lane),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
+    .rst_in_n  (rst_rf_n),
     .test_mode (1'b0),
     .rst_out_n (rst_write_n)
   );
@@ -47,11 +48,16 @@ module payload_buffer_tb;
     .rst_out_n (rst_read_n)
   );
 
-  bbrx_reset_sync u_own_reset (
+  bbrx_reset_clear u_link_clear (
+    .clk       (clk_lane),
+    .rst_in_n  (rst_lc_n),
+    .clear     (link_clear)
+  );
+
+  bbrx_reset_clear u_family_clear (
     .clk       (clk_lc),
-    .rst_in_n  (rst_rf_n & rst_lc_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_own_n)
+    .rst_in_n  (rst_rf_n),
+    .clear     (family_clear)
   );
 
   // =========================================================================
@@ -73,6 +79,7 @@ module payload_buffer_tb;
   bbrx_payload_buffer dut (
     .clk_lane       (clk_lane),
     .rst_write_n    (rst_write_n),
+    .link_clear     (link_clear),
     .dec_start      (dec_start),
     .dec_word_valid (dec_word_valid),
     .dec_word       (dec_word),
@@ -82,8 +89,7 @@ module payload_buffer_tb;
     .dec_status     (dec_status),
     .clk_lc         (clk_lc),
     .rst_read_n     (rst_read_n),
-    .rst_own_n      (rst_own_n),
-    .rst_rf_n       (rst_rf_n),
+    .family_clear   (family_clear),
     .pay_valid      (pay_valid),
     .pay_ready      (pay_ready),
     .pay_data       (pay_data),
@@ -174,6 +180,7 @@ module payload_buffer_tb;
 
   record_t     delivered[$];
   int          ready_percent = 100;
+  int          take_left     = -1;
   logic [31:0] words[$];
   int          last_number = -1;
   logic        held_valid  = 1'b0;
@@ -183,7 +190,9 @@ module payload_buffer_tb;
   // falling edge, where both sides are settled for the next rising edge.
   always @(posedge clk_lc) begin
     #1;
-    if (ready_percent >= 100) begin
+    if (take_left >= 0) begin
+      pay_ready = (take_left > 0);
+    end else if (ready_percent >= 100) begin
       pay_ready = 1'b1;
     end else if (ready_percent <= 0) begin
       pay_ready = 1'b0;
@@ -206,6 +215,7 @@ module payload_buffer_tb;
     if (!rst_read_n) begin
       words.delete();
     end else if (pay_valid && pay_ready) begin
+      if (take_left > 0) take_left--;
       words.push_back(pay_data);
       if (pay_last) begin
         check_packet();
@@ -224,7 +234,6 @@ module payload_buffer_tb;
     int      length;
     int      payload;
     bit      cut;
-    bit      zeros;
     record_t record;
     number  = int'(words[0][29:17]);
     length  = int'(words[0][10:0]);
@@ -241,7 +250,7 @@ module payload_buffer_tb;
       fail($sformatf("packet %0d after packet %0d", number, last_number));
     end
     last_number = number;
-    cut = (words[payload + 2] == CUT_TRAILER);
+    cut = words[payload + 2][27];
     if (!cut) begin
       if (words[1] != timestamp_of(number)) begin
         fail($sformatf("packet %0d timestamp %08x", number, words[1]));
@@ -256,17 +265,19 @@ module payload_buffer_tb;
         fail($sformatf("packet %0d trailer %08x", number, words[payload + 2]));
       end
     end else begin
-      // A cut packet may hold words read before the reset, then only zeros
-      zeros = (words[1] == '0);
-      if (!zeros && words[1] != timestamp_of(number)) begin
+      // The cut packet's buffer stays owned, so every word is the stored one
+      if (words[1] != timestamp_of(number)) begin
         fail($sformatf("cut packet %0d timestamp %08x", number, words[1]));
       end
       for (int index = 0; index < payload; index++) begin
-        if (words[index + 2] == '0) begin
-          zeros = 1'b1;
-        end else if (zeros || words[index + 2] != word_of(number, index)) begin
-          fail($sformatf("cut packet %0d word %0d is %08x", number, index, words[index + 2]));
+        if (words[index + 2] != word_of(number, index)) begin
+          fail($sformatf("cut packet %0d word %0d is %08x, expected %08x", number, index,
+                         words[index + 2], word_of(number, index)));
         end
+      end
+      if ((words[payload + 2] & ~32'h2000_0000) != (status_of(number) | CUT_BIT)) begin
+        fail($sformatf("cut packet %0d trailer %08x, expected %08x", number,
+                       words[payload + 2], status_of(number) | CUT_BIT));
       end
     end
     record.number  = number;
@@ -338,7 +349,7 @@ module payload_buffer_tb;
 
   // Wait for the write side to leave reset, then act in its first cycle
   task automatic after_write_reset();
-    wait (rst_write_n === 1'b1);
+    wait (rst_write_n === 1'b1 && link_clear === 1'b0);
     #1;
   endtask
 
@@ -548,6 +559,42 @@ module payload_buffer_tb;
              steps, whole, cut, lost);
   endtask
 
+  // A 1,023-byte packet is read out up to its 100th word and the port
+  // stalls. rst_rf_n is pulsed alone for the specification's minimum
+  // length, the set transfer after the new commit is given its bench time
+  // of 135 ns, and a 17-byte packet arrives. The cut packet must keep its
+  // stated length and stored words, and the new packet must follow intact.
+  task automatic stalled_cut(int buffer);
+    int earlier;
+    int first;
+    word_gap      = 0;
+    ready_percent = 100;
+    earlier = next_number;
+    if (buffer == 1) begin
+      send_next(8);
+      wait_quiet(40);
+    end
+    take_left = 100;
+    first = next_number;
+    send_next(1023);
+    wait (take_left == 0);
+    repeat (20) @(negedge clk_lc);
+    pulse_reset(1, 0);
+    after_write_reset();
+    #135.0;
+    lane_cycles(1);
+    send_next(17);
+    lane_cycles(200);
+    take_left     = -1;
+    ready_percent = 100;
+    wait_quiet(40);
+    if (buffer == 1) begin
+      expect_delivered('{earlier, first, first + 1}, '{0, 1, 0}, '{0, 0, 0});
+    end else begin
+      expect_delivered('{first, first + 1}, '{1, 0}, '{0, 0});
+    end
+  endtask
+
   // Decoder offers a 257th word: the buffer must drop it, and the
   // assertion must report it
   task automatic too_many_words();
@@ -581,6 +628,8 @@ module payload_buffer_tb;
     end
     if (test == "all" || test == "random_resets") random_resets(30);
     if (test == "all" || test == "handoff_sweep") handoff_sweep(240, 1.7);
+    if (test == "stalled_cut_buffer0") stalled_cut(0);
+    if (test == "stalled_cut_buffer1") stalled_cut(1);
     if (test == "too_many_words") too_many_words();
     if (errors == 0) begin
       $display("BENCH PASS");
