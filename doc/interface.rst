@@ -390,8 +390,10 @@ long the record waited in BBRX, whether behind records of other lanes or
 behind ``lc_out_ready`` at 0.
 
 Ages above 2^32 lane samples (268 s) wrap before they reach the saturation
-value and are not valid. The AGE of a record read across a family reset is
-not valid either.
+value and are not valid. The lane's sample count restarts at a family reset,
+so a record whose hit came before the latest release of ``rst_rf_n``, or
+that was under way in the lane while the family reset was seen on clk_lc,
+carries AGE = 2^32 - 1.
 
 5.5 Commit during a packet
 --------------------------

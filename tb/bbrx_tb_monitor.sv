@@ -604,6 +604,14 @@ module bbrx_tb_monitor (
                  lane, what, index, measured, record_present - header_time[lane][index]);
       return;
     end
+    // The sample time restarts at a family reset, so a record whose hit came
+    // before the latest release carries all ones
+    if (longint'(packet_sample[lane][index]) < stamp_origin && record_present > release_time) begin
+      if (age !== 32'hffff_ffff)
+        fail($sformatf("lane %0d %s %0d AGE %0d where all ones are expected after the family reset",
+                       lane, what, index, age));
+      return;
+    end
     error    = int'(real'(age) - measured);
     aged_records++;
     if (error > largest_age_error || -error > largest_age_error)
@@ -1130,7 +1138,9 @@ module bbrx_tb_monitor (
         header_present         = $realtime - LC_PERIOD;
         header_present_blocked = blocked_cycles;
       end
-      if (lc_out_valid === 1'b1)
+      // Busy while a word waits or a record is under way, since the merge
+      // moves at most one word in two cycles
+      if (lc_out_valid === 1'b1 || in_packet)
         blocked_cycles++;
 
       if (rst_lc_n !== 1'b1) begin

@@ -224,9 +224,10 @@ the flush, the demodulator is stopped, and a partly received byte is not
 delivered. A header that ends in the same cycle as ``abort`` gives no early
 record.
 
-The lane front stops its bits when the lane is disabled in mid-packet. A
-watchdog therefore ends the packet after 2,047 cycles (32 symbols) without a
-GFSK bit or a DPSK symbol, with the words received so far. Bits of a byte
+A commit that disables the lane in mid-packet ends the packet through
+``abort`` like any other commit. A watchdog also ends a packet after 2,047
+cycles (32 symbols) without a GFSK bit or a DPSK symbol, with the words
+received so far, in case the lane front stops its bits for another reason. Bits of a byte
 that was not completed are not delivered.
 
 5. EDR Demodulator
