@@ -227,7 +227,7 @@ record.
 A commit that disables the lane in mid-packet ends the packet through
 ``abort`` like any other commit. A watchdog also ends a packet after 2,047
 cycles (32 symbols) without a GFSK bit or a DPSK symbol, with the words
-received so far, in case the lane front stops its bits for another reason. Bits of a byte
+received so far. Bits of a byte
 that was not completed are not delivered.
 
 5. EDR Demodulator
