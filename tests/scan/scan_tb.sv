@@ -72,6 +72,7 @@ module scan_tb;
     .smp_i      (noise_a[11:0]),
     .smp_q      (noise_a[23:12]),
     .smp_valid  (noise_a[24]),
+    .smp_gain   (6'd32),
     .cfg_addr   (noise_a[27:25]),
     .cfg_data   (noise_b),
     .cfg_last   (noise_a[28]),

@@ -72,6 +72,7 @@ module front_back_tb;
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sample_valid   (sample_valid),
+    .sample_gain    (6'd32),
     .lane_enable    (1'b1),
     .sync_word      ({settings[2], settings[1]}),
     .corr_threshold (settings[0][24:18]),

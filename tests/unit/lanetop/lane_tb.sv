@@ -53,6 +53,7 @@ module lane_tb;
     .smp_i     (smp_i),
     .smp_q     (smp_q),
     .smp_valid (smp_valid),
+    .smp_gain  (6'd32),
     .cfg_valid (cfg_valid),
     .cfg_ready (cfg_ready),
     .cfg_addr  (cfg_addr),

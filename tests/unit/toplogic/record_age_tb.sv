@@ -63,7 +63,7 @@ module record_age_tb;
     bbrx_record_output u_record (
       .clk_lane           (clk_lane),
       .rst_write_n        (rst_n),
-      .rst_time_n         (rst_n),
+      .link_clear         (1'b0),
       .sample_count       (sample_count),
       .early_valid        (early_valid[lane]),
       .early_header_in    (early_header[lane]),
@@ -71,7 +71,7 @@ module record_age_tb;
       .early_status_in    (early_status[lane]),
       .clk_lc             (clk_lc),
       .rst_read_n         (rst_n),
-      .rst_own_n          (rst_n),
+      .family_clear       (1'b0),
       .buffer_valid       (buffer_valid[lane]),
       .buffer_ready       (buffer_ready[lane]),
       .buffer_data        (buffer_data[lane]),
