@@ -879,8 +879,8 @@ module bbrx_tb;
     if (u_monitor.cut_genuine < 0)
       fail($sformatf("lane %0d's stalled packet did not arrive with CUT", lane));
     else if (u_monitor.cut_genuine < u_monitor.cut_words)
-      $display("bench: NOTE lane %0d's cut packet ends in %0d zero words where the stored words could follow",
-               lane, u_monitor.cut_words - u_monitor.cut_genuine);
+      fail($sformatf("lane %0d's cut packet ends in %0d zero words where its stored words must follow",
+                     lane, u_monitor.cut_words - u_monitor.cut_genuine));
   endtask
 
   // =========================================================================

@@ -34,7 +34,6 @@ module bbrx_tb_monitor (
   localparam int  RECORD_GAP    = 3;
   localparam int  HEADER_SAMPLES = 58 * 32;
   localparam real HIT_DELAY     = 40.0;
-  localparam logic [31:0] CUT_TRAILER = 32'h0800_0000;
 
   // =========================================================================
   // Settings and results
@@ -763,30 +762,24 @@ module bbrx_tb_monitor (
   // =========================================================================
   // Cut and aborted packets
   // =========================================================================
-  // Payload words up to the cut mark are the stored words, and the rest are
-  // 0. The trailer is CUT alone, or the stored trailer with CUT, where
+  // A cut packet is finished from its own buffer: every payload word is
+  // the stored word, and the trailer is the stored one with CUT, where
   // CRC_OK may be cleared.
   function automatic void check_cut(input int lane, input int index, input logic [31:0] words [$]);
     int          first;
     int          genuine;
-    int          zero_from;
     logic [31:0] mask;
     logic [31:0] data;
     logic [31:0] trailer;
 
     first     = packet_first[lane][index];
     genuine   = 0;
-    zero_from = -1;
     for (int word = 2; word < words.size() - 1; word++) begin
       {mask, data} = lane_words[lane][first + word];
-      if (zero_from < 0 && ((words[word] ^ data) & mask) == 0)
+      if (((words[word] ^ data) & mask) == 0)
         genuine++;
-      else if (words[word] == 0) begin
-        if (zero_from < 0)
-          zero_from = word - 2;
-      end
       else begin
-        fail($sformatf("lane %0d cut packet %0d payload word %0d is %h, neither the stored %h nor 0",
+        fail($sformatf("lane %0d cut packet %0d payload word %0d is %h where the stored %h is expected",
                        lane, index, word - 2, words[word], data));
         break;
       end
@@ -795,9 +788,9 @@ module bbrx_tb_monitor (
     {mask, data} = lane_words[lane][first + words.size() - 1];
     mask[27] = 1'b0;
     mask[31] = 1'b0;
-    if (trailer != CUT_TRAILER && (!trailer[27] || ((trailer ^ data) & mask) != 0))
-      fail($sformatf("lane %0d cut packet %0d trailer %h is neither %h nor the stored %h with CUT",
-                     lane, index, trailer, CUT_TRAILER, data));
+    if (!trailer[27] || ((trailer ^ data) & mask) != 0)
+      fail($sformatf("lane %0d cut packet %0d trailer %h is not the stored %h with CUT",
+                     lane, index, trailer, data));
     cut_genuine = genuine;
     cut_words   = words.size() - 3;
     cut_trailer = trailer;
