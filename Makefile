@@ -158,6 +158,30 @@ timing-top:
 timing_env = TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_REPORT=$(3) TIMING_SLOW_LIBS="$(4)" TIMING_FAST_LIBS="$(5)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 # ===========================================================================
+# Flat timing across both levels
+# ===========================================================================
+# Clock insertion delay, skew, crossing alignment and slack of the routed top
+# with its four lanes, one run per corner and mode on one thread each. Every
+# run is made (make -k), and the target fails if any of them reports a miss.
+
+FLAT_TOP_DIR  ?= $(TOP_RESULTS)
+FLAT_LANE_DIR ?= $(LANE_RESULTS)
+FLAT_DIR      ?= build/clocks
+FLAT_RUNS     := slow.func fast.func slow.shift fast.shift
+
+.PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	$(MAKE) --no-print-directory -k FLOW_THREADS=1 $(addprefix flat-,$(FLAT_RUNS)); status=$$?; \
+	  for run in $(FLAT_RUNS); do echo "== $$run"; cat $(FLAT_DIR)/$$run.txt; done; exit $$status
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	$(call pnr_script,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(call flat_env,$*))
+
+flat_env = FLAT_CORNER=$(basename $(1)) FLAT_MODE=$(subst .,,$(suffix $(1))) FLAT_TOP=$(FLAT_TOP_DIR) \
+           FLAT_LANE=$(FLAT_LANE_DIR) FLAT_REPORT=$(FLAT_DIR)/$(1).txt
+
+# ===========================================================================
 # Checks and pictures
 # ===========================================================================
 

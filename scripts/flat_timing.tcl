@@ -93,12 +93,16 @@ proc late_arrival {pin} {
 
 # The master clock clk_rf also reaches every register behind the dividers,
 # so a pin counts for clk_rf only where no generated clock reaches it.
+# all_registers lists every clock pin of a register that one clock reaches,
+# which put the payload SRAMs' clk_lc pins under clk_lane and their clk_lane
+# pins under clk_lc. A pin is counted only under the clocks that reach it.
 set pins_of [dict create]
 set arrival [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   dict set pins_of $name {}
   foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    if {$name ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} { continue }
     dict lappend pins_of $name [get_full_name $pin]
     set value [late_arrival $pin]
     if {$value ne {}} {
