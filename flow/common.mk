@@ -39,13 +39,19 @@ export TNS_END_PERCENT       = 100
 # Clock tree
 # ===========================================================================
 
-# The kit's fanout limit of 8 binds the leaves, and the root needs buffers
-# along its trunk. The tree builder trades skew for slack unless bounded,
-# which left 4.0 ns of skew on the top's clk_rf; 0.5 ns brought it to 2.7.
+# The kit's fanout limit of 8 binds the leaves. The tree builder trades skew
+# for slack unless bounded, which left 4.0 ns of skew on the top's clk_rf.
+# At the least buffer distance (151 um) the lane's tree was 22 to 27 cells
+# deep and 2.4 to 2.9 ns long; 600 um with inverters allowed takes it to
+# 5 to 9 cells and about 1.5 ns.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 600
+export CTS_SKEW               = 0.3
+export CTS_CELLS              = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                                sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.5
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_SKEW) \
+                                -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
