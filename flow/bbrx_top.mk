@@ -45,3 +45,9 @@ export CLOCK_MATCH = clk_lc clk_rf
 # tree, and the builder may not copy them, so that one root feeds the trunk.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_entry.tcl
 export CTS_ARGS   += -no_gate_clones
+
+# ===========================================================================
+# Output hold
+# ===========================================================================
+
+export OUTPUT_HOLD = clk_lc 0.1 lc_in_ready lc_out_valid lc_out_data[*]

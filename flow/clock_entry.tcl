@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
-# clock_entry.tcl : clock muxes and divider placed before the tree
+# clock_entry.tcl : clock muxes and clk_adc gate placed before the tree
 # ---------------------------------------------------------------------------
-# The placer pulls each clock mux towards the middle of its loads, which put
-# the clk_rf mux 2.5 mm west of its pin and made the tree carry the root
-# across the die before the mux. Each mux is moved next to its clock pin and
-# the clk_adc gate to the middle of its registers, then legalized, so that
-# the tree starts where the plan puts the root.
+# Both clock muxes stand side by side in the middle of the strip, under the
+# scan_clk pin, so that scan_clk reaches them with equal delay and each
+# functional clock comes in from its pin on a trunk of its own to the root
+# of its tree. They are fixed there because the tree builder otherwise moves
+# a gate of the clock network to the middle of its loads. The clk_adc gate
+# goes to the middle of its registers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,7 +26,7 @@ proc row_site {x y} {
   return {}
 }
 
-proc move_cell {inst x y} {
+proc move_cell {inst x y status} {
   set site [row_site $x $y]
   if {$site eq ""} {
     utl::error FLW 9030 "clock entry: no row at [expr {$x / 1000.0}] [expr {$y / 1000.0}] for [$inst getName]"
@@ -33,7 +34,7 @@ proc move_cell {inst x y} {
   lassign $site row_x row_y orient
   $inst setOrient $orient
   $inst setLocation $row_x $row_y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
   utl::info FLW 9031 "clock entry: [$inst getName] at [format {%.1f %.1f} [expr {$row_x / 1000.0}] [expr {$row_y / 1000.0}]]"
 }
 
@@ -58,26 +59,32 @@ proc port_load {port_name} {
   return ""
 }
 
-proc inward_point {port_name depth} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {max([$core xMin] + $depth, min([$core xMax] - $depth - 20000, $x))}]
-  set y [expr {max([$core yMin] + $depth, min([$core yMax] - $depth, $y))}]
-  return [list $x $y]
+# ===========================================================================
+# Clock muxes under the scan_clk pin
+# ===========================================================================
+# The muxes go in the row of the lane gates, which the floorplan fixed at
+# the lanes' clock pins.
+
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set root_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
+set root_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} continue
+  set root_y [lindex [$inst getLocation] 1]
+}
+if {$root_y eq ""} {
+  utl::error FLW 9033 "clock entry: no lane gate placed by the floorplan"
 }
 
-# ===========================================================================
-# Clock muxes at their pins
-# ===========================================================================
-
-foreach port {clk_rf clk_lc} {
+set offset [expr {round(-8.0 * $dbu)}]
+foreach port {clk_lc clk_rf} {
   set mux [port_load $port]
   if {$mux eq "" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
     utl::error FLW 9032 "clock entry: $port reaches no clock mux"
   }
-  move_cell $mux {*}[inward_point $port [expr {round(4.0 * $dbu)}]]
+  move_cell $mux [expr {$root_x + $offset}] $root_y FIRM
+  set offset [expr {round(4.0 * $dbu)}]
 }
 
 # ===========================================================================
@@ -102,7 +109,7 @@ foreach inst [$block getInsts] {
     incr count
   }
   if {$drives_block || $count == 0} continue
-  move_cell $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  move_cell $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}] PLACED
 }
 
 detailed_placement

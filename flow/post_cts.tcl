@@ -17,14 +17,28 @@ estimate_parasitics -placement
 # late as the family's clock, or every crossing and chain link between the
 # trees misses hold. Buffers go on the clk_lc root after its test mux.
 
+# The root is the net behind the port's clock mux, found through the
+# buffers and inverters that the tree put between port and mux.
 proc clock_root_net {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm X] getNet]
+  set port_net $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_mux2_* $master]} {
+        return [[$inst findITerm X] getNet]
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set next [[$inst getFirstOutput] getNet]
+      }
     }
+    if {$next eq ""} break
+    set net $next
   }
-  return $net
+  return $port_net
 }
 
 proc tree_gap {follower leader} {
@@ -49,6 +63,22 @@ if {$gap > 0.1} {
   }
   estimate_parasitics -placement
   utl::info FLW 9021 "clock trees: [expr {$count + 1}] buffers on $root_name, $follower now [format %.3f [tree_gap $follower $leader]] ns before $leader"
+}
+
+# ===========================================================================
+# Hold margin at output ports
+# ===========================================================================
+# The top times each lane through its timing view, and there the mean clock
+# arrival that the port budgets count from sat about 0.1 ns earlier than in
+# the flat design, which left lc_out_data 0.037 ns short of hold at the fast
+# corner flat. OUTPUT_HOLD names a clock, a margin in ns and the outputs whose
+# minimum output delay is lowered by that margin for the repair below. The
+# flow's later steps keep it through the constraints written after this step.
+
+if {[info exists ::env(OUTPUT_HOLD)] && $::env(OUTPUT_HOLD) ne ""} {
+  set hold_ports [lassign $::env(OUTPUT_HOLD) hold_clock hold_margin]
+  set_output_delay {*}[at_mean_arrival $hold_clock] -min [expr {-$hold_margin}] [get_ports $hold_ports]
+  utl::info FLW 9022 "output hold: [llength [get_ports $hold_ports]] outputs of $hold_clock repaired with $hold_margin ns more hold"
 }
 
 # ===========================================================================
