@@ -88,6 +88,18 @@ foreach port {clk_lc clk_rf} {
 }
 
 # ===========================================================================
+# scan_clk buffer
+# ===========================================================================
+# Every switching port needs a buffer, and the placement's port buffering
+# skips scan_clk, which the functional constraints hold by case analysis.
+# One buffer at the pin drives both muxes, so the two branches stay equal.
+
+set scan_net [[$block findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$scan_net getName]] \
+  -buffer_name scan_clk_root -net_name scan_clk_root
+set_dont_touch [get_cells scan_clk_root*]
+
+# ===========================================================================
 # clk_adc gate among its registers
 # ===========================================================================
 # The divider whose output reaches no hardened block is the clk_adc gate.
