@@ -101,3 +101,46 @@ R9    top passes at 65.9%, lane misses at 54.7% (listed)            7
 R10   early sign-off passes at both levels                          7
 R11   27,275 lane and 19,963 top cells at the first synthesis       1
 ===== ============================================================= ==============
+
+3. Second Review
+================
+
+A second reading of the plan raised the five cases below. Each was shown by
+a directed test or a check, run first on the design of commit d1fae2b and
+then on the fixed design. The cases and their outcome are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 27 25 15
+
+   * - ID
+     - Case
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A multi-slot packet gives no record until it ends, so the link controller cannot tell it from an empty slot, commits the next hop and loses it. What a commit does to a packet in progress was not stated.
+     - Fixed. An early record (EARLY set, LENGTH 0) follows every payload-carrying header that passes its HEC, within 2 us at the lane port. A commit taken into force during a packet ends it with ABORTED.
+     - Bench: early records checked in every run against their full records. ``r6_commit`` commits during a 2-DH5. Decoder and record unit benches.
+     - Before: the 2-DH5 ran to full length with wrong payload and no ABORTED. After: pass.
+   * - S2
+     - A wideband AGC step during a packet buries or clips a lane whose gain is held, since the lane does not know of the step.
+     - Fixed. The gain code travels with each sample to a new lane port ``smp_gain``, and the lane gain undoes it before rounding to 8 bits.
+     - Bench: ``r3_levels`` plays two closed-loop AGC steps of 16 codes during a weak 3-DH1. Front-end and lane-front unit tests of the code's alignment.
+     - Before: CRC failed in both directions. After: pass.
+   * - S3
+     - An ID packet has no defined record, and no record carries its time of arrival, so a page response cannot be placed.
+     - The ID record at the hit was already in the design. Fixed for time: every record carries AGE, the time from its hit to its presentation on ``lc_out``.
+     - Bench: AGE checked in every record within 24 clk_lc cycles, and ``r1_3dh5`` sends an ID record behind three long records and a stall.
+     - Before: no AGE word. After: pass.
+   * - S4
+     - After ``rst_rf_n`` alone, a new packet overwrites the buffer whose packet is still being read.
+     - Fixed. The buffer being read stays owned by the read side through ``rst_rf_n``, and the write side takes the other buffer.
+     - Bench: ``r2`` plays the case with the cut packet in each buffer. Lane top unit tests ``stalled_cut_buffer0`` and ``stalled_cut_buffer1``.
+     - Before: the cut packet carried zeros from word 102 and lost its status. After: stored words and status with CUT.
+   * - S5
+     - A reset applied to the other domain asserts asynchronously into logic that keeps running.
+     - Fixed. In the other domain each reset is synchronized on both edges and acts as a synchronous clear.
+     - ``make check-reset-domains`` on both synthesized netlists, with a rewired netlist that must fail.
+     - Before: 38 lane and 60 top registers reset from the other domain. After: pass.

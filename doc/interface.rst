@@ -461,12 +461,15 @@ the strobe. On the clk_lc side the reset is seen through a synchronizer.
 Pending commits and front-end transfers are cancelled, and ``lc_in_ready``
 is 0 until the reset has been released in clk_lc. The shadow registers keep
 their values, so a COMMIT restores a lane. In each lane, a packet that is
-being read out on ``pay`` is completed to its stated length with CUT set.
-Words that had already left the payload buffer when the reset was seen are
-delivered as read, so a packet with fewer than 12 words still to come on
-``lc_out`` at the assertion of ``rst_rf_n`` may arrive whole without CUT.
-Packets waiting in a buffer are discarded. An early record that is held and has not
-started is discarded, and one that has started is completed.
+being read out on ``pay`` keeps its buffer and is completed from it to its
+stated length, with its stored words and status and CUT set. A packet with
+fewer than 12 words still to come on ``lc_out`` at the assertion of
+``rst_rf_n`` may arrive whole without CUT. Packets waiting in a buffer are
+discarded, except one that the read side takes while the reset crosses into
+clk_lc, which arrives whole with CUT set. An early record that is held and
+has not started is discarded, and one that has started is completed. Every
+record delivered after the reset whose hit came before it carries an AGE of
+2^32 - 1 (section 5.4).
 
 8.2 rst_lc_n alone
 ------------------

@@ -236,15 +236,15 @@ clock-to-output and the wire to the lane pin. The clk_lc ports are
 registered on both sides and share the 20.833 ns period, with 11.6 ns given
 to the outside.
 
-============================ ============== ============== ===============
-Ports                        Input max/min  Output max/min Clock
-============================ ============== ============== ===============
-smp_i, smp_q, smp_valid      9.8125 / 7.4   --             clk_lane
-cfg_*, pay_ready             11.6 / 0.3     --             clk_lc
-cfg_ready, pay_*             --             11.6 / 0       clk_lc
-scan ports (shift)           16.0 / 1.0     16.0 / 0       scan_clk
-rst_rf_n, rst_lc_n           max delay 5.0  --             asynchronous
-============================ ============== ============== ===============
+================================= ============== ============== ===============
+Ports                             Input max/min  Output max/min Clock
+================================= ============== ============== ===============
+smp_i, smp_q, smp_gain, smp_valid 9.8125 / 7.4   --             clk_lane
+cfg_*, pay_ready                  11.6 / 0.3     --             clk_lc
+cfg_ready, pay_*                  --             11.6 / 0       clk_lc
+scan ports (shift)                16.0 / 1.0     16.0 / 0       scan_clk
+rst_rf_n, rst_lc_n                max delay 5.0  --             asynchronous
+================================= ============== ============== ===============
 
 4.3 Crossings
 -------------
