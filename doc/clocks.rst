@@ -29,8 +29,10 @@ Both clock muxes stand side by side in the lowest row of the strip, under
 the ``scan_clk`` pin in the middle of the north edge, and are fixed there
 before the tree is built (``flow/clock_entry.tcl``). One buffer at the
 ``scan_clk`` pin drives both muxes, so scan_clk reaches them with equal
-delay. Each functional clock runs from its own pin to its mux on a trunk of
-two inverters. From the clk_rf mux the tree splits into a west and an east
+delay. The specification's Modes section places each mux at its clock
+entry instead, where scan_clk would need a balanced route of about 1.5 mm
+to each. Each functional clock runs from its own pin to its mux on a trunk
+of two inverters. From the clk_rf mux the tree splits into a west and an east
 branch of equal length, and each branch ends in a tap that drives two lane
 gates and the clk_rf leaves of its half of the strip. The clk_adc gate is
 placed at the middle of its registers. The parts of the family's tree are
@@ -124,10 +126,11 @@ reaches early by the insertion delay of their own models.
 
 The insertion delay at the slow corner is divided among the parts of the
 tree as listed in the following table, for the earlier layout and for this
-one, with the plan's budget beside them. Ranges run over the four lanes.
+one, beside the budget of the specification's Clock Tree section. Ranges
+run over the four lanes.
 
 ============================== ============= ============= ======
-Part                           Earlier (ns)  This one (ns) Plan
+Part                           Earlier (ns)  This one (ns) Budget
 ============================== ============= ============= ======
 Pin to the lane gates          2.32 to 2.41  0.95 to 1.01  1.8
 Of which the mux               0.17          0.29          0.3
