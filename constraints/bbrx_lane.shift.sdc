@@ -7,12 +7,12 @@
 # ===========================================================================
 
 # In shift the top drives scan_clk into both clock ports, so one clock is
-# created on both. Its source latency is scan_clk's arrival at the lane's
-# pins in the top: the planned 0.3 ns multiplexer, 1.5 ns trunk and 0.3 ns
-# gate for clk_lane, and the same for the clk_lc tree, which is built to the
-# family's insertion delay.
+# created on both. Its source latency is scan_clk's arrival at the lanes'
+# clk_lane pins in the routed top at the slow corner (1.16 to 1.21 ns). The
+# clk_lc pins are reached up to 0.28 ns earlier, which flat timing of the
+# chain links inside the lanes covers.
 create_clock -name scan_clk -period 40.0 [get_ports {clk_lane clk_lc}]
-set_clock_latency -source 2.1 [get_clocks scan_clk]
+set_clock_latency -source 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -setup 1.2  [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
