@@ -60,7 +60,9 @@ that pin driving both, places the clk_adc gate at the middle of its
 registers, and bars the builder from copying the muxes. The top's repair
 after the tree holds ``lc_in_ready``, ``lc_out_valid`` and ``lc_out_data``
 to 0.1 ns more hold, the gap between the mean clk_lc arrival seen through
-the lane views and the flat one. The figures before and after are listed
+the lane views and the flat one. The lane's shift constraints now give
+scan_clk the 1.2 ns source latency measured at the lanes' clk_lane pins in
+place of the 2.1 ns planned. The figures before and after are listed
 below. Runs 7 and 12 are measured with the corrected script, and run 12 is
 the layout of commit 8779906, built with ``make layout FLOW_THREADS=4``.
 
