@@ -41,8 +41,9 @@ export SCAN_CHAIN_ROOTS = clk_rf clk_lc
 # clk_lc is built to the insertion delay of the family's root clock
 export CLOCK_MATCH = clk_lc clk_rf
 
-# The muxes and the clk_adc gate are moved to the clock entries before the
-# tree, and the builder may not copy them, so that one root feeds the trunk.
+# Before the tree the clock muxes go under the scan_clk pin and the clk_adc
+# gate among its registers. The builder may not copy the muxes, so that each
+# clock keeps one root.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_entry.tcl
 export CTS_ARGS   += -no_gate_clones
 
