@@ -99,7 +99,9 @@ status 1 when any figure misses its limit, when a clock has no registers or
 a crossing no pairs, or when an input cannot be read.
 
 The layout measured was built by ``make layout FLOW_THREADS=4`` from the
-files of commit 8779906. The same figures measured on the earlier layout
+files of commit 8779906. A second build from synthesis into an empty folder,
+with the files of commit f5abce4, which differ only in a comment, gave the
+same final netlists of both levels. The same figures measured on the earlier layout
 (commit 87e9078) with this script are given beside them.
 
 3. Insertion Delay and Skew

@@ -64,7 +64,9 @@ the lane views and the flat one. The lane's shift constraints now give
 scan_clk the 1.2 ns source latency measured at the lanes' clk_lane pins in
 place of the 2.1 ns planned. The figures before and after are listed
 below. Runs 7 and 12 are measured with the corrected script, and run 12 is
-the layout of commit 8779906, built with ``make layout FLOW_THREADS=4``.
+the layout of commit 8779906, built with ``make layout FLOW_THREADS=4``. A
+second build from synthesis into an empty folder gave the same final
+netlists of both levels.
 
 =================================== ============== ==============
 Figure                              Run 7          Run 12
