@@ -29,9 +29,8 @@ Both clock muxes stand side by side in the lowest row of the strip, under
 the ``scan_clk`` pin in the middle of the north edge, and are fixed there
 before the tree is built (``flow/clock_entry.tcl``). One buffer at the
 ``scan_clk`` pin drives both muxes, so scan_clk reaches them with equal
-delay. The specification's Modes section places each mux at its clock
-entry instead, where scan_clk would need a balanced route of about 1.5 mm
-to each. Each functional clock runs from its own pin to its mux on a trunk
+delay. With a mux at each clock entry instead, scan_clk would need a
+balanced route of about 1.5 mm to each. Each functional clock runs from its own pin to its mux on a trunk
 of two inverters. From the clk_rf mux the tree splits into a west and an east
 branch of equal length, and each branch ends in a tap that drives two lane
 gates and the clk_rf leaves of its half of the strip. The clk_adc gate is

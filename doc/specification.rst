@@ -93,11 +93,12 @@ specification's 11.0 ns input delay.
 ---------
 
 The two modes are ``func`` and ``shift``. In shift, ``test_mode`` and
-``scan_en`` are 1. Two clock multiplexers at the clock entries select
-scan_clk in place of clk_rf and clk_lc, and the gates' test enable makes both
-dividers transparent, so every register is clocked by scan_clk through its
-functional tree. The scan_clk pin is placed midway along the north edge so
-that it reaches both multiplexers with equal delay, and the clk_lc tree is
+``scan_en`` are 1. Two clock multiplexers select scan_clk in place of
+clk_rf and clk_lc, and the gates' test enable makes both dividers
+transparent, so every register is clocked by scan_clk through its
+functional tree. The multiplexers stand side by side under the scan_clk
+pin, midway along the north edge, and one buffer at that pin drives both,
+so that scan_clk reaches them with equal delay. The clk_lc tree is
 built to the insertion delay of the synchronous family, so scan_clk's spread
 over both trees stays within the skew limit. A scan chain stays within one
 clock tree, and a lockup latch (``sg13g2_dllrq_1``) stands wherever a chain
@@ -314,16 +315,18 @@ and 1.5% at the top, since the drops of the two levels add.
 Every register of the synchronous family, in the top and in the lanes, is
 balanced to one insertion delay from the clk_rf pin. A lane's clk_lane pin is
 an early sink, ahead by the lane's own insertion delay from its timing view.
-From the root multiplexer a trunk runs to the centre of the strip and
-branches with equal length to the four lane taps and to the east and west
-ends of the strip. Each lane tap feeds that lane's clk_lane gate and the local
-clk_rf leaves. The slow-corner budget is given in the following table.
+A trunk runs from the clk_rf pin to the root multiplexer at the centre of
+the strip, and the tree branches there with equal length to a west and an
+east tap. Each tap feeds the clk_lane gates of two lanes and the clk_rf
+leaves of its half of the strip. The slow-corner budget is given in the
+following table. The measured figures are given in BBRX Clock Tree
+Figures.
 
 ============================== ==========
 Segment                        Delay
 ============================== ==========
-Root multiplexer               0.3 ns
-Trunk to a lane tap            1.5 ns
+Trunk and root multiplexer     0.3 ns
+Branch to a tap                1.5 ns
 clk_lane gate                  0.3 ns
 Tree inside the lane           1.4 ns
 Sum                            3.5 ns

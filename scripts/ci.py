@@ -37,6 +37,7 @@ STEPS = [
     ("top floorplan checks",     "make check-top check-routed-top"),
     ("top early sign-off",       "make early-top"),
     ("top equivalence",          "make equiv-top equiv-top-final"),
+    ("flat timing, both levels", "make flat-timing"),
     ("lane scan shift",          "make scan-lane"),
     ("top scan shift",           "make scan-top"),
     ("four-state reset check",   "make reset-x reset-x-broken"),
