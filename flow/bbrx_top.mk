@@ -45,6 +45,9 @@ export CLOCK_MATCH = clk_lc clk_rf
 # gate among its registers. The builder may not copy the muxes, so that each
 # clock keeps one root.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_entry.tcl
+
+# Diodes beside the lanes' input pins before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lane_antennas.tcl
 export CTS_ARGS   += -no_gate_clones
 
 # ===========================================================================
