@@ -5,11 +5,12 @@
 import argparse
 import sys
 import tempfile
+from contextlib import contextmanager
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from bbrx_model import agc, packet as pk, radio, receiver  # noqa: E402
+from bbrx_model import agc, modulation, packet as pk, radio, receiver  # noqa: E402
 from bbrx_model.modulation import RAMP_TIME  # noqa: E402
 from bbrx_model.packet import Link, Packet  # noqa: E402
 from bbrx_model.scenario import Scenario  # noqa: E402
@@ -193,6 +194,13 @@ def case_r8_hv1():
     flips = [3 * index + index % 3 for index in range(80)]
     end = scene.send(1, Packet("HV1", scene.payload(10), lt_addr=2, flips=flips), 50.0, -20.0)
     scene.send(1, Packet("HV1", scene.payload(10), lt_addr=2, seqn=1), end + GAP_US, -20.0)
+
+    # Types that an EDR link also takes, on lane 0
+    scene.add_lane(0, "relay", RELAY_EDR, 4.0 * MHZ)
+    end = scene.send(0, Packet("HV1", scene.payload(10), lt_addr=3), 71.3, -20.0)
+    scene.send(0, Packet("DM1", scene.payload(17), lt_addr=3, seqn=1), end + GAP_US, -20.0)
+    scene.summary += (" Lane 0, on an EDR link, receives a clean HV1 and then a clean DM1, "
+                      "the two payload types that either kind of link takes.")
     return scene
 
 
@@ -231,8 +239,10 @@ def case_dm1_fec():
     end = scene.send(0, Packet("DM1", scene.payload(17), lt_addr=1, flips=some), 50.0, -20.0)
     end = scene.send(0, Packet("DM1", scene.payload(17), lt_addr=1, seqn=1, flips=every),
                      end + GAP_US, -20.0)
-    scene.send(0, Packet("DM1", scene.payload(17), lt_addr=1, header_flips=[27, 29]),
-               end + GAP_US, -20.0, note="SEQN outvoted, HEC fails")
+    end = scene.send(0, Packet("DM1", scene.payload(17), lt_addr=1, header_flips=[27, 29]),
+                     end + GAP_US, -20.0, note="SEQN outvoted, HEC fails")
+    scene.send(0, Packet("HV1", scene.payload(10), lt_addr=1), end + GAP_US, -20.0)
+    scene.summary += " A clean HV1 follows on the same basic-rate link."
     scene.notes.append(
         "The third packet has two of the three SEQN copies inverted, so the header "
         "decodes with SEQN = 1 and fails its HEC. It is expected with HEC_OK = 0, "
@@ -302,6 +312,28 @@ def case_commit_mid_packet():
         "The behavioural receiver applies the last committed set of a lane to the whole "
         "case, so it finds only the 2-DH5 on lane 0 and reports the next-hop packet as "
         "missing."]
+    return scene
+
+
+def case_edr_guard():
+    scene = Scenario(
+        "edr_guard",
+        "Four 3-DH1 on lane 0 at -40 dBFS, each starting a quarter of a lane sample "
+        "later than the last, from a transmitter whose EDR guard time is 5.125 us. "
+        "The EDR symbols are therefore centred one lane sample after the centre "
+        "that the sync word gives.",
+        seed=113, impairments=radio.Impairments(noise_dbfs=-60.0))
+    scene.guard_time = 5.125e-6
+    scene.add_lane(0, "link", LINK_A_EDR, -3.0 * MHZ)
+    time = 50.0
+    for index in range(4):
+        end = scene.send(0, Packet("3-DH1", scene.payload(83), lt_addr=1, seqn=index % 2),
+                         time + index / 32.0, -40.0, 10.0e3)
+        time = round(end + GAP_US)
+    scene.notes += COMMON_NOTES + [
+        "The guard time is within the 4.75 to 5.25 us that the Bluetooth Core "
+        "Specification (Volume 2, Part B, EDR guard time) allows a transmitter. The "
+        "end times listed above assume the nominal 5 us and are 0.125 us early."]
     return scene
 
 
@@ -458,13 +490,25 @@ def case_agc_step_up():
 CASES = [case_workload, case_basic, case_r1_3dh5, case_r3_levels,
          lambda: image_case(False), lambda: image_case(True),
          case_r8_hv1, case_edr_mix, case_dm1_fec, case_r6_commit,
-         case_commit_mid_packet, case_id_age, case_cut_readout]
+         case_commit_mid_packet, case_id_age, case_cut_readout, case_edr_guard]
 CASES += [case_agc_step_down, case_agc_step_up]
 
 
 # ---------------------------------------------------------------------------
 # Writing and checking
 # ---------------------------------------------------------------------------
+
+
+# The model's guard time is a module constant, so a case that moves it sets
+# it only while its own samples are made.
+@contextmanager
+def guard_time(seconds):
+    nominal = modulation.GUARD_TIME
+    modulation.GUARD_TIME = seconds
+    try:
+        yield
+    finally:
+        modulation.GUARD_TIME = nominal
 
 
 def generate(root, only=None):
@@ -475,7 +519,9 @@ def generate(root, only=None):
             continue
         folder = root / scene.name
         folder.mkdir(parents=True, exist_ok=True)
-        for name, text in scene.files().items():
+        with guard_time(getattr(scene, "guard_time", modulation.GUARD_TIME)):
+            files = scene.files()
+        for name, text in files.items():
             (folder / name).write_text(text)
             written.append(folder / name)
     return written

@@ -948,6 +948,7 @@ module bbrx_tb;
       "edr_mix": begin
         plain_case("edr_mix", 75, 20);
         plain_case("dm1_fec", 100, 0);
+        plain_case("edr_guard", 100, 0);
       end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
