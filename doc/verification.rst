@@ -444,9 +444,11 @@ test=r7_image      r7_image_iq_reset,       image 2 dB over lane 2's signal, at 
                    r7_image_iq_corrected    (a lane-2 packet without good CRC tolerated) and
                                             with the model's G and P
 test=r8_hv1        r8_hv1                   HV1 with one bit flipped in every triplet,            R8
-                                            FEC_FIXED exact, lc_in gaps
-test=edr_mix       edr_mix, dm1_fec         2-DH1, 3-DH1, 2-DH3 with offsets, 75% ready;          --
-                                            DM1 with FEC 2/3 corrections
+                                            FEC_FIXED exact, lc_in gaps; HV1 and DM1 on an
+                                            EDR link on lane 0
+test=edr_mix       edr_mix, dm1_fec,        2-DH1, 3-DH1, 2-DH3 with offsets, 75% ready;          --
+                   edr_guard                DM1 with FEC 2/3 corrections and a basic-rate
+                                            HV1; 3-DH1 with a 5.125 us EDR guard
 ================== ======================== ===================================================== =========
 
 In ``r2`` part B the commit carries the set already in force, so a lane that

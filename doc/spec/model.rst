@@ -271,12 +271,16 @@ r3_levels             1.64 ms  3-DH1 on lane 0 at -6 dBFS and lane 2 at -46 dBFS
 r7_image_iq_reset     1.23 ms  0.5 dB, 3 degrees, -20 dBFS at lane 2's mirror,       R7
                                lane 2 at -50 dBFS, front end at reset
 r7_image_iq_corrected 1.23 ms  the same ADC samples, G and P written first           R7
-r8_hv1                0.99 ms  HV1 with one wrong bit in each of 80 triplets, then   R8
-                               a clean HV1, no noise
+r8_hv1                1.01 ms  HV1 with one wrong bit in each of 80 triplets, then   R8
+                               a clean HV1, no noise; a clean HV1 and DM1 on
+                               lane 0, an EDR link
 edr_mix               1.10 ms  2-DH1, 3-DH1, 2-DH3 on lanes 0 to 2 with offsets up   EDR
                                to 75 kHz, lane 3 on lane 1's context
-dm1_fec               1.51 ms  DM1 with 5 corrected code words, then with 16, then  FEC 2/3
-                               a header that fails its HEC (LENGTH 0)
+dm1_fec               2.02 ms  DM1 with 5 corrected code words, then with 16, then  FEC 2/3
+                               a header that fails its HEC (LENGTH 0), then a
+                               clean HV1
+edr_guard             2.06 ms  four 3-DH1 on lane 0 at -40 dBFS, start times a      EDR
+                               quarter lane sample apart, EDR guard of 5.125 us     timing
 r6_commit             0.55 ms  back-to-back commits, next hop written behind         R6
                                lane 0's commit, one packet per lane on hop n
 agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from      AGC step
@@ -296,6 +300,14 @@ In dm1_fec the third packet has two of the three copies of its SEQN bit
 inverted, so its header decodes with the wrong SEQN and fails the HEC. It is
 expected with HEC_OK = 0, LENGTH 0, the decoded fields and CRC_OK = 0, and
 FEC_FIXED and CRC_PRESENT are not compared for it.
+
+In edr_guard the transmitter's guard time is 5.125 us, within the 4.75 to
+5.25 us that the Bluetooth Core Specification (Volume 2, Part B, EDR guard
+time) allows. The EDR symbols are therefore centred one lane sample after the
+centre that the lane derives from the sync word, and a demodulator that keeps
+its on-time phase loses payload bits in some of the four packets. The model's
+guard time is a single constant, so the case sets it only while its own
+samples are made, and the end times in its description assume 5 us.
 
 In r7_image_iq_reset lane 2 has no expected packet. The behavioural receiver
 finds at most 43 of 64 sync bits there, against 64 once G and P are applied
