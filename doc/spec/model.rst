@@ -276,17 +276,18 @@ r8_hv1                1.01 ms  HV1 with one wrong bit in each of 80 triplets, th
                                lane 0, an EDR link
 edr_mix               1.10 ms  2-DH1, 3-DH1, 2-DH3 on lanes 0 to 2 with offsets up   EDR
                                to 75 kHz, lane 3 on lane 1's context
-dm1_fec               2.02 ms  DM1 with 5 corrected code words, then with 16, then  FEC 2/3
+dm1_fec               2.02 ms  DM1 with 5 corrected code words, then with 16, then   FEC 2/3
                                a header that fails its HEC (LENGTH 0), then a
                                clean HV1
-edr_guard             2.06 ms  four 3-DH1 on lane 0 at -40 dBFS, start times a      EDR
-                               quarter lane sample apart, EDR guard of 5.125 us     timing
+edr_guard             2.06 ms  four 3-DH1 on lane 0 at -40 dBFS, start times a       EDR
+                               quarter lane sample apart, EDR guard of 5.125 us      timing
 r6_commit             0.55 ms  back-to-back commits, next hop written behind         R6
                                lane 0's commit, one packet per lane on hop n
-agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from      AGC step
+agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from       AGC step
                                its header on, rf_gain falls by 16 steps
-agc_step_up           0.37 ms  strong DH1 on lane 1 ending in the 8DPSK payload of  AGC step
-                               a weak 3-DH1 on lane 0, rf_gain rises by 16 steps
+agc_step_up           0.37 ms  strong DH1 on lane 1 ending in the 8DPSK payload      AGC step
+                               of a weak 3-DH1 on lane 0, rf_gain rises by 16
+                               steps
 ===================== ======== ===================================================== ========
 
 In r1_3dh5 the LENGTH_ERROR packet was sent with a CRC computed for 1,021
