@@ -448,7 +448,7 @@ test=r8_hv1        r8_hv1                   HV1 with one bit flipped in every tr
                                             EDR link on lane 0
 test=edr_mix       edr_mix, dm1_fec,        2-DH1, 3-DH1, 2-DH3 with offsets, 75% ready;          --
                    edr_guard                DM1 with FEC 2/3 corrections and a basic-rate
-                                            HV1; 3-DH1 with a 5.125 us EDR guard
+                                            HV1; 3-DH1 with a 5.1875 us EDR guard
 ================== ======================== ===================================================== =========
 
 In ``r2`` part B the commit carries the set already in force, so a lane that

@@ -318,22 +318,22 @@ def case_commit_mid_packet():
 def case_edr_guard():
     scene = Scenario(
         "edr_guard",
-        "Four 3-DH1 on lane 0 at -40 dBFS, each starting a quarter of a lane sample "
-        "later than the last, from a transmitter whose EDR guard time is 5.125 us. "
-        "The EDR symbols are therefore centred one lane sample after the centre "
-        "that the sync word gives.",
+        "Six 3-DH1 on lane 0 at -40 dBFS, their start times stepped by a quarter "
+        "of a lane sample, from a transmitter whose EDR guard time is 5.1875 us. "
+        "The EDR symbols are therefore centred one and a half lane samples after "
+        "the centre that the sync word gives.",
         seed=113, impairments=radio.Impairments(noise_dbfs=-60.0))
-    scene.guard_time = 5.125e-6
+    scene.guard_time = 5.1875e-6
     scene.add_lane(0, "link", LINK_A_EDR, -3.0 * MHZ)
     time = 50.0
-    for index in range(4):
+    for index in range(6):
         end = scene.send(0, Packet("3-DH1", scene.payload(83), lt_addr=1, seqn=index % 2),
-                         time + index / 32.0, -40.0, 10.0e3)
+                         time + (index % 4) / 32.0, -40.0, 10.0e3)
         time = round(end + GAP_US)
     scene.notes += COMMON_NOTES + [
         "The guard time is within the 4.75 to 5.25 us that the Bluetooth Core "
         "Specification (Volume 2, Part B, EDR guard time) allows a transmitter. The "
-        "end times listed above assume the nominal 5 us and are 0.125 us early."]
+        "end times listed above assume the nominal 5 us and are 0.19 us early."]
     return scene
 
 

@@ -279,8 +279,9 @@ edr_mix               1.10 ms  2-DH1, 3-DH1, 2-DH3 on lanes 0 to 2 with offsets 
 dm1_fec               2.02 ms  DM1 with 5 corrected code words, then with 16, then   FEC 2/3
                                a header that fails its HEC (LENGTH 0), then a
                                clean HV1
-edr_guard             2.06 ms  four 3-DH1 on lane 0 at -40 dBFS, start times a       EDR
-                               quarter lane sample apart, EDR guard of 5.125 us      timing
+edr_guard             3.12 ms  six 3-DH1 on lane 0 at -40 dBFS, start times          EDR
+                               stepped by a quarter lane sample, EDR guard of        timing
+                               5.1875 us
 r6_commit             0.55 ms  back-to-back commits, next hop written behind         R6
                                lane 0's commit, one packet per lane on hop n
 agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from       AGC step
@@ -302,11 +303,12 @@ inverted, so its header decodes with the wrong SEQN and fails the HEC. It is
 expected with HEC_OK = 0, LENGTH 0, the decoded fields and CRC_OK = 0, and
 FEC_FIXED and CRC_PRESENT are not compared for it.
 
-In edr_guard the transmitter's guard time is 5.125 us, within the 4.75 to
+In edr_guard the transmitter's guard time is 5.1875 us, within the 4.75 to
 5.25 us that the Bluetooth Core Specification (Volume 2, Part B, EDR guard
-time) allows. The EDR symbols are therefore centred one lane sample after the
-centre that the lane derives from the sync word, and a demodulator that keeps
-its on-time phase loses payload bits in some of the four packets. The model's
+time) allows. The EDR symbols are therefore centred one and a half lane
+samples after the centre that the lane derives from the sync word, and a
+demodulator that keeps its on-time phase loses payload bits in some of the
+six packets. The model's
 guard time is a single constant, so the case sets it only while its own
 samples are made, and the end times in its description assume 5 us.
 
