@@ -606,6 +606,44 @@ module bbrx_tb;
   endtask
 
   // =========================================================================
+  // Shadow registers after rst_lc_n
+  // =========================================================================
+  // rst_lc_n alone clears the shadow sets and leaves the registers in force.
+  // Lane 1 is then written from SYNC_HI on and committed, so its SYNC_LO in
+  // force is the reset value 0 and the case's access code on lane 1 can
+  // match no more than 45 of 64 bits. Lane 0 keeps its set and must still
+  // receive its packets.
+  task automatic run_shadow_reset();
+    bit          loaded;
+    logic [31:0] lane_set [$];
+    logic [31:0] words [$];
+
+    load_case("r8_hv1", loaded);
+    if (!loaded)
+      return;
+    target_packets(1, lane_set);
+    if (lane_set.size() < 5 || lane_set[0] != 32'h1100_0004) begin
+      fail("the case has no full write to lane 1 ahead of its commit");
+      return;
+    end
+    u_monitor.forbid_lane(1);
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    #(20_000.0);
+
+    rst_lc_n = 1'b0;
+    #(400.0);
+    rst_lc_n = 1'b1;
+    words = '{32'h1100_0103, lane_set[2], lane_set[3], lane_set[4], commit_word(1)};
+    u_source.send(words);
+    u_radio.start();
+    drain();
+  endtask
+
+  // =========================================================================
   // Minimum-length resets
   // =========================================================================
   // Each kind of reset (family, controller, both) is stepped through every
@@ -918,7 +956,10 @@ module bbrx_tb;
         run_sync_bits_and_step();
       end
       "reset_rf":  run_reset_rf();
-      "reset_lc":  run_reset_lc();
+      "reset_lc": begin
+        run_reset_lc();
+        run_shadow_reset();
+      end
       "reset_min": run_reset_min();
       "r1_3dh5": begin
         plain_case("r1_3dh5", 80, 10);

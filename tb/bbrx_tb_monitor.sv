@@ -344,6 +344,23 @@ module bbrx_tb_monitor (
     return total;
   endfunction
 
+  // A lane that must receive nothing in this case: its expected packets
+  // are dropped, so that any record it delivers is an extra packet.
+  function automatic void forbid_lane(input int lane);
+    packet_first[lane].delete();
+    packet_length[lane].delete();
+    packet_sample[lane].delete();
+    packet_optional[lane].delete();
+    packet_early[lane].delete();
+    early_seen[lane].delete();
+    early_header[lane].delete();
+    early_stamp[lane].delete();
+    early_trailer[lane].delete();
+    early_time[lane].delete();
+    header_time[lane].delete();
+    header_blocked[lane].delete();
+  endfunction
+
   // Packets not yet received with a sync word ending before the given
   // scenario sample may be lost to a reset.
   function automatic void release_before(input int sample);
