@@ -197,6 +197,13 @@ r2                cut_readout, twice    lc_out_ready falls after 100 payload wor
                                         pulsed for 250 ns, every lane is committed again,
                                         and the port stays stalled until both lanes have
                                         received a 2-DH1 with LENGTH 17
+reset_lc          r8_hv1                after the case's configuration, rst_lc_n is pulsed
+                                        for 400 ns, and lane 1 is written from SYNC_HI to
+                                        TUNE and committed, so its SYNC_LO in force is the
+                                        reset value 0 (Interface Description, section 4).
+                                        Lane 1 must deliver no record, since its access code
+                                        then matches at most 45 of 64 bits. Lane 0, not
+                                        written again, must receive its HV1 and DM1
 ================= ===================== =====================================================
 
 In ``commit_mid_packet`` the packet must arrive with the expected header
