@@ -622,12 +622,68 @@ DC_SHIFT bit 2 stuck at 1                           reset_rf      rf_gain 31 at 
                                                                   where 33 is expected
 =================================================== ============= =====================================
 
-Ten survivors over all modules and three in control logic remain, so the
-top is still short of 26. They lie in the channelizer (mixer, half-band,
-cosine table and the frame schedule of the even sample), the configuration
-decode (a shadow register without reset and one data bit of a handshake), a
-lane's sample history read, the decoder's type check, a channel filter
-register without reset and the payload buffer's write controls.
+Ten survivors over all modules and three in control logic remained at the top
+after that. The cases and parts added since are listed in the following
+table, with the survivors that they were written for.
+
+=================================================== ================= =====================================
+Survivor                                            Caught by         Failure
+=================================================== ================= =====================================
+DPSK magnitude sums all accumulated, lane 0         edr_mix           wrong payload words in
+                                                    (edr_guard)       ``edr_guard`` packets
+type check of HV1 on a basic-rate link, lane 0      edr_mix           ``lane 0 unsupported packet has
+                                                    (dm1_fec)         LENGTH 10``
+shadow SYNC_LO of lane 1 never reset                reset_lc          ``lane 1 early record 55510000
+                                                                      matches no expected packet``
+=================================================== ================= =====================================
+
+The DPSK survivor needs EDR symbols away from the centre that the sync word
+gives, which no transmitter of the other cases produces on lane 0. With four
+packets and a guard time of 5.125 us it was caught when the case was played
+first and missed when it followed ``edr_mix`` and ``dm1_fec``, so
+``edr_guard`` uses 5.1875 us and six packets. The counts before
+and after are given in the following table. Each run drew the same mutants.
+
+=========== ========= ================ ================
+Level       Draw      Before           After
+=========== ========= ================ ================
+lane        all       25 of 30         26 of 30
+lane        control   16 of 20         16 of 20
+top         all       19 of 30         21 of 30
+top         control   18 of 20         18 of 20
+=========== ========= ================ ================
+
+The lane meets both bars. The top is still five short of 26 over all
+modules. The survivors left at both levels are listed in the following
+table.
+
+=================================================== =====================================================
+Survivor                                            Status
+=================================================== =====================================================
+CORDIC stage 3, low bit of y (lane)                 no effect at the ports: under one unit of phase,
+                                                    and CORR_PEAK is compared by range
+lane gain block sum, bit 6 (lane)                   moves the settled gain by one code at most, and
+                                                    LANE_GAIN is compared by range
+``pay`` queue entry written on every push (lane)    survives every run, including the stalled
+                                                    read-outs of ``r2``, and no stimulus was found
+decoder watchdog never counting (lane)              not reachable from the ports: a disable is a
+                                                    commit and ends the packet at once, and samples
+                                                    never stop while clk_rf runs
+lane 1 history read, bit 0 of I (top)               3-DH1 on lane 1 at -40 and -46 dBFS with the
+                                                    ``edr_guard`` timing gave the same outcome with
+                                                    and without it, so no case was added
+bit 0 of lane 1's tuning word in clk_rf (top)       a 1.9 Hz tuning error, far below any packet
+                                                    effect
+channelizer: even-sample frame cycle (two, one in   seen only at sample level; the bench has no
+control), half-band and mixer low bits, cosine      sample-level reference of the channelizer
+address bit 2 (top)
+lane 1 channel filter issue register never reset,   not yet analysed
+lane 0 gain line bit inverted, lane 1 filtered
+gain loaded every sample (control) (top)
+four in the decoder's states, the LINK holding      not yet analysed, the control bar being met
+register and the correlator's lock timer (control,
+lane)
+=================================================== =====================================================
 
 7. Checks Seen to Fail
 ======================
