@@ -156,11 +156,11 @@ parts change the stimulus or the configuration of lane 0, and each part
 ends once its packet has been checked.
 
 1. Lane 0 loses ENABLE 3,200 ADC samples after the sync end, in the payload
-   of the DH1. Its bits stop, and the decoder's watchdog must end the packet
+   of the DH1. The commit that clears ENABLE ends the packet at once
    (Lane Back End and Decoder, section 4.3). The packet must have the
    expected header apart from LENGTH, a LENGTH from 1 to 27, payload bytes
-   equal to the first LENGTH bytes of the expected packet, CRC_PRESENT 1 and
-   CRC_OK 0.
+   equal to the first LENGTH bytes of the expected packet, CRC_PRESENT 1,
+   CRC_OK 0 and ABORTED 1.
 2. Lane 0 takes the DH1 with its EDR bit set, so the type reads as 2-DH1 and
    the GFSK payload fails the EDR sync sequence. The packet must have the
    expected header with EDR 1 and LENGTH 0, and a trailer with EDR_SYNC_ERR 1,
@@ -601,7 +601,8 @@ Survivor                                            Caught by     Failure
 lane sample count never reset                       reset_min     timestamp 2879 where 1921 +/- 5
 lane gain hold inverted                             basic         LANE_GAIN 66 outside 58.6 +/- 3
 correlator group count, bit 2 stuck at 0            basic         CORR_PEAK 58 where 62 is expected
-decoder watchdog count always restarted             basic         packet not ended after the disable
+decoder watchdog count always restarted             basic         packet not ended after the disable,
+                                                                  before a commit ended packets at once
 EDR sync error not recorded (control)               basic         wrong trailer and payload bytes
 DPSK magnitude sums all accumulated                 r3_levels     wrong payload word in lane 2
 =================================================== ============= =====================================
