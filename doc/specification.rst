@@ -378,3 +378,11 @@ Lane Integration, Configuration and Payload Buffers         lane ports, configur
                                                             payload buffers
 Reference Model and Cases                                   the Python model and the test cases
 =========================================================== =====================================
+
+9. RTL Freeze
+=============
+
+The RTL is frozen at commit 9ccf547, which holds the fixes of the plan's
+second review and is the RTL of the signed-off layouts. A later change to a
+file under rtl/ needs a reason from a sign-off report, a review finding or a
+failing test, and its commit message names that reason.
