@@ -34,6 +34,14 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 9   81049a6 top   sign-off, 26 passed       +1.05    0   +0.064    79       0   414,970    19,963
 10  74c682f lane  sign-off, PASS (29)       +4.00    0   +0.076    7        0   556,740    27,663
 11  80fbee3 top   sign-off, OPEN (30)       +1.05    0   +0.064    79       0   414,970    19,963
+12  8779906 lane  routed, GDS               +4.32    0   +0.078    1        0   --         --
+12  8779906 top   routed, GDS               +1.59    0   +0.101    18       0   --         --
+13  d8a6d17 lane  routed, GDS               +4.49    0   +0.089    3        0   615,390    30,137
+13  d8a6d17 top   routed, GDS               +1.64    0   +0.100    40       0   408,600    20,250
+14  d8a6d17 lane  sign-off, 27 passed       +4.51    0   +0.088    3        0   615,390    30,137
+15  d8a6d17 top   sign-off, 27 passed       +1.50    0   +0.085    40       0   408,600    20,250
+16  7887112 top   routed, GDS               +1.60    0   +0.100    35       0   --         20,250
+17  e64ef5d lane  sign-off, PASS (29)       +4.51    0   +0.088    3        0   615,390    30,137
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -52,3 +60,5 @@ design or its set-up.
 * The DPSK timing choice found by the top-level bench: ``r04_dpsk_timing.rst``.
 * Run 7, routing room beside the payload SRAMs: ``r07_payload_channel.rst``.
 * Runs 8 and 9, the sign-off of both levels on the run 7 layout: ``r09_signoff.rst``.
+* Run 12, the clock trees: ``r12_clock_tree.rst``.
+* Runs 13 to 17, the second review's RTL on the new trees: ``r13_second_review.rst``.
