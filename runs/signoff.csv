@@ -14,16 +14,16 @@ bbrx_lane,synth_cells,30137
 bbrx_lane,timed_endpoints,24403
 bbrx_lane,wire_length_um,1.2141e+06
 bbrx_top,bench_rf_cycles_per_lane_sample,8
-bbrx_top,cell_area_um2,4.086e+05
+bbrx_top,cell_area_um2,4.1022e+05
 bbrx_top,core_area_um2,6.1158e+06
 bbrx_top,die_area_um2,6.3386e+06
-bbrx_top,excepted_endpoints,547
+bbrx_top,excepted_endpoints,563
 bbrx_top,exceptions,18
-bbrx_top,hold_slack_ns,0.085153
+bbrx_top,hold_slack_ns,0.089745
 bbrx_top,max_delays_ns,7.8125
 bbrx_top,period_ns,7.8125
 bbrx_top,power_mw,104.13
-bbrx_top,setup_slack_ns,1.5028
+bbrx_top,setup_slack_ns,1.4947
 bbrx_top,synth_cells,20250
-bbrx_top,timed_endpoints,16462
-bbrx_top,wire_length_um,1.3623e+06
+bbrx_top,timed_endpoints,16470
+bbrx_top,wire_length_um,1.3636e+06
