@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==================================================
-Runs 13 to 17: Second Review RTL on the New Trees
+Runs 13 to 20: Second Review RTL on the New Trees
 ==================================================
 
 1. Cause
@@ -47,6 +47,14 @@ antenna diode beside every signal input of each lane before global routing
 run 16. The levels item failed in run 15 because the lane's report did not
 say PASS at the time.
 
+Run 18 started while the lane's own run was repeated, and read no lane
+report. It therefore failed levels, checked the lanes flat (1,024 off-grid
+Metal1 pin shapes inside their SRAM cells, and LVS), and counted no lane
+power (28.5 mW for 104.1 mW). Run 19, with the lane's PASS report in place,
+passed all of these. Its record item failed on the excepted endpoints (563
+against 547 recorded from run 15, before the diodes), and the figures were
+recorded again for run 20.
+
 ===================== ============= ============= ==================
 Figure                Run 14 / 15   Run 16 / 17   Limit
 ===================== ============= ============= ==================
@@ -57,11 +65,19 @@ Top setup, slow (ns)  +1.50         +1.60 (flow)  0
 Top hold, fast (ns)   +0.085        +0.100 (flow) 0
 ===================== ============= ============= ==================
 
+The verdicts of the last runs of both levels (17, repeated as the lane's
+report that run 20 read, and 20) are:
+
+::
+
+    SIGNOFF PASS bbrx_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF OPEN bbrx_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+    OPEN  mutants  fail all: 70 % (at least 85), 21 of 30 caught (3 others proved equivalent, 2 set aside)
+
 3. Not Checked
 ==============
 
-A partial sign-off run of the top (``--only`` without the levels item)
-checked the lanes' SRAM cells flat and reported 1,024 off-grid Metal1 pin
-shapes inside them. The whole run 15 passed DRC on the same lanes, so that
-finding comes from the partial run's handling of the hardened lane. It was
-not followed further.
+The lanes' SRAM cells hold Metal1 pin shapes off the 5 nm grid. The top's
+sign-off leaves them unchecked once the lane's own run has passed on the
+same GDS, as in runs 19 and 20, and the lane's sign-off passes its DRC. They
+were not checked further.

@@ -42,6 +42,9 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 15  d8a6d17 top   sign-off, 27 passed       +1.50    0   +0.085    40       0   408,600    20,250
 16  7887112 top   routed, GDS               +1.60    0   +0.100    35       0   --         20,250
 17  e64ef5d lane  sign-off, PASS (29)       +4.51    0   +0.088    3        0   615,390    30,137
+18  c71043e top   sign-off, 26 passed       +1.49    0   +0.090    35       --  410,220    20,250
+19  c71043e top   sign-off, 29 passed       +1.49    0   +0.090    35       0   410,220    20,250
+20  2ff2bdc top   sign-off, OPEN (30)       +1.49    0   +0.090    35       0   410,220    20,250
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -61,4 +64,4 @@ design or its set-up.
 * Run 7, routing room beside the payload SRAMs: ``r07_payload_channel.rst``.
 * Runs 8 and 9, the sign-off of both levels on the run 7 layout: ``r09_signoff.rst``.
 * Run 12, the clock trees: ``r12_clock_tree.rst``.
-* Runs 13 to 17, the second review's RTL on the new trees: ``r13_second_review.rst``.
+* Runs 13 to 20, the second review's RTL on the new trees: ``r13_second_review.rst``.
