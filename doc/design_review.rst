@@ -89,16 +89,16 @@ table, with the run of the run table that produced it.
 ===== ============================================================= ==============
 ID    Result                                                        Run
 ===== ============================================================= ==============
-R1    ``r1_3dh5`` passes word by word on all four lanes              8, 9
-R2    ``r2``, ``reset_rf``, ``reset_lc`` and ``reset_min`` pass       8, 9
-R3    ``r3_levels`` passes, both CRCs good                          8, 9
-R4    not run yet: flat timing in shift across both levels          --
-R5    scan shift through every chain of both levels passes          7
-R6    ``r6_commit`` passes                                          8, 9
-R7    ``r7_image`` passes in both variants                          8, 9
-R8    ``r8_hv1`` passes with FEC_FIXED exact                        8, 9
-R9    top passes at 65.9%, lane misses at 54.7% (listed)            7
-R10   early sign-off passes at both levels                          7
+R1    ``r1_3dh5`` passes word by word on all four lanes              17, 20
+R2    ``r2``, ``reset_rf``, ``reset_lc`` and ``reset_min`` pass       17, 20
+R3    ``r3_levels`` passes, both CRCs good                          17, 20
+R4    flat shift: scan_clk spread 0.390 ns, lane hold +0.089 ns     flat timing, 16
+R5    scan shift through every chain of both levels passes          CI, c71043e
+R6    ``r6_commit`` passes                                          17, 20
+R7    ``r7_image`` passes in both variants                          17, 20
+R8    ``r8_hv1`` passes with FEC_FIXED exact                        17, 20
+R9    top 64.7%, lane 59.5% routed, inside the check's window       13, 16
+R10   early sign-off passes at both levels                          CI, c71043e
 R11   27,275 lane and 19,963 top cells at the first synthesis       1
 ===== ============================================================= ==============
 
