@@ -332,19 +332,21 @@ word in two cycles from a lane, and keep the number of words past the
 payload buffers small (Interface Description, section 8.1).
 
 Early records cross from clk_lane to clk_lc as a held set of three words and
-a toggle handshake. An ``early_valid`` pulse loads the header, timestamp and
-trailer into clk_lane registers and flips the request toggle, if the
-synchronized acknowledge equals the request (nothing held). Otherwise the
+a four-phase handshake. An ``early_valid`` pulse loads the header, timestamp
+and trailer into clk_lane registers and raises the request, if the request
+and the synchronized acknowledge are both 0 (nothing held). Otherwise the
 pulse is dropped. The request reaches clk_lc through a two-stage
-synchronizer. The held words have no reset and change only while nothing is
-held.
+synchronizer. The lane side lowers the request once it sees the
+acknowledge, and the clk_lc side lowers the acknowledge once the request
+has fallen. The held words have no reset and change only while both levels
+are 0.
 
 The clk_lc side works record by record. Between records it starts an early
-record if the synchronized request differs from its acknowledge, and
+record if the synchronized request is 1 and its acknowledge is 0, and
 otherwise a full record if the buffers' stream offers a header. Starting an
 early record pushes its header word, copies its timestamp and trailer into
-clk_lc registers and flips the acknowledge, so the lane can take the next
-early record while this one is sent. A full record passes word by word from
+clk_lc registers and raises the acknowledge, so the hold is given back
+without waiting for the record to leave the port. A full record passes word by word from
 the buffers' stream, and its timestamp word is copied on the way. After the
 timestamp the AGE word is inserted.
 
@@ -372,13 +374,16 @@ cycle.
 7.2 Resets
 ----------
 
-The held early words and the request toggle are on the clk_lane side and
-are cleared with the payload buffers' write side. The acknowledge, the
-record sequence and the output queue are on the clk_lc side and are cleared
-with the read side, so a record that has started is completed through a
-family reset, as the buffers complete a cut packet. The time register is
-cleared by the clk_lc reset, and the Gray copy by the family reset, so the
-AGE of a record read across a family reset is not valid.
+The request and the Gray copy of the sample count are on the clk_lane side
+and are cleared with the payload buffers' write side, by the family reset
+and by ``link_clear_lane``. The acknowledge, the record sequence and the
+output queue are on the clk_lc side and are cleared with the read side, the
+acknowledge also by ``family_clear_lc``. A reset only lowers a level, so it
+never starts a transfer, and a record that has started is completed through
+a family reset, as the buffers complete a cut packet. The sample count
+restarts at a family reset, so a record under way while ``family_clear_lc``
+is seen carries an AGE of all ones, and so does a later record whose
+timestamp is older than the restart, through the saturation.
 
 7.3 Crossings
 -------------
@@ -524,13 +529,8 @@ The history reads were also checked against a copy of the written samples
 -------------------
 
 The top-level bench of the Verification Plan checks the record format of
-the Interface Description as it was before the AGE word, early records and
-ABORTED, so all twelve of its runs fail on this design at the first record
-(a reserved header bit, three words where more are expected, or the AGE word
-taken as the trailer). A build whose record output was changed to send no
-early record and no AGE word, with everything else as designed, passed
-eleven runs. The twelfth, ``basic``, failed only on ABORTED in the trailer of
-the packet that its commit ends, which is the behaviour of section 4.3.
+the Interface Description with the AGE word, early records and ABORTED, and
+its results on this design are given in the Verification Plan.
 
 The top-level bench (Verification Plan) runs the lane on the channelizer's
 output with the reference model's transmit pulse and carrier offsets of up
