@@ -12,8 +12,8 @@ Lane Integration, Configuration and Payload Buffers
 The lane partition ``bbrx_lane`` joins the lane front, the lane back end and
 the two clk_lc interfaces of the lane. It registers every port at the pin,
 synchronizes both raw resets, counts the input samples for the packet
-timestamp, gates the decoder clock, and holds the configuration set in force
-and the two payload buffers. The ports are those of the BBRX Interface
+timestamp, gates the decoder clock, and holds the configuration set in force,
+the two payload buffers and the record output. The ports are those of the BBRX Interface
 Description, section 2.
 
 The lane top contains the units in the following table.
@@ -28,7 +28,9 @@ Module                      Clock            Function
 ``bbrx_clock_gate``         clk_lane         ``clk_decode`` for the demodulator and decoder
 ``bbrx_lane_back``          clk_lane, gated  sample history, demodulator, packet decoder
 ``bbrx_payload_buffer``     clk_lane, clk_lc two payload RAMs, side registers, handoff, word sequence
-``bbrx_pay_output``         clk_lc           four-word queue whose head is the ``pay`` port register
+``bbrx_pay_output``         clk_lc           the buffers' four-word queue
+``bbrx_record_output``      clk_lane, clk_lc early records, AGE word, two-word queue whose head is the
+                                             ``pay`` port register
 =========================== ================ ===========================================================
 
 2. Resets and Clocks
@@ -49,13 +51,16 @@ The reset signals are listed in the following table.
 Signal              Clock      Raw input      Clears
 =================== ========== ============== ==============================================================
 ``rst_lane_n``      clk_lane   ``rst_rf_n``   lane front, back end, set in force, sample count, buffer write
-                                              side and lane half of the set transfer (asynchronous)
+                                              side, lane half of the set transfer, early record request
+                                              and the Gray copy of the sample count (asynchronous)
 ``rst_lc_sync_n``   clk_lc     ``rst_lc_n``   ``cfg`` port, clk_lc half of the set transfer, buffer read
-                                              side and ownership, ``pay`` queue (asynchronous)
-``link_clear_lane`` clk_lane   ``rst_lc_n``   buffer write side and lane half of the set transfer
-                                              (synchronous)
-``family_clear_lc`` clk_lc     ``rst_rf_n``   ``cfg`` port and clk_lc half of the set transfer
-                                              (synchronous), and marks a packet being read as cut
+                                              side and ownership, both queues, record sequence and
+                                              early record acknowledge (asynchronous)
+``link_clear_lane`` clk_lane   ``rst_lc_n``   buffer write side, lane half of the set transfer and early
+                                              record request (synchronous)
+``family_clear_lc`` clk_lc     ``rst_rf_n``   ``cfg`` port, clk_lc half of the set transfer and early record
+                                              acknowledge (synchronous), marks a packet being read as cut
+                                              and the AGE of a record under way as all ones
 =================== ========== ============== ==============================================================
 
 The demodulator and decoder run on ``clk_decode``, which is clk_lane through
@@ -167,7 +172,9 @@ while the buffer is claimed, and writing stops after 256 words. At
 ``dec_done`` the header, the timestamp and the status with OVERRUN in bit 29
 go into the buffer's side registers, OVERRUN is cleared and the buffer is
 handed over. ``dec_header``, ``dec_timestamp`` and ``dec_status`` are
-sampled only at ``dec_done``.
+sampled only at ``dec_done``. The decoder's early record words bypass the
+buffers and go to the record output (Packet Decoder specification,
+section 7).
 
 The read side starts a packet when a buffer is waiting, and launches one
 word per clk_lc cycle while the queue has room: header, timestamp,
@@ -175,9 +182,16 @@ ceil(LENGTH / 4) payload words and trailer. The RAM read enable is set only
 for payload words. Every word passes two pipeline stages, the RAM access and
 the read data register at the RAM, so header and payload words keep their
 order. The queue reserves a slot when a word is launched and frees it when the
-port takes a word, so four slots sustain one word per cycle. The buffer is
+record output takes a word, so four slots sustain one word per cycle. The buffer is
 given back once its trailer has entered the queue. From ``dec_done`` the header
-reached ``pay_data`` in 114 to 134 ns in the bench, six clk_lc cycles or so.
+reached the buffers' output in 114 to 134 ns in the payload bench, six clk_lc
+cycles or so. The record output then adds at least one clk_lc cycle through
+its own queue before the header reaches ``pay_data``, and more while an early
+record is sent ahead of it. That path was not measured in the payload bench.
+
+The buffers' stream feeds the record output, which inserts the AGE word
+after the timestamp and sends early records between buffered records. Its
+queue is the ``pay`` port (Packet Decoder specification, section 7).
 
 4.2 Resets
 ----------
@@ -203,7 +217,7 @@ flags. A buffer being read therefore stays owned by the read side through
 own RAM and side registers, which the write side cannot claim, and its
 trailer is the stored status with CUT (bit 27) set. ``family_clear_lc`` marks
 a packet as cut when it is seen while the packet is being read. Words
-already in the queue are unchanged.
+already in either queue are unchanged.
 
 The write side's ``taken`` synchronizers have no reset, so the write side
 sees the read side's ownership in its first cycle after the release. After
@@ -312,8 +326,9 @@ claimed again once the family reset was released.
 Synthesis of the units alone at the slow corner, with no clock constraint,
 gives the cell counts in the following table. The whole lane, with the
 lane's functional constraints, gave 25,020 cells (4,484 registers), two
-clock gates and an estimated 1.35 ns of spare time at 15.625 ns in the last
-run.
+clock gates and an estimated 1.35 ns of spare time at 15.625 ns before the
+record output and ``smp_gain`` were added. The routed lane of the signed-off
+layout has 30,137 cells (run table, runs 13 and 17).
 
 ======================== ======= ========= ============================
 Unit                     Cells   Registers Note
