@@ -56,7 +56,10 @@ A word on ``lc_in`` stays valid and unchanged until it is taken. The ADC
 input delay is 2 ns against the radio's launching edge, inside the
 specification's 1.0 to 11.0 ns window. The radio runs from time
 zero, so every reset contains strobes. Before a case starts and after it ends
-the radio repeats the first 1,024 samples of the case, which are noise.
+the radio repeats the first 1,024 samples of the case, which are noise. In
+every case the radio scales its samples by the gain word ``rf_gain`` as the
+Reference Model and Cases specification, section 6, describes, and in the
+closed-loop cases it also checks the word's steps against ``gain.hex``.
 
 A run resets both domains, sends the case's configuration words as fast as
 ``lc_in_ready`` allows, and then starts the case at the next launching edge.
@@ -254,14 +257,13 @@ rst_rf_n        access code, plus 57 us for the commits,     4,000 (125 us)
 After ``rst_rf_n`` the packet that is on ``lc_out`` with eight or more words
 still to come must end with CUT set. The first packet of each lane after the
 reset may also carry CUT, because its read may have begun inside the block.
-A packet with CUT is compared by its header, and its payload words must be
-the stored words up to some word and 0 from there on. Its trailer must be
-0x0800_0000 (CUT alone) or the stored trailer with CUT set and CRC_OK
-either way. The Lane
-Integration specification, section 4.2, gives the zeros. Stored words to the
-end are also accepted, and the bench prints a NOTE with the number of zero
-words. Every packet without CUT must match its expected packet word by word,
-so a CRC-good header can never carry another packet's words. A packet that arrives with CUT at any
+A packet with CUT is compared by its header, and every one of its payload
+words must be the stored word, since the buffer being read keeps its
+ownership through ``rst_rf_n`` (Lane Integration specification, section
+4.2). Its trailer must be the stored trailer with CUT set and CRC_OK either
+way. The bench prints how many payload words matched. Every packet without
+CUT must match its expected packet word by word, so a CRC-good header can
+never carry another packet's words. A packet that arrives with CUT at any
 other time fails. After ``rst_lc_n`` the monitor discards the packet it was
 collecting, as a link controller in reset would.
 
@@ -285,7 +287,10 @@ uncertainty is about 3 clk_lc cycles). The presentation time is the clk_lc
 edge at which ``lc_out_valid`` rose with the header word. The AGE word must
 be within 24 cycles of (presentation - t_hit) / 20.8333 ns. The timestamp
 itself is checked against the case timing (section 3.2), so the detection
-jitter of the access code does not widen this window.
+jitter of the access code does not widen this window. A record whose hit
+came before the latest release of ``rst_rf_n`` and that is presented after
+it must instead carry an AGE of all ones (Interface Description, section
+5.4).
 
 3.6 Early records
 -----------------
@@ -306,8 +311,8 @@ monitor checks the following rules.
   ``lc_out`` when this header ended on air (the lane holds one early record)
 * the early record's header is presented within 2 us, plus 4 clk_lc cycles
   for the output merge, of the end of the packet header on air, less every
-  clk_lc cycle in which ``lc_out_valid`` was 1 with another word or the
-  port was stalled
+  clk_lc cycle in which ``lc_out_valid`` was 1 with another word, the port
+  was stalled, or another record was under way on ``lc_out``
 
 The header ends on air 58 symbols (1,856 ADC samples) after the sync end of
 ``timing.hex``. The radio launches scenario sample n at the clk_rf edge
@@ -343,7 +348,7 @@ The first clk_lc edge in ``rst_lc_n`` is let pass because a register
 started from a random state, whose reset fell at time zero, meets the reset
 only at its clock edge in simulation.
 
-3.6 Radio gain word
+3.8 Radio gain word
 -------------------
 
 ``bbrx_tb_agc_ref`` predicts ``rf_gain`` from what the bench drives at the
@@ -389,8 +394,9 @@ again from scenario sample 1,024, before the first packet. Over the first
 window the lead-in noise and DC offset of the workload case sum to about
 10,500 with DC_SHIFT 8, below the lower threshold of 14,560, so the gain word
 rises to 33. An estimate 16 times slower leaves about 36,000, above the upper
-threshold of 28,960, and the gain word falls instead. The lanes are not
-affected, because the case's ADC samples do not follow ``rf_gain``.
+threshold of 28,960, and the gain word falls instead. The radio applies
+that step to the case samples, and the lanes undo it through the gain code
+on ``smp_gain``.
 
 4. Rate Measurement
 ===================
@@ -427,7 +433,7 @@ test=reset_rf      workload                 rst_rf_n for 400 ns on a packet in m
                                             one quarter of the case, 60% ready, lc_in gaps,
                                             commits from the first clk_lc cycle after the
                                             reset, CUT and recovery checked, AGC_TARGET 5
-                                            over the first AGC window (section 3.6)
+                                            over the first AGC window (section 3.8)
 test=reset_lc      workload                 rst_lc_n for 400 ns on a packet in mid-read,          R2
                                             a reserved-target packet from the first clk_lc
                                             cycle after the reset, recovery checked
@@ -442,8 +448,9 @@ test=r2            workload, cut_readout    (B) rst_lc_n at every clk_rf offset 
                                             required; (A) rst_lc_n, then rst_rf_n, each while
                                             packets wait on lc_out_ready = 0; rst_rf_n during
                                             a stalled 3-DH5 read-out from each buffer
-test=r3_levels     r3_levels                lane 0 at -6 dBFS, lane 2 at -46 dBFS, the EDR        R3
-                                            timing step of section 3.3
+test=r3_levels     r3_levels,               lane 0 at -6 dBFS, lane 2 at -46 dBFS, the EDR        R3
+                   agc_step_down,           timing step of section 3.3; two closed-loop AGC
+                   agc_step_up              steps of 16 codes during a weak 3-DH1 on lane 0
 test=r6_commit     r6_commit,               commits back to back and the next hop's writes        R6
                    commit_mid_packet        with no gap, no back-pressure; a commit during a
                                             2-DH5 (section 3.3)
@@ -491,10 +498,18 @@ resets and ``r2`` part B 45. A count over 120 cycles fails the run.
 6. Results
 ==========
 
-The results in the following table are from the RTL of commit 1b7fa90 on
-Verilator 5.046 (built with ``--binary --timing``), four runs at a time on a
-busy machine. Times are processor seconds. The four-state simulator was not
-run on this bench.
+All twelve runs pass on the RTL of the signed-off layouts, in the top's
+sign-off of run 20 (commit 2ff2bdc), whose bench check took 93.5 s with
+90.9 s of RTL simulation. In the same sign-off every run also passes on the
+synthesized netlist from four start states (three seeds and all ones). The
+workload's figure there is 8.0 clk_rf cycles per lane sample, which meets
+the specification's goal of 8.0.
+
+The times per run in the following table are older. They are from the RTL
+of commit 1b7fa90, before the early records, the AGE word and ``smp_gain``,
+on Verilator 5.046 (built with ``--binary --timing``), four runs at a time
+on a busy machine. Times are processor seconds. The four-state simulator
+was not run on this bench.
 
 ============== ========= =======
 Run            Verilator Time
@@ -514,13 +529,10 @@ edr_mix        PASS      8.3 s
 Total                    59.5 s
 ============== ========= =======
 
-The twelve runs are over the 40 s that the bench is allowed. ``r1_3dh5``
-alone, with 6.1 ms of air time, takes 13.8 s. The reference of section 3.6
-adds no measurable time, and with it the top's sign-off reported 44 s for
-the twelve runs. Across the runs every
-timestamp fell within 4 of its prediction and every LANE_GAIN within 1 code
-of its level. The workload's figure of 8.000 meets the specification's goal
-of 8.0.
+The twelve runs are over the 40 s that the bench is allowed, then as now.
+``r1_3dh5`` alone, with 6.1 ms of air time, took 13.8 s. On that commit
+every timestamp fell within 4 of its prediction and every LANE_GAIN within
+1 code of its level.
 
 6.1 Directed parts and record format
 ------------------------------------
@@ -582,9 +594,11 @@ The twelve ``+old_format`` runs were repeated in the four-state simulator
 (without timing checks in the SRAM models). Every run had the same outcome,
 with the same cut packet and ID record figures.
 
-The cut packets follow the Lane Integration specification, which ends a cut
-packet in zero words. Its stored words could follow instead, and the bench
-accepts both.
+On that commit the cut packets ended in zero words after the stored ones,
+with a trailer of CUT alone, which the bench accepted at the time. The bench
+now requires the stored words and the stored trailer (section 3.4), which
+the design gives since its buffers keep their ownership through
+``rst_rf_n``.
 
 6.2 Mutants
 -----------
@@ -608,7 +622,7 @@ DPSK magnitude sums all accumulated                 r3_levels     wrong payload 
 =================================================== ============= =====================================
 
 The top's sign-off draws its own 30 and 20 mutants against the same bars.
-The bench caught 18 and 16 of them before the reference of section 3.6, and
+The bench caught 18 and 16 of them before the reference of section 3.8, and
 20 and 17 with it. The survivors that the reference caught are listed in the
 following table.
 
@@ -749,6 +763,11 @@ scenario position, which the monitor now clears when it loads a case.
 * A packet that was waiting in a buffer at ``rst_rf_n`` is accepted when it
   arrives complete and exact, because the ports cannot tell it from a packet
   whose read had begun inside the block.
+* The bench requires CUT on the packet that has eight or more words still to
+  come on ``lc_out`` at ``rst_rf_n``. The Interface Description, section
+  8.1, lets a packet with fewer than 12 words to come arrive without CUT, so
+  a packet with 8 to 11 words left would fail the bench although the design
+  may deliver it that way. No run has failed in this way.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
 * The 2 us limit of an early record is checked at ``lc_out``, where another
@@ -758,7 +777,7 @@ scenario position, which the monitor now clears when it loads a case.
 * An early record that a reset cuts is not expected by any rule and would
   fail on its status bits.
 * The DC-removed and I/Q-corrected samples do not reach a port. The
-  reference of section 3.6 sees the DC removal only through ``rf_gain``, and
+  reference of section 3.8 sees the DC removal only through ``rf_gain``, and
   the I/Q correction is seen only in the lanes' packets (``r7_image``).
 * No run writes a DC_SHIFT other than 8 or an AGC_WINDOW other than 10, or
   clears AGC_ENABLE. A trial outside the twelve runs played the workload case
