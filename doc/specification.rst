@@ -117,8 +117,8 @@ synchronizes them itself.
 
 Every crossing between clk_lc and the family is a handshake or an ownership
 exchange whose two halves must restart together. These are the
-configuration commit at the top and in each lane, and each lane's payload
-buffers. A reset also clears the state of the other domain's half, but never
+configuration commit at the top and in each lane, each lane's payload
+buffers, and the early record handshake of each lane's record output. A reset also clears the state of the other domain's half, but never
 through an asynchronous reset pin. It is passed through a two-stage
 synchronizer (``bbrx_reset_clear``) on the free-running clock of that domain
 (clk_lc, clk_rf, or clk_lane in a lane), for assertion and release alike,
@@ -135,8 +135,10 @@ Instance                         Level Clock    Input        Use
 ``u_clock_reset.u_family_clear`` top   clk_lc   ``rst_rf_n`` clear of the clk_lc handshake halves
 ``u_lane_reset``                 lane  clk_lane ``rst_rf_n`` asynchronous reset of the lane
 ``u_lc_reset``                   lane  clk_lc   ``rst_lc_n`` asynchronous reset of the lane's clk_lc logic
-``u_link_clear``                 lane  clk_lane ``rst_lc_n`` clear of the buffer write side and set transfer
-``u_family_clear``               lane  clk_lc   ``rst_rf_n`` clear of the ``cfg`` port, CUT mark
+``u_link_clear``                 lane  clk_lane ``rst_lc_n`` clear of the buffer write side, set transfer and
+                                                             early record request
+``u_family_clear``               lane  clk_lc   ``rst_rf_n`` clear of the ``cfg`` port and early record
+                                                             acknowledge, CUT mark, AGE of all ones
 ================================ ===== ======== ============ ===============================================
 
 Data registers held across a crossing have no reset. The read side's
@@ -254,10 +256,13 @@ Paths among clk_rf, clk_lane and clk_adc are timed through the generated
 clocks with no exception. The crossbar's last stage launches on clk_rf one
 clk_rf period before the lane captures on clk_lane, and the corrected ADC
 sample is launched on clk_adc and captured on clk_rf at the next clk_rf
-edge. Crossings to and from clk_lc are four-phase handshakes with held data.
-Each carries a set_max_delay of one clk_lc period with set_false_path -hold,
-because the held data is stable for at least two synchronizer periods before
-the request is seen.
+edge. Crossings to and from clk_lc are four-phase handshakes with held data,
+apart from the lane's sample count, which crosses to the record output in
+Gray code with one synchronizer per bit. Each crossing carries a
+set_max_delay of one clk_rf period (7.8125 ns) at the top and one clk_lane
+period (15.625 ns) in the lane, with set_false_path -hold, because the held
+data is stable for at least two synchronizer periods before the request is
+seen, and a Gray code changes one bit at a time.
 
 5. Floorplan
 ============
@@ -290,17 +295,17 @@ repair, at 62% sets the lane's area, and its width is the payload SRAMs'
 width plus a 10 um halo and 16 um of routing room at each side, because
 every net of the payload channel must pass the SRAMs' sides on Metal2 or
 Metal4. The top's strip is sized at 64% from its own cell area, and the lane
-then grows taller until the die is 1.6:1. The sizes of the current layout
-are listed in the following table.
+then grows taller until the die is 1.6:1. The sizes of the signed-off
+layout (lane of run 13, top of run 16) are listed in the following table.
 
 ======================== ====================== =================================
 Item                     Size                   Note
 ======================== ====================== =================================
-Lane outline             765.6 x 1,723.7 um     1.320 mm2, routed utilization 54.7%
-Top outline              3,162.7 x 1,980.7 um   6.26 mm2, 1.597:1
+Lane outline             770.4 x 1,735.0 um     1.337 mm2, routed utilization 59.5%
+Top outline              3,181.9 x 1,992.1 um   6.34 mm2, 1.597:1
 Channels between lanes   19.7 to 20.2 um        limit 30 um
-Payload channel          52.9 um                14 rows between the payload SRAMs
-Top strip                about 200 um high      routed utilization 65.9%
+Payload channel          55.8 um                between the payload SRAMs
+Top strip                about 234 um high      routed utilization 64.7%
 ======================== ====================== =================================
 
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
@@ -316,10 +321,11 @@ Every register of the synchronous family, in the top and in the lanes, is
 balanced to one insertion delay from the clk_rf pin. A lane's clk_lane pin is
 an early sink, ahead by the lane's own insertion delay from its timing view.
 A trunk runs from the clk_rf pin to the root multiplexer at the centre of
-the strip, and the tree branches there with equal length to a west and an
-east tap. Each tap feeds the clk_lane gates of two lanes and the clk_rf
-leaves of its half of the strip. The slow-corner budget is given in the
-following table. The measured figures are given in BBRX Clock Tree
+the strip, and the tree builder branches from there to the four clk_lane
+gates and the top's clk_rf leaves. In the signed-off layout one branch feeds
+lane 0's gate and, through a second tap, the gates of lanes 1 and 2 and all
+of the top's clk_rf leaves, and the other branch feeds lane 3's gate. The
+slow-corner budget is given in the following table. The measured figures are given in BBRX Clock Tree
 Figures.
 
 ============================== ==========
@@ -373,7 +379,7 @@ Clock and Reset Generation, Configuration and Output Merge  clock multiplexers, 
 Lane Receive Front                                          channel filter, lane gain, CORDIC,
                                                             discriminator, correlator
 Lane Back End and Decoder                                   sample history, DPSK demodulator,
-                                                            packet decoder
+                                                            packet decoder, record output
 Lane Integration, Configuration and Payload Buffers         lane ports, configuration transfer,
                                                             payload buffers
 Reference Model and Cases                                   the Python model and the test cases
