@@ -146,9 +146,9 @@ loading never changes the word under it. A reset only lowers ``request`` or
 ``acknowledge``, and the sink loads only on a synchronized request of 1, so
 a reset of the source can at most let the sink load the complete held word.
 The register in force is cleared only by its own domain's reset, so a clear
-from the other domain cancels the handshake and leaves the word in force. The path from ``held_data`` to
-``data_out`` is held to one clk_lc period by the crossing constraint of the
-Datasheet, section 4.2. The word is stable for at least two sink cycles
+from the other domain cancels the handshake and leaves the word in force.
+The path from ``held_data`` to ``data_out`` is held to one clk_rf period by
+the crossing constraint of the Datasheet, section 4.3. The word is stable for at least two sink cycles
 before the sink's synchronized request rises. The register in force loads on
 the third sink edge after the request rises, and the source is free again
 about 5 source cycles and 3 sink cycles after that.
