@@ -254,8 +254,9 @@ tests/unit/model``.
 5. Case List
 ============
 
-The cases are listed in the following table. The names are the run names of
-the top-level testbench. A reset run reuses the workload case.
+The cases are listed in the following table. Each case is played by the
+run of the Verification Plan that names it in its run table. A reset run
+reuses the workload case.
 
 ===================== ======== ===================================================== ========
 Case                  Length   Content                                               Covers
@@ -289,6 +290,13 @@ agc_step_down         0.36 ms  weak 3-DH1 on lane 0, strong DH1 on lane 1 from  
 agc_step_up           0.37 ms  strong DH1 on lane 1 ending in the 8DPSK payload      AGC step
                                of a weak 3-DH1 on lane 0, rf_gain rises by 16
                                steps
+commit_mid_packet     1.17 ms  2-DH5 of 122 bytes on lane 0 that the bench's         S1
+                               commit ends, then a 2-DH1 on the next hop
+id_age                1.77 ms  3-DH3 of 554 bytes on lanes 0 to 2, then an ID        S3
+                               packet on lane 3 whose record waits behind them
+cut_readout           3.52 ms  3-DH5 of 1,023 bytes on lane 0 (buffer 0) and,        S4
+                               after a POLL, on lane 1 (buffer 1), then a 2-DH1
+                               of 17 bytes on each
 ===================== ======== ===================================================== ========
 
 In r1_3dh5 the LENGTH_ERROR packet was sent with a CRC computed for 1,021
