@@ -446,9 +446,9 @@ held in registers beside it.
 
 Both resets are asynchronous and active low. Each one is released through a
 synchronizer in every domain that it clears. The minimum length of each
-reset is 250 ns. That covers one radio strobe, the two-stage synchronizers
-of both domains (two clk_lc periods and two clk_rf periods) and the longest
-handshake that a reset clears.
+reset is 250 ns. That covers one radio strobe, the synchronizers of both
+domains and the longest handshake that a reset clears, the payload buffers'
+ownership exchange (BBRX Receive Baseband Datasheet, section 3.1).
 
 8.1 rst_rf_n alone
 ------------------
