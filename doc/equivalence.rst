@@ -27,7 +27,7 @@ The claim is one-way. Every power-up of the netlist must behave, at every
 output and every box pin, as some power-up of the RTL. Registers are matched
 by behaviour and not one to one, because synthesis removes registers that
 are constant or duplicated from reset on (4,883 registers in the lane
-reference against 4,851 in its synthesized netlist).
+reference against 4,851 in its synthesized netlist at commit 1b7fa90).
 
 1.1 Settings that weaken the proof
 ----------------------------------
@@ -153,6 +153,13 @@ netlists were proved against the RTL they were built from in an earlier run
 the channel filter coefficients was likewise found not equivalent, with the
 differences in the channel filter registers.
 
+No run of these targets on the RTL of the signed-off layouts is recorded
+(commit 9ccf547), which adds the record output, ``smp_gain`` and the
+synchronous clears. On those layouts the sign-off of the lane (run 17) and
+of the top (run 20) passes its own equivalence checks, of the synthesized
+netlist against the RTL and of the final netlist against the synthesized
+one, with ``scan_en`` and ``test_mode`` at 0.
+
 2. Four-state Reset Check
 =========================
 
@@ -175,6 +182,7 @@ netlist shows: before reset the RTL already gave known values on
 the netlist runs are the stronger check.
 
 The results on the RTL of commit 1b7fa90 are given in the following table.
+No run of the check on the RTL of the signed-off layouts is recorded.
 
 .. list-table::
    :header-rows: 1
