@@ -19,35 +19,37 @@ The latch is open while the clock of the launching branch is low, so the next
 branch captures the bit half a cycle later whatever the skew between the two
 branches. A lockup latch adds no shift cycle.
 
-The chains of the lane are listed in the following table. The figures are
-those of the placed database of the current build.
+The chains of the lane are listed in the following table. The flops are the
+scan flops on each clock tree of the routed lane of the signed-off layout.
 
 ===== ========= =========== ======= ======= ==============================================
 Chain Port bit  Clock tree  Flops   Latches Branches in shift order
 ===== ========= =========== ======= ======= ==============================================
-0     0         clk_lane    4496    2       ungated (2217), correlator gate (1410), decode gate (869)
-1     1         clk_lc      338     0       ungated
+0     0         clk_lane    4869    2       ungated, correlator gate, decode gate
+1     1         clk_lc      616     0       ungated
 ===== ========= =========== ======= ======= ==============================================
 
-The chains of the top are listed in the next table. Chains 2k+2 and 2k+3 run
-from the top's scan ports through lane k (``u_lane0`` to ``u_lane3``) and
-have no flop of the top on them.
+The chains of the top are listed in the next table, counted the same way on
+the routed top of run 16. Chains 2k+2 and 2k+3 run from the top's scan
+ports through lane k (``u_lane0`` to ``u_lane3``) and have no flop of the
+top on them.
 
 ===== ========= ========================= ======= ======= ===================================
 Chain Port bit  Clock tree                Flops   Latches Branches in shift order
 ===== ========= ========================= ======= ======= ===================================
-0     0         clk_rf family             2246    1       clk_rf (2022), clk_adc gate (224)
-1     1         clk_lc                    1303    0       ungated
-2k+2  2k+2      clk_lane of lane k        4496    2       lane chain 0
-2k+3  2k+3      clk_lc of lane k          338     0       lane chain 1
+0     0         clk_rf family             2367    1       clk_rf (2083), clk_adc gate (284)
+1     1         clk_lc                    1308    0       ungated
+2k+2  2k+2      clk_lane of lane k        4869    2       lane chain 0
+2k+3  2k+3      clk_lc of lane k          616     0       lane chain 1
 ===== ========= ========================= ======= ======= ===================================
 
-The longest chain therefore has 4496 flops and takes 4496 scan_clk cycles,
-or 180 us at 40 ns, to load.
+The longest chain therefore has 4869 flops and takes 4869 scan_clk cycles,
+or 195 us at 40 ns, to load.
 
 The flops kept off the chains are the two stages of each reset synchronizer
-and the first stage of each data synchronizer. The lane has 15 such flops
-(8 reset and 7 data) and the top has 18 (8 reset and 10 data).
+and the first stage of each data synchronizer, which in the lane include
+the 32 bits of the Gray-coded sample count. In the signed-off layout the
+lane has 46 such flops and the top 16.
 
 2. Shift Mode
 =============
@@ -145,8 +147,13 @@ in for it. The four-state run in Icarus Verilog makes that check.
 4. Results
 ==========
 
-The results on the current build are given in the following table. Every
+The results in the following table are from a build of the RTL before the
+record output, ``smp_gain`` and the synchronous clears were added, when the
+lane's chains held 4496 and 338 flops and the top's 2246 and 1303. Every
 chain measured the length found in its database, and no bit was wrong.
+On the RTL of the signed-off layouts the simulation passes through every
+chain of both levels in CI at commit c71043e (BBRX Plan Review, section 2),
+but its figures are not tabulated here.
 
 ========= ======== ============== ======== ======== =======
 Level     Stage    Simulator      Chains   Passed   Failed
