@@ -173,7 +173,7 @@ while the buffer is claimed, and writing stops after 256 words. At
 go into the buffer's side registers, OVERRUN is cleared and the buffer is
 handed over. ``dec_header``, ``dec_timestamp`` and ``dec_status`` are
 sampled only at ``dec_done``. The decoder's early record words bypass the
-buffers and go to the record output (Packet Decoder specification,
+buffers and go to the record output (Lane Back End and Decoder specification,
 section 7).
 
 The read side starts a packet when a buffer is waiting, and launches one
@@ -191,7 +191,7 @@ record is sent ahead of it. That path was not measured in the payload bench.
 
 The buffers' stream feeds the record output, which inserts the AGE word
 after the timestamp and sends early records between buffered records. Its
-queue is the ``pay`` port (Packet Decoder specification, section 7).
+queue is the ``pay`` port (Lane Back End and Decoder specification, section 7).
 
 4.2 Resets
 ----------
