@@ -106,6 +106,8 @@ acknowledge register follows the synchronized request. The clk_lc side
 synchronizes the acknowledge back in two stages and lowers the request when
 it sees it, and the lane side then lowers the acknowledge. A commit that
 arrives before the previous return phase has ended waits until both are 0.
+The cycle that loads the set also drives the decoder's ``abort`` input, so a
+packet in progress ends with ABORTED (Interface Description, section 5.5).
 
 ``cfg_ready`` is a register. It falls on the clk_lc edge that takes the last
 word, because the ``cfg_valid`` and ``cfg_last`` pins reach it through one
