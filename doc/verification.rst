@@ -449,7 +449,7 @@ test=r2            workload, cut_readout    (B) rst_lc_n at every clk_rf offset 
                                             packets wait on lc_out_ready = 0; rst_rf_n during
                                             a stalled 3-DH5 read-out from each buffer
 test=r3_levels     r3_levels,               lane 0 at -6 dBFS, lane 2 at -46 dBFS, the EDR        R3
-                   agc_step_down,           timing step of section 3.3; two closed-loop AGC
+                   agc_step_down,           timing step of section 3.3, and two closed-loop AGC
                    agc_step_up              steps of 16 codes during a weak 3-DH1 on lane 0
 test=r6_commit     r6_commit,               commits back to back and the next hop's writes        R6
                    commit_mid_packet        with no gap, no back-pressure; a commit during a
