@@ -476,8 +476,8 @@ arrive.
 ----------------------
 
 ``reset_min`` starts every register of the design from the simulator's
-initial state. With the default build that state is 0. The run was also made
-with random register values (Verilator's ``+verilator+rand+reset+2`` with
+initial state. With the default build that state is 0. On the RTL at commit
+307f0dc the run was also made with random register values (Verilator's ``+verilator+rand+reset+2`` with
 seeds 4, 8 and 11, and the four-state simulator's random two-state start for
 ``bbrx_top`` with seeds 5, 9 and 12), and passed in each. The bench cannot
 randomize the design itself, since it may not reach inside ``dut``.
@@ -491,7 +491,7 @@ held until the commit is acknowledged (Interface Description, section 3.1).
 send a COMMIT to lane 0 followed by the lane's own first write, and count
 the clk_rf cycles from the COMMIT being taken to the first data word being
 taken. The resets are then stepped over that count plus 8 cycles, at one
-clk_rf cycle per iteration. The RTL of section 6 held ``lc_in`` for 56
+clk_rf cycle per iteration. The RTL at commit b18537f held ``lc_in`` for 56
 cycles in ``basic`` and 37 in ``workload``, so ``reset_min`` makes 192
 resets and ``r2`` part B 45. A count over 120 cycles fails the run.
 
