@@ -375,8 +375,8 @@ cycle.
 ----------
 
 The request and the Gray copy of the sample count are on the clk_lane side
-and are cleared with the payload buffers' write side, by the family reset
-and by ``link_clear_lane``. The acknowledge, the record sequence and the
+and are cleared by the family reset, and the request also by
+``link_clear_lane``, as the payload buffers' write side is. The acknowledge, the record sequence and the
 output queue are on the clk_lc side and are cleared with the read side, the
 acknowledge also by ``family_clear_lc``. A reset only lowers a level, so it
 never starts a transfer, and a record that has started is completed through
