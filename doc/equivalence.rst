@@ -95,6 +95,9 @@ The tool commands and job settings stand in ``tools/`` (see its README).
 1.3 Results
 -----------
 
+On the RTL of the signed-off layouts the equivalence steps of CI (both
+levels, synthesized and final netlists, and the mutated netlist that must
+fail) passed at commit c71043e, and their figures are not tabulated here.
 The runs in the following table were made on the RTL of commit 1b7fa90 with
 three threads. The synthesized netlists were built from that RTL. The placed
 and routed netlists came from a layout of the RTL before that commit, which
@@ -182,7 +185,9 @@ netlist shows: before reset the RTL already gave known values on
 the netlist runs are the stronger check.
 
 The results on the RTL of commit 1b7fa90 are given in the following table.
-No run of the check on the RTL of the signed-off layouts is recorded.
+On the RTL of the signed-off layouts, the RTL run and its broken variant
+(``make reset-x reset-x-broken``) passed in CI at commit c71043e. The
+netlist runs were not repeated on that RTL.
 
 .. list-table::
    :header-rows: 1
