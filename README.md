@@ -88,9 +88,14 @@ versions, are listed in [tools/README.rst](tools/README.rst).
   [tests/pending](tests/pending).
 - The lane's routed utilization is 59.5% against the plan's 62%, inside the
   floorplan check's window of 59 to 65%.
-- The clock tree has two taps (west and east), each feeding two lanes, where
-  the plan drew one per lane, and the clock multiplexers stand under the
-  scan_clk pin at the strip's centre (doc/clocks.rst).
+- The clock tree builder made three taps (lane 0, lanes 1 and 2 with the
+  top's clk_rf leaves, lane 3), where the plan drew one per lane with
+  separate taps for the strip's ends, and the clock multiplexers stand
+  under the scan_clk pin at the strip's centre (doc/clocks.rst). Every flat
+  clock figure is met with it.
+- The testbench requires CUT on a packet cut with 8 or more words to come,
+  while the interface description allows one with fewer than 12 to arrive
+  without it (doc/verification.rst, Not Covered).
 - The decoder's watchdog can no longer be reached from the ports, because a
   commit that disables a lane ends its packet at once. Its mutant survives.
 - An AGE word is not kept across a family reset: a record whose hit came
