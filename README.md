@@ -20,7 +20,7 @@ passed (run 20), and its only open item is the mutant bar: the bench catches
 the specification is met at both corners (doc/clocks.rst). Every miss is
 listed in [signoff/pending](signoff/pending) or
 [tests/pending](tests/pending). The test command (`make ci`, through
-`.ci/run`) passed all 25 steps from a fresh clone of commit c71043e.
+`.ci/run`) passed all 25 steps from a fresh clone of commit 5e6c19d.
 
 ![bbrx_lane, routed, run 13](runs/bbrx_lane.png)
 
