@@ -29,3 +29,7 @@ uncertainty_ns = [0.05, 1.2]
 [routing]
 top_layer = "Metal5"               # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"     # the lane's grid
+
+[[goal]]
+figure = "die_area_um2"
+max = 1370000                      # outline at 62% routed utilization, channel filter at up to 40 taps

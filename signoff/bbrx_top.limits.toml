@@ -66,3 +66,7 @@ top_supply_layer = "TopMetal2"     # the top's grid over the lanes' TopMetal1
 [[goal]]
 figure = "bench_rf_cycles_per_lane_sample"
 max = 8.0                          # each lane takes one sample per eight clk_rf cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 6500000                      # 1.6:1 outline at 64% routed utilization around the four lanes
