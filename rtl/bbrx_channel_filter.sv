@@ -2,7 +2,7 @@
 // bbrx_channel_filter.sv : decimating complex channel FIR, 16 to 8 MS/s
 // ---------------------------------------------------------------------------
 module bbrx_channel_filter #(
-  parameter int CHANNEL_TAPS = 32
+  parameter int CHANNEL_TAPS = 36
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -2,7 +2,7 @@
 // bbrx_lane.sv : receive lane partition
 // ---------------------------------------------------------------------------
 module bbrx_lane #(
-  parameter int CHANNEL_TAPS = 32
+  parameter int CHANNEL_TAPS = 36
 ) (
   // clocks and resets
   input  logic        clk_lane,

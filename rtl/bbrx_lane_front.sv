@@ -2,7 +2,7 @@
 // bbrx_lane_front.sv : lane receive front, filter to access-code detection
 // ---------------------------------------------------------------------------
 module bbrx_lane_front #(
-  parameter int CHANNEL_TAPS = 32
+  parameter int CHANNEL_TAPS = 36
 ) (
   input  logic               clk,
   input  logic               rst_n,

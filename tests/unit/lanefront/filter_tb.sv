@@ -2,7 +2,7 @@
 // filter_tb.sv : channel filter stimulus bench, checked by run_units.py
 // ---------------------------------------------------------------------------
 module filter_tb #(
-  parameter int CHANNEL_TAPS = 32
+  parameter int CHANNEL_TAPS = 36
 );
 
   localparam int MAX_SAMPLES = 8192;

@@ -2,7 +2,7 @@
 // lane_front_tb.sv : lane front packet bench, checked by run_units.py
 // ---------------------------------------------------------------------------
 module lane_front_tb #(
-  parameter int CHANNEL_TAPS = 32
+  parameter int CHANNEL_TAPS = 36
 );
 
   localparam int MAX_SAMPLES = 65536;

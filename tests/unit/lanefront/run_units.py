@@ -156,7 +156,7 @@ def check_filter(taps, seed):
 
 
 # pass ripple limit (dB) and stop band attenuation floor (dB) by tap count
-FILTER_LIMITS = {8: (2.0, 25.0), 32: (2.0, 30.0), 40: (2.0, 30.0)}
+FILTER_LIMITS = {8: (2.0, 25.0), 32: (2.0, 30.0), 36: (2.0, 30.0), 40: (2.0, 30.0)}
 
 
 # ---------------------------------------------------------------------------
@@ -677,7 +677,7 @@ def check_cases(taps):
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", default="8,32,40")
+    parser.add_argument("--taps", default="8,32,36,40")
     parser.add_argument("--only", default="",
                         choices=["", "cordic", "filter", "front", "radio", "cases", "interference"])
     arguments = parser.parse_args()
