@@ -25,7 +25,7 @@ TARGETS = {
 }
 GROWTH = 1.05                 # tree and repair still to come after placement
 UTILIZATION_SLACK = 0.10      # placed utilization may sit this far under target / growth
-ROUTED_TOLERANCE = 0.03       # routed utilization within this of the target
+ROUTED_TOLERANCE = 0.005      # routed utilization within half a point of the target
 MAX_DIE_MM2 = 7.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02

@@ -35,9 +35,10 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 
-# Clock tree, hold and repair buffers, as measured from placement to the
-# routed database of both levels (2.5 to 4%), with margin
-GROWTH = 1.05
+# Clock tree, hold, repair and antenna cells over the scan netlist's area,
+# as measured on the routed lane of run 13 (5.5%) and top of run 16 (6.2%)
+LANE_GROWTH = 1.055
+TOP_GROWTH = 1.062
 
 # ===========================================================================
 # Plan figures
@@ -128,7 +129,7 @@ def plan_lane(args):
     sizes = read_sizes(lefs)
     counts = count_cells(args.netlist)
     area, scan_area = cell_area(counts, sizes)
-    final_area = scan_area * GROWTH
+    final_area = scan_area * LANE_GROWTH
 
     srams = macros_of(counts, sizes, "RM_IHPSG13_")
     payload = [cell for cell in srams if "_2P_" in cell]
@@ -138,10 +139,13 @@ def plan_lane(args):
     payload_width, payload_height = srams[payload[0]][1]
     history_width, history_height = srams[history[0]][1]
 
-    # Keep-out area that the SRAMs take from the rows. The payload pair and
-    # its channel are one block across the lane.
-    payload_block = 2 * payload_height + PAYLOAD_CHANNEL + MACRO_HALO
-    history_block = (history_width + MACRO_HALO) * (history_height + 2 * MACRO_HALO)
+    # Keep-out area that the SRAMs and their halos take from the rows. The
+    # lower payload SRAM and the history SRAM stand on the core's edge, so
+    # one side of their halo falls outside it. The channel between the
+    # payload SRAMs is free area, since its buffers are placed there.
+    blocked = (payload_width + 2 * MACRO_HALO) * (payload_height + MACRO_HALO) \
+        + (payload_width + 2 * MACRO_HALO) * (payload_height + 2 * MACRO_HALO) \
+        + (history_width + MACRO_HALO) * (history_height + 2 * MACRO_HALO)
 
     # Top strip height for a given die width, at the top's utilization
     top_area = top_cell_area(args)
@@ -149,7 +153,7 @@ def plan_lane(args):
     def lane_height(width):
         core_width = width - 2 * LANE_MARGIN[0]
         free_area = final_area / LANE_UTILIZATION
-        return (free_area + history_block) / core_width + payload_block + 2 * LANE_MARGIN[1]
+        return (free_area + blocked) / core_width + 2 * LANE_MARGIN[1]
 
     def die_ratio(width):
         die_width = LANE_COUNT * width + (LANE_COUNT - 1) * LANE_CHANNEL + 2 * TOP_MARGIN[0]
@@ -168,7 +172,7 @@ def plan_lane(args):
     if args.width:
         width = args.width
     width = snap_up(width, SITE_WIDTH * 5)
-    height = snap_up(lane_height(width), ROW_HEIGHT)
+    height = 2 * LANE_MARGIN[1] + ROW_HEIGHT * round((lane_height(width) - 2 * LANE_MARGIN[1]) / ROW_HEIGHT)
 
     # Where the routing room beside the payload SRAMs makes the lane wider
     # than the outline allows at the lane's utilization, the lane grows
@@ -244,8 +248,8 @@ def top_cell_area(args):
     if args.top_netlist and os.path.exists(args.top_netlist):
         sizes = read_sizes([CELL_LEF])
         _, scan_area = cell_area(count_cells(args.top_netlist), sizes)
-        return scan_area * GROWTH
-    return TOP_CELLS_ESTIMATE * TOP_AREA_PER_CELL * GROWTH
+        return scan_area * TOP_GROWTH
+    return TOP_CELLS_ESTIMATE * TOP_AREA_PER_CELL * TOP_GROWTH
 
 
 # ===========================================================================
@@ -256,24 +260,40 @@ def plan_top(args):
     sizes = read_sizes([CELL_LEF, args.lane_lef])
     counts = count_cells(args.netlist)
     area, scan_area = cell_area(counts, sizes)
-    final_area = scan_area * GROWTH
+    final_area = scan_area * TOP_GROWTH
     if counts.get("bbrx_lane", 0) != LANE_COUNT:
         sys.exit("floorplan.py: the top needs %d bbrx_lane instances, found %d" % (LANE_COUNT, counts.get("bbrx_lane", 0)))
     lane_width, lane_height = sizes["bbrx_lane"]
 
-    # Die from the lane row and the strip above it, at 1.6:1.
-    row_width = LANE_COUNT * lane_width + (LANE_COUNT - 1) * LANE_CHANNEL
-    die_width = snap_up(row_width + 2 * TOP_MARGIN[0], SITE_WIDTH)
-    die_height = snap_up(die_width / ASPECT, ROW_HEIGHT)
-    strip_least = final_area / TOP_UTILIZATION / (die_width - 2 * TOP_MARGIN[0])
-    if die_height < lane_height + LANE_HALO + strip_least + 2 * TOP_MARGIN[1]:
-        die_height = snap_up(lane_height + LANE_HALO + strip_least + 2 * TOP_MARGIN[1], ROW_HEIGHT)
+    # The strip's height comes in whole rows, one row being almost 2% of its
+    # area, so the channels between lanes trim the core's width until the
+    # strip holds the top's cells at its utilization. The die stays within
+    # 1% of 1.6:1 and the channels under the 30 um limit.
+    best = None
+    channel = 10.08
+    while channel <= 29.76:
+        die_width = snap_up(LANE_COUNT * lane_width + (LANE_COUNT - 1) * channel + 2 * TOP_MARGIN[0], SITE_WIDTH)
+        core_width = die_width - 2 * TOP_MARGIN[0]
+        strip_least = final_area / TOP_UTILIZATION / core_width
+        rows = round((lane_height + LANE_HALO + strip_least) / ROW_HEIGHT)
+        strip = rows * ROW_HEIGHT - lane_height - LANE_HALO
+        die_height = rows * ROW_HEIGHT + 2 * TOP_MARGIN[1]
+        error = abs(final_area / (core_width * strip) - TOP_UTILIZATION)
+        aspect = die_width / die_height
+        if abs(aspect / ASPECT - 1) <= 0.01:
+            score = (round(error, 3), abs(channel - LANE_CHANNEL))
+            if best is None or score < best[0]:
+                best = (score, channel, die_width, die_height)
+        channel = round(channel + SITE_WIDTH, 3)
+    if best is None:
+        sys.exit("floorplan.py: no lane channel brings the top within 1%% of %.1f:1" % ASPECT)
+    _, channel, die_width, die_height = best
     core = (TOP_MARGIN[0], TOP_MARGIN[1], die_width - TOP_MARGIN[0], die_height - TOP_MARGIN[1])
     core = tuple(snap(value) for value in core)
 
     lanes = []
     for index in range(LANE_COUNT):
-        x = snap_down(core[0] + index * (lane_width + LANE_CHANNEL), SITE_WIDTH)
+        x = snap_down(core[0] + index * (lane_width + channel), SITE_WIDTH)
         lanes.append({"role": "lane", "master": "bbrx_lane", "index": index, "x": x, "y": core[1],
                       "orientation": "R0", "width": lane_width, "height": lane_height})
 
@@ -317,7 +337,7 @@ def plan_top(args):
         "pins": pins,
         "blockages": blockages,
         "strip": [core[0], strip_bottom, core[2], strip_top],
-        "lane_channel_um": LANE_CHANNEL,
+        "lane_channel_um": channel,
     }
     write_outputs(args.out, figures)
 
