@@ -120,11 +120,22 @@ set generated [lsort -unique $generated]
 foreach name [dict keys $pins_of] {
   set values {}
   set missing 0
+  set by_part [dict create]
   foreach pin [dict get $pins_of $name] {
     if {$name eq "clk_rf" && [lsearch -sorted $generated $pin] >= 0} { continue }
     set value [late_arrival [get_pins $pin]]
     if {$value eq {}} { incr missing; continue }
     lappend values $value
+    set part [lindex [split $pin /] 0]
+    if {![string match u_lane? $part]} { set part top }
+    dict lappend by_part $part $value
+  }
+
+  # Per lane and the top's own registers, for the clock page
+  foreach part [lsort [dict keys $by_part]] {
+    set part_values [dict get $by_part $part]
+    puts $out [format "part\t%s\t%s\tpins\t%d\tmin\t%.3f\tmax\t%.3f" $name $part [llength $part_values] \
+      [tcl::mathfunc::min {*}$part_values] [tcl::mathfunc::max {*}$part_values]]
   }
   if {[llength $values] == 0} {
     puts $out "clock\t$name\tpins\t0\tmissing\t$missing"
