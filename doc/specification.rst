@@ -290,22 +290,29 @@ routing channel that holds the buffer logic, the lower one mirrored. The
 towards the demodulator.
 
 The outline is derived by the floorplan script from the synthesized cell
-area. The lane's cell area after scan insertion, plus 5% for the tree and
-repair, at 62% sets the lane's area, and its width is the payload SRAMs'
-width plus a 10 um halo and 16 um of routing room at each side, because
-every net of the payload channel must pass the SRAMs' sides on Metal2 or
-Metal4. The top's strip is sized at 64% from its own cell area, and the lane
-then grows taller until the die is 1.6:1. The sizes of the signed-off
-layout (lane of run 13, top of run 16) are listed in the following table.
+area. The lane's cell area after scan insertion, plus 5.5% for the tree,
+repair and hold buffers (as measured on the routed lane), at 62% of the free
+area sets the lane's area. The free area is the core less the SRAMs and
+their 10 um halos. The channel between the payload SRAMs counts as free,
+because its buffers are placed there. The lane's width is then chosen so
+that the die comes to 1.6:1. It may not fall below the payload SRAMs' width
+plus a 10 um halo and 16 um of routing room at each side, because every net
+of the payload channel must pass the SRAMs' sides on Metal2 or Metal4. The
+top's strip is sized at 64% from its own cell area plus 6.2% growth. The
+strip's height comes in whole rows, each almost 2% of its area, so the
+channels between lanes are trimmed in steps of one site until the strip's
+area matches, with the die kept within 1% of 1.6:1. The floorplan check
+requires the routed utilization to lie within half a point of each target.
+The sizes of the signed-off layout are listed in the following table.
 
 ======================== ====================== =================================
 Item                     Size                   Note
 ======================== ====================== =================================
-Lane outline             770.4 x 1,735.0 um     1.337 mm2, routed utilization 59.5%
-Top outline              3,181.9 x 1,992.1 um   6.34 mm2, 1.597:1
-Channels between lanes   19.7 to 20.2 um        limit 30 um
+Lane outline             768.0 x 1,723.7 um     1.324 mm2, routed utilization 61.7%
+Top outline              3,159.8 x 1,984.5 um   6.27 mm2, 1.592:1
+Channels between lanes   15.8 um                limit 30 um
 Payload channel          55.8 um                between the payload SRAMs
-Top strip                about 234 um high      routed utilization 64.7%
+Top strip                about 205 um high      routed utilization 64.4%
 ======================== ====================== =================================
 
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
