@@ -262,3 +262,4 @@ scan-top:
 	$(SCAN_SHIFT) --level top
 
 include mk/verify.mk
+include mk/handoff.mk

@@ -1,0 +1,136 @@
+# ---------------------------------------------------------------------------
+# handoff.mk : integration views of lane and top, and their checks
+# ---------------------------------------------------------------------------
+# Included by the Makefile. Every view is made from the files that the
+# sign-off configurations name, so a later build that moves them moves the
+# views with it.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+# ===========================================================================
+# Signed-off files
+# ===========================================================================
+
+handoff_file = $(or $(shell python3 scripts/handoff_files.py signoff/$(1).toml $(2)),$(error signoff/$(1).toml names no $(2)))
+
+HANDOFF_DEF_bbrx_lane := $(call handoff_file,bbrx_lane,files.def)
+HANDOFF_GDS_bbrx_lane := $(call handoff_file,bbrx_lane,files.gds)
+HANDOFF_DEF_bbrx_top  := $(call handoff_file,bbrx_top,files.def)
+HANDOFF_GDS_bbrx_top  := $(call handoff_file,bbrx_top,files.gds)
+HANDOFF_LANE_LEF      := $(call handoff_file,bbrx_top,macro.bbrx_lane.lef)
+
+HANDOFF_LEFS_bbrx_lane = $(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)
+HANDOFF_LEFS_bbrx_top  = $(TECH_LEF) $(CELL_LEF) $(HANDOFF_LANE_LEF)
+
+HANDOFF_LEVELS  := bbrx_lane bbrx_top
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RC      := min nom max
+
+# Extraction corner behind each timing corner
+rc_of_slow := max
+rc_of_typ  := nom
+rc_of_fast := min
+
+RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+L := $(HANDOFF_DIR)/bbrx_lane
+T := $(HANDOFF_DIR)/bbrx_top
+
+HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS), \
+  $(HANDOFF_DIR)/$(level)/$(level).gds \
+  $(HANDOFF_DIR)/$(level)/$(level).lef \
+  $(HANDOFF_DIR)/$(level)/$(level).v \
+  $(foreach rc,$(HANDOFF_RC),$(HANDOFF_DIR)/$(level)/$(level)_$(rc).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib)) \
+  $(T)/bbrx_top.func.sdc $(T)/bbrx_top.shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) > $(HANDOFF_DIR)/MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# ===========================================================================
+# GDS
+# ===========================================================================
+# The file that sign-off read, copied whole. At the top it already holds
+# the lanes, their SRAMs and every standard cell.
+
+$(L)/bbrx_lane.gds: $(HANDOFF_GDS_bbrx_lane)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(T)/bbrx_top.gds: $(HANDOFF_GDS_bbrx_top)
+	mkdir -p $(@D)
+	cp $< $@
+
+# ===========================================================================
+# LEF abstract and netlists
+# ===========================================================================
+
+layout_env = HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(HANDOFF_DEF_$(1)) HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_OUT=$(HANDOFF_DIR)/$(1)
+
+$(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.v:
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call pnr_script,scripts/handoff_layout.tcl,$(HANDOFF_WORK)/$(notdir $*).views.log,$(call layout_env,$(notdir $*)) HANDOFF_STEP=views)
+
+$(L)/bbrx_lane.lef $(L)/bbrx_lane.v: $(HANDOFF_DEF_bbrx_lane) scripts/handoff_layout.tcl
+$(T)/bbrx_top.lef $(T)/bbrx_top.v:   $(HANDOFF_DEF_bbrx_top) $(HANDOFF_LANE_LEF) scripts/handoff_layout.tcl
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+# One session for each rules file of the kit (min, nom, max).
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_DEF_$(1)) $(if $(filter bbrx_top,$(1)),$(HANDOFF_LANE_LEF)) scripts/handoff_layout.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	$$(call pnr_script,scripts/handoff_layout.tcl,$(HANDOFF_WORK)/$(1).spef_$(2).log,$$(call layout_env,$(1)) \
+	  HANDOFF_STEP=spef HANDOFF_RC_RULES=$(RC_RULES_DIR)/ihp-sg13g2.$(2).magic.rules HANDOFF_SPEF=$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach rc,$(HANDOFF_RC),$(eval $(call handoff_spef_rule,$(level),$(rc)))))
+
+# ===========================================================================
+# Timing models
+# ===========================================================================
+# One session for each corner, with that corner's libraries and the
+# parasitics of its extraction corner. The top is read flat, each lane from
+# the lane's own hand-off netlist and parasitics.
+
+timing_env = HANDOFF_LEVEL=$(1) HANDOFF_LINK=$(1) HANDOFF_CORNER=$(2) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+
+# Netlists and parasitics of one level at one corner, the top with its lanes
+flat_env_bbrx_lane = HANDOFF_NETLISTS="$(L)/bbrx_lane.v" HANDOFF_SPEFS="- $(L)/bbrx_lane_$(rc_of_$(1)).spef"
+flat_env_bbrx_top  = HANDOFF_NETLISTS="$(L)/bbrx_lane.v $(T)/bbrx_top.v" \
+  HANDOFF_SPEFS="- $(T)/bbrx_top_$(rc_of_$(1)).spef $(foreach lane,0 1 2 3,u_lane$(lane) $(L)/bbrx_lane_$(rc_of_$(1)).spef)"
+flat_inputs_bbrx_lane = $(L)/bbrx_lane.v $(L)/bbrx_lane_$(rc_of_$(1)).spef
+flat_inputs_bbrx_top  = $(T)/bbrx_top.v $(T)/bbrx_top_$(rc_of_$(1)).spef $(call flat_inputs_bbrx_lane,$(1))
+TIMING_SCRIPTS = scripts/handoff_timing.tcl scripts/handoff_sdc_copy.tcl
+
+define handoff_liberty_rule
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call flat_inputs_$(1),$(2)) constraints/$(1).func.sdc $(TIMING_SCRIPTS)
+	$$(call pnr_script,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/$(1).liberty_$(2).log,$$(call timing_env,$(1),$(2)) \
+	  $$(call flat_env_$(1),$(2)) HANDOFF_STEP=model HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_REPORT=$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(level),$(corner)))))
+
+# ===========================================================================
+# Boundary SDC of the top
+# ===========================================================================
+# The top's own SDC of each mode, read flat, gives the mean clock arrival at
+# the port registers at the slow and the fast corner, and the boundary SDC
+# counts each budget from the clock at the block's pin.
+
+HANDOFF_MODES := func shift
+
+define handoff_arrival_rule
+$(HANDOFF_WORK)/bbrx_top.arrival_$(1)_$(2).tsv: $(call flat_inputs_bbrx_top,$(2)) constraints/bbrx_top.$(1).sdc $(TIMING_SCRIPTS)
+	mkdir -p $$(@D)
+	$$(call pnr_script,scripts/handoff_timing.tcl,$$(@:.tsv=.log),$$(call timing_env,bbrx_top,$(2)) \
+	  $$(call flat_env_bbrx_top,$(2)) HANDOFF_STEP=arrival HANDOFF_SDC=constraints/bbrx_top.$(1).sdc HANDOFF_REPORT=$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_arrival_rule,$(mode),$(corner)))))
+
+$(T)/bbrx_top.%.sdc: constraints/bbrx_top.%.sdc $(HANDOFF_WORK)/bbrx_top.arrival_%_slow.tsv $(HANDOFF_WORK)/bbrx_top.arrival_%_fast.tsv scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $(wordlist 1,3,$^) $@
