@@ -42,8 +42,8 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS), \
   $(HANDOFF_DIR)/$(level)/$(level).lef \
   $(HANDOFF_DIR)/$(level)/$(level).v \
   $(foreach rc,$(HANDOFF_RC),$(HANDOFF_DIR)/$(level)/$(level)_$(rc).spef) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib)) \
-  $(T)/bbrx_top.func.sdc $(T)/bbrx_top.shift.sdc
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib) \
+  $(foreach mode,func shift,$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc))
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -70,12 +70,15 @@ $(T)/bbrx_top.gds: $(HANDOFF_GDS_bbrx_top)
 
 layout_env = HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(HANDOFF_DEF_$(1)) HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_OUT=$(HANDOFF_DIR)/$(1)
 
-$(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.v:
-	mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call pnr_script,scripts/handoff_layout.tcl,$(HANDOFF_WORK)/$(notdir $*).views.log,$(call layout_env,$(notdir $*)) HANDOFF_STEP=views)
+define handoff_views_rule
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v &: $(HANDOFF_DEF_$(1)) $(if $(filter bbrx_top,$(1)),$(HANDOFF_LANE_LEF)) scripts/handoff_layout.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)
+	$$(call pnr_script,scripts/handoff_layout.tcl,$(HANDOFF_WORK)/$(1).views.log,$$(call layout_env,$(1)) HANDOFF_STEP=views)
 
-$(L)/bbrx_lane.lef $(L)/bbrx_lane.v: $(HANDOFF_DEF_bbrx_lane) scripts/handoff_layout.tcl
-$(T)/bbrx_top.lef $(T)/bbrx_top.v:   $(HANDOFF_DEF_bbrx_top) $(HANDOFF_LANE_LEF) scripts/handoff_layout.tcl
+$(HANDOFF_WORK)/$(1)_model.v: $(HANDOFF_DIR)/$(1)/$(1).v scripts/handoff_wrapper.py
+	python3 scripts/handoff_wrapper.py $$< $(1) $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views_rule,$(level))))
 
 # ===========================================================================
 # Parasitics
@@ -116,21 +119,121 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(level),$(corner)))))
 
 # ===========================================================================
-# Boundary SDC of the top
+# Boundary SDC
 # ===========================================================================
-# The top's own SDC of each mode, read flat, gives the mean clock arrival at
-# the port registers at the slow and the fast corner, and the boundary SDC
-# counts each budget from the clock at the block's pin.
+# The level's own SDC of each mode, read flat, gives the mean clock arrival
+# at the port registers at the slow and the fast corner, and the boundary
+# SDC counts each budget from the clock at the block's pin.
 
 HANDOFF_MODES := func shift
 
 define handoff_arrival_rule
-$(HANDOFF_WORK)/bbrx_top.arrival_$(1)_$(2).tsv: $(call flat_inputs_bbrx_top,$(2)) constraints/bbrx_top.$(1).sdc $(TIMING_SCRIPTS)
+$(HANDOFF_WORK)/$(1).arrival_$(2)_$(3).tsv: $(call flat_inputs_$(1),$(3)) constraints/$(1).$(2).sdc $(TIMING_SCRIPTS)
 	mkdir -p $$(@D)
-	$$(call pnr_script,scripts/handoff_timing.tcl,$$(@:.tsv=.log),$$(call timing_env,bbrx_top,$(2)) \
-	  $$(call flat_env_bbrx_top,$(2)) HANDOFF_STEP=arrival HANDOFF_SDC=constraints/bbrx_top.$(1).sdc HANDOFF_REPORT=$$@)
+	$$(call pnr_script,scripts/handoff_timing.tcl,$$(@:.tsv=.log),$$(call timing_env,$(1),$(3)) \
+	  $$(call flat_env_$(1),$(3)) HANDOFF_STEP=arrival HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_REPORT=$$@)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_arrival_rule,$(mode),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,slow fast,$(eval $(call handoff_arrival_rule,$(level),$(mode),$(corner))))))
 
-$(T)/bbrx_top.%.sdc: constraints/bbrx_top.%.sdc $(HANDOFF_WORK)/bbrx_top.arrival_%_slow.tsv $(HANDOFF_WORK)/bbrx_top.arrival_%_fast.tsv scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py $(wordlist 1,3,$^) $@
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(HANDOFF_WORK)/$(1).arrival_$(2)_slow.tsv \
+                                   $(HANDOFF_WORK)/$(1).arrival_$(2)_fast.tsv scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $$(wordlist 1,3,$$^) $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+.PHONY: handoff-check handoff-check-lef handoff-check-liberty handoff-check-netlist handoff-check-gds
+handoff-check: handoff-check-gds handoff-check-lef handoff-check-liberty handoff-check-netlist
+
+# ---------------------------------------------------------------------------
+# Liberty against flat timing
+# ---------------------------------------------------------------------------
+# Every port's worst setup and hold slack under the boundary SDC, timed once
+# on the routed netlists with their parasitics and once through the model
+# alone, at each corner.
+
+LIBERTY_TOLERANCE ?= 0.05
+
+# The models time the reset ports as checks against the clock, while the
+# SDC bounds them with the clock latency left out, so the two differ by the
+# latency. Their figures are still printed.
+LIBERTY_WAIVED = rst_rf_n,rst_lc_n
+
+define handoff_ports_rule
+$(HANDOFF_WORK)/$(1).ports_flat_$(2).tsv: $(call flat_inputs_$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(TIMING_SCRIPTS)
+	$$(call pnr_script,scripts/handoff_timing.tcl,$$(@:.tsv=.log),$$(call timing_env,$(1),$(2)) \
+	  $$(call flat_env_$(1),$(2)) HANDOFF_STEP=ports HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc HANDOFF_REPORT=$$@)
+
+$(HANDOFF_WORK)/$(1).ports_model_$(2).tsv: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_model.v \
+                                         $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(TIMING_SCRIPTS)
+	$$(call pnr_script,scripts/handoff_timing.tcl,$$(@:.tsv=.log),$$(call timing_env,$(1),$(2)) HANDOFF_LINK=$(1)_model \
+	  HANDOFF_MODELS=$$< HANDOFF_NETLISTS=$(HANDOFF_WORK)/$(1)_model.v HANDOFF_STEP=ports \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc HANDOFF_REPORT=$$@)
+
+handoff-check-liberty: $(HANDOFF_WORK)/$(1).ports_flat_$(2).tsv $(HANDOFF_WORK)/$(1).ports_model_$(2).tsv
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_ports_rule,$(level),$(corner)))))
+
+handoff-check-liberty:
+	status=0; for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/handoff_compare.py --tolerance $(LIBERTY_TOLERANCE) --waive $(LIBERTY_WAIVED) \
+	    $(HANDOFF_WORK)/$$level.ports_flat_$$corner.tsv $(HANDOFF_WORK)/$$level.ports_model_$$corner.tsv || status=1; \
+	done; done; exit $$status
+
+# ---------------------------------------------------------------------------
+# LEF pins against the routed DEF
+# ---------------------------------------------------------------------------
+
+supply_layer = $(call handoff_file,$(1).limits,routing.top_supply_layer)
+
+handoff-check-lef: $(L)/bbrx_lane.lef $(T)/bbrx_top.lef
+	status=0; for level in $(HANDOFF_LEVELS); do \
+	  case $$level in bbrx_lane) def=$(HANDOFF_DEF_bbrx_lane); layer=$(call supply_layer,bbrx_lane);; \
+	                  bbrx_top)  def=$(HANDOFF_DEF_bbrx_top);  layer=$(call supply_layer,bbrx_top);; esac; \
+	  python3 scripts/handoff_check_lef.py $(HANDOFF_DIR)/$$level/$$level.lef $$def --supply-layer $$layer --sides || status=1; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# GDS against the signed-off file
+# ---------------------------------------------------------------------------
+
+handoff-check-gds: $(L)/bbrx_lane.gds $(T)/bbrx_top.gds
+	python3 scripts/handoff_check_gds.py $(L)/bbrx_lane.gds $(HANDOFF_GDS_bbrx_lane)
+	python3 scripts/handoff_check_gds.py $(T)/bbrx_top.gds $(HANDOFF_GDS_bbrx_top)
+
+# ---------------------------------------------------------------------------
+# Netlists against the RTL
+# ---------------------------------------------------------------------------
+
+handoff-check-netlist: EQUIV_THREADS = $(FLOW_THREADS)
+handoff-check-netlist: $(L)/bbrx_lane.v $(T)/bbrx_top.v
+	$(call equivalence,bbrx_lane,$(L)/bbrx_lane.v,$(EQUIV_BUILD)/handoff_bbrx_lane)
+	$(call equivalence_passed,$(EQUIV_BUILD)/handoff_bbrx_lane)
+	$(call equivalence,bbrx_top,$(T)/bbrx_top.v,$(EQUIV_BUILD)/handoff_bbrx_top)
+	$(call equivalence_passed,$(EQUIV_BUILD)/handoff_bbrx_top)
+
+# ===========================================================================
+# Checks of the checks
+# ===========================================================================
+# Each check must fail on a bad input: a lane pin moved by 0.1 um in a copy
+# of the abstract, the slow model compared with fast flat timing (what a
+# session with several corners loaded gives), a GDS with one byte added,
+# and a netlist with one gate changed.
+
+.PHONY: handoff-check-broken
+handoff-check-broken: $(L)/bbrx_lane.lef $(L)/bbrx_lane.gds handoff-check-liberty
+	sed '0,/^        RECT  \([0-9.]*\) /s//        RECT  \1.1 /' $(L)/bbrx_lane.lef > $(HANDOFF_WORK)/broken.lef
+	! cmp -s $(L)/bbrx_lane.lef $(HANDOFF_WORK)/broken.lef
+	! python3 scripts/handoff_check_lef.py $(HANDOFF_WORK)/broken.lef $(HANDOFF_DEF_bbrx_lane) \
+	  --supply-layer $(call supply_layer,bbrx_lane)
+	! python3 scripts/handoff_compare.py --tolerance $(LIBERTY_TOLERANCE) \
+	  $(HANDOFF_WORK)/bbrx_top.ports_flat_fast.tsv $(HANDOFF_WORK)/bbrx_top.ports_model_slow.tsv
+	{ cat $(L)/bbrx_lane.gds; printf x; } > $(HANDOFF_WORK)/broken.gds
+	! python3 scripts/handoff_check_gds.py $(HANDOFF_WORK)/broken.gds $(HANDOFF_GDS_bbrx_lane)
+	$(MAKE) --no-print-directory equiv-lane-mutated NETLIST=$(L)/bbrx_lane.v EQUIV_THREADS=$(FLOW_THREADS)
+	echo "handoff checks: every bad input fails, as it must"

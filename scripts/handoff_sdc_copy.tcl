@@ -4,13 +4,15 @@
 
 # Returns the path of a copy of SDC that can be read with the hierarchy
 # flat. The copy leaves out set_driving_cell, whose library cell is that of
-# the slow corner. At the top, the search for the dividers leaves out the
-# lanes' own clock gates, as in the project's flat timing.
-proc handoff_sdc_copy {sdc level copy} {
+# the slow corner, and the commands named in leave_out. At the top, the
+# search for the dividers leaves out the lanes' own clock gates, as in the
+# project's flat timing.
+proc handoff_sdc_copy {sdc level copy {leave_out {}}} {
   set file_in [open $sdc]
   set lines {}
   foreach line [split [read $file_in] "\n"] {
-    if {![string match "set_driving_cell *" $line]} { lappend lines $line }
+    set command [lindex [split [string trim $line]] 0]
+    if {$command ni [list set_driving_cell {*}$leave_out]} { lappend lines $line }
   }
   close $file_in
   set text [join $lines "\n"]

@@ -60,7 +60,9 @@ source [file dirname [info script]]/handoff_sdc_copy.tcl
 set ::clock_tree_built 1
 set work $::env(HANDOFF_WORK)
 file mkdir $work
-read_sdc [handoff_sdc_copy $::env(HANDOFF_SDC) $level $work/[file tail [file rootname $report]].sdc]
+# A model carries no derates, since the chip applies its own to the model.
+set leave_out [expr {$step eq "model" ? "set_timing_derate" : ""}]
+read_sdc [handoff_sdc_copy $::env(HANDOFF_SDC) $level $work/[file tail [file rootname $report]].sdc $leave_out]
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -79,7 +81,9 @@ if {$step eq "model"} {
 # Mean clock arrival at the port registers
 # ===========================================================================
 
+# Source latency is left out, so that an SDC that sets one counts it once.
 if {$step eq "arrival"} {
+  set_clock_latency -source 0 [all_clocks]
   set out [open $report w]
   foreach clock [all_clocks] {
     if {[$clock is_virtual]} { continue }
