@@ -81,9 +81,13 @@ if {$step eq "model"} {
 # Mean clock arrival at the port registers
 # ===========================================================================
 
-# Source latency is left out, so that an SDC that sets one counts it once.
+# Source latency of a port clock is left out, so that an SDC that sets one
+# counts it once. A generated clock keeps its own, which is the path from
+# its master's pin through the divider.
 if {$step eq "arrival"} {
-  set_clock_latency -source 0 [all_clocks]
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} { set_clock_latency -source 0 $clock }
+  }
   set out [open $report w]
   foreach clock [all_clocks] {
     if {[$clock is_virtual]} { continue }
