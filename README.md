@@ -73,8 +73,11 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make flat-timing` | flat timing and clock figures across both levels, both corners and modes |
 | `make ci` | the test command: unit tests, reset domain check, bench, coverage and mutants, layout to GDS with its checks, early sign-off, equivalence, flat timing, scan shift, four-state reset check |
 | `make images` | placement pictures |
+| `make handoff` | integration views of both levels from the signed-off files: GDS, LEF, Liberty at three corners, netlists, SPEF, boundary SDC |
+| `make handoff-check` | each view held to its source; `make handoff-check-broken` shows every check failing on a bad input |
 
-`build/` holds every output and is never committed.
+`build/` holds every output and is never committed. The views and their
+use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
