@@ -108,19 +108,23 @@ coupled-capacitance (signal integrity) view is written.
 ``make handoff-check`` holds each view to its source. The checks and their
 provisional results are listed in the following table.
 
-=========== ==================================================================== ========================================
-View        Check                                                                Provisional result
-=========== ==================================================================== ========================================
-GDS         SHA-256 against the file that the sign-off configuration names       equal at both levels
-LEF         every pin's name, direction, use, layers and boxes (1 nm) against    114 lane and 122 top signal pins equal,
-            the routed DEF, the outline, supply pins on the supply layer alone,  supply pins on TopMetal1 (lane) and
-            obstructions on every layer up to it (``handoff_check_lef.py``)      TopMetal2 (top), every layer obstructed
-Liberty     worst setup and hold slack of every port through the model against  218 (lane) and 232 (top) slacks per
-            the same figures on the routed netlists with SPEF, read flat, under  corner within 8 ps at every corner,
-            the boundary SDC, at each corner (``handoff_compare.py``), 50 ps     the reset ports waived (section 3.1)
-Netlist     equivalence against the RTL with the project's settings              equivalent at both levels, lane in
-            (``tools/equivalence.mk``), without supply pins                      113 s, top in 25 s
-=========== ==================================================================== ========================================
+=========== ============================================================ ==========================================
+View        Check                                                        Provisional result
+=========== ============================================================ ==========================================
+GDS         SHA-256 against the file that the configuration names        equal at both levels
+LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lane and 122 top signal pins equal,
+            against the routed DEF, the outline, supply pins on the      supply pins on TopMetal1 (lane) and
+            supply layer alone, every layer up to it obstructed          TopMetal2 (top), every layer obstructed
+Liberty     worst setup and hold slack of every port through the model,  218 (lane) and 232 (top) slacks at each
+            against the routed netlists with SPEF read flat, under the   corner, all within 8 ps but the reset
+            boundary SDC, at each corner, with a tolerance of 50 ps      ports (section 3.1)
+Netlist     equivalence against the RTL with the project's settings      equivalent at both levels, the lane in
+            (``tools/equivalence.mk``), the netlist without supplies     113 s and the top in 25 s
+=========== ============================================================ ==========================================
+
+The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
+``handoff_compare.py`` with ``handoff_timing.tcl``, and the project's
+equivalence rule.
 
 ``make handoff-check-broken`` feeds each check a bad input, which it must
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
@@ -364,8 +368,8 @@ the block's own SDC as follows:
   arrival at the port registers. Each budget is moved by that arrival,
   measured flat on the routed netlists (slow corner for ``-max``, fast
   corner for ``-min``), so ``adc_i`` reads 13.954 / 2.268 ns against 11.0
-  / 1.0 (provisional). The helper that the sign-off SDC sources is not
-  needed.
+  / 1.0 (provisional). The arrival procedures that the block's SDC sources
+  are not needed.
 * clk_lane and clk_adc are made inside the block, so they are virtual
   clocks in phase with clk_rf, with a multicycle path of two and four
   clk_rf periods between each and clk_rf. The block's own generated clocks

@@ -227,7 +227,8 @@ handoff-check-netlist: $(L)/bbrx_lane.v $(T)/bbrx_top.v
 
 .PHONY: handoff-check-broken
 handoff-check-broken: $(L)/bbrx_lane.lef $(L)/bbrx_lane.gds handoff-check-liberty
-	sed '0,/^        RECT  \([0-9.]*\) /s//        RECT  \1.1 /' $(L)/bbrx_lane.lef > $(HANDOFF_WORK)/broken.lef
+	awk '!moved && /^  PIN / && !/VDD|VSS/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1; pin = 0; moved = 1 } { print }' \
+	  $(L)/bbrx_lane.lef > $(HANDOFF_WORK)/broken.lef
 	! cmp -s $(L)/bbrx_lane.lef $(HANDOFF_WORK)/broken.lef
 	! python3 scripts/handoff_check_lef.py $(HANDOFF_WORK)/broken.lef $(HANDOFF_DEF_bbrx_lane) \
 	  --supply-layer $(call supply_layer,bbrx_lane)
