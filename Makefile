@@ -28,6 +28,7 @@ CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LANE_MACROS   := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_SRAM_LEF := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 LANE_SRAM_LIB := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+LANE_SRAM_FAST_LIB := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 FILE_LIST_bbrx_lane ?= rtl/bbrx_lane.f
 FILE_LIST_bbrx_top  ?= rtl/bbrx_top.f
@@ -41,12 +42,13 @@ TOP_RESULTS  := $(TOP)/orfs/results/ihp-sg13g2/bbrx_top/base
 .PHONY: all synth place views timing check images early layout
 all: place
 
-# Lane to GDS, its views from the routed lane, then the top to GDS. Each
-# step is its own make call, so that the views see the routed lane.
+# Lane to GDS and its ECO, its views from the ECO's result, then the top to
+# GDS and its ECO. Each step is its own make call, so that the views see the
+# lane as the ECO left it.
 layout:
-	$(MAKE) place-lane final-lane
+	$(MAKE) place-lane final-lane eco-lane
 	$(MAKE) views
-	$(MAKE) place-top final-top
+	$(MAKE) place-top final-top eco-top
 
 # ===========================================================================
 # Synthesis
@@ -121,14 +123,82 @@ final-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call layout,bbrx_top,finish)
 
 # ===========================================================================
+# ECO on the routed database
+# ===========================================================================
+# The ECO repairs slack and design rules on each level's routed database and
+# writes its result as the flow variant "eco". Everything after it (the lane's
+# views, the top, the checks and sign-off) reads that result.
+
+LANE_ECO := $(LANE)/orfs/results/ihp-sg13g2/bbrx_lane/eco
+TOP_ECO  := $(TOP)/orfs/results/ihp-sg13g2/bbrx_top/eco
+
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py
+
+LANE_SLOW_LIBS := $(LANE_SRAM_LIB)
+LANE_FAST_LIBS := $(LANE_SRAM_FAST_LIB)
+TOP_SLOW_LIBS  := $(LANE)/views/bbrx_lane_slow.lib
+TOP_FAST_LIBS  := $(LANE)/views/bbrx_lane_fast.lib
+
+# $(call eco_timing,LEVEL,DB_DIR,MODE,CORNER,LIBS,OUT) measures one corner and
+# mode of a routed database in a session of its own.
+eco_timing = $(call pnr_script,flow/eco_timing.tcl,$(basename $(6)).log,\
+  PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNER=$(4) ECO_LIBS="$(5)" ECO_DB=$(2)/6_final.odb \
+  ECO_SPEF=$(2)/6_final.spef ECO_SDC=constraints/$(1).$(3).sdc ECO_TIMING_OUT=$(6))
+
+# $(call eco_timings,LEVEL,DB_DIR,SLOW_LIBS,FAST_LIBS,PREFIX) for both modes
+# at both corners
+define eco_timings
+	$(call eco_timing,$(1),$(2),func,slow,$(3),$(5).func.slow.txt)
+	$(call eco_timing,$(1),$(2),func,fast,$(4),$(5).func.fast.txt)
+	$(call eco_timing,$(1),$(2),shift,slow,$(3),$(5).shift.slow.txt)
+	$(call eco_timing,$(1),$(2),shift,fast,$(4),$(5).shift.fast.txt)
+endef
+
+# $(call eco,LEVEL,FROM_DIR,VARIANT,SLOW_LIBS,FAST_LIBS) runs the ECO on
+# FROM_DIR/6_final.odb into the flow variant VARIANT, and writes its record
+# to $(FLOW_BUILD)/LEVEL/VARIANT/eco.rpt.
+define eco
+	rm -rf $(FLOW_BUILD)/$(1)/$(3) $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)
+	mkdir -p $(FLOW_BUILD)/$(1)/$(3) $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) \
+	  $(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/$(3)
+	$(call eco_timings,$(1),$(2),$(4),$(5),$(FLOW_BUILD)/$(1)/$(3)/before)
+	$(call pnr_script,flow/eco.tcl,$(FLOW_BUILD)/$(1)/$(3)/eco.log,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
+	  ECO_SDC=constraints/$(1).func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3))
+	$(call layout,$(1),FLOW_VARIANT=$(3) do-gds) > $(FLOW_BUILD)/$(1)/$(3)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/$(3)/gds.log; exit 1; }
+	$(call eco_timings,$(1),$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3),$(4),$(5),$(FLOW_BUILD)/$(1)/$(3)/after)
+	python3 scripts/eco_record.py $(1) $(FLOW_BUILD)/$(1)/$(3) --database $(2)/6_final.odb \
+	  --result $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)/6_final.odb \
+	  --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
+endef
+
+.PHONY: eco-lane eco-top
+eco-lane: $(LANE)/eco/eco.rpt
+eco-top: $(TOP)/eco/eco.rpt
+
+$(LANE)/eco/eco.rpt: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPTS) constraints/bbrx_lane.func.sdc constraints/bbrx_lane.shift.sdc
+	$(call eco,bbrx_lane,$(LANE_RESULTS),eco,$(LANE_SLOW_LIBS),$(LANE_FAST_LIBS))
+
+$(TOP)/eco/eco.rpt: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) constraints/bbrx_top.func.sdc constraints/bbrx_top.shift.sdc
+	$(call eco,bbrx_top,$(TOP_RESULTS),eco,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+# ===========================================================================
 # Lane views for the top
 # ===========================================================================
 # One session per corner, since a view written with several corners loaded
 # takes the slow corner's clock-to-output at the fast corner too.
 
-# The views come from the routed lane once it exists, else from its placement.
-LANE_VIEW_DB   ?= $(firstword $(wildcard $(LANE_RESULTS)/6_final.odb) $(LANE_RESULTS)/3_place.odb)
-LANE_VIEW_SPEF ?= $(if $(findstring 6_final,$(LANE_VIEW_DB)),$(LANE_RESULTS)/6_final.spef)
+# The views come from the lane's ECO result once it exists, else from its
+# placement.
+LANE_VIEW_DB   ?= $(firstword $(wildcard $(LANE_ECO)/6_final.odb) $(LANE_RESULTS)/3_place.odb)
+LANE_VIEW_SPEF ?= $(if $(findstring 6_final,$(LANE_VIEW_DB)),$(LANE_ECO)/6_final.spef)
 
 views: $(LANE)/views/bbrx_lane.lef
 $(LANE)/views/bbrx_lane.lef: $(LANE_VIEW_DB) scripts/lane_views.tcl
@@ -143,8 +213,6 @@ view_env = VIEW_CORNER=$(1) VIEW_DB=$(2) VIEW_SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(
 # ===========================================================================
 # Timing of the placed levels
 # ===========================================================================
-
-LANE_SRAM_FAST_LIB := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 .PHONY: timing-lane timing-top
 timing: timing-lane timing-top
@@ -164,8 +232,8 @@ timing_env = TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_REPORT=$(3) TIMING_SLOW_LIBS=
 # with its four lanes, one run per corner and mode on one thread each. Every
 # run is made (make -k), and the target fails if any of them reports a miss.
 
-FLAT_TOP_DIR  ?= $(TOP_RESULTS)
-FLAT_LANE_DIR ?= $(LANE_RESULTS)
+FLAT_TOP_DIR  ?= $(TOP_ECO)
+FLAT_LANE_DIR ?= $(LANE_ECO)
 FLAT_DIR      ?= build/clocks
 FLAT_RUNS     := slow.func fast.func slow.shift fast.shift
 
@@ -192,14 +260,14 @@ check-lane:
 check-top:
 	python3 scripts/check_floorplan.py top $(TOP)/bbrx_top.placed.def --lef $(TECH_LEF) $(LANE)/views/bbrx_lane.lef
 
-# The same checks on the routed databases, with utilization against its
-# routed target.
+# The same checks on the ECO's results, with utilization against its routed
+# target.
 .PHONY: check-routed check-routed-lane check-routed-top
 check-routed: check-routed-lane check-routed-top
 check-routed-lane:
-	python3 scripts/check_floorplan.py lane $(LANE_RESULTS)/6_final.def --routed --lef $(TECH_LEF) $(LANE_SRAM_LEF)
+	python3 scripts/check_floorplan.py lane $(LANE_ECO)/6_final.def --routed --lef $(TECH_LEF) $(LANE_SRAM_LEF)
 check-routed-top:
-	python3 scripts/check_floorplan.py top $(TOP_RESULTS)/6_final.def --routed --lef $(TECH_LEF) $(LANE)/views/bbrx_lane.lef
+	python3 scripts/check_floorplan.py top $(TOP_ECO)/6_final.def --routed --lef $(TECH_LEF) $(LANE)/views/bbrx_lane.lef
 
 # The check must fail on a lane whose lower payload SRAM is turned by 90
 # degrees, which would put its Metal4 supply pins across the Metal5 straps.
@@ -230,34 +298,36 @@ early-top:
 # unconnected supply pins, unrouted nets, router violations and negative
 # slack, judged against the project's pending list.
 
+# At the route stage the checks read the ECO's result and its final
+# design-rule check.
 CHECK_STAGE ?= place
-check_db     = $(if $(filter route,$(CHECK_STAGE)),$(1)/6_final.odb,$(1)/3_place.odb)
+check_db     = $(if $(filter route,$(CHECK_STAGE)),$(2)/6_final.odb,$(1)/3_place.odb)
 
 .PHONY: flow-check-lane flow-check-top
 flow-check-lane:
 	$(call pnr_script,scripts/flow_check.tcl,$(LANE)/flow_check.log,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(call check_db,$(LANE_RESULTS)) CHECK_SDC=$(LANE_RESULTS)/1_2_yosys.sdc \
-	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(LANE_RESULTS)/6_final.spef CHECK_REPORT=$(LANE)/flow_check.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(call check_db,$(LANE_RESULTS),$(LANE_ECO)) CHECK_SDC=$(LANE_RESULTS)/1_2_yosys.sdc \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(LANE_ECO)/6_final.spef CHECK_REPORT=$(LANE)/flow_check.txt \
 	  CHECK_SLOW_LIBS="$(LANE_SRAM_LIB)" CHECK_FAST_LIBS="$(subst slow_1p08V_125C,fast_1p32V_m55C,$(LANE_SRAM_LIB))")
 	python3 scripts/flow_check.py bbrx_lane $(LANE)/flow_check.txt $(LANE)/flow_check.log --stage $(CHECK_STAGE) \
-	  --drc-report $(LANE)/orfs/reports/ihp-sg13g2/bbrx_lane/base/5_route_drc.rpt
+	  --drc-report $(LANE)/eco/eco_drc.rpt
 flow-check-top:
 	$(call pnr_script,scripts/flow_check.tcl,$(TOP)/flow_check.log,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(call check_db,$(TOP_RESULTS)) CHECK_SDC=$(TOP_RESULTS)/1_2_yosys.sdc \
-	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(TOP_RESULTS)/6_final.spef CHECK_REPORT=$(TOP)/flow_check.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(call check_db,$(TOP_RESULTS),$(TOP_ECO)) CHECK_SDC=$(TOP_RESULTS)/1_2_yosys.sdc \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(TOP_ECO)/6_final.spef CHECK_REPORT=$(TOP)/flow_check.txt \
 	  CHECK_SLOW_LIBS="$(LANE)/views/bbrx_lane_slow.lib" CHECK_FAST_LIBS="$(LANE)/views/bbrx_lane_fast.lib")
 	python3 scripts/flow_check.py bbrx_top $(TOP)/flow_check.txt $(TOP)/flow_check.log --stage $(CHECK_STAGE) \
-	  --drc-report $(TOP)/orfs/reports/ihp-sg13g2/bbrx_top/base/5_route_drc.rpt
+	  --drc-report $(TOP)/eco/eco_drc.rpt
 
 # ===========================================================================
 # Scan shift through every chain
 # ===========================================================================
 
 .PHONY: scan-lane scan-top
-scan-lane: SCAN_STAGE = 6_final
+scan-lane: SCAN_STAGE = eco/6_final
 scan-lane:
 	$(SCAN_SHIFT) --level lane
-scan-top: SCAN_STAGE = 6_final
+scan-top: SCAN_STAGE = eco/6_final
 scan-top:
 	$(SCAN_SHIFT) --level top
 
