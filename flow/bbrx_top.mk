@@ -18,7 +18,7 @@ export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/bbrx_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/bbrx_lane_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(LANE_VIEWS)/bbrx_lane_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
-export ADDITIONAL_GDS       = $(FLOW_BUILD)/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base/6_final.gds
+export ADDITIONAL_GDS       = $(FLOW_BUILD)/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.gds
 
 # ===========================================================================
 # Power grid and placement

@@ -47,8 +47,10 @@ def run(command, log, cwd=None, env=None):
 # ===========================================================================
 
 def database(design, stage):
+    # A stage may name its flow variant, as in eco/6_final.
+    variant, _, stage = stage.rpartition("/")
     path = (ROOT / "build" / "flow" / design / "orfs" / "results" / "ihp-sg13g2"
-            / design / "base" / f"{stage}.odb")
+            / design / (variant or "base") / f"{stage}.odb")
     if not path.is_file():
         raise ScanError(f"no database {path}")
     return path
@@ -239,7 +241,7 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a placed level.")
     parser.add_argument("--level", choices=sorted(DESIGNS), required=True)
     parser.add_argument("--stage", default="3_place",
-                        help="database stage: 3_place, 4_cts, 5_route or 6_final")
+                        help="database stage: 3_place, 4_cts, 5_route, 6_final or eco/6_final")
     parser.add_argument("--router", default="openroad",
                         help="program that reads the databases and runs OpenROAD Tcl")
     parser.add_argument("--threads", type=int, default=2)

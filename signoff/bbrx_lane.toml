@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/flow/bbrx_lane/synth/bbrx_lane.v"
-def   = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base/6_final.def"
-gds   = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base/6_final.gds"
+def   = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.def"
+gds   = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

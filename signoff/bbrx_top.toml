@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/bbrx_top/synth/bbrx_top.v"
-def   = "build/flow/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/base/6_final.def"
-gds   = "build/flow/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/base/6_final.gds"
+def   = "build/flow/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/eco/6_final.def"
+gds   = "build/flow/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -19,7 +19,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "bbrx_lane"
 lef  = "build/flow/bbrx_lane/views/bbrx_lane.lef"
-gds  = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base/6_final.gds"
+gds  = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.gds"
 lib  = { slow = "build/flow/bbrx_lane/views/bbrx_lane_slow.lib", typical = "build/flow/bbrx_lane/views/bbrx_lane_typ.lib", fast = "build/flow/bbrx_lane/views/bbrx_lane_fast.lib" }
 
 # ===========================================================================
