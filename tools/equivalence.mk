@@ -118,6 +118,10 @@ equiv-top: $(EQUIV_DEFAULT_bbrx_top)
 EQUIV_RESULTS_bbrx_lane = $(FLOW_BUILD)/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base
 EQUIV_RESULTS_bbrx_top  = $(FLOW_BUILD)/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/base
 
+# The final netlist is the ECO's, the last that the flow writes.
+EQUIV_FINAL_bbrx_lane   = $(FLOW_BUILD)/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.v
+EQUIV_FINAL_bbrx_top    = $(FLOW_BUILD)/bbrx_top/orfs/results/ihp-sg13g2/bbrx_top/eco/6_final.v
+
 define placed_netlist
 	mkdir -p $(@D)
 	$(call pnr_script,scripts/write_netlist.tcl,$(@:.v=.log),NETLIST_DB=$< NETLIST_OUT=$@)
@@ -139,11 +143,11 @@ equiv-top-place: $(EQUIV_BUILD)/netlists/bbrx_top.place.v
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_top.place)
 
 equiv-lane-final:
-	$(call equivalence,bbrx_lane,$(EQUIV_RESULTS_bbrx_lane)/6_final.v,$(EQUIV_BUILD)/bbrx_lane.final)
+	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_bbrx_lane),$(EQUIV_BUILD)/bbrx_lane.final)
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_lane.final)
 
 equiv-top-final:
-	$(call equivalence,bbrx_top,$(EQUIV_RESULTS_bbrx_top)/6_final.v,$(EQUIV_BUILD)/bbrx_top.final)
+	$(call equivalence,bbrx_top,$(EQUIV_FINAL_bbrx_top),$(EQUIV_BUILD)/bbrx_top.final)
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_top.final)
 
 # ===========================================================================
