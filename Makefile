@@ -190,6 +190,31 @@ $(TOP)/eco/eco.rpt: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) constraints/bbrx_t
 	$(call eco,bbrx_top,$(TOP_RESULTS),eco,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 
 # ===========================================================================
+# Check of the ECO
+# ===========================================================================
+# The routed lane without its hold buffers must miss hold at the fast corner,
+# and the ECO must put buffers back and leave no miss and no violation.
+
+ECO_CHECK_IN := $(LANE)/eco_check_in
+
+.PHONY: eco-check-lane
+eco-check-lane: $(LANE_RESULTS)/6_final.odb
+	rm -rf $(ECO_CHECK_IN)
+	mkdir -p $(ECO_CHECK_IN)
+	$(call pnr_script,tests/eco/remove_hold_buffers.tcl,$(ECO_CHECK_IN)/remove.log,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) BREAK_DB=$< BREAK_OUT=$(ECO_CHECK_IN) \
+	  BREAK_SLOW_LIBS="$(LANE_SLOW_LIBS)" BREAK_FAST_LIBS="$(LANE_FAST_LIBS)" \
+	  BREAK_ROUTING_TCL=flow/fastroute.tcl BREAK_FILL_CELLS="$(ECO_FILL_CELLS)")
+	$(call eco,bbrx_lane,$(ECO_CHECK_IN),eco_check,$(LANE_SLOW_LIBS),$(LANE_FAST_LIBS))
+	awk '$$1 == "func" && $$2 == "fast" && $$5 < 0 {miss = 1} END {exit !miss}' $(LANE)/eco_check/eco.rpt \
+	  || { echo "eco check: the lane without hold buffers did not miss hold"; exit 1; }
+	grep -q "^Repaired .*hold" $(LANE)/eco_check/eco.rpt
+	grep -Eq "^Cells added +[1-9]" $(LANE)/eco_check/eco.rpt
+	grep -q "^ECO CLEAN" $(LANE)/eco_check/eco.rpt \
+	  || { echo "eco check: misses or violations left after the ECO"; exit 1; }
+	echo "eco check: the hold misses were repaired, as they must be"
+
+# ===========================================================================
 # Lane views for the top
 # ===========================================================================
 # One session per corner, since a view written with several corners loaded
