@@ -309,12 +309,14 @@ images: $(LANE)/bbrx_lane.placed.png $(TOP)/bbrx_top.placed.png
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF) $(wildcard $(LANE)/views/bbrx_lane.lef)" \
 	  > $*.image.log 2>&1 || { tail -20 $*.image.log; exit 1; }
 
+EARLY_JOBS ?= 2
+
 .PHONY: early-lane early-top
 early: early-lane early-top
 early-lane:
-	signoff run signoff/bbrx_lane.toml --early $(LANE)/bbrx_lane.placed.def
+	signoff run signoff/bbrx_lane.toml --early $(LANE)/bbrx_lane.placed.def -j $(EARLY_JOBS)
 early-top:
-	signoff run signoff/bbrx_top.toml --early $(TOP)/bbrx_top.placed.def
+	signoff run signoff/bbrx_top.toml --early $(TOP)/bbrx_top.placed.def -j $(EARLY_JOBS)
 
 # ===========================================================================
 # Integration checks of the layout
