@@ -68,10 +68,11 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make layout` | both levels from RTL to GDS: lane, its views, then the top |
+| `make layout` | both levels from RTL to GDS, each ending with its ECO: lane, its views from the lane's ECO result, then the top ([doc/layout.rst](doc/layout.rst)) |
+| `make eco-check-lane` | the ECO on the routed lane without its hold buffers, which must end clean |
 | `make signoff` | the whole sign-off of the lane, then of the top |
 | `make flat-timing` | flat timing and clock figures across both levels, both corners and modes |
-| `make ci` | the test command: unit tests, reset domain check, bench, coverage and mutants, layout to GDS with its checks, early sign-off, equivalence, flat timing, scan shift, four-state reset check |
+| `make ci` | the test command: unit tests, reset domain check, bench, coverage and mutants, layout to GDS and ECO with its checks, early sign-off, equivalence, flat timing, scan shift, four-state reset check, run side by side within 14 threads (`python3 scripts/ci.py --dry-run` prints the schedule) |
 | `make images` | placement pictures |
 
 `build/` holds every output and is never committed.
