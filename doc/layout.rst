@@ -71,12 +71,12 @@ result.
 The margins are given in the following table. They are make variables
 (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
 
-============ ======== ======================================================
+============ ======== ==========================================================
 Margin       Value    Reason
-============ ======== ======================================================
-Setup        0.05 ns  the flow's extraction against sign-off's corner RC
-Hold         0.03 ns  a margin of this size left nothing at sign-off
-============ ======== ======================================================
+============ ======== ==========================================================
+Setup        0.05 ns  sign-off's extraction at maximum RC may read later wires
+Hold         0.03 ns  sign-off read the run 21 lane's hold 0.018 ns below the ECO
+============ ======== ==========================================================
 
 Shift mode is timed before and after, but the repair session reads only
 the functional SDC. A miss in shift alone is therefore left standing in the
