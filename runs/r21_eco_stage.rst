@@ -81,6 +81,18 @@ is 0.018 ns below the ECO's fast-corner figure (+0.078 ns), which the hold
 margin of 0.03 ns covers. DRC ran without the kit's extra rules, as
 configured, and density was not checked.
 
+``signoff run signoff/bbrx_top.toml --only slack,electrical -j 2`` on the
+run 21 top, with the lane's views from its ECO result, passed both checks:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 88 s
+    PASS  slack        42 of 42 items passed, 88 s
+    figures: period_ns=7.8125 setup_slack_ns=1.7718 hold_slack_ns=0.10891
+
+The top's DRC, LVS and level checks were not run, since the level check
+needs a whole passing sign-off of the lane.
+
 5. Not checked
 ==============
 
@@ -88,3 +100,37 @@ The ECO repairs only the functional mode, since its session reads only the
 functional SDC. Shift-mode slack is measured before and after and was met
 at both levels. The record's slack comes from the flow's extraction with one
 RC model and is no sign-off figure. The run 22 result was not signed off.
+
+6. Test command side by side
+============================
+
+The test command (``.ci/run``) ran once from a fresh clone of commit
+ebcda6b, with the steps side by side within 14 threads, on a machine that
+other work loaded to about twice its 15 cores. It took 12.6 min and passed
+24 of 26 steps. Both function sign-offs failed the bench runs ``r6_commit``
+and ``edr_mix`` on the 36-tap RTL, whose files this branch leaves as they
+are:
+
+::
+
+    fail run/test=r6_commit: BENCH FAIL: lane 0 wrong packet 1, header 34500000: 3 words where 11 are expected
+    fail run/test=edr_mix: BENCH FAIL: lane 0 packet 0 timestamp 1941 where 1935 +/- 5 is expected
+
+With the bench failing, coverage and mutants ended early, so these two
+steps took 4.8 and 5.1 min where a passing bench takes 17.0 and 11.7 min one
+after another. The wall time of a passing run is therefore not yet
+measured. ``python3 scripts/ci.py --dry-run`` with this run's step times and
+the function times of the earlier one-by-one run plans 18.9 min. The step
+times are compared in the following table, beside those of the one-by-one
+pass on commit 5e6c19d, whose 25 steps took 40.8 min together.
+
+========================== ============= ==========================================
+Step                       One by one    Side by side
+========================== ============= ==========================================
+Top sign-off, function     17.0 min      4.8 min (bench failed)
+Lane sign-off, function    11.7 min      5.1 min (bench failed)
+Lane layout                1.2 min       5.6 min, with the ECO, 2 threads
+Top layout                 1.1 min       4.3 min, with views and ECO, 2 threads
+Unit tests                 5.5 min       15.9 min, 2 threads each
+Whole command              40.8 min      12.6 min
+========================== ============= ==========================================
