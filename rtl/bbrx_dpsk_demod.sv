@@ -207,10 +207,12 @@ module bbrx_dpsk_demod #(
   // =========================================================================
   // Timing phase choice and sync check
   // =========================================================================
-  // The timing phase with the largest magnitude sum over the reference and
-  // sync symbols wins, the on-time phase on a tie. Without a matched filter
-  // the transmit pulse leaves enough intersymbol interference that a phase
-  // error fit over the ten sync steps favoured the wrong phase.
+  // The timing phase with the fewest sync mismatches wins, and among those
+  // the one with the largest magnitude sum over the reference and sync
+  // symbols, the on-time phase on a tie. Without a matched filter the
+  // transmit pulse leaves enough intersymbol interference that a phase error
+  // fit over the ten sync steps favoured the wrong phase, and at 36 taps the
+  // largest magnitude alone once fell on a phase that missed 7 of 10 steps.
   logic [2:0]  expected_step;
   logic [12:0] magnitude_sum [3];
   logic [3:0]  mismatches [3];
@@ -270,11 +272,17 @@ module bbrx_dpsk_demod #(
   logic [1:0] best;
   logic [3:0] best_mismatches;
 
+  // Candidate order: fewer mismatches first, then the larger magnitude sum
+  logic [16:0] score [3];
+
   always_comb begin
-    if (magnitude_sum[1] >= magnitude_sum[0] && magnitude_sum[1] >= magnitude_sum[2]) begin
+    for (int index = 0; index < 3; index++) begin
+      score[index] = {~mismatches[index], magnitude_sum[index]};
+    end
+    if (score[1] >= score[0] && score[1] >= score[2]) begin
       best            = 2'd1;
       best_mismatches = mismatches[1];
-    end else if (magnitude_sum[0] >= magnitude_sum[2]) begin
+    end else if (score[0] >= score[2]) begin
       best            = 2'd0;
       best_mismatches = mismatches[0];
     end else begin

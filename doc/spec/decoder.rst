@@ -247,9 +247,11 @@ The reference symbol and the ten sync symbols are each read at three timing
 phases, t(n) - 1, t(n) and t(n) + 1, and every phase keeps its own previous
 phase, magnitude sum and count of wrong sync steps. The magnitude is the
 CORDIC's, and the sum runs over the reference and the ten sync symbols.
-After the tenth sync symbol the phase with the largest magnitude sum is
-chosen (the on-time phase on a tie, then the early one), and every payload
-symbol is read at that phase alone. The search lets the demodulator accept a
+After the tenth sync symbol the phase with the fewest wrong sync steps is
+chosen, among those the one with the largest magnitude sum (the on-time
+phase on a tie, then the early one), and every payload symbol is read at
+that phase alone. The sync sequence fails only when the chosen phase has a
+wrong step, that is when no phase decodes it. The search lets the demodulator accept a
 ``sync_index`` up to two samples from the true symbol centre.
 
 The lane has no filter matched to the transmit pulse, so the symbols reach
@@ -260,6 +262,11 @@ the phase error to the expected sync steps does not, because the
 interference on the alternating 3pi/4 steps of the sync sequence depends on
 the timing in the same way as the fit, and it chose a phase one sample away
 from the best in the EDR packets of the top-level bench (section 8.3).
+The magnitude alone is not enough either. With the 36-tap channel filter,
+the 2-DH1 that follows a commit in the ``r6_commit`` run gave the early
+phase the largest sum (668 against 552 and 648) with 7 of 10 sync steps
+wrong, while the other two phases had none, and the packet was lost with
+EDR_SYNC_ERR. The count of wrong steps therefore ranks the phases first.
 
 The demodulator starts at ``sync_found`` of a packet on an EDR link and is
 stopped by the decoder when the header does not name a DQPSK or 8DPSK type.
