@@ -357,18 +357,41 @@ built to the family's insertion delay, which keeps scan_clk's spread within
 ========
 
 The estimates are 25,000 cells per lane and 24,000 at the top, about 124,000
-in all. The first synthesis with every unit in place counted 27,594 cells in
-the lane (26,116 without buffers) and 19,963 at the top, with
-``CHANNEL_TAPS`` at 32. The lane is within a tenth of its estimate at the
-planned tap count, so the tap count stays at 32. At 32 taps the lane misses
-the adjacent-channel test at +1 MHz and 0 dB C/I by a small margin, which
-40 taps would pass for about 1,600 more cells. The miss is listed among the
-unit tests' open items. The locked limits give each level a planned size of twice its
-estimate. The channel filter's tap count ``CHANNEL_TAPS`` moves the lane's
-size most (32 planned, 8 to 40 accepted, 8 taking about a third off) and is
-set within that range to come nearest 25,000 cells per lane. The planned
-SRAM area is 0.84 mm2. The kit's macros are 0.045 mm2 (512x16) and
-0.096 mm2 (256x32), so the real SRAM area is 0.95 mm2.
+in all, and the locked limits give each level twice its estimate. The
+channel filter's tap count ``CHANNEL_TAPS`` moves the lane's size most (8 to
+40 accepted). It was planned at 32, nearest the estimate, but at 32 taps the
+lane misses the adjacent-channel test at +1 MHz and 0 dB C/I (4 errors in
+1,004 bits). 34 taps misses the detection time with the interferer at
++1 MHz and at -3 MHz, and 36 is the smallest count that passes all six
+interference cases (Lane Receive Front, section 7), so ``CHANNEL_TAPS`` is
+36. 40 taps would also pass them, but its longer delay brings the early
+record 2,090 ns after the header on air, over the 2 us of the Interface
+Description, section 5.3. The measured sizes are listed in the following
+table, in standard cells without fill, decap and antenna diodes.
+
+================================== ========== ========= ====================
+Build                              Lane       Top       Source
+================================== ========== ========= ====================
+Estimate                           25,000     24,000
+First synthesis, 32 taps           27,594     19,963    run 1
+Frozen RTL, 32 taps                30,137     20,250    run 13
+36 taps                            30,975     20,250    run 23
+36 taps, DPSK phase ranking        31,019     20,250    run 25
+Routed, after the ECO              34,948     22,912    run 25
+================================== ========== ========= ====================
+
+The whole block comes to 144,000 cells synthesized and 163,000 routed. The
+corrected planned size is therefore 31,000 cells per lane and 20,300 at the
+top as synthesized, and 35,000 and 23,000 as routed. The lane estimate left
+out the buffers that synthesis adds (1,478 at the first synthesis), the
+registers kept for the sign-off's RTL comparison, the second review's
+additions (early records, AGE, the record output, the reset clears and the
+gain code carried with each sample), 838 cells for 36 taps against 32, and
+the clock tree, hold and repair buffers of the layout (13% of the cells,
+5.5% of the area). The top's estimate was high by a sixth, and its layout
+adds 13% of the cells, with 383 antenna diodes beside. The planned SRAM
+area is 0.84 mm2. The kit's macros are 0.045 mm2 (512x16) and 0.096 mm2
+(256x32), so the real SRAM area is 0.95 mm2.
 
 8. Unit Sections
 ================

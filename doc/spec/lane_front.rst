@@ -90,14 +90,18 @@ within 2 dB and the stop band reaches 30 dB. Rejection at 1 MHz, the adjacent
 channel, sets the tap count. Below 12 taps no edge up to 3 MHz reaches 30 dB,
 and the edge with the deepest stop band is taken. A steeper set for 32 taps
 (edge at 1.3 MHz) lost the sync words of the project's cases with a carrier
-offset of 75 kHz, so the pass-band limit stays at 2 dB. The responses at the
-three sizes that are built are given in the following table.
+offset of 75 kHz, so the pass-band limit stays at 2 dB. The lane is built
+at 36 taps, the smallest count that passes every interference case of
+section 8. The responses at the sizes that the unit benches build are given
+in the following table, with 34 taps beside them.
 
 ====== ============ =============== ================ ===========
 Taps   Pass ripple  Stop band from  Stop attenuation At 1 MHz
 ====== ============ =============== ================ ===========
 8      0.59 dB      3.00 MHz        25.2 dB          2.0 dB
 32     1.78 dB      1.35 MHz        32.3 dB          10.6 dB
+34     1.44 dB      1.30 MHz        32.2 dB          11.3 dB
+36     1.79 dB      1.20 MHz        30.6 dB          14.3 dB
 40     1.21 dB      1.20 MHz        34.8 dB          15.0 dB
 ====== ============ =============== ================ ===========
 
@@ -324,7 +328,7 @@ Bench                           Check                                           
 =============================== =============================================== =========================
 CORDIC, 4,000 vectors           phase error at most 1 unit at 12 and 8 bits,    0.99 and 0.85 units,
                                 magnitude within 2, latency 8                   0.81, 8 cycles
-Filter at 8, 32 and 40 taps     every output equal to the bit-true model,       pass at all three
+Filter at 8, 32, 36 and 40 taps every output equal to the bit-true model,       pass at all four
                                 impulse response equal to the coefficients,
                                 0.3 MHz tone gain within 0.1 dB of the set,
                                 pass ripple within 2 dB, stop band at least
@@ -350,18 +354,19 @@ stepping 32, 16, 32, 48, 32     every sample outside the steps' filter windows  
 with the signal scaled by       within 0.75 dB, at most CHANNEL_TAPS/2 + 3      step, single sample at
 2^((smp_gain - 32) / 4), then   samples off per step, the single sample gained  the centre
 one sample at smp_gain 16       only at the output centred on it
-Interferer at -6 dBFS at the    one detection within one sample, at most one    40 taps: 6 of 6 pass.
-ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       32 taps: 5 of 6, misses
-2 MHz at -30 dB, 3 MHz at                                                       +1 MHz with 4 errors.
--40 dB, each side                                                               8 taps: misses all 6
-Five project cases (basic,      every packet detected on its lane, sync end     15 of 15 pass, 45 packets
+Interferer at -6 dBFS at the    one detection within one sample, at most one    36 and 40 taps: 6 of 6
+ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       pass. 32 taps: 5 of 6,
+2 MHz at -30 dB, 3 MHz at                                                       misses +1 MHz with 4
+-40 dB, each side                                                               errors. 8 taps: misses
+                                                                                all 6
+Five project cases (basic,      every packet detected on its lane, sync end     20 of 20 pass, 45 packets
 edr_mix, r3_levels,             within 6 ADC samples of the transmitted one,    each, sync end -3 to 0
 r7_image_iq_corrected,          trailer correct, header passes its HEC with no  ADC samples
-workload) at 8, 32 and 40 taps  triplet corrected (access codes alone only
+workload) at 8, 32, 36, 40      triplet corrected (access codes alone only
                                 detected)
 =============================== =============================================== =========================
 
-Every bench after the first two runs at 8, 32 and 40 taps. Each check was
+Every bench after the first two runs at 8, 32, 36 and 40 taps. Each check was
 also seen to fail on a copy of the RTL with one constant changed (a CORDIC
 angle, the filter's output shift, the gain's rounding shift). The radio step
 bench fails on a copy whose stage ignores ``smp_gain``, which is the lane
@@ -373,7 +378,10 @@ simulation of one packet at 32 taps gave the same detection, offset and gain
 as the two-state run, with no unknown value at any output that was printed.
 The interference misses stand as measured. At 32 taps the filter gives
 10.6 dB at 1 MHz, where about 15 dB is needed, and 8 taps cannot reject a
-neighbouring channel at all. Not run yet: noise below 20 dB in the channel,
+neighbouring channel at all. A run of the interference cases alone at 34 and
+38 taps passed all six at 38 and four at 34, where the interferer at +1 MHz
+and at -3 MHz moved the detection two samples early (history index 354
+against 356). Not run yet: noise below 20 dB in the channel,
 the cases through the channelizer's RTL, and any bench of the netlist.
 
 The packets are generated at 16 MS/s with BT 0.5 and modulation index 0.32,
