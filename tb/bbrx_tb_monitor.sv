@@ -21,7 +21,7 @@ module bbrx_tb_monitor (
   localparam real GAIN_AT_0DBFS = 32.0;
   localparam real GAIN_PER_DB   = 8.0 / 6.0206;
   localparam real GAIN_WINDOW   = 3.0;
-  localparam int  STAMP_OFFSET  = 29;
+  localparam int  STAMP_OFFSET  = 31;
   localparam int  STAMP_WINDOW  = 5;
 
   // Early records and the AGE word

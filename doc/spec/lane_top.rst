@@ -79,13 +79,14 @@ it, and the decoder latches it at ``sync_found`` as the timestamp. The fixed
 latency between the port and the detection does not change the difference
 between two timestamps, which is what the rate measurement uses.
 
-At the top level the timestamp of a packet is 29 lane samples, within 5 either
+At the top level the timestamp of a packet is 31 lane samples, within 5 either
 way, after its sync word ends at the ADC pins. The end is counted as half the
 ADC samples launched since ``rst_rf_n`` was released. The offset holds the
 channelizer, the filter, the discriminator and the eight-sample detection
-window. The spread comes from where the correlation count first reaches the
-threshold, which moves with the carrier offset. Every packet of the twelve
-top-level bench runs fell within 4 of 29.
+window. The filter's share is half its length, so the offset was 29 with the
+32-tap filter and is 31 with the 36 taps built. The spread comes from where
+the correlation count first reaches the threshold, which moves with the
+carrier offset.
 
 3. Configuration Port
 =====================
