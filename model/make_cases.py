@@ -388,6 +388,23 @@ def case_cut_readout():
     return scene
 
 
+def case_cut_boundary():
+    scene = Scenario(
+        "cut_boundary",
+        "Lane 0 receives a 2-DH1 of 50 body bytes (LENGTH 52, a record of 17 words), "
+        "and 250 us after it ends a 2-DH1 of 15 body bytes (LENGTH 17).",
+        seed=114, impairments=radio.Impairments(noise_dbfs=-62.0, dc_i=1.0, dc_q=-2.0))
+    scene.add_lane(0, "link", LINK_A_EDR, -7.0 * MHZ)
+    end = scene.send(0, Packet("2-DH1", scene.payload(50), lt_addr=1), 50.0, -16.0, 20.0e3)
+    scene.send(0, Packet("2-DH1", scene.payload(15), lt_addr=1, seqn=1), end + 250.0, -16.0, 20.0e3)
+    scene.notes += COMMON_NOTES + [
+        "The testbench plays the case twice. It stops lc_out_ready when 12 words of "
+        "the first record are still to come, and the second time when 11 are, and "
+        "pulses rst_rf_n while the port is stalled. The first record must then carry "
+        "CUT, and the second may arrive whole without it."]
+    return scene
+
+
 # ---------------------------------------------------------------------------
 # Closed-loop AGC steps
 # ---------------------------------------------------------------------------
@@ -490,7 +507,8 @@ def case_agc_step_up():
 CASES = [case_workload, case_basic, case_r1_3dh5, case_r3_levels,
          lambda: image_case(False), lambda: image_case(True),
          case_r8_hv1, case_edr_mix, case_dm1_fec, case_r6_commit,
-         case_commit_mid_packet, case_id_age, case_cut_readout, case_edr_guard]
+         case_commit_mid_packet, case_id_age, case_cut_readout, case_edr_guard,
+         case_cut_boundary]
 CASES += [case_agc_step_down, case_agc_step_up]
 
 

@@ -922,6 +922,56 @@ module bbrx_tb;
   endtask
 
   // =========================================================================
+  // CUT at the boundary of 12 words
+  // =========================================================================
+  // lc_out_ready falls when the given number of words of lane 0's first
+  // record are still to come, and rst_rf_n is pulsed while the port is
+  // stalled. With 12 or more the record must end with CUT, with fewer it
+  // may also arrive whole, and in either case it must arrive.
+  task automatic run_cut_boundary(input int words_left);
+    bit loaded;
+    int received;
+    int cut;
+
+    load_case("cut_boundary", loaded);
+    if (!loaded)
+      return;
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    u_monitor.stall_lane  = 0;
+    u_monitor.stall_left  = words_left;
+    u_monitor.cut_genuine = -1;
+    u_radio.start();
+    while (!u_monitor.stalled && !u_radio.scenario_done)
+      @(posedge clk_lc);
+    if (!u_monitor.stalled) begin
+      fail($sformatf("lane 0's record never had %0d words to come", words_left));
+      return;
+    end
+    received = u_monitor.received_packets;
+    cut      = u_monitor.cut_packets;
+    #(CUT_PAUSE);
+    family_reset(RESET_MIN);
+    for (int lane = 1; lane < 4; lane++)
+      u_monitor.cut_allowed[lane] = 1'b0;
+    recommit();
+    #(10_000.0);
+    u_monitor.hold_ready_low = 1'b0;
+    drain(1'b1);
+
+    if (u_monitor.received_packets - received < 2)
+      fail($sformatf("lane 0's record with %0d words to come at rst_rf_n did not arrive", words_left));
+    else if (u_monitor.cut_packets > cut)
+      $display("bench: lane 0's record with %0d words to come at rst_rf_n arrived with CUT", words_left);
+    else
+      $display("bench: lane 0's record with %0d words to come at rst_rf_n arrived whole without CUT",
+               words_left);
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
   initial begin
@@ -960,7 +1010,11 @@ module bbrx_tb;
         run_reset_lc();
         run_shadow_reset();
       end
-      "reset_min": run_reset_min();
+      "reset_min": begin
+        run_reset_min();
+        run_cut_boundary(12);
+        run_cut_boundary(11);
+      end
       "r1_3dh5": begin
         plain_case("r1_3dh5", 80, 10);
         run_id_age();

@@ -14,7 +14,9 @@ module bbrx_tb_monitor (
   localparam int  LANES         = 4;
   localparam int  REPORT_LIMIT  = 24;
   localparam real OUTPUT_DELAY  = 1.0;
-  localparam int  CUT_WORDS     = 8;
+  // The packet on lc_out at rst_rf_n must carry CUT with 12 or more words
+  // to come, and may arrive whole without it with fewer.
+  localparam int  CUT_WORDS     = 12;
 
   // Trailer and timestamp limits
   localparam int  FULL_PEAK     = 64;
@@ -158,9 +160,11 @@ module bbrx_tb_monitor (
   real         abort_deadline = 0.0;
 
   // lc_out_ready is held low once the given payload word of a lane's long
-  // record has been taken
+  // record has been taken, or once stall_left words of its record are
+  // still to come
   int          stall_lane  = -1;
   int          stall_words = 0;
+  int          stall_left  = -1;
   bit          stalled     = 1'b0;
 
   // The last cut packet: payload words equal to the stored packet, and all
@@ -255,6 +259,7 @@ module bbrx_tb_monitor (
       return 1'b0;
     abort_lane     = -1;
     stall_lane     = -1;
+    stall_left     = -1;
     stalled        = 1'b0;
     delay_from     = -1;
     delay_launches = 0;
@@ -1178,8 +1183,9 @@ module bbrx_tb_monitor (
         else
           words_left--;
         if (in_packet && stall_lane >= 0 && int'(packet[0][31:30]) == stall_lane && !packet[0][16]
-            && int'(packet[0][10:0]) > 4 * stall_words
-            && packet.size() == stall_words + (old_format ? 2 : 3)) begin
+            && (stall_left >= 0 ? words_left == stall_left
+                                : int'(packet[0][10:0]) > 4 * stall_words
+                                  && packet.size() == stall_words + (old_format ? 2 : 3))) begin
           hold_ready_low = 1'b1;
           stalled        = 1'b1;
           stall_lane     = -1;
