@@ -972,6 +972,58 @@ module bbrx_tb;
   endtask
 
   // =========================================================================
+  // Front-end sets
+  // =========================================================================
+  // After the case, in the radio's noise, the front end is written with the
+  // sets below, each held for the given number of ADC samples. No packet is
+  // expected. rf_gain is held to the reference throughout, and the lanes'
+  // samples are held to theirs in the sample-level bench.
+  localparam int FRONT_END_STEPS = 9;
+
+  localparam logic [31:0] FRONT_END_WRITE = 32'h4100_0002;
+  localparam logic [31:0] STEP_IQ [FRONT_END_STEPS] = '{
+    32'h0000_4000, 32'h0000_4000, 32'h0300_3e00, 32'h0300_3e00, 32'hfd80_4180,
+    32'hfd80_4180, 32'h0000_4000, 32'h0000_4000, 32'h0000_4000};
+  localparam logic [31:0] STEP_DC_AGC [FRONT_END_STEPS] = '{
+    32'h2018_4000, 32'h2019_2802, 32'h201b_7803, 32'h0a09_4009, 32'h150a_400b,
+    32'h151a_1009, 32'h201c_4008, 32'h2018_4004, 32'h201a_4008};
+  localparam int STEP_SAMPLES [FRONT_END_STEPS] = '{
+    1200, 2000, 4500, 1500, 1500, 2500, 9000, 1500, 2000};
+
+  task automatic run_front_end_sets();
+    logic [31:0] words [$];
+    bit          manual_seen [2];
+    int          changes;
+    logic [5:0]  last_gain;
+
+    manual_seen = '{1'b0, 1'b0};
+    changes     = 0;
+    start_watchdog(200_000.0);
+    for (int step = 0; step < FRONT_END_STEPS; step++) begin
+      words = '{FRONT_END_WRITE, STEP_IQ[step], STEP_DC_AGC[step]};
+      u_source.send(words);
+      last_gain = rf_gain;
+      for (int cycle = 0; cycle < 4 * STEP_SAMPLES[step]; cycle++) begin
+        @(posedge clk_rf);
+        if (rf_gain !== last_gain)
+          changes++;
+        last_gain = rf_gain;
+        if (!STEP_DC_AGC[step][20] && rf_gain === STEP_DC_AGC[step][29:24])
+          manual_seen[step == 3 ? 0 : 1] = 1'b1;
+      end
+      $display("bench: front-end set %h %h held for %0d ADC samples, rf_gain %0d",
+               STEP_IQ[step], STEP_DC_AGC[step], STEP_SAMPLES[step], rf_gain);
+    end
+    $display("bench: rf_gain changed %0d times over the front-end sets", changes);
+    if (!manual_seen[0] || !manual_seen[1])
+      fail("rf_gain never took AGC_MANUAL while AGC_ENABLE was 0");
+    if (changes < 8)
+      fail($sformatf("rf_gain changed only %0d times over the front-end sets", changes));
+    #(QUIET_TIME);
+    u_monitor.final_check();
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
   initial begin
@@ -1005,7 +1057,10 @@ module bbrx_tb;
         run_sync_error();
         run_sync_bits_and_step();
       end
-      "reset_rf":  run_reset_rf();
+      "reset_rf": begin
+        run_reset_rf();
+        run_front_end_sets();
+      end
       "reset_lc": begin
         run_reset_lc();
         run_shadow_reset();
