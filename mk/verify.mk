@@ -68,3 +68,36 @@ signoff-top: signoff-lane
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# ===========================================================================
+# Sample-level bench
+# ===========================================================================
+# The top-level bench with the bit-true reference of every lane input
+# sample bound beside the lanes. It is the sign-off's second bench of the
+# top. The perturbed run changes two half-band taps of the reference and
+# must fail on the first lane sample.
+
+SAMPLE_BENCH   := build/sample_bench
+SAMPLE_MODELS  := tests/unit/toplogic/cell_models.sv $(addprefix $(SRAM_DIR)/verilog/,\
+                  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+SAMPLE_SOURCES := $(shell python3 -c "import json; d = json.load(open('designs/bbrx_top.json')); print(' '.join(d['files']))") \
+                  tb/bbrx_tb_radio.sv tb/bbrx_tb_lc_source.sv tb/bbrx_tb_monitor.sv tb/bbrx_tb_checks.sv \
+                  tb/bbrx_tb_agc_ref.sv tb/bbrx_tb_sample_ref.sv tb/bbrx_tb_sample_bind.sv tb/bbrx_tb.sv
+
+$(SAMPLE_BENCH)/bench: $(SAMPLE_SOURCES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module bbrx_tb -j 4 --Mdir $(SAMPLE_BENCH) -o bench \
+	  $(SAMPLE_MODELS) $(SAMPLE_SOURCES) > $(SAMPLE_BENCH).log 2>&1 || { tail -20 $(SAMPLE_BENCH).log; exit 1; }
+
+.PHONY: sample-bench sample-check-perturbed
+sample-bench: $(SAMPLE_BENCH)/bench
+	$< +test=basic +period_ns=7.8125 > $(SAMPLE_BENCH)/basic.log 2>&1 || { tail -5 $(SAMPLE_BENCH)/basic.log; exit 1; }
+	grep -q "^BENCH PASS$$" $(SAMPLE_BENCH)/basic.log
+	! grep -q "BENCH FAIL" $(SAMPLE_BENCH)/basic.log
+	echo "sample-level bench: basic passes"
+
+sample-check-perturbed: $(SAMPLE_BENCH)/bench
+	! $< +test=basic +period_ns=7.8125 +sample_ref_perturb=1 > $(SAMPLE_BENCH)/perturbed.log 2>&1
+	grep -q "BENCH FAIL: lane [0-3] sample .* matches no candidate" $(SAMPLE_BENCH)/perturbed.log
+	echo "sample-level bench: the perturbed reference fails, as it must"
