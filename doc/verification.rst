@@ -28,6 +28,8 @@ tb/bbrx_tb_lc_source.sv   configuration words on ``lc_in``
 tb/bbrx_tb_monitor.sv     ``lc_out`` back-pressure, packet collection, scoreboard
 tb/bbrx_tb_checks.sv      stream, reset and unknown-value assertions
 tb/bbrx_tb_agc_ref.sv     DC removal and AGC reference for ``rf_gain``
+tb/bbrx_tb_sample_ref.sv  reference of every lane input sample (section 3.9)
+tb/bbrx_tb_sample_bind.sv binds the sample reference beside the lanes
 tb/bbrx_tb.f              file list from the repository root
 ========================= ====================================================
 
@@ -200,6 +202,12 @@ r2                cut_readout, twice    lc_out_ready falls after 100 payload wor
                                         pulsed for 250 ns, every lane is committed again,
                                         and the port stays stalled until both lanes have
                                         received a 2-DH1 with LENGTH 17
+reset_min         cut_boundary, twice   lc_out_ready falls when 12 words of lane 0's first
+                                        record (a 2-DH1 of 17 words) are still to come, and
+                                        the second time when 11 are. rst_rf_n is pulsed for
+                                        250 ns and the lanes are committed again. The record
+                                        must carry CUT the first time and may arrive whole
+                                        the second, and the next 2-DH1 must arrive exact
 reset_lc          r8_hv1                after the case's configuration, rst_lc_n is pulsed
                                         for 400 ns, and lane 1 is written from SYNC_HI to
                                         TUNE and committed, so its SYNC_LO in force is the
@@ -254,8 +262,10 @@ rst_rf_n        access code, plus 57 us for the commits,     4,000 (125 us)
                 the AGC window of 32 us and the pipeline
 =============== =========================================== =================
 
-After ``rst_rf_n`` the packet that is on ``lc_out`` with eight or more words
-still to come must end with CUT set. The first packet of each lane after the
+After ``rst_rf_n`` the packet that is on ``lc_out`` with 12 or more words
+still to come must end with CUT set, and one with fewer may also arrive
+whole without CUT (Interface Description, section 8.1). Either way it must
+arrive. The first packet of each lane after the
 reset may also carry CUT, because its read may have begun inside the block.
 A packet with CUT is compared by its header, and every one of its payload
 words must be the stored word, since the buffer being read keeps its
@@ -383,11 +393,21 @@ front-end set in force after the last word of   0 to 32 ADC samples (1 us)      
 its packet is taken                                                                      sample
 =============================================== ======================================== ==========
 
-Over the twelve runs of section 5 ``rf_gain`` changes 347 times, and in
-every run five to nine candidates remain after its first step. They differ by a sample in the window's position and predict the
-same steps. When AGC_ENABLE returns to 1 the reference lets the window either
-continue or restart, since the specification leaves that open. No run clears
-AGC_ENABLE.
+Over the twelve runs of section 5 ``rf_gain`` changed 347 times before the
+front-end sets were added, and in every run five to nine candidates remain
+after its first step. They differ by a sample in the window's position and
+predict the same steps. When AGC_ENABLE returns to 1 the reference lets the
+window either continue or restart, since the specification leaves that
+open.
+
+``reset_rf`` ends with nine front-end sets written in the radio's noise
+after its case has drained, each held for 1,200 to 9,000 ADC samples. They
+set DC_SHIFT to 0, 2, 3, 9, 11, 8 and 4, AGC_WINDOW from 8 to 12, AGC_TARGET
+from 16 to 120, clear AGC_ENABLE with AGC_MANUAL 10 and then 21, set it
+again, and write two I/Q corrections (G 0x3e00 with P 0x0300, and G 0x4180
+with P -640). No packet is expected. ``rf_gain`` must match the reference
+throughout, take both AGC_MANUAL values, and change at least 8 times. In
+the run of section 6.2 it changed 26 times.
 
 ``reset_rf`` sends AGC_TARGET 5 with its configuration and the reset value 64
 again from scenario sample 1,024, before the first packet. Over the first
@@ -397,6 +417,68 @@ rises to 33. An estimate 16 times slower leaves about 36,000, above the upper
 threshold of 28,960, and the gain word falls instead. The radio applies
 that step to the case samples, and the lanes undo it through the gain code
 on ``smp_gain``.
+
+3.9 Lane input samples
+----------------------
+
+The sign-off runs a second bench of the top, the sample-level bench, in
+which ``bbrx_tb_sample_ref`` is bound into ``bbrx_top`` beside the four
+lanes. It watches the top's ports and each lane instance's ``clk_lane``,
+``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_gain``, so the main bench,
+which may not reach inside the design, does not contain it. The
+sample-level bench plays ``workload``, ``reset_rf``, ``r7_image`` and
+``reset_min`` with the plusarg ``+sample_check``, which the bench ignores.
+
+The reference follows the Front End, Channelizer and Crossbar specification
+bit for bit: ADC capture as in section 3.8, DC removal and I/Q correction
+(sections 3.2 and 3.3), the oscillator's phase with every tuning word taking
+effect at a pair boundary with the phase continuous (section 4.2), the
+table of section 4.3 computed from its formula, the mixer of section 4.4
+and the half-band filter of section 4.5. It keeps its own copies of the
+front-end registers and of each lane's TUNE register from the packets taken
+on ``lc_in``. At every rising edge of a lane's ``clk_lane`` with
+``smp_valid`` at 1 the sample must equal the filter output centred on ADC
+sample n of the context in the lane's crossbar entry, where n was captured
+44 + 2c clk_rf edges earlier (two clk_adc stages, 33 + 2c through the
+channelizer and three through the crossbar, sections 4.1, 6.2 and 5). The
+timing rules are given in the following table.
+
+=========================================== ==============================================
+Rule                                        Checked
+=========================================== ==============================================
+latency to the lane input register          n is a captured sample for the context taken
+one sample per frame                        each valid sample is centred two ADC samples
+                                            after the lane's previous one
+gain code                                   ``smp_gain`` is the ``rf_gain`` word after the
+                                            clk_adc edge eight captures before n
+first sample after ``rst_rf_n``             within 320 clk_rf cycles of the release
+``smp_valid`` in ``rst_rf_n``               0 from the third clk_rf edge of the reset
+=========================================== ==============================================
+
+The specification leaves some timings open. The reference follows every
+candidate within the bounds in the following table and drops a candidate
+at the first lane sample that it does not give. A sample that no candidate
+gives fails the run.
+
+=============================================== =============================================
+Timing                                          Bound taken by the reference
+=============================================== =============================================
+first sample of the DC estimate after the       from the capture before the release to the
+release of ``rst_rf_n``                         fourth after it, with the DC register cleared
+                                                or passing the raw sample before that
+front-end set in force, DC and I/Q parts apart  0 to 32 ADC samples after its last word
+tuning word of a COMMIT in force                any pair from 4 ADC samples before the COMMIT
+                                                header is taken to 64 after it
+crossbar entry of a COMMIT                      the old or the new context until the new one
+                                                is seen, at most 64 ADC samples
+=============================================== =============================================
+
+Candidates whose states agree are merged, so after each change one
+candidate is normally left. With ``+sample_ref_perturb=N`` the reference
+adds N to two half-band taps, and ``make sample-check-perturbed`` requires
+the run ``basic`` to fail on it. With N = 1 it failed on the first valid
+sample of lane 0 (``sample 4 46 ... matches no candidate: context_id 0:
+4 47``).
 
 4. Rate Measurement
 ===================
@@ -433,13 +515,15 @@ test=reset_rf      workload                 rst_rf_n for 400 ns on a packet in m
                                             one quarter of the case, 60% ready, lc_in gaps,
                                             commits from the first clk_lc cycle after the
                                             reset, CUT and recovery checked, AGC_TARGET 5
-                                            over the first AGC window (section 3.8)
+                                            over the first AGC window, then nine front-end
+                                            sets in noise (section 3.8)
 test=reset_lc      workload                 rst_lc_n for 400 ns on a packet in mid-read,          R2
                                             a reserved-target packet from the first clk_lc
                                             cycle after the reset, recovery checked
-test=reset_min     basic                    rst_rf_n, rst_lc_n and both at 250 ns, each at        R2
-+seed=3                                     every clk_rf offset over a commit handshake
-                                            (section 5.2), then the case
+test=reset_min     basic, cut_boundary,     rst_rf_n, rst_lc_n and both at 250 ns, each at        R2
++seed=3            twice                    every clk_rf offset over a commit handshake
+                                            (section 5.2), then the case; rst_rf_n with 12
+                                            and with 11 words of a record to come (section 3.3)
 test=r1_3dh5       r1_3dh5, id_age          back-to-back 3-DH5 on four lanes word by word, a      R1
                                             1,023-byte length with bad CRC, 80% ready; an ID
                                             record behind three long records (section 3.3)
@@ -736,6 +820,9 @@ rf_gain reference                   a high threshold of 120/128 (``+agc_high_rat
                                     ``workload``: ``rf_gain 33 at ADC sample 2049 after the
                                     family reset, where the reference expects 32``
 rf_gain reference                   the top mutants of section 6.2
+lane input samples                  two half-band taps of the reference changed by one
+                                    (``make sample-check-perturbed``): ``lane 0 sample 4 46
+                                    ... matches no candidate``
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
@@ -763,11 +850,6 @@ scenario position, which the monitor now clears when it loads a case.
 * A packet that was waiting in a buffer at ``rst_rf_n`` is accepted when it
   arrives complete and exact, because the ports cannot tell it from a packet
   whose read had begun inside the block.
-* The bench requires CUT on the packet that has eight or more words still to
-  come on ``lc_out`` at ``rst_rf_n``. The Interface Description, section
-  8.1, lets a packet with fewer than 12 words to come arrive without CUT, so
-  a packet with 8 to 11 words left would fail the bench although the design
-  may deliver it that way. No run has failed in this way.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
 * The 2 us limit of an early record is checked at ``lc_out``, where another
@@ -776,14 +858,11 @@ scenario position, which the monitor now clears when it loads a case.
   the merge serves other lanes is not caught.
 * An early record that a reset cuts is not expected by any rule and would
   fail on its status bits.
-* The DC-removed and I/Q-corrected samples do not reach a port. The
-  reference of section 3.8 sees the DC removal only through ``rf_gain``, and
-  the I/Q correction is seen only in the lanes' packets (``r7_image``).
-* No run writes a DC_SHIFT other than 8 or an AGC_WINDOW other than 10, or
-  clears AGC_ENABLE. A trial outside the twelve runs played the workload case
-  with six front-end sets (DC_SHIFT 0, 2, 3, 9 and 11, AGC_WINDOW 8 to 12,
-  AGC_ENABLE cleared and set again, AGC_MANUAL 10 and 21), and ``rf_gain``
-  matched the reference throughout. It is not among the runs, because at
+* The lane input samples are compared only in the sample-level bench
+  (section 3.9), which plays four of the twelve runs. The main bench sees
+  the DC removal through ``rf_gain`` and the I/Q correction through the
+  lanes' packets alone.
+* The front-end sets of ``reset_rf`` are played in noise, because at
   DC_SHIFT 0 and 2 the lanes lose enough signal to fail their packet checks.
 * Four lane mutants change nothing that the ports show at the levels of the
   cases: a low bit of the discriminator's CORDIC, a bit of the lane gain's
