@@ -70,3 +70,4 @@ endef
 SIM_RUN     = $(POPPY) sim
 SIM_VERILATE = $(POPPY) verilate
 EQUIV_RUN   = $(EQCHECK) --config
+include tools/poppy_sample_bench.mk
