@@ -421,13 +421,19 @@ on ``smp_gain``.
 3.9 Lane input samples
 ----------------------
 
-The sign-off runs a second bench of the top, the sample-level bench, in
-which ``bbrx_tb_sample_ref`` is bound into ``bbrx_top`` beside the four
-lanes. It watches the top's ports and each lane instance's ``clk_lane``,
-``smp_i``, ``smp_q``, ``smp_valid`` and ``smp_gain``, so the main bench,
-which may not reach inside the design, does not contain it. The
-sample-level bench plays ``workload``, ``reset_rf``, ``r7_image`` and
-``reset_min`` with the plusarg ``+sample_check``, which the bench ignores.
+The sample-level bench is the top-level bench with ``bbrx_tb_sample_ref``
+bound into ``bbrx_top`` beside the four lanes. It watches the top's ports
+and each lane instance's ``clk_lane``, ``smp_i``, ``smp_q``, ``smp_valid``
+and ``smp_gain``. ``make sample-bench`` plays ``workload``, ``reset_rf``,
+``r7_image`` and ``reset_min`` in it with Verilator, and
+``make sample-bench-poppy`` plays one of them in the four-state simulator.
+
+The sign-off cannot run this bench. Its bench check rejects a bench that
+reaches inside the design (``bench/inside`` for the bind), and its mutant
+check builds every bench, including a second one of the top, on a
+flattened netlist in which the lane instances no longer exist
+(``Can't find definition of scope/variable: 'u_lane3'``). The sample-level
+check therefore counts for none of the sign-off's mutants.
 
 The reference follows the Front End, Channelizer and Crossbar specification
 bit for bit: ADC capture as in section 3.8, DC removal and I/Q correction
@@ -859,9 +865,12 @@ scenario position, which the monitor now clears when it loads a case.
 * An early record that a reset cuts is not expected by any rule and would
   fail on its status bits.
 * The lane input samples are compared only in the sample-level bench
-  (section 3.9), which plays four of the twelve runs. The main bench sees
-  the DC removal through ``rf_gain`` and the I/Q correction through the
-  lanes' packets alone.
+  (section 3.9), which plays four of the twelve runs outside the sign-off.
+  The sign-off's bench sees the DC removal through ``rf_gain`` and the I/Q
+  correction through the lanes' packets alone, so its mutants in the
+  channelizer, DC removal and I/Q correction are counted without the
+  sample-level check.
+* The sample-level bench was not run on a synthesized netlist.
 * The front-end sets of ``reset_rf`` are played in noise, because at
   DC_SHIFT 0 and 2 the lanes lose enough signal to fail their packet checks.
 * Four lane mutants change nothing that the ports show at the levels of the

@@ -73,9 +73,11 @@ ci:
 # Sample-level bench
 # ===========================================================================
 # The top-level bench with the bit-true reference of every lane input
-# sample bound beside the lanes. It is the sign-off's second bench of the
-# top. The perturbed run changes two half-band taps of the reference and
-# must fail on the first lane sample.
+# sample bound beside the lanes. The sign-off cannot run it, because its
+# main bench may not reach inside the design and its mutant check builds
+# the benches on a flattened netlist without the lane instances. The
+# perturbed run changes two half-band taps of the reference and must fail
+# on the first lane sample.
 
 SAMPLE_BENCH   := build/sample_bench
 SAMPLE_MODELS  := tests/unit/toplogic/cell_models.sv $(addprefix $(SRAM_DIR)/verilog/,\
@@ -90,12 +92,17 @@ $(SAMPLE_BENCH)/bench: $(SAMPLE_SOURCES)
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module bbrx_tb -j 4 --Mdir $(SAMPLE_BENCH) -o bench \
 	  $(SAMPLE_MODELS) $(SAMPLE_SOURCES) > $(SAMPLE_BENCH).log 2>&1 || { tail -20 $(SAMPLE_BENCH).log; exit 1; }
 
-.PHONY: sample-bench sample-check-perturbed
-sample-bench: $(SAMPLE_BENCH)/bench
-	$< +test=basic +period_ns=7.8125 > $(SAMPLE_BENCH)/basic.log 2>&1 || { tail -5 $(SAMPLE_BENCH)/basic.log; exit 1; }
-	grep -q "^BENCH PASS$$" $(SAMPLE_BENCH)/basic.log
-	! grep -q "BENCH FAIL" $(SAMPLE_BENCH)/basic.log
-	echo "sample-level bench: basic passes"
+SAMPLE_RUNS    := workload reset_rf r7_image reset_min
+SAMPLE_ARGS_reset_min := +seed=3
+
+.PHONY: sample-bench sample-check-perturbed $(addprefix sample-run-,$(SAMPLE_RUNS))
+sample-bench: $(addprefix sample-run-,$(SAMPLE_RUNS))
+
+$(addprefix sample-run-,$(SAMPLE_RUNS)): sample-run-%: $(SAMPLE_BENCH)/bench
+	$< +test=$* $(SAMPLE_ARGS_$*) +period_ns=7.8125 > $(SAMPLE_BENCH)/$*.log 2>&1 || { tail -5 $(SAMPLE_BENCH)/$*.log; exit 1; }
+	grep -q "^BENCH PASS$$" $(SAMPLE_BENCH)/$*.log
+	! grep -q "BENCH FAIL" $(SAMPLE_BENCH)/$*.log
+	echo "sample-level bench: $* passes"
 
 sample-check-perturbed: $(SAMPLE_BENCH)/bench
 	! $< +test=basic +period_ns=7.8125 +sample_ref_perturb=1 > $(SAMPLE_BENCH)/perturbed.log 2>&1

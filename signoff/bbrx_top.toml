@@ -23,20 +23,6 @@ gds  = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/base/6_final.gds"
 lib  = { slow = "build/flow/bbrx_lane/views/bbrx_lane_slow.lib", typical = "build/flow/bbrx_lane/views/bbrx_lane_typ.lib", fast = "build/flow/bbrx_lane/views/bbrx_lane_fast.lib" }
 
 # ===========================================================================
-# Sample-level bench
-# ===========================================================================
-# The bench with the reference of every lane input sample bound beside the
-# lanes. The main bench sees only the top's ports.
-
-[[extra_bench]]
-top      = "bbrx_tb"
-files    = ["tb/bbrx_tb_radio.sv", "tb/bbrx_tb_lc_source.sv", "tb/bbrx_tb_monitor.sv",
-            "tb/bbrx_tb_checks.sv", "tb/bbrx_tb_agc_ref.sv", "tb/bbrx_tb_sample_ref.sv",
-            "tb/bbrx_tb_sample_bind.sv", "tb/bbrx_tb.sv"]
-plusargs = ["+test=workload +sample_check", "+test=reset_rf +sample_check",
-            "+test=r7_image +sample_check", "+test=reset_min +seed=3 +sample_check"]
-
-# ===========================================================================
 # Port budgets that the specification sets beside the locked ones
 # ===========================================================================
 

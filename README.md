@@ -79,8 +79,16 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 ## Open items
 
 - The top's bench catches 21 of 30 mutants against 26. Most survivors sit
-  in the channelizer, whose samples reach no port, so only a sample-level
-  reference of the channelizer in the bench would see them.
+  in the channelizer, whose samples reach no port. A sample-level bench
+  (`make sample-bench`) now compares every lane input sample with a
+  bit-true reference, but the sign-off cannot count it: its bench may not
+  reach inside the design, and its mutant check builds the benches on a
+  flattened netlist without the lane instances
+  (doc/verification.rst, section 3.9).
+- With the 36-tap channel filter the bench run `r6_commit` fails: the
+  next-hop 2-DH1 of `commit_mid_packet` arrives with EDR_SYNC_ERR, where
+  the same run passes at 32 taps. Until it passes, the sign-off's coverage
+  and mutant checks of both levels give no figure.
 - The bench's twelve runs take about 75 s together, well over the 40 s
   aimed at, after the directed parts of the second review were added.
 - At 32 taps the channel filter misses the adjacent-channel test at +1 MHz
@@ -93,9 +101,6 @@ versions, are listed in [tools/README.rst](tools/README.rst).
   separate taps for the strip's ends, and the clock multiplexers stand
   under the scan_clk pin at the strip's centre (doc/clocks.rst). Every flat
   clock figure is met with it.
-- The testbench requires CUT on a packet cut with 8 or more words to come,
-  while the interface description allows one with fewer than 12 to arrive
-  without it (doc/verification.rst, Not Covered).
 - The decoder's watchdog can no longer be reached from the ports, because a
   commit that disables a lane ends its packet at once. Its mutant survives.
 - An AGE word is not kept across a family reset: a record whose hit came
