@@ -782,13 +782,62 @@ bit 0 of lane 1's tuning word in clk_rf (top)       a 1.9 Hz tuning error, far b
 channelizer: even-sample frame cycle (two, one in   seen only at sample level; the bench has no
 control), half-band and mixer low bits, cosine      sample-level reference of the channelizer
 address bit 2 (top)
-lane 1 channel filter issue register never reset,   not yet analysed
+lane 1 channel filter issue register never reset,   section 6.3
 lane 0 gain line bit inverted, lane 1 filtered
 gain loaded every sample (control) (top)
 four in the decoder's states, the LINK holding      not yet analysed, the control bar being met
 register and the correlator's lock timer (control,
 lane)
 =================================================== =====================================================
+
+6.3 Mutants with the 36-tap channel filter
+------------------------------------------
+
+With the 36-tap channel filter the run ``r6_commit`` fails on the RTL
+(section 8), and the sign-off gives no mutant or coverage figure while a
+run fails with no mutant on. The top's function checks
+(``--only lock,design,bench,coverage,mutants``) were therefore run twice.
+The results are given in the following table.
+
+=========================== ============================================= ==========================================
+Run                         Configuration                                 Result
+=========================== ============================================= ==========================================
+``function_top``            as committed, twelve runs                     bench open on ``r6_commit``, coverage and
+                                                                          mutants without a figure
+``function_top_without_r6`` a copy without the run ``r6_commit``, not     bench and coverage pass, mutants 26 of 30
+                            committed                                     and 18 of 20 in control logic
+=========================== ============================================= ==========================================
+
+Both bars are met in the second run, without the sample-level bench,
+which the sign-off cannot build. Another run can only catch more, so the
+twelve runs will meet them once ``r6_commit`` passes. The survivors of that
+draw are listed in the following table.
+
+=================================================== =====================================================
+Survivor                                            Status
+=================================================== =====================================================
+lane 1 history read, bit 0 of I stuck at 0          as in section 6.2, no case found
+even sample taken when frame_cycle is 2 instead     no effect at the ports: the corrected-sample register
+of 0 (I rail), and at every cycle but 0 (Q rail,    holds the even sample from the edge to frame cycle 0
+control)                                            to the edge to frame cycle 4, and the even register is
+                                                    read only at the edge that ends frame cycle 4, so it
+                                                    holds the same sample. The sample-level bench passes
+                                                    on both
+lane 1 tuning word bit 0 stuck at 0                 a 1.9 Hz tuning error, as in section 6.2
+lane 0 gain line, bit 3 of one register inverted    not explained: it moves the code that undoes the
+                                                    radio gain by 8, which should show in LANE_GAIN,
+                                                    and no run fails on it
+lane 1 filtered gain loaded at every sample         the code moves one filter output early at each
+(control)                                           ``rf_gain`` step, so one output per step is scaled
+                                                    with the next code. The decisions use phase, and no
+                                                    case steps ``rf_gain`` during a lane 1 packet
+=================================================== =====================================================
+
+The survivor ``issue_q`` of the lane 1 channel filter never reset, listed
+in section 6.2 as not analysed, was set aside by the sign-off's rule in
+this draw and replaced. The lane's four decoder states, its LINK holding
+register and the correlator's lock timer were not analysed, because the
+lane's function checks were not run on this branch.
 
 7. Checks Seen to Fail
 ======================
@@ -856,6 +905,10 @@ scenario position, which the monitor now clears when it loads a case.
 * A packet that was waiting in a buffer at ``rst_rf_n`` is accepted when it
   arrives complete and exact, because the ports cannot tell it from a packet
   whose read had begun inside the block.
+* With the 36-tap channel filter the next-hop 2-DH1 of
+  ``commit_mid_packet`` (run ``r6_commit``) arrives with EDR_SYNC_ERR
+  (trailer 0x0400_3840, LENGTH 0), where the same run passes with 32 taps.
+  The run stays in and fails, and is listed in ``signoff/pending``.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
 * The 2 us limit of an early record is checked at ``lc_out``, where another
