@@ -821,8 +821,8 @@ even sample taken when frame_cycle is 2 instead     no effect at the ports: the 
 of 0 (I rail), and at every cycle but 0 (Q rail,    holds the even sample from the edge to frame cycle 0
 control)                                            to the edge to frame cycle 4, and the even register is
                                                     read only at the edge that ends frame cycle 4, so it
-                                                    holds the same sample. The sample-level bench passes
-                                                    on both
+                                                    holds the same sample. The sample-level bench was not
+                                                    run on these mutants
 lane 1 tuning word bit 0 stuck at 0                 a 1.9 Hz tuning error, as in section 6.2
 lane 0 gain line, bit 3 of one register inverted    not explained: it moves the code that undoes the
                                                     radio gain by 8, which should show in LANE_GAIN,
