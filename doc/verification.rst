@@ -484,7 +484,10 @@ candidate is normally left. With ``+sample_ref_perturb=N`` the reference
 adds N to two half-band taps, and ``make sample-check-perturbed`` requires
 the run ``basic`` to fail on it. With N = 1 it failed on the first valid
 sample of lane 0 (``sample 4 46 ... matches no candidate: context_id 0:
-4 47``).
+4 47``), in Verilator and in the four-state simulator
+(``make sample-check-perturbed-poppy``). Unperturbed, ``make sample-bench``
+passed all four runs, and ``make sample-bench-poppy`` passed ``reset_rf``
+in the four-state simulator.
 
 4. Rate Measurement
 ===================
