@@ -47,6 +47,8 @@ STEPS = [
     ("lane scan shift",                          2, "make scan-lane SCAN_THREADS=2 FLOW_THREADS=2"),
     ("top scan shift",                           2, "make scan-top SCAN_THREADS=2 FLOW_THREADS=2"),
     ("four-state reset check",                   3, "make reset-x reset-x-broken RESET_X_THREADS=3"),
+    ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed"),
+    ("hand-off views and checks",                2, "make handoff handoff-check handoff-check-broken FLOW_THREADS=2"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain
@@ -68,6 +70,7 @@ NEEDS = {
     "top equivalence":          ["top layout"],
     "top scan shift":           ["top layout"],
     "flat timing, both levels": ["top layout"],
+    "hand-off views and checks": ["top layout"],
 }
 
 THREAD_BUDGET = 14
