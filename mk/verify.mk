@@ -54,12 +54,32 @@ check-reset-domains-broken: $(LANE)/synth/bbrx_lane.v
 # Whole sign-off
 # ===========================================================================
 
-.PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-checks
+signoff:
+	$(MAKE) layout
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) signoff-checks
+
+# The top's levels check reads the lane's report, so the lane runs first.
 signoff-lane:
 	signoff run signoff/bbrx_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_lane
-signoff-top: signoff-lane
+signoff-top:
 	signoff run signoff/bbrx_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_top
+
+# Release bars on the same layouts, into the same folders, since the top's
+# levels check reads the lane's report
+.PHONY: release
+release:
+	signoff run signoff/bbrx_lane.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_lane
+	signoff run signoff/bbrx_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_top
+
+# The project's own checks of the signed-off layouts
+signoff-checks:
+	$(MAKE) flat-timing
+	$(MAKE) scan-lane scan-top
+	$(MAKE) reset-x reset-x-broken
+	$(MAKE) equiv-lane-final equiv-top-final
 
 # ===========================================================================
 # Continuous integration
