@@ -45,6 +45,15 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 18  c71043e top   sign-off, 26 passed       +1.49    0   +0.090    35       --  410,220    20,250
 19  c71043e top   sign-off, 29 passed       +1.49    0   +0.090    35       0   410,220    20,250
 20  2ff2bdc top   sign-off, OPEN (30)       +1.49    0   +0.090    35       0   410,220    20,250
+21  2c6330c lane  routed, GDS, ECO          +4.67    0   +0.078    16       0   630,435    34,927
+21  2c6330c top   routed, GDS, ECO          +1.79    0   +0.113    106      0   409,437    22,988
+22  bc5dee6 lane  ECO check, 57 cells added +4.67    0   +0.054    --       0   --         --
+23  6389cbf lane  routed, GDS               --       --  --        --       0   630,744    --
+23  6389cbf top   routed, GDS               --       --  --        --       0   412,763    --
+24  6389cbf lane  sign-off, FAIL (bench)    +4.67    0   +0.055    --       0   630,240    30,975
+25  64ce996 lane  routed, GDS, ECO          +4.67    0   +0.087    --       0   630,860    34,948
+25  64ce996 top   routed, GDS, ECO          +1.79    0   +0.106    --       0   410,200    22,912
+26  64ce996 lane  sign-off, 29 passed       +4.67    0   +0.087    --       0   630,860    31,019
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -65,3 +74,5 @@ design or its set-up.
 * Runs 8 and 9, the sign-off of both levels on the run 7 layout: ``r09_signoff.rst``.
 * Run 12, the clock trees: ``r12_clock_tree.rst``.
 * Runs 13 to 20, the second review's RTL on the new trees: ``r13_second_review.rst``.
+* Runs 21 and 22, the ECO stage: ``r21_eco_stage.rst``.
+* Runs 23 to 26, the 36-tap channel filter and the new outlines: ``r23_channel_taps.rst``.
