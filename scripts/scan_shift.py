@@ -25,6 +25,9 @@ MARKER = 0xFF00A5C3
 MARKER_BITS = 32
 LEAD_BITS = 64
 
+# longest over shortest of a level's own chains
+BALANCE_LIMIT = 1.10
+
 DESIGNS = {"lane": "bbrx_lane", "top": "bbrx_top"}
 
 
@@ -91,6 +94,16 @@ def expected_lengths(level_chains, lane_chains):
                 length += lane_chains[bit]["flops"]
         lengths[index] = length
     return lengths
+
+
+# A level's own chains are those that pass through no lane instance. The
+# top's chains through the lanes are balanced at the lane.
+def balance(level_chains):
+    own = {index: chain["flops"] for index, chain in level_chains.items()
+           if not any(kind == "block" for kind, _ in chain["elements"])}
+    if not own or min(own.values()) == 0:
+        return own, None
+    return own, max(own.values()) / min(own.values())
 
 
 # ===========================================================================
@@ -269,6 +282,7 @@ def main():
             if not chain["end"].startswith("scan_out"):
                 raise ScanError("a chain in the database does not reach its scan_out")
         lengths = expected_lengths(level_chains, lane_chains)
+        own, ratio = balance(level_chains)
         if args.broken:
             netlists[0], note = break_netlist(netlists[0], level_chains, args.broken)
             print(f"scan: bad netlist, {note}")
@@ -280,13 +294,22 @@ def main():
 
     failed = 0
     print(f"scan: {design} at {args.stage}, {cycles} shift cycles, flush of {flush}")
-    print(f"{'chain':>5} {'database':>9} {'measured':>9}  result")
+    print(f"{'chain':>5} {'database':>9} {'measured':>9} {'latches':>8}  result")
     for chain, expected, length, problem in results:
         measured = "-" if length is None else str(length)
-        print(f"{chain:>5} {expected:>9} {measured:>9}  {problem or 'pass'}")
+        latches = level_chains[chain]["latches"]
+        print(f"{chain:>5} {expected:>9} {measured:>9} {latches:>8}  {problem or 'pass'}")
         failed += bool(problem)
     print(f"scan: {len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+
+    lengths_text = ", ".join(f"{own[index]}" for index in sorted(own))
+    if ratio is None:
+        print(f"scan: FAIL, the level's own chains ({lengths_text}) include an empty one")
+        return 1
+    verdict = "pass" if ratio <= BALANCE_LIMIT else "FAIL"
+    print(f"scan: balance {verdict}, the level's own chains hold {lengths_text} flops, "
+          f"longest over shortest {ratio:.3f} against {BALANCE_LIMIT:.2f}")
+    return 1 if failed or ratio > BALANCE_LIMIT else 0
 
 
 if __name__ == "__main__":
