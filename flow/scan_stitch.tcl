@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl : stitch scan chains by location
+# scan_stitch.tcl : stitch balanced scan chains by location
 # ---------------------------------------------------------------------------
-# Runs after global placement. One chain per clock tree, in the order of
-# SCAN_CHAIN_ROOTS (chain k from scan_in[k] to scan_out[k]), with a lockup
-# latch wherever a chain moves to another branch of its tree.
+# Runs after global placement. Chain k runs from scan_in[k] to scan_out[k],
+# and the functional constraints time those ports on tree k of
+# SCAN_CHAIN_ROOTS, so the chain starts and ends on that tree.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -65,7 +65,7 @@ proc clock_root {iterm} {
 }
 
 # ===========================================================================
-# Flops by chain and branch
+# Flops by branch
 # ===========================================================================
 
 set roots $::env(SCAN_CHAIN_ROOTS)
@@ -74,10 +74,10 @@ set ::scan_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set ::scan_top_y [$die yMax]
 set ::scan_bottom_y [$die yMin]
 
-# Snake down the west half and back up the east half, so that each chain
-# starts and ends at the north edge, where the scan ports are.
-proc snake_key {inst} {
-  set middle $::scan_middle_x
+# Snake down the west side of middle and back up the east side, so that
+# each run of flops starts and ends at the north edge, where the scan ports
+# are.
+proc snake_key {inst middle} {
   set band_height $::scan_band_height
   lassign [$inst getLocation] x y
   if {$x < $middle} {
@@ -91,15 +91,115 @@ proc snake_key {inst} {
   return [expr {double($band) * 1e9 + $along}]
 }
 
-set chains [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   lassign [clock_root [$inst findITerm CLK]] root gate
-  set chain [lsearch -exact $roots $root]
-  if {$chain < 0} {
+  if {[lsearch -exact $roots $root] < 0} {
     utl::error FLW 9010 "scan: [$inst getName] is clocked from '$root', which has no chain"
   }
-  dict lappend chains $chain [list $gate [snake_key $inst] $inst]
+  dict lappend branches [list $root $gate] $inst
+}
+
+# A segment is a run of flops of one branch, as {root gate middle flops}.
+proc snake_order {flops middle} {
+  set keyed [lmap inst $flops {list [snake_key $inst $middle] $inst}]
+  lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}
+}
+
+proc x_of {inst} {
+  lindex [$inst getLocation] 0
+}
+
+proc segment_size {segment} {
+  llength [lindex $segment 3]
+}
+
+set chain_count [llength $roots]
+set ::scan_home [dict create]
+set ::scan_lent [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict set ::scan_home $chain {}
+  dict set ::scan_lent $chain {}
+}
+dict for {key flops} $branches {
+  lassign $key root gate
+  dict lappend ::scan_home [lsearch -exact $roots $root] [list $root $gate $::scan_middle_x $flops]
+}
+
+proc chain_load {chain} {
+  set load 0
+  foreach segment [concat [dict get $::scan_home $chain] [dict get $::scan_lent $chain]] {
+    incr load [segment_size $segment]
+  }
+  return $load
+}
+
+# ===========================================================================
+# Balance
+# ===========================================================================
+
+set total 0
+dict for {chain segments} $::scan_home {
+  incr total [chain_load $chain]
+}
+set base [expr {$total / $chain_count}]
+set target [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict set target $chain [expr {$base + ($chain < $total % $chain_count)}]
+}
+
+# Lend from the chain furthest over its share to the one furthest under,
+# cutting the donor's largest home segment at a vertical line. The lent
+# stripe is the side nearer the borrower's own flops, and snakes about its
+# own middle.
+for {set round 0} {$round < 4 * $chain_count} {incr round} {
+  set donor ""
+  set borrower ""
+  set over 0
+  set under 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set excess [expr {[chain_load $chain] - [dict get $target $chain]}]
+    if {$excess > $over} {
+      set over $excess
+      set donor $chain
+    }
+    if {-$excess > $under} {
+      set under [expr {-$excess}]
+      set borrower $chain
+    }
+  }
+  if {$donor eq "" || $borrower eq ""} break
+  set amount [expr {min($over, $under)}]
+
+  set segments [dict get $::scan_home $donor]
+  set sizes [lmap segment $segments {segment_size $segment}]
+  set largest [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]
+  lassign [lindex $segments $largest] root gate middle flops
+  set amount [expr {min($amount, [llength $flops] - 1)}]
+  if {$amount <= 0} break
+
+  set borrower_x 0.0
+  set borrower_flops 0
+  foreach segment [dict get $::scan_home $borrower] {
+    foreach inst [lindex $segment 3] {
+      set borrower_x [expr {$borrower_x + [x_of $inst]}]
+      incr borrower_flops
+    }
+  }
+  set by_x [lmap pair [lsort -integer -index 0 [lmap inst $flops {list [x_of $inst] $inst}]] {lindex $pair 1}]
+  set split_x [x_of [lindex $by_x [expr {[llength $by_x] / 2}]]]
+  if {$borrower_flops > 0 && $borrower_x / $borrower_flops > $split_x} {
+    set stripe [lrange $by_x end-[expr {$amount - 1}] end]
+    set kept [lrange $by_x 0 end-$amount]
+  } else {
+    set stripe [lrange $by_x 0 [expr {$amount - 1}]]
+    set kept [lrange $by_x $amount end]
+  }
+  set stripe_middle [expr {([x_of [lindex $stripe 0]] + [x_of [lindex $stripe end]]) / 2}]
+  dict lappend ::scan_lent $borrower [list $root $gate $stripe_middle $stripe]
+  dict set ::scan_home $donor [lreplace $segments $largest $largest [list $root $gate $middle $kept]]
+  utl::info FLW 9013 "scan: chain $donor lends $amount flops of $root[expr {$gate eq "" ? "" : " behind $gate"}] to chain $borrower"
 }
 
 # ===========================================================================
@@ -223,29 +323,41 @@ set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "chain\tposition\tinstance"
 set lockups 0
 
-foreach chain [lsort -integer [dict keys $chains]] {
-  set members [dict get $chains $chain]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
 
-  # branches in snake order of their first flop, flops in snake order
-  set branches [dict create]
-  foreach member $members {
-    dict lappend branches [lindex $member 0] $member
-  }
+  # home segments in snake order of their first flop
   set ordered {}
-  foreach branch [dict keys $branches] {
-    set flops [lsort -real -index 1 [dict get $branches $branch]]
-    lappend ordered [list [lindex $flops 0 1] $flops]
+  foreach segment [dict get $::scan_home $chain] {
+    lassign $segment root gate middle flops
+    set flops [snake_order $flops $middle]
+    lappend ordered [list [snake_key [lindex $flops 0] $middle] [list $root $gate $flops]]
   }
-  set ordered [lsort -real -index 0 $ordered]
+  set ordered [lmap pair [lsort -real -index 0 $ordered] {lindex $pair 1}]
+
+  # Lent segments go inside the chain, after its first home segment or
+  # between the halves of a lone one, so that both ends stay on the tree
+  # whose clock the chain's ports take in functional mode.
+  set borrowed [lmap segment [dict get $::scan_lent $chain] {
+    lassign $segment root gate middle flops
+    list $root $gate [snake_order $flops $middle]
+  }]
+  if {[llength $borrowed] > 0} {
+    if {[llength $ordered] == 1} {
+      lassign [lindex $ordered 0] root gate flops
+      set half [expr {[llength $flops] / 2}]
+      set ordered [list [list $root $gate [lrange $flops 0 [expr {$half - 1}]]] \
+                        [list $root $gate [lrange $flops $half end]]]
+    }
+    set ordered [concat [lrange $ordered 0 0] $borrowed [lrange $ordered 1 end]]
+  }
 
   # End the chain on a flop with a reset, so that scan_out is known from
   # reset on in functional mode; data registers without one power up unknown.
-  set last_group [lindex $ordered end 1]
-  for {set index [expr {[llength $last_group] - 1}]} {$index >= 0} {incr index -1} {
-    if {[has_reset [lindex $last_group $index 2]]} {
-      set member [lindex $last_group $index]
-      set last_group [linsert [lreplace $last_group $index $index] end $member]
-      lset ordered end 1 $last_group
+  set last [lindex $ordered end 2]
+  for {set index [expr {[llength $last] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $last $index]
+    if {[has_reset $inst]} {
+      lset ordered end 2 [linsert [lreplace $last $index $index] end $inst]
       break
     }
   }
@@ -253,16 +365,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set source [connect_scan_in "scan_in\[$chain\]"]
   set previous ""
   set position 0
-  foreach group $ordered {
-    set flops [lindex $group 1]
+  set flop_count 0
+  set chain_lockups 0
+  foreach segment $ordered {
     if {$previous ne ""} {
       incr lockups
+      incr chain_lockups
       set source [add_lockup $chain $lockups $previous]
       puts $report "$chain\t$position\tscan_lockup_${chain}_${lockups}"
       incr position
     }
-    foreach member $flops {
-      set inst [lindex $member 2]
+    foreach inst [lindex $segment 2] {
       set scan_input [$inst findITerm SCD]
       $scan_input disconnect
       $scan_input connect $source
@@ -270,10 +383,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
       puts $report "$chain\t$position\t[$inst getName]"
       set previous $inst
       incr position
+      incr flop_count
     }
   }
   connect_scan_out "scan_out\[$chain\]" $source
-  utl::info FLW 9011 "scan: chain $chain has $position cells in [dict size $branches] branches"
+  utl::info FLW 9011 "scan: chain $chain has $flop_count flops and $chain_lockups lockup latches in [llength $ordered] segments"
 }
 close $report
 utl::info FLW 9012 "scan: $lockups lockup latches"
