@@ -69,7 +69,7 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between the clk_lane and clk_lc trees"
+reason = "lockup latches where a scan chain passes to another clock tree or clock gate branch (clk_lane, its gated branches, clk_lc)"
 
 # ===========================================================================
 # Clock domain crossings

@@ -64,7 +64,7 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where the family chain passes from the clk_rf tree to the clk_adc gate's branch"
+reason = "lockup latches where a scan chain passes to another clock tree or clock gate branch (clk_rf, the clk_adc gate's branch, clk_lc)"
 
 # ===========================================================================
 # Clock domain crossings
