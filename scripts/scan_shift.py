@@ -84,14 +84,14 @@ def read_chains(path):
     return chains
 
 
-def expected_lengths(level_chains, lane_chains):
+def expected_lengths(level_chains, lane_chains, count="flops"):
     lengths = {}
     for index, chain in level_chains.items():
-        length = chain["flops"]
+        length = chain[count]
         for kind, name in chain["elements"]:
             if kind == "block":
                 bit = int(re.search(r"scan_in\[(\d+)\]", name).group(1))
-                length += lane_chains[bit]["flops"]
+                length += lane_chains[bit][count]
         lengths[index] = length
     return lengths
 
@@ -282,6 +282,7 @@ def main():
             if not chain["end"].startswith("scan_out"):
                 raise ScanError("a chain in the database does not reach its scan_out")
         lengths = expected_lengths(level_chains, lane_chains)
+        latches = expected_lengths(level_chains, lane_chains, "latches")
         own, ratio = balance(level_chains)
         if args.broken:
             netlists[0], note = break_netlist(netlists[0], level_chains, args.broken)
@@ -297,8 +298,7 @@ def main():
     print(f"{'chain':>5} {'database':>9} {'measured':>9} {'latches':>8}  result")
     for chain, expected, length, problem in results:
         measured = "-" if length is None else str(length)
-        latches = level_chains[chain]["latches"]
-        print(f"{chain:>5} {expected:>9} {measured:>9} {latches:>8}  {problem or 'pass'}")
+        print(f"{chain:>5} {expected:>9} {measured:>9} {latches[chain]:>8}  {problem or 'pass'}")
         failed += bool(problem)
     print(f"scan: {len(results) - failed} passed, {failed} failed")
 
