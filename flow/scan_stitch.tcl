@@ -101,7 +101,6 @@ foreach inst [$block getInsts] {
   dict lappend branches [list $root $gate] $inst
 }
 
-# A segment is a run of flops of one branch, as {root gate middle flops}.
 proc snake_order {flops middle} {
   set keyed [lmap inst $flops {list [snake_key $inst $middle] $inst}]
   lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}
@@ -115,6 +114,8 @@ proc segment_size {segment} {
   llength [lindex $segment 3]
 }
 
+# A segment is a run of flops of one branch, as {root gate middle flops}.
+# Each chain starts with the whole branches of its own tree.
 set chain_count [llength $roots]
 set ::scan_home [dict create]
 set ::scan_lent [dict create]
