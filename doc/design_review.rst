@@ -42,7 +42,7 @@ verification plan and in runs/.
    * - R4
      - In shift, scan_clk reaches a lane's two clock pins through different trees, 0.7 to 1.3 ns apart, and a chain link inside the lane misses hold.
      - medium
-     - scan_clk pin midway on the north edge, clk_lc tree built to the family's insertion delay, chains kept within one tree with lockup latches, and each lane clock port's top arrival given in the lane's shift SDC.
+     - scan_clk pin midway on the north edge, clk_lc tree built to the family's insertion delay, a lockup latch at every change of tree or gated branch along a chain, and each lane clock port's top arrival given in the lane's shift SDC.
      - The project's flat timing in shift mode at both corners, with hold on chain links and scan_clk's spread against 0.8 ns.
    * - R5
      - A reset synchronizer on a chain shifts a 0 into its last stage and clears the domain mid-shift.

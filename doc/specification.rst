@@ -100,9 +100,12 @@ functional tree. The multiplexers stand side by side under the scan_clk
 pin, midway along the north edge, and one buffer at that pin drives both,
 so that scan_clk reaches them with equal delay. The clk_lc tree is
 built to the insertion delay of the synchronous family, so scan_clk's spread
-over both trees stays within the skew limit. A scan chain stays within one
-clock tree, and a lockup latch (``sg13g2_dllrq_1``) stands wherever a chain
-changes tree. The shift SDC defines only scan_clk. At the lane level scan_clk
+over both trees stays within the skew limit. The two chains of each level
+hold equal numbers of flops (within 10%). Each chain starts and ends on the
+tree that its scan ports are timed against, and a chain that borrows flops
+of the other tree to reach its length passes a lockup latch
+(``sg13g2_dllrq_1``) wherever it changes tree or gated branch (BBRX Scan
+Chains). The shift SDC defines only scan_clk. At the lane level scan_clk
 is created on both clock ports, with each port's arrival at the top given as
 its latency.
 

@@ -31,7 +31,7 @@ export PLACE_DENSITY   = 0.66
 # Scan
 # ===========================================================================
 
-# chain 0 on the clk_lane tree, chain 1 on the clk_lc tree
+# chain 0 starts and ends on the clk_lane tree, chain 1 on the clk_lc tree
 export SCAN_CHAIN_ROOTS = clk_lane clk_lc
 
 # ===========================================================================

@@ -31,7 +31,8 @@ export PLACE_DENSITY   = 0.68
 # Scan
 # ===========================================================================
 
-# chain 0 on the family's tree from clk_rf, chain 1 on the clk_lc tree
+# chain 0 starts and ends on the family's tree from clk_rf, chain 1 on the
+# clk_lc tree
 export SCAN_CHAIN_ROOTS = clk_rf clk_lc
 
 # ===========================================================================

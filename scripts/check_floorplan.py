@@ -430,6 +430,7 @@ def check_chains(layout, level, checks):
         branch_changes = 0
         previous = None
         wrong_tree = 0
+        first_source = None
         ended = False
         for _ in range(200000):
             step = next_link(net)
@@ -448,6 +449,8 @@ def check_chains(layout, level, checks):
             elif SCAN_FLOPS.match(cell):
                 length += 1
                 source = clock_source(inst)
+                if first_source is None:
+                    first_source = source
                 if source[0] != root:
                     wrong_tree += 1
                 if previous is not None and source != previous:
@@ -456,8 +459,13 @@ def check_chains(layout, level, checks):
             net = pin_of.get((inst, "Q"))
             if net is None:
                 break
-        checks.report("chain %d" % chain, ended and wrong_tree == 0,
-                      "%d flops from scan_in[%d] to scan_out[%d] on %s, %d off its tree" % (length, chain, chain, root, wrong_tree))
+        # A balanced chain may borrow flops of another tree between lockup
+        # latches, but both of its ends stay on the tree its ports are timed on.
+        ends_on_root = first_source is not None and first_source[0] == root and previous[0] == root
+        checks.report("chain %d" % chain, ended and ends_on_root,
+                      "%d flops from scan_in[%d] to scan_out[%d], both ends on %s, %d borrowed from another tree"
+                      % (length, chain, chain, root, wrong_tree) if ends_on_root else
+                      "%d flops from scan_in[%d] to scan_out[%d], an end off %s" % (length, chain, chain, root))
         checks.report("chain %d lockups" % chain, lockups == branch_changes,
                       "%d lockup latches for %d changes of branch" % (lockups, branch_changes))
     unchained = scan_cells - visited
