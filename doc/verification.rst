@@ -796,25 +796,33 @@ lane)
 6.3 Mutants with the 36-tap channel filter
 ------------------------------------------
 
-With the 36-tap channel filter the run ``r6_commit`` fails on the RTL
-(section 8), and the sign-off gives no mutant or coverage figure while a
-run fails with no mutant on. The top's function checks
-(``--only lock,design,bench,coverage,mutants``) were therefore run twice.
-The results are given in the following table.
+With the 36-tap channel filter the run ``r6_commit`` first failed, because
+the DPSK demodulator took the timing phase with the largest magnitude sum
+for the next-hop 2-DH1 of ``commit_mid_packet`` although that phase missed
+7 of its 10 sync steps (Lane Back End and Decoder, section 5.1). While a run
+fails with no mutant on, the sign-off gives no mutant or coverage figure, so
+the top's function checks were first run on a copy without ``r6_commit``.
+Once the demodulator ranked the phases by wrong sync steps first (commit
+64ce996), the twelve runs passed and the function checks were run again. The
+results are given in the following table.
 
 =========================== ============================================= ==========================================
 Run                         Configuration                                 Result
 =========================== ============================================= ==========================================
-``function_top``            as committed, twelve runs                     bench open on ``r6_commit``, coverage and
+``function_top``            RTL before 64ce996, twelve runs               bench open on ``r6_commit``, coverage and
                                                                           mutants without a figure
-``function_top_without_r6`` a copy without the run ``r6_commit``, not     bench and coverage pass, mutants 26 of 30
-                            committed                                     and 18 of 20 in control logic
+``function_top_without_r6`` the same without ``r6_commit``, not committed bench and coverage pass, mutants 26 of 30
+                                                                          and 18 of 20 in control logic
+run 27 (commit 3477f34)     twelve runs with the sample-level reference   bench (17 items) and coverage pass,
+                            outside the sign-off                          mutants 26 of 30 and 18 of 20 in control
+run 26 (commit 64ce996)     the lane's twelve runs                        mutants 26 of 30 and 17 of 20 in control
 =========================== ============================================= ==========================================
 
-Both bars are met in the second run, without the sample-level bench,
-which the sign-off cannot build. Another run can only catch more, so the
-twelve runs will meet them once ``r6_commit`` passes. The survivors of that
-draw are listed in the following table.
+Both bars are met at both levels with checks at the ports alone. The
+sample-level bench of section 3.8 is not among the sign-off's runs, because
+the mutant check builds each bench on a flattened netlist in which the lane
+instances that it watches no longer exist. The survivors of run 27 are
+listed in the following table.
 
 =================================================== =====================================================
 Survivor                                            Status
@@ -826,10 +834,12 @@ control)                                            to the edge to frame cycle 4
                                                     read only at the edge that ends frame cycle 4, so it
                                                     holds the same sample. The sample-level bench was not
                                                     run on these mutants
-lane 1 tuning word bit 0 stuck at 0                 a 1.9 Hz tuning error, as in section 6.2
+bit 0 of lane 1's configuration word in clk_rf      the LSB of lane 1's tuning word, a 1.9 Hz tuning
+stuck at 0                                          error, as in section 6.2
 lane 0 gain line, bit 3 of one register inverted    not explained: it moves the code that undoes the
                                                     radio gain by 8, which should show in LANE_GAIN,
-                                                    and no run fails on it
+                                                    and no run fails on it. It stays listed as a
+                                                    weakness of the bench
 lane 1 filtered gain loaded at every sample         the code moves one filter output early at each
 (control)                                           ``rf_gain`` step, so one output per step is scaled
                                                     with the next code. The decisions use phase, and no
@@ -838,9 +848,12 @@ lane 1 filtered gain loaded at every sample         the code moves one filter ou
 
 The survivor ``issue_q`` of the lane 1 channel filter never reset, listed
 in section 6.2 as not analysed, was set aside by the sign-off's rule in
-this draw and replaced. The lane's four decoder states, its LINK holding
-register and the correlator's lock timer were not analysed, because the
-lane's function checks were not run on this branch.
+this draw and replaced. In the lane's draw of run 26 the survivors are the
+CORDIC stage 3 low bit, the lane gain block sum bit 6, the ``pay`` queue
+entry written on every push and the decoder's quiet-cycle count held, the
+first three as in section 6.2. The lane's four decoder states, its LINK
+holding register and the correlator's lock timer of section 6.2 were not
+in that draw and were not analysed.
 
 7. Checks Seen to Fail
 ======================
@@ -908,10 +921,9 @@ scenario position, which the monitor now clears when it loads a case.
 * A packet that was waiting in a buffer at ``rst_rf_n`` is accepted when it
   arrives complete and exact, because the ports cannot tell it from a packet
   whose read had begun inside the block.
-* With the 36-tap channel filter the next-hop 2-DH1 of
-  ``commit_mid_packet`` (run ``r6_commit``) arrives with EDR_SYNC_ERR
-  (trailer 0x0400_3840, LENGTH 0), where the same run passes with 32 taps.
-  The run stays in and fails, and is listed in ``signoff/pending``.
+* The 36-tap channel filter was not run through the bench without the DPSK
+  phase ranking of commit 64ce996 beyond ``r6_commit``, ``edr_mix`` and
+  ``r1_3dh5``, and the ranking was not run at 32 taps.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
 * The 2 us limit of an early record is checked at ``lc_out``, where another
