@@ -264,20 +264,18 @@ cost a cell each and remove the skew between the trees and of the gated
 branches from hold on those links.
 
 A chain that borrows a stripe crosses from one tree to another and back,
-which the BBRX Receive Baseband Datasheet (section 2.3) does not yet
-provide for, since it keeps each chain within one clock tree. In
-functional mode such a link is a path between clk_lc and the family, bound
-by the same maximum delay as the other crossings between them, and
-``scan_en`` at 0 keeps it from reaching a register.
+as the BBRX Receive Baseband Datasheet (section 2.3) allows, between
+lockup latches, with both ends on the tree of its scan ports. In functional
+mode such a link is a path between clk_lc and the family, bound by the same
+maximum delay as the other crossings between them, and ``scan_en`` at 0
+keeps it from reaching a register.
 
 The project's floorplan check (``make check-lane check-routed-lane`` and
-the same for the top) also still holds every chain to one tree, so it fails
-the borrowing chain of each level on this layout. The failing items are
-chain 1 of the lane (2193 of 2809 flops off the clk_lc tree) and chain 1 of
-the top (529 of 1837 flops off the clk_lc tree). Every other chain item of
-that check passes, including one lockup latch for each change of branch on
-every chain. The check stays failing until its rule follows the balanced
-chains.
+the same for the top) follows each chain from its ``scan_in`` port to its
+``scan_out`` port and requires both ends on the tree of its ports and one
+lockup latch for each change of tree or branch. On the layout of commit
+b489953 (run 28) it passes every chain item at both levels. With the two
+roots of the lane swapped it fails both chains (``an end off clk_lc``).
 
 The links into and out of a stripe are the longest of the chains, up to
 1.54 mm in the lane and 1.46 mm at the top (Manhattan distance between the
