@@ -1,18 +1,18 @@
 name,figure,value
-bbrx_lane,bench_rf_cycles_per_lane_sample,8
-bbrx_lane,cell_area_um2,6.1539e+05
-bbrx_lane,core_area_um2,1.3068e+06
-bbrx_lane,die_area_um2,1.3367e+06
-bbrx_lane,excepted_endpoints,846
+bbrx_lane,bench_rf_cycles_per_lane_sample,8.001
+bbrx_lane,cell_area_um2,6.3052e+05
+bbrx_lane,core_area_um2,1.2941e+06
+bbrx_lane,die_area_um2,1.3238e+06
+bbrx_lane,excepted_endpoints,850
 bbrx_lane,exceptions,13
-bbrx_lane,hold_slack_ns,0.0875
+bbrx_lane,hold_slack_ns,0.044082
 bbrx_lane,max_delays_ns,20.625
 bbrx_lane,period_ns,15.625
-bbrx_lane,power_mw,18.901
-bbrx_lane,setup_slack_ns,4.5074
-bbrx_lane,synth_cells,30137
-bbrx_lane,timed_endpoints,24403
-bbrx_lane,wire_length_um,1.2141e+06
+bbrx_lane,power_mw,19.461
+bbrx_lane,setup_slack_ns,4.6697
+bbrx_lane,synth_cells,31019
+bbrx_lane,timed_endpoints,25103
+bbrx_lane,wire_length_um,1.25e+06
 bbrx_top,bench_rf_cycles_per_lane_sample,8
 bbrx_top,cell_area_um2,4.1022e+05
 bbrx_top,core_area_um2,6.1158e+06
