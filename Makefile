@@ -167,10 +167,20 @@ define eco
 	$(call eco_timings,$(1),$(2),$(4),$(5),$(FLOW_BUILD)/$(1)/$(3)/before)
 	$(call pnr_script,flow/eco.tcl,$(FLOW_BUILD)/$(1)/$(3)/eco.log,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
-	  ECO_SDC=constraints/$(1).func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	  ECO_MODE=func ECO_SDC=constraints/$(1).func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
 	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3))
+	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3) \
+	  ECO_MEASURED=$(FLOW_BUILD)/$(1)/$(3))
+	mkdir -p $(FLOW_BUILD)/$(1)/$(3)/shift
+	$(call pnr_script,flow/eco.tcl,$(FLOW_BUILD)/$(1)/$(3)/shift/eco.log,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)/6_final.odb \
+	  ECO_SPEF=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)/6_final.spef \
+	  ECO_MODE=shift ECO_SDC=constraints/$(1).shift.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3)/shift \
+	  ECO_MEASURED=$(FLOW_BUILD)/$(1)/$(3))
 	$(call layout,$(1),FLOW_VARIANT=$(3) do-gds) > $(FLOW_BUILD)/$(1)/$(3)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/$(3)/gds.log; exit 1; }
 	$(call eco_timings,$(1),$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3),$(4),$(5),$(FLOW_BUILD)/$(1)/$(3)/after)

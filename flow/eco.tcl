@@ -7,6 +7,8 @@
 set platform $::env(PLATFORM_DIR)
 set out_dir  $::env(ECO_OUT)
 set work_dir $::env(ECO_WORK)
+set mode     $::env(ECO_MODE)
+set measured_dir $::env(ECO_MEASURED)
 
 # ===========================================================================
 # Libraries and routed design
@@ -35,9 +37,10 @@ read_spef $::env(ECO_SPEF)
 # ===========================================================================
 # What needs repair
 # ===========================================================================
-# The decision rests on the single-corner measurements of the functional
-# mode, as sign-off judges each corner alone. Shift mode cannot be repaired
-# in this session, so its misses are left to the record.
+# The decision rests on the single-corner measurements of this session's
+# mode, as sign-off judges each corner alone. One session holds one mode's
+# SDC, so the functional mode is repaired first and shift mode in a second
+# session on its result.
 
 proc measured {file key} {
   set channel [open $file]
@@ -60,7 +63,7 @@ set repair_setup 0
 set repair_hold  0
 set repair_rules 0
 foreach corner {slow fast} {
-  set file $work_dir/before.func.$corner.txt
+  set file $measured_dir/before.$mode.$corner.txt
   if {[measured $file setup_worst_ns] < $setup_margin} {
     set repair_setup 1
   }

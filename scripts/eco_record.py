@@ -53,26 +53,33 @@ def main():
               for mode in MODES for corner in CORNERS}
     after = {(mode, corner): read_items(work / f"after.{mode}.{corner}.txt", FIGURES)
              for mode in MODES for corner in CORNERS}
-    changes = read_items(work / "changes.txt", CHANGES)
-    cells = [line.split()[1:] for line in (work / "changes.txt").read_text().splitlines()
-             if line.startswith("cell ")]
-    violations = count_violations(work / "eco_drc.rpt")
-    rerouted = any(changes[key] for key in ("repair_setup", "repair_hold", "repair_rules"))
-    route_violations = count_violations(work / "eco_route_drc.rpt") if rerouted else None
+    # The functional pass works in the ECO's folder and the shift pass, on
+    # its result, in shift/. The second pass's check is that of the result.
+    passes = {"func": work, "shift": work / "shift"}
+    pass_changes = {mode: read_items(folder / "changes.txt", CHANGES) for mode, folder in passes.items()}
+    changes = {key: sum(pass_changes[mode][key] for mode in passes) for key in CHANGES}
+    cells = [line.split()[1:] for folder in passes.values()
+             for line in (folder / "changes.txt").read_text().splitlines() if line.startswith("cell ")]
+    violations = count_violations(passes["shift"] / "eco_drc.rpt")
+    route_violations = None
+    for mode, folder in passes.items():
+        if any(pass_changes[mode][key] for key in ("repair_setup", "repair_hold", "repair_rules")):
+            route_violations = (route_violations or 0) + count_violations(folder / "eco_route_drc.rpt")
 
     lines = [f"ECO record of {arguments.level}", ""]
     lines.append(f"Routed database  {arguments.database}")
     lines.append(f"ECO result       {arguments.result}")
     lines.append(f"Margins          setup {arguments.setup_margin:.3f} ns, hold {arguments.hold_margin:.3f} ns, "
-                 "functional mode, each corner alone")
+                 "functional then shift mode, each corner alone")
     lines.append("")
 
-    asked = [name for name, key in (("setup", "repair_setup"), ("hold", "repair_hold"),
-                                     ("design rules", "repair_rules")) if changes[key]]
+    asked = [f"{name} ({mode})" for mode in passes
+             for name, key in (("setup", "repair_setup"), ("hold", "repair_hold"), ("design rules", "repair_rules"))
+             if pass_changes[mode][key]]
     if asked:
         lines.append(f"Repaired         {', '.join(asked)}")
     else:
-        lines.append("Repaired         nothing: every functional slack met its margin and no design rule was broken,")
+        lines.append("Repaired         nothing: every slack of both modes met its margin and no design rule was broken,")
         lines.append("                 so the database was written again without change and not rerouted")
     lines.append(f"Cells added      {int(changes['cells_added'])}")
     lines.append(f"Cells resized    {int(changes['cells_resized'])}")
