@@ -43,8 +43,10 @@ The ECO (``flow/eco.tcl``) reads the level's routed database
 ``flow/eco_timing.tcl`` times the database once for each mode and corner, in
 a session of its own with that corner's libraries alone, because sign-off
 times each corner alone and a divided clock would take the slow corner's
-latency at the fast corner in a session that holds both. The ECO then
-decides from these figures of the functional mode:
+latency at the fast corner in a session that holds both. The ECO runs
+twice, first with the functional SDC and then, on that result, with the
+shift SDC, because one session holds one mode's constraints. Each pass
+decides from the figures of its own mode:
 
 * setup is repaired when the worst setup slack at either corner is below
   the setup margin,
@@ -78,11 +80,17 @@ Setup        0.05 ns  sign-off's extraction at maximum RC may read later wires
 Hold         0.03 ns  sign-off read the run 21 lane's hold 0.018 ns below the ECO
 ============ ======== ==========================================================
 
-Shift mode is timed before and after, but the repair session reads only
-the functional SDC. A miss in shift alone is therefore left standing in the
-record. The figures are those of the flow's extraction with one RC model,
-not sign-off's extraction at minimum and maximum RC, so the record is no
-sign-off result.
+The shift pass repairs hold on the paths between the lane's two clock
+trees, which the functional SDC leaves untimed for hold because clk_lane and
+clk_lc are unrelated there. In shift and in a capture cycle both trees are
+driven by scan_clk, and the top delivers it to a lane's clk_lc pin from
+0.11 ns before to 0.15 ns after its clk_lane pin at the slow corner. The
+lane's shift SDC therefore gives clk_lc an early and a late latency 0.2 ns
+either side of clk_lane's. Without that, flat timing of run 28 read
+-0.027 ns of shift hold at the fast corner in lane 0, from a clk_lane
+register of the record output to a clk_lc one. The figures are those of the
+flow's extraction with one RC model, not sign-off's extraction at minimum
+and maximum RC, so the record is no sign-off result.
 
 2.2 Record
 ----------
