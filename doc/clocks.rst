@@ -37,7 +37,7 @@ through one inverter, and lanes 1 and 2 and all of the top's clk_rf leaves
 through a second. The other branch feeds lane 3's gate. The clk_adc gate is
 placed at the middle of its registers. The parts of the family's tree are
 listed in the following table, with their positions in the routed top of
-run 16.
+run 16. The positions were not measured again on the layouts of run 29.
 
 ===================== ========================================= =================
 Part                  Cells                                     Position (um)
@@ -102,42 +102,92 @@ clk_rf only where no generated clock reaches it. The script ends with exit
 status 1 when any figure misses its limit, when a clock has no registers or
 a crossing no pairs, or when an input cannot be read.
 
-The layout measured is that of run 16 (commit 7887112), the layout that was
-signed off, with the lanes built from the same files. Every figure below is
-from ``make flat-timing`` on that layout, except the division of the
-insertion delay in section 3, which is older. The figures of the earlier
-layouts (commits 87e9078 and 8779906) are given in the run 12 record, Clock
-Tree Insertion and Skew.
+The layout measured is that of run 29 (commit bb07fdc), built from a clean
+checkout by ``make signoff`` at eight threads, with the lanes and the top of
+the same build. Every figure below is from ``make flat-timing`` on that
+layout, except the division of the insertion delay in section 3.3, which is
+older. The figures of the earlier layouts are given in the run 12 record,
+Clock Tree Insertion and Skew, and in the Runs table.
 
 3. Insertion Delay and Skew
 ===========================
 
-The arrivals per clock in the functional mode are listed in the following
-table for both corners. Insertion delay is checked against the largest
-arrival of the family clocks. clk_lc has no insertion delay limit of its
-own.
+3.1 Functional mode
+-------------------
 
-======== ====== ================ ========= ================ =========
-Clock    Pins   Slow min, max    Slow skew Fast min, max    Fast skew
-======== ====== ================ ========= ================ =========
-clk_rf   2,091  2.822, 2.967     0.145     1.225, 1.273     0.049
-clk_lane 19,516 2.595, 2.905     0.310     1.146, 1.313     0.167
-clk_adc  284    2.852, 2.871     0.019     1.246, 1.257     0.011
-clk_lc   3,944  2.805, 3.020     0.214     1.214, 1.316     0.102
-======== ====== ================ ========= ================ =========
+The arrivals at the register clock pins in the functional mode are listed
+in the following table for each lane and for the top's own registers, at
+both corners. Each entry gives the smallest and the largest arrival from
+the clock's pin, in ns. The arrivals of clk_lane are those of each lane's
+registers and SRAMs behind its ``clk_lane`` pin, which the top's lane gate
+drives.
 
-All values are in ns. The family's insertion delay is 2.905 ns at the slow
-corner against the 5.1 ns limit, and every skew is within 0.8 ns. The
-smallest clk_lane arrivals are the SRAMs' clock pins, which the tree
-reaches early by the insertion delay of their own models. The mean clk_lc
-arrival is 2.945 ns at the slow corner against 2.850 to 2.860 ns for the
-family clocks.
+======== ======= ====== ============= =============
+Clock    Part    Pins   Slow          Fast
+======== ======= ====== ============= =============
+clk_rf   top     2,091  2.858, 2.972  1.229, 1.300
+clk_lane u_lane0 5,013  2.572, 2.890  1.110, 1.261
+clk_lane u_lane1 5,013  2.558, 2.877  1.106, 1.257
+clk_lane u_lane2 5,013  2.579, 2.897  1.117, 1.268
+clk_lane u_lane3 5,013  2.579, 2.897  1.123, 1.274
+clk_adc  top     284    2.924, 2.957  1.258, 1.277
+clk_lc   top     1,316  2.829, 2.926  1.205, 1.245
+clk_lc   u_lane0 657    2.854, 2.885  1.234, 1.258
+clk_lc   u_lane1 657    2.812, 2.844  1.227, 1.251
+clk_lc   u_lane2 657    2.808, 2.839  1.225, 1.249
+clk_lc   u_lane3 657    2.787, 2.818  1.228, 1.252
+======== ======= ====== ============= =============
+
+The insertion delay of the family (clk_rf, clk_lane and clk_adc, dividers
+included) is 2.972 ns at the slow corner and 1.300 ns at the fast corner,
+against the 5.1 ns limit. Lane 0, farthest from the ``clk_rf`` pin, reaches
+2.890 ns, within 0.01 ns of the other lanes. The smallest clk_lane arrivals
+are the SRAMs' clock pins, which the tree reaches early by the insertion
+delay of their own models. clk_lc has no insertion delay limit of its own.
+
+The skew of each clock over all its registers is given in the following
+table, in ns.
+
+======== ====== ====== =====
+Clock    Slow   Fast   Limit
+======== ====== ====== =====
+clk_rf   0.114  0.071  0.8
+clk_lane 0.339  0.168  0.8
+clk_adc  0.033  0.018  0.8
+clk_lc   0.139  0.053  0.8
+======== ====== ====== =====
+
+3.2 Shift mode
+--------------
+
+In shift mode scan_clk reaches every register through the functional trees.
+Its arrivals are listed in the following table for each part, in ns.
+
+======== ======= ====== ============= =============
+Clock    Part    Pins   Slow          Fast
+======== ======= ====== ============= =============
+scan_clk top     3,691  2.649, 2.763  1.117, 1.206
+scan_clk u_lane0 5,670  2.363, 2.710  1.016, 1.170
+scan_clk u_lane1 5,670  2.349, 2.669  1.012, 1.163
+scan_clk u_lane2 5,670  2.370, 2.688  1.023, 1.174
+scan_clk u_lane3 5,670  2.370, 2.688  1.030, 1.181
+======== ======= ====== ============= =============
+
+The spread of scan_clk over all 26,371 register clock pins is 0.413 ns at
+the slow corner and 0.194 ns at the fast corner, against the 0.8 ns limit.
+The top reaches a lane's ``clk_lc`` pin from 0.11 ns before to 0.15 ns
+after its ``clk_lane`` pin at the slow corner (run 28), which the lane's
+shift SDC covers with a clk_lc latency 0.2 ns either side (BBRX Layout
+Flow, section 2.1).
+
+3.3 Division of the insertion delay
+-----------------------------------
 
 The insertion delay at the slow corner was divided among the parts of the
 tree as listed in the following table, beside the budget of the
 specification's Clock Tree section. These figures were measured on the
 layout of commit 8779906, where the family's insertion delay was 2.603 ns,
-and were not measured again on run 16. Ranges run over the four lanes.
+and were not measured again. Ranges run over the four lanes.
 
 ============================== ============== ======
 Part                           Commit 8779906 Budget
@@ -158,45 +208,46 @@ registers, and the figure is the capture clock arrival minus the launch
 clock arrival. The clk_adc to clk_rf crossing takes the corrected sample
 into the clk_rf domain, and its pairs are the paths that end in
 ``u_channelizer`` or ``u_adc_capture``. The clk_rf to clk_lane crossing of
-each lane runs from the crossbar's second stage (``u_crossbar``) to the
-lane's input registers on ``smp_*``. The results are listed in the
-following table.
+each lane, lane 0 included, runs from the crossbar's second stage
+(``u_crossbar``) to the lane's input registers on ``smp_*``. The results
+are listed in the following table, in ns.
 
 =================== ===== ============== ============== =====
 Crossing            Pairs Slow min, max  Fast min, max  Worst
 =================== ===== ============== ============== =====
-clk_adc to clk_rf   54    -0.016, 0.081  -0.016, 0.013  0.081
-clk_rf to u_lane0   31    -0.134, -0.043 -0.015, 0.023  0.134
-clk_rf to u_lane1   31    -0.128, -0.043 -0.013, 0.024  0.128
-clk_rf to u_lane2   31    -0.032, 0.003  0.016, 0.033   0.033
-clk_rf to u_lane3   31    0.011, 0.044   0.039, 0.054   0.054
+clk_adc to clk_rf   54    -0.036, 0.033  -0.006, 0.028  0.036
+clk_rf to u_lane0   31    -0.115, -0.062 -0.029, -0.003 0.115
+clk_rf to u_lane1   31    -0.149, -0.094 -0.063, -0.039 0.149
+clk_rf to u_lane2   31    -0.103, -0.046 -0.037, -0.011 0.103
+clk_rf to u_lane3   31    -0.077, -0.057 -0.022, 0.006  0.077
 =================== ===== ============== ============== =====
 
-All values are in ns, and the worst figure is taken over both corners.
-Every crossing is within 0.5 ns at both corners.
+The worst figure is taken over both corners. Every crossing is within
+0.5 ns at both corners.
 
 5. Slack
 ========
 
 The worst slack of the flat design is listed in the following table. In
 shift mode only scan_clk is defined. The lane hold figure is the worst hold
-slack over the 43,748 endpoints inside the lanes, which include every chain
+slack over the 44,932 endpoints inside the lanes, which include every chain
 link.
 
 ================================ ======== ========
 Check                            Slow     Fast
 ================================ ======== ========
-Setup, functional                1.603    2.425
-Hold, functional                 0.155    0.073
-Setup, shift                     17.478   18.266
-Hold, shift                      0.155    0.089
-Hold, shift, inside lanes        0.155    0.089
-Spread of scan_clk               0.390    0.167
+Setup, functional                1.532    2.767
+Hold, functional                 0.209    0.087
+Setup, shift                     16.709   17.918
+Hold, shift                      0.209    0.087
+Hold, shift, inside lanes        0.209    0.087
+Spread of scan_clk               0.413    0.194
 ================================ ======== ========
 
-All values are in ns. The spread of scan_clk runs from 2.449 to 2.839 ns
-over 25,835 register clock pins at the slow corner. Each run ends with no
-figure missing its limit.
+All values are in ns. Each of the four runs ends with no figure missing its
+limit. On the layout of run 28, built before the ECO repaired shift mode,
+the fast corner's shift hold was -0.027 ns inside lane 0 (BBRX Layout Flow,
+section 2.1).
 
 The top times each lane through its timing view, where the mean clk_lc
 arrival that the port budgets count from lay about 0.1 ns earlier than in
