@@ -135,7 +135,7 @@ TOP_ECO  := $(TOP)/orfs/results/ihp-sg13g2/bbrx_top/eco
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py
+ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py $(wildcard flow/*.eco.sdc)
 
 LANE_SLOW_LIBS := $(LANE_SRAM_LIB)
 LANE_FAST_LIBS := $(LANE_SRAM_FAST_LIB)
@@ -146,7 +146,11 @@ TOP_FAST_LIBS  := $(LANE)/views/bbrx_lane_fast.lib
 # mode of a routed database in a session of its own.
 eco_timing = $(call pnr_script,flow/eco_timing.tcl,$(basename $(6)).log,\
   PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNER=$(4) ECO_LIBS="$(5)" ECO_DB=$(2)/6_final.odb \
-  ECO_SPEF=$(2)/6_final.spef ECO_SDC=constraints/$(1).$(3).sdc ECO_TIMING_OUT=$(6))
+  ECO_SPEF=$(2)/6_final.spef ECO_SDC=constraints/$(1).$(3).sdc ECO_EXTRA_SDC="$(call eco_extra_sdc,$(1),$(3))" \
+  ECO_TIMING_OUT=$(6))
+
+# A level's own additions to one mode's SDC for the ECO, where it has them
+eco_extra_sdc = $(wildcard flow/$(1).$(2).eco.sdc)
 
 # $(call eco_timings,LEVEL,DB_DIR,SLOW_LIBS,FAST_LIBS,PREFIX) for both modes
 # at both corners
@@ -167,7 +171,8 @@ define eco
 	$(call eco_timings,$(1),$(2),$(4),$(5),$(FLOW_BUILD)/$(1)/$(3)/before)
 	$(call pnr_script,flow/eco.tcl,$(FLOW_BUILD)/$(1)/$(3)/eco.log,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
-	  ECO_MODE=func ECO_SDC=constraints/$(1).func.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	  ECO_MODE=func ECO_SDC=constraints/$(1).func.sdc ECO_EXTRA_SDC="$(call eco_extra_sdc,$(1),func)" \
+	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
 	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3) \
@@ -176,7 +181,8 @@ define eco
 	$(call pnr_script,flow/eco.tcl,$(FLOW_BUILD)/$(1)/$(3)/shift/eco.log,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)/6_final.odb \
 	  ECO_SPEF=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3)/6_final.spef \
-	  ECO_MODE=shift ECO_SDC=constraints/$(1).shift.sdc ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
+	  ECO_MODE=shift ECO_SDC=constraints/$(1).shift.sdc ECO_EXTRA_SDC="$(call eco_extra_sdc,$(1),shift)" \
+	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
 	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3)/shift \

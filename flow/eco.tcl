@@ -29,6 +29,9 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if {$::env(ECO_EXTRA_SDC) ne ""} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(ECO_ROUTING_TCL)

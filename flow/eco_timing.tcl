@@ -27,6 +27,9 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if {$::env(ECO_EXTRA_SDC) ne ""} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(ECO_SPEF)
