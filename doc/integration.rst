@@ -16,11 +16,11 @@ every standard cell. Its ports, registers and packet formats are given in
 the BBRX Interface Description, its clocks, resets and budgets in the BBRX
 Receive Baseband Datasheet.
 
-Figures marked *provisional* below come from the hand-off build of the
-layout of commit a68f661 (channel filter at 36 taps), with the views made by
-``make handoff`` on this branch. They must be refreshed from the release
-build, whose databases the views will then follow. Figures that name a run
-come from the run table in ``runs/runs.rst``.
+The figures below come from run 29, the release build of commit bb07fdc
+from a clean checkout. Its views were made by ``make handoff`` from the ECO
+results of both levels and checked by ``make handoff-check`` and ``make
+handoff-check-broken``. Figures that name another run come from the run
+table in ``runs/runs.rst``.
 
 2. Views
 ========
@@ -106,20 +106,20 @@ coupled-capacitance (signal integrity) view is written.
 ======================
 
 ``make handoff-check`` holds each view to its source. The checks and their
-provisional results are listed in the following table.
+results in run 29 are listed in the following table. Every check passed.
 
 =========== ============================================================ ==========================================
-View        Check                                                        Provisional result
+View        Check                                                        Result, run 29
 =========== ============================================================ ==========================================
 GDS         SHA-256 against the file that the configuration names        equal at both levels
 LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lane and 122 top signal pins equal,
             against the routed DEF, the outline, supply pins on the      supply pins on TopMetal1 (lane) and
             supply layer alone, every layer up to it obstructed          TopMetal2 (top), every layer obstructed
 Liberty     worst setup and hold slack of every port through the model,  218 (lane) and 232 (top) slacks at each
-            against the routed netlists with SPEF read flat, under the   corner, all within 8 ps but the reset
-            boundary SDC, at each corner, with a tolerance of 50 ps      ports (section 3.1)
+            against the routed netlists with SPEF read flat, under the   corner, all within 7 ps (setup) and 2 ps
+            boundary SDC, at each corner, with a tolerance of 50 ps      (hold) but the reset ports (section 3.1)
 Netlist     equivalence against the RTL with the project's settings      equivalent at both levels, the lane in
-            (``tools/equivalence.mk``), the netlist without supplies     113 s and the top in 25 s
+            (``tools/equivalence.mk``), the netlist without supplies     89 s and the top in 21 s
 =========== ============================================================ ==========================================
 
 The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
@@ -130,7 +130,18 @@ equivalence rule.
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
 compared with fast flat timing (the fault that a session with several
 corners loaded gives), a GDS with one byte added, and the lane netlist with
-one NAND gate turned into a NOR.
+one NAND gate turned into a NOR. In run 29 each bad input failed, as the
+following table shows, and the target passed.
+
+============================================ ================================================
+Bad input                                    Result, run 29
+============================================ ================================================
+lane abstract, one pin moved by 0.1 um       LEF check fails, 1 miss (``cfg_addr[0]``)
+slow top model against fast flat timing      Liberty check fails, 231 of 232 slacks, up to
+                                             5.295 ns apart
+lane GDS with one byte added                 GDS check fails, SHA-256 differs
+lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 33 s
+============================================ ================================================
 
 3.1 Reset ports in the models
 -----------------------------
@@ -138,8 +149,8 @@ one NAND gate turned into a NOR.
 The SDC bounds ``rst_rf_n`` and ``rst_lc_n`` by a maximum delay with the
 clock latency left out, while a model can only state them as setup checks
 against a clock pin, with the latency inside. The models therefore read
-the reset ports' slack too high, by 0.58 to 1.41 ns in the lane and by 1.27
-to 3.08 ns at the top (provisional, fast to slow). The check prints these
+the reset ports' slack too high, by 0.83 to 1.96 ns in the lane and by 1.58
+to 3.76 ns at the top (run 29, fast to slow). The check prints these
 figures at every run and does not fail on them. The chip must time the
 reset assertion path on the netlist with SPEF, or hold the top's bound
 (7.8125 ns from the pin to every synchronizer) by its own budget.
@@ -162,37 +173,37 @@ The following were not checked:
 * The equivalence holds in the functional mode only, with ``scan_en`` at
   0 and ``scan_out`` taken off, as for every netlist of the project (BBRX
   Equivalence and Reset Checks). Cells without function (fill, taps and
-  antenna diodes, 45,035 in the lane and 25,601 at the top) are dropped by
-  the check, and the top's four lanes are compared at their pins.
+  antenna diodes, 42,040 in the lane and 25,465 at the top in run 29) are
+  dropped by the check, and the top's four lanes are compared at their
+  pins.
 
 4. Outline and Pins
 ===================
 
-The top's outline is 3,210.72 x 2,010.96 um and the lane's 777.6 x
-1,753.92 um (provisional). The sizes of the signed-off layouts are given in
-the Datasheet's Floorplan section. Every signal pin of the top is listed in
-the following table with its edge, position and layer (provisional,
-``handoff_check_lef.py --sides``).
+The top's outline is 3,159.84 x 1,984.50 um and the lane's 768.00 x
+1,723.68 um (run 29). Every signal pin of the top is listed in the
+following table with its edge, the position of its centre and its layer,
+as the abstract of run 29 gives them.
 
 ========================= ========= =================================== =========
 Pins                      Edge      Position (um)                       Layer
 ========================= ========= =================================== =========
-clk_rf                    east      y 1,790.5                           Metal3
-adc_strobe                east      y 1,798.0                           Metal3
-adc_i[9:0]                east      y 1,805.2 to 1,869.8                Metal3
-adc_q[9:0]                east      y 1,877.0 to 1,942.1                Metal3
-rf_gain[5:0]              east      y 1,949.2 to 1,984.9                Metal3
-rst_rf_n                  north     x 3,161.3                           Metal2
-clk_lc                    west      y 1,788.4                           Metal3
-rst_lc_n                  west      y 1,791.3                           Metal3
-lc_in_valid, lc_in_ready  west      y 1,794.2 and 1,797.2               Metal3
-lc_in_data[31:0]          west      y 1,800.1 to 1,889.2                Metal3
-lc_out_valid, ready       west      y 1,892.1 and 1,895.0               Metal3
-lc_out_data[31:0]         west      y 1,898.0 to 1,987.4                Metal3
-scan_in[9:0]              north     x 1,548.5 to 1,595.5                Metal2
-test_mode, scan_en        north     x 1,600.8 and 1,605.6               Metal2
-scan_clk                  north     x 1,610.9                           Metal2
-scan_out[9:0]             north     x 1,616.2 to 1,663.2                Metal2
+clk_rf                    east      y 1,760.6                           Metal3
+adc_strobe                east      y 1,767.8                           Metal3
+adc_i[9:0]                east      y 1,774.9 to 1,841.3                Metal3
+adc_q[9:0]                east      y 1,848.4 to 1,914.4                Metal3
+rf_gain[5:0]              east      y 1,921.9 to 1,958.5                Metal3
+rst_rf_n                  north     x 3,110.4                           Metal2
+clk_lc                    west      y 1,758.1                           Metal3
+rst_lc_n                  west      y 1,761.1                           Metal3
+lc_in_valid, lc_in_ready  west      y 1,764.0 and 1,766.9               Metal3
+lc_in_data[31:0]          west      y 1,769.9 to 1,861.0                Metal3
+lc_out_valid, ready       west      y 1,864.0 and 1,866.9               Metal3
+lc_out_data[31:0]         west      y 1,869.8 to 1,961.0                Metal3
+scan_in[9:0]              north     x 1,523.0 to 1,570.1                Metal2
+test_mode, scan_en        north     x 1,575.4 and 1,580.6               Metal2
+scan_clk                  north     x 1,585.4                           Metal2
+scan_out[9:0]             north     x 1,590.7 to 1,637.8                Metal2
 ========================= ========= =================================== =========
 
 Every lane pin is on the lane's north edge on Metal4.
@@ -205,12 +216,13 @@ Every lane pin is on the lane's north edge on Metal4.
 
 The top's supply pins are its TopMetal2 straps, 2.2 um wide on a 75.6 um
 pitch and running east to west over the whole outline, from x 3.66 to
-3,207.06 um (29 for VDD and 29 for VSS, provisional). Below them lie the
-top's TopMetal1 straps at the same width and pitch, a ring on TopMetal1 and
-TopMetal2 (5.0 um wide, 2.0 um apart, 4.5 um outside the core) and the
-Metal1 rails. The lanes' own supply pins are TopMetal1 straps, which the
-top's TopMetal2 straps join by vias over each lane. TopMetal2 is the
-PDK's top layer, so the chip's grid meets the block's straps on TopMetal2
+3,156.18 um (25 for VDD and 26 for VSS in run 29). Each supply pin also
+holds the north and south sides of that net's ring on TopMetal2. Below
+them lie the top's TopMetal1 straps at the same width and pitch, a ring on
+TopMetal1 and TopMetal2 (5.0 um wide, 2.0 um apart, 4.5 um outside the
+core) and the Metal1 rails. The lanes' own supply pins are TopMetal1
+straps, which the top's TopMetal2 straps join by vias over each lane.
+TopMetal2 is the PDK's top layer, so the chip's grid meets the block's straps on TopMetal2
 itself, at their ends on the west and east edges, or by bumps or pads
 placed on them. The abstract obstructs TopMetal2 over the whole outline
 apart from the pins, so no chip wire may cross the block on that layer.
@@ -235,12 +247,13 @@ figure is an estimate.
 
 The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
 chip can neither place cells nor route wires over the block. The block's
-rows stand inside its outline (x 20.16 to 3,190.56 um, y 22.68 to
-1,988.28 um), and the ring and pins fill the margin, so the block needs no
-halo of its own. The chip must leave routing room outside the west edge for
-68 pins on Metal3 within 200 um, and outside the east edge for 28 pins on
-Metal3 within 195 um. Inside the block every SRAM keeps a 10 um halo and
-the lanes stand about 20 um apart, which concerns only the block.
+rows stand inside its outline (x 20.16 to 3,139.68 um, y 22.68 to
+1,961.82 um in run 29), and the ring and pins fill the margin, so the block
+needs no halo of its own. The chip must leave routing room outside the
+west edge for 70 pins on Metal3 within 204 um (y 1,758.0 to 1,961.1), and
+outside the east edge for 28 pins on Metal3 within 199 um (y 1,760.5 to
+1,958.6). Inside the block every SRAM keeps a 10 um halo and the lanes
+stand 15.8 um apart in run 29, which concerns only the block.
 
 7. Clocks
 =========
@@ -261,12 +274,13 @@ Relation                   root of clk_lane asynchronous     tester
                            and clk_adc
 Driver                     sg13g2_buf_4 or  sg13g2_buf_4 or  sg13g2_buf_4 or
                            stronger         stronger         stronger
-Mean arrival, slow         2.843 ns         3.168 ns         2.919 ns
-Mean arrival, fast         1.216 ns         1.319 ns         1.209 ns
+Mean arrival, slow         4.017 ns         3.723 ns         3.509 ns
+Mean arrival, fast         1.664 ns         1.579 ns         1.445 ns
 ========================== ================ ================ ================
 
-The mean arrival is that of the port registers, measured flat on the routed
-netlists (provisional). The divided clocks clk_lane and clk_adc are high
+The mean arrival is that of the port registers, measured flat on the
+hand-off netlists with their SPEF (maximum RC at the slow corner, minimum
+at the fast) in run 29. The divided clocks clk_lane and clk_adc are high
 for the high half of one clk_rf period, so the duty cycle of clk_rf sets
 their pulse width. The radio must launch the ADC word and ``adc_strobe`` on
 the clk_rf edge that reaches the block's pin, with the budgets of section
@@ -275,9 +289,9 @@ the clk_rf edge that reaches the block's pin, with the budgets of section
 
 The models state the clock tree inside the block as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on the clock pins. Note that the top's model
-also gives clk_rf a ``minimum_period`` of 14.66 ns (slow), 10.48 ns (typ)
-and 6.36 ns (fast), longer than the 7.8125 ns period at the slow and typical
-corners. It is the worst path of the divided clocks referred to clk_rf, and
+also gives clk_rf a ``minimum_period`` of 12.29 ns (slow), 7.12 ns (typ)
+and 4.31 ns (fast) in run 29, longer than the 7.8125 ns period at the slow
+corner. It is the worst path of the divided clocks referred to clk_rf, and
 the divided clocks' own sign-off holds those paths, so a chip timer that
 flags it reports no fault of the block. A period check on clk_rf must be
 waived at the chip level with this reason.
@@ -312,24 +326,25 @@ logic behind it is in reset (``lc_in_ready`` is 0). The derivation of the
 ``test_mode`` at 1 selects scan_clk at both clock multiplexers, opens both
 dividers and bypasses every reset synchronizer. ``scan_en`` at 1 shifts the
 chains. Both must be 0 in the functional mode. The chains are listed in the
-following table, from the Scan Chains document of the signed-off layouts
-(lane of run 13, top of run 16). The chains are being rebalanced, and these
-figures must be refreshed from that document at the release.
+following table, as the floorplan check (``make check-routed-lane
+check-routed-top``) traced them on the layouts of run 29. Chains 2k+2 and
+2k+3 pass from the top's scan ports straight through lane k and hold no
+flop of the top. The BBRX Scan Chains document gives their segments.
 
-======== ========== =============== ======= =========
-Chains   Port bits  Clock tree      Flops   Latches
-======== ========== =============== ======= =========
-0        0          clk_rf family   2,367   1
-1        1          clk_lc          1,308   0
-2k+2     2k+2       clk_lane, lane  4,869   2
-2k+3     2k+3       clk_lc, lane    616     0
-======== ========== =============== ======= =========
+======== ========== ========================================= ======= =========
+Chains   Port bits  Clock tree at both ends                   Flops   Latches
+======== ========== ========================================= ======= =========
+0        0          clk_rf family                             1,838   1
+1        1          clk_lc, with 529 clk_rf flops borrowed    1,837   2
+2k+2     2k+2       clk_lane of lane k                        2,810   2
+2k+3     2k+3       clk_lc of lane k, 2,193 clk_lane borrowed 2,809   2
+======== ========== ========================================= ======= =========
 
-Lockup latches are ``sg13g2_dllrq_1``, one at each change of clock gate. The
-shift clock is 25 MHz, and the longest chain takes 4,869 cycles (195 us)
-to load. The shift mode holds both resets at 1, and the functional clocks
-at 0. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of
-the project and has no constraints.
+Lockup latches are ``sg13g2_dllrq_1``, one at each change of clock tree or
+clock gate along a chain. The shift clock is 25 MHz, and the longest chain
+takes 2,810 cycles (112.4 us) to load. The shift mode holds both resets at
+1, and the functional clocks at 0. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is not a mode of the project and has no constraints.
 
 9. Timing at the Boundary
 =========================
@@ -367,8 +382,8 @@ the block's own SDC as follows:
 * Port delays count from the clock at the block's pin, not from the mean
   arrival at the port registers. Each budget is moved by that arrival,
   measured flat on the routed netlists (slow corner for ``-max``, fast
-  corner for ``-min``), so ``adc_i`` reads 13.954 / 2.268 ns against 11.0
-  / 1.0 (provisional). The arrival procedures that the block's SDC sources
+  corner for ``-min``), so ``adc_i`` reads 14.929 / 2.605 ns against 11.0
+  / 1.0 in run 29. The arrival procedures that the block's SDC sources
   are not needed.
 * clk_lane and clk_adc are made inside the block, so they are virtual
   clocks in phase with clk_rf, with a multicycle path of two and four
@@ -390,32 +405,33 @@ netlist, the top's SDC finds the lanes' clock gates as well and stops.
 ============
 
 Every port carries its antenna figures in the abstract. The table below
-sums them per port group of the top, in um2 (provisional). A diffusion area
+sums them per port group of the top, in um2 (run 29). A diffusion area
 of 2.0 is an ``sg13g2_antennanp`` diode inside the block, and one of 0.63
 to 0.71 is an output driver.
 
-================ ====== ============== ============== ====================
-Ports            Dir    Gate area      Diode or drive Block metal
-================ ====== ============== ============== ====================
-adc_i            in     0.181          2.015 (diode)  157 to 191
-adc_q            in     0.181          2.015 on 9     35 to 192
-adc_strobe       in     0.181          2.015 (diode)  290
-clk_rf, clk_lc   in     1.934          none           82 and 96
-lc_in_*, ready   in     0.109 to 0.213 none           4 to 21
-lc_*, outputs    out    --             0.63 to 0.71   4 to 10
-rf_gain          out    --             0.709          28 to 95
-rst_rf_n, lc_n   in     0.725          none           3 and 16
-scan_clk         in     0.315          none           5
-scan_en          in     1.374          none           12
-test_mode        in     1.205          none           51
-scan_in          in     0.181 to 0.213 2.015 on 5, 9  22 to 143
-scan_out         out    --             0.63 to 0.71   2 to 144
-================ ====== ============== ============== ====================
+================ ====== ================ ===================== ===========
+Ports            Dir    Gate area        Diode or drive        Block metal
+================ ====== ================ ===================== ===========
+adc_i            in     0.181            2.015 (diode)         168 to 279
+adc_q            in     0.181            2.015 (diode)         217 to 270
+adc_strobe       in     0.181            2.015 (diode)         179
+clk_rf, clk_lc   in     1.934            none                  91 and 81
+lc_in_*, ready   in     0.109 to 0.213   2.015 on lc_out_ready 4 to 19
+lc_*, outputs    out    --               0.63 to 0.71          4 to 16
+rf_gain          out    --               0.63 to 0.71          30 to 109
+rst_rf_n, lc_n   in     0.725 and 0.213  none                  10 and 4
+scan_clk         in     0.315            none                  5
+scan_en          in     1.539            none                  14
+test_mode        in     2.607            2.015 (diode)         126
+scan_in          in     0.181 to 0.213   2.015 on 4, 5         3 to 150
+scan_out         out    --               0.71                  2 to 210
+================ ====== ================ ===================== ===========
 
 Inputs without a diode rely on the chip's own antenna repair, which must
 count the block metal given for each pin. Inside the block, every lane
 input has a diode at the lane's pin (``flow/lane_antennas.tcl``), and both
-levels pass the sign-off antenna check (runs 17 and 20).
+levels pass the sign-off antenna check (runs 17 and 20, and the lane in
+run 29).
 
 11. Weaknesses
 ==============
@@ -433,4 +449,4 @@ The points below were found while making the views and are not resolved:
   rules.
 * The reset ports' slack in the models is optimistic (section 3.1).
 * The top's model states a clk_rf minimum period longer than the period
-  (section 7).
+  at the slow corner (section 7).
