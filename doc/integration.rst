@@ -19,8 +19,10 @@ Receive Baseband Datasheet.
 The figures below come from run 29, the release build of commit bb07fdc
 from a clean checkout. Its views were made by ``make handoff`` from the ECO
 results of both levels and checked by ``make handoff-check`` and ``make
-handoff-check-broken``. Figures that name another run come from the run
-table in ``runs/runs.rst``.
+handoff-check-broken``. Run 29 stopped at the lane's sign-off, which
+failed one check (section 9.3), so the top's sign-off did not run on these
+layouts. Figures that name another run come from the run table in
+``runs/runs.rst``.
 
 2. Views
 ========
@@ -401,6 +403,72 @@ To time the inside of the block flat, the block's own SDC of
 the lanes as ``scripts/handoff_sdc_copy.tcl`` does. Read unchanged on a flat
 netlist, the top's SDC finds the lanes' clock gates as well and stops.
 
+9.3 Shift Clocks of the Lane
+----------------------------
+
+In shift the top drives scan_clk into both clock pins of each lane, and the
+lane's shift SDC (``constraints/bbrx_lane.shift.sdc``) creates scan_clk on
+both, with a source latency of 1.2 ns. The SDC was set against a routed top
+that delivered scan_clk to a lane's clk_lc pin from 0.11 ns before to
+0.15 ns after its clk_lane pin at the slow corner. It therefore gives clk_lc
+an early and a late source latency 0.2 ns either side of clk_lane's, as the
+following table shows, and the paths between the two trees of a lane,
+which shifting does not use but a capture cycle does, are timed with that
+spread.
+
+========= ================ ================
+Pin       Early latency    Late latency
+========= ================ ================
+clk_lane  1.2 ns           1.2 ns
+clk_lc    1.0 ns           1.4 ns
+========= ================ ================
+
+The ECO stage repairs the functional mode first and then shift mode, so
+shift-mode hold on the paths between the two trees is repaired there. In
+run 29 the lane's ECO record gives a shift hold slack at the fast corner
+of -0.092 ns at 60 endpoints before the repair, the worst from
+``u_record.early_trailer`` on clk_lane to ``u_record.record_trailer`` on
+clk_lc, and +0.087 ns after it, with 514 cells added and 15 resized. These
+are the ECO's own figures with the flow's single RC model. The lane's
+sign-off then gave +0.075 ns shift hold at the fast corner and +0.267 ns at
+the slow corner. The top's ECO found nothing to repair in either mode.
+
+The top of run 29 was checked against that spread afterwards. scan_clk was
+timed flat in the router with the top's shift SDC, at the first cell behind
+each lane clock pin, once from the flow's netlists and SPEF as the
+project's flat timing reads them and once from the hand-off netlists with
+their SPEF at maximum RC. The following table gives how far clk_lc leads
+clk_lane at each lane at the slow corner (early and late arrival).
+
+======== ========================== ============================ ============================
+Lane     clk_lane arrival, flow     clk_lc lead, flow            clk_lc lead, maximum RC
+======== ========================== ============================ ============================
+u_lane0  0.99 / 1.09 ns             0.15 / 0.17 ns               0.10 / 0.11 ns
+u_lane1  0.97 / 1.08 ns             0.15 / 0.18 ns               0.21 / 0.23 ns
+u_lane2  0.99 / 1.10 ns             0.18 / 0.20 ns               0.26 / 0.29 ns
+u_lane3  0.99 / 1.10 ns             0.20 / 0.22 ns               0.20 / 0.24 ns
+======== ========================== ============================ ============================
+
+On this layout clk_lc never arrives after clk_lane, and at the slow corner
+it leads by up to 0.22 ns with the flow's extraction and 0.29 ns at maximum
+RC, more than the 0.2 ns that the lane's SDC allows. The shortfall (up to
+0.09 ns) is smaller than the lane's slow shift hold slack of +0.267 ns, but
+those paths were not timed with the real arrivals. At the fast corner,
+where the lane's shift hold is smallest, clk_lc leads by at most 0.11 ns
+(flow) and 0.15 ns (minimum RC), within the 0.2 ns. The project's flat
+shift timing, which times these paths across both levels, did not run on
+run 29.
+
+The lane's hand-off shift SDC is made from the lane's shift SDC and keeps
+its Clock section whole, so it carries the same three latency lines. This
+was checked on the file of run 29. Note that the sign-off command accepts a
+source latency only on a clock, and the lane's sign-off of run 29 failed
+its SDC check on these lines alone (``read/shift: clk_lc: set a source
+latency on the clock, not on a pin or port``), with its other 29 checks
+passed. The release build stopped there, so neither the top's sign-off nor
+the project's own checks after it (flat timing, scan shift, the four-state
+reset check and equivalence of the final netlists) ran on these layouts.
+
 10. Antennas
 ============
 
@@ -450,3 +518,15 @@ The points below were found while making the views and are not resolved:
 * The reset ports' slack in the models is optimistic (section 3.1).
 * The top's model states a clk_rf minimum period longer than the period
   at the slow corner (section 7).
+* The lane's shift SDC allows clk_lc to lead clk_lane by 0.2 ns, while the
+  top of run 29 leads it by up to 0.22 ns (flow's extraction) or 0.29 ns
+  (maximum RC) at the slow corner, and the sign-off command refuses the
+  port latency that states the spread (section 9.3).
+* The mean scan_clk arrival that moves the budgets of the lane's boundary
+  shift SDC includes the clk_lc pin's source latency at the clk_lc
+  registers, because the measurement removes only the latency set on the
+  clock itself. In run 29 it reads 2.144 ns slow and 0.973 ns fast,
+  against 2.005 and 0.834 ns measured the same way on a copy of the SDC
+  without the two clk_lc latency lines, so those budgets are moved
+  0.139 ns further than the trees' own arrival. The top's views are not
+  affected.
