@@ -40,18 +40,19 @@ edge, which keeps shift hold safe for any skew between the two branches up
 to half a period. A lockup latch adds no shift cycle.
 
 The chains of the lane are listed in the following table, with their
-segments in shift order. The figures come from the routed lane built from
-commit 1a7471a.
+segments in shift order from ``scan_in``. The figures come from the ECO
+result of the lane in run 29 (commit bb07fdc), as the floorplan check
+(``make check-routed-lane``) traced it.
 
 ===== ========= ======= ======= ===============================================================
 Chain Port bit  Flops   Latches Segments in shift order (flops)
 ===== ========= ======= ======= ===============================================================
-0     0         2810    2       clk_lane ungated (409), correlator gate (1410), decode gate (991)
+0     0         2810    2       correlator gate (1410), decode gate (991), clk_lane ungated (409)
 1     1         2809    2       clk_lc (308), clk_lane ungated stripe (2193), clk_lc (308)
 ===== ========= ======= ======= ===============================================================
 
 The chains of the top are listed in the next table, counted the same way
-on the routed top of the same commit. Chains 2k+2 and 2k+3 run from the
+on the ECO result of the top in run 29. Chains 2k+2 and 2k+3 run from the
 top's scan ports through lane k (``u_lane0`` to ``u_lane3``) and have no
 flop of the top on them.
 
@@ -65,12 +66,12 @@ Chain Port bit  Flops   Latches Segments in shift order (flops)
 ===== ========= ======= ======= ===============================================================
 
 The longest chain has 2810 flops and takes 2810 scan_clk cycles, or
-112.4 us, to load. The chains before balancing are compared in the
-following table, on the same RTL (commit a68f661). Load time is that of the
-level's longest own chain.
+112.4 us, to load. The chains before balancing, on the RTL of commit
+a68f661, are compared with those of run 29 in the following table. Load
+time is that of the level's longest own chain at 40 ns.
 
 ===== ======================= ======================= =========== ==========
-Level Flops before (latches)  Flops after (latches)   Load before Load after
+Level Flops before (latches)  Run 29 (latches)        Load before Load after
 ===== ======================= ======================= =========== ==========
 lane  5003 (2), 616 (0)       2810 (2), 2809 (2)      200.1 us    112.4 us
 top   2367 (1), 1308 (0)      1838 (1), 1837 (2)      94.7 us     73.5 us
@@ -189,27 +190,36 @@ in for it. The four-state run in Icarus Verilog makes that check.
 4. Results
 ==========
 
-The results in the following table are from the routed levels built from
-commit 1a7471a, whose chains are those of section 1. Every chain measured
-the length found in its database, no bit was wrong, and both levels passed
-the balance check (longest over shortest 1.000 in the lane and 1.001 at
-the top).
+The results in the following table are from the ECO results of run 29
+(commit bb07fdc), whose chains are those of section 1. The release build
+stopped at the lane's sign-off, before its own scan targets, so ``make
+scan-lane scan-top`` was run on the databases of run 29 in a second
+checkout of the same commit. Every chain measured the length found in its
+database, no bit was wrong, and both levels passed the balance check
+(longest over shortest 1.000 in the lane and 1.001 at the top). The
+four-state runs in Icarus Verilog were not repeated on run 29, and their
+rows are those of the routed levels of commit 1a7471a, which have the same
+chain lengths.
 
-========= ======== ============== ======== ======== ======= ============
-Level     Stage    Simulator      Chains   Passed   Failed  Balance
-========= ======== ============== ======== ======== ======= ============
-lane      6_final  Verilator      2        2        0       1.000, pass
-lane      6_final  Icarus         2        2        0       1.000, pass
-top       6_final  Verilator      10       10       0       1.001, pass
-top       6_final  Icarus         10       10       0       1.001, pass
-========= ======== ============== ======== ======== ======= ============
+========= ========= ============== ======== ======== ======= ============
+Level     Build     Simulator      Chains   Passed   Failed  Balance
+========= ========= ============== ======== ======== ======= ============
+lane      run 29    Verilator      2        2        0       1.000, pass
+top       run 29    Verilator      10       10       0       1.001, pass
+lane      1a7471a   Icarus         2        2        0       1.000, pass
+top       1a7471a   Icarus         10       10       0       1.001, pass
+========= ========= ============== ======== ======== ======= ============
 
+Both Verilator runs of run 29 shifted 6420 cycles, with a flush of 2876.
 In the four-state runs no output bit was unknown once the flush had
-reached it. Stages 3_place, 4_cts and 5_route were not run on this layout. They last
-passed on a build of the RTL before the record output, ``smp_gain`` and the
-synchronous clears were added, with one chain per tree. The runs with a
-damaged netlist or unbalanced chains failed as the next table shows. The unbalanced top is
-that of commit a68f661, whose chains were stitched one per tree.
+reached it. Stages 3_place, 4_cts and 5_route were not run on either
+layout. They last passed on a build of the RTL before the record output,
+``smp_gain`` and the synchronous clears were added, with one chain per
+tree.
+
+The runs with a damaged netlist were also made on the databases of run 29,
+and failed as the next table shows. The unbalanced top is that of commit
+a68f661, whose chains were stitched one per tree.
 
 ========= ============ ============================================= ===========
 Level     Damage       Result                                        Exit status
@@ -227,33 +237,45 @@ one, so no link is reported as hold-critical from the simulation.
 5. Shift Timing
 ===============
 
-Shift timing of the routed levels of commit 1a7471a is given in the
-following table, from the sign-off command's slack check (extracted
-parasitics, 5% derates) and from the project's flat timing across the top
-and its four lanes (``make flat-timing``). Shift setup is worst on links
-out of a lockup latch, which launch on the falling edge.
+Shift timing is given in the following table. The lane's rows are from the
+sign-off command's slack check in run 29 (extracted parasitics, 5%
+derates). Run 29 stopped after the lane's sign-off, so neither the top's
+sign-off nor the project's flat timing across the top and its four lanes
+(``make flat-timing``) ran on its layouts. Those rows are still the figures
+of the routed levels of commit 1a7471a and were not refreshed. Shift setup
+is worst on links out of a lockup latch, which launch on the falling edge.
 
-========================================= ========== ========== ==========
-Figure                                    Slow       Typical    Fast
-========================================= ========== ========== ==========
-Lane, shift setup (ns)                    +16.691    +17.543    +18.023
-Lane, shift hold (ns)                     +0.237     +0.142     +0.086
-Top, shift setup (ns)                     +16.735    +17.558    +18.043
-Top, shift hold (ns)                      +0.330     +0.191     +0.110
-Flat, shift setup (ns)                    +16.610    --         +17.921
-Flat, shift hold, every endpoint (ns)     +0.205     --         +0.083
-Flat, shift hold inside the lanes (ns)    +0.205     --         +0.083
-Flat, scan_clk spread (ns, limit 0.8)     0.464      --         0.216
-========================================= ========== ========== ==========
+========================================= ======= ========== ========== ==========
+Figure                                    Build   Slow       Typical    Fast
+========================================= ======= ========== ========== ==========
+Lane, shift setup (ns)                    run 29  +16.736    +17.470    +17.887
+Lane, shift hold (ns)                     run 29  +0.267     +0.161     +0.075
+Top, shift setup (ns)                     1a7471a +16.735    +17.558    +18.043
+Top, shift hold (ns)                      1a7471a +0.330     +0.191     +0.110
+Flat, shift setup (ns)                    1a7471a +16.610    --         +17.921
+Flat, shift hold, every endpoint (ns)     1a7471a +0.205     --         +0.083
+Flat, shift hold inside the lanes (ns)    1a7471a +0.205     --         +0.083
+Flat, scan_clk spread (ns, limit 0.8)     1a7471a 0.464      --         0.216
+========================================= ======= ========== ========== ==========
 
-The functional mode stayed clean as well. The lane's worst setup slack is
-+4.670 ns and its worst hold slack +0.086 ns, against +4.671 and +0.060 ns
-with the unbalanced chains of commit a68f661. At the top they are +1.588
-and +0.110 ns, against +1.772 and +0.109 ns. Sign-off's electrical,
-crossings, clocks, structure, constrained and exceptions checks pass at
-both levels. The routed
-netlists of both levels are proved equal to the RTL in functional mode
-(``make equiv-lane-final equiv-top-final``).
+The lane's shift figures of run 29 are timed with the early and late
+source latency that its shift SDC gives clk_lc, after the ECO repaired
+shift hold between its two trees. That spread falls short of the top of
+run 29 at the slow corner (BBRX Integration Notes, section 9.3). In
+run 29 the lane's sign-off passed 29 checks and failed its SDC check alone,
+because the sign-off command accepts a source latency only on a clock, not
+on a port (``read/shift: clk_lc: set a source latency on the clock, not on
+a pin or port``). The lane's functional mode in run 29 has a worst setup
+slack of +4.670 ns and a worst hold slack of +0.088 ns.
+
+On commit 1a7471a the balanced chains left the functional mode clean as
+well. The lane's worst setup slack was +4.670 ns and its worst hold slack
++0.086 ns, against +4.671 and +0.060 ns with the unbalanced chains of
+commit a68f661. At the top they were +1.588 and +0.110 ns, against +1.772
+and +0.109 ns. The hand-off netlists of run 29, written from the ECO
+results of both levels, are proved equal to the RTL in functional mode
+(``make handoff-check``). ``make equiv-lane-final equiv-top-final`` did not
+run on run 29.
 
 6. Notes on the Stitched Chains
 ===============================
@@ -273,13 +295,14 @@ keeps it from reaching a register.
 The project's floorplan check (``make check-lane check-routed-lane`` and
 the same for the top) follows each chain from its ``scan_in`` port to its
 ``scan_out`` port and requires both ends on the tree of its ports and one
-lockup latch for each change of tree or branch. On the layout of commit
-b489953 (run 28) it passes every chain item at both levels. With the two
-roots of the lane swapped it fails both chains (``an end off clk_lc``).
+lockup latch for each change of tree or branch. It passes every chain
+item at both levels on the layouts of commit b489953 (run 28) and of run
+29. With the two roots of the lane swapped it fails both chains (``an end
+off clk_lc``), which was not repeated on run 29.
 
 The links into and out of a stripe are the longest of the chains, up to
-1.54 mm in the lane and 1.46 mm at the top (Manhattan distance between the
-cells at placement), and repair buffers them.
+1.41 mm in the lane and 1.79 mm at the top in run 29 (Manhattan distance
+between the cells), and repair buffers them.
 
 From the clock tree stage on, repair places inverter pairs on some chain
 links, and some of them take their input from a functional inverter of the
