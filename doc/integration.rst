@@ -408,13 +408,16 @@ netlist, the top's SDC finds the lanes' clock gates as well and stops.
 
 In shift the top drives scan_clk into both clock pins of each lane, and the
 lane's shift SDC (``constraints/bbrx_lane.shift.sdc``) creates scan_clk on
-both, with a source latency of 1.2 ns. The SDC was set against a routed top
-that delivered scan_clk to a lane's clk_lc pin from 0.11 ns before to
-0.15 ns after its clk_lane pin at the slow corner. It therefore gives clk_lc
-an early and a late source latency 0.2 ns either side of clk_lane's, as the
-following table shows, and the paths between the two trees of a lane,
-which shifting does not use but a capture cycle does, are timed with that
-spread.
+both, with one source latency of 1.2 ns. The sign-off command accepts a
+source latency only on a clock, so the spread between the two pins is not
+stated there. The ECO's shift pass and its measurements add
+``flow/bbrx_lane.shift.eco.sdc``, which gives clk_lc an early and a late
+source latency 0.2 ns either side of clk_lane's, as the following table
+shows, so that the paths between the two trees of a lane, which shifting
+does not use but a capture cycle does, are repaired with that spread. The
+window was set against the top of run 28, which delivered scan_clk to a
+lane's clk_lc pin from 0.11 ns before to 0.15 ns after its clk_lane pin at
+the slow corner.
 
 ========= ================ ================
 Pin       Early latency    Late latency
@@ -423,15 +426,13 @@ clk_lane  1.2 ns           1.2 ns
 clk_lc    1.0 ns           1.4 ns
 ========= ================ ================
 
-The ECO stage repairs the functional mode first and then shift mode, so
-shift-mode hold on the paths between the two trees is repaired there. In
-run 29 the lane's ECO record gives a shift hold slack at the fast corner
+In run 29 the lane's ECO record gives a shift hold slack at the fast corner
 of -0.092 ns at 60 endpoints before the repair, the worst from
 ``u_record.early_trailer`` on clk_lane to ``u_record.record_trailer`` on
 clk_lc, and +0.087 ns after it, with 514 cells added and 15 resized. These
-are the ECO's own figures with the flow's single RC model. The lane's
-sign-off then gave +0.075 ns shift hold at the fast corner and +0.267 ns at
-the slow corner. The top's ECO found nothing to repair in either mode.
+are the ECO's own figures with the flow's single RC model. The top's ECO
+found nothing to repair in either mode. Run 30 built the same lane (its DEF
+equals run 29's).
 
 The top of run 29 was checked against that spread afterwards. scan_clk was
 timed flat in the router with the top's shift SDC, at the first cell behind
@@ -451,23 +452,16 @@ u_lane3  0.99 / 1.10 ns             0.20 / 0.22 ns               0.20 / 0.24 ns
 
 On this layout clk_lc never arrives after clk_lane, and at the slow corner
 it leads by up to 0.22 ns with the flow's extraction and 0.29 ns at maximum
-RC, more than the 0.2 ns that the lane's SDC allows. The shortfall (up to
-0.09 ns) is smaller than the lane's slow shift hold slack of +0.267 ns, but
-those paths were not timed with the real arrivals. At the fast corner,
-where the lane's shift hold is smallest, clk_lc leads by at most 0.11 ns
-(flow) and 0.15 ns (minimum RC), within the 0.2 ns. The project's flat
-shift timing, which times these paths across both levels, did not run on
-run 29.
+RC, more than the 0.2 ns window. At the fast corner, where the lane's shift
+hold is smallest, clk_lc leads by at most 0.11 ns (flow) and 0.15 ns
+(minimum RC), within it. The project's flat timing of the same layout, which
+times these paths across both levels with the real arrivals and the flow's
+extraction, gave a shift hold slack inside the lanes of +0.209 ns at the
+slow corner and +0.087 ns at the fast corner (BBRX Clock Tree Figures,
+section 5). Flat timing at maximum and minimum RC was not run.
 
-The lane's hand-off shift SDC is made from the lane's shift SDC and keeps
-its Clock section whole, so it carries the same three latency lines. This
-was checked on the file of run 29. Note that the sign-off command accepts a
-source latency only on a clock, and the lane's sign-off of run 29 failed
-its SDC check on these lines alone (``read/shift: clk_lc: set a source
-latency on the clock, not on a pin or port``), with its other 29 checks
-passed. The release build stopped there, so neither the top's sign-off nor
-the project's own checks after it (flat timing, scan shift, the four-state
-reset check and equivalence of the final netlists) ran on these layouts.
+The lane's hand-off shift SDC is made from the lane's shift SDC and carries
+its single scan_clk latency.
 
 10. Antennas
 ============
@@ -518,15 +512,8 @@ The points below were found while making the views and are not resolved:
 * The reset ports' slack in the models is optimistic (section 3.1).
 * The top's model states a clk_rf minimum period longer than the period
   at the slow corner (section 7).
-* The lane's shift SDC allows clk_lc to lead clk_lane by 0.2 ns, while the
-  top of run 29 leads it by up to 0.22 ns (flow's extraction) or 0.29 ns
-  (maximum RC) at the slow corner, and the sign-off command refuses the
-  port latency that states the spread (section 9.3).
-* The mean scan_clk arrival that moves the budgets of the lane's boundary
-  shift SDC includes the clk_lc pin's source latency at the clk_lc
-  registers, because the measurement removes only the latency set on the
-  clock itself. In run 29 it reads 2.144 ns slow and 0.973 ns fast,
-  against 2.005 and 0.834 ns measured the same way on a copy of the SDC
-  without the two clk_lc latency lines, so those budgets are moved
-  0.139 ns further than the trees' own arrival. The top's views are not
-  affected.
+* The ECO's clk_lc window of 0.2 ns either side of clk_lane is narrower
+  than the lead of up to 0.22 ns (flow's extraction) or 0.29 ns (maximum RC)
+  that the top of run 29 gives at the slow corner. Flat timing with the
+  flow's extraction passes there (section 9.3), and flat timing at maximum
+  RC was not run.
