@@ -104,7 +104,8 @@ a crossing no pairs, or when an input cannot be read.
 
 The layout measured is that of run 29 (commit bb07fdc), built from a clean
 checkout by ``make signoff`` at eight threads, with the lanes and the top of
-the same build. Every figure below is from ``make flat-timing`` on that
+the same build. The signed-off layouts of run 30 (commit 702b5e9) have the
+same DEF at both levels. Every figure below is from ``make flat-timing`` on that
 layout, except the division of the insertion delay in section 3.3, which is
 older. The figures of the earlier layouts are given in the run 12 record,
 Clock Tree Insertion and Skew, and in the Runs table.

@@ -54,6 +54,13 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 25  64ce996 lane  routed, GDS, ECO          +4.67    0   +0.087    --       0   630,860    34,948
 25  64ce996 top   routed, GDS, ECO          +1.79    0   +0.106    --       0   410,200    22,912
 26  64ce996 lane  sign-off, 29 passed       +4.67    0   +0.087    --       0   630,860    31,019
+27  3477f34 top   function checks, pass     --       --  --        --       --  --         --
+28  b489953 lane  sign-off, FAIL (record)   +4.67    0   +0.044    --       0   630,520    31,019
+28  b489953 top   partial; flat shift FAIL  +1.18    0   +0.111    --       0   411,810    20,250
+29  bb07fdc lane  sign-off, FAIL (sdc)      +4.67    0   +0.075    --       0   634,890    31,019
+29  bb07fdc top   partial sign-off          +1.28    0   +0.079    --       0   411,850    20,250
+30  702b5e9 lane  sign-off, PASS (30)       +4.67    0   +0.088    --       0   634,890    31,019
+30  702b5e9 top   sign-off, 30 passed       +1.28    0   +0.079    --       0   411,850    20,250
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -76,3 +83,4 @@ design or its set-up.
 * Runs 13 to 20, the second review's RTL on the new trees: ``r13_second_review.rst``.
 * Runs 21 and 22, the ECO stage: ``r21_eco_stage.rst``.
 * Runs 23 to 26, the 36-tap channel filter and the new outlines: ``r23_channel_taps.rst``.
+* Runs 27 to 31, the clean builds and the release: ``r27_release.rst``.
