@@ -70,7 +70,8 @@ NEEDS = {
     "top equivalence":          ["top layout"],
     "top scan shift":           ["top layout"],
     "flat timing, both levels": ["top layout"],
-    "hand-off views and checks": ["top layout"],
+    # its bad-netlist check reuses the lane's mutated-netlist equivalence folder
+    "hand-off views and checks": ["top layout", "lane equivalence"],
 }
 
 THREAD_BUDGET = 14
