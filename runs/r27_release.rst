@@ -70,8 +70,27 @@ The results of run 30 are given in the following table.
 ====================== ============================ ============================
 Figure                 bbrx_lane                    bbrx_top
 ====================== ============================ ============================
-Verdict                RUN30_LANE                   RUN30_TOP
+Run 30 verdict         SIGNOFF PASS, 30 checks      SIGNOFF FAIL, 30 passed
+Run 31 verdict         SIGNOFF PASS, 30 checks      SIGNOFF FAIL, 30 passed
+Failed check           none                         goals: lane rate 8.001
+Setup, slow            +4.67 ns                     +1.28 ns
+Hold, worst            +0.088 ns                    +0.079 ns
+Mutants                26 of 30, 17 of 20           26 of 30, 18 of 20
+Power, workload        19.5 mW                      106.6 mW
+Routed utilization     62.1%                        64.3%
 ====================== ============================ ============================
+
+Flat timing of run 30 met every figure (0 misses at both corners and
+modes), scan shift passed every chain at both levels, the four-state reset
+check passed and the final netlists of both levels were proved equivalent.
+The top's goal ``bench_rf_cycles_per_lane_sample`` read 8.001 against at
+most 8.0: lane 1's last packet of ``workload`` was detected two lane
+samples earlier against its prediction than the first two, which the
+bench's two-point estimate over 16,830 lane samples turns into 8.00095.
+It is listed in signoff/pending. The test command then passed 28 of 28
+steps from a fresh clone of commit d66f19d in 15.9 minutes, after a first
+run at commit b82aea8 failed its hand-off step on a shared equivalence
+folder (27 passed).
 
 4. Not Checked
 ==============

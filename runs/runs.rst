@@ -60,7 +60,9 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 29  bb07fdc lane  sign-off, FAIL (sdc)      +4.67    0   +0.075    --       0   634,890    31,019
 29  bb07fdc top   partial sign-off          +1.28    0   +0.079    --       0   411,850    20,250
 30  702b5e9 lane  sign-off, PASS (30)       +4.67    0   +0.088    --       0   634,890    31,019
-30  702b5e9 top   sign-off, 30 passed       +1.28    0   +0.079    --       0   411,850    20,250
+30  702b5e9 top   sign-off, FAIL (goals)    +1.28    0   +0.079    --       0   411,850    20,250
+31  702b5e9 lane  release, PASS (30)        +4.67    0   +0.088    --       0   634,890    31,019
+31  702b5e9 top   release, FAIL (goals)     +1.28    0   +0.079    --       0   411,850    20,250
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final

@@ -6,57 +6,61 @@ It takes 10-bit I/Q samples at 32 MS/s from the radio's ADC, covering a
 to the link controller over a 32-bit valid/ready stream. It is built on
 IHP SG13G2 as one lane partition, `bbrx_lane`, placed four times under the
 top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
-ports and packet formats in [doc/interface.rst](doc/interface.rst).
+ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
+notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![bbrx_top, routed, run 16](runs/bbrx_top.png)
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 30" width="640">
 
-**Status: the lane is signed off, the top is open on its mutant bar.** Both
-levels are routed to GDS from the frozen RTL (commit 9ccf547, see the
-specification's RTL Freeze section), which carries the fixes of the plan's
-second review (doc/design_review.rst, section 3). The lane gives SIGNOFF
-PASS with all 29 checks (run 17). The top gives SIGNOFF OPEN with 30 checks
-passed (run 20), and its only open item is the mutant bar: the bench catches
-21 of 30 mutants against 26. Flat across both levels, every clock figure of
-the specification is met at both corners (doc/clocks.rst). Every miss is
-listed in [signoff/pending](signoff/pending) or
-[tests/pending](tests/pending). The test command (`make ci`, through
-`.ci/run`) passed all 25 steps from a fresh clone of commit 5e6c19d.
-
-![bbrx_lane, routed, run 13](runs/bbrx_lane.png)
+**Status: the lane is signed off, the top is open on one goal.** From a
+clean checkout of commit 702b5e9, `make signoff` (run 30) gives SIGNOFF PASS
+on `bbrx_lane` (30 checks) and 30 passed checks on `bbrx_top`, whose only
+miss is the bench's lane-rate goal (8.001 against 8.0, listed in
+[signoff/pending](signoff/pending)). Flat timing, scan shift, the four-state
+reset check and equivalence of the final netlists all pass on the same
+layouts. The release bars (run 31) give SIGNOFF PASS on the lane and
+SIGNOFF FAIL on the top for that goal alone. The test command (`make ci`,
+through `.ci/run`) passed all 28 steps from a fresh clone of commit d66f19d
+in 15.9 minutes.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Timing is the sign-off command's, with extracted
-parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
-the worst corner, over both modes. Flat figures come from `make
-flat-timing` on the run 16 layout (commit 7887112).
+commit it was built from. Run 30 is `make signoff` from a clean checkout of
+commit 702b5e9 (both levels to GDS, then the sign-off of each level, flat
+timing, scan shift, the four-state reset check and equivalence), and run 31
+the release bars on the same layouts. Timing is the sign-off command's,
+with extracted parasitics and 5% OCV, setup at the slow corner (1.08 V,
+125 C) and hold at the worst corner, over both modes. Flat figures come
+from `make flat-timing` on the same layouts (BBRX Clock Tree Figures).
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 30 passed, mutants open | 17, e64ef5d; 20, 2ff2bdc |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.51 ns | +1.49 ns, flat +1.60 | 17; 20 |
-| Hold, both modes, slow and fast | >= 0 | +0.088 ns | +0.090 ns, flat +0.073 | 17; 20 |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 17, 20 |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 20 |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 20 |
-| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.97 ns slow, 1.31 ns fast | | flat timing, 7887112 |
-| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.145, clk_lane 0.310, clk_adc 0.019, clk_lc 0.214 | | flat timing, 7887112 |
-| Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.081, clk_rf to clk_lane 0.032 to 0.134 | | flat timing, 7887112 |
-| scan_clk spread in shift | 0.8 ns | flat, slow: 0.390 ns | | flat timing, 7887112 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | FAIL, 30 passed, lane-rate goal 8.001 (pending) | 30, 702b5e9 |
+| Release verdict | SIGNOFF PASS with --release | PASS | FAIL, the same goal | 31, 702b5e9 |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.28 ns, flat +1.53 | 30, 702b5e9 |
+| Hold, both modes, slow and fast | >= 0 | +0.088 ns | +0.079 ns, flat +0.087 | 30, 702b5e9 |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 30, 702b5e9 |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 30, 702b5e9 |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 30, 702b5e9 |
+| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.972 ns slow, 1.300 ns fast; lane 0 2.890 ns slow | | flat timing, 30 |
+| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.114, clk_lane 0.339, clk_adc 0.033, clk_lc 0.139 | | flat timing, 30 |
+| Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.036, clk_rf to clk_lane 0.077 to 0.149 (lane 0 0.115) | | flat timing, 30 |
+| scan_clk spread in shift | 0.8 ns | flat: 0.413 ns slow, 0.194 ns fast | | flat timing, 30 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.0 | 8.0 | 17, 20 |
-| Outline | 1.6:1, < 7 mm2 | 770.4 x 1735.0 um | 3181.9 x 1992.1 um, 6.34 mm2, 1.597:1 | 13, 16 |
-| Utilization, routed | 62% lane, 64% top | 59.5% (the check allows 59 to 65) | 64.7% | 13, 16 |
-| Channels between lanes | < 30 um | -- | 19.7 to 20.2 um | 16 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 13, 16 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 17, 20 |
-| Static IR drop per rail | 1.5% per level | passes | passes | 17, 20 |
-| DRC, LVS, antennas | clean | clean | clean | 17, 20 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | 21 of 30 (miss), 18 of 20 | 17, 20 |
-| Coverage, lines and branches | 90% | passes | passes | 17, 20 |
-| Cells | estimates 25,000 lane, 24,000 top | 30,137 | 20,250 | 17, 20 |
-| Power, workload | -- | 18.9 mW | 104.1 mW | 17, 20 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.001 | 8.001 | 30 |
+| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, a68f661 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 768.0 x 1723.7 um, 1.324 mm2 | 3159.8 x 1984.5 um, 6.27 mm2, 1.592:1 | 30, 702b5e9 |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.1% | 64.3% | 30, 702b5e9 |
+| Channels between lanes | < 30 um | -- | 15.8 um | 30 |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 30 |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 30 |
+| Static IR drop per rail | 1.5% per level | passes | passes | 30 |
+| DRC, LVS, antennas | clean | clean | clean | 30 |
+| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 4 lockup latches | 1,838 and 1,837 flops, 3 lockup latches | 30 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 | 30 |
+| Coverage, lines and branches | 90% | passes | passes | 30 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,427 routed) | 20,250 (22,980 routed, 382 antenna diodes beside) | 30 |
+| Power, workload | -- | 19.5 mW | 106.6 mW, four lanes included | 30 |
 
 ## Building
 
@@ -82,29 +86,48 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
-- The top's bench catches 21 of 30 mutants against 26. Most survivors sit
-  in the channelizer, whose samples reach no port. A sample-level bench
-  (`make sample-bench`) now compares every lane input sample with a
-  bit-true reference, but the sign-off cannot count it: its bench may not
-  reach inside the design, and its mutant check builds the benches on a
-  flattened netlist without the lane instances
-  (doc/verification.rst, section 3.9).
-- With the 36-tap channel filter the bench run `r6_commit` fails: the
-  next-hop 2-DH1 of `commit_mid_packet` arrives with EDR_SYNC_ERR, where
-  the same run passes at 32 taps. Until it passes, the sign-off's coverage
-  and mutant checks of both levels give no figure.
-- The bench's twelve runs take about 75 s together, well over the 40 s
-  aimed at, after the directed parts of the second review were added.
-- At 32 taps the channel filter misses the adjacent-channel test at +1 MHz
-  and 0 dB C/I (4 errors in 1,004 bits). Unit-test misses are listed in
-  [tests/pending](tests/pending).
-- The lane's routed utilization is 59.5% against the plan's 62%, inside the
-  floorplan check's window of 59 to 65%.
+- The top's lane-rate goal reads 8.001 clk_rf cycles per lane sample
+  against at most 8.0 (run 30), listed in
+  [signoff/pending](signoff/pending). The bench measures each lane's rate
+  from the timestamps of its first and last packet in the `workload` run.
+  Lane 1's last packet was detected two lane samples earlier against its
+  prediction than the first two, which over 16,830 lane samples reads
+  8.00095. Lanes 0, 2 and 3 read 8.000. The lane's strobe is one clk_rf
+  edge in eight by construction, but the bench's estimate cannot resolve it
+  better than about 0.001, and no better measurement at the ports was
+  found in this round. The top is therefore SIGNOFF OPEN, not PASS.
+- The sample-level bench (`make sample-bench`, in CI) compares every lane
+  input sample with a bit-true reference of the channelizer, but the
+  sign-off cannot count it: its bench may not reach inside the design, and
+  its mutant check builds the benches on a flattened netlist without the
+  lane instances (doc/verification.rst, section 3.9). The top's mutant bar
+  is met at the ports alone (26 of 30, 18 of 20).
+- One top survivor is not explained: bit 3 of one register of lane 0's gain
+  line inverted, which should move LANE_GAIN (doc/verification.rst,
+  section 6.3). The lane's LINK holding register, four decoder states and
+  the correlator's lock timer, survivors of an earlier draw, were not in
+  this draw and were not analysed.
+- The bench's twelve runs take about 96 s together, well over the 40 s
+  aimed at.
+- The ECO's shift pass allows the top to deliver scan_clk to a lane's
+  clk_lc pin 0.2 ns either side of its clk_lane pin. On the layout of run 30
+  clk_lc leads by up to 0.22 ns with the flow's extraction and 0.29 ns at
+  maximum RC at the slow corner. Flat timing with the flow's extraction
+  passes (shift hold +0.209 ns slow, +0.087 ns fast); flat timing at maximum
+  and minimum RC was not run (doc/integration.rst, section 9.3).
+- The lane's timing views for the top carry the lane's 5% derates, and the
+  top's SDC adds its own, so the top times the lanes' boundary arcs twice
+  derated. The hand-off models are written without derates.
+- CI builds the layouts at two threads, so its layouts are not the
+  release's, which were built at eight.
+- At 32 taps the channel filter misses the adjacent-channel test (4 errors
+  in 1,004 bits), and 8 taps misses all six interference cases. Both tap
+  counts stay in the unit benches as listed misses in
+  [tests/pending](tests/pending). The built count is 36.
 - The clock tree builder made three taps (lane 0, lanes 1 and 2 with the
-  top's clk_rf leaves, lane 3), where the plan drew one per lane with
-  separate taps for the strip's ends, and the clock multiplexers stand
-  under the scan_clk pin at the strip's centre (doc/clocks.rst). Every flat
-  clock figure is met with it.
+  top's clk_rf leaves, lane 3), where the plan drew one per lane, as
+  measured on run 16 and not measured again (doc/clocks.rst). Every flat
+  clock figure of run 30 is met with it.
 - The decoder's watchdog can no longer be reached from the ports, because a
   commit that disables a lane ends its packet at once. Its mutant survives.
 - An AGE word is not kept across a family reset: a record whose hit came
@@ -114,3 +137,23 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   registered ready.
 - The 8DPSK decisions keep 48 phase units of margin against 256, limited
   by intersymbol interference without a pulse-matched filter.
+- The top's hand-off model gives clk_rf a minimum period of 12.29 ns at the
+  slow corner, from the divided clocks' paths referred to clk_rf, which a
+  chip timer must waive (doc/integration.rst, section 7).
+
+## Release 1.0
+
+Release 1.0 is commit 702b5e9, built from a clean checkout with `build/`
+empty by `make signoff` (run 30) and judged again with `make release`
+(run 31, `signoff run signoff/NAME.toml --release` at each level) on the
+same layouts.
+
+| Level | make signoff (run 30) | --release (run 31) |
+|---|---|---|
+| bbrx_lane | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| bbrx_top | SIGNOFF FAIL, 30 passed, goals failed | SIGNOFF FAIL, 30 passed, goals failed |
+
+The top is not signed off. Its open item is the lane-rate goal of the
+first item under Open items, and the release goes on from its routed
+database of run 30, with the hand-off views of `make handoff`
+(doc/integration.rst).
