@@ -115,7 +115,7 @@ $(SAMPLE_BENCH)/bench: $(SAMPLE_SOURCES)
 SAMPLE_RUNS    := workload reset_rf r7_image reset_min
 SAMPLE_ARGS_reset_min := +seed=3
 
-.PHONY: sample-bench sample-check-perturbed $(addprefix sample-run-,$(SAMPLE_RUNS))
+.PHONY: sample-bench sample-check-perturbed rate-check-perturbed $(addprefix sample-run-,$(SAMPLE_RUNS))
 sample-bench: $(addprefix sample-run-,$(SAMPLE_RUNS))
 
 $(addprefix sample-run-,$(SAMPLE_RUNS)): sample-run-%: $(SAMPLE_BENCH)/bench
@@ -128,3 +128,11 @@ sample-check-perturbed: $(SAMPLE_BENCH)/bench
 	! $< +test=basic +period_ns=7.8125 +sample_ref_perturb=1 > $(SAMPLE_BENCH)/perturbed.log 2>&1
 	grep -q "BENCH FAIL: lane [0-3] sample .* matches no candidate" $(SAMPLE_BENCH)/perturbed.log
 	echo "sample-level bench: the perturbed reference fails, as it must"
+
+# The rate figure read from count readings that are scaled as a lane that
+# loses one sample in 2,000 would give them: the figure must exceed the
+# specification's 8.0 (8.004 expected).
+rate-check-perturbed: $(SAMPLE_BENCH)/bench
+	$< +test=workload +period_ns=7.8125 +rate_perturb=2000 > $(SAMPLE_BENCH)/rate_perturbed.log 2>&1 || { tail -5 $(SAMPLE_BENCH)/rate_perturbed.log; exit 1; }
+	awk '/^FIGURE rf_cycles_per_lane_sample / { n++; if ($$3 > 8.0) high++ } END { exit !(n == 1 && high == 1) }' $(SAMPLE_BENCH)/rate_perturbed.log
+	echo "rate figure: $$(grep '^FIGURE rf_cycles_per_lane_sample' $(SAMPLE_BENCH)/rate_perturbed.log) with the perturbed count readings, over 8.0 as it must be"

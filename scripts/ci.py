@@ -47,7 +47,7 @@ STEPS = [
     ("lane scan shift",                          2, "make scan-lane SCAN_THREADS=2 FLOW_THREADS=2"),
     ("top scan shift",                           2, "make scan-top SCAN_THREADS=2 FLOW_THREADS=2"),
     ("four-state reset check",                   3, "make reset-x reset-x-broken RESET_X_THREADS=3"),
-    ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed"),
+    ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed && make rate-check-perturbed"),
     ("hand-off views and checks",                2, "make handoff handoff-check handoff-check-broken FLOW_THREADS=2"),
 ]
 

@@ -495,7 +495,7 @@ module bbrx_tb;
     int  lane;
     rate = u_monitor.slowest_rate(lane);
     if (rate < 0.0)
-      fail("no lane received two packets, so the rate is not measured");
+      fail("no lane gave two readings of its sample count, so the rate is not measured");
     else
       $display("FIGURE rf_cycles_per_lane_sample %.3f", rate);
     if (rate >= 0.0)
@@ -1034,6 +1034,7 @@ module bbrx_tb;
     void'($value$plusargs("case_dir=%s", case_root));
     u_monitor.verbose    = $test$plusargs("verbose");
     u_monitor.old_format = $test$plusargs("old_format");
+    void'($value$plusargs("rate_perturb=%d", u_monitor.rate_perturb));
     u_monitor.rf_period  = rf_period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";

@@ -103,6 +103,16 @@ module bbrx_tb_monitor (
   logic [31:0] last_stamp   [LANES];
   logic [31:0] prior_stamp  [LANES];
   bit          stamp_valid  [LANES];
+  // Readings of each lane's sample count for the rate figure, one for each
+  // record with an AGE word since the lane's last release: the time at which
+  // its header word was presented (ns), and the lane's time base then
+  // (timestamp plus the lane samples that AGE gives), less the first
+  real         count_time   [LANES][$];
+  longint      count_value  [LANES][$];
+  logic [31:0] count_origin [LANES];
+  // Bench-only check of the rate figure: scales every count reading by
+  // (1 - 1/N), as a lane that loses one sample in N would read
+  int          rate_perturb = 0;
 
   // Thresholds, packet levels and noise from case.txt
   int          lane_threshold [LANES];
@@ -383,6 +393,8 @@ module bbrx_tb_monitor (
     for (int lane = 0; lane < LANES; lane++) begin
       stamp_valid[lane] = 1'b0;
       cut_allowed[lane] = 1'b1;
+      count_time[lane].delete();
+      count_value[lane].delete();
     end
   endfunction
 
@@ -633,6 +645,7 @@ module bbrx_tb_monitor (
                        lane, what, index, age));
       return;
     end
+    count_reading(lane, stamp, age);
     error    = int'(real'(age) - measured);
     aged_records++;
     if (error > largest_age_error || -error > largest_age_error)
@@ -1104,22 +1117,99 @@ module bbrx_tb_monitor (
   // =========================================================================
   // Rate figure
   // =========================================================================
-  // clk_rf cycles between two sync detections of one lane, four per ADC
-  // sample, over the lane samples counted between them. The largest ratio
-  // over the lanes is reported.
+  // clk_rf cycles per lane sample, read from each lane's own sample count.
+  // A record's AGE is 3 x (time - timestamp) + 5, where time is the lane's
+  // sample count as the clk_lc side holds it when the record's header word
+  // is taken (Lane Back End and Decoder, section on the time base), so the
+  // timestamp and AGE of a record give the count at a clk_lc edge a fixed
+  // number of cycles before the header word is presented. Each such reading
+  // lies behind the lane's true count by the synchronizer's delay and the
+  // rounding of the count, under 1.4 lane samples in all, and the same for
+  // every record, so it does not depend on when sync detection fired. For
+  // each lane the presentation times, in clk_rf cycles, are fitted against
+  // the counts by least squares over every record since the lane's last
+  // release, and the slope is the lane's rate. The largest rate over the
+  // lanes is the figure.
+  function automatic void count_reading(input int lane, input logic [31:0] stamp,
+                                        input logic [31:0] age);
+    logic [31:0] count;
+    if (age == 32'hffff_ffff || age < 5)
+      return;
+    count = stamp + (age - 5) / 3;
+    if (count_time[lane].size() == 0)
+      count_origin[lane] = count;
+    count_time[lane].push_back(record_present);
+    count_value[lane].push_back(longint'(count - count_origin[lane]));
+  endfunction
+
+  function automatic real fitted_rate(input int lane, output real spread);
+    int  n;
+    real mean_c, mean_t, cov, var_c, c, rate, residual, low, high;
+    n      = count_time[lane].size();
+    spread = 0.0;
+    if (n < 2)
+      return -1.0;
+    mean_c = 0.0;
+    mean_t = 0.0;
+    for (int i = 0; i < n; i++) begin
+      c = real'(count_value[lane][i]);
+      if (rate_perturb > 0)
+        c = c * (1.0 - 1.0 / real'(rate_perturb));
+      mean_c += c / real'(n);
+      mean_t += count_time[lane][i] / rf_period / real'(n);
+    end
+    cov   = 0.0;
+    var_c = 0.0;
+    for (int i = 0; i < n; i++) begin
+      c = real'(count_value[lane][i]);
+      if (rate_perturb > 0)
+        c = c * (1.0 - 1.0 / real'(rate_perturb));
+      cov   += (c - mean_c) * (count_time[lane][i] / rf_period - mean_t);
+      var_c += (c - mean_c) * (c - mean_c);
+    end
+    if (var_c <= 0.0)
+      return -1.0;
+    rate = cov / var_c;
+    // Spread of the readings about the fitted line, in lane samples
+    for (int i = 0; i < n; i++) begin
+      c = real'(count_value[lane][i]);
+      if (rate_perturb > 0)
+        c = c * (1.0 - 1.0 / real'(rate_perturb));
+      residual = (count_time[lane][i] / rf_period - mean_t) / rate - (c - mean_c);
+      if (i == 0 || residual < low)
+        low = residual;
+      if (i == 0 || residual > high)
+        high = residual;
+    end
+    spread = high - low;
+    return rate;
+  endfunction
+
+  // The earlier figure, from the first and last matched packets' sync ends
+  // and timestamps, printed beside the fit for comparison: sync detection
+  // moves each end by a lane sample or two.
+  function automatic real packet_rate(input int lane);
+    logic [31:0] stamps;
+    if (matched[lane] < 2)
+      return -1.0;
+    stamps = last_stamp[lane] - first_stamp[lane];
+    if (stamps == 0)
+      return -1.0;
+    return 4.0 * real'(last_sample[lane] - first_sample[lane]) / real'(stamps);
+  endfunction
+
   function automatic real slowest_rate(output int slowest_lane);
     real slowest;
     slowest      = -1.0;
     slowest_lane = -1;
     for (int lane = 0; lane < LANES; lane++) begin
-      real rate;
-      logic [31:0] stamps;
-      if (matched[lane] < 2)
+      real rate, spread;
+      rate = fitted_rate(lane, spread);
+      if (rate < 0.0)
         continue;
-      stamps = last_stamp[lane] - first_stamp[lane];
-      if (stamps == 0)
-        continue;
-      rate = 4.0 * real'(last_sample[lane] - first_sample[lane]) / real'(stamps);
+      $display("bench: lane %0d rate %.5f clk_rf cycles per sample from %0d count readings over %0d samples, spread %.2f samples; first and last packets alone %.5f",
+               lane, rate, count_time[lane].size(), count_value[lane][count_value[lane].size() - 1],
+               spread, packet_rate(lane));
       if (rate > slowest) begin
         slowest      = rate;
         slowest_lane = lane;
