@@ -493,17 +493,49 @@ in the four-state simulator.
 ===================
 
 The workload run prints ``FIGURE rf_cycles_per_lane_sample``, the clk_rf
-cycles that the slowest lane spends per sample taken. For each lane with two
-or more matched packets, the first and last matched packets give
+cycles that the slowest lane spends per sample taken. It is read from each
+lane's own sample count. Every record that carries an AGE word gives the
+count at the clk_lc edge where its header word was taken:
 
-   rate = 4 x (S_last - S_first) / (T_last - T_first)
+   C = T + (AGE - 5) / 3
 
-where S is the scenario sample at which the packet's sync word ends (from
-``timing.hex``, four clk_rf cycles per ADC sample) and T is the packet's
-timestamp word (samples taken by the lane, modulo 2^32). The figure is the
-largest rate over the lanes, with three decimals. The specification's goal
-is at most 8.0, one lane sample per eight clk_rf cycles. A lane that takes
-every sample gives 8.000, within the timing jitter of sync detection.
+where T is the record's timestamp (Lane Back End and Decoder, section 7.1).
+The header word is presented on ``lc_out`` a fixed number of clk_lc cycles
+after that edge, so the presentation time t of each record, in clk_rf
+periods, stands against C with a constant offset. For each lane the pairs
+(C, t) of every record since the lane's last release of ``rst_rf_n`` are
+fitted by least squares, and the slope dt/dC is the lane's rate. The figure
+is the largest rate over the lanes, with three decimals. The specification's
+goal is at most 8.0, one lane sample per eight clk_rf cycles.
+
+A reading of C lags the lane's true count by the count's rounding (under
+one sample) and the synchronizer's two or three clk_lc cycles (up to one
+third of a sample of variation), so its error lies within a band under 1.4
+lane samples wide, whatever the packet or the moment of sync detection. In
+``workload`` the readings span 17,000 to 21,600 lane samples per lane, and
+their spread about each fitted line is 0.29 to 0.63 samples. A lane that
+lost one sample in 2,000 would read 8.004, which ``make
+rate-check-perturbed`` shows by scaling the readings by that amount before
+the fit.
+
+The figure was first the ratio of the first and last matched packets'
+sync ends (from ``timing.hex``, four clk_rf cycles per ADC sample) to the
+difference of their timestamps. Sync detection moves a timestamp by a
+sample or two against the scenario, and ``workload`` has only three to six
+packets per lane, so that ratio resolves the rate to about 0.001. With the
+36-tap channel filter it read 8.00095 on lane 1 (run 30), whose last packet
+was detected two samples earlier against its prediction than the first.
+The ratio is still printed for each lane beside the fitted rate. The
+following table gives both on the RTL of commit 0204da0.
+
+====== =========== ================== ================= ==================
+Lane   Readings    Span, samples      Fitted rate       First/last packets
+====== =========== ================== ================= ==================
+0      6           21,634             7.99999           8.00000
+1      6           19,716             8.00008           8.00095
+2      5           17,028             7.99994           8.00000
+3      6           17,443             8.00009           8.00000
+====== =========== ================== ================= ==================
 
 5. Runs
 =======
@@ -876,6 +908,9 @@ timestamp, LANE_GAIN, CORR_PEAK     the lane mutants of section 6.2
 packets ended early                 the lane mutants of section 6.2
 AGE word                            a stand-in that added 30 to every AGE word:
                                     ``AGE 14353 where the bench measures 14323.2 +/- 24``
+rate figure                         count readings scaled by 1 - 1/2000 (``make
+                                    rate-check-perturbed``): ``FIGURE
+                                    rf_cycles_per_lane_sample 8.004``
 early record missing                a stand-in without lane 2's early records:
                                     ``lane 2 packet 0 arrived without its early record``
 early record against full record    a stand-in whose early timestamp was one higher:

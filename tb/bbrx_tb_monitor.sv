@@ -1120,7 +1120,7 @@ module bbrx_tb_monitor (
   // clk_rf cycles per lane sample, read from each lane's own sample count.
   // A record's AGE is 3 x (time - timestamp) + 5, where time is the lane's
   // sample count as the clk_lc side holds it when the record's header word
-  // is taken (Lane Back End and Decoder, section on the time base), so the
+  // is taken (Lane Back End and Decoder, section 7.1), so the
   // timestamp and AGE of a record give the count at a clk_lc edge a fixed
   // number of cycles before the header word is presented. Each such reading
   // lies behind the lane's true count by the synchronizer's delay and the
