@@ -241,10 +241,13 @@ eco-check-lane: $(LANE_RESULTS)/6_final.odb
 LANE_VIEW_DB   ?= $(firstword $(wildcard $(LANE_ECO)/6_final.odb) $(LANE_RESULTS)/3_place.odb)
 LANE_VIEW_SPEF ?= $(if $(findstring 6_final,$(LANE_VIEW_DB)),$(LANE_ECO)/6_final.spef)
 
+# The views carry neither the lane's input driver, which the model would
+# count into every arc, nor its derates, since the top derates every arc of
+# the model with its own.
 views: $(LANE)/views/bbrx_lane.lef
-$(LANE)/views/bbrx_lane.lef: $(LANE_VIEW_DB) scripts/lane_views.tcl
+$(LANE)/views/bbrx_lane.lef: $(LANE_VIEW_DB) scripts/lane_views.tcl constraints/bbrx_lane.func.sdc
 	mkdir -p $(LANE)/views
-	grep -v set_driving_cell constraints/bbrx_lane.func.sdc > $(LANE)/views/bbrx_lane.view.sdc
+	grep -v -e set_driving_cell -e set_timing_derate constraints/bbrx_lane.func.sdc > $(LANE)/views/bbrx_lane.view.sdc
 	$(call pnr_script,scripts/lane_views.tcl,$(LANE)/views/slow.log,$(call view_env,slow,$<))
 	$(call pnr_script,scripts/lane_views.tcl,$(LANE)/views/typ.log,$(call view_env,typ,$<))
 	$(call pnr_script,scripts/lane_views.tcl,$(LANE)/views/fast.log,$(call view_env,fast,$<))
