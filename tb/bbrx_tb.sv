@@ -823,6 +823,38 @@ module bbrx_tb;
   endtask
 
   // =========================================================================
+  // Commit during a header
+  // =========================================================================
+  // Lane 0 is committed again with the set already in force halfway
+  // through the DH1's header (4 us of trailer, then 27 of the header's
+  // 54 us). The packet must end at once with HEC_OK 0 and LENGTH 0, and no
+  // early record may come for it, since its HEC was never checked.
+  localparam int HEADER_MIDDLE = (4 + 27) * 32;
+
+  task automatic run_commit_in_header();
+    bit          loaded;
+    logic [31:0] commit [$];
+
+    load_case("basic", loaded);
+    if (!loaded)
+      return;
+    u_monitor.ready_percent = 100;
+    u_source.gap_percent    = 0;
+    start_watchdog(50_000.0);
+    reset_both(400.0);
+    configure();
+    u_monitor.expect_header_abort(0, 0);
+    u_radio.start();
+    wait_sample(u_monitor.packet_sample[0][0] + HEADER_MIDDLE);
+    commit = '{commit_word(0)};
+    u_source.send(commit);
+    u_monitor.abort_deadline = $realtime + ABORT_DEADLINE;
+    $display("bench: lane 0 committed again in the header at scenario sample %0d (%0t)",
+             u_radio.scenario_sample, $realtime);
+    drain(1'b1);
+  endtask
+
+  // =========================================================================
   // ID record behind long records
   // =========================================================================
   // lc_out_ready is held low from 80 us before the second ID packet's sync
@@ -1057,6 +1089,7 @@ module bbrx_tb;
         run_disable();
         run_sync_error();
         run_sync_bits_and_step();
+        run_commit_in_header();
       end
       "reset_rf": begin
         run_reset_rf();

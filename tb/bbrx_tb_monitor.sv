@@ -162,12 +162,14 @@ module bbrx_tb_monitor (
   int          largest_age_error = 0;
   real         largest_id_wait = 0.0;
 
-  // A packet that its lane ends when a commit takes effect in its payload
+  // A packet that its lane ends when a commit takes effect in its payload,
+  // or in its header
   int          abort_lane  = -1;
   int          abort_index = -1;
   int          abort_low   = 0;
   int          abort_high  = 0;
   real         abort_deadline = 0.0;
+  bit          abort_header = 1'b0;
 
   // lc_out_ready is held low once the given payload word of a lane's long
   // record has been taken, or once stall_left words of its record are
@@ -268,6 +270,7 @@ module bbrx_tb_monitor (
     if (line_count > MAX_LINES)
       return 1'b0;
     abort_lane     = -1;
+    abort_header   = 1'b0;
     stall_lane     = -1;
     stall_left     = -1;
     stalled        = 1'b0;
@@ -903,6 +906,43 @@ module bbrx_tb_monitor (
     abort_lane        = -1;
   endfunction
 
+  // The packet's HEC is never checked, so it gives no early record, and
+  // one that comes matches no expected packet
+  function automatic void expect_header_abort(input int lane, input int index);
+    abort_lane                = lane;
+    abort_index               = index;
+    abort_header              = 1'b1;
+    packet_early[lane][index] = 1'b0;
+  endfunction
+
+  // A commit in the header ends the packet with HEC_OK 0, LENGTH 0,
+  // ABORTED 1 and CRC_OK 0. The other header fields are not defined.
+  function automatic void check_header_abort(input int lane, input logic [31:0] words [$],
+                                             input logic [31:0] age);
+    logic [31:0] header;
+    logic [31:0] trailer;
+
+    header  = words[0];
+    trailer = words[words.size() - 1];
+    if (header[28] || header[17] || header[10:0] != 0 || words.size() != 3)
+      fail($sformatf("lane %0d packet with a commit in its header has header %h and %0d words",
+                     lane, header, words.size() + 1));
+    if (!trailer[24] || trailer[31])
+      fail($sformatf("lane %0d packet with a commit in its header has trailer %h (ABORTED %b, CRC_OK %b)",
+                     lane, trailer, trailer[24], trailer[31]));
+    if (record_present > abort_deadline)
+      fail($sformatf("lane %0d packet with a commit in its header presented %.0f ns after the commit's deadline",
+                     lane, record_present - abort_deadline));
+    check_stamp(lane, abort_index, words[1]);
+    check_trailer(lane, abort_index, trailer);
+    check_age(lane, abort_index, words[1], age, "packet");
+    $display("bench: lane %0d packet %0d with a commit in its header, header %h, trailer %h (%0t)",
+             lane, abort_index, header, trailer, $realtime);
+    next_packet[lane] = abort_index + 1;
+    abort_lane        = -1;
+    abort_header      = 1'b0;
+  endfunction
+
   // The header matches but for LENGTH, the payload holds the first LENGTH
   // bytes of the expected packet, and the CRC is not good
   function automatic void check_short(input int lane, input logic [31:0] words [$],
@@ -1024,7 +1064,10 @@ module bbrx_tb_monitor (
       return;
     end
     if (lane == abort_lane && !cut) begin
-      check_aborted(lane, words, age);
+      if (abort_header)
+        check_header_abort(lane, words, age);
+      else
+        check_aborted(lane, words, age);
       return;
     end
 
