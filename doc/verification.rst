@@ -156,7 +156,7 @@ that reset.
 3.3 Stimulus changes within a case
 ----------------------------------
 
-The ``basic`` run plays its case four times. After the plain case, three
+The ``basic`` run plays its case five times. After the plain case, four
 parts change the stimulus or the configuration of lane 0, and each part
 ends once its packet has been checked.
 
@@ -174,6 +174,14 @@ ends once its packet has been checked.
    halved from 1,200 samples after the sync end, in the packet header. The
    packet must arrive exact, with CORR_PEAK 62 and the LANE_GAIN of the level
    before the drop, since the gain is held from the detection on.
+4. Lane 0 is committed again with the set already in force 992 ADC samples
+   (31 us) after the sync end, halfway through the header of the DH1. The
+   commit ends the packet in its header (Interface Description, section
+   5.5), so its full record must have HEC_OK 0, ID 0, LENGTH 0, ABORTED 1 and
+   CRC_OK 0, and its header word must be presented within 5 us of the
+   COMMIT. No early record may come for the packet, since its HEC was never
+   checked. Timestamp, CORR_PEAK, LANE_GAIN and AGE are checked as for any
+   packet, and the other header fields are not.
 
 In ``r3_levels`` the radio sends one ADC sample six extra times in the EDR
 guard of lane 2's second packet, which is alone on air. Its EDR symbols then
@@ -519,7 +527,7 @@ Run                Case                     Stimulus and checks                 
 test=workload      workload                 four lanes, 70% ready, the rate figure, activity      --
                                             for power
 test=basic         basic                    one DH1 on lane 0, no back-pressure, then the         --
-                                            three parts of section 3.3
+                                            four parts of section 3.3
 test=reset_rf      workload                 rst_rf_n for 400 ns on a packet in mid-read at        R2
                                             one quarter of the case, 60% ready, lc_in gaps,
                                             commits from the first clk_lc cycle after the
@@ -788,7 +796,7 @@ address bit 2 (top)
 lane 1 channel filter issue register never reset,   section 6.3
 lane 0 gain line bit inverted, lane 1 filtered
 gain loaded every sample (control) (top)
-four in the decoder's states, the LINK holding      not yet analysed, the control bar being met
+four in the decoder's states, the LINK holding      section 6.3
 register and the correlator's lock timer (control,
 lane)
 =================================================== =====================================================
@@ -819,41 +827,167 @@ run 26 (commit 64ce996)     the lane's twelve runs                        mutant
 =========================== ============================================= ==========================================
 
 Both bars are met at both levels with checks at the ports alone. The
-sample-level bench of section 3.8 is not among the sign-off's runs, because
+sample-level bench of section 3.9 is not among the sign-off's runs, because
 the mutant check builds each bench on a flattened netlist in which the lane
-instances that it watches no longer exist. The survivors of run 27 are
-listed in the following table.
+instances that it watches no longer exist. Run 30 (commit 702b5e9) left the
+same six survivors at the top as run 27. They are listed in the following
+table by their number in that draw.
 
-=================================================== =====================================================
-Survivor                                            Status
-=================================================== =====================================================
-lane 1 history read, bit 0 of I stuck at 0          as in section 6.2, no case found
-even sample taken when frame_cycle is 2 instead     no effect at the ports: the corrected-sample register
-of 0 (I rail), and at every cycle but 0 (Q rail,    holds the even sample from the edge to frame cycle 0
-control)                                            to the edge to frame cycle 4, and the even register is
+=== =============================================== =====================================================
+No. Survivor                                        Status
+=== =============================================== =====================================================
+0   lane 1 history read, bit 0 of I stuck at 0      as in section 6.2, no case found. The history sample
+                                                    has an envelope of about 32 units, so the bit turns
+                                                    its phase by 1.8 degrees at most, against a decision
+                                                    margin of 22.5 degrees at 8DPSK
+7   even sample taken when frame_cycle is 2         no effect at the ports: the corrected-sample register
+    instead of 0 (I rail)                           holds the even sample from the edge to frame cycle 0
+                                                    to the edge to frame cycle 4, and the even register is
                                                     read only at the edge that ends frame cycle 4, so it
-                                                    holds the same sample. The sample-level bench was not
-                                                    run on these mutants
-bit 0 of lane 1's configuration word in clk_rf      the LSB of lane 1's tuning word, a 1.9 Hz tuning
-stuck at 0                                          error, as in section 6.2
-lane 0 gain line, bit 3 of one register inverted    not explained: it moves the code that undoes the
-                                                    radio gain by 8, which should show in LANE_GAIN,
-                                                    and no run fails on it. It stays listed as a
-                                                    weakness of the bench
-lane 1 filtered gain loaded at every sample         the code moves one filter output early at each
-(control)                                           ``rf_gain`` step, so one output per step is scaled
-                                                    with the next code. The decisions use phase, and no
-                                                    case steps ``rf_gain`` during a lane 1 packet
-=================================================== =====================================================
+                                                    holds the same sample
+100 even sample taken at every cycle but 0 (Q       as for 7
+    rail, control)
+34  bit 0 of lane 1's tuning word in clk_rf stuck   the LSB of lane 1's tuning word, a 1.9 Hz tuning
+    at 0                                            error. No case writes an odd tuning word, so no run
+                                                    changes at all
+32  lane 0 gain line, entry 7 of 18, bit 3 of its   no effect at the ports: the entry is wrong only
+    output inverted                                 after an odd gap between lane samples, which no case
+                                                    gives where the entry is read (see below)
+108 lane 1 filtered gain loaded in every cycle      one filter output per ``rf_gain`` step is scaled
+    (control)                                       with the next code. Every step that falls in a
+                                                    lane 1 packet is one code (see below)
+=== =============================================== =====================================================
+
+Mutants 7 and 100 were modelled in a copy of the channelizer and played in
+the sample-level bench. Each passed ``workload``, ``reset_rf``, ``r7_image``
+and ``reset_min``, so every lane input sample equalled the reference (98,246
+samples in ``workload``).
+
+Mutant 32 inverts the output of bit 3 of gain line entry 7. The entry holds
+its value through a multiplexer from that output, so in every clk_lane cycle
+without a lane sample the entry is written back inverted. A lane sample
+comes every fourth clk_lane cycle, and after the three cycles between two
+samples entry 8 takes the true code. It takes a wrong code only after an
+even number of idle cycles. That happens at the first sample after the
+lane's reset and at a change of the lane's crossbar entry by an odd number
+of contexts. The filtered gain loads entry 17 at every second sample only,
+from the second sample after the reset on, so a code that entry 8 takes at
+the first sample is never read. No case moves lane 0 from crossbar entry 0.
+The mutant was modelled in a copy of the lane front with a monitor of the
+line. In the twelve runs entry 8 took 40 for 32 only at the first sample
+after each reset, and the filtered gain never differed. The earlier
+statement that the mutant moves the code that undoes the radio gain by 8
+was therefore wrong.
+
+At a crossbar change by an odd number of contexts, half the time the wrong
+code is read, and one filter output is then scaled by 12 dB. That change
+needs a commit to the lane, which ends any packet in it. A packet detected
+later reads its first DPSK symbol 64 symbols after its sync word, so the
+scaled output is never among the samples that a symbol reads. In the level
+loop it moves one block sum by under 5%, about one code at most, which the
+LANE_GAIN range of 3 codes does not resolve. With the code forced wrong at
+one filter output in every 64 of lane 0, far more often than the mutant can
+make it, ``r2`` failed on lane 0's 3-DH5 (``255 words where 259 are
+expected``) and the other eleven runs passed. The bench therefore sees the
+fault where it reaches a DPSK payload, which the mutant cannot do.
+
+Mutant 108 gives each filter output the newer of its two centre codes
+instead of the older. They differ only at a step of ``rf_gain``. A monitor
+of the RTL found such outputs in every run, 49 of them while lane 1 held its
+gain for a packet (in ``workload``, ``reset_rf``, ``reset_lc``,
+``r1_3dh5``, ``r2``, ``r6_commit``, ``r8_hv1`` and ``edr_mix``). All were
+one code apart, 19% in amplitude on one output of eight per symbol, which
+moves no GFSK or DPSK decision of these packets. Only the front-end sets of
+``reset_rf`` step ``rf_gain`` further (11 and 32 codes), in noise. The
+earlier statement that no case steps ``rf_gain`` during a lane 1 packet was
+wrong.
 
 The survivor ``issue_q`` of the lane 1 channel filter never reset, listed
 in section 6.2 as not analysed, was set aside by the sign-off's rule in
-this draw and replaced. In the lane's draw of run 26 the survivors are the
-CORDIC stage 3 low bit, the lane gain block sum bit 6, the ``pay`` queue
-entry written on every push and the decoder's quiet-cycle count held, the
-first three as in section 6.2. The lane's four decoder states, its LINK
-holding register and the correlator's lock timer of section 6.2 were not
-in that draw and were not analysed.
+this draw and replaced.
+
+In the lane's draw of run 30 the survivors over all modules are the CORDIC
+stage 3 low bit (3), the lane gain block sum bit 6 (7), the ``pay`` queue
+entry written on every push (10) and the decoder watchdog never counting
+(29), with the reasons of section 6.2. The decoder's states and the LINK
+holding register of section 6.2 are in that draw as its three control
+survivors. The correlator's lock timer was a survivor of the lane's draw
+with the 32-tap filter, and run 30 proved the same mutant (also 106) to
+change no output. These four are listed in the following table.
+
+=== =============================================== =====================================================
+No. Survivor                                        Status
+=== =============================================== =====================================================
+93  ``receiving`` without the TRAILER and HEADER    caught by ``basic`` with the commit in the header
+    states (control)                                (section 3.3, part 4): the DH1 arrived whole with
+                                                    HEC_OK, CRC_OK and an early record
+96  LINK holding register loaded in every clk_lc    no effect at the ports (see below)
+    cycle (control)
+101 DPSK symbol loaded in every decoder state, not  no effect at the ports (see below)
+    only in PAYLOAD (control)
+106 correlator lock timer, bit 3 of its next value  no effect at the ports (see below)
+    held at 0 (control, 32-tap draw)
+=== =============================================== =====================================================
+
+Mutant 96 lets the holding register take ``word_data`` in every clk_lc cycle
+instead of with the LINK word. The two differ only after SYNC_LO or SYNC_HI
+has passed on ``cfg`` and before the LINK word follows. A set is loaded into
+force only on the request that follows the LINK word, and by then both
+registers hold LINK. The top keeps LINK on ``cfg_data`` until its next
+commit to the lane, which waits for the lane's acknowledge of the load. A
+monitor of the mutant's register beside the RTL found it equal to the
+holding register at every load of the twelve runs (257 loads, 182 of them in
+``reset_min``).
+
+Mutant 101 lets a DPSK symbol be loaded in any decoder state. The
+demodulator gives a symbol only after its sync decision for the current
+packet, no earlier than the cycle after the decoder has entered PAYLOAD, and
+it stops one cycle after FLUSH. The coding is DPSK only from HEADER_CHECK of
+an EDR packet until the next detection, which clears the symbol count before
+the next PAYLOAD. A symbol loaded outside PAYLOAD would not be stored, since
+the coded stream and the whitening advance only in PAYLOAD. A monitor of the
+mutant's symbol registers beside the RTL saw no symbol outside PAYLOAD and
+no payload bit different in the twelve runs.
+
+Mutant 106 keeps the lock timer below 8, so it never reaches the timeout
+of 127. The timer counts while the correlator holds a detection that the
+decoder has not taken. The correlator searches only while ``rx_active`` is
+0, when the decoder is in IDLE and takes the detection at once, so
+``rx_active`` follows within two cycles and the timeout is never reached. A
+monitor of the RTL found the timer at 2 or less in the twelve runs. Run 30's
+lane draw proved the same mutant to change no output and replaced it.
+
+The part of ``basic`` that catches mutant 93 adds about 160 us of simulated
+time (0.3 s). The mutant check was not run again, so the lane's control
+figure with it is not measured. Mutant 93 was played in ``basic`` on run
+30's mutated lane and failed. Mutants 96 and 101 were played in all twelve
+runs on run 30's mutated lane, and 32 on run 30's mutated top, and passed.
+Mutant 106 was repeated in ``r2`` with the 32-tap draw's own bench and
+passed. The models and monitors named above were made in copies of the RTL
+outside the repository, and the monitors only reported.
+
+With the new part, the sign-off's bench check passed all twelve runs at both
+levels on the RTL (``--only design,bench``, four runs at a time). The wall
+times of its runs are given in the following table. Both totals are over
+the 40 s that the bench is allowed.
+
+============== ========= =========
+Run            Top       Lane
+============== ========= =========
+workload       3.2 s     3.3 s
+basic          2.7 s     3.2 s
+reset_rf       6.6 s     7.5 s
+reset_lc       5.3 s     5.6 s
+reset_min      4.4 s     4.6 s
+r1_3dh5        17.3 s    20.0 s
+r2             18.1 s    18.1 s
+r3_levels      4.8 s     5.2 s
+r6_commit      3.1 s     3.2 s
+r7_image       5.4 s     4.8 s
+r8_hv1         2.6 s     2.0 s
+edr_mix        12.4 s    12.7 s
+Total          85.7 s    90.3 s
+============== ========= =========
 
 7. Checks Seen to Fail
 ======================
@@ -874,6 +1008,10 @@ unknown value after reset           the port shell in four states: rf_gain, lc_o
 watchdog                            configuration stalled on lc_in_ready: ``BENCH FAIL: watchdog``
 timestamp, LANE_GAIN, CORR_PEAK     the lane mutants of section 6.2
 packets ended early                 the lane mutants of section 6.2
+commit in a header                  the lane mutant 93 of section 6.3 in ``basic``:
+                                    ``lane 0 early record 14350000 matches no expected
+                                    packet`` and ``packet with a commit in its header has
+                                    trailer c0003a40 (ABORTED 0, CRC_OK 1)``
 AGE word                            a stand-in that added 30 to every AGE word:
                                     ``AGE 14353 where the bench measures 14323.2 +/- 24``
 early record missing                a stand-in without lane 2's early records:
