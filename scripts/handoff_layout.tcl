@@ -2,7 +2,7 @@
 # handoff_layout.tcl : abstract, netlists or parasitics of a routed level
 # ---------------------------------------------------------------------------
 # HANDOFF_STEP is "views" (LEF abstract and both netlists) or "spef" (one
-# extraction corner, HANDOFF_RC_RULES and HANDOFF_SPEF).
+# extraction corner, HANDOFF_RC_RULES, HANDOFF_RC_SCALE and HANDOFF_SPEF).
 
 set level $::env(HANDOFF_LEVEL)
 set out   $::env(HANDOFF_OUT)
@@ -34,10 +34,12 @@ if {$::env(HANDOFF_STEP) eq "views"} {
 # Parasitics
 # ===========================================================================
 
-# Each rules file of the kit holds one model, so every corner is a session
-# of its own with model 0 of its file.
+# The rules hold one model, so every corner is a session of its own that
+# scales the capacitance of that model.
 if {$::env(HANDOFF_STEP) eq "spef"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+  set scale $::env(HANDOFF_RC_SCALE)
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $::env(HANDOFF_SPEF)
 }
