@@ -34,12 +34,21 @@ if {$::env(HANDOFF_STEP) eq "views"} {
 # Parasitics
 # ===========================================================================
 
-# The rules hold one model, so every corner is a session of its own that
-# scales the capacitance of that model.
+# The rules hold one model. A corner scales its capacitance through the
+# SPEF's capacitance unit, since the router has no command to scale it.
 if {$::env(HANDOFF_STEP) eq "spef"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-  set scale $::env(HANDOFF_RC_SCALE)
-  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $::env(HANDOFF_SPEF)
+
+  set spef_file [open $::env(HANDOFF_SPEF)]
+  set spef_text [read $spef_file]
+  close $spef_file
+  set scaled [regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $::env(HANDOFF_RC_SCALE) PF" spef_text]
+  if {$scaled != 1} {
+    error "handoff_layout: $::env(HANDOFF_SPEF) has no '*C_UNIT 1 PF' line to scale"
+  }
+  set spef_file [open $::env(HANDOFF_SPEF) w]
+  puts -nonewline $spef_file $spef_text
+  close $spef_file
 }
