@@ -291,7 +291,24 @@ $(addprefix flat-,$(FLAT_RUNS)): flat-%:
 	$(call pnr_script,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(call flat_env,$*))
 
 flat_env = FLAT_CORNER=$(basename $(1)) FLAT_MODE=$(subst .,,$(suffix $(1))) FLAT_TOP=$(FLAT_TOP_DIR) \
-           FLAT_LANE=$(FLAT_LANE_DIR) FLAT_REPORT=$(FLAT_DIR)/$(1).txt
+           FLAT_LANE=$(FLAT_LANE_DIR) FLAT_REPORT=$(or $(2),$(FLAT_DIR))/$(1).txt
+
+# The same runs with the hand-off's SPEF of each level, at maximum RC for
+# the slow corner and minimum RC for the fast corner. The SPEF are made
+# first, and a run whose SPEF is missing fails.
+FLAT_RC_DIR   ?= build/clocks_rc
+flat_rc_spefs  = $(T)/bbrx_top_$(rc_of_$(1)).spef $(L)/bbrx_lane_$(rc_of_$(1)).spef
+
+.PHONY: flat-timing-rc $(addprefix flat-rc-,$(FLAT_RUNS))
+flat-timing-rc:
+	mkdir -p $(FLAT_RC_DIR)
+	$(MAKE) --no-print-directory FLOW_THREADS=1 $(sort $(foreach corner,slow fast,$(call flat_rc_spefs,$(corner))))
+	$(MAKE) --no-print-directory -k FLOW_THREADS=1 $(addprefix flat-rc-,$(FLAT_RUNS)); status=$$?; \
+	  for run in $(FLAT_RUNS); do echo "== $$run"; cat $(FLAT_RC_DIR)/$$run.txt; done; exit $$status
+
+$(addprefix flat-rc-,$(FLAT_RUNS)): flat-rc-%:
+	$(call pnr_script,scripts/flat_timing.tcl,$(FLAT_RC_DIR)/$*.log,$(call flat_env,$*,$(FLAT_RC_DIR)) \
+	  FLAT_TOP_SPEF=$(word 1,$(call flat_rc_spefs,$(basename $*))) FLAT_LANE_SPEF=$(word 2,$(call flat_rc_spefs,$(basename $*))))
 
 # ===========================================================================
 # Checks and pictures

@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------------------
 # One corner and one mode per run, chosen by FLAT_CORNER (slow, fast) and
 # FLAT_MODE (func, shift). FLAT_TOP and FLAT_LANE name the folders of the
-# final netlists and SPEF. Figures go to FLAT_REPORT as tab-separated lines.
+# final netlists and SPEF, and FLAT_TOP_SPEF and FLAT_LANE_SPEF, where set,
+# name other SPEF of each level. Figures go to FLAT_REPORT as tab-separated
+# lines.
 
 set corner  $::env(FLAT_CORNER)
 set mode    $::env(FLAT_MODE)
@@ -37,9 +39,13 @@ read_verilog $lane_dir/6_final.v
 read_verilog $top_dir/6_final.v
 link_design bbrx_top
 
-read_spef $top_dir/6_final.spef
+set top_spef  $top_dir/6_final.spef
+set lane_spef $lane_dir/6_final.spef
+if {[info exists ::env(FLAT_TOP_SPEF)]}  { set top_spef  $::env(FLAT_TOP_SPEF) }
+if {[info exists ::env(FLAT_LANE_SPEF)]} { set lane_spef $::env(FLAT_LANE_SPEF) }
+read_spef $top_spef
 foreach lane {0 1 2 3} {
-  read_spef -path u_lane$lane $lane_dir/6_final.spef
+  read_spef -path u_lane$lane $lane_spef
 }
 
 # The top's SDC finds its dividers by searching every level for the gate
