@@ -310,6 +310,13 @@ $(addprefix flat-rc-,$(FLAT_RUNS)): flat-rc-%:
 	$(call pnr_script,scripts/flat_timing.tcl,$(FLAT_RC_DIR)/$*.log,$(call flat_env,$*,$(FLAT_RC_DIR)) \
 	  FLAT_TOP_SPEF=$(word 1,$(call flat_rc_spefs,$(basename $*))) FLAT_LANE_SPEF=$(word 2,$(call flat_rc_spefs,$(basename $*))))
 
+# The same with SPEF from the kit's own min and max rules files, which the
+# sign-off does not use. Its slow functional run misses setup on clk_rf
+# (BBRX Clock Tree Figures, section 6.2), and the target fails.
+.PHONY: flat-timing-kit-rc
+flat-timing-kit-rc:
+	$(MAKE) --no-print-directory flat-timing-rc HANDOFF_RC_MODEL=kit HANDOFF_DIR=build/handoff_kit FLAT_RC_DIR=build/clocks_kit_rc
+
 # ===========================================================================
 # Checks and pictures
 # ===========================================================================

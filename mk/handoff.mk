@@ -34,12 +34,17 @@ rc_of_fast := min
 
 # The layout flow's rules at every corner, with capacitance 12% down and up
 # at the minimum and maximum corners as the sign-off reads them. The kit's
-# min, nom and max rules give 2.4 to 3 times the capacitance with this
-# extractor and match neither the flow nor the sign-off.
-RC_RULES    := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-rc_scale_min := 0.88
-rc_scale_nom := 1.0
-rc_scale_max := 1.12
+# own min, nom and max rules give 2.4 to 3 times the capacitance with this
+# extractor and match neither the flow nor the sign-off. HANDOFF_RC_MODEL =
+# kit extracts with them instead, for flat-timing-kit-rc.
+HANDOFF_RC_MODEL ?= flow
+RC_RULES         := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+KIT_RC_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+rc_scale_min     := 0.88
+rc_scale_nom     := 1.0
+rc_scale_max     := 1.12
+rc_rules = $(if $(filter kit,$(HANDOFF_RC_MODEL)),$(KIT_RC_DIR)/ihp-sg13g2.$(1).magic.rules,$(RC_RULES))
+rc_scale = $(if $(filter kit,$(HANDOFF_RC_MODEL)),1.0,$(rc_scale_$(1)))
 
 L := $(HANDOFF_DIR)/bbrx_lane
 T := $(HANDOFF_DIR)/bbrx_top
@@ -96,7 +101,7 @@ define handoff_spef_rule
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_DEF_$(1)) $(if $(filter bbrx_top,$(1)),$(HANDOFF_LANE_LEF)) scripts/handoff_layout.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)
 	$$(call pnr_script,scripts/handoff_layout.tcl,$(HANDOFF_WORK)/$(1).spef_$(2).log,$$(call layout_env,$(1)) \
-	  HANDOFF_STEP=spef HANDOFF_RC_RULES=$(RC_RULES) HANDOFF_RC_SCALE=$(rc_scale_$(2)) HANDOFF_SPEF=$$@)
+	  HANDOFF_STEP=spef HANDOFF_RC_RULES=$(call rc_rules,$(2)) HANDOFF_RC_SCALE=$(call rc_scale,$(2)) HANDOFF_SPEF=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach rc,$(HANDOFF_RC),$(eval $(call handoff_spef_rule,$(level),$(rc)))))
 
