@@ -75,15 +75,17 @@ minute. The script is set up by the environment variables in the
 following table, and writes its figures as tab-separated lines with a
 verdict for each.
 
-=========== ==================================================
-Variable    Value
-=========== ==================================================
-FLAT_CORNER ``slow`` or ``fast``
-FLAT_MODE   ``func`` or ``shift``
-FLAT_TOP    folder of the top's ``6_final.v`` and ``6_final.spef``
-FLAT_LANE   folder of the lane's ``6_final.v`` and ``6_final.spef``
-FLAT_REPORT report file, under ``build/clocks/``
-=========== ==================================================
+============== ==================================================
+Variable       Value
+============== ==================================================
+FLAT_CORNER    ``slow`` or ``fast``
+FLAT_MODE      ``func`` or ``shift``
+FLAT_TOP       folder of the top's ``6_final.v`` and ``6_final.spef``
+FLAT_LANE      folder of the lane's ``6_final.v`` and ``6_final.spef``
+FLAT_TOP_SPEF  optional, the top's SPEF in place of ``6_final.spef``
+FLAT_LANE_SPEF optional, the lane's SPEF in place of ``6_final.spef``
+FLAT_REPORT    report file, under ``build/clocks/``
+============== ==================================================
 
 The top's SDC finds the dividers by searching every level for the gate
 cell. In a flat design that search also finds the lanes' own clock gates,
@@ -102,12 +104,12 @@ clk_rf only where no generated clock reaches it. The script ends with exit
 status 1 when any figure misses its limit, when a clock has no registers or
 a crossing no pairs, or when an input cannot be read.
 
-The layout measured is that of run 29 (commit bb07fdc), built from a clean
+The layout measured is that of run 33 (commit d87a7aa), built from a clean
 checkout by ``make signoff`` at eight threads, with the lanes and the top of
-the same build. The signed-off layouts of run 30 (commit 702b5e9) have the
-same DEF at both levels. Every figure below is from ``make flat-timing`` on that
-layout, except the division of the insertion delay in section 3.3, which is
-older. The figures of the earlier layouts are given in the run 12 record,
+the same build. Its lane has the same DEF as that of runs 29 and 30, and its
+top was rebuilt on the lane's views without derates. Every figure below is
+from ``make flat-timing`` on that layout, except the division of the
+insertion delay in section 3.3, which is older. The figures of the earlier layouts are given in the run 12 record,
 Clock Tree Insertion and Skew, and in the Runs table.
 
 3. Insertion Delay and Skew
@@ -126,23 +128,23 @@ drives.
 ======== ======= ====== ============= =============
 Clock    Part    Pins   Slow          Fast
 ======== ======= ====== ============= =============
-clk_rf   top     2,091  2.858, 2.972  1.229, 1.300
-clk_lane u_lane0 5,013  2.572, 2.890  1.110, 1.261
-clk_lane u_lane1 5,013  2.558, 2.877  1.106, 1.257
-clk_lane u_lane2 5,013  2.579, 2.897  1.117, 1.268
-clk_lane u_lane3 5,013  2.579, 2.897  1.123, 1.274
-clk_adc  top     284    2.924, 2.957  1.258, 1.277
-clk_lc   top     1,316  2.829, 2.926  1.205, 1.245
-clk_lc   u_lane0 657    2.854, 2.885  1.234, 1.258
-clk_lc   u_lane1 657    2.812, 2.844  1.227, 1.251
-clk_lc   u_lane2 657    2.808, 2.839  1.225, 1.249
-clk_lc   u_lane3 657    2.787, 2.818  1.228, 1.252
+clk_rf   top     2,091  2.772, 2.862  1.197, 1.241
+clk_lane u_lane0 5,013  2.521, 2.839  1.085, 1.236
+clk_lane u_lane1 5,013  2.516, 2.834  1.081, 1.232
+clk_lane u_lane2 5,013  2.500, 2.818  1.074, 1.225
+clk_lane u_lane3 5,013  2.482, 2.801  1.075, 1.226
+clk_adc  top     284    2.820, 2.838  1.226, 1.237
+clk_lc   top     1,316  2.823, 2.884  1.230, 1.254
+clk_lc   u_lane0 657    2.747, 2.779  1.209, 1.233
+clk_lc   u_lane1 657    2.764, 2.795  1.225, 1.249
+clk_lc   u_lane2 657    2.715, 2.747  1.209, 1.233
+clk_lc   u_lane3 657    2.710, 2.742  1.204, 1.228
 ======== ======= ====== ============= =============
 
 The insertion delay of the family (clk_rf, clk_lane and clk_adc, dividers
-included) is 2.972 ns at the slow corner and 1.300 ns at the fast corner,
+included) is 2.862 ns at the slow corner and 1.241 ns at the fast corner,
 against the 5.1 ns limit. Lane 0, farthest from the ``clk_rf`` pin, reaches
-2.890 ns, within 0.01 ns of the other lanes. The smallest clk_lane arrivals
+2.839 ns, within 0.04 ns of the other lanes. The smallest clk_lane arrivals
 are the SRAMs' clock pins, which the tree reaches early by the insertion
 delay of their own models. clk_lc has no insertion delay limit of its own.
 
@@ -152,10 +154,10 @@ table, in ns.
 ======== ====== ====== =====
 Clock    Slow   Fast   Limit
 ======== ====== ====== =====
-clk_rf   0.114  0.071  0.8
-clk_lane 0.339  0.168  0.8
-clk_adc  0.033  0.018  0.8
-clk_lc   0.139  0.053  0.8
+clk_rf   0.091  0.044  0.8
+clk_lane 0.357  0.162  0.8
+clk_adc  0.018  0.011  0.8
+clk_lc   0.174  0.050  0.8
 ======== ====== ====== =====
 
 3.2 Shift mode
@@ -167,15 +169,15 @@ Its arrivals are listed in the following table for each part, in ns.
 ======== ======= ====== ============= =============
 Clock    Part    Pins   Slow          Fast
 ======== ======= ====== ============= =============
-scan_clk top     3,691  2.649, 2.763  1.117, 1.206
-scan_clk u_lane0 5,670  2.363, 2.710  1.016, 1.170
-scan_clk u_lane1 5,670  2.349, 2.669  1.012, 1.163
-scan_clk u_lane2 5,670  2.370, 2.688  1.023, 1.174
-scan_clk u_lane3 5,670  2.370, 2.688  1.030, 1.181
+scan_clk top     3,691  2.621, 2.740  1.124, 1.179
+scan_clk u_lane0 5,670  2.370, 2.688  1.012, 1.163
+scan_clk u_lane1 5,670  2.365, 2.684  1.008, 1.175
+scan_clk u_lane2 5,670  2.349, 2.667  1.001, 1.159
+scan_clk u_lane3 5,670  2.331, 2.650  1.002, 1.154
 ======== ======= ====== ============= =============
 
-The spread of scan_clk over all 26,371 register clock pins is 0.413 ns at
-the slow corner and 0.194 ns at the fast corner, against the 0.8 ns limit.
+The spread of scan_clk over all 26,371 register clock pins is 0.409 ns at
+the slow corner and 0.178 ns at the fast corner, against the 0.8 ns limit.
 The top reaches a lane's ``clk_lc`` pin from 0.11 ns before to 0.15 ns
 after its ``clk_lane`` pin at the slow corner (run 28), which the lane's
 shift SDC covers with a clk_lc latency 0.2 ns either side (BBRX Layout
@@ -216,11 +218,11 @@ are listed in the following table, in ns.
 =================== ===== ============== ============== =====
 Crossing            Pairs Slow min, max  Fast min, max  Worst
 =================== ===== ============== ============== =====
-clk_adc to clk_rf   54    -0.036, 0.033  -0.006, 0.028  0.036
-clk_rf to u_lane0   31    -0.115, -0.062 -0.029, -0.003 0.115
-clk_rf to u_lane1   31    -0.149, -0.094 -0.063, -0.039 0.149
-clk_rf to u_lane2   31    -0.103, -0.046 -0.037, -0.011 0.103
-clk_rf to u_lane3   31    -0.077, -0.057 -0.022, 0.006  0.077
+clk_adc to clk_rf   54    -0.031, -0.001 -0.022, -0.005 0.031
+clk_rf to u_lane0   31    -0.073, -0.043 -0.023, -0.011 0.073
+clk_rf to u_lane1   31    -0.040, -0.021 -0.013, -0.005 0.040
+clk_rf to u_lane2   31    -0.045, -0.028 -0.014, 0.001  0.045
+clk_rf to u_lane3   31    -0.039, -0.026 0.004, 0.009   0.039
 =================== ===== ============== ============== =====
 
 The worst figure is taken over both corners. Every crossing is within
@@ -237,12 +239,12 @@ link.
 ================================ ======== ========
 Check                            Slow     Fast
 ================================ ======== ========
-Setup, functional                1.532    2.767
+Setup, functional                1.670    2.802
 Hold, functional                 0.209    0.087
-Setup, shift                     16.709   17.918
+Setup, shift                     16.823   18.013
 Hold, shift                      0.209    0.087
 Hold, shift, inside lanes        0.209    0.087
-Spread of scan_clk               0.413    0.194
+Spread of scan_clk               0.409    0.178
 ================================ ======== ========
 
 All values are in ns. Each of the four runs ends with no figure missing its
@@ -257,7 +259,77 @@ minimum output delay of ``lc_in_ready``, ``lc_out_valid`` and
 ``lc_out_data`` by 0.1 ns (``OUTPUT_HOLD`` in ``flow/bbrx_top.mk``). The
 flat runs do not report the output hold of these ports.
 
-6. Not Measured
+6. Extraction Corners
+=====================
+
+6.1 Figures
+-----------
+
+``make flat-timing`` reads the layout flow's single-model extraction of
+each level. ``make flat-timing-rc`` repeats its four runs with the
+hand-off's SPEF, maximum RC at the slow corner and minimum RC at the fast
+corner, into ``build/clocks_rc/``. The hand-off extracts with the flow's
+rules and scales the capacitance by 1.12 and 0.88, as the sign-off reads its
+RC corners (BBRX Integration Notes, section 2). ``make flat-timing-kit-rc``
+repeats them with SPEF from the kit's own min and max rules files into
+``build/clocks_kit_rc/``. The following table compares the three on the
+layout of run 33, in ns.
+
+========================= ======== ========= ========= ======== ========= =========
+Figure                    Slow,    Slow,     Slow, kit Fast,    Fast,     Fast, kit
+                          flow     max RC    max rules flow     min RC    min rules
+========================= ======== ========= ========= ======== ========= =========
+Setup, functional         1.670    1.335     -5.356    2.802    2.805     2.781
+Hold, functional          0.209    0.272     0.196     0.087    0.089     0.058
+Setup, shift              16.823   16.710    15.269    18.013   18.039    17.572
+Hold, shift, inside lanes 0.209    0.272     0.255     0.087    0.089     0.098
+Insertion delay, family   2.862    3.110     4.505     1.241    1.344     1.857
+Skew, clk_rf              0.091    0.134     0.414     0.044    0.076     0.178
+Skew, clk_lane            0.357    0.387     0.635     0.162    0.190     0.255
+Skew, clk_lc              0.174    0.170     0.596     0.050    0.093     0.197
+clk_adc to clk_rf         0.031    0.037     0.103     0.022    0.037     0.036
+clk_rf to a lane, worst   0.073    0.066     0.155     0.023    0.036     0.085
+Spread of scan_clk        0.409    0.438     0.669     0.178    0.260     0.307
+========================= ======== ========= ========= ======== ========= =========
+
+With the flow's rules at both RC corners every figure meets its limit, and
+``make flat-timing-rc`` passes. The shift hold inside the lanes, which the
+ECO's clk_lc window of 0.2 ns guards (BBRX Layout Flow, section 2.1), is
++0.272 ns at maximum RC and +0.089 ns at minimum RC.
+
+6.2 The kit's rules files
+-------------------------
+
+With the kit's min and max rules files the slow functional run misses setup
+on clk_rf at maximum RC, by 5.356 ns on the layout of run 33, and
+``make flat-timing-kit-rc`` fails. The same run on the layouts of run 30
+missed by 5.109 ns at 179 endpoints, all on clk_rf in the top: 87 crossbar
+port registers, 33 registers of the NCO, 22 of the sine and cosine table,
+22 of the mixer and 15 other channelizer registers. Its worst path ran from
+``u_channelizer.u_nco.phase[0]`` to
+``u_channelizer.u_table.cosine_magnitude[2]``, with 4.16 ns in one
+``sg13g2_nor2_1`` and the inverter behind it driving 0.207 and 0.169 pF.
+Every clock figure stays within its limit there too.
+
+The two rule sets differ in capacitance, as the following table of the total
+net capacitance of each SPEF shows (layouts of run 30).
+
+========= ============= ============== ============== =============
+Level     Flow's rules  Kit, min rules Kit, max rules Sign-off, slow
+========= ============= ============== ============== =============
+bbrx_top  219.5 pF      530.8 pF       662.3 pF       239.0 pF
+bbrx_lane 176.1 pF      367.0 pF       466.3 pF       --
+========= ============= ============== ============== =============
+
+One bus net of the crossbar (``net6662``, 659 um, 542 um on Metal5) reads
+0.152 pF with the flow's rules and 0.561 pF with the kit's max rules. The
+flow's rules carry a coupling term only at minimum spacing, and the kit's
+at every spacing. The sign-off extracts with the flow's rules about 11%
+either side of nominal, so the layouts were repaired and signed off against
+that model. Which model is closer to silicon was not established, and the
+miss under the kit's rules stays open.
+
+7. Not Measured
 ===============
 
 The following were not measured:
@@ -265,7 +337,8 @@ The following were not measured:
 * Arrivals without the 5% derates.
 * The clocks of latches (the lockup latches and the clock gates) are not
   among the register clock pins.
-* The typical corner, and any corner beyond slow and fast.
+* The typical corner, and any corner beyond slow and fast. The RC corners
+  of section 6 are read only with the slow and fast cells.
 * The load of the top's antenna diodes. The final netlist does not list
   them, so the timer drops them from the top's SPEF with 395 warnings in
   each run.

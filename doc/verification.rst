@@ -631,12 +631,13 @@ resets and ``r2`` part B 45. A count over 120 cycles fails the run.
 6. Results
 ==========
 
-All twelve runs pass on the RTL of the signed-off layouts, in the top's
-sign-off of run 20 (commit 2ff2bdc), whose bench check took 93.5 s with
-90.9 s of RTL simulation. In the same sign-off every run also passes on the
-synthesized netlist from four start states (three seeds and all ones). The
-workload's figure there is 8.0 clk_rf cycles per lane sample, which meets
-the specification's goal of 8.0.
+All twelve runs pass on the RTL of the signed-off layouts, in the
+sign-off of both levels of run 33 (commit d87a7aa) and again in the release
+run 34, where the top's twelve runs took 90.2 s of RTL simulation together.
+In the same sign-offs every run also passes on the synthesized and the
+final netlist from four start states (three seeds and all ones). The
+workload's figure is 8.000 clk_rf cycles per lane sample (section 4),
+which meets the specification's goal of 8.0.
 
 The times per run in the following table are older. They are from the RTL
 of commit 1b7fa90, before the early records, the AGE word and ``smp_gain``,
@@ -856,6 +857,8 @@ Run                         Configuration                                 Result
 run 27 (commit 3477f34)     twelve runs with the sample-level reference   bench (17 items) and coverage pass,
                             outside the sign-off                          mutants 26 of 30 and 18 of 20 in control
 run 26 (commit 64ce996)     the lane's twelve runs                        mutants 26 of 30 and 17 of 20 in control
+run 33 (commit d87a7aa)     both levels, with the case for the lane's     top: 26 of 30 and 18 of 20 in control;
+                            mutant 93 in ``basic``                        lane: 26 of 30 and 18 of 20 in control
 =========================== ============================================= ==========================================
 
 Both bars are met at both levels with checks at the ports alone. The

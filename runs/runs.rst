@@ -63,6 +63,12 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 30  702b5e9 top   sign-off, FAIL (goals)    +1.28    0   +0.079    --       0   411,850    20,250
 31  702b5e9 lane  release, PASS (30)        +4.67    0   +0.088    --       0   634,890    31,019
 31  702b5e9 top   release, FAIL (goals)     +1.28    0   +0.079    --       0   411,850    20,250
+32  0204da0 lane  sign-off, PASS (30)       +4.67    0   +0.088    --       0   634,890    31,019
+32  0204da0 top   sign-off, FAIL (pending)  +1.28    0   +0.079    --       0   411,850    20,250
+33  d87a7aa lane  sign-off, PASS (30)       +4.67    0   +0.088    --       0   634,890    31,019
+33  d87a7aa top   sign-off, PASS (31)       +1.39    0   +0.087    --       0   409,380    20,250
+34  d87a7aa lane  release, PASS (30)        +4.67    0   +0.088    --       0   634,890    31,019
+34  d87a7aa top   release, PASS (31)        +1.39    0   +0.087    --       0   409,380    20,250
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -86,3 +92,4 @@ design or its set-up.
 * Runs 21 and 22, the ECO stage: ``r21_eco_stage.rst``.
 * Runs 23 to 26, the 36-tap channel filter and the new outlines: ``r23_channel_taps.rst``.
 * Runs 27 to 31, the clean builds and the release: ``r27_release.rst``.
+* Runs 32 to 34, the rate figure and the single-derated top: ``r32_rate_figure.rst``.
