@@ -306,7 +306,8 @@ strip's height comes in whole rows, each almost 2% of its area, so the
 channels between lanes are trimmed in steps of one site until the strip's
 area matches, with the die kept within 1% of 1.6:1. The floorplan check
 requires the routed utilization to lie within half a point of each target.
-The sizes of the signed-off layout (run 30) are listed in the following table.
+The sizes of the signed-off layout (run 33, whose lane equals that of run 30)
+are listed in the following table.
 
 ======================== ====================== =================================
 Item                     Size                   Note
@@ -315,7 +316,7 @@ Lane outline             768.0 x 1,723.7 um     1.324 mm2, routed utilization 62
 Top outline              3,159.8 x 1,984.5 um   6.27 mm2, 1.592:1
 Channels between lanes   15.8 um                limit 30 um
 Payload channel          55.8 um                between the payload SRAMs
-Top strip                about 205 um high      routed utilization 64.3%
+Top strip                about 205 um high      routed utilization 63.9%
 ======================== ====================== =================================
 
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
@@ -380,19 +381,19 @@ First synthesis, 32 taps           27,594     19,963    run 1
 Frozen RTL, 32 taps                30,137     20,250    run 13
 36 taps                            30,975     20,250    run 23
 36 taps, DPSK phase ranking        31,019     20,250    run 25
-Routed, after the ECO              35,427     22,980    run 30
+Routed, after the ECO              35,427     22,781    run 33
 ================================== ========== ========= ====================
 
-The whole block comes to 144,000 cells synthesized and 165,000 routed. The
+The whole block comes to 144,000 cells synthesized and 164,000 routed. The
 corrected planned size is therefore 31,000 cells per lane and 20,300 at the
-top as synthesized, and 35,500 and 23,000 as routed. The lane estimate left
+top as synthesized, and 35,500 and 22,800 as routed. The lane estimate left
 out the buffers that synthesis adds (1,478 at the first synthesis), the
 registers kept for the sign-off's RTL comparison, the second review's
 additions (early records, AGE, the record output, the reset clears and the
 gain code carried with each sample), 838 cells for 36 taps against 32, and
 the clock tree, hold and repair buffers of the layout (14% of the cells,
 5.9% of the area, the hold cells of the ECO's shift pass included). The top's estimate was high by a sixth, and its layout
-adds 13% of the cells, with 382 antenna diodes beside. The planned SRAM
+adds 12% of the cells, with 372 antenna diodes beside. The planned SRAM
 area is 0.84 mm2. The kit's macros are 0.045 mm2 (512x16) and 0.096 mm2
 (256x32), so the real SRAM area is 0.95 mm2.
 
