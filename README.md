@@ -15,7 +15,10 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 d87a7aa, `make signoff` (run 33) gives SIGNOFF PASS on `bbrx_lane` (30
 checks) and on `bbrx_top` (31 checks), and flat timing, scan shift, the
 four-state reset check and equivalence of the final netlists all pass on
-the same layouts. RELEASE_LINE
+the same layouts. The release bars (run 34) give SIGNOFF PASS on both
+levels as well. The test command (`make ci`, through `.ci/run`) passed all
+28 steps from a fresh clone of commit de15dc9 in 15.8 minutes
+([runs/excerpts/ci_de15dc9.txt](runs/excerpts/ci_de15dc9.txt)).
 
 ## Targets
 
@@ -33,7 +36,7 @@ from `make flat-timing` on the same layouts (BBRX Clock Tree Figures).
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | 33, d87a7aa |
-| Release verdict | SIGNOFF PASS with --release | RELLANE | RELTOP | 34, d87a7aa |
+| Release verdict | SIGNOFF PASS with --release | PASS, 30 checks | PASS, 31 checks | 34, d87a7aa |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.39 ns, flat +1.67 | 33, d87a7aa |
 | Hold, both modes, slow and fast | >= 0 | +0.088 ns | +0.087 ns, flat +0.087 | 33, d87a7aa |
 | Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 33, d87a7aa |
