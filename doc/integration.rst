@@ -16,13 +16,17 @@ every standard cell. Its ports, registers and packet formats are given in
 the BBRX Interface Description, its clocks, resets and budgets in the BBRX
 Receive Baseband Datasheet.
 
-The figures below come from run 29, the release build of commit bb07fdc
-from a clean checkout. Its views were made by ``make handoff`` from the ECO
-results of both levels and checked by ``make handoff-check`` and ``make
-handoff-check-broken``. Run 29 stopped at the lane's sign-off, which
-failed one check (section 9.3), so the top's sign-off did not run on these
-layouts. Figures that name another run come from the run table in
-``runs/runs.rst``.
+The figures below come from run 33, the clean ``make signoff`` of commit
+d87a7aa, in which both levels gave SIGNOFF PASS (30 checks passed in the
+lane and 31 at the top). Run 34 was ``make release`` on the same layouts
+and also gave SIGNOFF PASS at both levels. The lane's layout is the one of
+runs 29 and 30 (the DEF is unchanged). The top was built again in run 33,
+because the lane's timing views for the top are now written without the
+lane's own derates. The views were made by ``make handoff`` at commit
+769d82c, which changes only the hand-off's extraction (section 2.4), from
+the ECO results of both levels of run 33, and were checked by ``make
+handoff-check`` and ``make handoff-check-broken``. Figures that name
+another run come from the run table (BBRX Runs, section 1).
 
 2. Views
 ========
@@ -44,7 +48,7 @@ LEVEL.lef                        abstract with pins, obstructions and supply pin
 LEVEL_slow.lib, _typ, _fast      Liberty timing model of one corner, functional mode
 LEVEL.v                          Verilog netlist without supply pins
 LEVEL.pg.v                       Verilog netlist with VDD and VSS connections
-LEVEL_min.spef, _nom, _max       parasitics at each extraction corner of the PDK
+LEVEL_min.spef, _nom, _max       parasitics at the minimum, nominal and maximum RC corner
 LEVEL.func.sdc, LEVEL.shift.sdc  constraints at the block's boundary, one file per mode
 ================================ ===================================================================
 
@@ -64,7 +68,7 @@ View        Made by
 GDS         a copy of the sign-off ``gds``. The top's holds the lane GDS, the SRAMs and the cells
 LEF         ``write_abstract_lef -bloat_occupied_layers`` on the routed DEF (``handoff_layout.tcl``)
 Netlists    ``write_verilog`` on the routed DEF, once with ``-include_pwr_gnd``
-SPEF        extraction of the routed DEF with each of the PDK's rules files, one session each
+SPEF        extraction of the routed DEF with the flow's rules, one session per corner (2.4)
 Liberty     ``write_timing_model`` in one session per corner (``handoff_timing.tcl``)
 SDC         ``scripts/handoff_sdc.py`` from ``constraints/bbrx_top.*.sdc`` and measured arrivals
 =========== ====================================================================================
@@ -96,32 +100,78 @@ fast   1.32 V, -40 C           1.32 V, -55 C              min
 ====== ======================= ========================== ==============
 
 Note that the SRAMs' fast corner is characterized at -55 C against -40 C
-for the cells. The PDK gives OpenRCX rules at three corners (min, nom and
-max under ``libs.tech/librelane/openrcx``), so three SPEF files are written
-per level. It also holds ``IHP_rcx_patterns.rules``, which is the same file
-as the layout flow's ``rcx_patterns.rules``, holds one model only, and made
-the flow's own ``6_final.spef``. No other extraction corner exists for this
-PDK here. The PDK's ITF files have no extractor on this machine, and no
+for the cells.
+
+2.4 Extraction
+--------------
+
+Every SPEF is extracted from the routed DEF with ``IHP_rcx_patterns.rules``,
+which is the same file as the layout flow's ``rcx_patterns.rules`` and made
+the flow's own ``6_final.spef``. The file holds one model. Each corner
+scales its capacitance through the SPEF's unit line, as the following table
+shows, because the router has no command to scale extracted capacitance.
+Resistance is the same at every corner. The sign-off command reads its RC
+corners in the same way, with the rules taken as nominal and the minimum
+and maximum corners at 0.88 and 1.12 times their capacitance, so the
+hand-off SPEF and the sign-off's extraction rest on one model.
+
+====== ========================== ==============
+SPEF   Rules                      ``*C_UNIT``
+====== ========================== ==============
+min    IHP_rcx_patterns.rules     0.88 PF
+nom    IHP_rcx_patterns.rules     1.0 PF
+max    IHP_rcx_patterns.rules     1.12 PF
+====== ========================== ==============
+
+The PDK also gives OpenRCX rules at three corners (``ihp-sg13g2.min``,
+``nom`` and ``max.magic.rules`` under ``libs.tech/librelane/openrcx``),
+called the kit's rules here. They are not used, because they give the top
+about 2.4 to 3 times the net capacitance of the flow's rules and of the
+sign-off's extraction, so models made with them would disagree with the
+sign-off that passed the block. The following table gives the total net capacitance of the top's own nets on
+the layout of run 33, summed over the SPEF's nets with its unit applied.
+The kit's nominal rules were not extracted on this layout.
+
+=============================== ========== ========== ==========
+Extraction                      Minimum    Nominal    Maximum
+=============================== ========== ========== ==========
+Kit's rules                     545 pF     --         680 pF
+Flow's rules, hand-off SPEF     198 pF     225 pF     251 pF
+Sign-off command                192 pF     218 pF     245 pF
+=============================== ========== ========== ==========
+
+The hand-off of run 29 was extracted with the kit's rules (531 and 662 pF
+on its top), and the figures of its models and boundary SDC rested on
+them.
+
+``make flat-timing-kit-rc`` keeps the kit's rules for comparison. It
+extracts both levels with the kit's minimum and maximum rules into
+``build/handoff_kit`` and times the design flat with them. On the layout
+of run 33 the top then misses setup on clk_rf at maximum RC by 5.356 ns,
+while every figure is met with the flow's rules at 0.88 and 1.12 (BBRX
+Clock Tree Figures, section 6). Which of the two models is closer to
+silicon is not established. No measurement of the process is at hand, the
+PDK's ITF files have no extractor on this machine, and no
 coupled-capacitance (signal integrity) view is written.
 
 3. Checks of the Views
 ======================
 
 ``make handoff-check`` holds each view to its source. The checks and their
-results in run 29 are listed in the following table. Every check passed.
+results in run 33 are listed in the following table. Every check passed.
 
 =========== ============================================================ ==========================================
-View        Check                                                        Result, run 29
+View        Check                                                        Result, run 33
 =========== ============================================================ ==========================================
 GDS         SHA-256 against the file that the configuration names        equal at both levels
 LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lane and 122 top signal pins equal,
             against the routed DEF, the outline, supply pins on the      supply pins on TopMetal1 (lane) and
             supply layer alone, every layer up to it obstructed          TopMetal2 (top), every layer obstructed
 Liberty     worst setup and hold slack of every port through the model,  218 (lane) and 232 (top) slacks at each
-            against the routed netlists with SPEF read flat, under the   corner, all within 7 ps (setup) and 2 ps
+            against the routed netlists with SPEF read flat, under the   corner, all within 7 ps (setup) and 1 ps
             boundary SDC, at each corner, with a tolerance of 50 ps      (hold) but the reset ports (section 3.1)
 Netlist     equivalence against the RTL with the project's settings      equivalent at both levels, the lane in
-            (``tools/equivalence.mk``), the netlist without supplies     89 s and the top in 21 s
+            (``tools/equivalence.mk``), the netlist without supplies     70 s and the top in 19 s
 =========== ============================================================ ==========================================
 
 The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
@@ -132,17 +182,17 @@ equivalence rule.
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
 compared with fast flat timing (the fault that a session with several
 corners loaded gives), a GDS with one byte added, and the lane netlist with
-one NAND gate turned into a NOR. In run 29 each bad input failed, as the
+one NAND gate turned into a NOR. In run 33 each bad input failed, as the
 following table shows, and the target passed.
 
 ============================================ ================================================
-Bad input                                    Result, run 29
+Bad input                                    Result, run 33
 ============================================ ================================================
 lane abstract, one pin moved by 0.1 um       LEF check fails, 1 miss (``cfg_addr[0]``)
-slow top model against fast flat timing      Liberty check fails, 231 of 232 slacks, up to
-                                             5.295 ns apart
+slow top model against fast flat timing      Liberty check fails, 232 of 232 slacks, up to
+                                             2.625 ns apart
 lane GDS with one byte added                 GDS check fails, SHA-256 differs
-lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 33 s
+lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 40 s
 ============================================ ================================================
 
 3.1 Reset ports in the models
@@ -151,8 +201,8 @@ lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 33 s
 The SDC bounds ``rst_rf_n`` and ``rst_lc_n`` by a maximum delay with the
 clock latency left out, while a model can only state them as setup checks
 against a clock pin, with the latency inside. The models therefore read
-the reset ports' slack too high, by 0.83 to 1.96 ns in the lane and by 1.58
-to 3.76 ns at the top (run 29, fast to slow). The check prints these
+the reset ports' slack too high, by 0.66 to 1.54 ns in the lane and by 1.19
+to 2.64 ns at the top (run 33, fast to slow). The check prints these
 figures at every run and does not fail on them. The chip must time the
 reset assertion path on the netlist with SPEF, or hold the top's bound
 (7.8125 ns from the pin to every synchronizer) by its own budget.
@@ -164,7 +214,8 @@ The following were not checked:
 
 * The netlist with supply pins is written in the same session as the one
   without them, and is not compared with it.
-* The SPEF files are not compared with the sign-off command's extraction.
+* The SPEF files are compared with the sign-off command's extraction only
+  by total net capacitance (section 2.4), not net by net.
 * The LEF's antenna figures are taken as written, and its obstructions are
   not compared with the routed shapes.
 * The Liberty models are written for the functional mode only. Shift mode
@@ -175,7 +226,7 @@ The following were not checked:
 * The equivalence holds in the functional mode only, with ``scan_en`` at
   0 and ``scan_out`` taken off, as for every netlist of the project (BBRX
   Equivalence and Reset Checks). Cells without function (fill, taps and
-  antenna diodes, 42,040 in the lane and 25,465 at the top in run 29) are
+  antenna diodes, 42,040 in the lane and 25,899 at the top in run 33) are
   dropped by the check, and the top's four lanes are compared at their
   pins.
 
@@ -183,9 +234,9 @@ The following were not checked:
 ===================
 
 The top's outline is 3,159.84 x 1,984.50 um and the lane's 768.00 x
-1,723.68 um (run 29). Every signal pin of the top is listed in the
+1,723.68 um (run 33). Every signal pin of the top is listed in the
 following table with its edge, the position of its centre and its layer,
-as the abstract of run 29 gives them.
+as the abstract of run 33 gives them.
 
 ========================= ========= =================================== =========
 Pins                      Edge      Position (um)                       Layer
@@ -218,7 +269,7 @@ Every lane pin is on the lane's north edge on Metal4.
 
 The top's supply pins are its TopMetal2 straps, 2.2 um wide on a 75.6 um
 pitch and running east to west over the whole outline, from x 3.66 to
-3,156.18 um (25 for VDD and 26 for VSS in run 29). Each supply pin also
+3,156.18 um (25 for VDD and 26 for VSS in run 33). Each supply pin also
 holds the north and south sides of that net's ring on TopMetal2. Below
 them lie the top's TopMetal1 straps at the same width and pitch, a ring on
 TopMetal1 and TopMetal2 (5.0 um wide, 2.0 um apart, 4.5 um outside the
@@ -235,7 +286,9 @@ apart from the pins, so no chip wire may cross the block on that layer.
 The specification allows 3% static drop on each rail inside BBRX, shared
 as 1.5% (18 mV at 1.2 V) for each lane and 1.5% for the top's own grid,
 since the drops of the two levels add. Both levels pass their sign-off IR
-check against their share (runs 17 and 20). The chip's budget for its
+check against their share in runs 33 and 34. In the release run the worst
+static drop is 0.46 mV (0.04%) in the lane and 1.57 mV (0.13%) at the top.
+The chip's budget for its
 own grid ends at the block's TopMetal2 pins. Note that the sign-off command
 feeds the block over all of its top straps, because no supply sources are
 configured, so the passing figure assumes every TopMetal2 strap held at the
@@ -250,12 +303,12 @@ figure is an estimate.
 The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
 chip can neither place cells nor route wires over the block. The block's
 rows stand inside its outline (x 20.16 to 3,139.68 um, y 22.68 to
-1,961.82 um in run 29), and the ring and pins fill the margin, so the block
+1,961.82 um in run 33), and the ring and pins fill the margin, so the block
 needs no halo of its own. The chip must leave routing room outside the
 west edge for 70 pins on Metal3 within 204 um (y 1,758.0 to 1,961.1), and
-outside the east edge for 28 pins on Metal3 within 199 um (y 1,760.5 to
+outside the east edge for 28 pins on Metal3 within 198 um (y 1,760.5 to
 1,958.6). Inside the block every SRAM keeps a 10 um halo and the lanes
-stand 15.8 um apart in run 29, which concerns only the block.
+stand 15.8 um apart in run 33, which concerns only the block.
 
 7. Clocks
 =========
@@ -276,13 +329,13 @@ Relation                   root of clk_lane asynchronous     tester
                            and clk_adc
 Driver                     sg13g2_buf_4 or  sg13g2_buf_4 or  sg13g2_buf_4 or
                            stronger         stronger         stronger
-Mean arrival, slow         4.017 ns         3.723 ns         3.509 ns
-Mean arrival, fast         1.664 ns         1.579 ns         1.445 ns
+Mean arrival, slow         2.712 ns         2.682 ns         2.646 ns
+Mean arrival, fast         1.186 ns         1.229 ns         1.134 ns
 ========================== ================ ================ ================
 
 The mean arrival is that of the port registers, measured flat on the
 hand-off netlists with their SPEF (maximum RC at the slow corner, minimum
-at the fast) in run 29. The divided clocks clk_lane and clk_adc are high
+at the fast) in run 33. The divided clocks clk_lane and clk_adc are high
 for the high half of one clk_rf period, so the duty cycle of clk_rf sets
 their pulse width. The radio must launch the ADC word and ``adc_strobe`` on
 the clk_rf edge that reaches the block's pin, with the budgets of section
@@ -290,13 +343,17 @@ the clk_rf edge that reaches the block's pin, with the budgets of section
 (Interface Description, section 1.1).
 
 The models state the clock tree inside the block as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on the clock pins. Note that the top's model
-also gives clk_rf a ``minimum_period`` of 12.29 ns (slow), 7.12 ns (typ)
-and 4.31 ns (fast) in run 29, longer than the 7.8125 ns period at the slow
-corner. It is the worst path of the divided clocks referred to clk_rf, and
-the divided clocks' own sign-off holds those paths, so a chip timer that
-flags it reports no fault of the block. A period check on clk_rf must be
-waived at the chip level with this reason.
+and ``max_clock_tree_path`` on the clock pins. The top's model also gives
+each functional clock pin a ``minimum_period``, listed in the following
+table for run 33. Every one is shorter than the clock's period at every
+corner, so a period check at the chip level passes without a waiver.
+
+========== ========== ========== ========== ============
+Pin        Slow       Typ        Fast       Period
+========== ========== ========== ========== ============
+clk_rf     6.16 ns    3.76 ns    2.52 ns    7.8125 ns
+clk_lc     11.53 ns   7.41 ns    5.03 ns    20.833 ns
+========== ========== ========== ========== ============
 
 8. Resets and Test
 ==================
@@ -328,8 +385,8 @@ logic behind it is in reset (``lc_in_ready`` is 0). The derivation of the
 ``test_mode`` at 1 selects scan_clk at both clock multiplexers, opens both
 dividers and bypasses every reset synchronizer. ``scan_en`` at 1 shifts the
 chains. Both must be 0 in the functional mode. The chains are listed in the
-following table, as the floorplan check (``make check-routed-lane
-check-routed-top``) traced them on the layouts of run 29. Chains 2k+2 and
+following table, as the scan shift simulation (``make scan-lane
+scan-top``) counted them on the layouts of run 33. Chains 2k+2 and
 2k+3 pass from the top's scan ports straight through lane k and hold no
 flop of the top. The BBRX Scan Chains document gives their segments.
 
@@ -384,8 +441,8 @@ the block's own SDC as follows:
 * Port delays count from the clock at the block's pin, not from the mean
   arrival at the port registers. Each budget is moved by that arrival,
   measured flat on the routed netlists (slow corner for ``-max``, fast
-  corner for ``-min``), so ``adc_i`` reads 14.929 / 2.605 ns against 11.0
-  / 1.0 in run 29. The arrival procedures that the block's SDC sources
+  corner for ``-min``), so ``adc_i`` reads 13.749 / 2.221 ns against 11.0
+  / 1.0 in run 33. The arrival procedures that the block's SDC sources
   are not needed.
 * clk_lane and clk_adc are made inside the block, so they are virtual
   clocks in phase with clk_rf, with a multicycle path of two and four
@@ -426,39 +483,50 @@ clk_lane  1.2 ns           1.2 ns
 clk_lc    1.0 ns           1.4 ns
 ========= ================ ================
 
-In run 29 the lane's ECO record gives a shift hold slack at the fast corner
+In run 33 the lane's ECO record gives a shift hold slack at the fast corner
 of -0.092 ns at 60 endpoints before the repair, the worst from
 ``u_record.early_trailer`` on clk_lane to ``u_record.record_trailer`` on
 clk_lc, and +0.087 ns after it, with 514 cells added and 15 resized. These
-are the ECO's own figures with the flow's single RC model. The top's ECO
-found nothing to repair in either mode. Run 30 built the same lane (its DEF
-equals run 29's).
+are the ECO's own figures with the flow's single RC model, and the same as
+in runs 29 and 30, which built the same lane. The top's ECO found nothing
+to repair in either mode.
 
-The top of run 29 was checked against that spread afterwards. scan_clk was
-timed flat in the router with the top's shift SDC, at the first cell behind
-each lane clock pin, once from the flow's netlists and SPEF as the
-project's flat timing reads them and once from the hand-off netlists with
-their SPEF at maximum RC. The following table gives how far clk_lc leads
-clk_lane at each lane at the slow corner (early and late arrival).
+The top of run 33 was checked against that spread. scan_clk was timed flat
+in the router with the top's shift SDC as the flat timing adapts it, at the
+first cell behind each lane clock pin (``clkbuf_0_clk_lane`` and
+``clk_lc_match8302``, rising edge). The flow's netlists were read once with
+the flow's SPEF and once with the hand-off SPEF of the corner (maximum RC
+at slow, minimum RC at fast), as ``make flat-timing`` and ``make
+flat-timing-rc`` read them. This measurement is not a make target. The
+following table gives how far clk_lc leads clk_lane at each lane at the
+slow corner (early and late arrival).
 
 ======== ========================== ============================ ============================
 Lane     clk_lane arrival, flow     clk_lc lead, flow            clk_lc lead, maximum RC
 ======== ========================== ============================ ============================
-u_lane0  0.99 / 1.09 ns             0.15 / 0.17 ns               0.10 / 0.11 ns
-u_lane1  0.97 / 1.08 ns             0.15 / 0.18 ns               0.21 / 0.23 ns
-u_lane2  0.99 / 1.10 ns             0.18 / 0.20 ns               0.26 / 0.29 ns
-u_lane3  0.99 / 1.10 ns             0.20 / 0.22 ns               0.20 / 0.24 ns
+u_lane0  1.000 / 1.105 ns           0.178 / 0.197 ns             0.179 / 0.198 ns
+u_lane1  0.995 / 1.100 ns           0.166 / 0.184 ns             0.132 / 0.146 ns
+u_lane2  0.980 / 1.083 ns           0.204 / 0.226 ns             0.183 / 0.203 ns
+u_lane3  0.985 / 1.089 ns           0.213 / 0.236 ns             0.194 / 0.215 ns
 ======== ========================== ============================ ============================
 
-On this layout clk_lc never arrives after clk_lane, and at the slow corner
-it leads by up to 0.22 ns with the flow's extraction and 0.29 ns at maximum
-RC, more than the 0.2 ns window. At the fast corner, where the lane's shift
-hold is smallest, clk_lc leads by at most 0.11 ns (flow) and 0.15 ns
-(minimum RC), within it. The project's flat timing of the same layout, which
-times these paths across both levels with the real arrivals and the flow's
-extraction, gave a shift hold slack inside the lanes of +0.209 ns at the
-slow corner and +0.087 ns at the fast corner (BBRX Clock Tree Figures,
-section 5). Flat timing at maximum and minimum RC was not run.
+On this layout clk_lc never arrives after clk_lane. At the slow corner it
+leads by up to 0.236 ns with the flow's SPEF and 0.215 ns at maximum RC,
+more than the 0.2 ns window. At the fast corner, where the lane's shift
+hold is smallest, clk_lc leads by at most 0.091 ns (flow) and 0.070 ns
+(minimum RC), within it. The project's flat timing of the same layout times
+these paths across both levels with the real arrivals, and meets shift hold
+inside the lanes with every extraction, as the following table shows (BBRX
+Clock Tree Figures, sections 5 and 6). Where the extraction has corners,
+the slow corner is timed at maximum RC and the fast corner at minimum RC.
+
+======================================================== ============ ============
+Extraction                                               Slow         Fast
+======================================================== ============ ============
+flow's SPEF (``make flat-timing``)                       +0.209 ns    +0.087 ns
+flow's rules, 1.12 and 0.88 (``make flat-timing-rc``)    +0.272 ns    +0.089 ns
+kit's rules (``make flat-timing-kit-rc``)                +0.255 ns    +0.098 ns
+======================================================== ============ ============
 
 The lane's hand-off shift SDC is made from the lane's shift SDC and carries
 its single scan_clk latency.
@@ -467,33 +535,33 @@ its single scan_clk latency.
 ============
 
 Every port carries its antenna figures in the abstract. The table below
-sums them per port group of the top, in um2 (run 29). A diffusion area
+sums them per port group of the top, in um2 (run 33). A diffusion area
 of 2.0 is an ``sg13g2_antennanp`` diode inside the block, and one of 0.63
 to 0.71 is an output driver.
 
 ================ ====== ================ ===================== ===========
 Ports            Dir    Gate area        Diode or drive        Block metal
 ================ ====== ================ ===================== ===========
-adc_i            in     0.181            2.015 (diode)         168 to 279
-adc_q            in     0.181            2.015 (diode)         217 to 270
-adc_strobe       in     0.181            2.015 (diode)         179
-clk_rf, clk_lc   in     1.934            none                  91 and 81
-lc_in_*, ready   in     0.109 to 0.213   2.015 on lc_out_ready 4 to 19
-lc_*, outputs    out    --               0.63 to 0.71          4 to 16
-rf_gain          out    --               0.63 to 0.71          30 to 109
-rst_rf_n, lc_n   in     0.725 and 0.213  none                  10 and 4
+adc_i            in     0.181            2.015 (diode)         193 to 280
+adc_q            in     0.181            2.015 (diode)         239 to 280
+adc_strobe       in     0.181            2.015 (diode)         269
+clk_rf, clk_lc   in     1.934            none                  92 and 106
+lc_in_*, ready   in     0.109 to 0.213   2.015 on lc_out_ready 4 to 41
+lc_*, outputs    out    --               0.63 to 0.71          4 to 14
+rf_gain          out    --               0.63 to 0.71          65 to 99
+rst_rf_n, lc_n   in     0.725            none                  2 and 7
 scan_clk         in     0.315            none                  5
-scan_en          in     1.539            none                  14
-test_mode        in     2.607            2.015 (diode)         126
-scan_in          in     0.181 to 0.213   2.015 on 4, 5         3 to 150
-scan_out         out    --               0.71                  2 to 210
+scan_en          in     2.019            none                  16
+test_mode        in     1.793            none                  174
+scan_in          in     0.109 to 0.213   none                  3 to 198
+scan_out         out    --               0.71                  1 to 215
 ================ ====== ================ ===================== ===========
 
 Inputs without a diode rely on the chip's own antenna repair, which must
 count the block metal given for each pin. Inside the block, every lane
-input has a diode at the lane's pin (``flow/lane_antennas.tcl``), and both
-levels pass the sign-off antenna check (runs 17 and 20, and the lane in
-run 29).
+input other than its two clock pins has a diode beside the lane's pin
+(``flow/lane_antennas.tcl``), and both levels pass the sign-off antenna
+check in runs 33 and 34.
 
 11. Weaknesses
 ==============
@@ -501,19 +569,20 @@ run 29).
 The points below were found while making the views and are not resolved:
 
 * The top's sign-off times each lane through the lane's timing views in
-  ``build/flow/bbrx_lane/views``, which ``scripts/lane_views.tcl`` writes
-  with the lane SDC's 5% derates inside, and the top's SDC applies its own
-  5% on top of them. The lane's share of the top's slack is therefore
-  derated twice, and the top's sign-off slack is an estimate on an
-  abstract. The hand-off models carry no derates.
-* Those lane views are written from the flow's single-model extraction for
-  every corner, while the hand-off models use the PDK's min, nom and max
-  rules.
+  ``build/flow/bbrx_lane/views``, written by ``scripts/lane_views.tcl``
+  from the flow's ``6_final.spef``, one RC model for every corner. The
+  sign-off's own extraction and the hand-off models scale that model's
+  capacitance by 0.88 and 1.12 at the minimum and maximum corners, so the
+  lane's share of the top's sign-off slack is timed without those corners,
+  and the top's sign-off slack is an estimate on an abstract. Flat timing
+  at the flow's rules with 0.88 and 1.12 meets every figure (BBRX Clock Tree
+  Figures, section 6).
+* Which extraction is closer to silicon is not established. With the kit's
+  own rules the top carries 2.4 to 3 times the net capacitance and misses
+  setup on clk_rf at maximum RC by 5.356 ns (section 2.4).
 * The reset ports' slack in the models is optimistic (section 3.1).
-* The top's model states a clk_rf minimum period longer than the period
-  at the slow corner (section 7).
 * The ECO's clk_lc window of 0.2 ns either side of clk_lane is narrower
-  than the lead of up to 0.22 ns (flow's extraction) or 0.29 ns (maximum RC)
-  that the top of run 29 gives at the slow corner. Flat timing with the
-  flow's extraction passes there (section 9.3), and flat timing at maximum
-  RC was not run.
+  than the lead of up to 0.236 ns (flow's SPEF) or 0.215 ns (maximum RC)
+  that the top of run 33 gives at the slow corner. Flat timing meets shift
+  hold inside the lanes there with every extraction, by +0.209 ns at the
+  least (section 9.3).
