@@ -104,9 +104,10 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   clk_lc pin 0.2 ns either side of its clk_lane pin. Flat timing of run 33
   holds the shift paths inside the lanes with the flow's extraction
   (+0.209 ns slow, +0.087 ns fast) and with the flow's rules at maximum and
-  minimum RC (`make flat-timing-rc`: +0.272 and +0.089 ns), so the window
-  is not shown to be too narrow (doc/clocks.rst, section 6). The lead of
-  clk_lc itself was not measured on run 33.
+  minimum RC (`make flat-timing-rc`: +0.272 and +0.089 ns). On run 33
+  clk_lc leads by up to 0.236 ns (flow) and 0.215 ns (maximum RC) at the
+  slow corner, beyond the window, and by at most 0.091 ns at the fast
+  corner, measured once outside make (doc/integration.rst, section 9.3).
 - With the kit's own min and max extraction rules files, which give 2.4 to
   3 times the flow's net capacitance and which neither the flow nor the
   sign-off uses, the top misses setup on clk_rf at maximum RC by 5.356 ns
