@@ -326,8 +326,12 @@ One bus net of the crossbar (``net6662``, 659 um, 542 um on Metal5) reads
 flow's rules carry a coupling term only at minimum spacing, and the kit's
 at every spacing. The sign-off extracts with the flow's rules about 11%
 either side of nominal, so the layouts were repaired and signed off against
-that model. Which model is closer to silicon was not established, and the
-miss under the kit's rules stays open.
+that model. The kit's own configuration for the LibreLane flow extracts
+with ``IHP_rcx_patterns.rules`` by default, noted there as generated with a
+reference extractor, and leaves the min, nom and max files, noted as made
+with open-source tools, commented out as an alternative to try. Which model
+is closer to silicon was not measured, and the miss under the kit's min and
+max files stays open.
 
 7. Not Measured
 ===============

@@ -146,13 +146,17 @@ them.
 
 ``make flat-timing-kit-rc`` keeps the kit's rules for comparison. It
 extracts both levels with the kit's minimum and maximum rules into
-``build/handoff_kit`` and times the design flat with them. On the layout
-of run 33 the top then misses setup on clk_rf at maximum RC by 5.356 ns,
-while every figure is met with the flow's rules at 0.88 and 1.12 (BBRX
-Clock Tree Figures, section 6). Which of the two models is closer to
-silicon is not established. No measurement of the process is at hand, the
-PDK's ITF files have no extractor on this machine, and no
-coupled-capacitance (signal integrity) view is written.
+``build/handoff_kit`` and times the design flat with them. On the layout of
+run 33 the top then misses setup on clk_rf at maximum RC by 5.356 ns, while
+every figure is met with the flow's rules at 0.88 and 1.12 (BBRX Clock Tree
+Figures, section 6). The kit's own configuration for the LibreLane flow
+extracts with ``IHP_rcx_patterns.rules`` by default, noted there as
+generated with a reference extractor, and leaves the min, nom and max
+files, noted as made with open-source tools, commented out as an
+alternative to try. Which of the two models is closer to silicon was not
+measured. No measurement of the process is at hand, the PDK's ITF files
+have no extractor on this machine, and no coupled-capacitance (signal
+integrity) view is written.
 
 3. Checks of the Views
 ======================
@@ -577,8 +581,10 @@ The points below were found while making the views and are not resolved:
   and the top's sign-off slack is an estimate on an abstract. Flat timing
   at the flow's rules with 0.88 and 1.12 meets every figure (BBRX Clock Tree
   Figures, section 6).
-* Which extraction is closer to silicon is not established. With the kit's
-  own rules the top carries 2.4 to 3 times the net capacitance and misses
+* Which extraction is closer to silicon was not measured. The kit's own
+  LibreLane configuration uses the flow's rules by default, as generated
+  with a reference extractor. With the kit's min and max files the top
+  carries 2.4 to 3 times the net capacitance and misses
   setup on clk_rf at maximum RC by 5.356 ns (section 2.4).
 * The reset ports' slack in the models is optimistic (section 3.1).
 * The ECO's clk_lc window of 0.2 ns either side of clk_lane is narrower

@@ -111,8 +111,10 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 - With the kit's own min and max extraction rules files, which give 2.4 to
   3 times the flow's net capacitance and which neither the flow nor the
   sign-off uses, the top misses setup on clk_rf at maximum RC by 5.356 ns
-  (`make flat-timing-kit-rc` fails on run 33). Which model is closer to
-  silicon was not established (doc/clocks.rst, section 6.2). The hand-off
+  (`make flat-timing-kit-rc` fails on run 33). The kit's own LibreLane
+  configuration uses the flow's rules by default, noted as generated with a
+  reference extractor, and leaves these files commented out. Which model is
+  closer to silicon was not measured (doc/clocks.rst, section 6.2). The hand-off
   SPEF use the flow's rules with capacitance scaled by 0.88 and 1.12.
 - CI builds the layouts at two threads, so its layouts are not the
   release's, which were built at eight.
