@@ -17,8 +17,8 @@ SAMPLE_POPPY_THREADS ?= 4
 # The four-state run must end with BENCH PASS, and the run with the
 # perturbed reference must stop on a lane sample.
 
-.PHONY: sample-bench-poppy sample-check-perturbed-poppy
-sample-bench-poppy:
+.PHONY: sample-bench-four-state sample-check-perturbed-four-state
+sample-bench-four-state:
 	mkdir -p $(SAMPLE_POPPY_BUILD)
 	$(POPPY) sim --top bbrx_tb --seed $(SAMPLE_POPPY_SEED) --threads $(SAMPLE_POPPY_THREADS) \
 	  --timescale 1ns/1ps $(SAMPLE_MODELS) $(SAMPLE_SOURCES) \
@@ -27,7 +27,7 @@ sample-bench-poppy:
 	! grep -q "BENCH FAIL" $(SAMPLE_POPPY_BUILD)/$(SAMPLE_POPPY_TEST).log
 	echo "sample-level bench in poppy: $(SAMPLE_POPPY_TEST) passes"
 
-sample-check-perturbed-poppy:
+sample-check-perturbed-four-state:
 	mkdir -p $(SAMPLE_POPPY_BUILD)
 	! $(POPPY) sim --top bbrx_tb --seed $(SAMPLE_POPPY_SEED) --threads $(SAMPLE_POPPY_THREADS) \
 	  --timescale 1ns/1ps $(SAMPLE_MODELS) $(SAMPLE_SOURCES) \
