@@ -434,7 +434,7 @@ bound into ``bbrx_top`` beside the four lanes. It watches the top's ports
 and each lane instance's ``clk_lane``, ``smp_i``, ``smp_q``, ``smp_valid``
 and ``smp_gain``. ``make sample-bench`` plays ``workload``, ``reset_rf``,
 ``r7_image`` and ``reset_min`` in it with Verilator, and
-``make sample-bench-poppy`` plays one of them in the four-state simulator.
+``make sample-bench-four-state`` plays one of them in the four-state simulator.
 
 The sign-off cannot run this bench. Its bench check rejects a bench that
 reaches inside the design (``bench/inside`` for the bind), and its mutant
@@ -493,8 +493,8 @@ adds N to two half-band taps, and ``make sample-check-perturbed`` requires
 the run ``basic`` to fail on it. With N = 1 it failed on the first valid
 sample of lane 0 (``sample 4 46 ... matches no candidate: context_id 0:
 4 47``), in Verilator and in the four-state simulator
-(``make sample-check-perturbed-poppy``). Unperturbed, ``make sample-bench``
-passed all four runs, and ``make sample-bench-poppy`` passed ``reset_rf``
+(``make sample-check-perturbed-four-state``). Unperturbed, ``make sample-bench``
+passed all four runs, and ``make sample-bench-four-state`` passed ``reset_rf``
 in the four-state simulator.
 
 4. Rate Measurement
