@@ -135,7 +135,8 @@ TOP_ECO  := $(TOP)/orfs/results/ihp-sg13g2/bbrx_top/eco
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py $(wildcard flow/*.eco.sdc)
+ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py $(wildcard flow/*.eco.sdc) \
+                    constraints/bbrx_lane.clock_window.tcl
 
 LANE_SLOW_LIBS := $(LANE_SRAM_LIB)
 LANE_FAST_LIBS := $(LANE_SRAM_FAST_LIB)

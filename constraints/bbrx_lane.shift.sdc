@@ -9,9 +9,9 @@
 # In shift the top drives scan_clk into both clock ports, so one clock is
 # created on both. Its source latency is scan_clk's arrival at the lanes'
 # clk_lane pins in the routed top at the slow corner (1.15 to 1.17 ns). The
-# top reaches a lane's clk_lc pin from 0.11 ns before to 0.15 ns after its
-# clk_lane pin, which the ECO's shift pass covers (flow/bbrx_lane.shift.eco.sdc)
-# and flat timing checks.
+# top may deliver clk_lc earlier or later than clk_lane by up to the lane's
+# clock window (bbrx_lane.clock_window.tcl), which the ECO's shift pass
+# covers and make clock-window checks on the built layouts.
 create_clock -name scan_clk -period 40.0 [get_ports {clk_lane clk_lc}]
 set_clock_latency -source 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -setup 1.2  [get_clocks scan_clk]
