@@ -44,11 +44,20 @@ all: place
 
 # Lane to GDS and its ECO, its views from the ECO's result, then the top to
 # GDS and its ECO. Each step is its own make call, so that the views see the
-# lane as the ECO left it.
+# lane as the ECO left it. The layouts repeat exactly only at one thread
+# count, so the released layouts, CI's and any rebuild are all made at
+# LAYOUT_THREADS.
+LAYOUT_THREADS := 8
+
+.PHONY: layout-lane layout-top
 layout:
-	$(MAKE) place-lane final-lane eco-lane
-	$(MAKE) views
-	$(MAKE) place-top final-top eco-top
+	$(MAKE) layout-lane
+	$(MAKE) layout-top
+layout-lane:
+	$(MAKE) place-lane final-lane eco-lane FLOW_THREADS=$(LAYOUT_THREADS)
+layout-top:
+	$(MAKE) views FLOW_THREADS=$(LAYOUT_THREADS)
+	$(MAKE) place-top final-top eco-top FLOW_THREADS=$(LAYOUT_THREADS)
 
 # ===========================================================================
 # Synthesis

@@ -19,13 +19,26 @@ import time
 # the running steps' threads stays within the budget. The order below is the
 # order of priority, so the layout chain of both levels starts first.
 
+# Synthesis and both layouts run at the thread count that the Makefile pins
+# for the release, so that CI checks the layouts that are released.
+
+def layout_threads(makefile="Makefile"):
+    with open(makefile) as handle:
+        match = re.search(r"^LAYOUT_THREADS\s*:=\s*(\d+)\s*$", handle.read(), re.M)
+    if not match:
+        raise SystemExit(f"ci: {makefile} pins no LAYOUT_THREADS")
+    return int(match.group(1))
+
+
+LAYOUT_THREADS = layout_threads()
+
 STEPS = [
     # name                                   threads  command
-    ("synthesis",                                4, "make synth FLOW_THREADS=4"),
+    ("synthesis",                   LAYOUT_THREADS, f"make synth FLOW_THREADS={LAYOUT_THREADS}"),
+    ("lane layout",                 LAYOUT_THREADS, "make layout-lane"),
+    ("top layout",                  LAYOUT_THREADS, "make layout-top"),
     ("top sign-off, function",                   6, "make signoff-function-top SIGNOFF_JOBS=6"),
     ("lane sign-off, function",                  4, "make signoff-function-lane SIGNOFF_JOBS=4"),
-    ("lane layout",                              2, "make place-lane final-lane eco-lane FLOW_THREADS=2"),
-    ("top layout",                               2, "make views FLOW_THREADS=2 && make place-top final-top eco-top FLOW_THREADS=2"),
     ("model unit tests",                         1, "python3 -m unittest discover -s tests/unit/model"),
     ("generated cases",                          1, "python3 model/make_cases.py --check"),
     ("front-end unit tests",                     2, "python3 tests/unit/frontend/run_tests.py"),
