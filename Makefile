@@ -328,6 +328,43 @@ flat-timing-kit-rc:
 	$(MAKE) --no-print-directory flat-timing-rc HANDOFF_RC_MODEL=kit HANDOFF_DIR=build/handoff_kit FLAT_RC_DIR=build/clocks_kit_rc
 
 # ===========================================================================
+# Lane clock window in shift
+# ===========================================================================
+# scan_clk's arrival at each lane's clk_lc pin against its clk_lane pin,
+# early and late, at both corners, with the flow's SPEF and with the
+# hand-off's SPEF at maximum RC (slow) and minimum RC (fast). The target
+# fails when a lane is outside the lane's clock window or a figure cannot be
+# read. clock-window-narrow judges the same reports against a window below
+# what the top delivers and must fail on the window alone.
+
+CLOCK_WINDOW  := constraints/bbrx_lane.clock_window.tcl
+WINDOW_DIR    ?= build/clock_window
+WINDOW_RUNS   := slow.flow fast.flow slow.rc fast.rc
+NARROW_WINDOW ?= 0.1
+window_label   = $(basename $(1)),$(if $(filter .rc,$(suffix $(1))),$(rc_of_$(basename $(1))) RC,flow)
+window_reports = $(foreach run,$(WINDOW_RUNS),"$(call window_label,$(run))=$(WINDOW_DIR)/$(run).tsv")
+
+.PHONY: clock-window clock-window-narrow $(addprefix window-,$(WINDOW_RUNS))
+clock-window:
+	mkdir -p $(WINDOW_DIR)
+	$(MAKE) --no-print-directory FLOW_THREADS=1 $(sort $(foreach corner,slow fast,$(call flat_rc_spefs,$(corner))))
+	$(MAKE) --no-print-directory -k FLOW_THREADS=1 $(addprefix window-,$(WINDOW_RUNS))
+	set -o pipefail; python3 scripts/clock_window.py --window-file $(CLOCK_WINDOW) $(window_reports) \
+	  | tee $(WINDOW_DIR)/table.txt
+
+clock-window-narrow:
+	set -o pipefail; python3 scripts/clock_window.py --window-file $(CLOCK_WINDOW) --window $(NARROW_WINDOW) \
+	  $(window_reports) | tee $(WINDOW_DIR)/narrow.txt; test $$? -eq 1 \
+	  || { echo "clock window: the check did not fail on the $(NARROW_WINDOW) ns window alone"; exit 1; }
+	echo "clock window: the $(NARROW_WINDOW) ns window fails, as it must"
+
+$(addprefix window-,$(WINDOW_RUNS)): window-%:
+	$(call pnr_script,scripts/clock_window.tcl,$(WINDOW_DIR)/$*.log,FLAT_CORNER=$(basename $*) \
+	  FLAT_TOP=$(FLAT_TOP_DIR) FLAT_LANE=$(FLAT_LANE_DIR) WINDOW_REPORT=$(WINDOW_DIR)/$*.tsv \
+	  $(if $(filter .rc,$(suffix $*)),FLAT_TOP_SPEF=$(word 1,$(call flat_rc_spefs,$(basename $*))) \
+	  FLAT_LANE_SPEF=$(word 2,$(call flat_rc_spefs,$(basename $*)))))
+
+# ===========================================================================
 # Checks and pictures
 # ===========================================================================
 

@@ -148,10 +148,13 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,slow fast,$(eval $(call handoff_arrival_rule,$(level),$(mode),$(corner))))))
 
+# The lane's shift SDC also carries the lane's clock window.
+handoff_window_bbrx_lane_shift := $(CLOCK_WINDOW)
+
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(HANDOFF_WORK)/$(1).arrival_$(2)_slow.tsv \
-                                   $(HANDOFF_WORK)/$(1).arrival_$(2)_fast.tsv scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py $$(wordlist 1,3,$$^) $$@
+                                   $(HANDOFF_WORK)/$(1).arrival_$(2)_fast.tsv scripts/handoff_sdc.py $(handoff_window_$(1)_$(2))
+	python3 scripts/handoff_sdc.py $(if $(handoff_window_$(1)_$(2)),--clock-window $(handoff_window_$(1)_$(2))) $$(wordlist 1,3,$$^) $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 

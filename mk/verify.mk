@@ -77,6 +77,7 @@ release:
 # The project's own checks of the signed-off layouts
 signoff-checks:
 	$(MAKE) flat-timing
+	$(MAKE) clock-window clock-window-narrow
 	$(MAKE) scan-lane scan-top
 	$(MAKE) reset-x reset-x-broken
 	$(MAKE) equiv-lane-final equiv-top-final

@@ -62,6 +62,7 @@ STEPS = [
     ("four-state reset check",                   3, "make reset-x reset-x-broken RESET_X_THREADS=3"),
     ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed && make rate-check-perturbed"),
     ("hand-off views and checks",                2, "make handoff handoff-check handoff-check-broken FLOW_THREADS=2"),
+    ("lane clock window in shift",               4, "make -j 4 clock-window && make clock-window-narrow"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain
@@ -85,6 +86,8 @@ NEEDS = {
     "flat timing, both levels": ["top layout"],
     # its bad-netlist check reuses the lane's mutated-netlist equivalence folder
     "hand-off views and checks": ["top layout", "lane equivalence"],
+    # reads the hand-off's SPEF, which that step makes
+    "lane clock window in shift": ["hand-off views and checks"],
 }
 
 THREAD_BUDGET = 14

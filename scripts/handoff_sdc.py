@@ -10,7 +10,10 @@ title. A section title that is not known, or a kept line that names an
 inner pin or cell, stops the script, so that a change of the source SDC is
 never carried over unseen.
 
-Usage: handoff_sdc.py SOURCE_SDC SLOW_ARRIVALS FAST_ARRIVALS OUTPUT
+With --clock-window, the lane's clock window in shift is added as an early
+and a late scan_clk latency at clk_lc, either side of the clock's own.
+
+Usage: handoff_sdc.py [--clock-window FILE] SOURCE_SDC SLOW_ARRIVALS FAST_ARRIVALS OUTPUT
 """
 
 import os
@@ -70,10 +73,33 @@ def sections(lines):
     return result
 
 
+def clock_window_lines(window_path, source_text):
+    with open(window_path) as handle:
+        found = re.findall(r"^set clk_lc_window\s+([0-9]*\.?[0-9]+)\s*$", handle.read(), re.M)
+    if len(found) != 1:
+        sys.exit(f"handoff_sdc: {window_path}: no single 'set clk_lc_window NS' line")
+    latency = re.findall(r"^set_clock_latency -source ([0-9.]+) \[get_clocks scan_clk\]", source_text, re.M)
+    if len(latency) != 1:
+        sys.exit("handoff_sdc: the source gives scan_clk no single source latency for the clock window")
+    window, latency = float(found[0]), float(latency[0])
+    return ["", RULE, "# Lane clock window", RULE, "",
+            f"# The block is closed for scan_clk reaching clk_lc up to {window:g} ns before",
+            "# or after clk_lane. Port delays count from the clk_lane pin, so that the",
+            "# window moves only the clk_lc tree.",
+            f"set_clock_latency -source -early {latency - window:.3f} -clock scan_clk [get_ports clk_lc]",
+            f"set_clock_latency -source -late  {latency + window:.3f} -clock scan_clk [get_ports clk_lc]"]
+
+
 def main():
-    if len(sys.argv) != 5:
+    arguments = sys.argv[1:]
+    window_path = None
+    if arguments[:1] == ["--clock-window"] and len(arguments) > 1:
+        window_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 4:
         sys.exit(__doc__)
-    source, slow_path, fast_path, output = sys.argv[1:]
+    source, slow_path, fast_path, output = arguments
+    window_given = window_path is not None
     slow = read_arrivals(slow_path)
     fast = read_arrivals(fast_path)
     with open(source) as handle:
@@ -136,8 +162,9 @@ def main():
                 if arrival is None:
                     sys.exit(f"handoff_sdc: no {side} arrival of {clock}")
                 shifted = float(value) + arrival if command == "set_input_delay" else float(value) - arrival
+                reference = " -reference_pin [get_ports clk_lane]" if window_given and clock == "scan_clk" else ""
                 kept += comment
-                kept.append(f"{command} -clock {clock} -{side} {shifted:7.3f} {ports}")
+                kept.append(f"{command} -clock {clock}{reference} -{side} {shifted:7.3f} {ports}")
                 comment = []
                 continue
 
@@ -159,6 +186,9 @@ def main():
             kept.pop(0)
         if kept:
             body += ["", RULE, f"# {title}", RULE, ""] + kept
+        if window_path and title in ("Clock", "Clocks"):
+            body += clock_window_lines(window_path, "\n".join(lines))
+            window_path = None
 
     if generated:
         body += ["", RULE, "# Divided clocks", RULE,
@@ -172,6 +202,9 @@ def main():
             body.append(f"set_multicycle_path -hold  {ratio - 1} -end   -from [get_clocks {name}] -to [get_clocks {master}]")
             body.append(f"set_multicycle_path -setup {ratio} -start -from [get_clocks {master}] -to [get_clocks {name}]")
             body.append(f"set_multicycle_path -hold  {ratio - 1} -start -from [get_clocks {master}] -to [get_clocks {name}]")
+
+    if window_path:
+        sys.exit(f"handoff_sdc: {source} has no clock section for the clock window")
 
     name = os.path.basename(output)
     header = [
