@@ -411,5 +411,6 @@ scan-top: SCAN_STAGE = eco/6_final
 scan-top:
 	$(SCAN_SHIFT) --level top
 
+include mk/clock_tree.mk
 include mk/verify.mk
 include mk/handoff.mk
