@@ -78,6 +78,8 @@ release:
 signoff-checks:
 	$(MAKE) flat-timing
 	$(MAKE) clock-window clock-window-narrow
+	$(MAKE) flat-timing-rc
+	$(MAKE) clock-tree
 	$(MAKE) scan-lane scan-top
 	$(MAKE) reset-x reset-x-broken
 	$(MAKE) equiv-lane-final equiv-top-final
