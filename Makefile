@@ -413,3 +413,4 @@ scan-top:
 
 include mk/verify.mk
 include mk/handoff.mk
+include mk/probes.mk
