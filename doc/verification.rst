@@ -33,6 +33,9 @@ tb/bbrx_tb_sample_bind.sv binds the sample reference beside the lanes
 tb/bbrx_tb.f              file list from the repository root
 ========================= ====================================================
 
+The probes of section 3.10 are kept apart from these components in
+``tests/probes``, with their own bind file.
+
 1.1 Clocks and stimulus
 -----------------------
 
@@ -497,6 +500,48 @@ sample of lane 0 (``sample 4 46 ... matches no candidate: context_id 0:
 passed all four runs, and ``make sample-bench-four-state`` passed ``reset_rf``
 in the four-state simulator.
 
+3.10 Survivor probes
+--------------------
+
+The probe bench is the top-level bench with probes bound into ``bbrx_top``
+beside the channelizer and lanes 0 and 1. Each probe reads internal signals,
+keeps the register that one surviving mutant of section 6.3 would hold, and
+counts where the mutant would differ from the RTL. A probe drives nothing,
+so every run must still pass. ``make probe-bench`` builds the bench with
+Verilator, plays the twelve runs of section 5 four at a time and prints each
+figure for each run with its total (``build/probe_bench/figures.txt``). The
+target fails when a run does not pass, when a figure is missing from a
+run's log, when a figure exceeds its bound in any run, or when a probe saw
+no pair load, filter output, set load, payload symbol or detection in the
+twelve runs. The probes are listed in the following table.
+
+======================== ======= ==================================== ======================================
+Probe                    Mutant  Register kept beside the RTL         Bound in every run
+======================== ======= ==================================== ======================================
+bbrx_probe_even_sample   7, 100  ``even_i`` loaded at frame cycle 2,  no channelizer output within six pair
+                                 ``even_q`` at every cycle but 0      loads after a differing pair load
+bbrx_probe_gain_line     32      lane 0 gain line from entry 7 on,    entry 8 wrong only at the first
+                                 bit 3 of entry 7 inverted at its     sample after a release of the lane
+                                 output                               reset, and then 40 for 32; no filter
+                                                                      output with a different code
+bbrx_probe_filtered_gain 108     lane 1 filtered gain loaded in       a difference while lane 1 holds its
+                                 every cycle                          gain is one code at most
+bbrx_probe_link_hold     96      lane 0 LINK holding register loaded  equal to ``hold_link`` at every load
+                                 in every clk_lc cycle
+bbrx_probe_symbol_load   101     lane 0 DPSK symbol registers loaded  no symbol outside PAYLOAD and no
+                                 in any decoder state                 payload bit different
+bbrx_probe_lock_timer    106     none, lane 0's lock timer is read    timer below 8, so bit 3 is never set
+======================== ======= ==================================== ======================================
+
+An even sample reaches the half-band output only at its centre tap, two
+pair loads after its own, so the bound of six pair loads leaves a margin
+for the pipeline. With ``+probe_perturb`` the channelizer probe loads its I
+register at frame cycle 5, with the odd sample, and ``make
+probe-check-perturbed`` requires ``basic`` to fail on it. It failed with
+``PROBE FAIL: basic: mutant 7 outputs_reached is 76881, over 0``. The
+twelve runs took 36 s of wall time after a build of 90 s. The sign-off
+cannot run this bench, for the reasons given in section 3.9.
+
 4. Rate Measurement
 ===================
 
@@ -879,7 +924,7 @@ No. Survivor                                        Status
     instead of 0 (I rail)                           holds the even sample from the edge to frame cycle 0
                                                     to the edge to frame cycle 4, and the even register is
                                                     read only at the edge that ends frame cycle 4, so it
-                                                    holds the same sample
+                                                    holds the same sample outside ``rst_rf_n`` (see below)
 100 even sample taken at every cycle but 0 (Q       as for 7
     rail, control)
 34  bit 0 of lane 1's tuning word in clk_rf stuck   the LSB of lane 1's tuning word, a 1.9 Hz tuning
@@ -893,10 +938,20 @@ No. Survivor                                        Status
                                                     lane 1 packet is one code (see below)
 === =============================================== =====================================================
 
-Mutants 7 and 100 were modelled in a copy of the channelizer and played in
-the sample-level bench. Each passed ``workload``, ``reset_rf``, ``r7_image``
-and ``reset_min``, so every lane input sample equalled the reference (98,246
-samples in ``workload``).
+The probe of mutants 7 and 100 (section 3.10) compares the register that
+each mutant would hold with ``even_i`` and ``even_q`` at every pair load. In
+the twelve runs of ``make probe-bench`` the mutant's register differed at 229
+of 655,943 pair loads for mutant 7 and at 221 for mutant 100. Of these, 210
+and 202 fell in ``rst_rf_n``, where the frame realigns to every ADC strobe
+and can skip frame cycle 0, and the rest at the first pair load after the
+release. No channelizer output followed within six pair loads of a
+differing load. The nearest came seven loads later, because ``out_valid``
+stays low for eight frames after the release. These figures replace an
+earlier one from a mutant model of the channelizer in the sample-level
+bench (every lane input sample equal to the reference in ``workload``,
+``reset_rf``, ``r7_image`` and ``reset_min``), which is not kept. The
+earlier reason also held that the even register always holds the same
+sample at the pair load, which the probe shows to be untrue in ``rst_rf_n``.
 
 Mutant 32 inverts the output of bit 3 of gain line entry 7. The entry holds
 its value through a multiplexer from that output, so in every clk_lane cycle
@@ -908,11 +963,13 @@ lane's reset and at a change of the lane's crossbar entry by an odd number
 of contexts. The filtered gain loads entry 17 at every second sample only,
 from the second sample after the reset on, so a code that entry 8 takes at
 the first sample is never read. No case moves lane 0 from crossbar entry 0.
-The mutant was modelled in a copy of the lane front with a monitor of the
-line. In the twelve runs entry 8 took 40 for 32 only at the first sample
-after each reset, and the filtered gain never differed. The earlier
-statement that the mutant moves the code that undoes the radio gain by 8
-was therefore wrong.
+The probe of mutant 32 (section 3.10) keeps the mutant's line from entry 7
+on beside the RTL's. In the twelve runs of ``make probe-bench`` lane 0's
+reset was released 162 times. Entry 8 took a wrong code at 65 of the first
+samples after a release and at no other sample, always 40 for 32, and none
+of 326,577 filter outputs had a different code. This confirms the earlier
+finding, which came from a mutant model of the lane front that is not kept. The earlier statement that the mutant moves the code that undoes the
+radio gain by 8 was therefore wrong.
 
 At a crossbar change by an odd number of contexts, half the time the wrong
 code is read, and one filter output is then scaled by 12 dB. That change
@@ -927,15 +984,17 @@ expected``) and the other eleven runs passed. The bench therefore sees the
 fault where it reaches a DPSK payload, which the mutant cannot do.
 
 Mutant 108 gives each filter output the newer of its two centre codes
-instead of the older. They differ only at a step of ``rf_gain``. A monitor
-of the RTL found such outputs in every run, 49 of them while lane 1 held its
+instead of the older. They differ only at a step of ``rf_gain``. The probe
+of mutant 108 (section 3.10) found such outputs in every run of ``make
+probe-bench``, 575 of 326,570 in all, and 49 of them while lane 1 held its
 gain for a packet (in ``workload``, ``reset_rf``, ``reset_lc``,
-``r1_3dh5``, ``r2``, ``r6_commit``, ``r8_hv1`` and ``edr_mix``). All were
-one code apart, 19% in amplitude on one output of eight per symbol, which
-moves no GFSK or DPSK decision of these packets. Only the front-end sets of
-``reset_rf`` step ``rf_gain`` further (11 and 32 codes), in noise. The
-earlier statement that no case steps ``rf_gain`` during a lane 1 packet was
-wrong.
+``r1_3dh5``, ``r2``, ``r6_commit``, ``r8_hv1`` and ``edr_mix``). The 49
+were one code apart, 19% in amplitude on one output of eight per symbol,
+which moves no GFSK or DPSK decision of these packets. The largest step, 32
+codes, was in ``reset_rf``, whose front-end sets are played in noise. The held
+outputs, their runs and their step agree with the figures of an earlier
+monitor that is not kept. The earlier statement that no case steps
+``rf_gain`` during a lane 1 packet was wrong.
 
 The survivor ``issue_q`` of the lane 1 channel filter never reset, listed
 in section 6.2 as not analysed, was set aside by the sign-off's rule in
@@ -969,10 +1028,11 @@ instead of with the LINK word. The two differ only after SYNC_LO or SYNC_HI
 has passed on ``cfg`` and before the LINK word follows. A set is loaded into
 force only on the request that follows the LINK word, and by then both
 registers hold LINK. The top keeps LINK on ``cfg_data`` until its next
-commit to the lane, which waits for the lane's acknowledge of the load. A
-monitor of the mutant's register beside the RTL found it equal to the
-holding register at every load of the twelve runs (257 loads, 182 of them in
-``reset_min``).
+commit to the lane, which waits for the lane's acknowledge of the load. The
+probe of mutant 96 (section 3.10) found the mutant's register equal to the
+holding register at every load in the twelve runs of ``make probe-bench``
+(259 loads, 182 of them in ``reset_min``). An earlier monitor, which is not
+kept, counted 257 loads, with 5 in ``basic`` where the probe counts 7.
 
 Mutant 101 lets a DPSK symbol be loaded in any decoder state. The
 demodulator gives a symbol only after its sync decision for the current
@@ -980,17 +1040,21 @@ packet, no earlier than the cycle after the decoder has entered PAYLOAD, and
 it stops one cycle after FLUSH. The coding is DPSK only from HEADER_CHECK of
 an EDR packet until the next detection, which clears the symbol count before
 the next PAYLOAD. A symbol loaded outside PAYLOAD would not be stored, since
-the coded stream and the whitening advance only in PAYLOAD. A monitor of the
-mutant's symbol registers beside the RTL saw no symbol outside PAYLOAD and
-no payload bit different in the twelve runs.
+the coded stream and the whitening advance only in PAYLOAD. The probe of
+mutant 101 (section 3.10) saw no symbol outside PAYLOAD and no payload bit
+different in the twelve runs of ``make probe-bench``, over 15,907 symbols
+and 46,251 payload bits of lane 0, as an earlier monitor that is not kept
+had found.
 
 Mutant 106 keeps the lock timer below 8, so it never reaches the timeout
 of 127. The timer counts while the correlator holds a detection that the
 decoder has not taken. The correlator searches only while ``rx_active`` is
 0, when the decoder is in IDLE and takes the detection at once, so
-``rx_active`` follows within two cycles and the timeout is never reached. A
-monitor of the RTL found the timer at 2 or less in the twelve runs. Run 30's
-lane draw proved the same mutant to change no output and replaced it.
+``rx_active`` follows within two cycles and the timeout is never reached. The
+probe of mutant 106 (section 3.10) found lane 0's timer at 2 or less over
+54 detections in the twelve runs of ``make probe-bench``, as an earlier
+monitor that is not kept had found. Run 30's lane draw proved the same
+mutant to change no output and replaced it.
 
 The part of ``basic`` that catches mutant 93 adds about 160 us of simulated
 time (0.3 s). The mutant check was not run again, so the lane's control
@@ -998,8 +1062,22 @@ figure with it is not measured. Mutant 93 was played in ``basic`` on run
 30's mutated lane and failed. Mutants 96 and 101 were played in all twelve
 runs on run 30's mutated lane, and 32 on run 30's mutated top, and passed.
 Mutant 106 was repeated in ``r2`` with the 32-tap draw's own bench and
-passed. The models and monitors named above were made in copies of the RTL
-outside the repository, and the monitors only reported.
+passed. These plays used the mutated netlists of the sign-off's mutant
+check, and the code of mutant 32 was forced in a copy of the lane front.
+Neither is kept in the repository. The figures of the survivor reasons come
+from the committed probes of section 3.10, as the following table shows.
+
+=========== ===================================== ==========================================
+Mutant      Evidence of the reason                Against the earlier figures
+=========== ===================================== ==========================================
+7, 100      committed probe, ``make probe-bench`` new figures, even register not always
+                                                  equal in ``rst_rf_n``
+32          committed probe, ``make probe-bench`` confirmed
+108         committed probe, ``make probe-bench`` confirmed, 575 differing outputs in all
+96          committed probe, ``make probe-bench`` 259 loads against 257
+101         committed probe, ``make probe-bench`` confirmed
+106         committed probe, ``make probe-bench`` confirmed
+=========== ===================================== ==========================================
 
 With the new part, the sign-off's bench check passed all twelve runs at both
 levels on the RTL (``--only design,bench``, four runs at a time). The wall
@@ -1070,6 +1148,9 @@ rf_gain reference                   the top mutants of section 6.2
 lane input samples                  two half-band taps of the reference changed by one
                                     (``make sample-check-perturbed``): ``lane 0 sample 4 46
                                     ... matches no candidate``
+survivor probes                     the channelizer probe loading the odd sample (``make
+                                    probe-check-perturbed``): ``PROBE FAIL: basic: mutant 7
+                                    outputs_reached is 76881, over 0``
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
@@ -1115,6 +1196,9 @@ scenario position, which the monitor now clears when it loads a case.
   channelizer, DC removal and I/Q correction are counted without the
   sample-level check.
 * The sample-level bench was not run on a synthesized netlist.
+* The probes of section 3.10 run on the RTL outside the sign-off. They show
+  where a survivor's register would differ from the RTL's, and no run plays
+  the mutant itself.
 * The front-end sets of ``reset_rf`` are played in noise, because at
   DC_SHIFT 0 and 2 the lanes lose enough signal to fail their packet checks.
 * Four lane mutants change nothing that the ports show at the levels of the

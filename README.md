@@ -95,9 +95,10 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   is met at the ports alone (26 of 30, 18 of 20).
 - Every survivor of run 33's draws has a case that catches it or a written
   reason why no port shows it (doc/verification.rst, sections 6.2 and 6.3).
-  The reasons for the top's lane 0 gain line entry and the lane's decoder
-  and LINK register survivors rest on monitors in throwaway copies of the
-  RTL, which are not committed.
+  The figures behind the reasons of section 6.3 come from probes bound
+  beside the RTL (`make probe-bench`, outside CI and the sign-off, section
+  3.10), which show where a survivor's register would differ from the RTL's
+  and never play the mutant.
 - The bench's twelve runs take about 86 s together at the top and 90 s at
   the lane, well over the 40 s aimed at.
 - The ECO's shift pass allows the top to deliver scan_clk to a lane's
