@@ -538,9 +538,10 @@ pair loads after its own, so the bound of six pair loads leaves a margin
 for the pipeline. With ``+probe_perturb`` the channelizer probe loads its I
 register at frame cycle 5, with the odd sample, and ``make
 probe-check-perturbed`` requires ``basic`` to fail on it. It failed with
-``PROBE FAIL: basic: mutant 7 outputs_reached is 76881, over 0``. The
-twelve runs took 36 s of wall time after a build of 90 s. The sign-off
-cannot run this bench, for the reasons given in section 3.9.
+``PROBE FAIL: basic: mutant 7 outputs_reached is 76881, over 0``. From a
+clean build folder ``make probe-bench`` took 100 s of wall time, of which
+the twelve runs took 33 s. The sign-off cannot run this bench, for the
+reasons given in section 3.9.
 
 4. Rate Measurement
 ===================
