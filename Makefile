@@ -451,3 +451,4 @@ scan-top:
 include mk/clock_tree.mk
 include mk/verify.mk
 include mk/handoff.mk
+include mk/probes.mk
