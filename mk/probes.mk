@@ -36,7 +36,7 @@ PROBE_ARGS_reset_min := +seed=3
 .PHONY: probe-bench probe-check-perturbed $(addprefix probe-run-,$(PROBE_RUNS))
 probe-bench: $(PROBE_BENCH)/bench
 	$(MAKE) -j $(PROBE_JOBS) $(addprefix probe-run-,$(PROBE_RUNS))
-	python3 tests/probes/probe_figures.py $(PROBE_BENCH) $(PROBE_RUNS) | tee $(PROBE_BENCH)/figures.txt
+	set -o pipefail; python3 tests/probes/probe_figures.py $(PROBE_BENCH) $(PROBE_RUNS) | tee $(PROBE_BENCH)/figures.txt
 
 $(addprefix probe-run-,$(PROBE_RUNS)): probe-run-%: $(PROBE_BENCH)/bench
 	$< +test=$* $(PROBE_ARGS_$*) $(PROBE_PLUSARGS) > $(PROBE_BENCH)/$*.log 2>&1 || { tail -5 $(PROBE_BENCH)/$*.log; exit 1; }

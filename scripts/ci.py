@@ -63,6 +63,7 @@ STEPS = [
     ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed && make rate-check-perturbed"),
     ("hand-off views and checks",                2, "make handoff handoff-check handoff-check-broken FLOW_THREADS=2"),
     ("lane clock window in shift",               4, "make -j 4 clock-window && make clock-window-narrow"),
+    ("survivor probes",                          4, "make probe-bench PROBE_JOBS=4 && make probe-check-perturbed"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain
