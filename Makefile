@@ -448,5 +448,6 @@ scan-top: SCAN_STAGE = eco/6_final
 scan-top:
 	$(SCAN_SHIFT) --level top
 
+include mk/exceptions.mk
 include mk/verify.mk
 include mk/handoff.mk
