@@ -109,6 +109,96 @@ rst_lc_n    1         inactive
 scan_clk    40 ns     top only. At the lane, clk_lane and clk_lc carry it
 =========== ========= ===================================================
 
+2.1 Hold Exceptions in Shift
+----------------------------
+
+The shift constraints of each level remove hold checks inside the one shift
+clock at two groups of registers. Both exceptions rest on the scan flop's
+next state, which with SCE at 1 is its SCD input whatever its D input is.
+The exceptions are listed in the following table.
+
+===== =========================== =============================== ==========================================
+Level Constraint section          Pins                            Reason
+===== =========================== =============================== ==========================================
+lane  Synchronizer first stages   ``*.stage1$*/D``                every reader of the first stage ignores it
+top   Synchronizer first stages   ``*.stage1$*/D``                every reader of the first stage ignores it
+top   Handshake words             ``*_sink.data_out*/D``          the register loads its scan input
+===== =========================== =============================== ==========================================
+
+A synchronizer's first stage is kept off the chains. In a data
+synchronizer its output goes to the D pin of the second stage, a scan flop,
+in the handshake synchronizers through the one gate of their synchronous
+clear. With scan_en at 1 the second stage loads its scan input, so nothing
+that the first stage captures during shift is used. The first stage of a
+reset synchronizer has its D pin tied high, so no timing path ends there
+and the exception removes nothing. The registers that take a handshake word
+on the far side of a clk_lc crossing at the top are scan flops, and with
+scan_en at 1 their D pin is not captured.
+
+``make check-shift-exceptions`` proves both arguments on each level's final
+netlist (the ECO result by default, or the netlists named by
+``EXCEPTIONS_LANE`` and ``EXCEPTIONS_TOP``), read with the slow Liberty of
+the cell library. The patterns are read from the ``set_false_path -hold``
+lines of each constraint section above and matched against the netlist's
+instance names as the timer matches them. A hold exception to pins in any
+other section, or a pattern that matches no register, fails the check. For
+every first stage the check follows the output through all combinational
+cells and requires the following:
+
+* the register is not a scan flop,
+* no output port, scan input or black-box pin is reached,
+* every register reached takes the value on a D pin that the scan enable
+  masks in its Liberty next state, unless the first stage's own D pin is
+  tied to a constant,
+* the SCE pin of every such register is 1 with the scan_en port at 1,
+  traced back through buffers and inverters only, with their polarity.
+
+Every handshake word register must be a scan flop with the same SCE rule.
+At the top the lane instances are black boxes, and the scan_en pin of each
+must also trace back to the scan_en port. A cell that is not in the
+Liberty, a pin of unknown direction or a construct that cannot be read
+fails the check wherever the proof meets it. Both levels take about 3 s on
+one thread.
+
+The results on the ECO results of run 33 are given in the next table.
+
+===== ============= ========= =============================================== ======
+Level Exception     Registers Loads                                           Result
+===== ============= ========= =============================================== ======
+lane  first stages  44        42 scan flop D pins (4 through a gate), 2 tied  pass
+top   first stages  14        12 scan flop D pins (10 through a gate), 2 tied pass
+top   handshake     159       SCE from scan_en in every register              pass
+===== ============= ========= =============================================== ======
+
+Together with the two second stages of the reset synchronizers, the first
+stages account for the 46 flops of the lane and the 16 of the top that are
+kept off the chains (section 1). The scan enable trees are built of
+buffers and inverter pairs, and every SCE pin reached lies behind an even
+number of inverters, from none to ten. At the top the scan_en pins of all
+four lane instances come from the scan_en port in the same way.
+
+``make check-shift-exceptions-broken`` damages each netlist in memory and
+must see the check fail and name the damaged register. Both runs on run 33
+failed as the following table shows.
+
+===== ============================================================ ==================================================
+Level Damage                                                       Failure
+===== ============================================================ ==================================================
+lane  ``u_config.u_request_sync.stage1`` also drives the D pin     the first stage reaches a pin that is not a scan
+      of the clk_lc reset synchronizer's second stage              flop's data pin
+top   SCE of ``u_config_decode.gen_lane[2].u_rf_sink.data_out[7]`` the register's SCE comes from constant 0, not from
+      tied to 0                                                    the scan_en port
+===== ============================================================ ==================================================
+
+The proof is structural. It reads the netlist with scan_en at 1 and
+assumes that scan_en stays at 1 in every shift cycle. It does not simulate
+and does not time any path, so the hold of each second stage's scan input
+is still left to the shift timing of section 5, and the capture cycle with
+scan_en at 0 is outside it. The scan enable trace accepts buffers and
+inverters only, so a gate on that path fails the check rather than being
+evaluated with test_mode and the resets at their shift values. At the top
+the inside of each lane instance is covered by the lane's own run.
+
 3. Shift Simulation
 ===================
 
