@@ -449,6 +449,7 @@ scan-top:
 	$(SCAN_SHIFT) --level top
 
 include mk/clock_tree.mk
+include mk/exceptions.mk
 include mk/verify.mk
 include mk/handoff.mk
 include mk/probes.mk
