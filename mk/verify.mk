@@ -80,6 +80,7 @@ signoff-checks:
 	$(MAKE) clock-window clock-window-narrow
 	$(MAKE) flat-timing-rc
 	$(MAKE) clock-tree
+	$(MAKE) check-shift-exceptions check-shift-exceptions-broken
 	$(MAKE) scan-lane scan-top
 	$(MAKE) reset-x reset-x-broken
 	$(MAKE) equiv-lane-final equiv-top-final

@@ -63,6 +63,7 @@ STEPS = [
     ("sample-level bench",                       2, "make -j 2 sample-bench && make sample-check-perturbed && make rate-check-perturbed"),
     ("hand-off views and checks",                2, "make handoff handoff-check handoff-check-broken FLOW_THREADS=2"),
     ("lane clock window in shift",               4, "make -j 4 clock-window && make clock-window-narrow"),
+    ("shift hold exceptions",                    1, "make check-shift-exceptions check-shift-exceptions-broken"),
     ("survivor probes",                          4, "make probe-bench PROBE_JOBS=4 && make probe-check-perturbed"),
 ]
 
@@ -87,6 +88,7 @@ NEEDS = {
     "flat timing, both levels": ["top layout"],
     # its bad-netlist check reuses the lane's mutated-netlist equivalence folder
     "hand-off views and checks": ["top layout", "lane equivalence"],
+    "shift hold exceptions":    ["top layout"],
     # reads the hand-off's SPEF, which that step makes
     "lane clock window in shift": ["hand-off views and checks"],
 }
