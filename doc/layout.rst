@@ -83,14 +83,22 @@ Hold         0.03 ns  sign-off read the run 21 lane's hold 0.018 ns below the EC
 The shift pass repairs hold on the paths between the lane's two clock
 trees, which the functional SDC leaves untimed for hold because clk_lane and
 clk_lc are unrelated there. In shift and in a capture cycle both trees are
-driven by scan_clk, and the top delivers it to a lane's clk_lc pin from
-0.11 ns before to 0.15 ns after its clk_lane pin at the slow corner. The
-lane's shift SDC therefore gives clk_lc an early and a late latency 0.2 ns
-either side of clk_lane's. Without that, flat timing of run 28 read
--0.027 ns of shift hold at the fast corner in lane 0, from a clk_lane
-register of the record output to a clk_lc one. The figures are those of the
-flow's extraction with one RC model, not sign-off's extraction at minimum
-and maximum RC, so the record is no sign-off result.
+driven by scan_clk, and the top delivers it to the two pins of a lane at
+different times (BBRX Clock Tree Figures, section 3.2). The lane is closed
+for clk_lc arriving up to the lane's clock window before or after clk_lane.
+The window is set once, in ``constraints/bbrx_lane.clock_window.tcl``, and
+``flow/bbrx_lane.shift.eco.sdc`` gives clk_lc an early and a late latency
+that far either side of the scan_clk latency of the lane's shift SDC.
+``make clock-window`` checks the built top against the same file (BBRX
+Integration Notes, section 9.3).
+
+The window is 0.35 ns. With the earlier window of 0.2 ns, flat timing of
+the top of run 33 read a clk_lc lead of up to 0.236 ns. On the lane of run
+36 the shift pass with 0.35 ns started from 360 hold misses at the fast
+corner (worst -0.242 ns) and ended at +0.062 ns, with 420 cells added and
+44 resized. The figures are those of the flow's extraction with one RC
+model, not sign-off's extraction at minimum and maximum RC, so the record is
+no sign-off result.
 
 2.2 Record
 ----------
@@ -133,3 +141,33 @@ In run 22 the lane without hold buffers missed hold at 21 endpoints by up
 to 0.186 ns at the slow corner and at 26 endpoints by up to 0.080 ns at the
 fast corner, with four slew violations at the slow corner. After the ECO the
 worst hold slack was +0.156 ns slow and +0.054 ns fast, with no violation.
+
+4. Constraint Coverage
+======================
+
+The floorplan stage runs the timer's setup check on each level's netlist
+and functional SDC. In the clean build of commit f7ba0a9 it reported two
+input ports without an input delay at each level, two unconstrained
+endpoints in the lane and ten at the top. All are on the asynchronous reset
+paths, which the SDC bounds with a maximum delay from the reset ports
+instead of an input delay, and whose hold is dropped. The timer reports
+those paths under the maximum delay (the top's ``rst_rf_n`` to
+``u_family_clear`` reads +7.515 ns of slack on the synthesized netlist), but
+the setup check counts only ports and endpoints with a clocked input delay.
+They are listed in the following table.
+
+======================================================= ===== ===============================================================
+Port or endpoint                                        Level Covering constraint
+======================================================= ===== ===============================================================
+``rst_rf_n``, ``rst_lc_n`` (input ports)                both  ``set_max_delay -ignore_clock_latency -from`` the reset ports
+                                                              (5.0 ns lane, 7.8125 ns top), ``set_false_path -hold``
+``u_family_clear.stage1``, ``u_link_clear.stage1`` (D)  lane  the same bound from the reset ports
+``u_clock_reset.u_family_clear.stage1`` (D)             top   the same bound from the reset ports
+``u_clock_reset.u_link_clear.stage1`` (D)               top   the same bound from the reset ports
+``u_lane0`` to ``u_lane3``, ``rst_rf_n`` and            top   ``set_max_delay 7.8125 -ignore_clock_latency -to`` the lanes'
+``rst_lc_n`` (8 pins of the lane views)                       reset pins, since the views give them no check
+======================================================= ===== ===============================================================
+
+The clear stages sample the raw reset level into the other clock domain,
+so their D pins are asynchronous inputs by design. The sign-off's
+``constrained`` check passes on both levels with these bounds.
