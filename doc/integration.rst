@@ -28,6 +28,14 @@ the ECO results of both levels of run 33, and were checked by ``make
 handoff-check`` and ``make handoff-check-broken``. Figures that name
 another run come from the run table (BBRX Runs, section 1).
 
+Release 1.2 (commit 1a13f57, runs 36 and 37) rebuilt both levels with the
+lane repaired for its clock window in shift (section 9.3), and both levels
+gave SIGNOFF PASS again. Section 9.3 gives the figures of run 36. The other
+sections still give those of run 33 and were not measured again, apart
+from the checks of section 3: ``make handoff``, ``make handoff-check`` and
+``make handoff-check-broken`` were run again at commit f62c07e on the
+layouts of run 35, whose DEF files equal those of run 36, and passed.
+
 2. Views
 ========
 
@@ -467,73 +475,110 @@ netlist, the top's SDC finds the lanes' clock gates as well and stops.
 9.3 Shift Clocks of the Lane
 ----------------------------
 
-In shift the top drives scan_clk into both clock pins of each lane, and the
-lane's shift SDC (``constraints/bbrx_lane.shift.sdc``) creates scan_clk on
-both, with one source latency of 1.2 ns. The sign-off command accepts a
-source latency only on a clock, so the spread between the two pins is not
-stated there. The ECO's shift pass and its measurements add
-``flow/bbrx_lane.shift.eco.sdc``, which gives clk_lc an early and a late
-source latency 0.2 ns either side of clk_lane's, as the following table
-shows, so that the paths between the two trees of a lane, which shifting
-does not use but a capture cycle does, are repaired with that spread. The
-window was set against the top of run 28, which delivered scan_clk to a
-lane's clk_lc pin from 0.11 ns before to 0.15 ns after its clk_lane pin at
-the slow corner.
+In shift the top drives scan_clk into both clock pins of each lane, and
+the lane's shift SDC (``constraints/bbrx_lane.shift.sdc``) creates scan_clk
+on both, with one source latency of 1.2 ns. The lane is closed for scan_clk
+reaching its ``clk_lc`` pin up to the lane's clock window before or after
+its ``clk_lane`` pin, at either corner. The window is one figure in one
+file, which reads as follows.
 
-========= ================ ================
-Pin       Early latency    Late latency
-========= ================ ================
-clk_lane  1.2 ns           1.2 ns
-clk_lc    1.0 ns           1.4 ns
-========= ================ ================
+.. include:: ../constraints/bbrx_lane.clock_window.tcl
+   :literal:
 
-In run 33 the lane's ECO record gives a shift hold slack at the fast corner
-of -0.092 ns at 60 endpoints before the repair, the worst from
-``u_record.early_trailer`` on clk_lane to ``u_record.record_trailer`` on
-clk_lc, and +0.087 ns after it, with 514 cells added and 15 resized. These
-are the ECO's own figures with the flow's single RC model, and the same as
-in runs 29 and 30, which built the same lane. The top's ECO found nothing
-to repair in either mode.
+The steps that take the window are listed in the following table.
 
-The top of run 33 was checked against that spread. scan_clk was timed flat
-in the router with the top's shift SDC as the flat timing adapts it, at the
-first cell behind each lane clock pin (``clkbuf_0_clk_lane`` and
-``clk_lc_match8302``, rising edge). The flow's netlists were read once with
-the flow's SPEF and once with the hand-off SPEF of the corner (maximum RC
-at slow, minimum RC at fast), as ``make flat-timing`` and ``make
-flat-timing-rc`` read them. This measurement is not a make target. The
-following table gives how far clk_lc leads clk_lane at each lane at the
-slow corner (early and late arrival).
+================================ =====================================================================================================================
+File or step                     How it takes the window
+================================ =====================================================================================================================
+``flow/bbrx_lane.shift.eco.sdc`` clk_lc source latency 0.35 ns either side of the shift SDC's 1.2 ns, for the ECO's shift pass and its timing sessions
+``make clock-window``            judges each lane's clk_lc lead against it (``scripts/clock_window.py``)
+``make handoff``, lane shift SDC section Lane clock window: early 0.850 ns and late 1.550 ns at clk_lc, port delays counted from the clk_lane pin
+This section                     includes the file below
+================================ =====================================================================================================================
 
-======== ========================== ============================ ============================
-Lane     clk_lane arrival, flow     clk_lc lead, flow            clk_lc lead, maximum RC
-======== ========================== ============================ ============================
-u_lane0  1.000 / 1.105 ns           0.178 / 0.197 ns             0.179 / 0.198 ns
-u_lane1  0.995 / 1.100 ns           0.166 / 0.184 ns             0.132 / 0.146 ns
-u_lane2  0.980 / 1.083 ns           0.204 / 0.226 ns             0.183 / 0.203 ns
-u_lane3  0.985 / 1.089 ns           0.213 / 0.236 ns             0.194 / 0.215 ns
-======== ========================== ============================ ============================
+The sign-off command refuses the window in the lane's own shift SDC. With
+the two latency lines added there, its ``sdc`` check fails with
+``read/shift: clk_lc: set a source latency on the clock, not on a pin or
+port`` (signoff 1.6d on the lane of run 33,
+``runs/excerpts/sdc_window_refused.txt``). The lane's sign-off therefore
+times both pins with the one latency, and the window stands in the ECO's
+shift pass, in ``make clock-window`` and in the hand-off SDC.
 
-On this layout clk_lc never arrives after clk_lane. At the slow corner it
-leads by up to 0.236 ns with the flow's SPEF and 0.215 ns at maximum RC,
-more than the 0.2 ns window. At the fast corner, where the lane's shift
-hold is smallest, clk_lc leads by at most 0.091 ns (flow) and 0.070 ns
-(minimum RC), within it. The project's flat timing of the same layout times
-these paths across both levels with the real arrivals, and meets shift hold
-inside the lanes with every extraction, as the following table shows (BBRX
-Clock Tree Figures, sections 5 and 6). Where the extraction has corners,
-the slow corner is timed at maximum RC and the fast corner at minimum RC.
+The top does not deliver the two pins together. Its tree builder balances
+each lane's registers, reading the insertion delay of each pin from the
+lane's timing view, and the lane's clk_lc tree is 0.13 to 0.47 ns longer
+than its clk_lane tree at the slow corner. The top therefore reaches
+clk_lc earlier, and clk_lc leads at every lane (BBRX Clock Tree Figures,
+section 3.3). Two fixes were open: a top tree that delivers both pins
+within the old window of 0.2 ns, or a window wide enough for the lead. The
+window was widened, because the lead is what keeps the registers of the
+lane's two trees together. Moving the clk_lc pins 0.2 ns later would put
+each lane's clk_lc registers that much after the top's clk_lc registers in
+the functional mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on
+clk_lc between the two, and would cost the top's tree the buffers to do it.
+The window of 0.35 ns covers the largest lead of run 33, 0.236 ns, with a
+margin of 0.114 ns for a top built again, and the ECO's shift pass was run
+against it. On the lane of run 36 that pass started from 360 shift hold
+misses at the fast corner (worst -0.242 ns) and ended at +0.062 ns, with
+420 cells added and 44 resized (BBRX Layout Flow, section 2.1).
 
-======================================================== ============ ============
-Extraction                                               Slow         Fast
-======================================================== ============ ============
-flow's SPEF (``make flat-timing``)                       +0.209 ns    +0.087 ns
-flow's rules, 1.12 and 0.88 (``make flat-timing-rc``)    +0.272 ns    +0.089 ns
-kit's rules (``make flat-timing-kit-rc``)                +0.255 ns    +0.098 ns
-======================================================== ============ ============
+The top of run 36 was built on that lane. The lead of clk_lc at each lane
+pin, early and late, in ns, as ``make clock-window`` measures it at the
+first cell behind each pin, is given in the following table with the
+flow's SPEF and with the hand-off SPEF of the corner (maximum RC at slow,
+minimum RC at fast). The margin is the window less the largest lead of the
+lane.
 
-The lane's hand-off shift SDC is made from the lane's shift SDC and carries
-its single scan_clk latency.
+======= ============= ============= ============= ============= ======
+Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC  Margin
+======= ============= ============= ============= ============= ======
+u_lane0 0.205 / 0.227 0.208 / 0.230 0.072 / 0.080 0.074 / 0.081 0.120
+u_lane1 0.208 / 0.230 0.207 / 0.228 0.068 / 0.075 0.064 / 0.070 0.120
+u_lane2 0.220 / 0.243 0.230 / 0.254 0.088 / 0.097 0.102 / 0.112 0.096
+u_lane3 0.100 / 0.111 0.116 / 0.128 0.059 / 0.065 0.097 / 0.107 0.222
+======= ============= ============= ============= ============= ======
+
+Every lane is inside the window, by 0.096 ns at the least (lane 2, slow
+corner, maximum RC). ``make clock-window-narrow`` judges the same figures
+against a window of 0.1 ns and fails, with 10 figures outside. On the top of
+run 33, built on the lane repaired for 0.2 ns, the leads were as follows.
+
+======= ============= ============= ============= =============
+Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC
+======= ============= ============= ============= =============
+u_lane0 0.178 / 0.197 0.179 / 0.198 0.076 / 0.084 0.063 / 0.070
+u_lane1 0.166 / 0.184 0.132 / 0.146 0.060 / 0.067 0.027 / 0.030
+u_lane2 0.204 / 0.226 0.183 / 0.203 0.073 / 0.080 0.043 / 0.048
+u_lane3 0.213 / 0.236 0.194 / 0.215 0.083 / 0.092 0.056 / 0.062
+======= ============= ============= ============= =============
+
+The flat timing of the same layout times the paths between the two trees
+across both levels with the real arrivals, and meets shift hold inside the
+lanes with every extraction, as the following table shows (BBRX Clock Tree
+Figures, sections 5 and 6). Where the extraction has corners, the slow
+corner is timed at maximum RC and the fast corner at minimum RC.
+
+===================================================== ========= =========
+Extraction                                            Slow      Fast
+===================================================== ========= =========
+flow's SPEF (``make flat-timing``)                    +0.174 ns +0.062 ns
+flow's rules, 1.12 and 0.88 (``make flat-timing-rc``) +0.229 ns +0.067 ns
+kit's rules (``make flat-timing-kit-rc``)             +0.206 ns +0.038 ns
+===================================================== ========= =========
+
+The lane's hand-off shift SDC carries the window, with its port delays
+counted from the clk_lane pin so that the window moves only the clk_lc
+tree. Without the window that form gives the same setup and hold as the
+earlier file. With the window, the lane of run 36 timed alone with that
+SDC reads hold misses that its sign-off and the ECO do not: at the fast
+corner 40, all at synchronizer first stages (worst -0.346 ns), whose hold
+exception names inner pins and is left out of a boundary SDC (section
+9.2), and at the slow corner 36 of those and 24 at ``cfg_*`` inputs into
+clk_lc registers, by up to 0.039 ns, where the window's late side moves
+their capture 0.35 ns after the clk_lane pin that the port budgets count
+from. The lane's own SDC counts those budgets from the mean register
+arrival instead. The first stages are off the chains and unread in shift
+(BBRX Scan Chains, section 2.1).
 
 10. Antennas
 ============
@@ -587,8 +632,8 @@ The points below were found while making the views and are not resolved:
   carries 2.4 to 3 times the net capacitance and misses
   setup on clk_rf at maximum RC by 5.356 ns (section 2.4).
 * The reset ports' slack in the models is optimistic (section 3.1).
-* The ECO's clk_lc window of 0.2 ns either side of clk_lane is narrower
-  than the lead of up to 0.236 ns (flow's SPEF) or 0.215 ns (maximum RC)
-  that the top of run 33 gives at the slow corner. Flat timing meets shift
-  hold inside the lanes there with every extraction, by +0.209 ns at the
-  least (section 9.3).
+* The lane's hand-off shift SDC with the clock window reads hold misses
+  when the lane is timed alone with it: at the synchronizer first stages,
+  whose exception names inner pins, and by up to 0.039 ns at ``cfg_*``
+  inputs at the slow corner, whose budgets count from the clk_lane pin
+  (section 9.3). Flat timing of the top with its lanes meets them.
