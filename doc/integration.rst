@@ -33,7 +33,7 @@ lane repaired for its clock window in shift (section 9.3), and both levels
 gave SIGNOFF PASS again. Section 9.3 gives the figures of run 36. The other
 sections still give those of run 33 and were not measured again, apart
 from the checks of section 3: ``make handoff``, ``make handoff-check`` and
-``make handoff-check-broken`` were run again at commit f62c07e on the
+``make handoff-check-broken`` were run again at commit 1a13f57 on the
 layouts of run 35, whose DEF files equal those of run 36, and passed.
 
 2. Views
