@@ -332,10 +332,16 @@ Every register of the synchronous family, in the top and in the lanes, is
 balanced to one insertion delay from the clk_rf pin. A lane's clk_lane pin is
 an early sink, ahead by the lane's own insertion delay from its timing view.
 A trunk runs from the clk_rf pin to the root multiplexer at the centre of
-the strip, and the tree builder branches from there to the four clk_lane
-gates and the top's clk_rf leaves. In the signed-off layout one branch feeds
-lane 0's gate and, through a second tap, the gates of lanes 1 and 2 and all
-of the top's clk_rf leaves, and the other branch feeds lane 3's gate. The
+the strip. The plan has one tap per lane. The tree builder made two: in the
+released layout (run 36) a west branch feeds the gates of lanes 0 and 1
+from one tap and also carries the clk_adc gate and 1,164 of the top's
+clk_rf leaves, and an east branch feeds the gates of lanes 2 and 3 and 928
+leaves from the other. clk_lc reaches the four lanes from three taps. Lane
+0, the farthest from the root, meets the crossing alignment at its input
+registers, where the clk_rf to clk_lane pairs read 0.159 ns at the slow
+corner and 0.048 ns at the fast corner against 0.5 ns, and its registers
+arrive by 2.961 ns, within 0.04 ns of the other lanes (BBRX Clock Tree
+Figures, sections 3.1 and 4). The
 slow-corner budget is given in the following table. The measured figures are given in BBRX Clock Tree
 Figures.
 
