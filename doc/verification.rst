@@ -540,8 +540,8 @@ register at frame cycle 5, with the odd sample, and ``make
 probe-check-perturbed`` requires ``basic`` to fail on it. It failed with
 ``PROBE FAIL: basic: mutant 7 outputs_reached is 76881, over 0``. From a
 clean build folder ``make probe-bench`` took 100 s of wall time, of which
-the twelve runs took 33 s. The sign-off cannot run this bench, for the
-reasons given in section 3.9.
+the twelve runs took 33 s. Both targets are a step of CI. The sign-off
+cannot run this bench, for the reasons given in section 3.9.
 
 4. Rate Measurement
 ===================
