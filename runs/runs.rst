@@ -69,6 +69,12 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 33  d87a7aa top   sign-off, PASS (31)       +1.39    0   +0.087    --       0   409,380    20,250
 34  d87a7aa lane  release, PASS (30)        +4.67    0   +0.088    --       0   634,890    31,019
 34  d87a7aa top   release, PASS (31)        +1.39    0   +0.087    --       0   409,380    20,250
+35  dc4d4c3 lane  sign-off, PASS (30)       +4.67    0   +0.060    --       0   636,029    31,019
+35  dc4d4c3 top   sign-off, PASS (31)       +1.42    0   +0.075    --       0   412,047    20,250
+36  1a13f57 lane  sign-off, PASS (30)       +4.67    0   +0.060    --       0   636,029    31,019
+36  1a13f57 top   sign-off, PASS (31)       +1.42    0   +0.075    --       0   412,047    20,250
+37  1a13f57 lane  release, PASS (30)        +4.67    0   +0.060    --       0   636,029    31,019
+37  1a13f57 top   release, PASS (31)        +1.42    0   +0.075    --       0   412,047    20,250
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -93,3 +99,4 @@ design or its set-up.
 * Runs 23 to 26, the 36-tap channel filter and the new outlines: ``r23_channel_taps.rst``.
 * Runs 27 to 31, the clean builds and the release: ``r27_release.rst``.
 * Runs 32 to 34, the rate figure and the single-derated top: ``r32_rate_figure.rst``.
+* Runs 35 to 37, the lane clock window in shift: ``r35_clock_window.rst``.
