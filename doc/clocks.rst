@@ -125,7 +125,7 @@ functional mode, traces both trees from their pins to the lane gates, the
 lane pins and the top's leaf clusters, and takes the positions from the
 top's DEF. ``make clock-window`` reads it in shift mode at both corners and
 gives the arrival at the first cell behind each lane clock pin (section
-3.3). Both are among the checks of ``make signoff``.
+3.2). Both are among the checks of ``make signoff``.
 
 The layout measured is that of run 36 (commit 1a13f57), built from a clean
 checkout by ``make signoff`` at eight threads, the release layout. Its lane
@@ -182,26 +182,7 @@ clk_adc  0.044 0.019 0.8
 clk_lc   0.177 0.060 0.8
 ======== ===== ===== =====
 
-3.2 Shift mode
---------------
-
-In shift mode scan_clk reaches every register through the functional trees.
-Its arrivals are listed in the following table for each part, in ns.
-
-======== ======= ===== ============ ============
-Clock    Part    Pins  Slow         Fast
-======== ======= ===== ============ ============
-scan_clk top     3,691 2.714, 2.922 1.158, 1.244
-scan_clk u_lane0 5,670 2.495, 2.814 1.064, 1.223
-scan_clk u_lane1 5,670 2.502, 2.820 1.063, 1.227
-scan_clk u_lane2 5,670 2.458, 2.777 1.057, 1.208
-scan_clk u_lane3 5,670 2.460, 2.855 1.057, 1.236
-======== ======= ===== ============ ============
-
-The spread of scan_clk over all 26,371 register clock pins is 0.464 ns at
-the slow corner and 0.188 ns at the fast corner, against the 0.8 ns limit.
-
-3.3 Shift clocks at the lane pins
+3.2 Shift clocks at the lane pins
 ---------------------------------
 
 In shift one buffer at the ``scan_clk`` pin drives both clock muxes, and
@@ -263,6 +244,25 @@ branch ends on two small inverters (``sg13g2_inv_2``, ``sg13g2_inv_1``).
 On the top of run 33 the leads were 0.132 to 0.236 ns at the slow corner
 and 0.027 to 0.092 ns at the fast corner (BBRX Integration Notes,
 section 9.3).
+
+3.3 Shift mode
+--------------
+
+In shift mode scan_clk reaches every register through the functional trees.
+Its arrivals are listed in the following table for each part, in ns.
+
+======== ======= ===== ============ ============
+Clock    Part    Pins  Slow         Fast
+======== ======= ===== ============ ============
+scan_clk top     3,691 2.714, 2.922 1.158, 1.244
+scan_clk u_lane0 5,670 2.495, 2.814 1.064, 1.223
+scan_clk u_lane1 5,670 2.502, 2.820 1.063, 1.227
+scan_clk u_lane2 5,670 2.458, 2.777 1.057, 1.208
+scan_clk u_lane3 5,670 2.460, 2.855 1.057, 1.236
+======== ======= ===== ============ ============
+
+The spread of scan_clk over all 26,371 register clock pins is 0.464 ns at
+the slow corner and 0.188 ns at the fast corner, against the 0.8 ns limit.
 
 3.4 Division of the insertion delay
 -----------------------------------

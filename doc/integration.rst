@@ -509,7 +509,7 @@ each lane's registers, reading the insertion delay of each pin from the
 lane's timing view, and the lane's clk_lc tree is 0.13 to 0.47 ns longer
 than its clk_lane tree at the slow corner. The top therefore reaches
 clk_lc earlier, and clk_lc leads at every lane (BBRX Clock Tree Figures,
-section 3.3). Two fixes were open: a top tree that delivers both pins
+section 3.2). Two fixes were open: a top tree that delivers both pins
 within the old window of 0.2 ns, or a window wide enough for the lead. The
 window was widened, because the lead is what keeps the registers of the
 lane's two trees together. Moving the clk_lc pins 0.2 ns later would put

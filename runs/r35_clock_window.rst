@@ -18,7 +18,7 @@ balances each lane's registers by the insertion delays of the lane's
 timing view, where the clk_lc tree is 0.13 to 0.47 ns longer than the
 clk_lane tree at the slow corner. The clk_lc path from the ``scan_clk``
 pin also has no lane gate and no inverters behind one (BBRX Clock Tree
-Figures, section 3.3).
+Figures, section 3.2).
 
 2. Fix
 ======
