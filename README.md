@@ -19,7 +19,11 @@ extraction and at the hand-off's RC corners, the lane clock window in shift
 (`make clock-window`, with its narrowed window failing as it must), the
 clock tree measurement, the proof of the shift hold exceptions, scan shift,
 the four-state reset check and equivalence of the final netlists. The
-release bars (run 37) give SIGNOFF PASS on both levels as well.
+release bars (run 37) give SIGNOFF PASS on both levels as well. The test
+command (`make ci`, through `.ci/run`) passed all 31 steps from a fresh
+clone of commit 0da6c96 in 18.6 minutes, with both layouts built at eight
+threads and equal to the release's (identical DEFs)
+([runs/excerpts/ci_0da6c96.txt](runs/excerpts/ci_0da6c96.txt)).
 
 ## Targets
 
