@@ -112,5 +112,13 @@ scheme = "qualified"
 from   = ["u_record.early_header", "u_record.early_timestamp", "u_record.early_trailer"]
 reason = "early record words held on clk_lane, read on clk_lc when the synchronized request starts the record"
 
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+[[goal]]
+figure = "power_mw"
+max    = 14.6                      # 25% under release 1.2's 19.46 mW, on the bench's workload run
+
 [decks]
 extra_rules = false               # as at a release, since each level is over 10,000 cells

@@ -95,6 +95,14 @@ scheme = "qualified"
 from   = ["u_config_decode.gen_lane[*].u_rf_source.held_data", "u_config_decode.u_front_end_source.held_data"]
 reason = "words held on clk_lc and loaded on clk_rf when the synchronized request arrives"
 
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+[[goal]]
+figure = "power_mw"
+max    = 85.0                      # 20% under release 1.2's 106.79 mW, the four lanes counted with their own run's figure
+
 [decks]
 extra_rules = false               # as at a release, since each level is over 10,000 cells
 
