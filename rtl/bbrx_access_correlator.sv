@@ -4,6 +4,7 @@
 module bbrx_access_correlator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [11:0] in_frequency,
   input  logic [8:0]         in_index,
   input  logic               in_valid,
@@ -61,13 +62,24 @@ module bbrx_access_correlator (
 
   assign next_phase_sum = phase_sum + 16'(in_frequency);
 
+  // The gate is also open during reset, so that the phase registers are
+  // cleared where a simulation from a random start sees no reset edge.
+  logic clk_sample;
+
+  bbrx_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_sample)
+  );
+
   // The accumulated phase is reset, because one unknown sample would stay
   // in it for good in four-state simulation.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       phase_sum  <= '0;
       phase_line <= '{default: '0};
-    end else if (in_valid) begin
+    end else begin
       phase_sum     <= next_phase_sum;
       phase_line[0] <= next_phase_sum;
       for (int depth = 1; depth < 8; depth++) begin
@@ -76,7 +88,7 @@ module bbrx_access_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_sample) begin
     if (in_valid) begin
       symbol_sum   <= next_phase_sum - phase_line[7];
       sample_index <= in_index;
@@ -93,13 +105,20 @@ module bbrx_access_correlator (
   logic         decision;
   logic [2:0]   sample_phase;
 
+  logic clk_decisions;
+
   assign sample_phase = sample_index[2:0];
   assign decision     = ~symbol_sum[15] & (symbol_sum != '0);
 
-  always_ff @(posedge clk) begin
-    if (symbol_valid & searching) begin
-      decisions <= {decisions[503:0], decision};
-    end
+  bbrx_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (symbol_valid & searching),
+    .test_enable (test_mode),
+    .clk_gated   (clk_decisions)
+  );
+
+  always_ff @(posedge clk_decisions) begin
+    decisions <= {decisions[503:0], decision};
   end
 
   // -------------------------------------------------------------------------
@@ -109,15 +128,21 @@ module bbrx_access_correlator (
   // 64 symbols back marks the start of the sync word.
   logic [7:0]  snapshot [65];
   logic [15:0] rounded_phase;
+  logic        clk_snapshot;
 
   assign rounded_phase = phase_sum + 16'd128;
 
-  always_ff @(posedge clk) begin
-    if (symbol_valid && sample_phase == 3'd0) begin
-      snapshot[0] <= rounded_phase[15:8];
-      for (int depth = 1; depth < 65; depth++) begin
-        snapshot[depth] <= snapshot[depth-1];
-      end
+  bbrx_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (symbol_valid && sample_phase == 3'd0),
+    .test_enable (test_mode),
+    .clk_gated   (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot) begin
+    snapshot[0] <= rounded_phase[15:8];
+    for (int depth = 1; depth < 65; depth++) begin
+      snapshot[depth] <= snapshot[depth-1];
     end
   end
 
@@ -131,6 +156,7 @@ module bbrx_access_correlator (
   logic        partial_valid;
   logic        count_valid;
   logic [63:0] agreement;
+  logic        clk_count;
 
   function automatic logic [3:0] ones8(input logic [7:0] value);
     logic [3:0] total;
@@ -146,7 +172,16 @@ module bbrx_access_correlator (
     assign agreement[position] = ~(decisions[8*(63-position)] ^ sync_word[position]);
   end
 
-  always_ff @(posedge clk) begin
+  // One gate serves the registers that load on a symbol, a partial count
+  // or a full count. Each keeps its own load condition.
+  bbrx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (symbol_valid | partial_valid | count_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
     if (partial_valid) begin
       for (int group = 0; group < 8; group++) begin
         partial_count[group] <= ones8(agreement[8*group +: 8]);
@@ -196,7 +231,7 @@ module bbrx_access_correlator (
   assign better = above & (match_count > best_count);
   assign equal  = above & (match_count == best_count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_count) begin
     if (count_valid) begin
       if (window_open ? better : above) begin
         best_count   <= match_count;
@@ -256,7 +291,7 @@ module bbrx_access_correlator (
   assign track_target  = (18'(track_sum) - (track_bit ? DEVIATION : -DEVIATION)) <<< 1;
   assign track_step    = (track_target - 18'(offset_fine) + 18'sd32) >>> 6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_count) begin
     if (symbol_valid) begin
       track_sum <= symbol_sum;
       track_bit <= ~corrected_sum[15] & (corrected_sum != '0);

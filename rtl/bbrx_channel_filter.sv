@@ -6,6 +6,7 @@ module bbrx_channel_filter #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
   input  logic               in_valid,
@@ -35,16 +36,26 @@ module bbrx_channel_filter #(
   logic               decimate_phase;
   logic               issue_i;
   logic               issue_q;
+  logic               clk_line;
+
+  // The gate is also open during reset, so that the lines are cleared where
+  // a simulation from a random start sees no reset edge.
+  bbrx_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_line)
+  );
 
   // The delay lines are reset so that the first outputs, and the gain loop
   // that measures them, hold no unknown value in four-state simulation.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_line or negedge rst_n) begin
     if (!rst_n) begin
       for (int tap = 0; tap < CHANNEL_TAPS; tap++) begin
         line_i[tap] <= '0;
         line_q[tap] <= '0;
       end
-    end else if (in_valid) begin
+    end else begin
       line_i[0] <= in_i;
       line_q[0] <= in_q;
       for (int tap = 1; tap < CHANNEL_TAPS; tap++) begin
@@ -71,9 +82,22 @@ module bbrx_channel_filter #(
   // -------------------------------------------------------------------------
   // Symmetric pre-add, I then Q
   // -------------------------------------------------------------------------
+  // Each pipeline stage is clocked only in the cycles that carry an I or a
+  // Q word through it, which tag_pipe marks. The stages' contents in the
+  // other cycles were never read.
+  logic [2:0]         tag_pipe;
+  logic [2:0]         select_q_pipe;
   logic signed [12:0] preadd [HALF];
+  logic               clk_preadd;
 
-  always_ff @(posedge clk) begin
+  bbrx_clock_gate u_preadd_gate (
+    .clk         (clk),
+    .enable      (issue_i | issue_q),
+    .test_enable (test_mode),
+    .clk_gated   (clk_preadd)
+  );
+
+  always_ff @(posedge clk_preadd) begin
     for (int pair = 0; pair < HALF; pair++) begin
       if (issue_q) begin
         preadd[pair] <= 13'(line_q[pair]) + 13'(line_q[CHANNEL_TAPS-1-pair]);
@@ -112,8 +136,16 @@ module bbrx_channel_filter #(
     // registers after the second and the fourth level
     if (depth == 2 || depth == 4) begin : g_register
       sum_t held [WIDTH];
+      logic clk_held;
 
-      always_ff @(posedge clk) begin
+      bbrx_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (tag_pipe[depth/2-1]),
+        .test_enable (test_mode),
+        .clk_gated   (clk_held)
+      );
+
+      always_ff @(posedge clk_held) begin
         for (int index = 0; index < WIDTH; index++) begin
           held[index] <= node[index];
         end
@@ -136,10 +168,9 @@ module bbrx_channel_filter #(
   // -------------------------------------------------------------------------
   // Rounding, saturation and output
   // -------------------------------------------------------------------------
-  logic [2:0]         tag_pipe;
-  logic [2:0]         select_q_pipe;
   sum_t               rounded;
   logic signed [15:0] saturated;
+  logic               clk_output;
 
   assign rounded = (level[LEVELS][0] + sum_t'(1 <<< (OUT_SHIFT - 1))) >>> OUT_SHIFT;
 
@@ -165,12 +196,18 @@ module bbrx_channel_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_pipe[2] & ~select_q_pipe[2]) begin
-      out_i <= saturated;
-    end
-    if (tag_pipe[2] & select_q_pipe[2]) begin
+  bbrx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (tag_pipe[2]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    if (select_q_pipe[2]) begin
       out_q <= saturated;
+    end else begin
+      out_i <= saturated;
     end
   end
 

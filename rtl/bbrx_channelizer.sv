@@ -4,6 +4,7 @@
 module bbrx_channelizer (
   input  logic             clk_rf,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [2:0]       frame_cycle,
   input  logic [11:0]      adc_sample_i,
@@ -31,18 +32,33 @@ module bbrx_channelizer (
   logic [11:0] pair_even_q;
   logic [11:0] pair_odd_i;
   logic [11:0] pair_odd_q;
+  logic        clk_even;
+  logic        clk_pair;
 
-  always_ff @(posedge clk_rf) begin
-    if (frame_cycle == 3'd0) begin
-      even_i <= adc_sample_i;
-      even_q <= adc_sample_q;
-    end
-    if (frame_cycle == 3'd4) begin
-      pair_even_i <= even_i;
-      pair_even_q <= even_q;
-      pair_odd_i  <= adc_sample_i;
-      pair_odd_q  <= adc_sample_q;
-    end
+  bbrx_clock_gate u_even_gate (
+    .clk         (clk_rf),
+    .enable      (frame_cycle == 3'd0),
+    .test_enable (test_mode),
+    .clk_gated   (clk_even)
+  );
+
+  bbrx_clock_gate u_pair_gate (
+    .clk         (clk_rf),
+    .enable      (frame_cycle == 3'd4),
+    .test_enable (test_mode),
+    .clk_gated   (clk_pair)
+  );
+
+  always_ff @(posedge clk_even) begin
+    even_i <= adc_sample_i;
+    even_q <= adc_sample_q;
+  end
+
+  always_ff @(posedge clk_pair) begin
+    pair_even_i <= even_i;
+    pair_even_q <= even_q;
+    pair_odd_i  <= adc_sample_i;
+    pair_odd_q  <= adc_sample_q;
   end
 
   // ==========================================================================
@@ -74,6 +90,7 @@ module bbrx_channelizer (
   bbrx_nco u_nco (
     .clk         (clk_rf),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .frame_cycle (frame_cycle),
     .tuning_word (tuning_word),
     .phase       (phase)
@@ -107,6 +124,7 @@ module bbrx_channelizer (
 
   bbrx_halfband u_halfband (
     .clk         (clk_rf),
+    .test_mode   (test_mode),
     .even_sample (frame_cycle[0]),
     .in_i        (mixed_i),
     .in_q        (mixed_q),
@@ -159,11 +177,9 @@ module bbrx_channelizer (
   // slot, with the code of the sample at the centre of that frame's slots.
   logic [3:0][5:0] centre_line;
 
-  always_ff @(posedge clk_rf) begin
-    if (frame_cycle == 3'd0) begin
-      centre_line <= {centre_line[2:0], adc_gain};
-      out_gain    <= centre_line[3];
-    end
+  always_ff @(posedge clk_even) begin
+    centre_line <= {centre_line[2:0], adc_gain};
+    out_gain    <= centre_line[3];
   end
 
 endmodule

@@ -6,6 +6,7 @@ module bbrx_config_decode (
   input  logic             clk_lc,
   input  logic             rst_lc_n,
   input  logic             family_clear,
+  input  logic             test_mode,
 
   input  logic [31:0]      lc_in_data,
   input  logic             lc_in_valid,
@@ -168,7 +169,18 @@ module bbrx_config_decode (
   // earliest, when the source already shows busy.
   assign front_end_busy = front_end_source_busy;
 
-  always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+  // The gate is also open during reset, so that the shadow is set where a
+  // simulation from a random start sees no reset edge.
+  logic clk_front_end_shadow;
+
+  bbrx_clock_gate u_front_end_shadow_gate (
+    .clk         (clk_lc),
+    .enable      (front_end_write | ~rst_lc_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_front_end_shadow)
+  );
+
+  always_ff @(posedge clk_front_end_shadow or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
       front_end_shadow <= FRONT_END_RESET;
     end else if (front_end_write && address == 9'd0) begin
@@ -261,6 +273,9 @@ module bbrx_config_decode (
     logic        rf_acknowledge;
     logic [25:0] rf_held;
     logic [25:0] rf_in_force;
+    logic        clk_shadow;
+    logic        clk_commit;
+    logic        clk_cfg_data;
 
     assign lane_write = data_valid && target == 4'(lane) && op == OP_WRITE;
     assign commit     = go && target == 4'(lane) && op == OP_COMMIT;
@@ -268,7 +283,16 @@ module bbrx_config_decode (
     // -----------------------------------------------------------------------
     // Shadow set
     // -----------------------------------------------------------------------
-    always_ff @(posedge clk_lc or negedge rst_lc_n) begin
+    // The gate is also open during reset, so that the set is cleared where
+    // a simulation from a random start sees no reset edge.
+    bbrx_clock_gate u_shadow_gate (
+      .clk         (clk_lc),
+      .enable      (lane_write | ~rst_lc_n),
+      .test_enable (test_mode),
+      .clk_gated   (clk_shadow)
+    );
+
+    always_ff @(posedge clk_shadow or negedge rst_lc_n) begin
       if (!rst_lc_n) begin
         sync_lo <= 32'd0;
         sync_hi <= 32'd0;
@@ -290,11 +314,16 @@ module bbrx_config_decode (
     // -----------------------------------------------------------------------
     // SYNC_LO goes straight into the cfg_data register and TUNE into the
     // handshake's held word, in the same cycle as these two.
-    always_ff @(posedge clk_lc) begin
-      if (commit) begin
-        commit_sync_hi <= sync_hi;
-        commit_link    <= link;
-      end
+    bbrx_clock_gate u_commit_gate (
+      .clk         (clk_lc),
+      .enable      (commit),
+      .test_enable (test_mode),
+      .clk_gated   (clk_commit)
+    );
+
+    always_ff @(posedge clk_commit) begin
+      commit_sync_hi <= sync_hi;
+      commit_link    <= link;
     end
 
     // -----------------------------------------------------------------------
@@ -327,7 +356,14 @@ module bbrx_config_decode (
       end
     end
 
-    always_ff @(posedge clk_lc) begin
+    bbrx_clock_gate u_cfg_data_gate (
+      .clk         (clk_lc),
+      .enable      (commit | (cfg_valid[lane] & cfg_ready[lane])),
+      .test_enable (test_mode),
+      .clk_gated   (clk_cfg_data)
+    );
+
+    always_ff @(posedge clk_cfg_data) begin
       if (commit) begin
         cfg_data[lane] <= sync_lo;
       end else if (cfg_valid[lane] && cfg_ready[lane] && cfg_addr[lane] == 3'd0) begin

@@ -6,6 +6,7 @@ module bbrx_cordic #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    in_valid,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
@@ -46,7 +47,18 @@ module bbrx_cordic #(
   assign in_x = data_t'(in_i) <<< GUARD;
   assign in_y = data_t'(in_q) <<< GUARD;
 
-  always_ff @(posedge clk) begin
+  // Each stage is clocked only in the cycle in which its valid bit moves
+  // in, since no reader takes a stage that holds no valid sample.
+  logic clk_input;
+
+  bbrx_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
     if (in_i < 0) begin
       x_pipe[0] <= -in_x;
       y_pipe[0] <= -in_y;
@@ -93,7 +105,16 @@ module bbrx_cordic #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic clk_stage;
+
+    bbrx_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (valid_pipe[stage]),
+      .test_enable (test_mode),
+      .clk_gated   (clk_stage)
+    );
+
+    always_ff @(posedge clk_stage) begin
       x_pipe[stage+1] <= x_next;
       y_pipe[stage+1] <= y_next;
       z_pipe[stage+1] <= z_next;
@@ -111,7 +132,16 @@ module bbrx_cordic #(
   assign x_rounded = x_pipe[STAGES] + (DATA_WIDTH'(1) <<< (GUARD - 1));
   assign magnitude_rounded = x_rounded[GUARD +: WIDTH+1];
 
-  always_ff @(posedge clk) begin
+  logic clk_output;
+
+  bbrx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[STAGES]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     phase     <= z_rounded[15:4];
     magnitude <= magnitude_rounded;
   end

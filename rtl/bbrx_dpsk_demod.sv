@@ -6,6 +6,7 @@ module bbrx_dpsk_demod #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        sync_found,
   input  logic [8:0]  sync_index,
@@ -130,6 +131,7 @@ module bbrx_dpsk_demod #(
   bbrx_cordic #(.WIDTH(8)) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (read_valid && running),
     .in_i      (read_i),
     .in_q      (read_q),

@@ -4,6 +4,7 @@
 module bbrx_gfsk_discriminator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
   input  logic               in_valid,
@@ -22,6 +23,7 @@ module bbrx_gfsk_discriminator (
   bbrx_cordic #(.WIDTH(12)) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (in_valid),
     .in_i      (in_i),
     .in_q      (in_q),
@@ -35,14 +37,28 @@ module bbrx_gfsk_discriminator (
   // -------------------------------------------------------------------------
   logic [11:0] last_phase;
   logic [8:0]  next_index;
+  logic        clk_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open during reset, so that these registers are
+  // cleared where a simulation from a random start sees no reset edge.
+  bbrx_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_valid | ~rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_phase)
+  );
+
+  always_ff @(posedge clk_phase or negedge rst_n) begin
     if (!rst_n) begin
       last_phase <= '0;
       frequency  <= '0;
-    end else if (phase_valid) begin
+      index      <= '0;
+      next_index <= '0;
+    end else begin
       last_phase <= phase;
       frequency  <= phase - last_phase;
+      index      <= next_index;
+      next_index <= next_index + 9'd1;
     end
   end
 
@@ -50,15 +66,9 @@ module bbrx_gfsk_discriminator (
   // the same sample, which counts inputs from the same reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      next_index <= '0;
-      index      <= '0;
+      out_valid <= 1'b0;
     end else begin
       out_valid <= phase_valid;
-      if (phase_valid) begin
-        index      <= next_index;
-        next_index <= next_index + 9'd1;
-      end
     end
   end
 

@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module bbrx_halfband (
   input  logic        clk,
+  input  logic        test_mode,
 
   input  logic        even_sample,
   input  logic [12:0] in_i,
@@ -27,15 +28,31 @@ module bbrx_halfband (
   logic [19:0][12:0] odd_line_q;
   logic [8:0][12:0]  even_line_i;
   logic [8:0][12:0]  even_line_q;
+  logic              clk_even;
+  logic              clk_odd;
 
-  always_ff @(posedge clk) begin
-    if (even_sample) begin
-      even_line_i <= {even_line_i[7:0], in_i};
-      even_line_q <= {even_line_q[7:0], in_q};
-    end else begin
-      odd_line_i <= {odd_line_i[18:0], in_i};
-      odd_line_q <= {odd_line_q[18:0], in_q};
-    end
+  bbrx_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_sample),
+    .test_enable (test_mode),
+    .clk_gated   (clk_even)
+  );
+
+  bbrx_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (~even_sample),
+    .test_enable (test_mode),
+    .clk_gated   (clk_odd)
+  );
+
+  always_ff @(posedge clk_even) begin
+    even_line_i <= {even_line_i[7:0], in_i};
+    even_line_q <= {even_line_q[7:0], in_q};
+  end
+
+  always_ff @(posedge clk_odd) begin
+    odd_line_i <= {odd_line_i[18:0], in_i};
+    odd_line_q <= {odd_line_q[18:0], in_q};
   end
 
   // ==========================================================================

@@ -83,6 +83,7 @@ module bbrx_lane #(
   logic               sample_valid;
   logic [5:0]         sample_gain;
   logic [31:0]        sample_count;
+  logic               clk_count;
 
   always_ff @(posedge clk_lane) begin
     sample_i    <= smp_i;
@@ -93,12 +94,25 @@ module bbrx_lane #(
   always_ff @(posedge clk_lane or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       sample_valid <= 1'b0;
-      sample_count <= '0;
     end else begin
       sample_valid <= smp_valid;
-      if (sample_valid) begin
-        sample_count <= sample_count + 1'b1;
-      end
+    end
+  end
+
+  // The gate is also open during reset, so that the count is cleared where
+  // a simulation from a random start sees no reset edge.
+  bbrx_clock_gate u_count_gate (
+    .clk         (clk_lane),
+    .enable      (sample_valid | ~rst_lane_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
+      sample_count <= '0;
+    end else begin
+      sample_count <= sample_count + 1'b1;
     end
   end
 
@@ -216,6 +230,7 @@ module bbrx_lane #(
     .clk_lane       (clk_lane),
     .clk_decode     (clk_decode),
     .rst_n          (rst_lane_n),
+    .test_mode      (test_mode),
     .uap            (uap),
     .whiten_init    (whiten_init),
     .id_mode        (id_mode),

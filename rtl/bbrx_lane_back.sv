@@ -5,6 +5,7 @@ module bbrx_lane_back (
   input  logic        clk_lane,
   input  logic        clk_decode,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // set in force
   input  logic [7:0]  uap,
@@ -86,6 +87,7 @@ module bbrx_lane_back (
   bbrx_dpsk_demod u_demod (
     .clk          (clk_decode),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .sync_found   (sync_found),
     .sync_index   (sync_index),
     .start        (demod_start),

@@ -47,6 +47,7 @@ module bbrx_lane_front #(
   bbrx_channel_filter #(.CHANNEL_TAPS(CHANNEL_TAPS)) u_channel_filter (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_i      (sample_i),
     .in_q      (sample_q),
     .in_valid  (sample_valid),
@@ -66,13 +67,23 @@ module bbrx_lane_front #(
   logic [5:0] gain_line [CENTRE_TAP];
   logic [5:0] filtered_gain;
   logic       filter_phase;
+  logic       clk_gain_line;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open during reset, so that the line is set where a
+  // simulation from a random start sees no reset edge.
+  bbrx_clock_gate u_gain_line_gate (
+    .clk         (clk),
+    .enable      (sample_valid | ~rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_gain_line)
+  );
+
+  always_ff @(posedge clk_gain_line or negedge rst_n) begin
     if (!rst_n) begin
       for (int tap = 0; tap < CENTRE_TAP; tap++) begin
         gain_line[tap] <= 6'd32;
       end
-    end else if (sample_valid) begin
+    end else begin
       gain_line[0] <= sample_gain;
       for (int tap = 1; tap < CENTRE_TAP; tap++) begin
         gain_line[tap] <= gain_line[tap-1];
@@ -109,6 +120,7 @@ module bbrx_lane_front #(
   bbrx_lane_gain u_lane_gain (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .in_i       (filtered_i),
     .in_q       (filtered_q),
     .in_valid   (filtered_valid),
@@ -134,6 +146,7 @@ module bbrx_lane_front #(
   bbrx_gfsk_discriminator u_discriminator (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_i      (gained_i),
     .in_q      (gained_q),
     .in_valid  (gained_valid),
@@ -158,6 +171,7 @@ module bbrx_lane_front #(
   bbrx_access_correlator u_access_correlator (
     .clk            (clk_correlator),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .in_frequency   (frequency),
     .in_index       (frequency_index),
     .in_valid       (frequency_valid),

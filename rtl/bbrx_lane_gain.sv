@@ -4,6 +4,7 @@
 module bbrx_lane_gain (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   input  logic               in_valid,
@@ -64,15 +65,21 @@ module bbrx_lane_gain (
   logic signed [9:0]  product_offset;
   logic               product_valid;
   logic signed [4:0]  mantissa;
+  logic               clk_product;
 
   assign mantissa = {2'b01, stage[2:0]};
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      product_i     <= in_i * mantissa;
-      product_q     <= in_q * mantissa;
-      product_shift <= stage[6:3];
-    end
+  bbrx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
+    product_i     <= in_i * mantissa;
+    product_q     <= in_q * mantissa;
+    product_shift <= stage[6:3];
   end
 
   // The loop works on the stage of the latest sample, so this copy of the
@@ -122,18 +129,25 @@ module bbrx_lane_gain (
     end
   endfunction
 
+  logic clk_output;
+
   assign wide_i   = round_wide(shifted_i);
   assign wide_q   = round_wide(shifted_q);
   assign narrow_i = round_narrow(shifted_i);
   assign narrow_q = round_narrow(shifted_q);
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      out_i  <= wide_i;
-      out_q  <= wide_q;
-      hist_i <= narrow_i;
-      hist_q <= narrow_q;
-    end
+  bbrx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    out_i  <= wide_i;
+    out_q  <= wide_q;
+    hist_i <= narrow_i;
+    hist_q <= narrow_q;
   end
 
   // -------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 module bbrx_nco (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [2:0]       frame_cycle,
   input  logic [3:0][23:0] tuning_word,
@@ -36,20 +37,37 @@ module bbrx_nco (
 
   assign sum = (second_half ? odd_phase : ring[0]) + word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ring's gate is also open during reset, so that the ring is cleared
+  // where a simulation from a random start sees no reset edge.
+  logic clk_ring;
+  logic clk_odd;
+
+  bbrx_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (second_half | ~rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (clk_ring)
+  );
+
+  bbrx_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (~second_half),
+    .test_enable (test_mode),
+    .clk_gated   (clk_odd)
+  );
+
+  always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
       ring <= '0;
-    end else if (second_half) begin
+    end else begin
       ring <= {sum, ring[3:1]};
     end
   end
 
   // The odd phase is loaded through reset as well, so a context whose pair
   // straddles the release still writes back phase + 2 words.
-  always_ff @(posedge clk) begin
-    if (!second_half) begin
-      odd_phase <= sum;
-    end
+  always_ff @(posedge clk_odd) begin
+    odd_phase <= sum;
   end
 
   // ==========================================================================

@@ -87,6 +87,7 @@ module bbrx_top (
   bbrx_config_decode u_config_decode (
     .clk_lc          (clk_lc_root),
     .rst_lc_n        (rst_lc_sync_n),
+    .test_mode       (test_mode),
     .family_clear    (family_clear_lc),
     .lc_in_data      (lc_in_data),
     .lc_in_valid     (lc_in_valid),
@@ -186,6 +187,7 @@ module bbrx_top (
   bbrx_channelizer u_channelizer (
     .clk_rf       (clk_rf_root),
     .rst_n        (rst_rf_sync_n),
+    .test_mode    (test_mode),
     .frame_cycle  (frame_cycle),
     .adc_sample_i (corrected_i),
     .adc_sample_q (corrected_q),
