@@ -79,7 +79,7 @@ module bbrx_access_correlator (
     if (!rst_n) begin
       phase_sum  <= '0;
       phase_line <= '{default: '0};
-    end else begin
+    end else if (in_valid) begin
       phase_sum     <= next_phase_sum;
       phase_line[0] <= next_phase_sum;
       for (int depth = 1; depth < 8; depth++) begin
@@ -118,7 +118,9 @@ module bbrx_access_correlator (
   );
 
   always_ff @(posedge clk_decisions) begin
-    decisions <= {decisions[503:0], decision};
+    if (symbol_valid & searching) begin
+      decisions <= {decisions[503:0], decision};
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -140,9 +142,11 @@ module bbrx_access_correlator (
   );
 
   always_ff @(posedge clk_snapshot) begin
-    snapshot[0] <= rounded_phase[15:8];
-    for (int depth = 1; depth < 65; depth++) begin
-      snapshot[depth] <= snapshot[depth-1];
+    if (symbol_valid && sample_phase == 3'd0) begin
+      snapshot[0] <= rounded_phase[15:8];
+      for (int depth = 1; depth < 65; depth++) begin
+        snapshot[depth] <= snapshot[depth-1];
+      end
     end
   end
 

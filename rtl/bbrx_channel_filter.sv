@@ -55,7 +55,7 @@ module bbrx_channel_filter #(
         line_i[tap] <= '0;
         line_q[tap] <= '0;
       end
-    end else begin
+    end else if (in_valid) begin
       line_i[0] <= in_i;
       line_q[0] <= in_q;
       for (int tap = 1; tap < CHANNEL_TAPS; tap++) begin
@@ -204,10 +204,11 @@ module bbrx_channel_filter #(
   );
 
   always_ff @(posedge clk_output) begin
-    if (select_q_pipe[2]) begin
-      out_q <= saturated;
-    end else begin
+    if (tag_pipe[2] & ~select_q_pipe[2]) begin
       out_i <= saturated;
+    end
+    if (tag_pipe[2] & select_q_pipe[2]) begin
+      out_q <= saturated;
     end
   end
 

@@ -50,15 +50,19 @@ module bbrx_channelizer (
   );
 
   always_ff @(posedge clk_even) begin
-    even_i <= adc_sample_i;
-    even_q <= adc_sample_q;
+    if (frame_cycle == 3'd0) begin
+      even_i <= adc_sample_i;
+      even_q <= adc_sample_q;
+    end
   end
 
   always_ff @(posedge clk_pair) begin
-    pair_even_i <= even_i;
-    pair_even_q <= even_q;
-    pair_odd_i  <= adc_sample_i;
-    pair_odd_q  <= adc_sample_q;
+    if (frame_cycle == 3'd4) begin
+      pair_even_i <= even_i;
+      pair_even_q <= even_q;
+      pair_odd_i  <= adc_sample_i;
+      pair_odd_q  <= adc_sample_q;
+    end
   end
 
   // ==========================================================================
@@ -178,8 +182,10 @@ module bbrx_channelizer (
   logic [3:0][5:0] centre_line;
 
   always_ff @(posedge clk_even) begin
-    centre_line <= {centre_line[2:0], adc_gain};
-    out_gain    <= centre_line[3];
+    if (frame_cycle == 3'd0) begin
+      centre_line <= {centre_line[2:0], adc_gain};
+      out_gain    <= centre_line[3];
+    end
   end
 
 endmodule

@@ -322,8 +322,10 @@ module bbrx_config_decode (
     );
 
     always_ff @(posedge clk_commit) begin
-      commit_sync_hi <= sync_hi;
-      commit_link    <= link;
+      if (commit) begin
+        commit_sync_hi <= sync_hi;
+        commit_link    <= link;
+      end
     end
 
     // -----------------------------------------------------------------------

@@ -54,7 +54,7 @@ module bbrx_gfsk_discriminator (
       frequency  <= '0;
       index      <= '0;
       next_index <= '0;
-    end else begin
+    end else if (phase_valid) begin
       last_phase <= phase;
       frequency  <= phase - last_phase;
       index      <= next_index;

@@ -46,13 +46,17 @@ module bbrx_halfband (
   );
 
   always_ff @(posedge clk_even) begin
-    even_line_i <= {even_line_i[7:0], in_i};
-    even_line_q <= {even_line_q[7:0], in_q};
+    if (even_sample) begin
+      even_line_i <= {even_line_i[7:0], in_i};
+      even_line_q <= {even_line_q[7:0], in_q};
+    end
   end
 
   always_ff @(posedge clk_odd) begin
-    odd_line_i <= {odd_line_i[18:0], in_i};
-    odd_line_q <= {odd_line_q[18:0], in_q};
+    if (!even_sample) begin
+      odd_line_i <= {odd_line_i[18:0], in_i};
+      odd_line_q <= {odd_line_q[18:0], in_q};
+    end
   end
 
   // ==========================================================================

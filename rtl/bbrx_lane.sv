@@ -111,7 +111,7 @@ module bbrx_lane #(
   always_ff @(posedge clk_count or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       sample_count <= '0;
-    end else begin
+    end else if (sample_valid) begin
       sample_count <= sample_count + 1'b1;
     end
   end

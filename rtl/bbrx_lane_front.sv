@@ -83,7 +83,7 @@ module bbrx_lane_front #(
       for (int tap = 0; tap < CENTRE_TAP; tap++) begin
         gain_line[tap] <= 6'd32;
       end
-    end else begin
+    end else if (sample_valid) begin
       gain_line[0] <= sample_gain;
       for (int tap = 1; tap < CENTRE_TAP; tap++) begin
         gain_line[tap] <= gain_line[tap-1];

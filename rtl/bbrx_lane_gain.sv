@@ -77,9 +77,11 @@ module bbrx_lane_gain (
   );
 
   always_ff @(posedge clk_product) begin
-    product_i     <= in_i * mantissa;
-    product_q     <= in_q * mantissa;
-    product_shift <= stage[6:3];
+    if (in_valid) begin
+      product_i     <= in_i * mantissa;
+      product_q     <= in_q * mantissa;
+      product_shift <= stage[6:3];
+    end
   end
 
   // The loop works on the stage of the latest sample, so this copy of the
@@ -144,10 +146,12 @@ module bbrx_lane_gain (
   );
 
   always_ff @(posedge clk_output) begin
-    out_i  <= wide_i;
-    out_q  <= wide_q;
-    hist_i <= narrow_i;
-    hist_q <= narrow_q;
+    if (product_valid) begin
+      out_i  <= wide_i;
+      out_q  <= wide_q;
+      hist_i <= narrow_i;
+      hist_q <= narrow_q;
+    end
   end
 
   // -------------------------------------------------------------------------

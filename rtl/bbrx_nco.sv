@@ -59,7 +59,7 @@ module bbrx_nco (
   always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
       ring <= '0;
-    end else begin
+    end else if (second_half) begin
       ring <= {sum, ring[3:1]};
     end
   end
@@ -67,7 +67,9 @@ module bbrx_nco (
   // The odd phase is loaded through reset as well, so a context whose pair
   // straddles the release still writes back phase + 2 words.
   always_ff @(posedge clk_odd) begin
-    odd_phase <= sum;
+    if (!second_half) begin
+      odd_phase <= sum;
+    end
   end
 
   // ==========================================================================
