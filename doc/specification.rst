@@ -432,3 +432,120 @@ The RTL is frozen at commit 9ccf547, which holds the fixes of the plan's
 second review and is the RTL of the signed-off layouts. A later change to a
 file under rtl/ needs a reason from a sign-off report, a review finding or a
 failing test, and its commit message names that reason.
+
+10. Power
+=========
+
+Release 1.2 signs off at 19.46 mW in the lane and 106.79 mW at the top, the
+four lanes included, on the bench's workload run at the typical corner. Most
+of it is clock: in the lane the 5,665 registers take 13.07 mW and the clock
+tree 4.94 mW, against 1.29 mW of logic and 0.17 mW of SRAM (run 38, a
+rebuild of release 1.2). A lane register that is clocked every clk_lane
+cycle takes about 2.3 uW whatever its data do, and the lane takes one sample
+in four clk_lane cycles. The power goals are 14.6 mW for the lane and
+85.0 mW for the top. Both are met by clock gates on the register banks that
+load in few cycles.
+
+10.1 Gated banks
+----------------
+
+Every gate is a ``bbrx_clock_gate`` (``sg13g2_slgcp_1``) placed in the RTL
+beside its bank, with ``test_mode`` as its test enable. Its enable is the
+bank's own load condition, formed from registers of the same clock, so it
+settles a whole period before the gate's latch closes. A bank that has an
+asynchronous reset also has the inverted synchronized reset in its enable.
+The gate is then open during reset, which clears the bank in a simulation
+that starts from random values and sees no reset edge. In silicon the reset
+clears the bank whether the gate is open or not.
+
+Each register behind a gate keeps its own load condition as a multiplexer,
+as in release 1.2. A gate that opens in a cycle in which the bank should
+hold therefore changes no register, capture cycles in test mode (every gate
+held open) load exactly as in function, and the cell area stays that of
+release 1.2, on which the floorplan's utilization rests. Only a gate that
+stays shut when its bank should load can change the function. The
+exceptions are the channel filter's pre-add and adder-tree stages and the
+CORDIC stages, which had no load condition in release 1.2 because they load
+every cycle. Their gates open only in the cycles that carry a sample into
+the stage, so between samples these stages hold the last sample, where
+release 1.2 held whatever the idle cycle computed. No reader takes a stage
+outside its valid cycles.
+
+The lane's gated banks are listed in the following table. Loads gives the
+share of clk_lane cycles in which the bank loads, by the schedule. The
+saving is the expected drop in power on the workload, estimated from run
+38's register and tree power per register.
+
+================================ =============================================== ==== ================ ============================== =========== ===========
+Unit                             Bank                                            Bits Gate             Enable                         Loads       Saving (mW)
+================================ =============================================== ==== ================ ============================== =========== ===========
+u_front.u_channel_filter         line_i, line_q                                  864  u_line_gate      in_valid                       1/4         1.9
+u_front.u_channel_filter         preadd                                          234  u_preadd_gate    issue_i | issue_q              1/4         0.5
+u_front.u_channel_filter         held (g_level[2], g_level[4])                   270  u_held_gate      tag_pipe[0], tag_pipe[1]       1/4         0.6
+u_front.u_channel_filter         out_i, out_q                                    32   u_output_gate    tag_pipe[2]                    1/4         0.1
+u_front                          gain_line                                       108  u_gain_line_gate sample_valid                   1/4         0.2
+u_front.u_lane_gain              product_*                                       44   u_product_gate   in_valid                       1/8         0.1
+u_front.u_lane_gain              out_*, hist_i, hist_q                           40   u_output_gate    product_valid                  1/8         0.1
+u_front.u_discriminator.u_cordic stages, phase, magnitude                        335  one per stage    in_valid, valid_pipe[k]        1/8         0.7
+u_front.u_discriminator          last_phase, frequency, index                    42   u_phase_gate     phase_valid                    1/8         0.1
+u_front.u_access_correlator      phase_sum, phase_line, symbol_sum, sample_index 169  u_sample_gate    in_valid                       1/8         0.4
+u_front.u_access_correlator      decisions                                       505  u_decision_gate  symbol_valid & searching       1/8 at most 1.1
+u_front.u_access_correlator      snapshot                                        520  u_snapshot_gate  symbol_valid, sample phase 0   1/64        1.2
+u_front.u_access_correlator      counts, peak, window, tracking                  124  u_count_gate     symbol, partial or count valid 3/8 at most 0.2
+u_back.u_demod.u_cordic          stages, phase, magnitude                        364  one per stage    read_valid & running           1/8 at most 0.5
+(lane)                           sample_count                                    32   u_count_gate     sample_valid                   1/4         0.1
+================================ =============================================== ==== ================ ============================== =========== ===========
+
+The top's gated banks are listed in the following table, in shares of
+clk_rf cycles for the channelizer and of clk_lc cycles for the configuration
+decode.
+
+=========================== ============================= ======= ======================= ============================== ========== ===========
+Unit                        Bank                          Bits    Gate                    Enable                         Loads      Saving (mW)
+=========================== ============================= ======= ======================= ============================== ========== ===========
+u_channelizer.u_halfband    odd_line_i, odd_line_q        520     u_odd_gate              ~even_sample                   1/2        1.2
+u_channelizer.u_halfband    even_line_i, even_line_q      234     u_even_gate             even_sample                    1/2        0.5
+u_channelizer.u_nco         ring                          96      u_ring_gate             second_half                    1/2        0.2
+u_channelizer.u_nco         odd_phase                     24      u_odd_gate              ~second_half                   1/2        0.05
+u_channelizer               even_*, centre_line, out_gain 54      u_even_gate             frame_cycle == 0               1/8        0.2
+u_channelizer               pair_*                        48      u_pair_gate             frame_cycle == 4               1/8        0.2
+u_config_decode.gen_lane[n] sync_lo, sync_hi, link, tune  4 x 115 u_shadow_gate           lane_write                     per word   0.8
+u_config_decode.gen_lane[n] commit_sync_hi, commit_link   4 x 57  u_commit_gate           commit                         per commit 0.4
+u_config_decode.gen_lane[n] cfg_data                      4 x 32  u_cfg_data_gate         commit | cfg_valid & cfg_ready per commit 0.2
+u_config_decode             front_end_shadow              55      u_front_end_shadow_gate front_end_write                per word   0.1
+=========================== ============================= ======= ======================= ============================== ========== ===========
+
+The saving expected is about 8 mW in the lane and 4 mW in the top's own
+logic, which brings the lane to about 11.5 mW and the top to about 71 mW.
+
+10.2 Ungated registers
+----------------------
+
+The following registers keep a free-running clock.
+
+* The lane's input registers (``sample_*``) and the crossbar ports' output
+  registers (``u_crossbar.g_lane[n].u_port``) are the clk_rf to clk_lane
+  crossing's registers. They stay on the balanced trees, so that no gate
+  delay enters the 0.5 ns alignment at the corner entry.
+* The handshake, synchronizer and held-word registers of every crossing
+  (``u_config``, ``u_payload``, ``u_record`` in the lane, the handshake
+  sources and sinks in ``u_config_decode``) keep their plain load
+  conditions, which the crossing check reads as the qualifier.
+* The decoder and the DPSK demodulator's control are already behind the
+  decode gate, and the correlator's control behind the correlator gate.
+* The mixer and the half-band rails compute one context in every clk_rf
+  cycle, and ADC capture, DC and I/Q correction and AGC load in every
+  clk_adc cycle.
+* Control registers, valid pipes and counters of a few bits each, where a
+  gate would take as much power as it saves.
+
+10.3 Clock tree and shift
+-------------------------
+
+A gate stands in the tree as one more stage ahead of its bank, and the tree
+builder balances the gated branches against the free ones, so the insertion
+delay, the skew, the crossing alignment and the lane's clock window in shift
+are measured again on the layout (BBRX Clock Tree Figures). In shift and in
+capture ``test_mode`` is 1 and holds every gate open, so every gated
+register is clocked by scan_clk through its gate. The scan chains pass a
+lockup latch wherever they change gated branch, as for the existing gates.
