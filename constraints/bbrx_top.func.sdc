@@ -5,18 +5,19 @@
 # ===========================================================================
 # Clock gates
 # ===========================================================================
-# The dividers are the sg13g2_slgcp_1 cells inside bbrx_clock_gate. The one
-# whose instance path names "adc" makes clk_adc, and the four whose paths
-# name "lane" make clk_lane, one per lane.
+# The dividers are the sg13g2_slgcp_1 cells of the clock and reset unit. The
+# one whose instance path names u_adc_gate makes clk_adc, and the four whose
+# paths name u_lane_gate make clk_lane, one per lane. The other gates of the
+# top gate banks of registers and make no clock of their own.
 
 set divider_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set adc_gate_pins {}
 set lane_gate_pins {}
 foreach cell $divider_cells {
   set name [get_full_name $cell]
-  if {[string match -nocase *adc* $name]} {
+  if {[string match -nocase *u_clock_reset*u_adc_gate* $name]} {
     lappend adc_gate_pins [get_pins -of_objects $cell -filter "direction == output"]
-  } elseif {[string match -nocase *lane* $name]} {
+  } elseif {[string match -nocase *u_clock_reset*u_lane_gate* $name]} {
     lappend lane_gate_pins [get_pins -of_objects $cell -filter "direction == output"]
   }
 }

@@ -100,9 +100,11 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$scan_net getName]] \
 set_dont_touch [get_cells scan_clk_root*]
 
 # ===========================================================================
-# clk_adc gate among its registers
+# Gates among their registers
 # ===========================================================================
-# The divider whose output reaches no hardened block is the clk_adc gate.
+# Every gate whose output reaches no hardened block (the clk_adc divider and
+# the gates of the top's banks) goes to the centre of the registers it
+# drives, ahead of the tree.
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
