@@ -208,9 +208,9 @@ def main():
         text.append(table(["unit", "banks", "bits", "fraction", "idle bits"], unit_rows(members), {1, 2, 3, 4}))
     removed = manifest["removed"]
     text.append("")
-    text.append(f"Bits that synthesis removed are left out ({removed['lane']} in the lane, "
-                f"{removed['top']} at the top). The unit (own) holds the registers of the level's")
-    text.append("module itself, and the fraction of a unit is weighted by bits.")
+    text.append(f"Bits that synthesis removed are left out ({removed['lane']} in the lane, {removed['top']} at the top).")
+    text.append("The unit (own) holds the registers of the level's module itself, and the")
+    text.append("fraction of a unit is weighted by bits.")
     args.text.write_text("\n".join(text) + "\n")
 
     for level in ("lane", "top"):
