@@ -453,3 +453,4 @@ include mk/exceptions.mk
 include mk/verify.mk
 include mk/handoff.mk
 include mk/probes.mk
+include mk/power_table.mk
