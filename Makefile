@@ -454,3 +454,4 @@ include mk/verify.mk
 include mk/handoff.mk
 include mk/probes.mk
 include mk/power.mk
+include mk/power_table.mk
