@@ -335,6 +335,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set ordered [lmap pair [lsort -real -index 0 $ordered] {lindex $pair 1}]
 
+  # Both ends on the tree's ungated branch: the scan ports are timed against
+  # scan_clk's mean arrival, which a bank gate's branch may lead or trail
+  # by its own stage. Its halves open and close the chain.
+  set free [lsearch -index 1 -exact $ordered ""]
+  if {$free >= 0 && [llength $ordered] > 1} {
+    lassign [lindex $ordered $free] root gate flops
+    set ordered [lreplace $ordered $free $free]
+    set half [expr {[llength $flops] / 2}]
+    set ordered [concat [list [list $root "" [lrange $flops 0 [expr {$half - 1}]]]] $ordered \
+                        [list [list $root "" [lrange $flops $half end]]]]
+  }
+
   # Lent segments go inside the chain, after its first home segment or
   # between the halves of a lone one, so that both ends stay on the tree
   # whose clock the chain's ports take in functional mode.
