@@ -23,3 +23,34 @@ clock-tree:
 	$(call pnr_script,scripts/clock_tree.tcl,$(CLOCK_TREE_DIR)/clock_tree.log,$(clock_tree_env))
 	grep "^clock_tree:" $(CLOCK_TREE_DIR)/clock_tree.log
 	python3 scripts/clock_tree_tables.py $(CLOCK_TREE_DIR)
+
+# ===========================================================================
+# Bank clock gates
+# ===========================================================================
+# Each level alone, routed, at the slow corner in functional mode: where each
+# gate stands against its registers, their clock arrivals and the enable's
+# setup slack at the gate. An SDC without clocks must fail the report.
+
+GATES_DIR ?= build/clock_gates
+
+gates_env = PLATFORM_DIR=$(PLATFORM_DIR) GATES_REPORT=$(GATES_DIR)/$(1).tsv GATES_LIBS="$(2)" \
+            GATES_DB=$(3)/6_final.odb GATES_SPEF=$(3)/6_final.spef GATES_SDC=$(4)
+
+.PHONY: clock-gates clock-gates-broken
+clock-gates: FLOW_THREADS = 2
+clock-gates:
+	mkdir -p $(GATES_DIR)
+	$(call pnr_script,scripts/clock_gates.tcl,$(GATES_DIR)/lane.log,\
+	  $(call gates_env,lane,$(LANE_SRAM_LIB),$(LANE_ECO),constraints/bbrx_lane.func.sdc))
+	$(call pnr_script,scripts/clock_gates.tcl,$(GATES_DIR)/top.log,\
+	  $(call gates_env,top,$(LANE)/views/bbrx_lane_slow.lib,$(TOP_ECO),constraints/bbrx_top.func.sdc))
+	grep -h "^clock_gates:" $(GATES_DIR)/lane.log $(GATES_DIR)/top.log
+
+clock-gates-broken: FLOW_THREADS = 2
+clock-gates-broken:
+	mkdir -p $(GATES_DIR)/broken
+	printf 'set_case_analysis 0 [get_ports test_mode]\n' > $(GATES_DIR)/broken/no_clocks.sdc
+	! $(call gates_env,broken/lane,$(LANE_SRAM_LIB),$(LANE_ECO),$(GATES_DIR)/broken/no_clocks.sdc) \
+	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit scripts/clock_gates.tcl > $(GATES_DIR)/broken/lane.log 2>&1
+	grep -m 1 "^clock_gates: enable of .* is not timed" $(GATES_DIR)/broken/lane.log
+	echo "clock gates: the report fails without clocks, as it must"
