@@ -36,9 +36,10 @@ SCAN_TWIN = {
 }
 
 # Clock tree, hold, repair and antenna cells over the scan netlist's area,
-# as measured on the routed lane of run 13 (5.5%) and top of run 16 (6.2%)
+# as measured on the routed lane of run 13 (5.5%) and on the routed top with
+# its bank clock gates (7.1%), whose gated branches add leaf buffers
 LANE_GROWTH = 1.055
-TOP_GROWTH = 1.062
+TOP_GROWTH = 1.071
 
 # ===========================================================================
 # Plan figures
