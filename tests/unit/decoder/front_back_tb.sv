@@ -92,6 +92,7 @@ module front_back_tb;
   );
 
   bbrx_lane_back u_back (
+    .test_mode      (1'b0),
     .clk_lane       (clk),
     .clk_decode     (clk),
     .rst_n          (rst_n),

@@ -95,6 +95,7 @@ module lane_back_tb;
   end
 
   bbrx_lane_back dut (
+    .test_mode      (1'b0),
     .clk_lane       (clk),
     .clk_decode     (clk_decode),
     .rst_n          (rst_n),

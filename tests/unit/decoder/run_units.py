@@ -31,16 +31,16 @@ CASES = 64
 CODING_SOURCES = [RTL / name for name in (
     "bbrx_whitening.sv", "bbrx_hec.sv", "bbrx_crc16.sv", "bbrx_fec13.sv", "bbrx_fec23.sv")]
 LANE_BACK_SOURCES = CODING_SOURCES + [RTL / name for name in (
-    "bbrx_cordic.sv", "bbrx_sram_history.sv", "bbrx_sample_history.sv", "bbrx_dpsk_demod.sv",
-    "bbrx_packet_decoder.sv", "bbrx_lane_back.sv")] + [
+    "bbrx_clock_gate.sv", "bbrx_cordic.sv", "bbrx_sram_history.sv", "bbrx_sample_history.sv",
+    "bbrx_dpsk_demod.sv", "bbrx_packet_decoder.sv", "bbrx_lane_back.sv")] + [
+    ROOT / "tests/unit/lanefront/cell_models.sv",
     SRAM_MODELS / "RM_IHPSG13_1P_512x16_c2_bm_bist.v",
     SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 
 FRONT_BACK_SOURCES = LANE_BACK_SOURCES + [RTL / name for name in (
     "bbrx_channel_coefficients.sv", "bbrx_channel_filter.sv", "bbrx_lane_gain.sv",
-    "bbrx_gfsk_discriminator.sv", "bbrx_access_correlator.sv", "bbrx_clock_gate.sv",
-    "bbrx_lane_front.sv")] + [ROOT / "tests/unit/lanefront/cell_models.sv"]
+    "bbrx_gfsk_discriminator.sv", "bbrx_access_correlator.sv", "bbrx_lane_front.sv")]
 
 
 def write_hex(path, words, width):

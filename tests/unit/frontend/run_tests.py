@@ -19,16 +19,17 @@ HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "frontend" / "unit"
 # another RTL folder can be named to see the checks fail on a broken copy
 RTL = pathlib.Path(os.environ.get("FRONTEND_RTL", ROOT / "rtl"))
+CELL_MODELS = ROOT / "tests" / "unit" / "toplogic" / "cell_models.sv"
 
 BENCHES = {
-    "tb_channelizer": ["bbrx_channelizer.sv", "bbrx_nco.sv", "bbrx_sincos_table.sv",
+    "tb_channelizer": ["bbrx_clock_gate.sv", "bbrx_channelizer.sv", "bbrx_nco.sv", "bbrx_sincos_table.sv",
                        "bbrx_sincos_rom.sv", "bbrx_mixer.sv", "bbrx_halfband.sv",
                        "bbrx_halfband_rail.sv"],
     "tb_adc_path": ["bbrx_adc_capture.sv", "bbrx_dc_remove.sv", "bbrx_dc_remove_rail.sv",
                     "bbrx_iq_correct.sv", "bbrx_agc.sv"],
     "tb_crossbar": ["bbrx_crossbar.sv", "bbrx_crossbar_port.sv"],
     "tb_gain_path": ["bbrx_adc_capture.sv", "bbrx_dc_remove.sv", "bbrx_dc_remove_rail.sv",
-                     "bbrx_iq_correct.sv", "bbrx_agc.sv", "bbrx_channelizer.sv", "bbrx_nco.sv",
+                     "bbrx_iq_correct.sv", "bbrx_agc.sv", "bbrx_clock_gate.sv", "bbrx_channelizer.sv", "bbrx_nco.sv",
                      "bbrx_sincos_table.sv", "bbrx_sincos_rom.sv", "bbrx_mixer.sv",
                      "bbrx_halfband.sv", "bbrx_halfband_rail.sv", "bbrx_crossbar.sv",
                      "bbrx_crossbar_port.sv"],
@@ -48,7 +49,7 @@ class Failure(Exception):
 
 def build(bench):
     folder = BUILD / bench
-    sources = [str(RTL / name) for name in BENCHES[bench]] + [str(HERE / f"{bench}.sv")]
+    sources = [str(RTL / name) for name in BENCHES[bench]] + [str(CELL_MODELS), str(HERE / f"{bench}.sv")]
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", bench, "-j", "2", "--Mdir", str(folder),
                "-o", bench] + sources

@@ -18,6 +18,7 @@ module tb_channelizer;
   logic [5:0]       out_gain;
 
   bbrx_channelizer dut (
+    .test_mode    (1'b0),
     .clk_rf       (clk_rf),
     .rst_n        (rst_n),
     .frame_cycle  (frame_cycle),

@@ -86,6 +86,7 @@ module tb_gain_path;
   );
 
   bbrx_channelizer u_channelizer (
+    .test_mode    (1'b0),
     .clk_rf       (clk_rf),
     .rst_n        (rst_n),
     .frame_cycle  (frame_cycle),

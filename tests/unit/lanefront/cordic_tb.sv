@@ -29,6 +29,7 @@ module cordic_tb;
   logic [8:0]        narrow_magnitude;
 
   bbrx_cordic #(.WIDTH(12)) u_wide (
+    .test_mode (1'b0),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -40,6 +41,7 @@ module cordic_tb;
   );
 
   bbrx_cordic #(.WIDTH(8)) u_narrow (
+    .test_mode (1'b0),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),

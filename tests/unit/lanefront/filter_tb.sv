@@ -20,6 +20,7 @@ module filter_tb #(
   logic               out_valid;
 
   bbrx_channel_filter #(.CHANNEL_TAPS(CHANNEL_TAPS)) dut (
+    .test_mode (1'b0),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_i      (in_i),

@@ -64,7 +64,8 @@ def pack_iq(i_values, q_values, width):
 # CORDIC
 # ---------------------------------------------------------------------------
 def check_cordic():
-    binary = build("cordic_tb", [RTL / "bbrx_cordic.sv", HERE / "cordic_tb.sv"], {}, "cordic")
+    binary = build("cordic_tb", [RTL / "bbrx_clock_gate.sv", RTL / "bbrx_cordic.sv", HERE / "cell_models.sv",
+                                 HERE / "cordic_tb.sv"], {}, "cordic")
     lines = run(binary, [])
     figures = " ".join(line.split(None, 1)[1] for line in lines if line.startswith("FIGURE"))
     verdicts = [line.strip() for line in lines if line.startswith("BENCH")]
@@ -76,8 +77,8 @@ def check_cordic():
 # ---------------------------------------------------------------------------
 # Channel filter
 # ---------------------------------------------------------------------------
-FILTER_SOURCES = [RTL / "bbrx_channel_coefficients.sv", RTL / "bbrx_channel_filter.sv",
-                  HERE / "filter_tb.sv"]
+FILTER_SOURCES = [RTL / "bbrx_channel_coefficients.sv", RTL / "bbrx_clock_gate.sv",
+                  RTL / "bbrx_channel_filter.sv", HERE / "cell_models.sv", HERE / "filter_tb.sv"]
 
 
 def filter_model(half, i_values, q_values):

@@ -69,6 +69,7 @@ module config_decode_tb;
   );
 
   bbrx_config_decode u_dut (
+    .test_mode       (1'b0),
     .clk_lc          (clk_lc_root),
     .rst_lc_n        (rst_lc_sync_n),
     .family_clear    (family_clear_lc),
