@@ -471,49 +471,52 @@ the stage, so between samples these stages hold the last sample, where
 release 1.2 held whatever the idle cycle computed. No reader takes a stage
 outside its valid cycles.
 
-The lane's gated banks are listed in the following table. Loads gives the
-share of clk_lane cycles in which the bank loads, by the schedule. The
-saving is the expected drop in power on the workload, estimated from run
-38's register and tree power per register.
+The lane's gated banks are listed in the following table. Open is the share
+of clk_lane cycles in which the gate is open, by the schedule. Changes is the
+share of cycles in which the bank's value changed on release 1.2's workload
+run (make load-fractions, run 38's RTL), so a bank whose data rarely move
+changes less often than its gate opens. The saving is the expected drop in
+power on the workload, estimated from run 38's register and tree power per
+register.
 
-================================ =============================================== ==== ================ ============================== =========== ===========
-Unit                             Bank                                            Bits Gate             Enable                         Loads       Saving (mW)
-================================ =============================================== ==== ================ ============================== =========== ===========
-u_front.u_channel_filter         line_i, line_q                                  864  u_line_gate      in_valid                       1/4         1.9
-u_front.u_channel_filter         preadd                                          234  u_preadd_gate    issue_i | issue_q              1/4         0.5
-u_front.u_channel_filter         held (g_level[2], g_level[4])                   270  u_held_gate      tag_pipe[0], tag_pipe[1]       1/4         0.6
-u_front.u_channel_filter         out_i, out_q                                    32   u_output_gate    tag_pipe[2]                    1/4         0.1
-u_front                          gain_line                                       108  u_gain_line_gate sample_valid                   1/4         0.2
-u_front.u_lane_gain              product_*                                       44   u_product_gate   in_valid                       1/8         0.1
-u_front.u_lane_gain              out_*, hist_i, hist_q                           40   u_output_gate    product_valid                  1/8         0.1
-u_front.u_discriminator.u_cordic stages, phase, magnitude                        335  one per stage    in_valid, valid_pipe[k]        1/8         0.7
-u_front.u_discriminator          last_phase, frequency, index                    42   u_phase_gate     phase_valid                    1/8         0.1
-u_front.u_access_correlator      phase_sum, phase_line, symbol_sum, sample_index 169  u_sample_gate    in_valid                       1/8         0.4
-u_front.u_access_correlator      decisions                                       505  u_decision_gate  symbol_valid & searching       1/8 at most 1.1
-u_front.u_access_correlator      snapshot                                        520  u_snapshot_gate  symbol_valid, sample phase 0   1/64        1.2
-u_front.u_access_correlator      counts, peak, window, tracking                  124  u_count_gate     symbol, partial or count valid 3/8 at most 0.2
-u_back.u_demod.u_cordic          stages, phase, magnitude                        364  one per stage    read_valid & running           1/8 at most 0.5
-(lane)                           sample_count                                    32   u_count_gate     sample_valid                   1/4         0.1
-================================ =============================================== ==== ================ ============================== =========== ===========
+================================ =============================================== ==== ================ ============================== =========== ============== ===========
+Unit                             Bank                                            Bits Gate             Enable                         Open        Changes        Saving (mW)
+================================ =============================================== ==== ================ ============================== =========== ============== ===========
+u_front.u_channel_filter         line_i, line_q                                  864  u_line_gate      in_valid                       1/4         0.250          1.9
+u_front.u_channel_filter         preadd                                          234  u_preadd_gate    issue_i | issue_q              1/4         0.500          0.5
+u_front.u_channel_filter         held (g_level[2], g_level[4])                   270  u_held_gate      tag_pipe[0], tag_pipe[1]       1/4         0.500          0.6
+u_front.u_channel_filter         out_i, out_q                                    32   u_output_gate    tag_pipe[2]                    1/4         0.107          0.1
+u_front                          gain_line                                       108  u_gain_line_gate sample_valid                   1/4         0.004          0.2
+u_front.u_lane_gain              product_*                                       44   u_product_gate   in_valid                       1/8         0.107          0.1
+u_front.u_lane_gain              out_*, hist_i, hist_q                           40   u_output_gate    product_valid                  1/8         0.105          0.1
+u_front.u_discriminator.u_cordic stages, phase, magnitude                        335  one per stage    in_valid, valid_pipe[k]        1/8         0.523 to 0.667 0.7
+u_front.u_discriminator          last_phase, frequency, index                    42   u_phase_gate     phase_valid                    1/8         0.112          0.1
+u_front.u_access_correlator      phase_sum, phase_line, symbol_sum, sample_index 169  u_sample_gate    in_valid                       1/8         0.124          0.4
+u_front.u_access_correlator      decisions                                       505  u_decision_gate  symbol_valid & searching       1/8 at most 0.049          1.1
+u_front.u_access_correlator      snapshot                                        520  u_snapshot_gate  symbol_valid, sample phase 0   1/64        0.016          1.2
+u_front.u_access_correlator      counts, peak, window, tracking                  124  u_count_gate     symbol, partial or count valid 3/8 at most 0.112          0.2
+u_back.u_demod.u_cordic          stages, phase, magnitude                        364  one per stage    read_valid & running           1/8 at most 0              0.5
+(lane)                           sample_count                                    32   u_count_gate     sample_valid                   1/4         0.250          0.1
+================================ =============================================== ==== ================ ============================== =========== ============== ===========
 
 The top's gated banks are listed in the following table, in shares of
 clk_rf cycles for the channelizer and of clk_lc cycles for the configuration
 decode.
 
-=========================== ============================= ======= ======================= ============================== ========== ===========
-Unit                        Bank                          Bits    Gate                    Enable                         Loads      Saving (mW)
-=========================== ============================= ======= ======================= ============================== ========== ===========
-u_channelizer.u_halfband    odd_line_i, odd_line_q        520     u_odd_gate              ~even_sample                   1/2        1.2
-u_channelizer.u_halfband    even_line_i, even_line_q      234     u_even_gate             even_sample                    1/2        0.5
-u_channelizer.u_nco         ring                          96      u_ring_gate             second_half                    1/2        0.2
-u_channelizer.u_nco         odd_phase                     24      u_odd_gate              ~second_half                   1/2        0.05
-u_channelizer               even_*, centre_line, out_gain 54      u_even_gate             frame_cycle == 0               1/8        0.2
-u_channelizer               pair_*                        48      u_pair_gate             frame_cycle == 4               1/8        0.2
-u_config_decode.gen_lane[n] sync_lo, sync_hi, link, tune  4 x 115 u_shadow_gate           lane_write                     per word   0.8
-u_config_decode.gen_lane[n] commit_sync_hi, commit_link   4 x 57  u_commit_gate           commit                         per commit 0.4
-u_config_decode.gen_lane[n] cfg_data                      4 x 32  u_cfg_data_gate         commit | cfg_valid & cfg_ready per commit 0.2
-u_config_decode             front_end_shadow              55      u_front_end_shadow_gate front_end_write                per word   0.1
-=========================== ============================= ======= ======================= ============================== ========== ===========
+=========================== ============================= ======= ======================= ============================== ========== ======= ===========
+Unit                        Bank                          Bits    Gate                    Enable                         Open       Changes Saving (mW)
+=========================== ============================= ======= ======================= ============================== ========== ======= ===========
+u_channelizer.u_halfband    odd_line_i, odd_line_q        520     u_odd_gate              ~even_sample                   1/2        0.496   1.2
+u_channelizer.u_halfband    even_line_i, even_line_q      234     u_even_gate             even_sample                    1/2        0.493   0.5
+u_channelizer.u_nco         ring                          96      u_ring_gate             second_half                    1/2        0.500   0.2
+u_channelizer.u_nco         odd_phase                     24      u_odd_gate              ~second_half                   1/2        0.500   0.05
+u_channelizer               even_*, centre_line, out_gain 54      u_even_gate             frame_cycle == 0               1/8        0.115   0.2
+u_channelizer               pair_*                        48      u_pair_gate             frame_cycle == 4               1/8        0.115   0.2
+u_config_decode.gen_lane[n] sync_lo, sync_hi, link, tune  4 x 115 u_shadow_gate           lane_write                     per word   0.00001 0.8
+u_config_decode.gen_lane[n] commit_sync_hi, commit_link   4 x 57  u_commit_gate           commit                         per commit 0.00001 0.4
+u_config_decode.gen_lane[n] cfg_data                      4 x 32  u_cfg_data_gate         commit | cfg_valid & cfg_ready per commit 0.0002  0.2
+u_config_decode             front_end_shadow              55      u_front_end_shadow_gate front_end_write                per word   0       0.1
+=========================== ============================= ======= ======================= ============================== ========== ======= ===========
 
 The saving expected is about 8 mW in the lane and 4 mW in the top's own
 logic, which brings the lane to about 11.5 mW and the top to about 71 mW.
