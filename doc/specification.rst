@@ -352,7 +352,8 @@ Trunk and root multiplexer     0.3 ns
 Branch to a tap                1.5 ns
 clk_lane gate                  0.3 ns
 Tree inside the lane           1.4 ns
-Sum                            3.5 ns
+Bank gate and its branch       0.3 ns
+Sum                            3.8 ns
 The specification's limit      5.1 ns
 ============================== ==========
 
@@ -450,9 +451,14 @@ load in few cycles.
 ----------------
 
 Every gate is a ``bbrx_clock_gate`` (``sg13g2_slgcp_1``) placed in the RTL
-beside its bank, with ``test_mode`` as its test enable. Its enable is the
-bank's own load condition, formed from registers of the same clock, so it
-settles a whole period before the gate's latch closes. A bank that has an
+beside its bank, with ``test_mode`` as its test enable. Its enable is the OR
+of the load conditions of every register behind it, formed from registers
+of the same clock through a small decode (at most a compare of frame_cycle
+or a few gates). The enable must reach the gate's latch before the gate's
+own clock rises, and that clock leads the bank by the gate and the subtree
+behind it, so the budget is the period less that lead, its OCV, the
+uncertainty and the gate's setup time. At the top's 7.8125 ns with a lead
+of up to 0.8 ns this leaves about 5 ns for the decode. A bank that has an
 asynchronous reset also has the inverted synchronized reset in its enable.
 The gate is then open during reset, which clears the bank in a simulation
 that starts from random values and sees no reset edge. In silicon the reset
@@ -460,16 +466,22 @@ clears the bank whether the gate is open or not.
 
 Each register behind a gate keeps its own load condition as a multiplexer,
 as in release 1.2. A gate that opens in a cycle in which the bank should
-hold therefore changes no register, capture cycles in test mode (every gate
-held open) load exactly as in function, and the cell area stays that of
-release 1.2, on which the floorplan's utilization rests. Only a gate that
-stays shut when its bank should load can change the function. The
-exceptions are the channel filter's pre-add and adder-tree stages and the
-CORDIC stages, which had no load condition in release 1.2 because they load
-every cycle. Their gates open only in the cycles that carry a sample into
-the stage, so between samples these stages hold the last sample, where
-release 1.2 held whatever the idle cycle computed. No reader takes a stage
-outside its valid cycles.
+hold therefore changes no register, and the cell area stays that of release
+1.2 but for the gates themselves, so the floorplan's utilization holds.
+Only a gate that stays shut when its bank should load can change the
+function. The exceptions are the channel filter's pre-add and adder-tree
+stages and the CORDIC stages, which had no load condition in release 1.2
+because they load every cycle. Their gates open only in the cycles that
+carry a sample into the stage: the CORDIC's first stage on its input valid
+and stage k on ``valid_pipe[k]``, the valid of the sample that stage k
+holds, so a sample still moves one stage per clk_lane cycle. Between samples
+these stages hold the last sample, where release 1.2 held whatever the idle
+cycle computed. No reader takes a stage outside its valid cycles.
+
+The banks of the correlator already sat behind the correlator gate of
+release 1.2, which the workload kept open in 99.98% of clk_lane cycles, and
+the demodulator's behind the decode gate, open in 60.8% (make load-fractions
+on release 1.2). Their savings below are priced from those shares.
 
 The lane's gated banks are listed in the following table. Open is the share
 of clk_lane cycles in which the gate is open, by the schedule. Changes is the
@@ -479,25 +491,25 @@ changes less often than its gate opens. The saving is the expected drop in
 power on the workload, estimated from run 38's register and tree power per
 register.
 
-================================ =============================================== ==== ================ ============================== =========== ============== ===========
-Unit                             Bank                                            Bits Gate             Enable                         Open        Changes        Saving (mW)
-================================ =============================================== ==== ================ ============================== =========== ============== ===========
-u_front.u_channel_filter         line_i, line_q                                  864  u_line_gate      in_valid                       1/4         0.250          1.9
-u_front.u_channel_filter         preadd                                          234  u_preadd_gate    issue_i | issue_q              1/4         0.500          0.5
-u_front.u_channel_filter         held (g_level[2], g_level[4])                   270  u_held_gate      tag_pipe[0], tag_pipe[1]       1/4         0.500          0.6
-u_front.u_channel_filter         out_i, out_q                                    32   u_output_gate    tag_pipe[2]                    1/4         0.107          0.1
-u_front                          gain_line                                       108  u_gain_line_gate sample_valid                   1/4         0.004          0.2
-u_front.u_lane_gain              product_*                                       44   u_product_gate   in_valid                       1/8         0.107          0.1
-u_front.u_lane_gain              out_*, hist_i, hist_q                           40   u_output_gate    product_valid                  1/8         0.105          0.1
-u_front.u_discriminator.u_cordic stages, phase, magnitude                        335  one per stage    in_valid, valid_pipe[k]        1/8         0.523 to 0.667 0.7
-u_front.u_discriminator          last_phase, frequency, index                    42   u_phase_gate     phase_valid                    1/8         0.112          0.1
-u_front.u_access_correlator      phase_sum, phase_line, symbol_sum, sample_index 169  u_sample_gate    in_valid                       1/8         0.124          0.4
-u_front.u_access_correlator      decisions                                       505  u_decision_gate  symbol_valid & searching       1/8 at most 0.049          1.1
-u_front.u_access_correlator      snapshot                                        520  u_snapshot_gate  symbol_valid, sample phase 0   1/64        0.016          1.2
-u_front.u_access_correlator      counts, peak, window, tracking                  124  u_count_gate     symbol, partial or count valid 3/8 at most 0.112          0.2
-u_back.u_demod.u_cordic          stages, phase, magnitude                        364  one per stage    read_valid & running           1/8 at most 0              0.5
-(lane)                           sample_count                                    32   u_count_gate     sample_valid                   1/4         0.250          0.1
-================================ =============================================== ==== ================ ============================== =========== ============== ===========
+================================ =============================================== ==== ================ =================================== =========== ============== ===========
+Unit                             Bank                                            Bits Gate             Enable                              Open        Changes        Saving (mW)
+================================ =============================================== ==== ================ =================================== =========== ============== ===========
+u_front.u_channel_filter         line_i, line_q                                  864  u_line_gate      in_valid                            1/4         0.250          1.9
+u_front.u_channel_filter         preadd                                          234  u_preadd_gate    issue_i | issue_q                   1/4         0.500          0.5
+u_front.u_channel_filter         held (g_level[2], g_level[4])                   270  u_held_gate      tag_pipe[0], tag_pipe[1]            1/4         0.500          0.6
+u_front.u_channel_filter         out_i, out_q                                    32   u_output_gate    tag_pipe[2]                         1/4         0.107          0.1
+u_front                          gain_line                                       108  u_gain_line_gate sample_valid                        1/4         0.004          0.2
+u_front.u_lane_gain              product_*                                       44   u_product_gate   in_valid                            1/8         0.107          0.1
+u_front.u_lane_gain              out_*, hist_i, hist_q                           40   u_output_gate    product_valid                       1/8         0.105          0.1
+u_front.u_discriminator.u_cordic stages, phase, magnitude                        335  one per stage    in_valid, valid_pipe[k]             1/8         0.523 to 0.667 0.7
+u_front.u_discriminator          last_phase, frequency, index                    42   u_phase_gate     phase_valid                         1/8         0.112          0.1
+u_front.u_access_correlator      phase_sum, phase_line, symbol_sum, sample_index 169  u_sample_gate    in_valid                            1/8         0.124          0.4
+u_front.u_access_correlator      decisions                                       505  u_decision_gate  symbol_valid & searching            1/8 at most 0.049          1.1
+u_front.u_access_correlator      snapshot                                        520  u_snapshot_gate  symbol_valid, sample phase 0        1/64        0.016          1.2
+u_front.u_access_correlator      counts, peak, window, tracking                  124  u_count_gate     symbol, partial or count valid      3/8 at most 0.112          0.2
+u_back.u_demod.u_cordic          stages, phase, magnitude                        364  one per stage    read_valid & running, valid_pipe[k] 1/8 at most 0              0.5
+(lane)                           sample_count                                    32   u_count_gate     sample_valid                        1/4         0.250          0.1
+================================ =============================================== ==== ================ =================================== =========== ============== ===========
 
 The top's gated banks are listed in the following table, in shares of
 clk_rf cycles for the channelizer and of clk_lc cycles for the configuration
@@ -546,9 +558,23 @@ The following registers keep a free-running clock.
 -------------------------
 
 A gate stands in the tree as one more stage ahead of its bank, and the tree
-builder balances the gated branches against the free ones, so the insertion
-delay, the skew, the crossing alignment and the lane's clock window in shift
-are measured again on the layout (BBRX Clock Tree Figures). In shift and in
-capture ``test_mode`` is 1 and holds every gate open, so every gated
-register is clocked by scan_clk through its gate. The scan chains pass a
-lockup latch wherever they change gated branch, as for the existing gates.
+builder balances the gated branches against the free ones. The lane's gates
+are left where the placer puts them, between the clock entry and their
+banks. Placing each gate at the centre of its bank and cloning the gates of
+banks over 600 um across (11 clones) drew 0.07 mW less but delayed every
+register's clock by 0.35 ns, since the free tree then reaches each gate
+inside its bank, so it was not taken. The top's gates are placed at the
+centre of their banks ahead of the tree. The insertion delay, the skew, the
+crossing alignment and the lane's clock window in shift are measured on the
+layout (BBRX Clock Tree Figures).
+
+In shift and in capture ``test_mode`` is 1 and holds every gate open, so
+every gated register is clocked by scan_clk through its gate. Each scan
+chain passes a lockup latch wherever it changes gated branch, as for the
+existing gates, and starts and ends on its tree's ungated branch, because
+the scan ports are timed against scan_clk's mean arrival, which a gated
+branch may lead. Capture with every gate open observes no gate's enable, so
+a gate stuck shut is not covered by scan. Driving the bank gates' test
+enable from scan_en would cover it, at the cost of a second test enable net
+across each level. The project has no ATPG run, so it keeps ``test_mode``,
+and the loss is listed.
