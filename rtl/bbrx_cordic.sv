@@ -41,8 +41,11 @@ module bbrx_cordic #(
   data_t              y_pipe [STAGES+1];
   logic  [15:0]       z_pipe [STAGES+1];
 
-  data_t in_x;
-  data_t in_y;
+  data_t       in_x;
+  data_t       in_y;
+  data_t       x_first;
+  data_t       y_first;
+  logic [15:0] z_first;
 
   assign in_x = data_t'(in_i) <<< GUARD;
   assign in_y = data_t'(in_q) <<< GUARD;
@@ -58,17 +61,23 @@ module bbrx_cordic #(
     .clk_gated   (clk_input)
   );
 
+  // Each stage's registers are its own variables, since an array written
+  // under several gated clocks is not mapped to flip-flops as one memory.
   always_ff @(posedge clk_input) begin
     if (in_i < 0) begin
-      x_pipe[0] <= -in_x;
-      y_pipe[0] <= -in_y;
-      z_pipe[0] <= 16'h8000;
+      x_first <= -in_x;
+      y_first <= -in_y;
+      z_first <= 16'h8000;
     end else begin
-      x_pipe[0] <= in_x;
-      y_pipe[0] <= in_y;
-      z_pipe[0] <= 16'h0000;
+      x_first <= in_x;
+      y_first <= in_y;
+      z_first <= 16'h0000;
     end
   end
+
+  assign x_pipe[0] = x_first;
+  assign y_pipe[0] = y_first;
+  assign z_pipe[0] = z_first;
 
   // -------------------------------------------------------------------------
   // Iterations, two per register stage
@@ -105,7 +114,10 @@ module bbrx_cordic #(
       end
     end
 
-    logic clk_stage;
+    logic        clk_stage;
+    data_t       x_held;
+    data_t       y_held;
+    logic [15:0] z_held;
 
     bbrx_clock_gate u_stage_gate (
       .clk         (clk),
@@ -115,10 +127,14 @@ module bbrx_cordic #(
     );
 
     always_ff @(posedge clk_stage) begin
-      x_pipe[stage+1] <= x_next;
-      y_pipe[stage+1] <= y_next;
-      z_pipe[stage+1] <= z_next;
+      x_held <= x_next;
+      y_held <= y_next;
+      z_held <= z_next;
     end
+
+    assign x_pipe[stage+1] = x_held;
+    assign y_pipe[stage+1] = y_held;
+    assign z_pipe[stage+1] = z_held;
   end
 
   // -------------------------------------------------------------------------
