@@ -65,6 +65,8 @@ STEPS = [
     ("lane clock window in shift",               4, "make -j 4 clock-window && make clock-window-narrow"),
     ("shift hold exceptions",                    1, "make check-shift-exceptions check-shift-exceptions-broken"),
     ("survivor probes",                          4, "make probe-bench PROBE_JOBS=4 && make probe-check-perturbed"),
+    ("register load probe",                      4, "make load-fractions LOAD_JOBS=4 && make load-fractions-broken"),
+    ("bank clock gates",                         2, "make clock-gates clock-gates-broken"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain
@@ -89,6 +91,9 @@ NEEDS = {
     # its bad-netlist check reuses the lane's mutated-netlist equivalence folder
     "hand-off views and checks": ["top layout", "lane equivalence"],
     "shift hold exceptions":    ["top layout"],
+    # reads both levels' synthesized netlists and register lists
+    "register load probe":      ["synthesis"],
+    "bank clock gates":         ["top layout"],
     # reads the hand-off's SPEF, which that step makes
     "lane clock window in shift": ["hand-off views and checks"],
 }
