@@ -49,6 +49,12 @@ bind bbrx_top bbrx_probe_lock_timer u_probe_lock_timer (
   .lock_timer (u_lane0.u_front.u_access_correlator.lock_timer)
 );
 
+bind bbrx_top bbrx_probe_sample_valid u_probe_sample_valid (
+  .clk_lane   ({u_lane3.clk_lane, u_lane2.clk_lane, u_lane1.clk_lane, u_lane0.clk_lane}),
+  .rst_lane_n ({u_lane3.rst_lane_n, u_lane2.rst_lane_n, u_lane1.rst_lane_n, u_lane0.rst_lane_n}),
+  .smp_valid  ({u_lane3.smp_valid, u_lane2.smp_valid, u_lane1.smp_valid, u_lane0.smp_valid})
+);
+
 // ===========================================================================
 // Lane configuration and decoder
 // ===========================================================================

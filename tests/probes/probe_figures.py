@@ -42,6 +42,8 @@ FIGURES = [
     ("101", "payload_bits_different",           0),
     ("106", "detections",                       None),
     ("106", "largest_timer",                    7),
+    ("14",  "reset_edges",                      None),
+    ("14",  "valid_in_reset",                   0),
 ]
 
 # Counts that must be above zero over all runs, so that no probe passes
@@ -53,6 +55,7 @@ ACTIVE = [
     ("96",  "loads"),
     ("101", "symbols_in_payload"),
     ("106", "detections"),
+    ("14",  "reset_edges"),
 ]
 
 LINE = re.compile(r"^PROBE (\d+) (\w+) (-?\d+)$")
