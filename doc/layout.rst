@@ -20,7 +20,7 @@ Stage Name                  Work                                                
 ===== ===================== ===================================================== ==========================
 1     Floorplan             outline, macros, pins, taps, power grid, scan flops   ``2_floorplan.odb``
 2     Placement             global placement, scan stitching, repair, legalizing  ``3_place.odb``
-3     Clock tree            tree, clock matching, port budgets, repair            ``4_cts.odb``
+3     Clock tree            clock entry, tree, matching, port budgets, repair     ``4_cts.odb``
 4     Routing               global and detailed routing, fill                     ``5_route.odb``
 5     Finish                extraction, DEF, netlist, SPEF, GDS                   ``base/6_final.*``
 6     ECO                   timing and design-rule repair, incremental routing    ``eco/6_final.*``
@@ -31,6 +31,27 @@ from ``eco/6_final.odb`` and its SPEF, and then runs them on the top. Every
 later step reads the ECO result: the top's copy of the lane GDS, the layout
 and floorplan checks, equivalence of the final netlist, flat timing, scan
 shift and sign-off (``[files]`` in ``signoff/bbrx_*.toml``).
+
+The bank clock gates of release 1.3 are placed by two different rules. The
+lane's gates stay where the global placer puts them, between the clock
+entry and their banks. A trial that moved each lane gate to the centre of
+its registers after global placement, and split every bank over 600 um
+across into up to four parts with one gate each (11 clones), drew 10.44 mW
+against 10.51 mW, but the lane's registers took their clock 0.35 ns later
+(1.95 to 2.05 ns against 1.55 to 1.71 ns at the slow corner), because the
+free tree then reaches each gate inside its bank. It was not taken. At the
+top, the clock entry step ahead of the tree (``flow/clock_entry.tcl``)
+moves every gate that drives no lane, which is the clk_adc divider and each
+bank gate, to the centre of the registers it drives. The lane gates stay
+where the floorplan fixed them, at the lanes' clock pins.
+
+The scan stitch after the first global placement (``flow/scan_stitch.tcl``)
+starts and ends each chain on its tree's ungated branch, which it splits
+into two halves, one at each end of the chain. The scan ports are timed
+against scan_clk's mean arrival, which a gated branch can lead or trail by
+its own stage. The top's first layout with bank gates ended chain 0 on a
+channelizer register behind its gate, 0.235 ns ahead of that mean arrival,
+and missed hold at ``scan_out[0]`` by 0.028 ns at the fast corner.
 
 2. ECO
 ======
@@ -94,11 +115,12 @@ Integration Notes, section 9.3).
 
 The window is 0.35 ns. With the earlier window of 0.2 ns, flat timing of
 the top of run 33 read a clk_lc lead of up to 0.236 ns. On the lane of run
-36 the shift pass with 0.35 ns started from 360 hold misses at the fast
-corner (worst -0.242 ns) and ended at +0.062 ns, with 420 cells added and
-44 resized. The figures are those of the flow's extraction with one RC
-model, not sign-off's extraction at minimum and maximum RC, so the record is
-no sign-off result.
+41 the shift pass with 0.35 ns started from 250 hold misses at the fast
+corner (worst -0.177 ns) and ended at +0.096 ns, with 464 cells added and
+34 resized. On the lane of release 1.2 (run 36) it had started from 360
+misses (worst -0.242 ns) and added 420 cells. The figures are those of the
+flow's extraction with one RC model, not sign-off's extraction at minimum
+and maximum RC, so the record is no sign-off result.
 
 2.2 Record
 ----------
@@ -121,34 +143,52 @@ against the pending list.
 ECO on that database as the variant ``eco_check``. The target fails unless
 the input misses hold at the fast corner, the record names a hold repair
 with cells added, and the result ends ``ECO CLEAN``. It takes about 40 s at
-two threads and is not part of CI.
+two threads, is not part of CI, and was not run on the layouts of run 41.
 
 3. Results
 ==========
 
-The ECO results of the 36-tap RTL (runs 21 and 22 of the run table) are
-given in the following table. Slack is the worst over both modes, in ns.
+The ECO results of run 41 (commit 7101c7d) are given in the following
+table, from each level's ``eco.rpt``.
 
-============ ============== ======== ===== ======= ===== ========== ========= ===
-Run          Database       Repaired Added Resized Nets  Setup slow Hold fast DRC
-============ ============== ======== ===== ======= ===== ========== ========= ===
-21, lane     routed lane    nothing  0     0       0     +4.671     +0.078    0
-21, top      routed top     nothing  0     0       0     +1.794     +0.113    0
-22, lane     no hold cells  hold     57    8       110   +4.671     +0.054    0
-============ ============== ======== ===== ======= ===== ========== ========= ===
+===== ============== ===== ======= ===== ========== ================
+Level Repaired       Added Resized Nets  Router DRC DRC after the ECO
+===== ============== ===== ======= ===== ========== ================
+lane  hold (shift)   464   34      800   0          0
+top   nothing        0     0       0     --         0
+===== ============== ===== ======= ===== ========== ================
 
-In run 22 the lane without hold buffers missed hold at 21 endpoints by up
-to 0.186 ns at the slow corner and at 26 endpoints by up to 0.080 ns at the
-fast corner, with four slew violations at the slow corner. After the ECO the
-worst hold slack was +0.156 ns slow and +0.054 ns fast, with no violation.
+The worst slack before and after the ECO is listed in the following table
+for each mode and corner, in ns. The failing column counts hold endpoints
+below zero before and after. No slew, capacitance or fanout violation was
+found before or after at either level.
+
+===== ===== ====== ================= =============== =======
+Level Mode  Corner Setup             Hold            Failing
+===== ===== ====== ================= =============== =======
+lane  func  slow   +4.647 / +4.646   +0.246 / +0.272 0 / 0
+lane  func  fast   +4.868 / +4.868   +0.083 / +0.096 0 / 0
+lane  shift slow   +16.842 / +16.846 +0.150 / +0.272 0 / 0
+lane  shift fast   +17.787 / +17.788 -0.177 / +0.096 250 / 0
+top   func  slow   +1.584 / +1.584   +0.317 / +0.317 0 / 0
+top   func  fast   +2.584 / +2.584   +0.095 / +0.095 0 / 0
+top   shift slow   +16.877 / +16.877 +0.317 / +0.317 0 / 0
+top   shift fast   +18.020 / +18.020 +0.103 / +0.103 0 / 0
+===== ===== ====== ================= =============== =======
+
+Both records end with ``ECO CLEAN``. The top needed no repair, and its
+database was written again unchanged. The first ECO results, on the 36-tap
+RTL, are given in the record Runs 21 and 22: ECO on the Routed Levels.
 
 4. Constraint Coverage
 ======================
 
 The floorplan stage runs the timer's setup check on each level's netlist
-and functional SDC. In the clean build of commit f7ba0a9 it reported two
-input ports without an input delay at each level, two unconstrained
-endpoints in the lane and ten at the top. All are on the asynchronous reset
+and functional SDC. In run 41 it reported two input ports without an input
+delay at each level, two unconstrained endpoints in the lane and ten at the
+top, the same counts as in the clean build of commit f7ba0a9, where the
+ports and endpoints were listed. The check prints only the counts, and the
+list below is that of commit f7ba0a9. All are on the asynchronous reset
 paths, which the SDC bounds with a maximum delay from the reset ports
 instead of an input delay, and whose hold is dropped. The timer reports
 those paths under the maximum delay (the top's ``rst_rf_n`` to
@@ -170,4 +210,51 @@ Port or endpoint                                        Level Covering constrain
 
 The clear stages sample the raw reset level into the other clock domain,
 so their D pins are asynchronous inputs by design. The sign-off's
-``constrained`` check passes on both levels with these bounds.
+``constrained`` check passes with these bounds on the lane of run 41 and on
+both levels of release 1.2. The top's sign-off did not run in run 41,
+because ``make signoff`` stopped at the lane's failing verdict (BBRX
+Integration Notes, section 1).
+
+5. Utilization and Scan Chains
+==============================
+
+``make check-routed`` holds each level's ECO result to the floorplan and
+scan targets. On run 41 it passed every item at both levels. Its figures
+are listed in the following table. Utilization is the cell area over the
+core area outside macros and keep-outs.
+
+==================================== ==================== ======================
+Figure                               Lane                 Top
+==================================== ==================== ======================
+Outline                              770.40 x 1,727.46 um 3,191.04 x 1,988.28 um
+Utilization, routed                  62.3% (62% target)   64.0% (64% target)
+Band allowed                         61.5% to 62.5%       63.5% to 64.5%
+Channel between lanes                --                   23.0 um (limit 30)
+Scan flops                           5,619                3,675
+Plain flops, all synchronizer stages 46                   16
+==================================== ==================== ======================
+
+The top's floorplan allows 7.1% of growth from the scan netlist to the
+routed layout, where release 1.2 allowed 6.2%, because the gated branches
+add leaf buffers. The first top with bank gates, built with 6.2%, routed at
+64.5%, the upper end of its band.
+
+The chains of both levels are listed in the following table, with the
+flops that each chain borrows from the other tree and its lockup latches.
+A lockup latch stands at every change of tree or of gated branch along a
+chain (BBRX Scan Chains). ``make scan-lane scan-top`` shifted a pattern
+through every chain of run 41 and counted the same flops and latches, and
+passed.
+
+===== ===== ======== ===== ======== ======= ======================
+Level Chain Tree     Flops Borrowed Latches Latches in release 1.2
+===== ===== ======== ===== ======== ======= ======================
+lane  0     clk_lane 2,810 0        32      2
+lane  1     clk_lc   2,809 2,193    5       2
+top   0     clk_rf   1,838 0        8       1
+top   1     clk_lc   1,837 529      15      2
+===== ===== ======== ===== ======== ======= ======================
+
+The bank gates raise the lockup latches from 4 to 37 in each lane and from
+3 to 23 at the top. Both ends of every chain are on its own tree's ungated
+branch (section 1).
