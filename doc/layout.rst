@@ -256,5 +256,6 @@ top   1     clk_lc   1,837 529      15      2
 ===== ===== ======== ===== ======== ======= ======================
 
 The bank gates raise the lockup latches from 4 to 37 in each lane and from
-3 to 23 at the top. Both ends of every chain are on its own tree's ungated
-branch (section 1).
+3 to 23 at the top. The stitch puts both ends of each chain on its tree's
+ungated branch (section 1), and the check found both ends of every chain
+on its own tree.
