@@ -210,10 +210,10 @@ Port or endpoint                                        Level Covering constrain
 
 The clear stages sample the raw reset level into the other clock domain,
 so their D pins are asynchronous inputs by design. The sign-off's
-``constrained`` check passes with these bounds on the lane of run 41 and on
-both levels of release 1.2. The top's sign-off did not run in run 41,
-because ``make signoff`` stopped at the lane's failing verdict (BBRX
-Integration Notes, section 1).
+``constrained`` check passes on both levels of run 41 with these bounds, in
+the lane's sign-off and, at the top, in a run of that check and the timing
+checks alone, because ``make signoff`` stopped at the lane's failing verdict
+before the top's sign-off (BBRX Integration Notes, section 1).
 
 5. Utilization and Scan Chains
 ==============================
