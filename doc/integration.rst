@@ -16,25 +16,58 @@ every standard cell. Its ports, registers and packet formats are given in
 the BBRX Interface Description, its clocks, resets and budgets in the BBRX
 Receive Baseband Datasheet.
 
-The figures below come from run 33, the clean ``make signoff`` of commit
-d87a7aa, in which both levels gave SIGNOFF PASS (30 checks passed in the
-lane and 31 at the top). Run 34 was ``make release`` on the same layouts
-and also gave SIGNOFF PASS at both levels. The lane's layout is the one of
-runs 29 and 30 (the DEF is unchanged). The top was built again in run 33,
-because the lane's timing views for the top are now written without the
-lane's own derates. The views were made by ``make handoff`` at commit
-769d82c, which changes only the hand-off's extraction (section 2.4), from
-the ECO results of both levels of run 33, and were checked by ``make
-handoff-check`` and ``make handoff-check-broken``. Figures that name
-another run come from the run table (BBRX Runs, section 1).
+The figures below come from run 41, the ``make signoff`` of commit 7101c7d,
+which built both levels with the bank clock gates of release 1.3 (BBRX
+Receive Baseband Datasheet, Power section). Run 41 is not signed off. The
+lane's sign-off gave SIGNOFF FAIL, and ``make signoff`` stops at the first
+level that fails, so the top's sign-off and the project's own checks after
+it did not run. The project's checks were then run on a copy of the same
+layouts, and the top's layout and timing checks of the sign-off were run
+alone. The steps and their results are listed in the following table.
 
-Release 1.2 (commit 1a13f57, runs 36 and 37) rebuilt both levels with the
-lane repaired for its clock window in shift (section 9.3), and both levels
-gave SIGNOFF PASS again. Section 9.3 gives the figures of run 36. The other
-sections still give those of run 33 and were not measured again, apart
-from the checks of section 3: ``make handoff``, ``make handoff-check`` and
-``make handoff-check-broken`` were run again at commit 1a13f57 on the
-layouts of run 35, whose DEF files equal those of run 36, and passed.
+=================================================== ===== =======================================================
+Step                                                Level Result
+=================================================== ===== =======================================================
+sign-off of run 41                                  lane  FAIL: 26 checks passed, 5 had nothing to judge, and
+                                                          ``mutants``, ``rtl`` and ``record`` failed
+sign-off of run 41                                  top   not run
+sign-off checks ``antenna``, ``grid``,              top   passed (setup +1.335 ns at slow, hold +0.091 ns at
+``parasitics``, ``slack``, ``electrical``,                fast)
+``clocks``, ``constrained`` run alone
+``make handoff`` and ``make handoff-check``         both  GDS, LEF and Liberty checks passed, the lane's netlist
+                                                          check gave no answer (section 3)
+``make equiv-top`` on the top's hand-off netlist    top   equivalent
+``make handoff-check-broken``                       both  passed, every bad input failed (section 3)
+``make flat-timing``, ``flat-timing-rc``,           both  passed
+``clock-window``, ``clock-window-narrow``,
+``clock-gates``, ``clock-tree``, ``check-routed``,
+``scan-lane``, ``scan-top``
+``make flat-timing-kit-rc``                         both  failed, as in release 1.2 (section 2.4)
+=================================================== ===== =======================================================
+
+The lane's ``mutants`` check caught 76.7% of its mutants against 85%. Its
+``rtl`` check ended in an error: the sign-off's reading of the RTL left
+``$mem_v2`` cells that no library holds, and its Yosys reading stopped on a
+syntax error at ``rtl/bbrx_channel_coefficients.sv`` line 11. Its
+``record`` check failed on the power of 10.15 mW against the 19.46 mW
+recorded for release 1.2, and on 848 excepted endpoints against 850. The
+lane's layout, timing, electrical, power, IR drop, DRC and LVS checks
+passed. The top's function, power, IR drop, DRC and LVS checks were not run
+on the gated layout.
+
+The views were made by ``make handoff`` at commit 0e703b7, whose RTL,
+constraints and layout scripts equal those of commit 7101c7d, from the ECO
+results of both levels of run 41. The clock figures are given in the BBRX
+Clock Tree Figures. Figures that name another run come from the run table
+(BBRX Runs, section 1). The following were not measured again on run 41
+and keep the figures of the run they name: the hold misses that the lane
+reads when it is timed alone with its hand-off shift SDC (section 9.3, run
+36) and the sign-off's refusal of the clock window in the lane's own SDC
+(section 9.3, run 33). The kit's nominal rules were not extracted.
+
+Release 1.2 (commit 1a13f57, runs 36 and 37) gave SIGNOFF PASS at both
+levels without the bank gates. Its figures appear below only where a table
+or sentence names it.
 
 2. Views
 ========
@@ -136,16 +169,18 @@ The PDK also gives OpenRCX rules at three corners (``ihp-sg13g2.min``,
 called the kit's rules here. They are not used, because they give the top
 about 2.4 to 3 times the net capacitance of the flow's rules and of the
 sign-off's extraction, so models made with them would disagree with the
-sign-off that passed the block. The following table gives the total net capacitance of the top's own nets on
-the layout of run 33, summed over the SPEF's nets with its unit applied.
-The kit's nominal rules were not extracted on this layout.
+sign-off of the block. The following table gives the total net capacitance
+of the top's own nets on the layout of run 41, summed over the SPEF's nets
+with its unit applied. The sign-off command's figures are its wire
+capacitance at the fast, typical and slow corners. The kit's nominal rules
+were not extracted.
 
 =============================== ========== ========== ==========
 Extraction                      Minimum    Nominal    Maximum
 =============================== ========== ========== ==========
-Kit's rules                     545 pF     --         680 pF
-Flow's rules, hand-off SPEF     198 pF     225 pF     251 pF
-Sign-off command                192 pF     218 pF     245 pF
+Kit's rules                     538 pF     --         671 pF
+Flow's rules, hand-off SPEF     195 pF     221 pF     248 pF
+Sign-off command                189 pF     215 pF     241 pF
 =============================== ========== ========== ==========
 
 The hand-off of run 29 was extracted with the kit's rules (531 and 662 pF
@@ -155,7 +190,8 @@ them.
 ``make flat-timing-kit-rc`` keeps the kit's rules for comparison. It
 extracts both levels with the kit's minimum and maximum rules into
 ``build/handoff_kit`` and times the design flat with them. On the layout of
-run 33 the top then misses setup on clk_rf at maximum RC by 5.356 ns, while
+run 41 the top then misses setup on clk_rf at maximum RC by 5.699 ns, and
+the spread of scan_clk at maximum RC reaches 0.961 ns against 0.8 ns, while
 every figure is met with the flow's rules at 0.88 and 1.12 (BBRX Clock Tree
 Figures, section 6). The kit's own configuration for the LibreLane flow
 extracts with ``IHP_rcx_patterns.rules`` by default, noted there as
@@ -170,20 +206,24 @@ integrity) view is written.
 ======================
 
 ``make handoff-check`` holds each view to its source. The checks and their
-results in run 33 are listed in the following table. Every check passed.
+results on the views of run 41 are listed in the following table. The
+GDS, LEF and Liberty checks passed. The netlist check failed at the lane,
+whose equivalence gave no answer within its 1,800 s budget, and the target
+stopped there. The top's hand-off netlist was then checked with the same
+settings by ``make equiv-top``.
 
 =========== ============================================================ ==========================================
-View        Check                                                        Result, run 33
+View        Check                                                        Result, run 41
 =========== ============================================================ ==========================================
 GDS         SHA-256 against the file that the configuration names        equal at both levels
 LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lane and 122 top signal pins equal,
             against the routed DEF, the outline, supply pins on the      supply pins on TopMetal1 (lane) and
             supply layer alone, every layer up to it obstructed          TopMetal2 (top), every layer obstructed
 Liberty     worst setup and hold slack of every port through the model,  218 (lane) and 232 (top) slacks at each
-            against the routed netlists with SPEF read flat, under the   corner, all within 7 ps (setup) and 1 ps
+            against the routed netlists with SPEF read flat, under the   corner, all within 9 ps (setup) and 1 ps
             boundary SDC, at each corner, with a tolerance of 50 ps      (hold) but the reset ports (section 3.1)
-Netlist     equivalence against the RTL with the project's settings      equivalent at both levels, the lane in
-            (``tools/equivalence.mk``), the netlist without supplies     70 s and the top in 19 s
+Netlist     equivalence against the RTL with the project's settings      lane: no answer (exit 2) after 1,793 s,
+            (``tools/equivalence.mk``), the netlist without supplies     7 points open. Top: equivalent in 35 s
 =========== ============================================================ ==========================================
 
 The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
@@ -194,17 +234,17 @@ equivalence rule.
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
 compared with fast flat timing (the fault that a session with several
 corners loaded gives), a GDS with one byte added, and the lane netlist with
-one NAND gate turned into a NOR. In run 33 each bad input failed, as the
-following table shows, and the target passed.
+one NAND gate turned into a NOR. On the views of run 41 each bad input
+failed, as the following table shows, and the target passed.
 
 ============================================ ================================================
-Bad input                                    Result, run 33
+Bad input                                    Result, run 41
 ============================================ ================================================
 lane abstract, one pin moved by 0.1 um       LEF check fails, 1 miss (``cfg_addr[0]``)
-slow top model against fast flat timing      Liberty check fails, 232 of 232 slacks, up to
-                                             2.625 ns apart
+slow top model against fast flat timing      Liberty check fails, 231 of 232 slacks, up to
+                                             3.116 ns apart
 lane GDS with one byte added                 GDS check fails, SHA-256 differs
-lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 40 s
+lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 49 s
 ============================================ ================================================
 
 3.1 Reset ports in the models
@@ -213,8 +253,8 @@ lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 40 s
 The SDC bounds ``rst_rf_n`` and ``rst_lc_n`` by a maximum delay with the
 clock latency left out, while a model can only state them as setup checks
 against a clock pin, with the latency inside. The models therefore read
-the reset ports' slack too high, by 0.66 to 1.54 ns in the lane and by 1.19
-to 2.64 ns at the top (run 33, fast to slow). The check prints these
+the reset ports' slack too high, by 0.67 to 1.53 ns in the lane and by 1.15
+to 2.75 ns at the top (run 41, fast to slow). The check prints these
 figures at every run and does not fail on them. The chip must time the
 reset assertion path on the netlist with SPEF, or hold the top's bound
 (7.8125 ns from the pin to every synchronizer) by its own budget.
@@ -234,41 +274,45 @@ The following were not checked:
   has no model and must be timed on the netlist with the shift SDC.
 * The GDS is compared with the file that the configuration names, not with
   a record of the sign-off run that passed it. DRC and LVS of the GDS are
-  the sign-off command's.
+  the sign-off command's, and in run 41 they ran on the lane alone, where
+  both passed.
 * The equivalence holds in the functional mode only, with ``scan_en`` at
   0 and ``scan_out`` taken off, as for every netlist of the project (BBRX
-  Equivalence and Reset Checks). Cells without function (fill, taps and
-  antenna diodes, 42,040 in the lane and 25,899 at the top in run 33) are
+  Equivalence and Reset Checks). Cells without function (fill and
+  antenna diodes, 42,533 in the lane and 26,091 at the top in run 41) are
   dropped by the check, and the top's four lanes are compared at their
   pins.
+* The bank gates are compared as cells. Their enables are proved equal to
+  the RTL's, not shown to open in every cycle in which their bank loads.
 
 4. Outline and Pins
 ===================
 
-The top's outline is 3,159.84 x 1,984.50 um and the lane's 768.00 x
-1,723.68 um (run 33). Every signal pin of the top is listed in the
-following table with its edge, the position of its centre and its layer,
-as the abstract of run 33 gives them.
+The top's outline is 3,191.04 x 1,988.28 um and the lane's 770.40 x
+1,727.46 um (run 41). Both grew with the bank gates, from 3,159.84 x
+1,984.50 um and 768.00 x 1,723.68 um in release 1.2. Every signal pin of
+the top is listed in the following table with its edge, the position of
+its centre and its layer, as the abstract of run 41 gives them.
 
 ========================= ========= =================================== =========
 Pins                      Edge      Position (um)                       Layer
 ========================= ========= =================================== =========
-clk_rf                    east      y 1,760.6                           Metal3
-adc_strobe                east      y 1,767.8                           Metal3
-adc_i[9:0]                east      y 1,774.9 to 1,841.3                Metal3
-adc_q[9:0]                east      y 1,848.4 to 1,914.4                Metal3
-rf_gain[5:0]              east      y 1,921.9 to 1,958.5                Metal3
-rst_rf_n                  north     x 3,110.4                           Metal2
-clk_lc                    west      y 1,758.1                           Metal3
-rst_lc_n                  west      y 1,761.1                           Metal3
-lc_in_valid, lc_in_ready  west      y 1,764.0 and 1,766.9               Metal3
-lc_in_data[31:0]          west      y 1,769.9 to 1,861.0                Metal3
-lc_out_valid, ready       west      y 1,864.0 and 1,866.9               Metal3
-lc_out_data[31:0]         west      y 1,869.8 to 1,961.0                Metal3
-scan_in[9:0]              north     x 1,523.0 to 1,570.1                Metal2
-test_mode, scan_en        north     x 1,575.4 and 1,580.6               Metal2
-scan_clk                  north     x 1,585.4                           Metal2
-scan_out[9:0]             north     x 1,590.7 to 1,637.8                Metal2
+clk_rf                    east      y 1,764.4                           Metal3
+adc_strobe                east      y 1,771.6                           Metal3
+adc_i[9:0]                east      y 1,778.7 to 1,845.1                Metal3
+adc_q[9:0]                east      y 1,852.2 to 1,918.1                Metal3
+rf_gain[5:0]              east      y 1,925.7 to 1,962.2                Metal3
+rst_rf_n                  north     x 3,141.6                           Metal2
+clk_lc                    west      y 1,761.9                           Metal3
+rst_lc_n                  west      y 1,764.8                           Metal3
+lc_in_valid, lc_in_ready  west      y 1,767.8 and 1,770.7               Metal3
+lc_in_data[31:0]          west      y 1,773.7 to 1,864.8                Metal3
+lc_out_valid, ready       west      y 1,867.7 and 1,870.7               Metal3
+lc_out_data[31:0]         west      y 1,873.6 to 1,964.3                Metal3
+scan_in[9:0]              north     x 1,538.4 to 1,585.4                Metal2
+test_mode, scan_en        north     x 1,590.7 and 1,596.0               Metal2
+scan_clk                  north     x 1,601.3                           Metal2
+scan_out[9:0]             north     x 1,606.6 to 1,653.6                Metal2
 ========================= ========= =================================== =========
 
 Every lane pin is on the lane's north edge on Metal4.
@@ -281,15 +325,15 @@ Every lane pin is on the lane's north edge on Metal4.
 
 The top's supply pins are its TopMetal2 straps, 2.2 um wide on a 75.6 um
 pitch and running east to west over the whole outline, from x 3.66 to
-3,156.18 um (25 for VDD and 26 for VSS in run 33). Each supply pin also
+3,187.38 um (26 for VDD and 26 for VSS in run 41). Each supply pin also
 holds the north and south sides of that net's ring on TopMetal2. Below
 them lie the top's TopMetal1 straps at the same width and pitch, a ring on
 TopMetal1 and TopMetal2 (5.0 um wide, 2.0 um apart, 4.5 um outside the
 core) and the Metal1 rails. The lanes' own supply pins are TopMetal1
 straps, which the top's TopMetal2 straps join by vias over each lane.
-TopMetal2 is the PDK's top layer, so the chip's grid meets the block's straps on TopMetal2
-itself, at their ends on the west and east edges, or by bumps or pads
-placed on them. The abstract obstructs TopMetal2 over the whole outline
+TopMetal2 is the PDK's top layer, so the chip's grid meets the block's
+straps on TopMetal2 itself, at their ends on the west and east edges, or by
+bumps or pads placed on them. The abstract obstructs TopMetal2 over the whole outline
 apart from the pins, so no chip wire may cross the block on that layer.
 
 5.2 IR drop
@@ -297,30 +341,32 @@ apart from the pins, so no chip wire may cross the block on that layer.
 
 The specification allows 3% static drop on each rail inside BBRX, shared
 as 1.5% (18 mV at 1.2 V) for each lane and 1.5% for the top's own grid,
-since the drops of the two levels add. Both levels pass their sign-off IR
-check against their share in runs 33 and 34. In the release run the worst
-static drop is 0.46 mV (0.04%) in the lane and 1.57 mV (0.13%) at the top.
-The chip's budget for its
-own grid ends at the block's TopMetal2 pins. Note that the sign-off command
-feeds the block over all of its top straps, because no supply sources are
-configured, so the passing figure assumes every TopMetal2 strap held at the
-rail along its whole length. A chip that feeds the straps only at their
-ends adds the drop along 3.2 mm of 2.2 um TopMetal2 strap, which was not
-analysed. The top's IR analysis sees each lane through its abstract, so its
-figure is an estimate.
+since the drops of the two levels add. The lane of run 41 passes its
+sign-off IR check against its share, with a worst static drop of 0.332 mV
+(0.028%) on VSS and 0.267 mV on VDD. The top's IR check needs the power of
+the top's sign-off, which did not run in run 41 (section 1), so the drop of
+the gated top was not measured. The top of run 33 read 1.57 mV (0.13%).
+
+The chip's budget for its own grid ends at the block's TopMetal2 pins. Note
+that the sign-off command feeds a level over all of its top straps, because
+no supply sources are configured, so a passing figure assumes every strap
+held at the rail along its whole length. A chip that feeds the top's
+straps only at their ends adds the drop along 3.2 mm of 2.2 um TopMetal2
+strap, which was not analysed. The top's IR analysis sees each lane through
+its abstract, so its figure is an estimate.
 
 6. Keep-outs
 ============
 
 The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
 chip can neither place cells nor route wires over the block. The block's
-rows stand inside its outline (x 20.16 to 3,139.68 um, y 22.68 to
-1,961.82 um in run 33), and the ring and pins fill the margin, so the block
+rows stand inside its outline (x 20.16 to 3,170.88 um, y 22.68 to
+1,965.60 um in run 41), and the ring and pins fill the margin, so the block
 needs no halo of its own. The chip must leave routing room outside the
-west edge for 70 pins on Metal3 within 204 um (y 1,758.0 to 1,961.1), and
-outside the east edge for 28 pins on Metal3 within 198 um (y 1,760.5 to
-1,958.6). Inside the block every SRAM keeps a 10 um halo and the lanes
-stand 15.8 um apart in run 33, which concerns only the block.
+west edge for 70 pins on Metal3 within 203 um (y 1,761.8 to 1,964.5), and
+outside the east edge for 28 pins on Metal3 within 198 um (y 1,764.3 to
+1,962.4). Inside the block every SRAM keeps a 10 um halo and the lanes
+stand 23.0 um apart in run 41, which concerns only the block.
 
 7. Clocks
 =========
@@ -341,30 +387,51 @@ Relation                   root of clk_lane asynchronous     tester
                            and clk_adc
 Driver                     sg13g2_buf_4 or  sg13g2_buf_4 or  sg13g2_buf_4 or
                            stronger         stronger         stronger
-Mean arrival, slow         2.712 ns         2.682 ns         2.646 ns
-Mean arrival, fast         1.186 ns         1.229 ns         1.134 ns
+Mean arrival, slow         2.764 ns         2.783 ns         2.670 ns
+Mean arrival, fast         1.237 ns         1.213 ns         1.144 ns
 ========================== ================ ================ ================
 
 The mean arrival is that of the port registers, measured flat on the
 hand-off netlists with their SPEF (maximum RC at the slow corner, minimum
-at the fast) in run 33. The divided clocks clk_lane and clk_adc are high
+at the fast) in run 41. The divided clocks clk_lane and clk_adc are high
 for the high half of one clk_rf period, so the duty cycle of clk_rf sets
 their pulse width. The radio must launch the ADC word and ``adc_strobe`` on
 the clk_rf edge that reaches the block's pin, with the budgets of section
 9, because clk_adc is aligned to the strobe while ``rst_rf_n`` is asserted
 (Interface Description, section 1.1).
 
+clk_lane and clk_adc are generated clocks of the block's own SDC. They are
+defined on the outputs of the dividers, which the SDC names by instance:
+``u_clock_reset.u_lane_gate0`` to ``u_lane_gate3`` make clk_lane, one per
+lane, and ``u_clock_reset.u_adc_gate`` makes clk_adc. The bank gates of
+both levels are the same cell and make no clock of their own, so their
+registers stay on the clock of their tree. Measured flat with derates and
+the flow's SPEF, the family's registers take their clock from the
+``clk_rf`` pin within 2.892 ns at the slow corner and 1.269 ns at the fast
+corner, against the 5.1 ns limit (BBRX Clock Tree Figures, section 3.1).
+
 The models state the clock tree inside the block as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on the clock pins. The top's model also gives
-each functional clock pin a ``minimum_period``, listed in the following
-table for run 33. Every one is shorter than the clock's period at every
-corner, so a period check at the chip level passes without a waiver.
+and ``max_clock_tree_path`` on the clock pins, without derates. The top's
+values at the smallest input slew of their tables are listed in the
+following table for run 41, in ns.
+
+========== ============= ============= =============
+Pin        Slow, min/max Typ, min/max  Fast, min/max
+========== ============= ============= =============
+clk_rf     2.383 / 2.850 1.547 / 1.862 1.074 / 1.291
+clk_lc     2.664 / 2.890 1.683 / 1.866 1.148 / 1.310
+========== ============= ============= =============
+
+The top's model also gives each functional clock pin a ``minimum_period``,
+listed in the following table for run 41. Every one is shorter than the
+clock's period at every corner, so a period check at the chip level passes
+without a waiver.
 
 ========== ========== ========== ========== ============
 Pin        Slow       Typ        Fast       Period
 ========== ========== ========== ========== ============
-clk_rf     6.16 ns    3.76 ns    2.52 ns    7.8125 ns
-clk_lc     11.53 ns   7.41 ns    5.03 ns    20.833 ns
+clk_rf     6.19 ns    3.84 ns    2.61 ns    7.8125 ns
+clk_lc     11.02 ns   7.14 ns    4.87 ns    20.833 ns
 ========== ========== ========== ========== ============
 
 8. Resets and Test
@@ -398,24 +465,29 @@ logic behind it is in reset (``lc_in_ready`` is 0). The derivation of the
 dividers and bypasses every reset synchronizer. ``scan_en`` at 1 shifts the
 chains. Both must be 0 in the functional mode. The chains are listed in the
 following table, as the scan shift simulation (``make scan-lane
-scan-top``) counted them on the layouts of run 33. Chains 2k+2 and
-2k+3 pass from the top's scan ports straight through lane k and hold no
-flop of the top. The BBRX Scan Chains document gives their segments.
+scan-top``) counted them on the layouts of run 41, where every chain
+passed. Chains 2k+2 and 2k+3 pass from the top's scan ports straight
+through lane k and hold no flop of the top. The BBRX Scan Chains document
+gives their segments.
 
 ======== ========== ========================================= ======= =========
 Chains   Port bits  Clock tree at both ends                   Flops   Latches
 ======== ========== ========================================= ======= =========
-0        0          clk_rf family                             1,838   1
-1        1          clk_lc, with 529 clk_rf flops borrowed    1,837   2
-2k+2     2k+2       clk_lane of lane k                        2,810   2
-2k+3     2k+3       clk_lc of lane k, 2,193 clk_lane borrowed 2,809   2
+0        0          clk_rf family                             1,838   8
+1        1          clk_lc, with 529 clk_rf flops borrowed    1,837   15
+2k+2     2k+2       clk_lane of lane k                        2,810   32
+2k+3     2k+3       clk_lc of lane k, 2,193 clk_lane borrowed 2,809   5
 ======== ========== ========================================= ======= =========
 
 Lockup latches are ``sg13g2_dllrq_1``, one at each change of clock tree or
-clock gate along a chain. The shift clock is 25 MHz, and the longest chain
-takes 2,810 cycles (112.4 us) to load. The shift mode holds both resets at
-1, and the functional clocks at 0. Capture with ``test_mode`` at 1 and
+clock gate along a chain, so the bank gates raise their count from 3 to 23
+at the top and from 4 to 37 in each lane. The scan stitch starts and ends
+every chain on the ungated branch of its tree. The shift clock is 25 MHz,
+and the longest chain takes 2,810 cycles (112.4 us) to load. The shift mode
+holds both resets at 1, and the functional clocks at 0. Capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the project and has no constraints.
+``test_mode`` also holds every bank gate open, so capture observes no
+gate's enable, and a gate stuck shut is not covered by scan.
 
 9. Timing at the Boundary
 =========================
@@ -453,8 +525,8 @@ the block's own SDC as follows:
 * Port delays count from the clock at the block's pin, not from the mean
   arrival at the port registers. Each budget is moved by that arrival,
   measured flat on the routed netlists (slow corner for ``-max``, fast
-  corner for ``-min``), so ``adc_i`` reads 13.749 / 2.221 ns against 11.0
-  / 1.0 in run 33. The arrival procedures that the block's SDC sources
+  corner for ``-min``), so ``adc_i`` reads 13.822 / 2.274 ns against 11.0
+  / 1.0 in run 41. The arrival procedures that the block's SDC sources
   are not needed.
 * clk_lane and clk_adc are made inside the block, so they are virtual
   clocks in phase with clk_rf, with a multicycle path of two and four
@@ -468,9 +540,10 @@ the block's own SDC as follows:
   they are the chip's own.
 
 To time the inside of the block flat, the block's own SDC of
-``constraints/`` is needed instead, with its divider search kept out of
-the lanes as ``scripts/handoff_sdc_copy.tcl`` does. Read unchanged on a flat
-netlist, the top's SDC finds the lanes' clock gates as well and stops.
+``constraints/`` is needed instead. Its divider search keeps only the gates
+of ``u_clock_reset`` by instance path. The project's flat runs still read it
+through ``scripts/handoff_sdc_copy.tcl``, which also keeps the search out
+of the lanes. Reading it unchanged on a flat netlist was not tried.
 
 9.3 Shift Clocks of the Lane
 ----------------------------
@@ -504,73 +577,78 @@ port`` (signoff 1.6d on the lane of run 33,
 times both pins with the one latency, and the window stands in the ECO's
 shift pass, in ``make clock-window`` and in the hand-off SDC.
 
-The top does not deliver the two pins together. Its tree builder balances
-each lane's registers, reading the insertion delay of each pin from the
-lane's timing view, and the lane's clk_lc tree is 0.13 to 0.47 ns longer
-than its clk_lane tree at the slow corner. The top therefore reaches
-clk_lc earlier, and clk_lc leads at every lane (BBRX Clock Tree Figures,
-section 3.2). Two fixes were open: a top tree that delivers both pins
-within the old window of 0.2 ns, or a window wide enough for the lead. The
-window was widened, because the lead is what keeps the registers of the
-lane's two trees together. Moving the clk_lc pins 0.2 ns later would put
-each lane's clk_lc registers that much after the top's clk_lc registers in
-the functional mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on
-clk_lc between the two, and would cost the top's tree the buffers to do it.
-The window of 0.35 ns covers the largest lead of run 33, 0.236 ns, with a
-margin of 0.114 ns for a top built again, and the ECO's shift pass was run
-against it. On the lane of run 36 that pass started from 360 shift hold
-misses at the fast corner (worst -0.242 ns) and ended at +0.062 ns, with
-420 cells added and 44 resized (BBRX Layout Flow, section 2.1).
+The top does not deliver the two pins exactly together. Its tree builder
+balances each lane's registers, reading the insertion delay of each pin
+from the lane's timing view. In release 1.2 the lane's clk_lc tree was 0.13
+to 0.47 ns longer than its clk_lane tree at the slow corner, so the top
+reached clk_lc earlier and clk_lc led at every lane by up to 0.254 ns. Two
+fixes were open: a top tree that delivers both pins within the old window
+of 0.2 ns, or a window wide enough for the lead. The window was widened,
+because the lead is what keeps the registers of the lane's two trees
+together. Moving the clk_lc pins 0.2 ns later would put each lane's clk_lc
+registers that much after the top's clk_lc registers in the functional
+mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on clk_lc between
+the two, and would cost the top's tree the buffers to do it. The window of
+0.35 ns covers the largest lead of run 33, 0.236 ns, with a margin of 0.114
+ns for a top built again, and the ECO's shift pass is run against it. On
+the lane of run 41 that pass started from 250 shift hold misses at the fast
+corner (worst -0.177 ns) and ended at +0.096 ns, with 464 cells added and
+34 resized (BBRX Layout Flow, section 2.1).
 
-The top of run 36 was built on that lane. The lead of clk_lc at each lane
-pin, early and late, in ns, as ``make clock-window`` measures it at the
-first cell behind each pin, is given in the following table with the
-flow's SPEF and with the hand-off SPEF of the corner (maximum RC at slow,
-minimum RC at fast). The margin is the window less the largest lead of the
-lane.
+In the lane of run 41 the clk_lc tree is only 0.02 to 0.46 ns longer than
+the clk_lane tree, and the top of run 41, built on that lane, delivers the
+two pins of each lane within 0.136 ns of each other. The lead of clk_lc at
+each lane pin (the clk_lane arrival less the clk_lc arrival), early and
+late, in ns, as ``make clock-window`` measures it at the first cell behind
+each pin, is given in the following table with the flow's SPEF and with
+the hand-off SPEF of the corner (maximum RC at slow, minimum RC at fast).
+A negative lead means that clk_lc arrives after clk_lane. The margin is
+the window less the largest lead of the lane, either way.
 
-======= ============= ============= ============= ============= ======
-Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC  Margin
-======= ============= ============= ============= ============= ======
-u_lane0 0.205 / 0.227 0.208 / 0.230 0.072 / 0.080 0.074 / 0.081 0.120
-u_lane1 0.208 / 0.230 0.207 / 0.228 0.068 / 0.075 0.064 / 0.070 0.120
-u_lane2 0.220 / 0.243 0.230 / 0.254 0.088 / 0.097 0.102 / 0.112 0.096
-u_lane3 0.100 / 0.111 0.116 / 0.128 0.059 / 0.065 0.097 / 0.107 0.222
-======= ============= ============= ============= ============= ======
+======= =============== =============== =============== =============== ======
+Lane    Slow, flow      Slow, max RC    Fast, flow      Fast, min RC    Margin
+======= =============== =============== =============== =============== ======
+u_lane0 0.015 / 0.016   0.014 / 0.015   0.008 / 0.009   0.020 / 0.022   0.328
+u_lane1 -0.013 / -0.014 -0.043 / -0.047 -0.009 / -0.010 -0.016 / -0.017 0.303
+u_lane2 0.090 / 0.100   0.089 / 0.098   0.054 / 0.060   0.080 / 0.088   0.250
+u_lane3 0.106 / 0.117   0.123 / 0.136   0.068 / 0.075   0.106 / 0.117   0.214
+======= =============== =============== =============== =============== ======
 
-Every lane is inside the window, by 0.096 ns at the least (lane 2, slow
-corner, maximum RC). ``make clock-window-narrow`` judges the same figures
-against a window of 0.1 ns and fails, with 10 figures outside. On the top of
-run 33, built on the lane repaired for 0.2 ns, the leads were as follows.
+Every lane is inside the window, by 0.214 ns at the least (lane 3, slow
+corner, maximum RC). At lane 1 clk_lc arrives after clk_lane, by up to
+0.047 ns, which the window's late side covers. ``make clock-window-narrow``
+judges the same figures against a window of 0.1 ns and fails, with 3
+figures of lane 3 outside. The leads of release 1.2 (run 36) are given in
+the following table for comparison.
 
 ======= ============= ============= ============= =============
 Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC
 ======= ============= ============= ============= =============
-u_lane0 0.178 / 0.197 0.179 / 0.198 0.076 / 0.084 0.063 / 0.070
-u_lane1 0.166 / 0.184 0.132 / 0.146 0.060 / 0.067 0.027 / 0.030
-u_lane2 0.204 / 0.226 0.183 / 0.203 0.073 / 0.080 0.043 / 0.048
-u_lane3 0.213 / 0.236 0.194 / 0.215 0.083 / 0.092 0.056 / 0.062
+u_lane0 0.205 / 0.227 0.208 / 0.230 0.072 / 0.080 0.074 / 0.081
+u_lane1 0.208 / 0.230 0.207 / 0.228 0.068 / 0.075 0.064 / 0.070
+u_lane2 0.220 / 0.243 0.230 / 0.254 0.088 / 0.097 0.102 / 0.112
+u_lane3 0.100 / 0.111 0.116 / 0.128 0.059 / 0.065 0.097 / 0.107
 ======= ============= ============= ============= =============
 
-The flat timing of the same layout times the paths between the two trees
-across both levels with the real arrivals, and meets shift hold inside the
-lanes with every extraction, as the following table shows (BBRX Clock Tree
+The flat timing of run 41 times the paths between the two trees across
+both levels with the real arrivals, and meets shift hold inside the lanes
+with every extraction, as the following table shows (BBRX Clock Tree
 Figures, sections 5 and 6). Where the extraction has corners, the slow
 corner is timed at maximum RC and the fast corner at minimum RC.
 
 ===================================================== ========= =========
 Extraction                                            Slow      Fast
 ===================================================== ========= =========
-flow's SPEF (``make flat-timing``)                    +0.174 ns +0.062 ns
-flow's rules, 1.12 and 0.88 (``make flat-timing-rc``) +0.229 ns +0.067 ns
-kit's rules (``make flat-timing-kit-rc``)             +0.206 ns +0.038 ns
+flow's SPEF (``make flat-timing``)                    +0.271 ns +0.096 ns
+flow's rules, 1.12 and 0.88 (``make flat-timing-rc``) +0.302 ns +0.073 ns
+kit's rules (``make flat-timing-kit-rc``)             +0.293 ns +0.076 ns
 ===================================================== ========= =========
 
 The lane's hand-off shift SDC carries the window, with its port delays
 counted from the clk_lane pin so that the window moves only the clk_lc
 tree. Without the window that form gives the same setup and hold as the
 earlier file. With the window, the lane of run 36 timed alone with that
-SDC reads hold misses that its sign-off and the ECO do not: at the fast
+SDC read hold misses that its sign-off and the ECO do not: at the fast
 corner 40, all at synchronizer first stages (worst -0.346 ns), whose hold
 exception names inner pins and is left out of a boundary SDC (section
 9.2), and at the slow corner 36 of those and 24 at ``cfg_*`` inputs into
@@ -578,45 +656,55 @@ clk_lc registers, by up to 0.039 ns, where the window's late side moves
 their capture 0.35 ns after the clk_lane pin that the port budgets count
 from. The lane's own SDC counts those budgets from the mean register
 arrival instead. The first stages are off the chains and unread in shift
-(BBRX Scan Chains, section 2.1).
+(BBRX Scan Chains, section 2.1). This was not measured again on the lane
+of run 41.
 
 10. Antennas
 ============
 
 Every port carries its antenna figures in the abstract. The table below
-sums them per port group of the top, in um2 (run 33). A diffusion area
-of 2.0 is an ``sg13g2_antennanp`` diode inside the block, and one of 0.63
-to 0.71 is an output driver.
+sums them per port group of the top, in um2 (run 41). The block metal is
+the sum of the partial metal areas that the abstract gives for a pin. A
+diffusion area of 2.0 is an ``sg13g2_antennanp`` diode inside the block,
+and one of 0.63 to 0.71 is an output driver.
 
-================ ====== ================ ===================== ===========
-Ports            Dir    Gate area        Diode or drive        Block metal
-================ ====== ================ ===================== ===========
-adc_i            in     0.181            2.015 (diode)         193 to 280
-adc_q            in     0.181            2.015 (diode)         239 to 280
-adc_strobe       in     0.181            2.015 (diode)         269
-clk_rf, clk_lc   in     1.934            none                  92 and 106
-lc_in_*, ready   in     0.109 to 0.213   2.015 on lc_out_ready 4 to 41
-lc_*, outputs    out    --               0.63 to 0.71          4 to 14
-rf_gain          out    --               0.63 to 0.71          65 to 99
-rst_rf_n, lc_n   in     0.725            none                  2 and 7
-scan_clk         in     0.315            none                  5
-scan_en          in     2.019            none                  16
-test_mode        in     1.793            none                  174
-scan_in          in     0.109 to 0.213   none                  3 to 198
-scan_out         out    --               0.71                  1 to 215
-================ ====== ================ ===================== ===========
+=================== ====== ================ ===================== ===========
+Ports               Dir    Gate area        Diode or drive        Block metal
+=================== ====== ================ ===================== ===========
+adc_i               in     0.181            2.015 (diode)         123 to 189
+adc_q               in     0.181            2.015 (diode)         165 to 186
+adc_strobe          in     0.213            none                  37
+clk_rf, clk_lc      in     1.934            none                  91 and 109
+lc_in_*, ready      in     0.181 to 0.725   none                  4 to 48
+lc_*, outputs       out    --               0.63 to 0.71          4 to 58
+rf_gain             out    --               0.71                  15 to 88
+rst_rf_n, rst_lc_n  in     1.451 and 0.181  none                  3 and 5
+scan_clk            in     0.315            none                  5
+scan_en             in     1.511            none                  49
+test_mode           in     2.356            none                  21
+scan_in             in     0.181 to 0.213   2.015 on scan_in[4]   14 to 123
+scan_out            out    --               0.71                  4 to 206
+=================== ====== ================ ===================== ===========
 
 Inputs without a diode rely on the chip's own antenna repair, which must
 count the block metal given for each pin. Inside the block, every lane
 input other than its two clock pins has a diode beside the lane's pin
-(``flow/lane_antennas.tcl``), and both levels pass the sign-off antenna
-check in runs 33 and 34.
+(``flow/lane_antennas.tcl``). The lane passes the sign-off antenna check in
+run 41, and so does the top in a run of that check alone on the same
+layout.
 
 11. Weaknesses
 ==============
 
 The points below were found while making the views and are not resolved:
 
+* Run 41 is not signed off. The lane's sign-off failed its ``mutants``,
+  ``rtl`` and ``record`` checks, and the top's function, power, IR drop,
+  DRC and LVS checks were not run on the gated layout (section 1).
+* The lane's hand-off netlist was not proved equal to the RTL within the
+  1,800 s budget. Seven bits of
+  ``u_front.u_access_correlator.imbalance_phase`` (10 to 16) stayed open,
+  where the lane of run 33 was proved in 70 s (section 3).
 * The top's sign-off times each lane through the lane's timing views in
   ``build/flow/bbrx_lane/views``, written by ``scripts/lane_views.tcl``
   from the flow's ``6_final.spef``, one RC model for every corner. The
@@ -629,11 +717,21 @@ The points below were found while making the views and are not resolved:
 * Which extraction is closer to silicon was not measured. The kit's own
   LibreLane configuration uses the flow's rules by default, as generated
   with a reference extractor. With the kit's min and max files the top
-  carries 2.4 to 3 times the net capacitance and misses
-  setup on clk_rf at maximum RC by 5.356 ns (section 2.4).
+  carries 2.4 to 3 times the net capacitance, misses setup on clk_rf at
+  maximum RC by 5.699 ns, and spreads scan_clk by 0.961 ns against 0.8 ns
+  (section 2.4).
+* The bank gates take more of the insertion delay than the specification's
+  Clock Tree budget gives them (0.36 to 1.20 ns in the lane and 0.39 to
+  0.75 ns at the top against 0.3 ns), and the trunk, the lane gates and
+  the tree inside the lane exceed their own segments too. The family's insertion delay of 2.892 ns
+  still meets the sum of the budgets and the 5.1 ns limit (BBRX Clock Tree
+  Figures, section 3.4).
+* Scan capture holds every bank gate open, so a gate stuck shut is not
+  covered (section 8.2).
 * The reset ports' slack in the models is optimistic (section 3.1).
-* The lane's hand-off shift SDC with the clock window reads hold misses
-  when the lane is timed alone with it: at the synchronizer first stages,
-  whose exception names inner pins, and by up to 0.039 ns at ``cfg_*``
-  inputs at the slow corner, whose budgets count from the clk_lane pin
-  (section 9.3). Flat timing of the top with its lanes meets them.
+* The lane's hand-off shift SDC with the clock window read hold misses
+  when the lane of run 36 was timed alone with it: at the synchronizer
+  first stages, whose exception names inner pins, and by up to 0.039 ns at
+  ``cfg_*`` inputs at the slow corner, whose budgets count from the
+  clk_lane pin (section 9.3). Flat timing of the top with its lanes meets
+  them. This was not measured again on run 41.
