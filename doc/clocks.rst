@@ -139,7 +139,7 @@ timing view, and reports every ``sg13g2_slgcp_1`` against the registers
 behind it (section 3.5). A gate that stands behind another gate counts as
 one of that gate's registers. The report fails when a gate drives no
 register or its enable is not timed, and ``make clock-gates-broken`` must
-see it fail on an SDC without clocks.
+see it fail on an SDC without clocks, which it did on run 41.
 
 The layout measured is that of run 41 (commit 7101c7d), built from a clean
 checkout by ``make signoff`` at eight threads, the first layout of both
