@@ -144,3 +144,71 @@ following table.
      - Fixed. In the other domain each reset is synchronized on both edges and acts as a synchronous clear.
      - ``make check-reset-domains`` on both synthesized netlists, with a rewired netlist that must fail.
      - Before: 38 lane and 60 top registers reset from the other domain. After: pass.
+
+4. Clock Gating Review
+======================
+
+The bank clock gates of release 1.3 change the clock structure, so the
+power section of the specification was reviewed as the plan was, by working
+cases through it. The findings and their cover are listed in the following
+table. Every figure is from run 42 (BBRX Runs) unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A gate stage in the lane's clk_lane tree raises the clk_lane insertion delay of the lane's timing view, so the top reaches each lane's clk_lane pin earlier and clk_lc's lead at the pins in shift moves by the stage (0.12 to 0.36 ns).
+     - high
+     - The lane's clk_lc tree is built to the insertion delay of clk_lane (``CLOCK_MATCH``), which now includes the gates, and the top is rebuilt on the new lane views. The lead is measured at every lane, both corners and both extractions, against the window of 0.35 ns on either side.
+     - ``make clock-window`` (every lane inside the window) and ``make clock-window-narrow`` (fails, as it must), BBRX Clock Tree Figures, section 3.2.
+   * - G2
+     - The crossing registers stay ungated, but a larger lane view figure delays the top's crossbar ports, which could move lane 0's clk_rf to clk_lane alignment past 0.5 ns.
+     - medium
+     - The lane's input registers are on its free branch, and the top balances each lane's registers by the view. The alignment is measured flat across both levels.
+     - ``make flat-timing`` and ``make flat-timing-rc``, alignment per lane in BBRX Clock Tree Figures, section 4.
+   * - G3
+     - The top's SDC found its dividers by searching for the gate cell with "lane" in its path, which the configuration decode's new bank gates also match.
+     - medium
+     - Seen in the first gated top (run 39: 16 clk_lane gates found). The SDC names the dividers as ``u_clock_reset.u_adc_gate`` and ``u_clock_reset.u_lane_gate*``.
+     - The top's func SDC stops with an error unless it finds one clk_adc and four clk_lane gates. The sign-off's sdc and clocks checks pass.
+   * - G4
+     - If every CORDIC stage were gated by the read valid alone, a sample would move one stage per read and the last samples of a packet would never leave.
+     - medium
+     - No fault in the design: stage k is gated by ``valid_pipe[k]``, the valid of the sample it holds. The plan's table said only the first stage's enable and now names both.
+     - Bench runs ``edr_mix`` and ``r1_3dh5`` (EDR payloads through the demodulator's CORDIC) pass on RTL and netlists. CORDIC unit bench.
+   * - G5
+     - A gate that stays shut when a register behind it should load drops that load, and no port or status names a gate as the cause.
+     - medium
+     - Each gate's enable is the OR of the load conditions of every register behind it. For the banks that keep their load condition this is proved against release 1.2 with each gate taken as an enable. The CORDIC and channel filter stages rest on the bench and their own proof.
+     - ``make gating-equivalence``, the mutants of the sign-off (a gate enable stuck at 0 is caught), the bench.
+   * - G6
+     - The plan's clock tree budget has no row for a bank gate, and the lane's internal budget was already exceeded in release 1.2.
+     - medium
+     - A row of 0.3 ns for a bank gate and its branch is added to the specification's budget, which then sums to 3.8 ns against the 5.1 ns limit. The measured division, with the segments over their budgets, is in BBRX Clock Tree Figures.
+     - ``make clock-tree``, ``make clock-gates``, the sign-off's clocks check.
+   * - G7
+     - In capture every gate is held open, so a gate stuck shut is not observed by scan, and the gated stages load in idle capture cycles.
+     - low
+     - Stated in the specification. The project has no ATPG run, so the test enable stays ``test_mode``. The capture sentence of the plan was corrected.
+     - None. Listed in the specification's power section.
+   * - G8
+     - The enable does not settle a whole period before the gate's latch closes: it loses the gate's lead and the OCV on it.
+     - low
+     - The plan gives the enable budget as the period less the lead, its OCV, the uncertainty and the gate's setup. Every enable is a register output through a small decode.
+     - ``make clock-gates``: the least enable setup slack is 9.55 ns in the lane, 2.43 ns at the top (a lane divider) and 3.37 ns at a top bank gate.
+   * - G9
+     - The savings were priced as if every bank had been clocked in every cycle in release 1.2, but the correlator's and demodulator's banks already sat behind gates.
+     - low
+     - The plan prices them from the open shares of those gates on the workload (99.98% and 60.8%).
+     - The power goals of the sign-off at both levels, and ``make power-table``.
+   * - G10
+     - Gates, lockup latches and gated branches add area that the outline did not plan.
+     - low
+     - The top's growth from the scan netlist to the routed layout is measured again (7.1%) and the floorplan takes it. Each chain changes gated branch once per branch and starts and ends on its ungated branch.
+     - ``make check-routed``: utilization 62.3% in the lane and 64.1% at the top, chains and lockups counted.

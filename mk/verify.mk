@@ -62,10 +62,12 @@ signoff:
 	$(MAKE) signoff-checks
 
 # The top's levels check reads the lane's report, so the lane runs first.
+# SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-lane:
-	signoff run signoff/bbrx_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_lane
+	signoff run signoff/bbrx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbrx_lane
 signoff-top:
-	signoff run signoff/bbrx_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bbrx_top
+	signoff run signoff/bbrx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbrx_top
 
 # Release bars on the same layouts, into the same folders, since the top's
 # levels check reads the lane's report
@@ -77,6 +79,8 @@ release:
 # The project's own checks of the signed-off layouts
 signoff-checks:
 	$(MAKE) flat-timing
+	$(MAKE) clock-gates clock-gates-broken
+	$(MAKE) power-table power-table-broken
 	$(MAKE) clock-window clock-window-narrow
 	$(MAKE) flat-timing-rc
 	$(MAKE) clock-tree
