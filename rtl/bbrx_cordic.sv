@@ -6,6 +6,7 @@ module bbrx_cordic #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    in_valid,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
@@ -40,23 +41,43 @@ module bbrx_cordic #(
   data_t              y_pipe [STAGES+1];
   logic  [15:0]       z_pipe [STAGES+1];
 
-  data_t in_x;
-  data_t in_y;
+  data_t       in_x;
+  data_t       in_y;
+  data_t       x_first;
+  data_t       y_first;
+  logic [15:0] z_first;
 
   assign in_x = data_t'(in_i) <<< GUARD;
   assign in_y = data_t'(in_q) <<< GUARD;
 
-  always_ff @(posedge clk) begin
+  // Each stage is clocked only in the cycle in which its valid bit moves
+  // in, since no reader takes a stage that holds no valid sample.
+  logic clk_input;
+
+  bbrx_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_input)
+  );
+
+  // Each stage's registers are its own variables, since an array written
+  // under several gated clocks is not mapped to flip-flops as one memory.
+  always_ff @(posedge clk_input) begin
     if (in_i < 0) begin
-      x_pipe[0] <= -in_x;
-      y_pipe[0] <= -in_y;
-      z_pipe[0] <= 16'h8000;
+      x_first <= -in_x;
+      y_first <= -in_y;
+      z_first <= 16'h8000;
     end else begin
-      x_pipe[0] <= in_x;
-      y_pipe[0] <= in_y;
-      z_pipe[0] <= 16'h0000;
+      x_first <= in_x;
+      y_first <= in_y;
+      z_first <= 16'h0000;
     end
   end
+
+  assign x_pipe[0] = x_first;
+  assign y_pipe[0] = y_first;
+  assign z_pipe[0] = z_first;
 
   // -------------------------------------------------------------------------
   // Iterations, two per register stage
@@ -93,11 +114,27 @@ module bbrx_cordic #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      x_pipe[stage+1] <= x_next;
-      y_pipe[stage+1] <= y_next;
-      z_pipe[stage+1] <= z_next;
+    logic        clk_stage;
+    data_t       x_held;
+    data_t       y_held;
+    logic [15:0] z_held;
+
+    bbrx_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (valid_pipe[stage]),
+      .test_enable (test_mode),
+      .clk_gated   (clk_stage)
+    );
+
+    always_ff @(posedge clk_stage) begin
+      x_held <= x_next;
+      y_held <= y_next;
+      z_held <= z_next;
     end
+
+    assign x_pipe[stage+1] = x_held;
+    assign y_pipe[stage+1] = y_held;
+    assign z_pipe[stage+1] = z_held;
   end
 
   // -------------------------------------------------------------------------
@@ -111,7 +148,16 @@ module bbrx_cordic #(
   assign x_rounded = x_pipe[STAGES] + (DATA_WIDTH'(1) <<< (GUARD - 1));
   assign magnitude_rounded = x_rounded[GUARD +: WIDTH+1];
 
-  always_ff @(posedge clk) begin
+  logic clk_output;
+
+  bbrx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[STAGES]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     phase     <= z_rounded[15:4];
     magnitude <= magnitude_rounded;
   end
