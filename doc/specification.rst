@@ -578,3 +578,87 @@ a gate stuck shut is not covered by scan. Driving the bank gates' test
 enable from scan_en would cover it, at the cost of a second test enable net
 across each level. The project has no ATPG run, so it keeps ``test_mode``,
 and the loss is listed.
+
+10.4 Measured power
+-------------------
+
+The gates bring the lane to 10.34 mW against its goal of 14.6 mW, and the
+top to 65.37 mW against 85.0 mW, the four lanes counted at 10.34 mW each
+(run 42, the sign-off's power check on the bench's workload run at the
+typical corner, tabulated by ``make power-table``). The lane's power by class
+is compared with release 1.2's in the following table, in mW.
+
+=========== ==================== ==================== ======
+Class       Release 1.2 (run 38) Release 1.3 (run 42) Change
+=========== ==================== ==================== ======
+registers   13.07                6.32                 -6.75
+clock tree  4.96                 2.73                 -2.22
+clock gates 0.01                 0.05                 +0.05
+logic       1.26                 1.07                 -0.19
+SRAM        0.17                 0.17                 +0.00
+total       19.46                10.34                -9.12
+=========== ==================== ==================== ======
+
+The lane's largest units are compared in the following table, in mW. The
+flow's row holds the clock tree and the repair and hold buffers, which carry
+no unit in their names.
+
+================================ ==================== ==================== ======
+Unit                             Release 1.2 (run 38) Release 1.3 (run 42) Change
+================================ ==================== ==================== ======
+(flow: clock tree, repair, taps) 5.43                 3.22                 -2.21
+u_front.u_channel_filter         4.64                 2.12                 -2.52
+u_front.u_access_correlator      3.23                 0.52                 -2.72
+u_front.u_discriminator          0.98                 0.29                 -0.69
+u_back.u_demod                   0.87                 0.28                 -0.59
+u_back.u_decoder                 0.73                 0.73                 -0.00
+u_record                         0.67                 0.67                 +0.00
+u_payload                        0.65                 0.65                 -0.00
+u_config                         0.52                 0.52                 -0.00
+u_front.u_lane_gain              0.48                 0.33                 -0.15
+u_front                          0.27                 0.08                 -0.18
+u_payload.u_output               0.25                 0.25                 -0.00
+u_back.u_history                 0.22                 0.22                 -0.00
+================================ ==================== ==================== ======
+
+The top's power by class is compared in the following table, in mW.
+
+=============== ==================== ==================== ======
+Class           Release 1.2 (run 38) Release 1.3 (run 42) Change
+=============== ==================== ==================== ======
+registers       17.53                13.61                -3.92
+clock tree      5.73                 4.51                 -1.22
+clock gates     0.04                 0.08                 +0.05
+logic           5.65                 5.81                 +0.17
+hardened blocks 77.85                41.36                -36.49
+total           106.79               65.37                -41.42
+=============== ==================== ==================== ======
+
+The top's largest units are compared in the following table, in mW.
+
+================================ ==================== ==================== ======
+Unit                             Release 1.2 (run 38) Release 1.3 (run 42) Change
+================================ ==================== ==================== ======
+u_lane3                          19.46                10.34                -9.12
+u_lane2                          19.46                10.34                -9.12
+u_lane1                          19.46                10.34                -9.12
+u_lane0                          19.46                10.34                -9.12
+u_channelizer.u_halfband         8.96                 7.52                 -1.45
+(flow: clock tree, repair, taps) 8.04                 6.88                 -1.16
+u_channelizer.u_mixer            3.39                 3.45                 +0.06
+u_config_decode.gen_lane[*]      2.32                 0.90                 -1.42
+u_channelizer.u_table            1.06                 1.19                 +0.14
+u_channelizer                    0.98                 0.60                 -0.37
+u_channelizer.u_nco              0.85                 0.54                 -0.30
+u_crossbar.g_lane[*]             0.71                 0.68                 -0.03
+u_config_decode                  0.55                 0.17                 -0.38
+u_crossbar                       0.37                 0.32                 -0.05
+u_output_merge                   0.36                 0.36                 -0.00
+u_config_decode.u_front_end_sink 0.32                 0.32                 +0.00
+================================ ==================== ==================== ======
+
+The lane saved 9.12 mW where 7.8 mW was expected, most of it in the
+channel filter and the correlator, and the gated branches took 2.22 mW off
+the clock tree. The top's own logic saved 4.93 mW (28.94 to 24.01 mW)
+where about 4 mW was expected. The mixer and the sine table load in every
+clk_rf cycle and are unchanged, as planned.

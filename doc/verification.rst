@@ -1103,6 +1103,45 @@ edr_mix        12.4 s    12.7 s
 Total          85.7 s    90.3 s
 ============== ========= =========
 
+6.4 Mutants of the gated RTL
+----------------------------
+
+The bank clock gates of release 1.3 change the RTL's text, and the
+sign-off's draw follows the text, so run 42 drew again at both levels with
+the bench as released. The top caught its bar (26 or more of 30 over all
+modules). The lane caught 25 of 30 against 26 and is listed open in
+tb/pending. Four of the lane's five survivors over all modules are release
+1.2's, renumbered (the CORDIC stage 3 low bit, 2, was 3; the lane gain block
+sum bit 6, 6, was 7; the ``pay`` queue entry, 9, was 10; the decoder
+watchdog, 29), with the reasons of section 6.2. Its control survivors are
+the LINK holding register (96) and the DPSK symbol load (102, was 101), with
+the reasons and probes of section 6.3. The new survivors are listed in the
+following table.
+
+===== ======= ============================================ ==============================================
+Level No.     Survivor                                     Status
+===== ======= ============================================ ==============================================
+lane  14      ``sample_valid`` never reset                 no run can show it: probe 14 of section 3.10
+                                                           found ``smp_valid`` low at all 12,404 clk_lane
+                                                           edges of a reset in the twelve runs, four lanes
+top   28      lane 3's decode gate enable stuck at 1       a gate held open clocks the decoder in every
+                                                           cycle; release 1.2's gate, not analysed further
+top   32      lane 2's ``gain_line`` never reset           not analysed; the line is refilled by 18
+                                                           samples after each reset
+top   34      a bit of lane 1's tuning word in force       not analysed; release 1.2's handshake sink
+              stuck at 0
+top   108     the filtered gain loaded on every sample     not analysed
+              (control)
+===== ======= ============================================ ==============================================
+
+Mutant 14 is new because the sample count moved onto its own gate, which
+left ``sample_valid`` alone in a block whose reset can be lost. In release
+1.2's draw that place held a mutant that the bench caught. A gate's test
+enable held at 1 (lane 12) and the history SRAM's read enable (lane 24,
+top 33) were set aside by the sign-off's rule. No survivor is a new gate's
+enable held at 0: the one in the lane's draw, the filter line gate's
+enable stuck at 0 (control, 97), was caught by ``r8_hv1``.
+
 7. Checks Seen to Fail
 ======================
 
