@@ -75,6 +75,14 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 36  1a13f57 top   sign-off, PASS (31)       +1.42    0   +0.075    --       0   412,047    20,250
 37  1a13f57 lane  release, PASS (30)        +4.67    0   +0.060    --       0   636,029    31,019
 37  1a13f57 top   release, PASS (31)        +1.42    0   +0.075    --       0   412,047    20,250
+38  711afee lane  sign-off, PASS (30)       +4.67    0   +0.060    --       0   636,029    31,019
+38  711afee top   sign-off, PASS (31)       +1.42    0   +0.075    --       0   412,047    20,250
+39  c5066a4 lane  routed, ECO, power        +4.67    0   +0.070    --       0   --         31,022
+39  c5066a4 top   routed, ECO               +1.39    0   +0.109    --       0   --         20,363
+40  bf80673 lane  routed, power (trial)     --       --  --        --       0   --         31,022
+41  7101c7d lane  sign-off, FAIL            +4.67    0   +0.072    --       0   640,790    31,019
+42  da4edfd lane  sign-off, FAIL (mutants)  +4.67    0   +0.071    --       0   641,621    31,019
+42  da4edfd top   sign-off, FAIL (levels)   +1.65    0   +0.080    --       0   414,659    20,363
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -100,3 +108,4 @@ design or its set-up.
 * Runs 27 to 31, the clean builds and the release: ``r27_release.rst``.
 * Runs 32 to 34, the rate figure and the single-derated top: ``r32_rate_figure.rst``.
 * Runs 35 to 37, the lane clock window in shift: ``r35_clock_window.rst``.
+* Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
