@@ -115,8 +115,8 @@ Integration Notes, section 9.3).
 
 The window is 0.35 ns. With the earlier window of 0.2 ns, flat timing of
 the top of run 33 read a clk_lc lead of up to 0.236 ns. On the lane of run
-41 the shift pass with 0.35 ns started from 250 hold misses at the fast
-corner (worst -0.177 ns) and ended at +0.096 ns, with 464 cells added and
+42 the shift pass with 0.35 ns started from 351 hold misses at the fast
+corner (worst -0.236 ns) and ended at +0.084 ns, with 384 cells added and
 34 resized. On the lane of release 1.2 (run 36) it had started from 360
 misses (worst -0.242 ns) and added 420 cells. The figures are those of the
 flow's extraction with one RC model, not sign-off's extraction at minimum
@@ -148,13 +148,13 @@ two threads, is not part of CI, and was not run on the layouts of run 41.
 3. Results
 ==========
 
-The ECO results of run 41 (commit 7101c7d) are given in the following
+The ECO results of run 42 (commit da4edfd) are given in the following
 table, from each level's ``eco.rpt``.
 
 ===== ============== ===== ======= ===== ========== ================
 Level Repaired       Added Resized Nets  Router DRC DRC after the ECO
 ===== ============== ===== ======= ===== ========== ================
-lane  hold (shift)   464   34      800   0          0
+lane  hold (shift)   384   34      704   0          0
 top   nothing        0     0       0     --         0
 ===== ============== ===== ======= ===== ========== ================
 
@@ -166,14 +166,14 @@ found before or after at either level.
 ===== ===== ====== ================= =============== =======
 Level Mode  Corner Setup             Hold            Failing
 ===== ===== ====== ================= =============== =======
-lane  func  slow   +4.647 / +4.646   +0.246 / +0.272 0 / 0
-lane  func  fast   +4.868 / +4.868   +0.083 / +0.096 0 / 0
-lane  shift slow   +16.842 / +16.846 +0.150 / +0.272 0 / 0
-lane  shift fast   +17.787 / +17.788 -0.177 / +0.096 250 / 0
-top   func  slow   +1.584 / +1.584   +0.317 / +0.317 0 / 0
-top   func  fast   +2.584 / +2.584   +0.095 / +0.095 0 / 0
-top   shift slow   +16.877 / +16.877 +0.317 / +0.317 0 / 0
-top   shift fast   +18.020 / +18.020 +0.103 / +0.103 0 / 0
+lane  func  slow   +4.652 / +4.651   +0.248 / +0.245 0 / 0
+lane  func  fast   +4.867 / +4.867   +0.085 / +0.084 0 / 0
+lane  shift slow   +16.765 / +16.811 +0.070 / +0.245 0 / 0
+lane  shift fast   +17.741 / +17.762 -0.236 / +0.084 351 / 0
+top   func  slow   +1.633 / +1.633   +0.333 / +0.333 0 / 0
+top   func  fast   +2.508 / +2.508   +0.114 / +0.114 0 / 0
+top   shift slow   +16.933 / +16.933 +0.333 / +0.333 0 / 0
+top   shift fast   +18.050 / +18.050 +0.114 / +0.114 0 / 0
 ===== ===== ====== ================= =============== =======
 
 Both records end with ``ECO CLEAN``. The top needed no repair, and its
@@ -184,7 +184,7 @@ RTL, are given in the record Runs 21 and 22: ECO on the Routed Levels.
 ======================
 
 The floorplan stage runs the timer's setup check on each level's netlist
-and functional SDC. In run 41 it reported two input ports without an input
+and functional SDC. In run 42 it reported two input ports without an input
 delay at each level, two unconstrained endpoints in the lane and ten at the
 top, the same counts as in the clean build of commit f7ba0a9, where the
 ports and endpoints were listed. The check prints only the counts, and the
@@ -210,16 +210,14 @@ Port or endpoint                                        Level Covering constrain
 
 The clear stages sample the raw reset level into the other clock domain,
 so their D pins are asynchronous inputs by design. The sign-off's
-``constrained`` check passes on both levels of run 41 with these bounds, in
-the lane's sign-off and, at the top, in a run of that check and the timing
-checks alone, because ``make signoff`` stopped at the lane's failing verdict
-before the top's sign-off (BBRX Integration Notes, section 1).
+``constrained`` check passes on both levels of run 42 with these bounds, in
+the sign-off of each level (BBRX Integration Notes, section 1).
 
 5. Utilization and Scan Chains
 ==============================
 
 ``make check-routed`` holds each level's ECO result to the floorplan and
-scan targets. On run 41 it passed every item at both levels. Its figures
+scan targets. On run 42 it passed every item at both levels. Its figures
 are listed in the following table. Utilization is the cell area over the
 core area outside macros and keep-outs.
 
@@ -227,7 +225,7 @@ core area outside macros and keep-outs.
 Figure                               Lane                 Top
 ==================================== ==================== ======================
 Outline                              770.40 x 1,727.46 um 3,191.04 x 1,988.28 um
-Utilization, routed                  62.3% (62% target)   64.0% (64% target)
+Utilization, routed                  62.3% (62% target)   64.1% (64% target)
 Band allowed                         61.5% to 62.5%       63.5% to 64.5%
 Channel between lanes                --                   23.0 um (limit 30)
 Scan flops                           5,619                3,675
@@ -243,7 +241,7 @@ The chains of both levels are listed in the following table, with the
 flops that each chain borrows from the other tree and its lockup latches.
 A lockup latch stands at every change of tree or of gated branch along a
 chain (BBRX Scan Chains). ``make scan-lane scan-top`` shifted a pattern
-through every chain of run 41 and counted the same flops and latches, and
+through every chain of run 42 and counted the same flops and latches, and
 passed.
 
 ===== ===== ======== ===== ======== ======= ======================
