@@ -16,50 +16,58 @@ every standard cell. Its ports, registers and packet formats are given in
 the BBRX Interface Description, its clocks, resets and budgets in the BBRX
 Receive Baseband Datasheet.
 
-The figures below come from run 41, the ``make signoff`` of commit 7101c7d,
-which built both levels with the bank clock gates of release 1.3 (BBRX
-Receive Baseband Datasheet, Power section). Run 41 is not signed off. The
-lane's sign-off gave SIGNOFF FAIL, and ``make signoff`` stops at the first
-level that fails, so the top's sign-off and the project's own checks after
-it did not run. The project's checks were then run on a copy of the same
-layouts, and the top's layout and timing checks of the sign-off were run
-alone. The steps and their results are listed in the following table.
+The figures below come from run 42, the ``make signoff`` that built both
+levels from the RTL, constraints and layout scripts of commit da4edfd, with
+the bank clock gates of release 1.3 (BBRX Receive Baseband Datasheet, Power
+section). Run 42 is not signed off. The lane's sign-off gave SIGNOFF FAIL
+on its mutant score and its record of figures, and the top's gave SIGNOFF
+FAIL on the lane's verdict and its record of figures. Every other check of
+both levels passed, and so did the project's own checks that ``make
+signoff`` runs after the sign-offs, run on the same layouts. The checks
+that this page and the BBRX Clock Tree Figures quote were then run again on
+a copy of those layouts, and gave the same figures. The steps and their
+results are listed in the following table.
 
 =================================================== ===== =======================================================
 Step                                                Level Result
 =================================================== ===== =======================================================
-sign-off of run 41                                  lane  FAIL: 26 checks passed, 5 had nothing to judge, and
-                                                          ``mutants``, ``rtl`` and ``record`` failed
-sign-off of run 41                                  top   not run
-sign-off checks ``antenna``, ``grid``,              top   passed (setup +1.335 ns at slow, hold +0.091 ns at
-``parasitics``, ``slack``, ``electrical``,                fast)
-``clocks``, ``constrained`` run alone
-``make handoff`` and ``make handoff-check``         both  GDS, LEF and Liberty checks passed, the lane's netlist
-                                                          check gave no answer (section 3)
-``make equiv-top`` on the top's hand-off netlist    top   equivalent
+sign-off of run 42                                  lane  FAIL: 27 checks passed, 5 had nothing to judge, and
+                                                          ``mutants`` and ``record`` failed
+sign-off of run 42                                  top   FAIL: 28 checks passed, 4 had nothing to judge, and
+                                                          ``levels`` and ``record`` failed
+project checks of ``make signoff``: flat timing,    both  passed, both final netlists equivalent to the RTL
+clock gates, power table, clock window, clock
+tree, shift exceptions, scan, reset-x, equivalence
+``make handoff`` and ``make handoff-check``         both  passed, both hand-off netlists equivalent (section 3)
 ``make handoff-check-broken``                       both  passed, every bad input failed (section 3)
 ``make flat-timing``, ``flat-timing-rc``,           both  passed
 ``clock-window``, ``clock-window-narrow``,
-``clock-gates``, ``clock-tree``, ``check-routed``,
-``scan-lane``, ``scan-top``
+``clock-gates``, ``clock-gates-broken``,
+``clock-tree``, ``check-routed``, ``scan-lane``,
+``scan-top``
 ``make flat-timing-kit-rc``                         both  failed, as in release 1.2 (section 2.4)
 =================================================== ===== =======================================================
 
-The lane's ``mutants`` check caught 76.7% of its mutants against 85%. Its
-``rtl`` check ended in an error: the sign-off's reading of the RTL left
-``$mem_v2`` cells that no library holds, and its Yosys reading stopped on a
-syntax error at ``rtl/bbrx_channel_coefficients.sv`` line 11. Its
-``record`` check failed on the power of 10.15 mW against the 19.46 mW
-recorded for release 1.2, and on 848 excepted endpoints against 850. The
-lane's layout, timing, electrical, power, IR drop, DRC and LVS checks
-passed. The top's function, power, IR drop, DRC and LVS checks were not run
-on the gated layout.
+The lane's ``mutants`` check caught 25 of 30 mutants (83.3%), one short of
+the 26 that 85% needs. The miss is listed as open in the testbench's
+pending list with its cause: the gated lane's draw holds a mutant that no
+run of the bench can show, where release 1.2's draw held one that was
+caught. The lane's ``rtl`` check, which ended in an error on run 41,
+passed on the CORDIC stage registers of commit da4edfd. The ``record``
+check compares each figure with the one recorded for release 1.2. In the
+lane it failed on the power (10.34 mW against 19.46 mW), the excepted
+endpoints (848 against 850) and the wire length (1.2996 against 1.2542
+million um), and at the top on the power (65.37 mW against 106.79 mW)
+and the worst setup slack (+1.654 ns against +1.418 ns). The top's
+``levels`` check fails because the lane's report says FAIL. The function,
+layout, timing, electrical, power, IR drop, DRC and LVS checks of both
+levels passed.
 
-The views were made by ``make handoff`` at commit 0e703b7, whose RTL,
-constraints and layout scripts equal those of commit 7101c7d, from the ECO
-results of both levels of run 41. The clock figures are given in the BBRX
+The views were made by ``make handoff`` at commit 38558f6, whose RTL,
+constraints and layout scripts equal those of commit da4edfd, from the ECO
+results of both levels of run 42. The clock figures are given in the BBRX
 Clock Tree Figures. Figures that name another run come from the run table
-(BBRX Runs, section 1). The following were not measured again on run 41
+(BBRX Runs, section 1). The following were not measured again on run 42
 and keep the figures of the run they name: the hold misses that the lane
 reads when it is timed alone with its hand-off shift SDC (section 9.3, run
 36) and the sign-off's refusal of the clock window in the lane's own SDC
@@ -170,7 +178,7 @@ called the kit's rules here. They are not used, because they give the top
 about 2.4 to 3 times the net capacitance of the flow's rules and of the
 sign-off's extraction, so models made with them would disagree with the
 sign-off of the block. The following table gives the total net capacitance
-of the top's own nets on the layout of run 41, summed over the SPEF's nets
+of the top's own nets on the layout of run 42, summed over the SPEF's nets
 with its unit applied. The sign-off command's figures are its wire
 capacitance at the fast, typical and slow corners. The kit's nominal rules
 were not extracted.
@@ -178,9 +186,9 @@ were not extracted.
 =============================== ========== ========== ==========
 Extraction                      Minimum    Nominal    Maximum
 =============================== ========== ========== ==========
-Kit's rules                     538 pF     --         671 pF
-Flow's rules, hand-off SPEF     195 pF     221 pF     248 pF
-Sign-off command                189 pF     215 pF     241 pF
+Kit's rules                     518 pF     --         647 pF
+Flow's rules, hand-off SPEF     190 pF     216 pF     242 pF
+Sign-off command                184 pF     209 pF     234 pF
 =============================== ========== ========== ==========
 
 The hand-off of run 29 was extracted with the kit's rules (531 and 662 pF
@@ -190,30 +198,29 @@ them.
 ``make flat-timing-kit-rc`` keeps the kit's rules for comparison. It
 extracts both levels with the kit's minimum and maximum rules into
 ``build/handoff_kit`` and times the design flat with them. On the layout of
-run 41 the top then misses setup on clk_rf at maximum RC by 5.699 ns, and
-the spread of scan_clk at maximum RC reaches 0.961 ns against 0.8 ns, while
-every figure is met with the flow's rules at 0.88 and 1.12 (BBRX Clock Tree
-Figures, section 6). The kit's own configuration for the LibreLane flow
-extracts with ``IHP_rcx_patterns.rules`` by default, noted there as
-generated with a reference extractor, and leaves the min, nom and max
-files, noted as made with open-source tools, commented out as an
-alternative to try. Which of the two models is closer to silicon was not
-measured. No measurement of the process is at hand, the PDK's ITF files
-have no extractor on this machine, and no coupled-capacitance (signal
-integrity) view is written.
+run 42 the top then misses setup on clk_rf at maximum RC by 7.031 ns, the
+skew of clk_lane at maximum RC reaches 0.827 ns and the spread of scan_clk
+0.929 ns, both against 0.8 ns, while every figure is met with the flow's
+rules at 0.88 and 1.12 (BBRX Clock Tree Figures, section 6). The kit's own
+configuration for the LibreLane flow extracts with
+``IHP_rcx_patterns.rules`` by default, noted there as generated with a
+reference extractor, and leaves the min, nom and max files, noted as made
+with open-source tools, commented out as an alternative to try. Which of
+the two models is closer to silicon was not measured. No measurement of the
+process is at hand, the PDK's ITF files have no extractor on this machine,
+and no coupled-capacitance (signal integrity) view is written.
 
 3. Checks of the Views
 ======================
 
 ``make handoff-check`` holds each view to its source. The checks and their
-results on the views of run 41 are listed in the following table. The
-GDS, LEF and Liberty checks passed. The netlist check failed at the lane,
-whose equivalence gave no answer within its 1,800 s budget, and the target
-stopped there. The top's hand-off netlist was then checked with the same
-settings by ``make equiv-top``.
+results on the views of run 42 are listed in the following table. Every
+check passed. Both equivalence runs were given three threads
+(``EQUIV_THREADS=3``). The lane's proof took 1,202 s of its 1,800 s budget,
+and at one thread on run 41 it gave no answer within the budget.
 
 =========== ============================================================ ==========================================
-View        Check                                                        Result, run 41
+View        Check                                                        Result, run 42
 =========== ============================================================ ==========================================
 GDS         SHA-256 against the file that the configuration names        equal at both levels
 LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lane and 122 top signal pins equal,
@@ -222,8 +229,8 @@ LEF         each pin's name, direction, use, layers and boxes (1 nm)     114 lan
 Liberty     worst setup and hold slack of every port through the model,  218 (lane) and 232 (top) slacks at each
             against the routed netlists with SPEF read flat, under the   corner, all within 9 ps (setup) and 1 ps
             boundary SDC, at each corner, with a tolerance of 50 ps      (hold) but the reset ports (section 3.1)
-Netlist     equivalence against the RTL with the project's settings      lane: no answer (exit 2) after 1,793 s,
-            (``tools/equivalence.mk``), the netlist without supplies     7 points open. Top: equivalent in 35 s
+Netlist     equivalence against the RTL with the project's settings      lane: equivalent in 1,202 s. Top:
+            (``tools/equivalence.mk``), the netlist without supplies     equivalent in 35 s
 =========== ============================================================ ==========================================
 
 The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
@@ -234,17 +241,17 @@ equivalence rule.
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
 compared with fast flat timing (the fault that a session with several
 corners loaded gives), a GDS with one byte added, and the lane netlist with
-one NAND gate turned into a NOR. On the views of run 41 each bad input
+one NAND gate turned into a NOR. On the views of run 42 each bad input
 failed, as the following table shows, and the target passed.
 
 ============================================ ================================================
-Bad input                                    Result, run 41
+Bad input                                    Result, run 42
 ============================================ ================================================
 lane abstract, one pin moved by 0.1 um       LEF check fails, 1 miss (``cfg_addr[0]``)
 slow top model against fast flat timing      Liberty check fails, 231 of 232 slacks, up to
-                                             3.116 ns apart
+                                             3.525 ns apart
 lane GDS with one byte added                 GDS check fails, SHA-256 differs
-lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 49 s
+lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 53 s
 ============================================ ================================================
 
 3.1 Reset ports in the models
@@ -253,8 +260,8 @@ lane netlist, one NAND gate turned into NOR  not equivalent (exit 1) after 49 s
 The SDC bounds ``rst_rf_n`` and ``rst_lc_n`` by a maximum delay with the
 clock latency left out, while a model can only state them as setup checks
 against a clock pin, with the latency inside. The models therefore read
-the reset ports' slack too high, by 0.67 to 1.53 ns in the lane and by 1.15
-to 2.75 ns at the top (run 41, fast to slow). The check prints these
+the reset ports' slack too high, by 0.64 to 1.57 ns in the lane and by 1.21
+to 2.83 ns at the top (run 42, fast to slow). The check prints these
 figures at every run and does not fail on them. The chip must time the
 reset assertion path on the netlist with SPEF, or hold the top's bound
 (7.8125 ns from the pin to every synchronizer) by its own budget.
@@ -274,12 +281,11 @@ The following were not checked:
   has no model and must be timed on the netlist with the shift SDC.
 * The GDS is compared with the file that the configuration names, not with
   a record of the sign-off run that passed it. DRC and LVS of the GDS are
-  the sign-off command's, and in run 41 they ran on the lane alone, where
-  both passed.
+  the sign-off command's, and in run 42 both passed at both levels.
 * The equivalence holds in the functional mode only, with ``scan_en`` at
   0 and ``scan_out`` taken off, as for every netlist of the project (BBRX
   Equivalence and Reset Checks). Cells without function (fill and
-  antenna diodes, 42,533 in the lane and 26,091 at the top in run 41) are
+  antenna diodes, 41,998 in the lane and 26,294 at the top in run 42) are
   dropped by the check, and the top's four lanes are compared at their
   pins.
 * The bank gates are compared as cells. Their enables are proved equal to
@@ -289,10 +295,10 @@ The following were not checked:
 ===================
 
 The top's outline is 3,191.04 x 1,988.28 um and the lane's 770.40 x
-1,727.46 um (run 41). Both grew with the bank gates, from 3,159.84 x
+1,727.46 um (run 42). Both grew with the bank gates, from 3,159.84 x
 1,984.50 um and 768.00 x 1,723.68 um in release 1.2. Every signal pin of
 the top is listed in the following table with its edge, the position of
-its centre and its layer, as the abstract of run 41 gives them.
+its centre and its layer, as the abstract of run 42 gives them.
 
 ========================= ========= =================================== =========
 Pins                      Edge      Position (um)                       Layer
@@ -325,7 +331,7 @@ Every lane pin is on the lane's north edge on Metal4.
 
 The top's supply pins are its TopMetal2 straps, 2.2 um wide on a 75.6 um
 pitch and running east to west over the whole outline, from x 3.66 to
-3,187.38 um (26 for VDD and 26 for VSS in run 41). Each supply pin also
+3,187.38 um (26 for VDD and 26 for VSS in run 42). Each supply pin also
 holds the north and south sides of that net's ring on TopMetal2. Below
 them lie the top's TopMetal1 straps at the same width and pitch, a ring on
 TopMetal1 and TopMetal2 (5.0 um wide, 2.0 um apart, 4.5 um outside the
@@ -341,11 +347,11 @@ apart from the pins, so no chip wire may cross the block on that layer.
 
 The specification allows 3% static drop on each rail inside BBRX, shared
 as 1.5% (18 mV at 1.2 V) for each lane and 1.5% for the top's own grid,
-since the drops of the two levels add. The lane of run 41 passes its
-sign-off IR check against its share, with a worst static drop of 0.332 mV
-(0.028%) on VSS and 0.267 mV on VDD. The top's IR check needs the power of
-the top's sign-off, which did not run in run 41 (section 1), so the drop of
-the gated top was not measured. The top of run 33 read 1.57 mV (0.13%).
+since the drops of the two levels add. Both levels of run 42 pass their
+sign-off IR check against their share. The lane's worst static drop is
+0.391 mV (0.033%) on VSS and 0.342 mV on VDD, and the top's is 1.72 mV
+(0.143%) on VDD and 1.43 mV on VSS. The top of run 33 read 1.57 mV
+(0.13%).
 
 The chip's budget for its own grid ends at the block's TopMetal2 pins. Note
 that the sign-off command feeds a level over all of its top straps, because
@@ -361,12 +367,12 @@ its abstract, so its figure is an estimate.
 The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
 chip can neither place cells nor route wires over the block. The block's
 rows stand inside its outline (x 20.16 to 3,170.88 um, y 22.68 to
-1,965.60 um in run 41), and the ring and pins fill the margin, so the block
+1,965.60 um in run 42), and the ring and pins fill the margin, so the block
 needs no halo of its own. The chip must leave routing room outside the
 west edge for 70 pins on Metal3 within 203 um (y 1,761.8 to 1,964.5), and
 outside the east edge for 28 pins on Metal3 within 198 um (y 1,764.3 to
 1,962.4). Inside the block every SRAM keeps a 10 um halo and the lanes
-stand 23.0 um apart in run 41, which concerns only the block.
+stand 23.0 um apart in run 42, which concerns only the block.
 
 7. Clocks
 =========
@@ -387,13 +393,13 @@ Relation                   root of clk_lane asynchronous     tester
                            and clk_adc
 Driver                     sg13g2_buf_4 or  sg13g2_buf_4 or  sg13g2_buf_4 or
                            stronger         stronger         stronger
-Mean arrival, slow         2.764 ns         2.783 ns         2.670 ns
-Mean arrival, fast         1.237 ns         1.213 ns         1.144 ns
+Mean arrival, slow         2.737 ns         2.841 ns         2.770 ns
+Mean arrival, fast         1.250 ns         1.233 ns         1.185 ns
 ========================== ================ ================ ================
 
 The mean arrival is that of the port registers, measured flat on the
 hand-off netlists with their SPEF (maximum RC at the slow corner, minimum
-at the fast) in run 41. The divided clocks clk_lane and clk_adc are high
+at the fast) in run 42. The divided clocks clk_lane and clk_adc are high
 for the high half of one clk_rf period, so the duty cycle of clk_rf sets
 their pulse width. The radio must launch the ADC word and ``adc_strobe`` on
 the clk_rf edge that reaches the block's pin, with the budgets of section
@@ -407,31 +413,31 @@ lane, and ``u_clock_reset.u_adc_gate`` makes clk_adc. The bank gates of
 both levels are the same cell and make no clock of their own, so their
 registers stay on the clock of their tree. Measured flat with derates and
 the flow's SPEF, the family's registers take their clock from the
-``clk_rf`` pin within 2.892 ns at the slow corner and 1.269 ns at the fast
+``clk_rf`` pin within 2.978 ns at the slow corner and 1.294 ns at the fast
 corner, against the 5.1 ns limit (BBRX Clock Tree Figures, section 3.1).
 
 The models state the clock tree inside the block as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on the clock pins, without derates. The top's
 values at the smallest input slew of their tables are listed in the
-following table for run 41, in ns.
+following table for run 42, in ns.
 
 ========== ============= ============= =============
 Pin        Slow, min/max Typ, min/max  Fast, min/max
 ========== ============= ============= =============
-clk_rf     2.383 / 2.850 1.547 / 1.862 1.074 / 1.291
-clk_lc     2.664 / 2.890 1.683 / 1.866 1.148 / 1.310
+clk_rf     2.473 / 2.942 1.612 / 1.895 1.117 / 1.308
+clk_lc     2.755 / 2.967 1.751 / 1.873 1.203 / 1.275
 ========== ============= ============= =============
 
 The top's model also gives each functional clock pin a ``minimum_period``,
-listed in the following table for run 41. Every one is shorter than the
+listed in the following table for run 42. Every one is shorter than the
 clock's period at every corner, so a period check at the chip level passes
 without a waiver.
 
 ========== ========== ========== ========== ============
 Pin        Slow       Typ        Fast       Period
 ========== ========== ========== ========== ============
-clk_rf     6.19 ns    3.84 ns    2.61 ns    7.8125 ns
-clk_lc     11.02 ns   7.14 ns    4.87 ns    20.833 ns
+clk_rf     5.90 ns    3.79 ns    2.56 ns    7.8125 ns
+clk_lc     11.27 ns   7.25 ns    4.94 ns    20.833 ns
 ========== ========== ========== ========== ============
 
 8. Resets and Test
@@ -465,7 +471,7 @@ logic behind it is in reset (``lc_in_ready`` is 0). The derivation of the
 dividers and bypasses every reset synchronizer. ``scan_en`` at 1 shifts the
 chains. Both must be 0 in the functional mode. The chains are listed in the
 following table, as the scan shift simulation (``make scan-lane
-scan-top``) counted them on the layouts of run 41, where every chain
+scan-top``) counted them on the layouts of run 42, where every chain
 passed. Chains 2k+2 and 2k+3 pass from the top's scan ports straight
 through lane k and hold no flop of the top. The BBRX Scan Chains document
 gives their segments.
@@ -525,8 +531,8 @@ the block's own SDC as follows:
 * Port delays count from the clock at the block's pin, not from the mean
   arrival at the port registers. Each budget is moved by that arrival,
   measured flat on the routed netlists (slow corner for ``-max``, fast
-  corner for ``-min``), so ``adc_i`` reads 13.822 / 2.274 ns against 11.0
-  / 1.0 in run 41. The arrival procedures that the block's SDC sources
+  corner for ``-min``), so ``adc_i`` reads 13.773 / 2.297 ns against 11.0
+  / 1.0 in run 42. The arrival procedures that the block's SDC sources
   are not needed.
 * clk_lane and clk_adc are made inside the block, so they are virtual
   clocks in phase with clk_rf, with a multicycle path of two and four
@@ -591,35 +597,35 @@ mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on clk_lc between
 the two, and would cost the top's tree the buffers to do it. The window of
 0.35 ns covers the largest lead of run 33, 0.236 ns, with a margin of 0.114
 ns for a top built again, and the ECO's shift pass is run against it. On
-the lane of run 41 that pass started from 250 shift hold misses at the fast
-corner (worst -0.177 ns) and ended at +0.096 ns, with 464 cells added and
+the lane of run 42 that pass started from 351 shift hold misses at the fast
+corner (worst -0.236 ns) and ended at +0.084 ns, with 384 cells added and
 34 resized (BBRX Layout Flow, section 2.1).
 
-In the lane of run 41 the clk_lc tree is only 0.02 to 0.46 ns longer than
-the clk_lane tree, and the top of run 41, built on that lane, delivers the
-two pins of each lane within 0.136 ns of each other. The lead of clk_lc at
-each lane pin (the clk_lane arrival less the clk_lc arrival), early and
-late, in ns, as ``make clock-window`` measures it at the first cell behind
-each pin, is given in the following table with the flow's SPEF and with
-the hand-off SPEF of the corner (maximum RC at slow, minimum RC at fast).
-A negative lead means that clk_lc arrives after clk_lane. The margin is
-the window less the largest lead of the lane, either way.
+In the lane of run 42 the clk_lc tree is 0.05 to 0.48 ns longer than the
+clk_lane tree, about as in release 1.2, and the top of run 42, built on
+that lane, reaches clk_lc first at every lane, by up to 0.206 ns. The lead
+of clk_lc at each lane pin (the clk_lane arrival less the clk_lc arrival),
+early and late, in ns, as ``make clock-window`` measures it at the first
+cell behind each pin, is given in the following table with the flow's SPEF
+and with the hand-off SPEF of the corner (maximum RC at slow, minimum RC at
+fast). A negative lead means that clk_lc arrives after clk_lane. The margin
+is the window less the largest lead of the lane, either way.
 
 ======= =============== =============== =============== =============== ======
 Lane    Slow, flow      Slow, max RC    Fast, flow      Fast, min RC    Margin
 ======= =============== =============== =============== =============== ======
-u_lane0 0.015 / 0.016   0.014 / 0.015   0.008 / 0.009   0.020 / 0.022   0.328
-u_lane1 -0.013 / -0.014 -0.043 / -0.047 -0.009 / -0.010 -0.016 / -0.017 0.303
-u_lane2 0.090 / 0.100   0.089 / 0.098   0.054 / 0.060   0.080 / 0.088   0.250
-u_lane3 0.106 / 0.117   0.123 / 0.136   0.068 / 0.075   0.106 / 0.117   0.214
+u_lane0 0.118 / 0.130   0.127 / 0.141   0.060 / 0.067   0.080 / 0.088   0.209
+u_lane1 0.165 / 0.183   0.186 / 0.206   0.086 / 0.096   0.113 / 0.125   0.144
+u_lane2 0.126 / 0.139   0.174 / 0.193   0.081 / 0.090   0.127 / 0.140   0.157
+u_lane3 0.116 / 0.128   0.151 / 0.167   0.072 / 0.079   0.109 / 0.121   0.183
 ======= =============== =============== =============== =============== ======
 
-Every lane is inside the window, by 0.214 ns at the least (lane 3, slow
-corner, maximum RC). At lane 1 clk_lc arrives after clk_lane, by up to
-0.047 ns, which the window's late side covers. ``make clock-window-narrow``
-judges the same figures against a window of 0.1 ns and fails, with 3
-figures of lane 3 outside. The leads of release 1.2 (run 36) are given in
-the following table for comparison.
+Every lane is inside the window, by 0.144 ns at the least (lane 1, slow
+corner, maximum RC). clk_lc arrives first at every lane, so the window's
+late side is not used. ``make clock-window-narrow`` judges the same figures
+against a window of 0.1 ns and fails, with 11 figures outside, at every
+lane. The leads of release 1.2 (run 36) are given in the following table
+for comparison.
 
 ======= ============= ============= ============= =============
 Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC
@@ -630,7 +636,7 @@ u_lane2 0.220 / 0.243 0.230 / 0.254 0.088 / 0.097 0.102 / 0.112
 u_lane3 0.100 / 0.111 0.116 / 0.128 0.059 / 0.065 0.097 / 0.107
 ======= ============= ============= ============= =============
 
-The flat timing of run 41 times the paths between the two trees across
+The flat timing of run 42 times the paths between the two trees across
 both levels with the real arrivals, and meets shift hold inside the lanes
 with every extraction, as the following table shows (BBRX Clock Tree
 Figures, sections 5 and 6). Where the extraction has corners, the slow
@@ -639,9 +645,9 @@ corner is timed at maximum RC and the fast corner at minimum RC.
 ===================================================== ========= =========
 Extraction                                            Slow      Fast
 ===================================================== ========= =========
-flow's SPEF (``make flat-timing``)                    +0.271 ns +0.096 ns
-flow's rules, 1.12 and 0.88 (``make flat-timing-rc``) +0.302 ns +0.073 ns
-kit's rules (``make flat-timing-kit-rc``)             +0.293 ns +0.076 ns
+flow's SPEF (``make flat-timing``)                    +0.245 ns +0.084 ns
+flow's rules, 1.12 and 0.88 (``make flat-timing-rc``) +0.279 ns +0.074 ns
+kit's rules (``make flat-timing-kit-rc``)             +0.172 ns +0.074 ns
 ===================================================== ========= =========
 
 The lane's hand-off shift SDC carries the window, with its port delays
@@ -657,13 +663,13 @@ their capture 0.35 ns after the clk_lane pin that the port budgets count
 from. The lane's own SDC counts those budgets from the mean register
 arrival instead. The first stages are off the chains and unread in shift
 (BBRX Scan Chains, section 2.1). This was not measured again on the lane
-of run 41.
+of run 42.
 
 10. Antennas
 ============
 
 Every port carries its antenna figures in the abstract. The table below
-sums them per port group of the top, in um2 (run 41). The block metal is
+sums them per port group of the top, in um2 (run 42). The block metal is
 the sum of the partial metal areas that the abstract gives for a pin. A
 diffusion area of 2.0 is an ``sg13g2_antennanp`` diode inside the block,
 and one of 0.63 to 0.71 is an output driver.
@@ -671,40 +677,39 @@ and one of 0.63 to 0.71 is an output driver.
 =================== ====== ================ ===================== ===========
 Ports               Dir    Gate area        Diode or drive        Block metal
 =================== ====== ================ ===================== ===========
-adc_i               in     0.181            2.015 (diode)         123 to 189
-adc_q               in     0.181            2.015 (diode)         165 to 186
-adc_strobe          in     0.213            none                  37
-clk_rf, clk_lc      in     1.934            none                  91 and 109
-lc_in_*, ready      in     0.181 to 0.725   none                  4 to 48
-lc_*, outputs       out    --               0.63 to 0.71          4 to 58
-rf_gain             out    --               0.71                  15 to 88
-rst_rf_n, rst_lc_n  in     1.451 and 0.181  none                  3 and 5
-scan_clk            in     0.315            none                  5
-scan_en             in     1.511            none                  49
-test_mode           in     2.356            none                  21
-scan_in             in     0.181 to 0.213   2.015 on scan_in[4]   14 to 123
-scan_out            out    --               0.71                  4 to 206
+adc_i               in     0.181            2.015 (diode)         142 to 184
+adc_q               in     0.181            2.015 (diode)         123 to 188
+adc_strobe          in     0.181            2.015 (diode)         169
+clk_rf, clk_lc      in     1.934            none                  82 and 101
+lc_in_*, ready      in     0.109 to 0.725   none                  4 to 21
+lc_*, outputs       out    --               0.63 to 0.71          4 to 65
+rf_gain             out    --               0.63 to 0.71          5 to 128
+rst_rf_n, rst_lc_n  in     0.725 and 0.213  none                  14 and 8
+scan_clk            in     0.315            none                  10
+scan_en             in     2.071            none                  135
+test_mode           in     4.050            none                  26
+scan_in             in     0.109 to 0.213   none                  15 to 169
+scan_out            out    --               0.71                  19 to 194
 =================== ====== ================ ===================== ===========
 
 Inputs without a diode rely on the chip's own antenna repair, which must
 count the block metal given for each pin. Inside the block, every lane
 input other than its two clock pins has a diode beside the lane's pin
-(``flow/lane_antennas.tcl``). The lane passes the sign-off antenna check in
-run 41, and so does the top in a run of that check alone on the same
-layout.
+(``flow/lane_antennas.tcl``). Both levels pass the sign-off antenna check
+in run 42.
 
 11. Weaknesses
 ==============
 
 The points below were found while making the views and are not resolved:
 
-* Run 41 is not signed off. The lane's sign-off failed its ``mutants``,
-  ``rtl`` and ``record`` checks, and the top's function, power, IR drop,
-  DRC and LVS checks were not run on the gated layout (section 1).
-* The lane's hand-off netlist was not proved equal to the RTL within the
-  1,800 s budget. Seven bits of
-  ``u_front.u_access_correlator.imbalance_phase`` (10 to 16) stayed open,
-  where the lane of run 33 was proved in 70 s (section 3).
+* Run 42 is not signed off. The lane's sign-off failed its ``mutants``
+  check, one mutant short of 85%, and both levels failed their ``record``
+  check, and the top's ``levels`` check failed on the lane's verdict
+  (section 1).
+* The lane's hand-off netlist takes 1,202 s of the 1,800 s equivalence
+  budget at three threads, where the lane of run 33 was proved in 70 s and
+  the final netlist of run 42 in about 100 s (section 3).
 * The top's sign-off times each lane through the lane's timing views in
   ``build/flow/bbrx_lane/views``, written by ``scripts/lane_views.tcl``
   from the flow's ``6_final.spef``, one RC model for every corner. The
@@ -718,13 +723,14 @@ The points below were found while making the views and are not resolved:
   LibreLane configuration uses the flow's rules by default, as generated
   with a reference extractor. With the kit's min and max files the top
   carries 2.4 to 3 times the net capacitance, misses setup on clk_rf at
-  maximum RC by 5.699 ns, and spreads scan_clk by 0.961 ns against 0.8 ns
-  (section 2.4).
+  maximum RC by 7.031 ns, and spreads clk_lane by 0.827 ns and scan_clk by
+  0.929 ns against 0.8 ns (section 2.4).
 * The bank gates take more of the insertion delay than the specification's
-  Clock Tree budget gives them (0.36 to 1.20 ns in the lane and 0.39 to
-  0.75 ns at the top against 0.3 ns), and the trunk, the lane gates and
-  the tree inside the lane exceed their own segments too. The family's insertion delay of 2.892 ns
-  still meets the sum of the budgets and the 5.1 ns limit (BBRX Clock Tree
+  Clock Tree budget gives them (0.35 to 1.22 ns in the lane and 0.42 to
+  0.68 ns at the top against 0.3 ns), and the trunk, the lane gates and
+  the tree inside the lane exceed their own segments too. The family's
+  insertion delay of 2.978 ns still meets the sum of the budgets and the
+  5.1 ns limit (BBRX Clock Tree
   Figures, section 3.4).
 * Scan capture holds every bank gate open, so a gate stuck shut is not
   covered (section 8.2).
@@ -734,4 +740,4 @@ The points below were found while making the views and are not resolved:
   first stages, whose exception names inner pins, and by up to 0.039 ns at
   ``cfg_*`` inputs at the slow corner, whose budgets count from the
   clk_lane pin (section 9.3). Flat timing of the top with its lanes meets
-  them. This was not measured again on run 41.
+  them. This was not measured again on run 42.
