@@ -183,9 +183,9 @@ clk_lc   u_lane3 657   2.862, 2.913 1.250, 1.269
 The insertion delay of the family (clk_rf, clk_lane and clk_adc, dividers
 included) is 2.978 ns at the slow corner and 1.294 ns at the fast corner,
 against the 5.1 ns limit. Lanes 0 and 1, on the west tap, reach 2.977 and
-2.978 ns, up to 0.079 ns later than lanes 2 and 3 on the east tap. The tree reaches the SRAMs'
-clock pins early, by the insertion delay of their own models. clk_lc has no
-insertion delay limit of its own.
+2.978 ns, up to 0.079 ns later than lanes 2 and 3 on the east tap. The tree
+reaches the SRAMs' clock pins early, by the insertion delay of their own
+models. clk_lc has no insertion delay limit of its own.
 
 The skew of each clock over all its registers is given in the following
 table, in ns.
