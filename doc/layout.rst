@@ -138,12 +138,15 @@ against the pending list.
 2.3 Check
 ---------
 
-``make eco-check-lane`` removes the 73 hold buffers of the routed lane
-(``tests/eco/remove_hold_buffers.tcl``), routes the nets again and runs the
-ECO on that database as the variant ``eco_check``. The target fails unless
-the input misses hold at the fast corner, the record names a hold repair
-with cells added, and the result ends ``ECO CLEAN``. It takes about 40 s at
-two threads, is not part of CI, and was not run on the layouts of run 41.
+``make eco-check-lane`` removes the hold buffers of the routed lane (74 in
+run 42, ``tests/eco/remove_hold_buffers.tcl``), routes the nets again and
+runs the ECO on that database as the variant ``eco_check``. The target
+fails unless the input misses hold at the fast corner, the record names a
+hold repair with cells added, and the result ends ``ECO CLEAN``. It is not
+part of CI. On the lane of run 42 it took about 70 s at two threads and
+passed. The input missed functional hold at the fast corner at 33
+endpoints (worst -0.113 ns), and the ECO added 445 cells, resized 44 and
+ended ``ECO CLEAN``.
 
 3. Results
 ==========
