@@ -408,9 +408,12 @@ def build_banks(level, registers, netlist, design):
         path, element, select, position, width = design.resolve(settings["module"], source)
         bank = banks.setdefault(path, {"level": level, "bank": path, "clock": clock, "root": root,
                                        "branches": branches, "elements": {}})
-        if (bank["root"], bank["branches"]) != (root, branches):
+        if bank["root"] != root:
             raise ProbeError(f"{level}: bank {path} has bits on {bank['root']} {bank['branches']} "
                              f"and on {root} {branches} ({source})")
+        # A bank split over several gates of one clock (one gate per lane)
+        # keeps only the gates common to all its bits.
+        bank["branches"] = [gate for gate in bank["branches"] if gate in branches]
         entry = bank["elements"].setdefault(element, {"width": width, "bits": {}})
         entry["bits"][position] = select
     result = []
