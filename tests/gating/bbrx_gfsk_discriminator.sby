@@ -1,0 +1,21 @@
+# ---------------------------------------------------------------------------
+# bbrx_gfsk_discriminator.sby : miter of the gated unit and release 1.2
+# ---------------------------------------------------------------------------
+# The build adds the [files] section, with the release copy beside the
+# current sources.
+
+[options]
+mode prove
+depth 4
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top bbrx_gfsk_discriminator_miter bbrx_clock_gate.sv clock_gate.v bbrx_cordic.sv bbrx_gfsk_discriminator.sv bbrx_cordic_r12.sv bbrx_gfsk_discriminator_r12.sv bbrx_gfsk_discriminator_miter.sv
+read_verilog -formal -DMITER=bbrx_gfsk_discriminator_miter gating_formal_top.v
+hierarchy -top gating_formal_top
+prep -top gating_formal_top
+flatten
+setundef -undriven -anyseq
