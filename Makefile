@@ -15,6 +15,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/gating_equivalence.mk
 include tools/scan.mk
 
 # ===========================================================================

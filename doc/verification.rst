@@ -1207,3 +1207,141 @@ scenario position, which the monitor now clears when it loads a case.
   block sum (under one code of gain), a bit of the correlator's offset
   correction that moves no decision of these packets, and the first stage of
   a reset synchronizer, which only releases one cycle sooner.
+
+9. Clock Gating Proofs
+======================
+
+Every module whose RTL changed between release 1.2 (commit 1a13f57) and the
+clock-gated RTL is proved against its release 1.2 RTL, unit by unit, with
+``test_mode`` and ``scan_en`` held at 0. ``make gating-equivalence`` runs
+all proofs in turn and prints one line for each unit with its method,
+verdict and time. It fails unless every unit ends as PROVED within 30
+minutes, and it also fails when ``rtl/`` holds a change in a module that is
+not on its list. The release files are taken from the repository's history
+and written into the build folder with every module name given the suffix
+``_r12``, so that both versions can be read together. Where a unit gained
+``test_mode``, an unused input of that name is added to the release copy.
+The tool of each step is given in tools/README.rst.
+
+9.1 Register pairing
+--------------------
+
+A value-preserving bank keeps its release 1.2 load condition inside its
+gate, so each of its registers must have exactly the release's next-state
+function once the gate is read as an enable. These units are synthesized,
+and the netlist is proved against the release RTL with every register paired
+by name and every clock gate read as the enable of its registers. A second
+check proves the same netlist against the current RTL with the gates as
+cells, so that synthesis cannot hide a difference. A child with its own proof
+is a box in its parent and is compared at its pins, with its ``test_mode``
+pin tied to 0 in the release copy. Unchanged children whose logic synthesis
+trims (the half-band rails, and the lane's and the top's other blocks) are
+boxes as well. Their files are identical in both versions.
+
+The units proved in this way are listed in the following table.
+
+====================== ======================================================== ===============================================
+Unit                   Banks behind a gate                                      Boxes
+====================== ======================================================== ===============================================
+bbrx_nco               ring, odd_phase                                          none
+bbrx_halfband          odd_line_i/q, even_line_i/q                              rails
+bbrx_channelizer       even_*, pair_*, centre_line, out_gain, NCO, half-band    rails
+bbrx_config_decode     front_end_shadow, shadow sets, commit_*, cfg_data        none
+bbrx_access_correlator phase line and sums, decisions, snapshot, counts, peak   none
+bbrx_lane_gain         product_*, out_*, hist_i, hist_q                         none
+bbrx_lane_front        gain_line                                                its four units
+bbrx_lane_back         none, ``test_mode`` to the demodulator only              demodulator, decoder, sample history
+bbrx_lane              sample_count                                             front, back, payload, record, configuration
+bbrx_top               none, ``test_mode`` to two children only                 every child
+====================== ======================================================== ===============================================
+
+Registers that reset to 1 are built from clear flops with an inverter,
+because the kit has no set flop. In the configuration decode, the lane gain
+and the lane front a paired register may therefore hold the complement of
+its partner. A gate whose enable also takes the inverted reset is accepted
+as an enable only with the check for added clock and reset pulses turned
+off. This applies to the NCO, the channelizer, the correlator, the lane
+front and the lane, and to every unit with two clocks. The reset in such an
+enable leaves a synchronizer of the gate's own clock, so it is timed like
+any other enable.
+
+9.2 Miters
+----------
+
+The channel filter's pre-add and adder-tree stages and every stage and the
+output of the CORDIC loaded in every cycle in release 1.2. They now load
+only in the cycles that carry a sample, so their contents differ in idle
+cycles and cannot be paired. Each of these units is proved on a miter
+(``tests/gating``) that holds the release copy and the current unit under
+the same inputs, which are free in every step. The reset is asserted in the
+first step and free afterwards. The clock toggles in every step, and each
+clock gate is the latch and AND of the kit cell's plain model. The following
+are asserted:
+
+* The ports are equal at all times, for the channel filter, the GFSK
+  discriminator and the DPSK demodulator.
+* The CORDIC's phase and magnitude are equal whenever ``out_valid`` is 1,
+  and ``out_valid`` at all times. Its readers take the outputs only then.
+* Every register that loads as in release 1.2 is equal at all times, and
+  each stage is equal while its valid bit marks it.
+
+The last group makes every stage inductive, so k-induction closes at a
+depth of 4 steps (two clock cycles). At 20 steps the CORDIC did not finish
+within 30 minutes. A difference that needs more than two cycles from reset
+to reach an assertion therefore ends as a failed induction, which is
+reported as NO ANSWER and fails. Registers without a reset that load alike
+in both versions (the filter's ``out_i`` and ``out_q``, the DPSK
+demodulator's ``previous_phase`` and ``difference`` registers) start from a
+common power-up value.
+
+In the channel filter the solver did not prove two copies of the products
+equal from equal inputs within 10 minutes. The miter therefore cuts the
+sums after the pre-add (``g_level[2].node``), after the second register
+(``g_level[4].node``) and after saturation, and assumes that equal stage
+contents give equal sums in both copies. That assumption is checked first,
+with every one of the 6,064 bits of products, adder tree, rounding and
+saturation proved equal between the two filters while the stage registers
+are shared inputs. A changed rounding constant was seen to leave 27 bits
+unproved.
+
+9.3 Results
+-----------
+
+The results of one run of ``make gating-equivalence`` at three threads, on
+the RTL of commit f0a7729, are listed in the following table.
+
+======================= =========================== ======== =======
+Unit                    Method                      Verdict  Time
+======================= =========================== ======== =======
+bbrx_nco                register pairing            PROVED   3 s
+bbrx_halfband           register pairing            PROVED   4 s
+bbrx_channelizer        register pairing            PROVED   35 s
+bbrx_config_decode      register pairing            PROVED   31 s
+bbrx_access_correlator  register pairing            PROVED   24 s
+bbrx_lane_gain          register pairing            PROVED   7 s
+bbrx_lane_front         register pairing            PROVED   3 s
+bbrx_lane_back          register pairing            PROVED   2 s
+bbrx_lane               register pairing            PROVED   4 s
+bbrx_top                register pairing            PROVED   4 s
+bbrx_channel_filter     miter induction, cut sums   PROVED   360 s
+bbrx_cordic_12          miter induction             PROVED   84 s
+bbrx_cordic_8           miter induction             PROVED   57 s
+bbrx_gfsk_discriminator miter induction             PROVED   66 s
+bbrx_dpsk_demod         miter induction             PROVED   82 s
+======================= =========================== ======== =======
+
+No bank rests on the bench alone. ``make gating-equivalence-broken`` applies
+one wrong enable for each method to a copy of the RTL and passes only if
+both proofs end in a counterexample. The half-band's odd line gated by
+``even_sample`` fails the release check, and the CORDIC's input stage gated
+by the first valid bit, one cycle late, fails a stage assertion within two
+cycles of reset. A run of the channelizer with a 5-second limit reported
+TIME-OUT and failed. The
+correlator's snapshot gate enabled by ``symbol_valid`` alone was still
+proved equal, because the snapshot keeps its own load condition and a gate
+that opens too often changes no register.
+
+The proofs do not cover test mode, where every gate is held open, nor
+pulses on the gated clocks, which the formal model excludes by its latch
+and the release check by its setting. The clock tree and the timing of the
+enables are checked on the layout.

@@ -84,6 +84,7 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make clock-window` | scan_clk at each lane's clk_lc pin against its clk_lane pin in shift, at both corners and extraction corners, against the lane's clock window; `make clock-window-narrow` must fail |
 | `make clock-tree` | the top's clock tree parts, taps and division of the insertion delay |
 | `make check-shift-exceptions` | structural proof of the shift hold exceptions on the final netlists; `make check-shift-exceptions-broken` must fail |
+| `make gating-equivalence` | every unit that the clock gates changed, proved against its release 1.2 RTL with test mode off, one line a unit (doc/verification.rst, section 9); `make gating-equivalence-broken` must see both proof methods fail on a wrong enable |
 | `make probe-bench` | the bench with probes bound beside the RTL, printing the figures of the survivor reasons; `make probe-check-perturbed` must fail |
 | `make flat-timing-rc` | the same with the hand-off's SPEF at maximum RC (slow) and minimum RC (fast); `make flat-timing-kit-rc` with the kit's own rules files, a listed miss |
 | `make ci` | the test command: unit tests, reset domain check, bench, coverage and mutants, layout to GDS and ECO with its checks, early sign-off, equivalence, flat timing, scan shift, four-state reset check, run side by side within 14 threads (`python3 scripts/ci.py --dry-run` prints the schedule) |
