@@ -584,7 +584,8 @@ and the loss is listed.
 
 The gates bring the lane to 10.34 mW against its goal of 14.6 mW, and the
 top to 65.37 mW against 85.0 mW, the four lanes counted at 10.34 mW each
-(run 42, the sign-off's power check on the bench's workload run at the
+(run 42, whose layouts run 43 built again unchanged, the sign-off's power
+check on the bench's workload run at the
 typical corner, tabulated by ``make power-table``). The lane's power by class
 is compared with release 1.2's in the following table, in mW.
 
