@@ -78,6 +78,13 @@ lane inside 0.35 ns, the narrow window failing as it must), the clock tree,
 the shift exceptions, scan shift, the four-state reset check and the
 equivalence of both final netlists.
 
+Run 43, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 38558f6, built DEF files equal to run 42's and gave the same figures.
+With the lane's mutant score listed in tb/pending it gave SIGNOFF OPEN at
+both levels: the lane with 28 checks passed and its mutants open, the top
+with 29 passed and its levels check open on the lane. It wrote
+runs/signoff.csv. The project's checks all passed again.
+
 4. Open
 =======
 
