@@ -9,62 +9,64 @@ top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
 ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 36" width="640">
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 43" width="640">
 
-**Status: both levels are signed off.** Release 1.2 is commit 1a13f57.
-From a clean checkout of it, `make signoff` (run 36) gives SIGNOFF PASS on
-`bbrx_lane` (30 checks) and on `bbrx_top` (31 checks), and the project's
-own checks all pass on the same layouts: flat timing at the flow's
-extraction and at the hand-off's RC corners, the lane clock window in shift
-(`make clock-window`, with its narrowed window failing as it must), the
-clock tree measurement, the proof of the shift hold exceptions, scan shift,
-the four-state reset check and equivalence of the final netlists. The
-release bars (run 37) give SIGNOFF PASS on both levels as well. The test
-command (`make ci`, through `.ci/run`) passed all 31 steps from a fresh
-clone of commit 0da6c96 in 18.6 minutes, with both layouts built at eight
-threads and equal to the release's (identical DEFs)
-([runs/excerpts/ci_0da6c96.txt](runs/excerpts/ci_0da6c96.txt)).
+**Status: release 1.3 meets its power goals, and is not signed off.** Release
+1.3 is commit 38558f6. It adds bank clock gates to both levels, which take
+the lane from 19.46 to 10.34 mW (goal 14.6 mW) and the top from 106.79 to
+65.37 mW (goal 85.0 mW) on the bench's workload run. From a clean checkout
+of it, `make signoff` (run 43) gives SIGNOFF OPEN on `bbrx_lane`: every
+check passes but the mutant score, which with the bench held as released
+catches 25 of 30 mutants against 26, and stands open in
+[tb/pending](tb/pending). `bbrx_top` passes every check of its own and is
+left open by the lane (its levels check). The project's own checks all pass
+on the same layouts, whose DEF files equal those of run 42. The release bars
+(run 44) fail the lane on that open item alone. The test command
+(`.ci/run` from a fresh clone of commit 390f3ac) had passed 30 of its 33
+steps when this was written, with the hand-off views, the lane's function
+sign-off and the lane clock window (after the hand-off) still
+running. See Release 1.3 and the open items below.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Run 36 is `make signoff` from a clean checkout of
-commit 1a13f57 (both levels to GDS at eight threads, then the sign-off of
-each level and the project's checks), and run 37 the release bars on the
-same layouts. Timing is the sign-off command's, with extracted parasitics
-and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at the worst
-corner, over both modes. Flat figures come from `make flat-timing` and
-`make clock-window` on the same layouts (BBRX Clock Tree Figures).
+commit it was built from. Run 43 is `make signoff` from a clean checkout of
+commit 38558f6 (both levels to GDS at eight threads, then the sign-off of
+each level and the project's checks), and run 44 the release bars on the
+same layouts. Runs 42 and 43 built identical DEF files, so the flat figures
+measured on run 42 (BBRX Clock Tree Figures) hold for run 43. Timing is the
+sign-off command's, with extracted parasitics and 5% OCV, setup at the slow
+corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | 36, 1a13f57 |
-| Release verdict | SIGNOFF PASS with --release | PASS, 30 checks | PASS, 31 checks | 37, 1a13f57 |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.42 ns, flat +1.64 | 36, 1a13f57 |
-| Hold, both modes, slow and fast | >= 0 | +0.060 ns | +0.075 ns, flat +0.062 | 36, 1a13f57 |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 36, 1a13f57 |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 36, 1a13f57 |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 36, 1a13f57 |
-| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 3.070 ns slow, 1.320 ns fast; lane 0 2.961 ns slow | | flat timing, 36 |
-| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.208, clk_lane 0.362, clk_adc 0.044, clk_lc 0.177 | | flat timing, 36 |
-| Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.029, clk_rf to clk_lane 0.040 to 0.159 (lane 0 0.159) | | flat timing, 36 |
-| scan_clk spread in shift | 0.8 ns | flat: 0.464 ns slow, 0.188 ns fast | | flat timing, 36 |
-| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead 0.059 to 0.243 ns (flow), up to 0.254 ns at maximum RC; margin 0.096 ns or more | | clock window, 36 |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 28 checks pass, mutants open | OPEN, every own check passes, left open by the lane (levels) | 43, 38558f6 |
+| Release verdict | SIGNOFF PASS with --release | see Release 1.3 | see Release 1.3 | 44, 38558f6 |
+| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 43, 38558f6 |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 43, 38558f6 |
+| Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 43, 38558f6 |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 43, 38558f6 |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 43, 38558f6 |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 43, 38558f6 |
+| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.978 ns slow, 1.294 ns fast | | flat timing, 42 |
+| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.180, clk_lane 0.482, clk_adc 0.026, clk_lc 0.227 | | flat timing, 42 |
+| Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.099, clk_rf to clk_lane 0.046 to 0.099 (lane 0 0.046) | | flat timing, 42 |
+| scan_clk spread in shift | 0.8 ns | flat: 0.546 ns slow, 0.215 ns fast | | flat timing, 42 |
+| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.206 ns; margin 0.144 ns or more | | clock window, 42 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 36 |
-| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, a68f661 |
-| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 768.0 x 1723.7 um, 1.324 mm2 | 3159.8 x 1984.5 um, 6.27 mm2, 1.592:1 | 36, 1a13f57 |
-| Utilization, routed | 62% lane, 64% top, within half a point | 62.2% | 64.3% | 36, 1a13f57 |
-| Channels between lanes | < 30 um | -- | 15.8 um | 36 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 36 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 36 |
-| Static IR drop per rail | 1.5% per level | 0.04% | 0.14% | 36 |
-| DRC, LVS, antennas | clean | clean | clean | 36 |
-| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 4 lockup latches | 1,838 and 1,837 flops, 3 lockup latches | 36 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 36 |
-| Coverage, lines and branches | 90% | 98.6%, 97.5% | 98.6%, 97.6% | 36 |
-| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,336 placed after the ECO) | 20,250 (23,013 placed, 373 antenna diodes beside) | 36 |
-| Power, workload | -- | 19.5 mW | 106.8 mW, four lanes included | 36 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 43 |
+| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3191.0 x 1988.3 um, 6.34 mm2, 1.605:1 | 43, 38558f6 |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.3% | 64.1% | 43, 38558f6 |
+| Channels between lanes | < 30 um | -- | floorplan check passes | 43 |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 43 |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 43 |
+| Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 43 |
+| DRC, LVS, antennas | clean | clean | clean | 43 |
+| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 43 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 18 of 20 | 26 of 30, 19 of 20 | 43 |
+| Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 43 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 43 |
 
 ## Building
 
@@ -86,6 +88,9 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make check-shift-exceptions` | structural proof of the shift hold exceptions on the final netlists; `make check-shift-exceptions-broken` must fail |
 | `make gating-equivalence` | every unit that the clock gates changed, proved against its release 1.2 RTL with test mode off, one line a unit (doc/verification.rst, section 9); `make gating-equivalence-broken` must see both proof methods fail on a wrong enable |
 | `make probe-bench` | the bench with probes bound beside the RTL, printing the figures of the survivor reasons; `make probe-check-perturbed` must fail |
+| `make load-fractions` | the share of clock cycles in which each register bank of lane 0 and the top loads a new value on the workload run, from a probe bound beside the RTL; `make load-fractions-broken` must fail |
+| `make power-table` | power by unit and by class of each level from its sign-off; `make power-table-broken` must fail |
+| `make clock-gates` | each bank clock gate of a routed level against its registers, their clock arrivals and the enable's setup slack; `make clock-gates-broken` must fail |
 | `make flat-timing-rc` | the same with the hand-off's SPEF at maximum RC (slow) and minimum RC (fast); `make flat-timing-kit-rc` with the kit's own rules files, a listed miss |
 | `make ci` | the test command: unit tests, reset domain check, bench, coverage and mutants, layout to GDS and ECO with its checks, early sign-off, equivalence, flat timing, scan shift, four-state reset check, run side by side within 14 threads (`python3 scripts/ci.py --dry-run` prints the schedule) |
 | `make images` | placement pictures |
@@ -96,6 +101,28 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
+
+- The lane's mutant score is 25 of 30 over all modules against 26 (run 43),
+  with the bench held as released. The gates changed the RTL's text, and the
+  draw follows the text: it now holds the lost reset of `sample_valid`
+  (mutant 14), which no run can show because `smp_valid` is low at every
+  clk_lane edge of a reset (survivor probe 14), in a place where release
+  1.2's draw held a caught mutant. The other four survivors are release
+  1.2's (doc/verification.rst, section 6.4). A bench outside the locked one
+  does not count at a release, and neither the design nor the draw is
+  changed to remove a survivor, so the item stays open in
+  [tb/pending](tb/pending) and leaves both levels open.
+- The registers behind a bank gate keep their own load conditions, so a gate
+  stuck open changes no port, and capture with every gate held open by
+  `test_mode` observes no gate's enable. The retained conditions also leave
+  branches that no run takes: branch coverage fell from 97.5% to 95.6% in
+  the lane and from 97.6% to 94.8% at the top, over the 90% bar.
+- The lane's bank gates stay where the placer puts them, up to 336 um from
+  the centre of their registers (the channel filter's line gate). Placing
+  them at their banks and cloning the spread ones delayed every register's
+  clock by 0.35 ns for 0.07 mW (run 40).
+- The lane's hand-off netlist took 1,202 s of its 1,800 s budget to prove
+  equivalent at three threads (run 42), and ran out of it at one thread.
 
 - The sample-level bench (`make sample-bench`, in CI) compares every lane
   input sample with a bit-true reference of the channelizer, but the
@@ -123,7 +150,8 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   3 times the flow's net capacitance and which neither the flow nor the
   sign-off uses, the top misses setup on clk_rf at maximum RC by 6.426 ns,
   and hold by up to 0.022 ns at two chain links (`make flat-timing-kit-rc`
-  fails on run 36). The kit's own LibreLane
+  fails on run 36). On run 42 the setup miss is 7.031 ns, and clk_lane's skew
+  reads 0.827 ns against 0.8 ns. The kit's own LibreLane
   configuration uses the flow's rules by default, noted as generated with a
   reference extractor, and leaves these files commented out. Which model is
   closer to silicon was not measured (doc/clocks.rst, section 6.2). The hand-off
@@ -135,7 +163,8 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 - The clock tree builder made two clk_rf taps (lanes 0 and 1, lanes 2 and
   3) where the plan drew one per lane, and the lane gate with its two
   inverters and the tree inside the lane exceed their budgets by up to
-  0.053 and 0.162 ns. Every flat clock figure of run 36 is met with it
+  0.053 and 0.162 ns in run 36, and the bank gates add a stage of their own
+  (doc/clocks.rst). Every flat clock figure of run 42 is met with it
   (doc/clocks.rst, sections 1 and 3.4).
 - The decoder's watchdog can no longer be reached from the ports, because a
   commit that disables a lane ends its packet at once. Its mutant survives.
@@ -146,6 +175,33 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   registered ready.
 - The 8DPSK decisions keep 48 phase units of margin against 256, limited
   by intersymbol interference without a pulse-matched filter.
+
+## Release 1.3
+
+Release 1.3 is commit 38558f6. It adds bank clock gates to both levels for
+power (doc/specification.rst, section 10), with their review
+(doc/design_review.rst, section 4), a proof of every gated unit against
+release 1.2 (`make gating-equivalence`, doc/verification.rst), the register
+load probe and the power table. It was built from a clean checkout with
+`build/` empty by `make signoff SIGNOFF_FLAGS=--record` (run 43), which
+wrote [runs/signoff.csv](runs/signoff.csv), and judged with `make release`
+(run 44) on the same layouts. The layouts of run 43 equal run 42's (same
+DEF files). Excerpts are in
+[runs/excerpts/run43_signoff.txt](runs/excerpts/run43_signoff.txt) and
+[runs/excerpts/power_r13.txt](runs/excerpts/power_r13.txt), beside release
+1.2's [runs/excerpts/power_r12.txt](runs/excerpts/power_r12.txt).
+
+| Level | make signoff (run 43) | --release (run 44) |
+|---|---|---|
+| bbrx_lane | SIGNOFF OPEN: 28 checks pass, mutants open (25 of 30 against 26) | SIGNOFF FAIL: 29 checks pass, mutants fail (an open item fails at a release) |
+| bbrx_top | SIGNOFF OPEN: 29 checks pass, levels open (the lane) | not finished at this commit: `signoff run --release` alone, after make stopped at the lane, had passed its checks through gatesim with mutants still running; its levels check is open on the lane |
+
+| Figure | Release 1.2 (run 38) | Release 1.3 (run 43) | Goal |
+|---|---|---|---|
+| Lane power | 19.46 mW | 10.34 mW | 14.6 mW |
+| Top power, four lanes included | 106.79 mW | 65.37 mW | 85.0 mW |
+| Lane setup / hold | +4.67 / +0.060 ns | +4.67 / +0.071 ns | >= 0 |
+| Top setup / hold | +1.42 / +0.075 ns | +1.65 / +0.080 ns | >= 0 |
 
 ## Release 1.2
 
