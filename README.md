@@ -22,10 +22,10 @@ catches 25 of 30 mutants against 26, and stands open in
 left open by the lane (its levels check). The project's own checks all pass
 on the same layouts, whose DEF files equal those of run 42. The release bars
 (run 44) fail the lane on that open item alone. The test command
-(`.ci/run` from a fresh clone of commit 390f3ac) had passed 30 of its 33
-steps when this was written, with the hand-off views, the lane's function
-sign-off and the lane clock window (after the hand-off) still
-running. See Release 1.3 and the open items below.
+(`.ci/run` from a fresh clone of commit 390f3ac, empty HOME) passed all 33
+steps in 39.7 minutes, over the 30 minutes aimed at, while the release run
+shared the machine
+([runs/excerpts/ci_390f3ac.txt](runs/excerpts/ci_390f3ac.txt)). See Release 1.3 and the open items below.
 
 ## Targets
 
