@@ -85,6 +85,8 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 42  da4edfd top   sign-off, FAIL (levels)   +1.65    0   +0.080    --       0   414,659    20,363
 43  38558f6 lane  sign-off, OPEN (mutants)  +4.67    0   +0.071    --       0   641,621    31,019
 43  38558f6 top   sign-off, OPEN (levels)   +1.65    0   +0.080    --       0   414,659    20,363
+44  38558f6 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
+44  38558f6 top   release, FAIL (levels)    +1.65    0   +0.080    --       0   414,659    20,363
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final

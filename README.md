@@ -21,7 +21,8 @@ catches 25 of 30 mutants against 26, and stands open in
 [tb/pending](tb/pending). `bbrx_top` passes every check of its own and is
 left open by the lane (its levels check). The project's own checks all pass
 on the same layouts, whose DEF files equal those of run 42. The release bars
-(run 44) fail the lane on that open item alone. The test command
+(run 44) fail the lane on that open item alone, and the top only on its
+levels check, which needs the lane's PASS. The test command
 (`.ci/run` from a fresh clone of commit 390f3ac, empty HOME) passed all 33
 steps in 39.7 minutes, over the 30 minutes aimed at, while the release run
 shared the machine
@@ -194,7 +195,7 @@ DEF files). Excerpts are in
 | Level | make signoff (run 43) | --release (run 44) |
 |---|---|---|
 | bbrx_lane | SIGNOFF OPEN: 28 checks pass, mutants open (25 of 30 against 26) | SIGNOFF FAIL: 29 checks pass, mutants fail (an open item fails at a release) |
-| bbrx_top | SIGNOFF OPEN: 29 checks pass, levels open (the lane) | not finished at this commit: `signoff run --release` alone, after make stopped at the lane, had passed its checks through gatesim with mutants still running; its levels check is open on the lane |
+| bbrx_top | SIGNOFF OPEN: 29 checks pass, levels open (the lane) | SIGNOFF FAIL: 30 checks pass (mutants 26 of 30), levels fails on the lane; run alone after make stopped at the lane |
 
 | Figure | Release 1.2 (run 38) | Release 1.3 (run 43) | Goal |
 |---|---|---|---|
