@@ -72,6 +72,17 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes to another clock tree or clock gate branch (clk_lane, its gated branches, clk_lc)"
 
 # ===========================================================================
+# Lane bench at the ports
+# ===========================================================================
+# Resets at each sample phase and records behind a stalled pay_ready, for the
+# mutants that the top-level bench cannot reach (make lane-ports)
+
+[[extra_bench]]
+top      = "bbrx_lane_ports_tb"
+files    = ["tests/lane_ports/bbrx_lane_ports_tb.sv"]
+plusargs = ["+test=reset_phase", "+test=stall +seed=1", "+test=stall +seed=2"]
+
+# ===========================================================================
 # Clock domain crossings
 # ===========================================================================
 
