@@ -456,3 +456,4 @@ include mk/handoff.mk
 include mk/probes.mk
 include mk/power.mk
 include mk/power_table.mk
+include mk/lane_ports.mk
