@@ -543,6 +543,121 @@ clean build folder ``make probe-bench`` took 100 s of wall time, of which
 the twelve runs took 33 s. Both targets are a step of CI. The sign-off
 cannot run this bench, for the reasons given in section 3.9.
 
+3.11 Lane port bench
+--------------------
+
+``bbrx_lane_ports_tb`` (``tests/lane_ports``) places ``bbrx_lane`` alone as
+``dut``, with its own parameters, and drives and checks only the lane's
+ports. It was written from the BBRX Interface Description (sections 2, 4, 5
+and 8) and from the specifications Lane Integration, Configuration and
+Payload Buffers, Lane Receive Front, and Lane Back End and Decoder. It makes its own stimulus: a GFSK stream at
+16 MS/s (BT 0.5, index 0.32, amplitude 200 at 12 bits) whose period of 1,408
+samples holds 16 PN9 symbols and an access code, the set on ``cfg`` with
+ID_MODE, ENABLE and CORR_THRESHOLD 56, and ``pay_ready``. Every record is
+an ID record, checked for its four words, header 0x00020000, ``pay_last``
+on the trailer alone, trailer bits 31:16 and 7 at 0, CORR_PEAK from 56 to
+64 and AGE within 24 units. An offered ``pay`` word must stay unchanged
+until it moves, and ``cfg_ready`` must be 0 in the cycle after the last
+word, during ``rst_lc_n`` and once ``rst_rf_n`` has been seen in clk_lc.
+The lane's sign-off takes the bench as an extra bench, which counts for its
+coverage and mutant checks but not at a release.
+
+The bench rests on the readings of the port contract in the following
+table.
+
+===================================== ===================================================================
+Point                                 Reading
+===================================== ===================================================================
+``smp_valid`` during ``rst_rf_n``     keeps its one-in-four cadence while the reset is low and through
+                                      its release, since the lane port table gives it no exception. At
+                                      the top the channelizer's own reset holds it at 0
+First counted sample                  the first one offered at or after the third clk_lane edge after a
+                                      release placed between clock edges: the lane's reset leaves its
+                                      two-stage synchronizer at the second edge, and the port register
+                                      takes samples from the next one
+clk_lc                                exactly 4/3 of the clk_lane period, a legal choice for an
+                                      asynchronous clock, so that every run after a release meets the
+                                      same clk_lc phase against its samples
+End of AGE                            one clk_lc cycle after the header word moves at the lane port,
+                                      the output merge's fixed cycle
+Repeated stream                       identical access codes with identical surroundings, after the
+                                      same events, give timestamps exactly one period apart
+===================================== ===================================================================
+
+The runs are given in the following table. The sign-off appends
+``+period_ns=15.625``, which sets clk_lane.
+
+====================== ================================================================== ======== ========
+Run                    Stimulus and checks                                                Sim time Wall time
+====================== ================================================================== ======== ========
+test=reset_phase       rst_rf_n for 312.5 ns while samples keep coming, released at each   685 us   0.60 s
+                       of the four sample phases, the set committed, one ID record.
+                       The stream starts at the first counted sample, so all four
+                       timestamps must be equal. The same again with the stream one
+                       sample later, which changes the filter's decimation phase
+test=stall +seed=1     pay_ready at 0 until two ID records wait in the lane, then a        350 us   0.29 s
+                       seeded pattern. Four whole records, and from the second on each
+                       timestamp 1,408 samples after the one before
+test=stall +seed=2     the same with another pattern                                      350 us   0.33 s
+====================== ================================================================== ======== ========
+
+``make lane-ports`` runs the three runs on the RTL of the lane's design
+file, where all must pass, and on a copy of the RTL for each survivor of
+the lane's last mutant draw, made by one textual replacement. A copy is
+caught when a run fails or hangs. The target fails when a run fails on the
+RTL, when a replacement does not apply, or when a copy that the bench is
+written to catch survives. The results at commit 1794b6a are given in the
+following table.
+
+===== ============================================== ====== ======================================================
+Copy  Change                                         Must   Result
+===== ============================================== ====== ======================================================
+RTL   none                                           pass   3 runs pass
+14    ``sample_valid`` never reset                   catch  caught by ``reset_phase``: timestamp 1359 after the
+                                                            release at phase 2, 1357 at phase 0
+9.0   ``u_record.u_queue`` entry 0 written on every  catch  caught by ``stall +seed=1``: ``offered word changed
+      push                                                  from 00020000 to 0000054d before it moved``
+9.1   the same for entry 1                           --     survived
+6     ``measured_sum`` bit 6 stuck at 0              --     survived
+2     CORDIC stage 3 ``y_next`` bit 2 stuck at 0     --     survived
+29    decoder ``quiet_cycles`` never counts          --     survived
+===== ============================================== ====== ======================================================
+
+Mutant 14 counts the sample offered at the edge at which the lane's reset
+is released, which happens at release phase 2 alone. With the stream one
+sample later it was not seen, because the extra sample also moves the
+decimation phase and the detection one sample earlier, which cancels the
+extra count. The two stream positions together see it in every case.
+
+The survivors that the bench does not catch are left for these reasons.
+
+* 9.1: the record queue has two entries, and entry 1 holds a word only
+  while the queue is full, when a push comes with a pop and lands in
+  entry 1 anyway. The copy changes entry 1 only while it is empty, which
+  reaches ``pay_data`` only while ``pay_valid`` is 0, where the interface
+  gives no value.
+* 6: clearing bit 6 of the block sum changes the level loop's logarithm
+  (leading one and three bits) only for sums below 1,024, 32 dB under the
+  target. Away from stage 127, where both copies clamp, such a sum occurs
+  only in the first block after a large drop, and the loop is back at its
+  target after the next block. LANE_GAIN is
+  taken at a detection, at least eight whole blocks after the search
+  starts, so the drop would have to fall in the block just before it. The
+  expected code there depends on the channel filter's step response,
+  which the specification does not give.
+* 2: the specification bounds the CORDIC phase only to within one unit,
+  so there is no exact phase to compare at the ports, and no decision
+  changed in these runs.
+* 29: the correlator gives a GFSK bit every 64 cycles while it is locked,
+  and it stays locked until the packet ends, so the watchdog's 2,047
+  quiet cycles need ``smp_valid`` to stop for 32 symbols, which the port
+  contract excludes.
+
+On the lane's RTL the three runs took 1.2 s of wall time together, and the
+whole target took 90 s with its seven builds at four threads. The bench
+has not been run on the gate netlists, which the sign-off's gatesim check
+will do on the next layout.
+
 4. Rate Measurement
 ===================
 
@@ -1142,6 +1257,13 @@ top 33) were set aside by the sign-off's rule. No survivor is a new gate's
 enable held at 0: the one in the lane's draw, the filter line gate's
 enable stuck at 0 (control, 97), was caught by ``r8_hv1``.
 
+The lane port bench of section 3.11 was written for the lane's five
+survivors over all modules of run 42 (14, 9, 6, 2 and 29). On hand-made
+copies of the RTL it catches 14 and the record queue's entry 0 of 9, and
+leaves entry 1 of 9, 6, 2 and 29 for the reasons given there. The sign-off's
+mutant check with the bench as an extra bench has not been run yet, since
+it needs a built layout, so the lane's score with it is not known.
+
 7. Checks Seen to Fail
 ======================
 
@@ -1191,6 +1313,12 @@ lane input samples                  two half-band taps of the reference changed 
 survivor probes                     the channelizer probe loading the odd sample (``make
                                     probe-check-perturbed``): ``PROBE FAIL: basic: mutant 7
                                     outputs_reached is 76881, over 0``
+lane port timestamps                the copy of ``bbrx_lane`` whose ``sample_valid`` has no
+                                    reset (section 3.11): ``timestamp 1359 after a release at
+                                    phase 2, 1357 at phase 0``
+lane port word held until taken     the copy whose record queue writes entry 0 on every push
+                                    (section 3.11): ``offered word changed from 00020000 to
+                                    0000054d before it moved``
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.
