@@ -654,9 +654,19 @@ The survivors that the bench does not catch are left for these reasons.
   contract excludes.
 
 On the lane's RTL the three runs took 1.2 s of wall time together, and the
-whole target took 90 s with its seven builds at four threads. The bench
-has not been run on the gate netlists, which the sign-off's gatesim check
-will do on the next layout.
+whole target took 90 to 103 s with its seven builds at four threads. The
+target was also seen to fail, on a copy of its list in which mutant 6 had
+to be caught (``survived, but the bench must catch it``) and on a
+replacement that matches nothing (``patch of bbrx_lane.sv does not apply``).
+
+The lane's sign-off with ``--only bench,coverage`` passed both checks. Its
+bench check plays the design's own bench alone (16 of 16 items). Its
+coverage check also built this bench with the sign-off's own cell and SRAM
+models and passed all three runs, in 1.2 s of wall time with coverage
+counters. Lines (98.6%) and branches (95.6%) are the same as with the
+design's own bench alone, so the bench adds no coverage. It has not been
+run on the gate netlists or in the mutant check, both of which need a
+built layout.
 
 4. Rate Measurement
 ===================
