@@ -67,6 +67,7 @@ STEPS = [
     ("survivor probes",                          4, "make probe-bench PROBE_JOBS=4 && make probe-check-perturbed"),
     ("register load probe",                      4, "make load-fractions LOAD_JOBS=4 && make load-fractions-broken"),
     ("bank clock gates",                         2, "make clock-gates clock-gates-broken"),
+    ("lane port bench",                          4, "make lane-ports LANE_PORTS_THREADS=4"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain
