@@ -29,9 +29,11 @@ equiv_has_scan = $(shell grep -qs 'sg13g2_sdf' $(1) && echo yes)
 # ===========================================================================
 # Check of one netlist
 # ===========================================================================
-# $(call equivalence,LEVEL,NETLIST,FOLDER) leaves eqcheck's exit code in
-# FOLDER/status. eqcheck refuses paths through the build link and inputs in
-# its own folder, so it runs in the real folder with its inputs in in/.
+# $(call equivalence,LEVEL,NETLIST,FOLDER[,GOLDEN]) leaves eqcheck's exit
+# code in FOLDER/status. eqcheck refuses paths through the build link and
+# inputs in its own folder, so it runs in the real folder with its inputs in
+# in/. With GOLDEN, a netlist already proved against the RTL stands in for
+# the RTL, and the reference run only supplies the black boxes.
 
 define equivalence
 	test -s $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
@@ -49,10 +51,14 @@ define equivalence
 	$(if $(call equiv_has_scan,$(2)),\
 	  python3 tools/remove_ports.py $(2) $(3)/in/netlist.v --top $(1) --port scan_out,\
 	  cp $(2) $(3)/in/netlist.v)
-	if [ -d $(FLOW_BUILD)/$(1)/synth/stages ]; then cp -r $(FLOW_BUILD)/$(1)/synth/stages $(3)/in/stages; fi
+	$(if $(4),\
+	  $(if $(call equiv_has_scan,$(2)),\
+	    python3 tools/remove_ports.py $(4) $(3)/in/golden.v --top $(1) --port scan_out,\
+	    cp $(4) $(3)/in/golden.v),\
+	  if [ -d $(FLOW_BUILD)/$(1)/synth/stages ]; then cp -r $(FLOW_BUILD)/$(1)/synth/stages $(3)/in/stages; fi)
 
 	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(if $(4),golden.v,ref.v)', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
@@ -142,13 +148,27 @@ equiv-top-place: $(EQUIV_BUILD)/netlists/bbrx_top.place.v
 	$(call equivalence,bbrx_top,$<,$(EQUIV_BUILD)/bbrx_top.place)
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_top.place)
 
-equiv-lane-final:
-	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_bbrx_lane),$(EQUIV_BUILD)/bbrx_lane.final)
+# A final netlist is proved against the synthesized one, which its level's
+# plain target proves against the RTL first. Proved against the RTL
+# directly, the lane's final netlist ended undecided at the budget in two
+# runs (four bits of the correlator's imbalance phase), where three earlier
+# runs took 150 s. The direct proofs stay as the -direct targets.
+equiv-lane-final: equiv-lane
+	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_bbrx_lane),$(EQUIV_BUILD)/bbrx_lane.final,$(EQUIV_NETLIST_bbrx_lane))
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_lane.final)
 
-equiv-top-final:
-	$(call equivalence,bbrx_top,$(EQUIV_FINAL_bbrx_top),$(EQUIV_BUILD)/bbrx_top.final)
+equiv-top-final: equiv-top
+	$(call equivalence,bbrx_top,$(EQUIV_FINAL_bbrx_top),$(EQUIV_BUILD)/bbrx_top.final,$(EQUIV_NETLIST_bbrx_top))
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_top.final)
+
+.PHONY: equiv-lane-final-direct equiv-top-final-direct
+equiv-lane-final-direct:
+	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_bbrx_lane),$(EQUIV_BUILD)/bbrx_lane.final_direct)
+	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_lane.final_direct)
+
+equiv-top-final-direct:
+	$(call equivalence,bbrx_top,$(EQUIV_FINAL_bbrx_top),$(EQUIV_BUILD)/bbrx_top.final_direct)
+	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_top.final_direct)
 
 # ===========================================================================
 # Check of the check
@@ -168,6 +188,20 @@ equiv-lane-mutated: $(EQUIV_DEFAULT_bbrx_lane)
 	test "$$(cat $(EQUIV_BUILD)/bbrx_lane.mutated/status)" = 1 \
 	  || { echo "equivalence: the changed netlist was not found different"; exit 1; }
 	echo "equivalence: the changed netlist fails, as it must"
+
+# The same against the synthesized netlist: the first two-input AND of the
+# lane's final netlist becomes an OR.
+EQUIV_FINAL_MUTATED := $(EQUIV_BUILD)/netlists/bbrx_lane.final_mutated.v
+
+.PHONY: equiv-lane-final-mutated
+equiv-lane-final-mutated:
+	mkdir -p $(dir $(EQUIV_FINAL_MUTATED))
+	sed '0,/^ *sg13g2_and2_1 /s//  sg13g2_or2_1 /' $(EQUIV_FINAL_bbrx_lane) > $(EQUIV_FINAL_MUTATED)
+	! cmp -s $(EQUIV_FINAL_bbrx_lane) $(EQUIV_FINAL_MUTATED)
+	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_MUTATED),$(EQUIV_BUILD)/bbrx_lane.final_mutated,$(EQUIV_NETLIST_bbrx_lane))
+	test "$$(cat $(EQUIV_BUILD)/bbrx_lane.final_mutated/status)" = 1 \
+	  || { echo "equivalence: the changed final netlist was not found different"; exit 1; }
+	echo "equivalence: the changed final netlist fails, as it must"
 
 # ===========================================================================
 # Four-state reset check
