@@ -225,11 +225,13 @@ handoff-check-gds: $(L)/bbrx_lane.gds $(T)/bbrx_top.gds
 # Netlists against the RTL
 # ---------------------------------------------------------------------------
 
+# Each hand-off netlist is proved against its level's synthesized netlist,
+# which equiv-lane and equiv-top prove against the RTL.
 handoff-check-netlist: EQUIV_THREADS = $(FLOW_THREADS)
-handoff-check-netlist: $(L)/bbrx_lane.v $(T)/bbrx_top.v
-	$(call equivalence,bbrx_lane,$(L)/bbrx_lane.v,$(EQUIV_BUILD)/handoff_bbrx_lane)
+handoff-check-netlist: $(L)/bbrx_lane.v $(T)/bbrx_top.v equiv-lane equiv-top
+	$(call equivalence,bbrx_lane,$(L)/bbrx_lane.v,$(EQUIV_BUILD)/handoff_bbrx_lane,$(EQUIV_NETLIST_bbrx_lane))
 	$(call equivalence_passed,$(EQUIV_BUILD)/handoff_bbrx_lane)
-	$(call equivalence,bbrx_top,$(T)/bbrx_top.v,$(EQUIV_BUILD)/handoff_bbrx_top)
+	$(call equivalence,bbrx_top,$(T)/bbrx_top.v,$(EQUIV_BUILD)/handoff_bbrx_top,$(EQUIV_NETLIST_bbrx_top))
 	$(call equivalence_passed,$(EQUIV_BUILD)/handoff_bbrx_top)
 
 # ===========================================================================

@@ -51,7 +51,7 @@ STEPS = [
     ("lane floorplan checks",                    1, "make check-lane check-routed-lane"),
     ("floorplan check fails on a turned SRAM",   1, "make check-lane-rotated"),
     ("lane early sign-off",                      2, "make early-lane EARLY_JOBS=2"),
-    ("lane equivalence",                         3, "make equiv-lane equiv-lane-final equiv-lane-mutated EQUIV_THREADS=3"),
+    ("lane equivalence",                         3, "make equiv-lane equiv-lane-final equiv-lane-mutated equiv-lane-final-mutated EQUIV_THREADS=3"),
     ("top layout checks",                        1, "make flow-check-top CHECK_STAGE=route FLOW_THREADS=1"),
     ("top floorplan checks",                     1, "make check-top check-routed-top"),
     ("top early sign-off",                       2, "make early-top EARLY_JOBS=2"),
@@ -90,7 +90,7 @@ NEEDS = {
     "top scan shift":           ["top layout"],
     "flat timing, both levels": ["top layout"],
     # its bad-netlist check reuses the lane's mutated-netlist equivalence folder
-    "hand-off views and checks": ["top layout", "lane equivalence"],
+    "hand-off views and checks": ["top layout", "lane equivalence", "top equivalence"],
     "shift hold exceptions":    ["top layout"],
     # reads both levels' synthesized netlists and register lists
     "register load probe":      ["synthesis"],
