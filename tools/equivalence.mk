@@ -150,9 +150,10 @@ equiv-top-place: $(EQUIV_BUILD)/netlists/bbrx_top.place.v
 
 # A final netlist is proved against the synthesized one, which its level's
 # plain target proves against the RTL first. Proved against the RTL
-# directly, the lane's final netlist ended undecided at the budget in two
-# runs (four bits of the correlator's imbalance phase), where three earlier
-# runs took 150 s. The direct proofs stay as the -direct targets.
+# directly, with the same inputs, the lane's final netlist took 147 s to
+# 1,198 s in three runs and gave no answer within the budget in two, one of
+# them at six threads (bits of the correlator's imbalance phase). The
+# direct proofs stay as the -direct targets.
 equiv-lane-final: equiv-lane
 	$(call equivalence,bbrx_lane,$(EQUIV_FINAL_bbrx_lane),$(EQUIV_BUILD)/bbrx_lane.final,$(EQUIV_NETLIST_bbrx_lane))
 	$(call equivalence_passed,$(EQUIV_BUILD)/bbrx_lane.final)
