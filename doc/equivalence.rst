@@ -17,6 +17,12 @@ payload SRAMs and its sample history SRAM compared at their pins. The top
 at their pins, so the SRAMs are not seen at the top. Together with the
 lane's own proof this covers the whole design.
 
+The final routed netlist and the hand-off netlist are proved against the
+synthesized netlist of their level, in the same target that first proves the
+synthesized netlist against the RTL, as the sign-off's own check does. The
+claim below composes, so the pair of proofs gives the final netlist against
+the RTL (section 1.4).
+
 The reference is read from the current source list of each level
 (``rtl/bbrx_lane.f``, ``rtl/bbrx_top.f``) at every run, so the check always
 follows the RTL as it stands. Without a netlist given, the synthesized
@@ -79,16 +85,23 @@ written to ``points.txt`` there.
    :widths: 32 68
 
    * - Target
-     - Netlist compared with the RTL
+     - Netlist compared
    * - ``equiv-lane``, ``equiv-top``
      - The synthesized netlist, or the file given as ``NETLIST=``
    * - ``equiv-lane-place``, ``equiv-top-place``
      - A netlist written from the placed database
    * - ``equiv-lane-final``, ``equiv-top-final``
-     - The final routed netlist of the flow
+     - The final routed netlist of the flow against the synthesized netlist,
+       after the synthesized netlist is proved against the RTL
+   * - ``equiv-lane-final-direct``, ``equiv-top-final-direct``
+     - The final routed netlist against the RTL
    * - ``equiv-lane-mutated``
      - A copy of the lane netlist with its first two-input NAND changed to
-       a NOR, which must be found not equivalent
+       a NOR, which must be found not equivalent to the RTL
+   * - ``equiv-lane-final-mutated``
+     - A copy of the lane's final netlist with its first two-input AND
+       changed to an OR, which must be found not equivalent to the
+       synthesized netlist
 
 The tool commands and job settings stand in ``tools/`` (see its README).
 
@@ -162,6 +175,57 @@ synchronous clears. On those layouts the sign-off of the lane (run 17) and
 of the top (run 20) passes its own equivalence checks, of the synthesized
 netlist against the RTL and of the final netlist against the synthesized
 one, with ``scan_en`` and ``test_mode`` at 0.
+
+1.4 Final netlists against the synthesized netlist
+--------------------------------------------------
+
+Proved directly against the RTL, the lane's final netlist of release 1.3
+took 147 s in run 43 and 150 s in the CI run of commit 390f3ac. On commit
+98f148a the same files gave no answer within the 1,800 s budget in the CI
+run, with bits 11, 12, 13 and 15 of the access correlator's
+``imbalance_phase`` left open, and were proved in 1,198 s in the project
+checks of run 47. A run of the same job at six threads also gave no answer
+(seven bits of the same register open). The search time of the direct
+proof thus varies from run to run on this netlist, and a check that gives
+no answer fails. The final netlists are therefore proved against the
+synthesized netlist, whose proof against the RTL takes under half a minute.
+The log lines are kept with the tool files.
+Both proofs use the settings of section 1.1, and the claim of each is that
+every power-up of the later netlist behaves as some power-up of the earlier
+one, so the two together give the final netlist against the RTL.
+
+The results on the layouts of run 45, whose DEF files equal those of runs
+43 and 47, are given in the following table. They were made with three
+threads at commit 744e293.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 14 20
+
+   * - Proof
+     - Result
+     - Time (s)
+     - Memory (MB)
+   * - Lane, synthesized against the RTL
+     - proved
+     - 27
+     - 656
+   * - Lane, final against synthesized
+     - proved
+     - 2.2
+     - 88
+   * - Top, synthesized against the RTL
+     - proved
+     - 20
+     - 604
+   * - Top, final against synthesized
+     - proved
+     - 0.9
+     - 72
+   * - Lane, final with one gate changed, against synthesized
+     - not equivalent
+     - 7.4
+     - 152
 
 2. Four-state Reset Check
 =========================

@@ -664,9 +664,8 @@ bench check plays the design's own bench alone (16 of 16 items). Its
 coverage check also built this bench with the sign-off's own cell and SRAM
 models and passed all three runs, in 1.2 s of wall time with coverage
 counters. Lines (98.6%) and branches (95.6%) are the same as with the
-design's own bench alone, so the bench adds no coverage. It has not been
-run on the gate netlists or in the mutant check, both of which need a
-built layout.
+design's own bench alone, so the bench adds no coverage. The sign-off's
+mutant check with this bench is given in section 6.4.
 
 4. Rate Measurement
 ===================
@@ -1234,8 +1233,9 @@ Total          85.7 s    90.3 s
 The bank clock gates of release 1.3 change the RTL's text, and the
 sign-off's draw follows the text, so run 42 drew again at both levels with
 the bench as released. The top caught its bar (26 or more of 30 over all
-modules). The lane caught 25 of 30 against 26 and is listed open in
-tb/pending. Four of the lane's five survivors over all modules are release
+modules). The lane's draw was caught 25 of 30 against 26 by that bench,
+and 26 of 30 once the lane port bench of section 3.11 joined it (run 46).
+Four of the lane's five survivors over all modules are release
 1.2's, renumbered (the CORDIC stage 3 low bit, 2, was 3; the lane gain block
 sum bit 6, 6, was 7; the ``pay`` queue entry, 9, was 10; the decoder
 watchdog, 29), with the reasons of section 6.2. Its control survivors are
@@ -1246,9 +1246,11 @@ following table.
 ===== ======= ============================================ ==============================================
 Level No.     Survivor                                     Status
 ===== ======= ============================================ ==============================================
-lane  14      ``sample_valid`` never reset                 no run can show it: probe 14 of section 3.10
-                                                           found ``smp_valid`` low at all 12,404 clk_lane
-                                                           edges of a reset in the twelve runs, four lanes
+lane  14      ``sample_valid`` never reset                 caught by the lane port bench (section 3.11).
+                                                           The top-level bench cannot show it: probe 14
+                                                           of section 3.10 found ``smp_valid`` low at all
+                                                           12,404 clk_lane edges of a reset in the twelve
+                                                           runs, four lanes
 top   28      lane 3's decode gate enable stuck at 1       a gate held open clocks the decoder in every
                                                            cycle; release 1.2's gate, not analysed further
 top   32      lane 2's ``gain_line`` never reset           not analysed; the line is refilled by 18
@@ -1270,9 +1272,14 @@ enable stuck at 0 (control, 97), was caught by ``r8_hv1``.
 The lane port bench of section 3.11 was written for the lane's five
 survivors over all modules of run 42 (14, 9, 6, 2 and 29). On hand-made
 copies of the RTL it catches 14 and the record queue's entry 0 of 9, and
-leaves entry 1 of 9, 6, 2 and 29 for the reasons given there. The sign-off's
-mutant check with the bench as an extra bench has not been run yet, since
-it needs a built layout, so the lane's score with it is not known.
+leaves entry 1 of 9, 6, 2 and 29 for the reasons given there. The
+sign-off's mutant check of the lane with the bench as an extra bench (run
+46, commit 1f30ea1, the same RTL and draw) caught 26 of 30 over all modules
+and 18 of 20 in control logic. The sign-off notes 25 of 30 by the design's
+own bench alone, which is what binds at a release, since an extra bench does
+not count there. Mutant 14 was caught, and the draw's mutant 9 survived, so
+it is not the entry 0 copy that the bench catches. The lane's pending row
+was removed, because the sign-off fails a row under which nothing fails.
 
 7. Checks Seen to Fail
 ======================
