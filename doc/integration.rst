@@ -237,6 +237,14 @@ The checks are ``scripts/handoff_check_gds.py``, ``handoff_check_lef.py``,
 ``handoff_compare.py`` with ``handoff_timing.tcl``, and the project's
 equivalence rule.
 
+Since commit 1e15797 each hand-off netlist is proved against its level's
+synthesized netlist, after that netlist is proved against the RTL in the
+same target (BBRX Equivalence and Reset Checks, section 1.4). In the CI run
+of that commit, on views built from layouts equal to run 47's, the lane's hand-off
+netlist was proved in 1.3 s and the top's in 0.7 s, and the lane netlist
+with one NAND gate turned into a NOR was found not equivalent to the RTL
+after 61 s.
+
 ``make handoff-check-broken`` feeds each check a bad input, which it must
 fail: a lane abstract with one pin moved by 0.1 um, the slow top model
 compared with fast flat timing (the fault that a session with several

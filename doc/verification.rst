@@ -1281,6 +1281,17 @@ not count there. Mutant 14 was caught, and the draw's mutant 9 survived, so
 it is not the entry 0 copy that the bench catches. The lane's pending row
 was removed, because the sign-off fails a row under which nothing fails.
 
+The top meets its bar by one mutant. Its mutant 13 holds bit 0 of
+``u_lane0.u_record.state`` at 0 after ``state <= IDLE``, which changes no
+output, and the sign-off replaces it by a new draw only when its proof
+finishes within the sign-off's limit. The proof finished in runs 43 and 47
+and in the CI runs of commits 390f3ac and 98f148a, where mutant 35 took its
+place and was caught. It did not finish in the CI run of commit 1e15797,
+which ran beside the release run, so that run caught 25 of 30 and failed.
+Run 44 set the same mutant aside by rule. No test can catch an equivalent
+mutant, so the margin at the top rests on the other survivors listed
+above.
+
 7. Checks Seen to Fail
 ======================
 
