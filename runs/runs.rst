@@ -87,13 +87,22 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 43  38558f6 top   sign-off, OPEN (levels)   +1.65    0   +0.080    --       0   414,659    20,363
 44  38558f6 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
 44  38558f6 top   release, FAIL (levels)    +1.65    0   +0.080    --       0   414,659    20,363
+45  660227b lane  sign-off, OPEN (mutants)  +4.67    0   +0.071    --       0   641,621    31,019
+46  1f30ea1 lane  mutant check alone, FAIL  --       --  --        --       --  --         --
+47  98f148a lane  sign-off, PASS            +4.67    0   +0.071    --       0   641,621    31,019
+47  98f148a top   sign-off, PASS            +1.65    0   +0.080    --       0   414,659    20,363
+48  1e15797 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
+48  1e15797 top   release, FAIL (mutants,   +1.65    0   +0.080    --       0   414,659    20,363
+                  levels)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
 database with its extracted wires. Runs 3, 5 and 6 give the sign-off
 command's figures. Run 6 was stopped in its DRC step, which ran the extra
 rules, and its bench items did not build on a working copy in the middle of
-an edit, so only its layout and timing items stand.
+an edit, so only its layout and timing items stand. Run 45 was stopped in
+the top's sign-off. Run 46 ran the lane's mutant check alone, which failed
+only on a pending row that no longer matched a failure.
 
 2. Records
 ==========
@@ -113,3 +122,4 @@ design or its set-up.
 * Runs 32 to 34, the rate figure and the single-derated top: ``r32_rate_figure.rst``.
 * Runs 35 to 37, the lane clock window in shift: ``r35_clock_window.rst``.
 * Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
+* Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.

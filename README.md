@@ -9,65 +9,73 @@ top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
 ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 43" width="640">
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 43 (run 47 built the same DEF)" width="640">
 
-**Status: release 1.3 meets its power goals, and is not signed off.** Release
-1.3 is commit 38558f6. It adds bank clock gates to both levels, which take
-the lane from 19.46 to 10.34 mW (goal 14.6 mW) and the top from 106.79 to
-65.37 mW (goal 85.0 mW) on the bench's workload run. From a clean checkout
-of it, `make signoff` (run 43) gives SIGNOFF OPEN on `bbrx_lane`: every
-check passes but the mutant score, which with the bench held as released
-catches 25 of 30 mutants against 26, and stands open in
-[tb/pending](tb/pending). `bbrx_top` passes every check of its own and is
-left open by the lane (its levels check). The project's own checks all pass
-on the same layouts, whose DEF files equal those of run 42. The release bars
-(run 44) fail the lane on that open item alone, and the top only on its
-levels check, which needs the lane's PASS. The test command
-(`.ci/run` from a fresh clone of commit 390f3ac, empty HOME) passed all 33
-steps in 39.7 minutes, over the 30 minutes aimed at, while the release run
-shared the machine
-([runs/excerpts/ci_390f3ac.txt](runs/excerpts/ci_390f3ac.txt)). See Release 1.3 and the open items below.
+**Status: release 1.3 is signed off by `make signoff` at both levels, and
+fails the release bars on the lane's mutant score.** Release 1.3 is commit
+98f148a. Its design and layouts are those of commit 38558f6 (run 43, the
+same DEF files), and it adds the lane port bench as an extra bench of the
+lane's sign-off. The bank clock gates take the lane from 19.46 to 10.34 mW
+(goal 14.6 mW) and the top from 106.79 to 65.37 mW (goal 85.0 mW) on the
+bench's workload run. From a clean checkout of 98f148a, `make signoff`
+(run 47) gives SIGNOFF PASS on `bbrx_lane` (29 checks) and on `bbrx_top`
+(30 checks), and the project's own checks pass on the same layouts. The
+release bars (run 48) count only the bench held as released, which catches
+25 of the lane's 30 mutants against 26, so the lane fails them there and
+the top's levels check fails with it. The top also caught only 25 of its 30
+there, for the reason given below. The test command (`.ci/run` from a
+fresh clone of commit 1e15797, empty HOME) passed 33 of 34 steps in
+42.2 minutes while the release run shared the machine
+([runs/excerpts/ci_1e15797.txt](runs/excerpts/ci_1e15797.txt)). The top's
+function check caught 25 of its 30 mutants there, because the sign-off's
+proof that the top's mutant 13 changes no output did not finish, where runs
+43 and 47 and the CI runs of commits 390f3ac and 98f148a proved it and
+drew a caught mutant in its place. The CI run of commit 98f148a failed on the lane's
+equivalence step, which is now proved through the synthesized netlist
+([runs/excerpts/ci_98f148a.txt](runs/excerpts/ci_98f148a.txt)).
+See Release 1.3 and the open items below.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Run 43 is `make signoff` from a clean checkout of
-commit 38558f6 (both levels to GDS at eight threads, then the sign-off of
-each level and the project's checks), and run 44 the release bars on the
-same layouts. Runs 42 and 43 built identical DEF files, so the flat figures
-measured on run 42 (BBRX Clock Tree Figures) hold for run 43. Timing is the
+commit it was built from. Run 47 is `make signoff` from a clean checkout of
+commit 98f148a (both levels to GDS at eight threads, then the sign-off of
+each level and the project's checks), and run 48 the release bars on the
+same layouts. Runs 42, 43 and 47 built identical DEF files, so the figures
+of run 43 hold for run 47, and the flat figures measured on run 42 (BBRX
+Clock Tree Figures) hold for both. Timing is the
 sign-off command's, with extracted parasitics and 5% OCV, setup at the slow
 corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 28 checks pass, mutants open | OPEN, every own check passes, left open by the lane (levels) | 43, 38558f6 |
-| Release verdict | SIGNOFF PASS with --release | see Release 1.3 | see Release 1.3 | 44, 38558f6 |
-| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 43, 38558f6 |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 43, 38558f6 |
-| Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 43, 38558f6 |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 43, 38558f6 |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 43, 38558f6 |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 43, 38558f6 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 47, 98f148a |
+| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, mutants 25 of 30 (mutant 13's proof unfinished) and levels (the lane) | 48, 1e15797 |
+| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
+| Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 47, 98f148a |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 47, 98f148a |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 47, 98f148a |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 47, 98f148a |
 | Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.978 ns slow, 1.294 ns fast | | flat timing, 42 |
 | Skew per clock | 0.8 ns | flat, slow: clk_rf 0.180, clk_lane 0.482, clk_adc 0.026, clk_lc 0.227 | | flat timing, 42 |
 | Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.099, clk_rf to clk_lane 0.046 to 0.099 (lane 0 0.046) | | flat timing, 42 |
 | scan_clk spread in shift | 0.8 ns | flat: 0.546 ns slow, 0.215 ns fast | | flat timing, 42 |
 | clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.206 ns; margin 0.144 ns or more | | clock window, 42 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 43 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 47 |
 | Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
-| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3191.0 x 1988.3 um, 6.34 mm2, 1.605:1 | 43, 38558f6 |
-| Utilization, routed | 62% lane, 64% top, within half a point | 62.3% | 64.1% | 43, 38558f6 |
-| Channels between lanes | < 30 um | -- | floorplan check passes | 43 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 43 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 43 |
-| Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 43 |
-| DRC, LVS, antennas | clean | clean | clean | 43 |
-| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 43 |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 18 of 20 | 26 of 30, 19 of 20 | 43 |
-| Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 43 |
-| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 43 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3191.0 x 1988.3 um, 6.34 mm2, 1.605:1 | 47, 98f148a |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.3% | 64.1% | 47, 98f148a |
+| Channels between lanes | < 30 um | -- | floorplan check passes | 47 |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 47 |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 47 |
+| Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 47 |
+| DRC, LVS, antennas | clean | clean | clean | 47 |
+| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 47 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 26 of 30, 19 of 20 | 47 |
+| Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 47 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 47 |
 
 ## Building
 
@@ -104,16 +112,29 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
-- The lane's mutant score is 25 of 30 over all modules against 26 (run 43),
-  with the bench held as released. The gates changed the RTL's text, and the
-  draw follows the text: it now holds the lost reset of `sample_valid`
-  (mutant 14), which no run can show because `smp_valid` is low at every
-  clk_lane edge of a reset (survivor probe 14), in a place where release
-  1.2's draw held a caught mutant. The other four survivors are release
-  1.2's (doc/verification.rst, section 6.4). A bench outside the locked one
-  does not count at a release, and neither the design nor the draw is
-  changed to remove a survivor, so the item stays open in
-  [tb/pending](tb/pending) and leaves both levels open.
+- The release bars count only the bench held as released, which catches 25
+  of the lane's 30 mutants against 26 (runs 43 and 48), so both levels fail
+  `make release`. The gates changed the RTL's text, and the draw follows
+  the text: it now holds the lost reset of `sample_valid` (mutant 14),
+  which the top-level bench cannot show, because the channelizer holds
+  `smp_valid` low through a reset (survivor probe 14). The lane port bench
+  (doc/verification.rst, section 3.11) drives the lane at its own ports
+  and catches it, so the lane signs off at 26 of 30 (run 47), but an extra
+  bench does not count at a release. Neither the bench held as released
+  nor the design nor the draw is changed to remove a survivor. The
+  sign-off refuses a pending row under which nothing fails, so with the
+  port bench the item stands here and not in a pending list. The other four survivors are release 1.2's
+  (doc/verification.rst, section 6.4).
+- The top meets its mutant bar by one (26 of 30). Its mutant 13, the
+  record output's state held off IDLE in one bit, changes no output, and
+  the sign-off replaces it by a caught mutant only when its proof finishes
+  within the sign-off's own limit. It did in runs 43 and 47 and in two CI
+  runs, and did not in the CI run of commit 1e15797 or in run 48, which ran
+  side by side. That CI run failed the top's function step at 25 of 30,
+  and run 48 failed the top's release bars on it as well as on the lane. The other survivors of the top (a lane 1
+  history bit, lane 3's decode gate held open, lane 2's gain line without
+  reset, a bit of lane 1's tuning word) have no port effect that a case of
+  the bench reaches (doc/verification.rst, sections 6.2 to 6.4).
 - The registers behind a bank gate keep their own load conditions, so a gate
   stuck open changes no port, and capture with every gate held open by
   `test_mode` observes no gate's enable. The retained conditions also leave
@@ -123,8 +144,13 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   the centre of their registers (the channel filter's line gate). Placing
   them at their banks and cloning the spread ones delayed every register's
   clock by 0.35 ns for 0.07 mW (run 40).
-- The lane's hand-off netlist took 1,202 s of its 1,800 s budget to prove
-  equivalent at three threads (run 42), and ran out of it at one thread.
+- Proved directly against the RTL, the lane's final netlist took from
+  147 s to 1,198 s in three runs with the same files and gave no answer
+  within 1,800 s in two, and its hand-off netlist took 1,202 s (run 42).
+  Final and hand-off netlists are now proved against the synthesized
+  netlist, which is proved against the RTL first (doc/equivalence.rst,
+  section 1.4). The direct proofs stay as `make equiv-lane-final-direct`
+  and `equiv-top-final-direct`, outside CI.
 
 - The sample-level bench (`make sample-bench`, in CI) compares every lane
   input sample with a bit-true reference of the channelizer, but the
@@ -139,6 +165,10 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   beside the RTL (`make probe-bench`, in CI but outside the sign-off,
   section 3.10), which show where a survivor's register would differ from
   the RTL's and never play the mutant.
+- CI aims at 30 minutes and took 42.2 (commit 1e15797) beside a release
+  run. The lane's and the top's function steps alone take 32 and 30
+  minutes, almost all of it in the mutant checks, which play one mutant at
+  a time.
 - The bench's twelve runs take about 86 s together at the top and 90 s at
   the lane, well over the 40 s aimed at.
 - The lane's clock window in shift (0.35 ns, clk_lc against clk_lane at
@@ -180,25 +210,33 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.3
 
-Release 1.3 is commit 38558f6. It adds bank clock gates to both levels for
-power (doc/specification.rst, section 10), with their review
+Release 1.3 adds bank clock gates to both levels for power
+(doc/specification.rst, section 10), with their review
 (doc/design_review.rst, section 4), a proof of every gated unit against
 release 1.2 (`make gating-equivalence`, doc/verification.rst), the register
-load probe and the power table. It was built from a clean checkout with
-`build/` empty by `make signoff SIGNOFF_FLAGS=--record` (run 43), which
-wrote [runs/signoff.csv](runs/signoff.csv), and judged with `make release`
-(run 44) on the same layouts. The layouts of run 43 equal run 42's (same
-DEF files). Excerpts are in
-[runs/excerpts/run43_signoff.txt](runs/excerpts/run43_signoff.txt) and
+load probe and the power table. Its design and layouts were first built
+from commit 38558f6 (runs 43 and 44, both levels SIGNOFF OPEN on the lane's
+mutant score). Commit 98f148a adds the lane port bench (doc/verification.rst,
+section 3.11) as an extra bench of the lane's sign-off, and was built from
+a clean checkout with `build/` empty by `make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` (run 47), which built DEF files equal to run 43's
+and wrote [runs/signoff.csv](runs/signoff.csv) with the same figures.
+`make release` (run 48) judged the same layouts at commit 1e15797. The
+commits after 98f148a change the project's equivalence targets (final and
+hand-off netlists proved through the synthesized netlist), CI and the
+documents, and none of the sign-off's inputs. The record is
+[runs/r45_lane_port_bench.rst](runs/r45_lane_port_bench.rst), and excerpts
+are in [runs/excerpts/run47_signoff.txt](runs/excerpts/run47_signoff.txt),
+[runs/excerpts/run48_release.txt](runs/excerpts/run48_release.txt) and
 [runs/excerpts/power_r13.txt](runs/excerpts/power_r13.txt), beside release
 1.2's [runs/excerpts/power_r12.txt](runs/excerpts/power_r12.txt).
 
-| Level | make signoff (run 43) | --release (run 44) |
+| Level | make signoff (run 47) | --release (run 48) |
 |---|---|---|
-| bbrx_lane | SIGNOFF OPEN: 28 checks pass, mutants open (25 of 30 against 26) | SIGNOFF FAIL: 29 checks pass, mutants fail (an open item fails at a release) |
-| bbrx_top | SIGNOFF OPEN: 29 checks pass, levels open (the lane) | SIGNOFF FAIL: 30 checks pass (mutants 26 of 30), levels fails on the lane; run alone after make stopped at the lane |
+| bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released |
+| bbrx_top | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane |
 
-| Figure | Release 1.2 (run 38) | Release 1.3 (run 43) | Goal |
+| Figure | Release 1.2 (run 38) | Release 1.3 (runs 43 and 47) | Goal |
 |---|---|---|---|
 | Lane power | 19.46 mW | 10.34 mW | 14.6 mW |
 | Top power, four lanes included | 106.79 mW | 65.37 mW | 85.0 mW |
