@@ -457,3 +457,4 @@ include mk/probes.mk
 include mk/power.mk
 include mk/power_table.mk
 include mk/lane_ports.mk
+include mk/survivor_checks.mk

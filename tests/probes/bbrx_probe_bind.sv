@@ -78,3 +78,17 @@ bind bbrx_top bbrx_probe_symbol_load u_probe_symbol_load (
   .symbol_left  (u_lane0.u_back.u_decoder.symbol_left),
   .symbol_shift (u_lane0.u_back.u_decoder.symbol_shift)
 );
+
+// ===========================================================================
+// Gated draw
+// ===========================================================================
+bind bbrx_top bbrx_probe_gain_line_reset u_probe_gain_line_reset (
+  .clk            (u_lane2.u_front.clk),
+  .rst_n          (u_lane2.u_front.rst_n),
+  .sample_valid   (u_lane2.u_front.sample_valid),
+  .sample_gain    (u_lane2.u_front.sample_gain),
+  .filter_phase   (u_lane2.u_front.filter_phase),
+  .filtered_valid (u_lane2.u_front.filtered_valid),
+  .filtered_gain  (u_lane2.u_front.filtered_gain),
+  .sync_found     (u_lane2.u_front.sync_found)
+);

@@ -44,6 +44,11 @@ FIGURES = [
     ("106", "largest_timer",                    7),
     ("14",  "reset_edges",                      None),
     ("14",  "valid_in_reset",                   0),
+    ("g32", "resets",                           None),
+    ("g32", "filter_outputs",                   None),
+    ("g32", "filter_outputs_different",         None),
+    ("g32", "largest_index_different",          9),
+    ("g32", "fewest_outputs_to_detection",      None),
 ]
 
 # Counts that must be above zero over all runs, so that no probe passes
@@ -56,9 +61,10 @@ ACTIVE = [
     ("101", "symbols_in_payload"),
     ("106", "detections"),
     ("14",  "reset_edges"),
+    ("g32", "filter_outputs"),
 ]
 
-LINE = re.compile(r"^PROBE (\d+) (\w+) (-?\d+)$")
+LINE = re.compile(r"^PROBE (\w+) (\w+) (-?\d+)$")
 
 
 def read_run(log):
