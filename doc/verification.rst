@@ -504,8 +504,8 @@ in the four-state simulator.
 --------------------
 
 The probe bench is the top-level bench with probes bound into ``bbrx_top``
-beside the channelizer and lanes 0 and 1. Each probe reads internal signals,
-keeps the register that one surviving mutant of section 6.3 would hold, and
+beside the channelizer and the lanes. Each probe reads internal signals,
+keeps the register that one surviving mutant would hold, and
 counts where the mutant would differ from the RTL. A probe drives nothing,
 so every run must still pass. ``make probe-bench`` builds the bench with
 Verilator, plays the twelve runs of section 5 four at a time and prints each
@@ -531,7 +531,19 @@ bbrx_probe_link_hold     96      lane 0 LINK holding register loaded  equal to `
 bbrx_probe_symbol_load   101     lane 0 DPSK symbol registers loaded  no symbol outside PAYLOAD and no
                                  in any decoder state                 payload bit different
 bbrx_probe_lock_timer    106     none, lane 0's lock timer is read    timer below 8, so bit 3 is never set
+bbrx_probe_sample_valid  14      none, each lane's ``smp_valid`` is   ``smp_valid`` at 0 at every clk_lane
+                                 read at the clk_lane edges of its    edge of a lane reset
+                                 reset
+gain line reset probe    g32     lane 2 gain line without reset,      a different code only in the first
+                                 from all ones, and the filtered      nine filter outputs after a release
+                                 gain that it feeds                   of the lane reset
 ======================== ======= ==================================== ======================================
+
+Mutants 7 to 108 are those of the top's draw with the 36-tap filter
+(section 6.3), mutant 14 is the lane's and g32 the top's mutant 32 of
+the gated draw (section 6.4). The gain line reset probe is
+``bbrx_probe_gain_line_reset``. It also prints the fewest filter
+outputs from a release to the lane's first detection after it.
 
 An even sample reaches the half-band output only at its centre tap, two
 pair loads after its own, so the bound of six pair loads leaves a margin
@@ -1251,14 +1263,16 @@ lane  14      ``sample_valid`` never reset                 caught by the lane po
                                                            of section 3.10 found ``smp_valid`` low at all
                                                            12,404 clk_lane edges of a reset in the twelve
                                                            runs, four lanes
-top   28      lane 3's decode gate enable stuck at 1       a gate held open clocks the decoder in every
-                                                           cycle; release 1.2's gate, not analysed further
-top   32      lane 2's ``gain_line`` never reset           not analysed; the line is refilled by 18
-                                                           samples after each reset
-top   34      a bit of lane 1's tuning word in force       not analysed; release 1.2's handshake sink
-              stuck at 0
-top   108     the filtered gain loaded on every sample     not analysed
-              (control)
+top   28      lane 3's decode gate enable stuck at 1       no output differed within 20 cycles of reset
+                                                           with free inputs (``make survivor-checks``,
+                                                           bounded, see below)
+top   32      lane 2's ``gain_line`` never reset           probe g32 of section 3.10: a different gain
+                                                           code only in the first nine filter outputs
+                                                           after a release, see below
+top   34      bit 0 of lane 1's tuning word in force       the same bit as mutant 34 of section 6.3, a
+              stuck at 0                                   1.9 Hz tuning error
+top   108     the filtered gain loaded in every cycle      the same change as mutant 108 of section 6.3,
+              (control)                                    with the figures of probe 108
 ===== ======= ============================================ ==============================================
 
 Mutant 14 is new because the sample count moved onto its own gate, which
@@ -1281,13 +1295,37 @@ not count there. Mutant 14 was caught, and the draw's mutant 9 survived, so
 it is not the entry 0 copy that the bench catches. The lane's pending row
 was removed, because the sign-off fails a row under which nothing fails.
 
+Mutant 32 leaves lane 2's gain line holding the codes of the time before a
+reset, so after a release the filtered gain takes stale codes until the
+line has been refilled. In the twelve runs of ``make probe-bench`` lane
+2's reset was released 162 times, and the filtered gain of the mutant
+differed at 276 of 326,565 filter outputs, always among the first nine
+after a release. The level loop sums blocks of 64 filter outputs, so only
+its first block after a release reads a wrong output, which the loop
+corrects at its next block, as for mutant 6 of the lane (section 6.2). The
+first detection after a release came 1,125 filter outputs after it at the
+earliest, so no correlator decision or history sample that a packet reads
+is taken from those outputs.
+
+Mutant 28 clocks lane 3's demodulator and decoder in every cycle. The gate
+opens on ``sync_found``, on ``rx_active`` and during the lane reset, and the
+registers behind it keep their own load conditions. ``make
+survivor-checks`` (``tests/survivors``) holds both units behind the gate and
+on the free clock under the same free inputs, with every register starting
+at 0 and the reset asserted first. No output differed within 20 clock
+cycles, and a copy whose gate misses ``sync_found`` failed in the second
+cycle. This is a bounded check and no proof. Unbounded attempts on the
+same miter ended without a proof (record of runs 49 and 50).
+
 The top meets its bar by one mutant. Its mutant 13 holds bit 0 of
 ``u_lane0.u_record.state`` at 0 after ``state <= IDLE``, which changes no
 output, and the sign-off replaces it by a new draw only when its proof
 finishes within the sign-off's limit. The proof finished in runs 43 and 47
 and in the CI runs of commits 390f3ac and 98f148a, where mutant 35 took its
-place and was caught. It did not finish in the CI run of commit 1e15797,
-which ran beside the release run, so that run caught 25 of 30 and failed.
+place and was caught. It did not finish in the CI run of commit 1e15797 or
+in run 48, which ran side by side, so those runs caught 25 of 30 and
+failed. Run alone on the same layouts, the top's release bars (run 49)
+proved it again and passed the mutant check.
 Run 44 set the same mutant aside by rule. No test can catch an equivalent
 mutant, so the margin at the top rests on the other survivors listed
 above.
@@ -1347,6 +1385,12 @@ lane port timestamps                the copy of ``bbrx_lane`` whose ``sample_val
 lane port word held until taken     the copy whose record queue writes entry 0 on every push
                                     (section 3.11): ``offered word changed from 00020000 to
                                     0000054d before it moved``
+gain line reset probe bound         the log of ``basic`` with the figure raised from 9 to 10:
+                                    ``PROBE FAIL: basic: mutant g32 largest_index_different is
+                                    10, over 9``
+decode gate check                   a gate whose enable misses ``sync_found``
+                                    (``make survivor-check-decode-gate-broken``): a failed
+                                    output assertion in the second cycle
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.

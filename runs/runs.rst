@@ -94,6 +94,8 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 48  1e15797 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
 48  1e15797 top   release, FAIL (mutants,   +1.65    0   +0.080    --       0   414,659    20,363
                   levels)
+49  1e15797 top   release alone, FAIL       +1.65    0   +0.080    --       0   414,659    20,363
+                  (levels)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -123,3 +125,4 @@ design or its set-up.
 * Runs 35 to 37, the lane clock window in shift: ``r35_clock_window.rst``.
 * Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
+* Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.

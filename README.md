@@ -22,8 +22,9 @@ bench's workload run. From a clean checkout of 98f148a, `make signoff`
 (30 checks), and the project's own checks pass on the same layouts. The
 release bars (run 48) count only the bench held as released, which catches
 25 of the lane's 30 mutants against 26, so the lane fails them there and
-the top's levels check fails with it. The top also caught only 25 of its 30
-there, for the reason given below. The test command (`.ci/run` from a
+the top's levels check fails with it. The top caught only 25 of its 30
+there, for the reason given below, and run alone on the same layouts
+(run 49) it failed the release bars on its levels check alone. The test command (`.ci/run` from a
 fresh clone of commit 1e15797, empty HOME) passed 33 of 34 steps in
 42.2 minutes while the release run shared the machine
 ([runs/excerpts/ci_1e15797.txt](runs/excerpts/ci_1e15797.txt)). The top's
@@ -50,7 +51,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 47, 98f148a |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, mutants 25 of 30 (mutant 13's proof unfinished) and levels (the lane) | 48, 1e15797 |
+| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, levels (the lane) alone, mutants 26 of 30 (run 49, alone); run 48 beside CI also failed mutants, 25 of 30 | 48 and 49, 1e15797 |
 | Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
 | Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 47, 98f148a |
@@ -97,6 +98,7 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make check-shift-exceptions` | structural proof of the shift hold exceptions on the final netlists; `make check-shift-exceptions-broken` must fail |
 | `make gating-equivalence` | every unit that the clock gates changed, proved against its release 1.2 RTL with test mode off, one line a unit (doc/verification.rst, section 9); `make gating-equivalence-broken` must see both proof methods fail on a wrong enable |
 | `make probe-bench` | the bench with probes bound beside the RTL, printing the figures of the survivor reasons; `make probe-check-perturbed` must fail |
+| `make survivor-checks` | the top's mutant 28 on a miter of the decode gate held open against the gate, bounded to 20 cycles from reset; a gate without `sync_found` must fail (doc/verification.rst, section 6.4) |
 | `make lane-ports` | the lane port bench on the lane RTL and on hand-made copies of the lane's survivors, one line a copy; a copy that the bench must catch and that survives fails it (doc/verification.rst, section 3.11) |
 | `make load-fractions` | the share of clock cycles in which each register bank of lane 0 and the top loads a new value on the workload run, from a probe bound beside the RTL; `make load-fractions-broken` must fail |
 | `make power-table` | power by unit and by class of each level from its sign-off; `make power-table-broken` must fail |
@@ -131,10 +133,15 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   within the sign-off's own limit. It did in runs 43 and 47 and in two CI
   runs, and did not in the CI run of commit 1e15797 or in run 48, which ran
   side by side. That CI run failed the top's function step at 25 of 30,
-  and run 48 failed the top's release bars on it as well as on the lane. The other survivors of the top (a lane 1
-  history bit, lane 3's decode gate held open, lane 2's gain line without
-  reset, a bit of lane 1's tuning word) have no port effect that a case of
-  the bench reaches (doc/verification.rst, sections 6.2 to 6.4).
+  and run 48 failed the top's release bars on it as well as on the lane.
+  Run alone (run 49), the top's release bars proved it again. The other
+  survivors of the top (a lane 1 history bit, lane 3's decode gate held
+  open, lane 2's gain line without reset, a bit of lane 1's tuning word)
+  have no port effect that a case of the bench reaches
+  (doc/verification.rst, sections 6.2 to 6.4). The gain line rests on a
+  survivor probe, and the decode gate on a bounded check of 20 cycles
+  (`make survivor-checks`, outside CI), since no unbounded proof of it
+  finished.
 - The registers behind a bank gate keep their own load conditions, so a gate
   stuck open changes no port, and capture with every gate held open by
   `test_mode` observes no gate's enable. The retained conditions also leave
@@ -221,20 +228,24 @@ section 3.11) as an extra bench of the lane's sign-off, and was built from
 a clean checkout with `build/` empty by `make signoff SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record` (run 47), which built DEF files equal to run 43's
 and wrote [runs/signoff.csv](runs/signoff.csv) with the same figures.
-`make release` (run 48) judged the same layouts at commit 1e15797. The
+`make release` (run 48) judged the same layouts at commit 1e15797, and
+the top's release bars were run again alone on the machine (run 49). The
 commits after 98f148a change the project's equivalence targets (final and
-hand-off netlists proved through the synthesized netlist), CI and the
-documents, and none of the sign-off's inputs. The record is
-[runs/r45_lane_port_bench.rst](runs/r45_lane_port_bench.rst), and excerpts
+hand-off netlists proved through the synthesized netlist), CI, the survivor
+probes and checks, and the documents, and none of the sign-off's inputs.
+The records are
+[runs/r45_lane_port_bench.rst](runs/r45_lane_port_bench.rst) and
+[runs/r49_top_survivors.rst](runs/r49_top_survivors.rst), and excerpts
 are in [runs/excerpts/run47_signoff.txt](runs/excerpts/run47_signoff.txt),
-[runs/excerpts/run48_release.txt](runs/excerpts/run48_release.txt) and
+[runs/excerpts/run48_release.txt](runs/excerpts/run48_release.txt),
+[runs/excerpts/run49_top_release.txt](runs/excerpts/run49_top_release.txt) and
 [runs/excerpts/power_r13.txt](runs/excerpts/power_r13.txt), beside release
 1.2's [runs/excerpts/power_r12.txt](runs/excerpts/power_r12.txt).
 
 | Level | make signoff (run 47) | --release (run 48) |
 |---|---|---|
 | bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released |
-| bbrx_top | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane |
+| bbrx_top | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Run 49, alone on the machine: 30 checks pass, levels fails |
 
 | Figure | Release 1.2 (run 38) | Release 1.3 (runs 43 and 47) | Goal |
 |---|---|---|---|
