@@ -75,3 +75,12 @@ No test catches mutants 28, 32, 34 or 108, and the top's margin over its
 bar stays one mutant whenever mutant 13's proof does not finish. The lane's
 release bar is still missed by one mutant, so the top's ``levels`` check
 fails with it.
+
+5. CI
+=====
+
+``.ci/run`` from a fresh clone of commit 5813096, with an empty HOME and only
+the bounded check of mutant 28 (one thread) beside it, passed all 34 steps
+in 32.3 minutes (``runs/excerpts/ci_5813096.txt``). The survivor probes
+step played the new probe, and the top's function step proved mutant 13
+and caught 26 of 30 mutants.
