@@ -457,4 +457,5 @@ include mk/probes.mk
 include mk/power.mk
 include mk/power_table.mk
 include mk/lane_ports.mk
+include mk/lane_pairs.mk
 include mk/survivor_checks.mk
