@@ -32,6 +32,13 @@ later step reads the ECO result: the top's copy of the lane GDS, the layout
 and floorplan checks, equivalence of the final netlist, flat timing, scan
 shift and sign-off (``[files]`` in ``signoff/bbrx_*.toml``).
 
+Each of the lane's three timing views is written in a session of its own
+that holds only that corner's libraries (``scripts/lane_views.tcl``). With
+several corners loaded, the fast view would take the slow corner's clock to
+output and hide hold misses at the top. In the views of run 48 the first
+entry of the lane's first clock-to-output table reads 3.09 ns in the slow
+view, 1.96 ns in the typical view and 1.33 ns in the fast view.
+
 The bank clock gates of release 1.3 are placed by two different rules. The
 lane's gates stay where the global placer puts them, between the clock
 entry and their banks. A trial that moved each lane gate to the centre of

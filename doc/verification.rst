@@ -679,6 +679,67 @@ counters. Lines (98.6%) and branches (95.6%) are the same as with the
 design's own bench alone, so the bench adds no coverage. The sign-off's
 mutant check with this bench is given in section 6.4.
 
+3.12 Lane pair bench
+--------------------
+
+``bbrx_lane_pairs_tb`` (``tests/lane_pairs``) places ``bbrx_top`` alone and
+drives and checks only its ports, with the radio and configuration source
+of the top-level bench. Lanes 0 and 2 take context 0 through the crossbar,
+and lanes 1 and 3 take context 1, each pair with one set of link settings.
+Two lanes on one context receive every sample of it, so they must deliver
+the same records. The bench compares the records of each pair word for word,
+except the LANE field and AGE, whose hit times must agree within 5 units.
+It also requires the record count that the case gives. Its two cases are
+written from the reference model by ``make_pair_cases.py`` and committed
+with it. They are given in the following table.
+
+=============== ==================================================================== ======== =========
+Run             Stimulus                                                             Sim time Wall time
+=============== ==================================================================== ======== =========
+``edr_pairs``   three 3-DH3 on context 0 and two 3-DH5 on context 1, all at -44      5.41 ms  24.3 s
+                dBFS, where most 8DPSK payloads fail their CRC
+``reset_pairs`` eight pulses of ``rst_rf_n``, each while rf_gain is 0 inside a       3.21 ms  12.3 s
+                strong burst, each followed by a weak POLL on both contexts
+=============== ==================================================================== ======== =========
+
+Two lanes with the same samples behave the same only if they are enabled
+at moments between which the discriminator gives only zeros, because the
+access correlator accumulates phase only while its lane is enabled, and the
+discriminator gives one nonzero output (0x470) about 0.85 us after a
+release of ``rst_rf_n`` even for zero input. The bench enables every lane
+before the first lane sample after each release. This rests on commit times
+measured on the RTL (0.23 to 0.44 us after the release) and not on the
+specification, so a change of the reset or commit latency makes the RTL
+run fail.
+
+The top's sign-off takes the bench as an extra bench, which counts for its
+coverage and mutant checks but not at a release. ``make lane-pairs`` runs
+both cases on the RTL and on hand-made copies of the top's survivors, each
+change guarded by its instance path so that it reaches one lane alone. The
+results at commit d71640f are given in the following table.
+
+====== ================================================ ====== =================================================
+Copy   Change                                           Must   Result
+====== ================================================ ====== =================================================
+RTL    none                                             pass   both runs pass
+0      lane 1's history ``read_i[0]`` stuck at 0        catch  caught by ``edr_pairs``: an 8DPSK payload word
+                                                               differs from lane 3's
+32     lane 2's ``gain_line`` never reset               --     caught by ``reset_pairs``: LANE_GAIN 0x5b against
+                                                               0x5a in one record
+34     bit 0 of lane 1's tuning word in force stuck     --     survived
+       at 0
+all0   ``read_i[0]`` stuck at 0 in every lane           pass   survived, as a pair check must
+crc3   lane 3's CRC zero flag inverted                  catch  caught by ``edr_pairs``
+====== ================================================ ====== =================================================
+
+Copy 32 is caught by a narrow margin. Lane 2's gain code meets lane 0's
+again before most detections, and it differed at 2 of the 8 detections of
+``reset_pairs``, so the target does not require it. Copy 34 cannot be seen
+by lanes on one context, since both take the changed word, and lanes on two
+contexts are never paired because each context's NCO phase grows from its
+own commit. The bench's own page (``tests/lane_pairs/README.rst``) gives the
+checks, the bad inputs on which each was seen to fail and the figures.
+
 4. Rate Measurement
 ===================
 
@@ -1391,6 +1452,12 @@ gain line reset probe bound         the log of ``basic`` with the figure raised 
 decode gate check                   a gate whose enable misses ``sync_found``
                                     (``make survivor-check-decode-gate-broken``): a failed
                                     output assertion in the second cycle
+lane pair records                   the top copy whose lane 3 inverts its CRC zero flag
+                                    (section 3.12): ``full record 0 word 229: lane 3 has
+                                    c0005a40, lane 1 has 40005a40``
+lane pair record count              a pairs file expecting four full records where three
+                                    arrive: ``lane 0 delivered 3 full records, the case
+                                    expects 4``
 =================================== ==========================================================
 
 The stand-ins were replay models of the ports, kept outside the repository.

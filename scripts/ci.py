@@ -17,7 +17,8 @@ import time
 # can't run fails, so a missing tool or report never counts as a pass. Steps
 # run side by side once the steps they need have passed, while the sum of
 # the running steps' threads stays within the budget. The order below is the
-# order of priority, so the layout chain of both levels starts first.
+# order of priority, so the layout chain of both levels and the lane's
+# function step, the longest, start first.
 
 # Synthesis and both layouts run at the thread count that the Makefile pins
 # for the release, so that CI checks the layouts that are released.
@@ -37,8 +38,8 @@ STEPS = [
     ("synthesis",                   LAYOUT_THREADS, f"make synth FLOW_THREADS={LAYOUT_THREADS}"),
     ("lane layout",                 LAYOUT_THREADS, "make layout-lane"),
     ("top layout",                  LAYOUT_THREADS, "make layout-top"),
-    ("top sign-off, function",                   6, "make signoff-function-top SIGNOFF_JOBS=6"),
     ("lane sign-off, function",                  4, "make signoff-function-lane SIGNOFF_JOBS=4"),
+    ("top sign-off, function",                   6, "make signoff-function-top SIGNOFF_JOBS=6"),
     ("model unit tests",                         1, "python3 -m unittest discover -s tests/unit/model"),
     ("generated cases",                          1, "python3 model/make_cases.py --check"),
     ("front-end unit tests",                     2, "python3 tests/unit/frontend/run_tests.py"),
@@ -68,6 +69,7 @@ STEPS = [
     ("register load probe",                      4, "make load-fractions LOAD_JOBS=4 && make load-fractions-broken"),
     ("bank clock gates",                         2, "make clock-gates clock-gates-broken"),
     ("lane port bench",                          4, "make lane-ports LANE_PORTS_THREADS=4"),
+    ("lane pair bench",                          4, "make lane-pairs LANE_PAIRS_THREADS=4"),
 ]
 
 # Steps that need others. Synthesis comes first, because the reset domain

@@ -23,6 +23,17 @@ gds  = "build/flow/bbrx_lane/orfs/results/ihp-sg13g2/bbrx_lane/eco/6_final.gds"
 lib  = { slow = "build/flow/bbrx_lane/views/bbrx_lane_slow.lib", typical = "build/flow/bbrx_lane/views/bbrx_lane_typ.lib", fast = "build/flow/bbrx_lane/views/bbrx_lane_fast.lib" }
 
 # ===========================================================================
+# Extra bench
+# ===========================================================================
+# Two lanes on one context must deliver the same records, which catches a
+# fault in one lane instance that the model's ranges let through.
+
+[[extra_bench]]
+top      = "bbrx_lane_pairs_tb"
+files    = ["tb/bbrx_tb_radio.sv", "tb/bbrx_tb_lc_source.sv", "tests/lane_pairs/bbrx_lane_pairs_tb.sv"]
+plusargs = ["+case=edr_pairs +seed=1", "+case=reset_pairs +seed=2"]
+
+# ===========================================================================
 # Port budgets that the specification sets beside the locked ones
 # ===========================================================================
 
