@@ -96,6 +96,8 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
                   levels)
 49  1e15797 top   release alone, FAIL       +1.65    0   +0.080    --       0   414,659    20,363
                   (levels)
+51  17abc55 top   function checks, PARTIAL  --       --  --        --       --  --         --
+                  (5 passed)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -104,7 +106,9 @@ command's figures. Run 6 was stopped in its DRC step, which ran the extra
 rules, and its bench items did not build on a working copy in the middle of
 an edit, so only its layout and timing items stand. Run 45 was stopped in
 the top's sign-off. Run 46 ran the lane's mutant check alone, which failed
-only on a pending row that no longer matched a failure.
+only on a pending row that no longer matched a failure. Run 50 analysed the
+top's survivors without a sign-off run. Run 51 ran the top's function checks
+alone (``make signoff-function-top``), on no layout.
 
 2. Records
 ==========
@@ -126,3 +130,4 @@ design or its set-up.
 * Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
+* Run 51, the lane pair bench in the top's mutant check: ``r51_lane_pair_bench.rst``.

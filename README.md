@@ -76,7 +76,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 47 |
 | DRC, LVS, antennas | clean | clean | clean | 47 |
 | Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 47 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 26 of 30, 19 of 20 | 47 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 27 of 30 with the lane pair bench (26 by the bench as released once mutant 13 is proved), 19 of 20 | 47 (lane), 51 (top, 17abc55) |
 | Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 47 |
 | Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 47 |
 
@@ -102,6 +102,7 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make probe-bench` | the bench with probes bound beside the RTL, printing the figures of the survivor reasons; `make probe-check-perturbed` must fail |
 | `make survivor-checks` | the top's mutant 28 on a miter of the decode gate held open against the gate, bounded to 20 cycles from reset; a gate without `sync_found` must fail (doc/verification.rst, section 6.4) |
 | `make lane-ports` | the lane port bench on the lane RTL and on hand-made copies of the lane's survivors, one line a copy; a copy that the bench must catch and that survives fails it (doc/verification.rst, section 3.11) |
+| `make lane-pairs` | the lane pair bench on the top RTL and on hand-made copies of the top's survivors, each in one lane instance, one line a copy; a copy that the bench must catch and that survives, or the same change in every lane caught, fails it (doc/verification.rst, section 3.12) |
 | `make load-fractions` | the share of clock cycles in which each register bank of lane 0 and the top loads a new value on the workload run, from a probe bound beside the RTL; `make load-fractions-broken` must fail |
 | `make power-table` | power by unit and by class of each level from its sign-off; `make power-table-broken` must fail |
 | `make clock-gates` | each bank clock gate of a routed level against its registers, their clock arrivals and the enable's setup slack; `make clock-gates-broken` must fail |
@@ -129,19 +130,22 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   sign-off refuses a pending row under which nothing fails, so with the
   port bench the item stands here and not in a pending list. The other four survivors are release 1.2's
   (doc/verification.rst, section 6.4).
-- The top meets its mutant bar by one (26 of 30). Its mutant 13, the
-  record output's state held off IDLE in one bit, changes no output, and
-  the sign-off replaces it by a caught mutant only when its proof finishes
-  within the sign-off's own limit. It did in runs 43 and 47 and in two CI
-  runs, and did not in the CI run of commit 1e15797 or in run 48, which ran
-  side by side. That CI run failed the top's function step at 25 of 30,
-  and run 48 failed the top's release bars on it as well as on the lane.
-  Run alone (run 49), the top's release bars proved it again. The other
-  survivors of the top (a lane 1 history bit, lane 3's decode gate held
-  open, lane 2's gain line without reset, a bit of lane 1's tuning word)
-  have no port effect that a case of the bench reaches
-  (doc/verification.rst, sections 6.2 to 6.4). The gain line rests on a
-  survivor probe, and the decode gate on a bounded check of 20 cycles
+- At a release the top meets its mutant bar by one (26 of 30 by the bench
+  as released), and only when the sign-off's proof that mutant 13 changes
+  no output finishes within the sign-off's own limit. It did in runs 43, 47
+  and 49 and in the CI runs of commits 390f3ac, 98f148a and 5813096, and
+  did not in run 48 or in the CI runs of
+  commits 1e15797 and f6723dc, which caught 25 of 30. Since commit 17abc55
+  the lane pair bench (doc/verification.rst, section 3.12), an extra bench
+  of the top's sign-off, catches lane 1's history bit (mutant 0), so the
+  normal sign-off and CI reach 26 of 30 without that proof and 27 with it
+  (run 51). An extra bench does not count at a release. The other
+  survivors of the top (lane 3's decode gate held open, lane 2's gain line
+  without reset, a bit of lane 1's tuning word) have no port effect that a
+  case of the bench reaches (doc/verification.rst, sections 6.2 to 6.4).
+  The pair bench caught the gain line on a hand-made copy, but only in 2 of
+  8 detections, and the sign-off's copy survived it. The gain line rests on
+  a survivor probe, and the decode gate on a bounded check of 20 cycles
   (`make survivor-checks`, outside CI), since no unbounded proof of it
   finished.
 - The registers behind a bank gate keep their own load conditions, so a gate
@@ -166,7 +170,7 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   sign-off cannot count it: its bench may not reach inside the design, and
   its mutant check builds the benches on a flattened netlist without the
   lane instances (doc/verification.rst, section 3.9). The top's mutant bar
-  is met at the ports alone (26 of 30, 18 of 20).
+  is met at the ports alone (27 of 30 and 19 of 20 in run 51).
 - Every survivor of the draws of runs 33 and 36 (the same RTL, the same
   draws) has a case that catches it or a written
   reason why no port shows it (doc/verification.rst, sections 6.2 and 6.3).
