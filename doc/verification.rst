@@ -1388,8 +1388,14 @@ in run 48, which ran side by side, so those runs caught 25 of 30 and
 failed. Run alone on the same layouts, the top's release bars (run 49)
 proved it again and passed the mutant check.
 Run 44 set the same mutant aside by rule. No test can catch an equivalent
-mutant, so the margin at the top rests on the other survivors listed
-above.
+mutant, so the margin at the top rests on the other survivors. The lane
+pair bench of section 3.12 joined the top's sign-off as an extra bench and
+caught survivor 0, lane 1's history read bit 0, in ``edr_pairs`` (run 51),
+which gave 27 of 30 with mutant 13 proved and leaves 26 without that proof.
+This holds for the normal sign-off and CI. At a release only the bench as
+released counts, so the top's release bars still need the proof of mutant
+13. Mutant 32 survived the pair bench in the sign-off, as its narrow margin
+on the hand-made copy allowed.
 
 7. Checks Seen to Fail
 ======================

@@ -218,6 +218,13 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 - The `pay_ready` lane input reaches its queue through one gate ahead of
   the register, because a valid/ready sender cannot hold its word on a
   registered ready.
+- After each release of `rst_rf_n` the discriminator gives one nonzero
+  output (0x470) about 0.85 us later, even for zero input. A lane enabled
+  before it carries that phase in its access correlator, so two lanes on
+  one context that are committed on either side of it differed by one unit
+  in their frequency estimate and, at -47 dBFS, in one 8DPSK decision. The
+  lane pair bench commits its lanes before the first lane sample to avoid
+  it (doc/verification.rst, section 3.12). The design is unchanged.
 - The 8DPSK decisions keep 48 phase units of margin against 256, limited
   by intersymbol interference without a pulse-matched filter.
 
