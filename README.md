@@ -24,18 +24,17 @@ release bars (run 48) count only the bench held as released, which catches
 25 of the lane's 30 mutants against 26, so the lane fails them there and
 the top's levels check fails with it. The top caught only 25 of its 30
 there, for the reason given below, and run alone on the same layouts
-(run 49) it failed the release bars on its levels check alone. The test
-command (`.ci/run` from a fresh clone of commit 5813096, empty HOME)
-passed all 34 steps in 32.3 minutes
-([runs/excerpts/ci_5813096.txt](runs/excerpts/ci_5813096.txt)). The CI run
-of commit 1e15797 passed 33 of 34 while a release run shared the machine
-([runs/excerpts/ci_1e15797.txt](runs/excerpts/ci_1e15797.txt)): its top
-function check caught 25 of 30 mutants, because the sign-off's proof that
-the top's mutant 13 changes no output did not finish. Runs 43, 47 and 49
-and the CI runs of commits 390f3ac, 98f148a and 5813096 proved it and drew a
-caught mutant in its place. The CI run of commit 98f148a failed on the
-lane's equivalence step, which is now proved through the synthesized
-netlist ([runs/excerpts/ci_98f148a.txt](runs/excerpts/ci_98f148a.txt)).
+(run 49) it failed the release bars on its levels check alone. Commit 17abc55 adds the lane pair bench
+(doc/verification.rst, section 3.12) as an extra bench of the top's
+sign-off, which catches lane 1's history bit, so the top's function checks
+reach 26 of 30 mutants even where the sign-off's proof of the equivalent
+mutant 13 does not finish, and 27 where it does (run 51). That proof had
+not finished in the CI run of commit f6723dc, which failed the top's
+function step at 25 of 30
+([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). The test
+command (`.ci/run` from a fresh clone of commit 17abc55, empty HOME)
+passed all 35 steps in 29.2 minutes, with 27 of 30 at the top and 26 of 30
+in the lane ([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt)).
 See Release 1.3 and the open items below.
 
 ## Targets
@@ -178,10 +177,11 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   beside the RTL (`make probe-bench`, in CI but outside the sign-off,
   section 3.10), which show where a survivor's register would differ from
   the RTL's and never play the mutant.
-- CI aims at 30 minutes and took 32.3 at commit 5813096 (42.2 at commit
-  1e15797 beside a release run). The lane's and the top's function steps
-  take 20 to 32 minutes each, almost all of it in the mutant checks, which play one mutant at
-  a time.
+- CI aims at 30 minutes and took 29.2 at commit 17abc55, which starts the
+  lane's function step first, against 32.3 at commit 5813096 (42.2 at
+  commit 1e15797 beside a release run). The lane's and the top's function
+  steps take 20 to 27 minutes each, almost all of it in the mutant checks,
+  so a slower or shared machine will exceed the aim.
 - The bench's twelve runs take about 86 s together at the top and 90 s at
   the lane, well over the 40 s aimed at.
 - The lane's clock window in shift (0.35 ns, clk_lc against clk_lane at
