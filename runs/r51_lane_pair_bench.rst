@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. r51_lane_pair_bench.rst : run 51, lane pair bench in the top's mutants
+.. r51_lane_pair_bench.rst : runs 51 and 52, lane pair bench at the top
 .. ==========================================================================
 
-==================================
-Run 51: Lane Pair Bench at the Top
-==================================
+==========================================
+Runs 51 and 52: Lane Pair Bench at the Top
+==========================================
 
 1. Cause
 ========
@@ -53,9 +53,23 @@ binds at a release, so the release bars of the top still rest on the proof
 of mutant 13. Mutant 32 survived, as the narrow margin of ``make
 lane-pairs`` allowed. The excerpt is ``excerpts/run51_top_function.txt``.
 
-3. Not Checked
+3. Sign-off with the Bench
+==========================
+
+Run 52 is ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 4c17aad, whose files differ from 17abc55 only in
+documents and run records. It built DEF files equal to those of runs 47
+and 48 at both levels, gave SIGNOFF PASS on ``bbrx_lane`` (29 checks) and on
+``bbrx_top`` (30 checks), left ``runs/signoff.csv`` unchanged, and the
+project's checks of the same layouts passed. The top's mutant check caught
+27 of 30 over all modules and 19 of 20 in control logic, as in run 51. The
+excerpt is ``excerpts/run52_signoff.txt``.
+
+4. Not Checked
 ==============
 
 Run 51 ran the function checks alone, with no layout and no release bars.
-The lane's sign-off does not take the lane pair bench, since the lane has
-no crossbar.
+The release bars were not run again at commit 17abc55 or later. Their
+inputs differ from run 48's only in the top's extra bench, which does not
+count at a release. The lane's sign-off does not take the lane pair bench,
+since the lane has no crossbar.

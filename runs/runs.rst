@@ -98,6 +98,8 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
                   (levels)
 51  17abc55 top   function checks, PARTIAL  --       --  --        --       --  --         --
                   (5 passed)
+52  4c17aad lane  sign-off, PASS            +4.67    0   +0.071    --       0   641,621    31,019
+52  4c17aad top   sign-off, PASS            +1.65    0   +0.080    --       0   414,659    20,363
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -130,4 +132,4 @@ design or its set-up.
 * Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
-* Run 51, the lane pair bench in the top's mutant check: ``r51_lane_pair_bench.rst``.
+* Runs 51 and 52, the lane pair bench in the top's mutant check and the sign-off with it: ``r51_lane_pair_bench.rst``.

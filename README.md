@@ -13,7 +13,8 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 **Status: release 1.3 is signed off by `make signoff` at both levels, and
 fails the release bars on the lane's mutant score.** Release 1.3 is commit
-98f148a. Its design and layouts are those of commit 38558f6 (run 43, the
+98f148a, and commit 4c17aad signs off again with the top's lane pair bench
+(run 52, below). Its design and layouts are those of commit 38558f6 (run 43, the
 same DEF files), and it adds the lane port bench as an extra bench of the
 lane's sign-off. The bank clock gates take the lane from 19.46 to 10.34 mW
 (goal 14.6 mW) and the top from 106.79 to 65.37 mW (goal 85.0 mW) on the
@@ -28,7 +29,11 @@ there, for the reason given below, and run alone on the same layouts
 (doc/verification.rst, section 3.12) as an extra bench of the top's
 sign-off, which catches lane 1's history bit, so the top's function checks
 reach 26 of 30 mutants even where the sign-off's proof of the equivalent
-mutant 13 does not finish, and 27 where it does (run 51). That proof had
+mutant 13 does not finish, and 27 where it does (run 51). From a clean
+checkout of commit 4c17aad, `make signoff` (run 52) built the DEF files of
+run 47 again and gave SIGNOFF PASS on both levels, the top at 27 of 30
+mutants, with the project's checks passing
+([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)). That proof had
 not finished in the CI run of commit f6723dc, which failed the top's
 function step at 25 of 30
 ([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). The test
@@ -51,7 +56,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 47, 98f148a |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, with the lane pair bench | 47, 98f148a; 52, 4c17aad |
 | Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, levels (the lane) alone, mutants 26 of 30 (run 49, alone); run 48 beside CI also failed mutants, 25 of 30 | 48 and 49, 1e15797 |
 | Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
@@ -75,7 +80,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 47 |
 | DRC, LVS, antennas | clean | clean | clean | 47 |
 | Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 47 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 27 of 30 with the lane pair bench (26 by the bench as released once mutant 13 is proved), 19 of 20 | 47 (lane), 51 (top, 17abc55) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 27 of 30 with the lane pair bench (26 by the bench as released once mutant 13 is proved), 19 of 20 | 47 (lane), 51 and 52 (top) |
 | Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 47 |
 | Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 47 |
 
@@ -255,10 +260,20 @@ are in [runs/excerpts/run47_signoff.txt](runs/excerpts/run47_signoff.txt),
 [runs/excerpts/power_r13.txt](runs/excerpts/power_r13.txt), beside release
 1.2's [runs/excerpts/power_r12.txt](runs/excerpts/power_r12.txt).
 
-| Level | make signoff (run 47) | --release (run 48) |
+Commit 17abc55 adds the lane pair bench (doc/verification.rst, section
+3.12) to the top's sign-off as an extra bench, and CI runs it. From a clean
+checkout of commit 4c17aad (17abc55 with documents and records only),
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` (run 52) built the same
+DEF files, gave SIGNOFF PASS at both levels with the figures of run 47, and
+left runs/signoff.csv unchanged. The release bars were not run again, since
+an extra bench does not count there and no other input of theirs changed
+([runs/r51_lane_pair_bench.rst](runs/r51_lane_pair_bench.rst),
+[runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)).
+
+| Level | make signoff (runs 47 and 52) | --release (run 48) |
 |---|---|---|
 | bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released |
-| bbrx_top | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Run 49, alone on the machine: 30 checks pass, levels fails |
+| bbrx_top | SIGNOFF PASS, 30 checks (mutants 26 of 30 in run 47, 27 of 30 with the lane pair bench in run 52) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Run 49, alone on the machine: 30 checks pass, levels fails |
 
 | Figure | Release 1.2 (run 38) | Release 1.3 (runs 43 and 47) | Goal |
 |---|---|---|---|
