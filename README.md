@@ -39,7 +39,9 @@ function step at 25 of 30
 ([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). The test
 command (`.ci/run` from a fresh clone of commit 17abc55, empty HOME)
 passed all 35 steps in 29.2 minutes, with 27 of 30 at the top and 26 of 30
-in the lane ([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt)).
+in the lane ([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt)),
+and from a fresh clone of commit 5cffcca in 33.5 minutes with the same
+mutant scores ([runs/excerpts/ci_5cffcca.txt](runs/excerpts/ci_5cffcca.txt)).
 See Release 1.3 and the open items below.
 
 ## Targets
@@ -182,11 +184,12 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   beside the RTL (`make probe-bench`, in CI but outside the sign-off,
   section 3.10), which show where a survivor's register would differ from
   the RTL's and never play the mutant.
-- CI aims at 30 minutes and took 29.2 at commit 17abc55, which starts the
-  lane's function step first, against 32.3 at commit 5813096 (42.2 at
+- CI aims at 30 minutes. It took 29.2 at commit 17abc55, which starts the
+  lane's function step first, and 33.5 at commit 5cffcca with the same
+  steps and nothing else running, against 32.3 at commit 5813096 (42.2 at
   commit 1e15797 beside a release run). The lane's and the top's function
-  steps take 20 to 27 minutes each, almost all of it in the mutant checks,
-  so a slower or shared machine will exceed the aim.
+  steps take 21 to 31 minutes each, almost all of it in the mutant checks,
+  so the aim is met only on a quiet machine, and not in every run.
 - The bench's twelve runs take about 86 s together at the top and 90 s at
   the lane, well over the 40 s aimed at.
 - The lane's clock window in shift (0.35 ns, clk_lc against clk_lane at
