@@ -49,10 +49,14 @@ tree, shift exceptions, scan, reset-x, equivalence
 =================================================== ===== =======================================================
 
 The lane's ``mutants`` check caught 25 of 30 mutants (83.3%), one short of
-the 26 that 85% needs. The miss is listed as open in the testbench's
-pending list with its cause: the gated lane's draw holds a mutant that no
+the 26 that 85% needs, because the gated lane's draw holds a mutant that no
 run of the bench can show, where release 1.2's draw held one that was
-caught. The lane's ``rtl`` check, which ended in an error on run 41,
+caught. From commit 98f148a on, the lane port bench (BBRX Top-Level
+Verification Plan, section 3.11) catches it as an extra bench of the lane's sign-off,
+and runs 47 and 52 built the DEF files of run 42 again and gave SIGNOFF
+PASS at both levels. An extra bench does not count at a release, so the
+release bars (runs 48, 49 and 53) still fail on the lane's 25 of 30, and
+the miss is listed in the testbench's pending list with its cause. The lane's ``rtl`` check, which ended in an error on run 41,
 passed on the CORDIC stage registers of commit da4edfd. The ``record``
 check compares each figure with the one recorded for release 1.2. In the
 lane it failed on the power (10.34 mW against 19.46 mW), the excepted

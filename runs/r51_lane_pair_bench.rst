@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r51_lane_pair_bench.rst : runs 51 and 52, lane pair bench at the top
+.. r51_lane_pair_bench.rst : runs 51 to 53, lane pair bench at the top
 .. ==========================================================================
 
 ==========================================
-Runs 51 and 52: Lane Pair Bench at the Top
+Runs 51 to 53: Lane Pair Bench at the Top
 ==========================================
 
 1. Cause
@@ -65,11 +65,48 @@ project's checks of the same layouts passed. The top's mutant check caught
 27 of 30 over all modules and 19 of 20 in control logic, as in run 51. The
 excerpt is ``excerpts/run52_signoff.txt``.
 
-4. Not Checked
+4. Release Bars
+===============
+
+Run 53 is ``make -k release SIGNOFF_JOBS=8`` at commit 1d1d624 on the
+layouts of run 52, with nothing else running on the machine. The lane
+failed on its mutant check alone, and make stopped there, so the top was
+then run alone with ``--release -j 8``. The figures are given in the
+following table.
+
+============================== ======================== ========================
+Figure                         Runs 48 and 49           Run 53
+============================== ======================== ========================
+Lane verdict                   FAIL, 29 checks pass     FAIL, 29 checks pass
+Lane mutants, all modules      25 of 30                 25 of 30
+Lane survivors, all modules    2, 6, 9, 14, 29          2, 6, 9, 14, 29
+Top verdict (alone)            FAIL, 30 checks pass     FAIL, 30 checks pass
+Top failed check               levels                   levels
+Top mutants, all modules       26 of 30 (13 proved)     26 of 30 (13 proved)
+Top mutant check time          --                       1,788 s
+============================== ======================== ========================
+
+The lane's bench counts only at the sign-off, so mutant 14 survived here
+as in run 48. The top's survivors were 0, 28, 32 and 34, since the lane
+pair bench does not count at a release either, and its bar held because
+the proof of mutant 13 finished. The top's ``levels`` check failed on the
+lane's report alone:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   fail bbrx_lane: /var/cache/bbrx/rel16.build/signoff/bbrx_lane/report.json says FAIL
+
+Both misses are listed in ``tb/pending`` under the project's own keys
+``release-bbrx_lane`` and ``release-bbrx_top``, which the sign-off does not
+judge. A row under ``bbrx_lane:mutants`` would fail the normal sign-off,
+which passes that check at 26 of 30 and fails every row under which
+nothing fails. The excerpt is ``excerpts/run53_release.txt``.
+
+5. Not Checked
 ==============
 
 Run 51 ran the function checks alone, with no layout and no release bars.
-The release bars were not run again at commit 17abc55 or later. Their
-inputs differ from run 48's only in the top's extra bench, which does not
-count at a release. The lane's sign-off does not take the lane pair bench,
-since the lane has no crossbar.
+The lane's sign-off does not take the lane pair bench, since the lane has
+no crossbar. Run 53 judged the layouts of run 52 and did not build them
+again.

@@ -33,7 +33,12 @@ mutant 13 does not finish, and 27 where it does (run 51). From a clean
 checkout of commit 4c17aad, `make signoff` (run 52) built the DEF files of
 run 47 again and gave SIGNOFF PASS on both levels, the top at 27 of 30
 mutants, with the project's checks passing
-([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)). That proof had
+([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)).
+`make release` on the same layouts at commit 1d1d624 (run 53) failed as
+run 48 did: the lane on its mutant score alone (25 of 30), and the top,
+run alone, on its levels check alone, with 26 of 30 mutants
+([runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)). Both
+misses are listed in [tb/pending](tb/pending). That proof had
 not finished in the CI run of commit f6723dc, which failed the top's
 function step at 25 of 30
 ([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). The test
@@ -59,7 +64,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, with the lane pair bench | 47, 98f148a; 52, 4c17aad |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, levels (the lane) alone, mutants 26 of 30 (run 49, alone); run 48 beside CI also failed mutants, 25 of 30 | 48 and 49, 1e15797 |
+| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, levels (the lane) alone, mutants 26 of 30 (runs 49 and 53, alone); run 48 beside CI also failed mutants, 25 of 30 | 53, 1d1d624; 48 and 49, 1e15797 |
 | Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
 | Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 47, 98f148a |
@@ -132,9 +137,13 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   (doc/verification.rst, section 3.11) drives the lane at its own ports
   and catches it, so the lane signs off at 26 of 30 (run 47), but an extra
   bench does not count at a release. Neither the bench held as released
-  nor the design nor the draw is changed to remove a survivor. The
-  sign-off refuses a pending row under which nothing fails, so with the
-  port bench the item stands here and not in a pending list. The other four survivors are release 1.2's
+  nor the design nor the draw is changed to remove a survivor. Run 53
+  at commit 1d1d624 gave the same scores. The sign-off fails a pending row
+  under which nothing fails, and a row under the lane's mutant check would
+  fail the normal sign-off, which passes it at 26 of 30. The miss is
+  therefore listed in tb/pending under the project's own keys
+  `release-bbrx_lane` and `release-bbrx_top`, which the sign-off does not
+  judge. The other four survivors are release 1.2's
   (doc/verification.rst, section 6.4).
 - At a release the top meets its mutant bar by one (26 of 30 by the bench
   as released), and only when the sign-off's proof that mutant 13 changes
@@ -268,15 +277,17 @@ Commit 17abc55 adds the lane pair bench (doc/verification.rst, section
 checkout of commit 4c17aad (17abc55 with documents and records only),
 `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` (run 52) built the same
 DEF files, gave SIGNOFF PASS at both levels with the figures of run 47, and
-left runs/signoff.csv unchanged. The release bars were not run again, since
-an extra bench does not count there and no other input of theirs changed
+left runs/signoff.csv unchanged. `make release` on those layouts at commit
+1d1d624 (run 53) gave the scores of runs 48 and 49, since an extra bench
+does not count at a release and no other input of the release bars changed
 ([runs/r51_lane_pair_bench.rst](runs/r51_lane_pair_bench.rst),
-[runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)).
+[runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt),
+[runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)).
 
-| Level | make signoff (runs 47 and 52) | --release (run 48) |
+| Level | make signoff (runs 47 and 52) | --release (runs 48, 49 and 53) |
 |---|---|---|
-| bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released |
-| bbrx_top | SIGNOFF PASS, 30 checks (mutants 26 of 30 in run 47, 27 of 30 with the lane pair bench in run 52) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Run 49, alone on the machine: 30 checks pass, levels fails |
+| bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released (runs 48 and 53) |
+| bbrx_top | SIGNOFF PASS, 30 checks (mutants 26 of 30 in run 47, 27 of 30 with the lane pair bench in run 52) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Runs 49 and 53, alone on the machine: 30 checks pass (mutants 26 of 30), levels fails |
 
 | Figure | Release 1.2 (run 38) | Release 1.3 (runs 43 and 47) | Goal |
 |---|---|---|---|
