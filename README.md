@@ -13,41 +13,35 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 **Status: release 1.3 is signed off by `make signoff` at both levels, and
 fails the release bars on the lane's mutant score.** Release 1.3 is commit
-98f148a, and commit 4c17aad signs off again with the top's lane pair bench
-(run 52, below). Its design and layouts are those of commit 38558f6 (run 43, the
-same DEF files), and it adds the lane port bench as an extra bench of the
-lane's sign-off. The bank clock gates take the lane from 19.46 to 10.34 mW
+98f148a. Its design and layouts are those of commit 38558f6 (run 43, the
+same DEF files). The bank clock gates take the lane from 19.46 to 10.34 mW
 (goal 14.6 mW) and the top from 106.79 to 65.37 mW (goal 85.0 mW) on the
 bench's workload run. From a clean checkout of 98f148a, `make signoff`
-(run 47) gives SIGNOFF PASS on `bbrx_lane` (29 checks) and on `bbrx_top`
-(30 checks), and the project's own checks pass on the same layouts. The
-release bars (run 48) count only the bench held as released, which catches
-25 of the lane's 30 mutants against 26, so the lane fails them there and
-the top's levels check fails with it. The top caught only 25 of its 30
-there, for the reason given below, and run alone on the same layouts
-(run 49) it failed the release bars on its levels check alone. Commit 17abc55 adds the lane pair bench
-(doc/verification.rst, section 3.12) as an extra bench of the top's
-sign-off, which catches lane 1's history bit, so the top's function checks
-reach 26 of 30 mutants even where the sign-off's proof of the equivalent
-mutant 13 does not finish, and 27 where it does (run 51). From a clean
-checkout of commit 4c17aad, `make signoff` (run 52) built the DEF files of
-run 47 again and gave SIGNOFF PASS on both levels, the top at 27 of 30
-mutants, with the project's checks passing
+(run 47) gives SIGNOFF PASS on `bbrx_lane` (29 checks), with the lane port
+bench as an extra bench of its sign-off, and on `bbrx_top` (30 checks),
+and the project's own checks pass on the same layouts. Commit 17abc55 adds
+the lane pair bench (doc/verification.rst, section 3.12) as an extra bench
+of the top's sign-off, so that the top meets its mutant bar even where the
+sign-off's proof of the equivalent mutant 13 does not finish (26 of 30, and
+27 with the proof, run 51). From a clean checkout of commit 4c17aad,
+`make signoff` (run 52) built the DEF files of run 47 again and gave
+SIGNOFF PASS at both levels, with the project's checks passing
 ([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)).
-`make release` on the same layouts at commit 1d1d624 (run 53) failed as
-run 48 did: the lane on its mutant score alone (25 of 30), and the top,
-run alone, on its levels check alone, with 26 of 30 mutants
-([runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)). Both
-misses are listed in [tb/pending](tb/pending). That proof had
-not finished in the CI run of commit f6723dc, which failed the top's
-function step at 25 of 30
-([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). The test
-command (`.ci/run` from a fresh clone of commit 17abc55, empty HOME)
-passed all 35 steps in 29.2 minutes, with 27 of 30 at the top and 26 of 30
-in the lane ([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt)),
-and from a fresh clone of commit 5cffcca in 33.5 minutes with the same
-mutant scores ([runs/excerpts/ci_5cffcca.txt](runs/excerpts/ci_5cffcca.txt)).
-See Release 1.3 and the open items below.
+
+The release bars count only the bench held as released, which catches 25
+of the lane's 30 mutants against 26. `make release` on the layouts of run
+52 at commit 1d1d624 (run 53) failed on the lane's mutant score alone, and
+the top, run alone, failed on its levels check alone with 26 of 30 mutants
+([runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)), as
+in runs 48 and 49. Both misses are listed in [tb/pending](tb/pending). The
+test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
+in 29.2 minutes at commit 17abc55 and in 33.5 minutes at commit 5cffcca
+([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt),
+[runs/excerpts/ci_5cffcca.txt](runs/excerpts/ci_5cffcca.txt)). The CI run
+of commit f6723dc, before the pair bench, failed the top's function step
+at 25 of 30, because the proof of mutant 13 did not finish
+([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). See
+Release 1.3 and the open items below.
 
 ## Targets
 
