@@ -706,7 +706,10 @@ Two lanes with the same samples behave the same only if they are enabled
 at moments between which the discriminator gives only zeros, because the
 access correlator accumulates phase only while its lane is enabled, and the
 discriminator gives one nonzero output (0x470) about 0.85 us after a
-release of ``rst_rf_n`` even for zero input. The bench enables every lane
+release of ``rst_rf_n`` even for zero input. The discriminator's last
+phase is reset to 0, so its first output after a reset is the first
+sample's own phase, and a zero sample has the phase 0x470, the sum of the
+CORDIC's twelve arctangents (read from the RTL). The bench enables every lane
 before the first lane sample after each release. This rests on commit times
 measured on the RTL (0.23 to 0.44 us after the release) and not on the
 specification, so a change of the reset or commit latency makes the RTL

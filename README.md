@@ -241,7 +241,13 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   one context that are committed on either side of it differed by one unit
   in their frequency estimate and, at -47 dBFS, in one 8DPSK decision. The
   lane pair bench commits its lanes before the first lane sample to avoid
-  it (doc/verification.rst, section 3.12). The design is unchanged.
+  it (doc/verification.rst, section 3.12). Read from the RTL, the cause is
+  that the discriminator's last phase is reset to 0, so its first output
+  after a reset is the first sample's own phase, not a difference. For a
+  zero sample the CORDIC takes every rotation with a non-negative y and
+  gives 0x470, the sum of its twelve arctangents (18,177 of 65,536 per
+  turn, 1,136 of 4,096 at its output). No simulation of a changed RTL was
+  run. The design is unchanged.
 - The 8DPSK decisions keep 48 phase units of margin against 256, limited
   by intersymbol interference without a pulse-matched filter.
 
