@@ -1391,8 +1391,11 @@ finishes within the sign-off's limit. The proof finished in runs 43 and 47
 and in the CI runs of commits 390f3ac and 98f148a, where mutant 35 took its
 place and was caught. It did not finish in the CI run of commit 1e15797 or
 in run 48, which ran side by side, so those runs caught 25 of 30 and
-failed. Run alone on the same layouts, the top's release bars (run 49)
-proved it again and passed the mutant check.
+failed. Run alone on the same layouts, the top's release bars (runs 49
+and 53) proved it again and passed the mutant check, but in run 55, also
+alone, the proof did not finish, and the top's release bars caught 25 of
+30. The sign-off limits each proof to 20 s of CPU time, so whether it
+finishes does not depend on the machine's load alone.
 Run 44 set the same mutant aside by rule. No test can catch an equivalent
 mutant, so the margin at the top rests on the other survivors. The lane
 pair bench of section 3.12 joined the top's sign-off as an extra bench and

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r51_lane_pair_bench.rst : runs 51 to 53, lane pair bench at the top
+.. r51_lane_pair_bench.rst : runs 51 to 55, lane pair bench at the top
 .. ==========================================================================
 
 ==========================================
-Runs 51 to 53: Lane Pair Bench at the Top
+Runs 51 to 55: Lane Pair Bench at the Top
 ==========================================
 
 1. Cause
@@ -103,10 +103,43 @@ judge. A row under ``bbrx_lane:mutants`` would fail the normal sign-off,
 which passes that check at 26 of 30 and fails every row under which
 nothing fails. The excerpt is ``excerpts/run53_release.txt``.
 
-5. Not Checked
+5. Clean Build at Commit a529d29
+================================
+
+Run 54 is ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit a529d29 with ``build/`` empty, which adds the
+project's rows to ``tb/pending``. It built ECO DEF files with the MD5 sums
+of run 52's at both levels, gave SIGNOFF PASS on ``bbrx_lane`` (29 checks)
+and on ``bbrx_top`` (30 checks) with the figures and mutant scores of run
+52, left ``runs/signoff.csv`` unchanged, and the project's checks passed.
+Run 55 is ``make release SIGNOFF_JOBS=8`` on those layouts, followed by the
+top alone with ``--release -j 8`` once make had stopped at the lane.
+
+============================== ======================== ========================
+Figure                         Run 53                   Run 55
+============================== ======================== ========================
+Lane verdict                   FAIL, mutants 25 of 30   FAIL, mutants 25 of 30
+Top verdict (alone)            FAIL, levels             FAIL, mutants and levels
+Top mutants, all modules       26 of 30 (13 proved)     25 of 30 (13 a survivor)
+Top mutant check time          1,788 s                  1,998 s
+============================== ======================== ========================
+
+In run 55 the proof that mutant 13 changes no output did not finish within
+the sign-off's limit of 20 s of CPU time, although nothing else ran on the
+machine, so the top's release bars caught 25 of 30:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+   note: survivor 13 (all): rtl/bbrx_record_output.sv:265: bit 0 of the value after 'state <= IDLE;' stuck at 0 ...
+
+The excerpts are ``excerpts/run54_signoff.txt`` and
+``excerpts/run55_release.txt``.
+
+6. Not Checked
 ==============
 
 Run 51 ran the function checks alone, with no layout and no release bars.
 The lane's sign-off does not take the lane pair bench, since the lane has
-no crossbar. Run 53 judged the layouts of run 52 and did not build them
-again.
+no crossbar. Runs 53 and 55 judged the layouts of runs 52 and 54 and did
+not build them again.

@@ -103,6 +103,11 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 53  1d1d624 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
 53  1d1d624 top   release alone, FAIL       +1.65    0   +0.080    --       0   414,659    20,363
                   (levels)
+54  a529d29 lane  sign-off, PASS            +4.67    0   +0.071    --       0   641,621    31,019
+54  a529d29 top   sign-off, PASS            +1.65    0   +0.080    --       0   414,659    20,363
+55  a529d29 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
+55  a529d29 top   release alone, FAIL       +1.65    0   +0.080    --       0   414,659    20,363
+                  (mutants, levels)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -114,7 +119,8 @@ the top's sign-off. Run 46 ran the lane's mutant check alone, which failed
 only on a pending row that no longer matched a failure. Run 50 analysed the
 top's survivors without a sign-off run. Run 51 ran the top's function checks
 alone (``make signoff-function-top``), on no layout. Run 53 judged the
-layouts of run 52 with the release bars and built nothing.
+layouts of run 52 with the release bars and built nothing, and run 55 those
+of run 54.
 
 2. Records
 ==========
@@ -136,4 +142,4 @@ design or its set-up.
 * Runs 38 to 44, the bank clock gates of release 1.3: ``r38_clock_gating.rst``.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
-* Runs 51 to 53, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.
+* Runs 51 to 55, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.

@@ -23,17 +23,22 @@ and the project's own checks pass on the same layouts. Commit 17abc55 adds
 the lane pair bench (doc/verification.rst, section 3.12) as an extra bench
 of the top's sign-off, so that the top meets its mutant bar even where the
 sign-off's proof of the equivalent mutant 13 does not finish (26 of 30, and
-27 with the proof, run 51). From a clean checkout of commit 4c17aad,
-`make signoff` (run 52) built the DEF files of run 47 again and gave
-SIGNOFF PASS at both levels, with the project's checks passing
-([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt)).
+27 with the proof, run 51). From clean checkouts of commits 4c17aad and
+a529d29, `make signoff` (runs 52 and 54) built the DEF files of run 47
+again and gave SIGNOFF PASS at both levels, with the project's checks
+passing ([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt),
+[runs/excerpts/run54_signoff.txt](runs/excerpts/run54_signoff.txt)).
 
 The release bars count only the bench held as released, which catches 25
 of the lane's 30 mutants against 26. `make release` on the layouts of run
 52 at commit 1d1d624 (run 53) failed on the lane's mutant score alone, and
 the top, run alone, failed on its levels check alone with 26 of 30 mutants
 ([runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)), as
-in runs 48 and 49. Both misses are listed in [tb/pending](tb/pending). The
+in runs 48 and 49. On the layouts of run 54 (run 55) the lane failed in the
+same way, and the top, again alone, failed on its levels check and on 25
+of 30 mutants, because the proof of mutant 13 did not finish
+([runs/excerpts/run55_release.txt](runs/excerpts/run55_release.txt)). Both
+misses are listed in [tb/pending](tb/pending). The
 test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
 in 29.2 minutes at commit 17abc55, in 33.5 minutes at commit 5cffcca and
 in 32.1 minutes at commit af4f055, each time with 26 of 30 mutants in the
@@ -60,8 +65,8 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, with the lane pair bench | 47, 98f148a; 52, 4c17aad |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL, levels (the lane) alone, mutants 26 of 30 (runs 49 and 53, alone); run 48 beside CI also failed mutants, 25 of 30 | 53, 1d1d624; 48 and 49, 1e15797 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, with the lane pair bench | 47, 98f148a; 52, 4c17aad; 54, a529d29 |
+| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL on levels (the lane); mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55, where the proof of mutant 13 did not finish | 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
 | Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
 | Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 47, 98f148a |
@@ -144,10 +149,11 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   (doc/verification.rst, section 6.4).
 - At a release the top meets its mutant bar by one (26 of 30 by the bench
   as released), and only when the sign-off's proof that mutant 13 changes
-  no output finishes within the sign-off's own limit. It did in runs 43, 47
-  and 49 and in the CI runs of commits 390f3ac, 98f148a and 5813096, and
-  did not in run 48 or in the CI runs of
-  commits 1e15797 and f6723dc, which caught 25 of 30. Since commit 17abc55
+  no output finishes within the sign-off's own limit. It did in runs 43, 47,
+  49 and 53 and in the CI runs of commits 390f3ac, 98f148a and 5813096, and
+  did not in runs 48 and 55 or in the CI runs of
+  commits 1e15797 and f6723dc, which caught 25 of 30. Run 55 ran alone on
+  the machine. Since commit 17abc55
   the lane pair bench (doc/verification.rst, section 3.12), an extra bench
   of the top's sign-off, catches lane 1's history bit (mutant 0), so the
   normal sign-off and CI reach 26 of 30 without that proof and 27 with it
@@ -290,10 +296,21 @@ does not count at a release and no other input of the release bars changed
 [runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt),
 [runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)).
 
-| Level | make signoff (runs 47 and 52) | --release (runs 48, 49 and 53) |
+From a clean checkout of commit a529d29, which adds the project's rows of
+tb/pending, `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` (run 54)
+built the same DEF files and gave SIGNOFF PASS at both levels with the
+figures of run 52, leaving runs/signoff.csv unchanged, and the project's
+checks passed. `make release` on those layouts (run 55) failed the lane on
+its mutant score, and the top, run alone, on its levels check and on 25 of
+30 mutants, since the proof of mutant 13 did not finish. `signoff lock`
+passes at that commit
+([runs/excerpts/run54_signoff.txt](runs/excerpts/run54_signoff.txt),
+[runs/excerpts/run55_release.txt](runs/excerpts/run55_release.txt)).
+
+| Level | make signoff (runs 47, 52 and 54) | --release (runs 48, 49, 53 and 55) |
 |---|---|---|
-| bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released (runs 48 and 53) |
-| bbrx_top | SIGNOFF PASS, 30 checks (mutants 26 of 30 in run 47, 27 of 30 with the lane pair bench in run 52) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish beside CI) and levels (the lane); run alone after make stopped at the lane. Runs 49 and 53, alone on the machine: 30 checks pass (mutants 26 of 30), levels fails |
+| bbrx_lane | SIGNOFF PASS, 29 checks (mutants 26 of 30 with the port bench) | SIGNOFF FAIL: 29 checks pass, mutants 25 of 30 by the bench as released (runs 48, 53 and 55) |
+| bbrx_top | SIGNOFF PASS, 30 checks (mutants 26 of 30 in run 47, 27 of 30 with the lane pair bench in runs 52 and 54) | SIGNOFF FAIL, each run on its own after make stopped at the lane. Runs 49 and 53, alone on the machine: 30 checks pass (mutants 26 of 30), levels fails. Run 48 beside CI and run 55 alone: 29 checks pass, mutants 25 of 30 (the proof of mutant 13 did not finish) and levels fail |
 
 | Figure | Release 1.2 (run 38) | Release 1.3 (runs 43 and 47) | Goal |
 |---|---|---|---|
