@@ -42,10 +42,13 @@ misses are listed in [tb/pending](tb/pending). The
 test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
 in 29.2 minutes at commit 17abc55, in 33.5 minutes at commit 5cffcca and
 in 32.1 minutes at commit af4f055, each time with 26 of 30 mutants in the
-lane and 27 of 30 at the top
+lane and 27 of 30 at the top, and in 36.2 minutes at commit 657c951, where
+the proof of mutant 13 did not finish and the top caught 26 of 30 with the
+lane pair bench
 ([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt),
 [runs/excerpts/ci_5cffcca.txt](runs/excerpts/ci_5cffcca.txt),
-[runs/excerpts/ci_af4f055.txt](runs/excerpts/ci_af4f055.txt)). The CI run
+[runs/excerpts/ci_af4f055.txt](runs/excerpts/ci_af4f055.txt),
+[runs/excerpts/ci_657c951.txt](runs/excerpts/ci_657c951.txt)). The CI run
 of commit f6723dc, before the pair bench, failed the top's function step
 at 25 of 30, because the proof of mutant 13 did not finish
 ([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). See
@@ -197,12 +200,13 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   section 3.10), which show where a survivor's register would differ from
   the RTL's and never play the mutant.
 - CI aims at 30 minutes. It took 29.2 at commit 17abc55, which starts the
-  lane's function step first, 33.5 at commit 5cffcca and 32.1 at commit
-  af4f055 with the same steps and nothing else running, against 32.3 at
+  lane's function step first, 33.5 at commit 5cffcca, 32.1 at commit
+  af4f055 and 36.2 at commit 657c951 with the same steps and nothing else
+  running, against 32.3 at
   commit 5813096 (42.2 at commit 1e15797 beside a release run). The lane's
   and the top's function steps take 21 to 31 minutes each, almost all of it
   in the mutant checks. Each step's threads times its minutes add up to 372
-  to 430 thread-minutes over the three runs, which is 27 to 31 minutes of
+  to 458 thread-minutes over the four runs, which is 27 to 33 minutes of
   the 14 threads, so the schedule is bound by the work itself, and the aim
   is met only in some runs.
 - The bench's twelve runs take about 86 s together at the top and 90 s at
