@@ -414,7 +414,7 @@ module bbrx_packet_decoder (
   always_comb begin
     case (header_bytes)
       2'd1:    length_field = {5'b00000, payload_header[7:3]};
-      2'd2:    length_field = packet_edr ? payload_header[12:3] : {1'b0, payload_header[11:3]};
+      2'd2:    length_field = payload_header[12:3];
       default: length_field = '0;
     endcase
     if (header_bytes == 2'd0) begin

@@ -151,8 +151,7 @@ so a correct header or payload leaves the register at 0.
 The payload decoding of each type is given in the following table. The
 storage limit is the LENGTH limit of the BBRX Interface Description,
 section 5.1. The payload header's LENGTH field is bits 7:3 of a one-byte
-payload header, bits 11:3 of a two-byte GFSK one and bits 12:3 of an EDR
-one.
+payload header and bits 12:3 of a two-byte one.
 
 ====== ====== ======== ============== ============ ======== ===== =========
 EDR    TYPE   Packet   Coding         Payload      LENGTH   CRC   Limit
@@ -163,8 +162,8 @@ either 0, 1   NULL,    none           none         --       no    0
 either 3      DM1      FEC 2/3        1 byte       5 bits   yes   18
 either 5      HV1      FEC 1/3        none         --       no    10
 0      4      DH1      none           1 byte       5 bits   yes   28
-0      11     DH3      none           2 bytes      9 bits   yes   185
-0      15     DH5      none           2 bytes      9 bits   yes   341
+0      11     DH3      none           2 bytes      10 bits  yes   185
+0      15     DH5      none           2 bytes      10 bits  yes   341
 1      4      2-DH1    DQPSK          2 bytes      10 bits  yes   56
 1      8      3-DH1    8DPSK          2 bytes      10 bits  yes   85
 1      10     2-DH3    DQPSK          2 bytes      10 bits  yes   369
@@ -425,12 +424,12 @@ Bench               Check                                                      R
 ``coding_tb``       whitening from 64 seeds, HEC and CRC on 64 vectors each    pass
                     (half with one wrong bit), FEC 1/3 on 64 triplets, FEC
                     2/3 on 64 code words with 0, 1 and 2 errors
-``lane_back_tb``    29 packets from the model's bit streams and, for EDR,      pass,
-                    history samples made from its waveform, the early record   29 of 29
+``lane_back_tb``    35 packets from the model's bit streams and, for EDR,      pass,
+                    history samples made from its waveform, the early record   35 of 35
                     of each packet and ``abort`` in the payload, in the
                     header and before every packet while idle
 ``lane_back_tb``    the same with the decoder clock gated by ``sync_found``    pass,
-+gated              or ``rx_active``                                           29 of 29
++gated              or ``rx_active``                                           35 of 35
 ``front_back_tb``   ``bbrx_lane_front`` (32 taps) and ``bbrx_lane_back``       pass,
                     together on 16 MS/s samples of the model's waveforms:      7 of 7
                     DM1, 2-DH1, 3-DH1, HV1, 2-DH3, NULL and 3-DH3 on one
@@ -505,7 +504,11 @@ bits stop after 5 header bits, 2-DH1, 3-DH1, 3-DH1 with a LENGTH field of 100, 2
 DM1 on an EDR link, 2-DH3 with noise 20 dB below the symbol amplitude,
 3-DH3 at 26 dB, 3-DH5 with a LENGTH field of 1023 (1,023 bytes stored in
 256 words), DH3 with ``rst_n`` asserted 40 symbols after detection followed
-by the same DH3 again, and 2-DH1 with a wrong fourth sync step. The EDR
+by the same DH3 again, and 2-DH1 with a wrong fourth sync step. Six BR
+packets follow, a DH3 and a DH5 with each of the LENGTH fields 512, 517
+and 552, and each must store the type's limit with LENGTH_ERROR and
+CRC_PRESENT set and CRC_OK clear. A decoder that read the field from bits
+11:3 stored 2, 7 and 42 bytes without LENGTH_ERROR. The EDR
 samples are the model's burst through a matched root-raised-cosine filter,
 picked at 8 MS/s on the symbol centres, scaled to 44 units, with a random
 carrier phase and a frequency offset of 10 units per sample. The bench compares

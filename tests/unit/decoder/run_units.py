@@ -318,6 +318,23 @@ def packet_vectors(folder, rng):
     names.append("2-DH1 sync error")
     records.append(packet_record(enhanced, air.gfsk_bits, edr_samples(air, rng), words, OFFSET_UNITS))
 
+    # LENGTH field 512 + n, over the limit through bit 12 alone
+    # These bodies come from their own generator so that the cases above keep
+    # their vectors. CRC_PRESENT is compared here, though the model leaves it
+    # open for a length error.
+    bodies = np.random.default_rng(512)
+    for kind in ("DH3", "DH5"):
+        largest_body = coding.PACKET_TYPES[kind][6]
+        for low in (0, 5, 40):
+            data = bytes(bodies.integers(0, 256, largest_body, dtype=np.uint8))
+            item = packet.Packet(kind, data, length_field=512 + low)
+            air = packet.build_air(item, basic)
+            words = packet.expected_words(item, basic, 0, air, noise_free=True)
+            trailer, mask = words[-1]
+            words[-1] = (trailer, mask | packet.CRC_PRESENT)
+            names.append("%s LENGTH field %d" % (kind, 512 + low))
+            records.append(packet_record(basic, air.gfsk_bits, [], words))
+
     stream = [len(records)] + [value for record in records for value in record]
     write_hex(folder / "packets.hex", stream, 32)
     return names
