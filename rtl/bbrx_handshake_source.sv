@@ -25,21 +25,31 @@ module bbrx_handshake_source #(
     .data_out (acknowledge_sync)
   );
 
-  assign busy = request | acknowledge_sync;
+  logic sent;
+
+  assign busy = sent | request | acknowledge_sync;
 
   // -------------------------------------------------------------------------
   // Request
   // -------------------------------------------------------------------------
   // A send while busy is ignored, so the caller must wait for busy to fall.
+  // Request rises one cycle after the held word is written, so a reset that
+  // meets the send edge reaches every register here before request could
+  // rise, and a word written under it is never offered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sent    <= 1'b0;
       request <= 1'b0;
     end else if (clear) begin
+      sent    <= 1'b0;
       request <= 1'b0;
-    end else if (send && !busy) begin
-      request <= 1'b1;
-    end else if (acknowledge_sync) begin
-      request <= 1'b0;
+    end else begin
+      sent <= send & ~busy;
+      if (sent) begin
+        request <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request <= 1'b0;
+      end
     end
   end
 

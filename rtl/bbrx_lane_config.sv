@@ -96,10 +96,13 @@ module bbrx_lane_config (
 
   assign commit = word_taken & word_last;
   assign idle   = ~request & ~acknowledge_sync;
-  assign raise  = (commit | commit_wait) & idle;
+  assign raise  = commit_wait & idle;
 
-  // A commit that follows the previous one before its return phase has
-  // ended waits here, because the lane side still shows the old acknowledge.
+  // Request rises from the registered commit, one cycle after the last
+  // holding write. A reset that meets the commit edge then reaches every
+  // register of this side before request could rise, so a half-written
+  // set is never offered. A commit that follows the previous one before its
+  // return phase has ended also waits here.
   always_ff @(posedge clk_lc or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
       commit_wait <= 1'b0;
@@ -108,7 +111,7 @@ module bbrx_lane_config (
       commit_wait <= 1'b0;
       request     <= 1'b0;
     end else begin
-      commit_wait <= (commit | commit_wait) & ~idle;
+      commit_wait <= commit | (commit_wait & ~idle);
       if (raise) begin
         request <= 1'b1;
       end else if (acknowledge_sync) begin
