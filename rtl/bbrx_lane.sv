@@ -215,6 +215,7 @@ module bbrx_lane #(
   logic [31:0] dec_timestamp;
   logic [31:0] dec_status;
   logic        early_valid;
+  logic        packet_claimed;
   logic [31:0] early_header;
   logic [31:0] early_timestamp;
   logic [31:0] early_status;
@@ -283,6 +284,7 @@ module bbrx_lane #(
     .dec_header     (dec_header),
     .dec_timestamp  (dec_timestamp),
     .dec_status     (dec_status),
+    .claimed        (packet_claimed),
     .clk_lc         (clk_lc),
     .rst_read_n     (rst_lc_sync_n),
     .family_clear   (family_clear_lc),
@@ -292,12 +294,14 @@ module bbrx_lane #(
     .pay_last       (buffer_last)
   );
 
+  // An early record is passed on only for a packet that holds a payload
+  // buffer. A packet dropped for want of one never gets its full record.
   bbrx_record_output u_record (
     .clk_lane           (clk_lane),
     .rst_write_n        (rst_lane_n),
     .link_clear         (link_clear_lane),
     .sample_count       (sample_count),
-    .early_valid        (early_valid),
+    .early_valid        (early_valid & packet_claimed),
     .early_header_in    (early_header),
     .early_timestamp_in (early_timestamp),
     .early_status_in    (early_status),

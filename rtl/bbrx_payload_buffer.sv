@@ -13,6 +13,7 @@ module bbrx_payload_buffer (
   input  logic [31:0] dec_header,
   input  logic [31:0] dec_timestamp,
   input  logic [31:0] dec_status,
+  output logic        claimed,
 
   // read side
   input  logic        clk_lc,
@@ -69,6 +70,7 @@ module bbrx_payload_buffer (
   assign claim_ok     = free[write_pointer] | free[~write_pointer];
   assign write_enable = writing & dec_word_valid & ~write_count[8];
   assign finish       = writing & dec_done;
+  assign claimed      = writing;
 
   // The next buffer in turn is claimed if it is free, else the other one.
   // The other one can be the only free buffer only after a family reset,
