@@ -37,6 +37,17 @@ module bbrx_lane #(
 );
 
   // =========================================================================
+  // Accepted tap count
+  // =========================================================================
+  // Fewer taps miss the adjacent-channel cases and leave too much pulse
+  // interference for 8DPSK, and more taps bring the early record later
+  // than the Interface Description allows.
+
+  if (CHANNEL_TAPS != 36) begin : g_taps_check
+    $error("bbrx_lane: CHANNEL_TAPS is %0d, and the lane is accepted at 36 taps only", CHANNEL_TAPS);
+  end
+
+  // =========================================================================
   // Resets
   // =========================================================================
   // Each raw reset clears its own domain asynchronously. Where it also

@@ -2,8 +2,8 @@
 # ---------------------------------------------------------------------------
 # run_units.py : payload buffer and lane configuration benches
 # ---------------------------------------------------------------------------
-"""Builds and runs the lane top unit benches, then checks that each bench
-fails on a copy of the RTL with a known fault."""
+"""Builds and runs the lane top unit benches and the lane's tap count check,
+then checks that each bench fails on a copy of the RTL with a known fault."""
 
 import argparse
 import os
@@ -104,6 +104,11 @@ FAULTS = [
      "      commit_wait <= commit_wait;\n      request     <= request;\n    end else begin"),
 ]
 
+# The lane is accepted at 36 taps only, while its channel filter and front
+# still build at 8 to 40 taps in their own benches.
+TAP_COUNTS = [(34, False), (36, True), (38, False)]
+TAP_MESSAGE = "the lane is accepted at 36 taps only"
+
 
 # ===========================================================================
 # Build and run
@@ -147,6 +152,38 @@ def run(binary, plusargs):
     return passed, lines[-4:] + result.stderr.splitlines()[-2:]
 
 
+def elaborate_lane(rtl_folder, taps):
+    """Returns (elaborated, messages) of a lint run of the lane."""
+    sources = [str(path) for path in BENCHES["lane"]["models"]]
+    sources += [str(rtl_folder / file) for file in rtl_files("lane")]
+    # Verilator reports an elaboration $error as the USERERROR warning, which
+    # -Wno-fatal alone would let through.
+    command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-USERERROR",
+               "-DFUNCTIONAL", "--top-module", "bbrx_lane", "-GCHANNEL_TAPS=%d" % taps] + sources
+    result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT_S)
+    return result.returncode == 0, result.stderr
+
+
+def check_tap_counts(rtl_folder):
+    """Returns (passed, failed) over the tap counts."""
+    passed = 0
+    failed = 0
+    for taps, accepted in TAP_COUNTS:
+        elaborated, messages = elaborate_lane(rtl_folder, taps)
+        if accepted:
+            ok = elaborated
+        else:
+            ok = not elaborated and TAP_MESSAGE in messages
+        print("%-4s lane CHANNEL_TAPS=%d %s" % ("pass" if ok else "FAIL", taps,
+                                               "elaborates" if accepted else "stopped by the tap check"))
+        if not ok:
+            headlines = [line for line in messages.splitlines() if line.startswith("%")]
+            print("     " + "\n     ".join(headlines[-4:] or ["no message"]))
+        passed += ok
+        failed += not ok
+    return passed, failed
+
+
 # ===========================================================================
 # Main
 # ===========================================================================
@@ -174,6 +211,10 @@ def main():
             print("%-4s %s %s (must fail)" % ("FAIL" if ok else "pass", name, plusargs))
             passed += not ok
             failed += ok
+
+    tap_passed, tap_failed = check_tap_counts(RTL)
+    passed += tap_passed
+    failed += tap_failed
 
     if not arguments.no_faults:
         for index, (name, title, file, old, new) in enumerate(FAULTS):
