@@ -565,12 +565,13 @@ and 8) and from the specifications Lane Integration, Configuration and
 Payload Buffers, Lane Receive Front, and Lane Back End and Decoder. It makes its own stimulus: a GFSK stream at
 16 MS/s (BT 0.5, index 0.32, amplitude 200 at 12 bits) whose period of 1,408
 samples holds 16 PN9 symbols and an access code, the set on ``cfg`` with
-ID_MODE, ENABLE and CORR_THRESHOLD 56, and ``pay_ready``. Every record is
-an ID record, checked for its four words, header 0x00020000, ``pay_last``
-on the trailer alone, trailer bits 31:16 and 7 at 0, CORR_PEAK from 56 to
-64 and AGE within 24 units. An offered ``pay`` word must stay unchanged
-until it moves, and ``cfg_ready`` must be 0 in the cycle after the last
-word, during ``rst_lc_n`` and once ``rst_rf_n`` has been seen in clk_lc.
+ID_MODE, ENABLE and CORR_THRESHOLD 56, and ``pay_ready``. In the reset and
+stall runs every record is an ID record, checked for its four words,
+header 0x00020000, ``pay_last`` on the trailer alone, trailer bits 31:16
+and 7 at 0, CORR_PEAK from 56 to 64 and AGE within 24 units. An offered
+``pay`` word must stay unchanged until it moves, and ``cfg_ready`` must be
+0 in the cycle after the last word, during ``rst_lc_n`` and once
+``rst_rf_n`` has been seen in clk_lc.
 The lane's sign-off takes the bench as an extra bench, which counts for its
 coverage and mutant checks but not at a release.
 
@@ -611,9 +612,39 @@ test=stall +seed=1     pay_ready at 0 until two ID records wait in the lane, the
                        seeded pattern. Four whole records, and from the second on each
                        timestamp 1,408 samples after the one before
 test=stall +seed=2     the same with another pattern                                      350 us   0.33 s
+test=drop_early        DH1 of 28 bytes, POLL, DM1 of 10 bytes and DH1 of 10 bytes at      1,461 us 0.72 s
+                       amplitude 300 with gaps of 30, 30 and 300 us, and pay_ready at 0
+                       from 6.25 us before the first DH1 ends until 18.75 us after the
+                       DM1 ends. Exactly five records: the first DH1's early and full
+                       records, the POLL's record, and the last DH1's early and full
+                       records with OVERRUN
 ====================== ================================================================== ======== ========
 
-``make lane-ports`` runs the three runs on the RTL of the lane's design
+The ``drop_early`` run codes its own packets (header with HEC and FEC 1/3,
+payload header, body and CRC, whitening, and FEC 2/3 for the DM1) and
+commits the lane without ID_MODE. The first DH1's full record waits at the
+port and holds one payload buffer, and the POLL holds the other, so the
+DM1 starts while neither buffer is free and is dropped although its header
+passes (BBRX Interface Description, section 7). Each record is compared
+with its packet in header, payload words and trailer bits 31:16, and
+CORR_PEAK, AGE and the detection delay after the sync word are checked as
+well. In every run the monitor also keeps each early record open until a
+full record with its timestamp arrives, and fails on an early record that
+follows its own full record or is still open when the run ends (sections
+5.3 and 6). A lane that passes on the early record of a dropped packet
+fails the run with the following lines.
+
+.. code-block:: text
+
+   BENCH ERROR 1460761.7 ns: record 3: early record of packet 2, which the lane dropped for want of a buffer
+   BENCH ERROR 1460761.7 ns: early record with timestamp 10749 has no full record by the end of the run
+
+The run's other checks were each seen to fail on a copy
+of the bench with a wrong expectation: a header bit, a payload byte,
+OVERRUN, the detection delay, AGE shifted by 30 units, and the DM1
+expected whole.
+
+``make lane-ports`` runs the bench's runs on the RTL of the lane's design
 file, where all must pass, and on a copy of the RTL for each survivor of
 the lane's last mutant draw, made by one textual replacement. A copy is
 caught when a run fails or hangs. The target fails when a run fails on the
@@ -665,8 +696,9 @@ The survivors that the bench does not catch are left for these reasons.
   quiet cycles need ``smp_valid`` to stop for 32 symbols, which the port
   contract excludes.
 
-On the lane's RTL the three runs took 1.2 s of wall time together, and the
-whole target took 90 to 103 s with its seven builds at four threads. The
+On the lane's RTL the four runs took 1.5 to 2.1 s of wall time together,
+and the whole target took 91 to 117 s with its seven builds at four
+threads. The
 target was also seen to fail, on a copy of its list in which mutant 6 had
 to be caught (``survived, but the bench must catch it``) and on a
 replacement that matches nothing (``patch of bbrx_lane.sv does not apply``).

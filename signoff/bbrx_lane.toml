@@ -74,13 +74,14 @@ reason = "lockup latches where a scan chain passes to another clock tree or cloc
 # ===========================================================================
 # Lane bench at the ports
 # ===========================================================================
-# Resets at each sample phase and records behind a stalled pay_ready, for the
-# mutants that the top-level bench cannot reach (make lane-ports)
+# Resets at each sample phase, records behind a stalled pay_ready and a
+# packet dropped for want of a payload buffer, for the mutants that the
+# top-level bench cannot reach and the lane's own record rules (make lane-ports)
 
 [[extra_bench]]
 top      = "bbrx_lane_ports_tb"
 files    = ["tests/lane_ports/bbrx_lane_ports_tb.sv"]
-plusargs = ["+test=reset_phase", "+test=stall +seed=1", "+test=stall +seed=2"]
+plusargs = ["+test=reset_phase", "+test=stall +seed=1", "+test=stall +seed=2", "+test=drop_early"]
 
 # ===========================================================================
 # Clock domain crossings
