@@ -165,8 +165,12 @@ mix, and the next hop's values can follow a commit without a gap.
 A commit that is taken into force in a lane while that lane is receiving a
 packet ends the packet at once (section 5.5). To keep a packet whose early
 record it has seen, the link controller must not commit to that lane before
-the packet's full record has arrived. A lane that has delivered no early
-record within 2 us of the end of a header slot can be committed at once.
+the packet's full record has arrived. After either reset no full record
+follows an early record delivered before it. A lane that has delivered no
+early record on ``lc_out`` within 2 us plus four clk_lc cycles of the end of
+a header slot can be committed at once. Cycles in which ``lc_out`` carries
+or holds a record of another lane, or ``lc_out_ready`` is 0, are not counted
+in that time.
 
 3.2 Front-end writes
 --------------------
@@ -205,6 +209,9 @@ so a signal at offset f from the window centre comes to DC with TUNING_WORD
 = round(f / 32 MHz x 2^24). The NCO phase is continuous when the word
 changes. LINK and the sync word go to the lane on a COMMIT. TUNE stays at the
 top. Two lanes may name the same context, and then both take its samples.
+Sync words from a transmitter at the core specification's limits
+(modulation index 0.28 to 0.35, carrier offset up to 75 kHz) are found with
+CORR_THRESHOLD at most 54.
 
 The whitening register is the 7-bit state s[6:0] of the polynomial
 x^7 + x^4 + 1, in the form of the core specification's whitening circuit.
@@ -232,6 +239,7 @@ Addr  Name      Bits    Reset      Function
 ===== ========= ======= ========== ========================================================
 
 The corrected sample is I' = I and Q' = (G x Q + P x I) / 2^14.
+A lane tuned within 0.5 MHz of the window centre needs DC_SHIFT 15.
 
 5. Received Packets
 ===================
@@ -353,9 +361,10 @@ detection, and bits 31:16 are 0.
 5.3 Early records
 -----------------
 
-An early record is delivered for every packet whose HEC passes and whose
-type carries a payload: DM1, HV1, DH1, DH3, DH5, 2-DH1, 2-DH3, 2-DH5,
-3-DH1, 3-DH3 and 3-DH5. NULL, POLL, ID packets, unsupported types and
+An early record is delivered for every packet whose HEC passes, whose type
+carries a payload and that finds a payload buffer (section 7). The types
+with a payload are DM1, HV1, DH1, DH3, DH5, 2-DH1, 2-DH3, 2-DH5, 3-DH1,
+3-DH3 and 3-DH5. NULL, POLL, ID packets, unsupported types and
 headers that fail the HEC give none. The early record has EARLY = 1,
 LENGTH = 0, HEC_OK = 1, and EDR, TYPE, LT_ADDR, FLOW, ARQN and SEQN as
 decoded. It tells the link controller that a payload follows, so that an
@@ -390,10 +399,11 @@ long the record waited in BBRX, whether behind records of other lanes or
 behind ``lc_out_ready`` at 0.
 
 Ages above 2^32 lane samples (268 s) wrap before they reach the saturation
-value and are not valid. The lane's sample count restarts at a family reset,
-so a record whose hit came before the latest release of ``rst_rf_n``, or
-that was under way in the lane while the family reset was seen on clk_lc,
-carries AGE = 2^32 - 1.
+value and are not valid. The lane's sample count restarts at a family reset.
+AGE is 2^32 - 1 for a record whose header word is taken at the ``pay`` port
+after the family reset is seen on clk_lc and whose hit came before the
+release. A record whose header word was taken earlier keeps its measured
+AGE.
 
 5.5 Commit during a packet
 --------------------------
@@ -421,7 +431,7 @@ Second COMMIT to lane k before the first ends    Held as above, then commits the
 Commit taken into force during a packet          The packet ends with ABORTED (section 5.5)
 Front-end packet while a front-end set is moving Header accepted, then held until the set is in force
 Packet on lc_in while either reset is asserted   lc_in_ready is 0 while either reset is seen in clk_lc
-Both payload buffers of a lane hold packets      The next packet is dropped and OVERRUN is set
+Both payload buffers of a lane hold packets      The next packet is dropped with no early record, OVERRUN is set
 Second early record while one is held            The newer early record is dropped, its full record follows
 Records of several lanes complete together       Round robin between whole records, order across lanes free
 Full records of one lane                         Delivered in the order received
@@ -467,9 +477,10 @@ fewer than 12 words still to come on ``lc_out`` at the assertion of
 ``rst_rf_n`` may arrive whole without CUT. Packets waiting in a buffer are
 discarded, except one that the read side takes while the reset crosses into
 clk_lc, which arrives whole with CUT set. An early record that is held and
-has not started is discarded, and one that has started is completed. Every
-record delivered after the reset whose hit came before it carries an AGE of
-2^32 - 1 (section 5.4).
+has not started is discarded, and one that has started is completed. AGE is
+2^32 - 1 for a record whose header word is taken at the ``pay`` port after
+the reset is seen on clk_lc and whose hit came before the release. A record
+whose header word was taken earlier keeps its measured AGE (section 5.4).
 
 8.2 rst_lc_n alone
 ------------------

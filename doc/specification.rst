@@ -223,13 +223,13 @@ rf_gain                          clk_adc    --            11.0          the spec
 lc_in_*, lc_out_*                clk_lc     10.4 / 0      10.4          the specification's limit
 adc_strobe                       clk_rf     2.7 / 1.0     --            the radio's strobe flop sits by the ADC
                                                                         pins on the same synthesizer clock
-scan_in, scan_en, test_mode      scan_clk   16.0 / 1.0    --            tester strobes at 40% of the shift period
+scan_in                          scan_clk   16.0 / 1.0    --            tester strobes at 40% of the shift period
 scan_out                         scan_clk   --            16.0          tester strobes at 40% of the shift period
 ================================ ========== ============= ============= ===========================================
 
-In the functional mode the scan ports are held by case analysis and still
-timed, at 40% of the period of their own chain's clock, so that no path is
-left free.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
+budget applies to them. In the functional mode ``scan_in`` is still timed, at
+40% of the period of its own chain's clock, so that no path is left free.
 
 4.2 Lane boundary
 -----------------

@@ -387,9 +387,11 @@ output queue are on the clk_lc side and are cleared with the read side, the
 acknowledge also by ``family_clear_lc``. A reset only lowers a level, so it
 never starts a transfer, and a record that has started is completed through
 a family reset, as the buffers complete a cut packet. The sample count
-restarts at a family reset, so a record under way while ``family_clear_lc``
-is seen carries an AGE of all ones, and so does a later record whose
-timestamp is older than the restart, through the saturation.
+restarts at a family reset. ``family_clear_lc`` marks the record under way,
+whose AGE word is then all ones, and a later record whose timestamp is older
+than the restart saturates. The AGE word is formed in the cycle after the
+header word is taken at the ``pay`` port, so a record whose header word was
+taken before the reset is seen keeps its measured AGE.
 
 7.3 Crossings
 -------------
@@ -444,7 +446,7 @@ header, timestamp and trailer of section 4.1, and at most 8 cycles after the
 last header bit. The two aborted packets are a DH3 stopped 5 bits into its
 24th byte (23 bytes, CRC_PRESENT and ABORTED) and a DH1 stopped after 5
 header bits (HEC_OK 0, ABORTED alone). In ``front_back_tb`` the early
-records came at most 1,312 ns after the end of the header on air, against
+records came at most 1,438 ns after the end of the header on air, against
 a limit of 1,700 ns in the bench, which leaves 300 ns for the record output
 (section 7) inside the 2 us of the Interface Description. The samples of this
 bench start at the lane input, so the channelizer's delay at the top is not
@@ -454,7 +456,7 @@ Each new check was seen to fail on a changed copy of the decoder: an early
 record for NULL and POLL, no ABORTED bit, ``abort`` ignored, the early
 timestamp taken live instead of latched, and the early record sent at the
 flush. The early timing check of ``front_back_tb`` failed with the header
-ends moved 1 us earlier (2,312 ns).
+ends moved 1 us earlier.
 
 8.2 Record output
 -----------------

@@ -158,8 +158,10 @@ AGC_ENABLE = 0 (any cycle)                          AGC_MANUAL
 otherwise                                           unchanged
 =================================================== ====================================
 
-Reset sets the gain word to 32 and starts a window. When AGC_ENABLE returns
-to 1, the AGC steps from AGC_MANUAL. A smaller AGC_WINDOW written in the
+Reset sets the gain word to 32 and starts a window. The window runs on while
+AGC_ENABLE is 0, and the first step after AGC_ENABLE returns to 1 comes at
+the end of the window under way, from the gain word in force while it was
+0. A smaller AGC_WINDOW written in the
 middle of a window ends that window at the new length, or at once if the
 window has already passed it.
 

@@ -255,7 +255,8 @@ midway between them (rounded down), and the correlator:
 The search needs 528 samples (66 symbols) of decisions after it starts or
 restarts before any detection, so that no decision from before the restart
 can be counted. It searches only while ``lane_enable`` is 1, it is not
-locked, and ``rx_active`` is 0.
+locked, and ``rx_active`` is 0. A commit that leaves ENABLE at 1 does not
+restart the search.
 
 6.3 Offset estimate
 -------------------

@@ -83,7 +83,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.206 ns; margin 0.144 ns or more | | clock window, 42 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
 | Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 47 |
-| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
+| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB, both signals on their nominal frequencies, the desired channel 1 MHz or more from the window centre | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
 | Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3191.0 x 1988.3 um, 6.34 mm2, 1.605:1 | 47, 98f148a |
 | Utilization, routed | 62% lane, 64% top, within half a point | 62.3% | 64.1% | 47, 98f148a |
 | Channels between lanes | < 30 um | -- | floorplan check passes | 47 |
@@ -240,8 +240,9 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   (doc/clocks.rst, sections 1 and 3.4).
 - The decoder's watchdog can no longer be reached from the ports, because a
   commit that disables a lane ends its packet at once. Its mutant survives.
-- An AGE word is not kept across a family reset: a record whose hit came
-  before the latest release of `rst_rf_n` carries all ones.
+- An AGE word is not kept across a family reset: a record whose header
+  word is taken at the lane's `pay` port after the reset is seen on clk_lc,
+  and whose hit came before the release, carries all ones.
 - The `pay_ready` lane input reaches its queue through one gate ahead of
   the register, because a valid/ready sender cannot hold its word on a
   registered ready.
