@@ -99,9 +99,12 @@ holding registers have no reset, because the lane side may load them while
 the clk_lc side is in reset.
 
 An accepted word with ``cfg_last`` commits the set. The set crosses by a
-four-phase handshake. The clk_lc side raises ``request``, and the lane side
-synchronizes it in two clk_lane stages. In the first cycle in which the
-synchronized request is 1 and the acknowledge register is 0, the whole set
+four-phase handshake. The clk_lc side raises ``request`` one cycle after the
+holding register of the last word is written, so that a ``rst_lc_n`` that
+meets the write edge reaches every register of that side before
+``request`` could rise. The lane side synchronizes it in two clk_lane
+stages. In the first cycle in which the synchronized request is 1 and the
+acknowledge register is 0, the whole set
 is loaded into the registers in force in one clk_lane cycle, and the
 acknowledge register follows the synchronized request. The clk_lc side
 synchronizes the acknowledge back in two stages and lowers the request when

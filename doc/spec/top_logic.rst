@@ -112,7 +112,9 @@ lanes receive the raw ports and synchronize them themselves.
 =====================
 
 A word crosses between clk_lc and clk_rf through a four-phase handshake. The
-source captures the word into its held register and raises ``request``. The
+source captures the word into its held register and raises ``request`` in
+the next cycle, so that a reset that meets the capture edge reaches every
+register of the source before ``request`` could rise. The
 sink synchronizes the request, loads the held word into its register in
 force in the cycle in which the synchronized request is first seen, and
 raises ``acknowledge``. The source lowers the request when it sees the
@@ -127,7 +129,7 @@ source       ``clk``, ``rst_n``     in    1       source clock, own-domain reset
 source       ``clear``              in    1       synchronous clear from the other domain's reset
 source       ``send``               in    1       capture ``send_data`` and start; ignored while ``busy``
 source       ``send_data``          in    WIDTH   word to send
-source       ``busy``               out   1       request or acknowledge still high
+source       ``busy``               out   1       send taken, or request or acknowledge still high
 source       ``request``            out   1       to the sink
 source       ``acknowledge``        in    1       from the sink, synchronized inside
 source       ``held_data``          out   WIDTH   held word, no reset, to the sink
