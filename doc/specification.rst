@@ -369,15 +369,21 @@ built to the family's insertion delay, which keeps scan_clk's spread within
 
 The estimates are 25,000 cells per lane and 24,000 at the top, about 124,000
 in all, and the locked limits give each level twice its estimate. The
-channel filter's tap count ``CHANNEL_TAPS`` moves the lane's size most (8 to
-40 accepted). It was planned at 32, nearest the estimate, but at 32 taps the
-lane misses the adjacent-channel test at +1 MHz and 0 dB C/I (4 errors in
-1,004 bits). 34 taps misses the detection time with the interferer at
-+1 MHz and at -3 MHz, and 36 is the smallest count that passes all six
-interference cases (Lane Receive Front, section 7), so ``CHANNEL_TAPS`` is
-36. 40 taps would also pass them, but its longer delay brings the early
-record 2,090 ns after the header on air, over the 2 us of the Interface
-Description, section 5.3. The measured sizes are listed in the following
+channel filter's tap count ``CHANNEL_TAPS`` moves the lane's size most. It
+was planned at 32, nearest the estimate, but at 32 taps the lane misses the
+adjacent-channel test at +1 MHz and 0 dB C/I (4 errors in 1,004 bits), and
+8 taps misses all six interference cases. 34 taps misses the detection time
+with the interferer at +1 MHz and at -3 MHz, and 36 is the smallest count
+that passes all six (Lane Receive Front, section 7). More taps delay the
+early record. At 36 taps the latest early record of the top-level bench's
+twelve runs is presented 2,004 ns after the end of its header on air, with
+``lc_out`` free, against the bench's limit of 2 us plus four clk_lc cycles
+(2,083 ns, Interface Description, sections 3.1 and 5.3). At 38 taps two
+early records of the run ``r1_3dh5`` came at 2,100 and 2,114 ns, and at 40
+taps one of ``r6_commit`` at 2,090 ns. The lane is therefore accepted at
+36 taps only, and its RTL stops elaboration at any other count. The
+channel filter and the lane front still build at 8 to 40 taps for their
+unit benches. The measured sizes are listed in the following
 table, in standard cells without fill, decap and antenna diodes.
 
 ================================== ========== ========= ====================

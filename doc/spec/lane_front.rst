@@ -71,8 +71,8 @@ hold their values otherwise.
 3. Channel Filter
 =================
 
-The filter is a symmetric real FIR of ``CHANNEL_TAPS`` taps (even, 8 to 40)
-applied to I and Q, computed on every second input sample. Each tap pair is
+The filter is a symmetric real FIR of ``CHANNEL_TAPS`` taps (even, 8 to 40
+in this unit, 36 in the lane) applied to I and Q, computed on every second input sample. Each tap pair is
 pre-added and multiplied by its constant coefficient, one multiplier per
 pair, which serves I in one cycle and Q in the next. The products are summed
 by a tree with registers after its second and fourth levels. The latency does
@@ -91,8 +91,10 @@ channel, sets the tap count. Below 12 taps no edge up to 3 MHz reaches 30 dB,
 and the edge with the deepest stop band is taken. A steeper set for 32 taps
 (edge at 1.3 MHz) lost the sync words of the project's cases with a carrier
 offset of 75 kHz, so the pass-band limit stays at 2 dB. The lane is built
-at 36 taps, the smallest count that passes every interference case of
-section 8. The responses at the sizes that the unit benches build are given
+and accepted at 36 taps only. It is the smallest count that passes every
+interference case of section 8, and more taps bring the early record later
+than the Interface Description allows (BBRX Receive Baseband Datasheet,
+section 7). The responses at the sizes that the unit benches build are given
 in the following table, with 34 taps beside them.
 
 ====== ============ =============== ================ ===========

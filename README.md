@@ -228,10 +228,15 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   reference extractor, and leaves these files commented out. Which model is
   closer to silicon was not measured (doc/clocks.rst, section 6.2). The hand-off
   SPEF use the flow's rules with capacitance scaled by 0.88 and 1.12.
-- At 32 taps the channel filter misses the adjacent-channel test (4 errors
-  in 1,004 bits), and 8 taps misses all six interference cases. Both tap
-  counts stay in the unit benches as listed misses in
-  [tests/pending](tests/pending). The built count is 36.
+- The lane is accepted at 36 channel filter taps only, where the
+  specification accepts 8 to 40, and its RTL stops elaboration at any
+  other count. At
+  32 taps the channel filter misses the adjacent-channel test (4 errors in
+  1,004 bits), 34 taps misses the detection time in two interference
+  cases, and 8 taps misses all six. Those tap counts stay in the lane front
+  unit bench as listed misses in [tests/pending](tests/pending). At 38 taps
+  the top-level bench's early records came up to 2,114 ns after their
+  header on air, over its 2,083 ns limit (Datasheet, section 7).
 - The clock tree builder made two clk_rf taps (lanes 0 and 1, lanes 2 and
   3) where the plan drew one per lane, and the lane gate with its two
   inverters and the tree inside the lane exceed their budgets by up to
