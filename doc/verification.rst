@@ -298,12 +298,10 @@ registers again without a commit, since the lanes keep their sets in force.
 
 The bench measures the age of every record that is not cut and compares it
 with the AGE word. The hit is the lane sample that the timestamp T counts.
-Lane samples come every eight clk_rf cycles, the first 61 to 68 clk_rf
-cycles after the release of ``rst_rf_n`` (the channelizer's first valid
-output and the crossbar's three cycles, Front End, Channelizer and
-Crossbar, section 1), so the hit is at
+Lane samples are taken every eight clk_rf cycles from the release of
+``rst_rf_n``, so the hit is at
 
-   t_hit = t_release + 40 ns + (64.5 + T x 8) x clk_rf period
+   t_hit = t_release + 40 ns + T x 8 x clk_rf period
 
 where 40 ns stands for the reset synchronizer and the port register (the
 uncertainty is about 3 clk_lc cycles). The presentation time is the clk_lc

@@ -36,7 +36,6 @@ module bbrx_tb_monitor (
   localparam int  RECORD_GAP    = 3;
   localparam int  HEADER_SAMPLES = 58 * 32;
   localparam real HIT_DELAY     = 40.0;
-  localparam real FIRST_SAMPLE  = 64.5;
 
   // =========================================================================
   // Settings and results
@@ -618,15 +617,13 @@ module bbrx_tb_monitor (
   // =========================================================================
   // AGE word and early records
   // =========================================================================
-  // The hit is the lane sample that the timestamp counts. Lane samples come
-  // one per eight clk_rf cycles, the first 61 to 68 clk_rf cycles after the
-  // release of the family reset (the channelizer's first valid output and
-  // the crossbar's three cycles), taken here as FIRST_SAMPLE. HIT_DELAY
-  // covers the reset synchronizer and the port register.
+  // The hit is the lane sample that the timestamp counts. Lane samples are
+  // taken one per eight clk_rf cycles from the release of the family reset,
+  // and HIT_DELAY covers the reset synchronizer and the port register.
   function automatic real hit_time(input int lane, input int index, input logic [31:0] stamp);
     real origin;
     origin = (longint'(packet_sample[lane][index]) < stamp_origin) ? prior_release_time : release_time;
-    return origin + HIT_DELAY + (FIRST_SAMPLE + real'(stamp) * 8.0) * rf_period;
+    return origin + HIT_DELAY + real'(stamp) * 8.0 * rf_period;
   endfunction
 
   // AGE counts nominal clk_lc cycles from the hit to the edge at which the
