@@ -154,6 +154,7 @@ module bbrx_config_decode (
   // =========================================================================
 
   logic                       front_end_write;
+  logic                       front_end_load;
   logic                       front_end_send;
   logic                       front_end_source_busy;
   logic                       front_end_busy;
@@ -169,6 +170,21 @@ module bbrx_config_decode (
   // earliest, when the source already shows busy.
   assign front_end_busy = front_end_source_busy;
 
+  logic [FRONT_END_WIDTH-1:0] front_end_next;
+
+  always_comb begin
+    front_end_next = front_end_shadow;
+    if (front_end_write && address == 9'd0) begin
+      front_end_next[31:0] = word;
+    end else if (front_end_write && address == 9'd1) begin
+      front_end_next[35:32] = word[3:0];
+      front_end_next[43:36] = word[15:8];
+      front_end_next[47:44] = word[19:16];
+      front_end_next[48]    = word[20];
+      front_end_next[54:49] = word[29:24];
+    end
+  end
+
   // The gate is also open during reset, so that the shadow is set where a
   // simulation from a random start sees no reset edge.
   logic clk_front_end_shadow;
@@ -183,27 +199,23 @@ module bbrx_config_decode (
   always_ff @(posedge clk_front_end_shadow or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
       front_end_shadow <= FRONT_END_RESET;
-    end else if (front_end_write && address == 9'd0) begin
-      front_end_shadow[31:0] <= word;
-    end else if (front_end_write && address == 9'd1) begin
-      front_end_shadow[35:32] <= word[3:0];
-      front_end_shadow[43:36] <= word[15:8];
-      front_end_shadow[47:44] <= word[19:16];
-      front_end_shadow[48]    <= word[20];
-      front_end_shadow[54:49] <= word[29:24];
+    end else begin
+      front_end_shadow <= front_end_next;
     end
   end
 
-  // Send one cycle after the packet's last write, so that the held word
-  // takes the shadow with that write in it.
+  // The held word is loaded with the packet's last write, and the send
+  // follows one cycle later.
+  assign front_end_load = (go && target == TARGET_FRONT_END && op == OP_WRITE && remaining == 8'd0) ||
+                          (front_end_write && remaining == 8'd0);
+
   always_ff @(posedge clk_lc or negedge rst_lc_n) begin
     if (!rst_lc_n) begin
       front_end_send <= 1'b0;
     end else if (family_clear) begin
       front_end_send <= 1'b0;
     end else begin
-      front_end_send <= (go && target == TARGET_FRONT_END && op == OP_WRITE && remaining == 8'd0) ||
-                        (front_end_write && remaining == 8'd0);
+      front_end_send <= front_end_load;
     end
   end
 
@@ -211,8 +223,9 @@ module bbrx_config_decode (
     .clk         (clk_lc),
     .rst_n       (rst_lc_n),
     .clear       (family_clear),
+    .load        (front_end_load),
     .send        (front_end_send),
-    .send_data   (front_end_shadow),
+    .send_data   (front_end_next),
     .busy        (front_end_source_busy),
     .request     (front_end_request),
     .acknowledge (front_end_acknowledge),
@@ -261,6 +274,7 @@ module bbrx_config_decode (
 
     logic        lane_write;
     logic        commit;
+    logic        rf_load;
     logic [31:0] sync_lo;
     logic [31:0] sync_hi;
     logic [24:0] link;
@@ -279,6 +293,12 @@ module bbrx_config_decode (
 
     assign lane_write = data_valid && target == 4'(lane) && op == OP_WRITE;
     assign commit     = go && target == 4'(lane) && op == OP_COMMIT;
+
+    // The tuning word is loaded into the held word while its COMMIT header
+    // is decoded and while the COMMIT waits for its target, never in the
+    // cycle of the commit itself. No write reaches the shadow meanwhile.
+    assign rf_load = (header_valid && word[31:28] == 4'(lane) && word[27:24] == OP_COMMIT) ||
+                     (holding && target_busy && target == 4'(lane) && op == OP_COMMIT);
 
     // -----------------------------------------------------------------------
     // Shadow set
@@ -382,6 +402,7 @@ module bbrx_config_decode (
       .clk         (clk_lc),
       .rst_n       (rst_lc_n),
       .clear       (family_clear),
+      .load        (rf_load),
       .send        (commit),
       .send_data   (tune),
       .busy        (rf_busy),

@@ -7,6 +7,7 @@ module bbrx_handshake_source #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             load,
   input  logic             send,
   input  logic [WIDTH-1:0] send_data,
   output logic             busy,
@@ -25,43 +26,58 @@ module bbrx_handshake_source #(
     .data_out (acknowledge_sync)
   );
 
-  logic sent;
+  logic waiting;
 
-  assign busy = sent | request | acknowledge_sync;
+  assign busy    = request | acknowledge_sync;
+  assign waiting = request & ~acknowledge_sync;
 
   // -------------------------------------------------------------------------
   // Request
   // -------------------------------------------------------------------------
   // A send while busy is ignored, so the caller must wait for busy to fall.
-  // Request rises one cycle after the held word is written, so a reset that
-  // meets the send edge reaches every register here before request could
-  // rise, and a word written under it is never offered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent    <= 1'b0;
       request <= 1'b0;
     end else if (clear) begin
-      sent    <= 1'b0;
       request <= 1'b0;
-    end else begin
-      sent <= send & ~busy;
-      if (sent) begin
-        request <= 1'b1;
-      end else if (acknowledge_sync) begin
-        request <= 1'b0;
-      end
+    end else if (send && !busy) begin
+      request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
     end
   end
 
   // -------------------------------------------------------------------------
   // Held word
   // -------------------------------------------------------------------------
+  // The caller loads the word at least one cycle before it sends, so that a
+  // reset that meets the load edge reaches every register here before
+  // request could rise. A load is ignored while the sink may be loading.
   // No reset: the word must stay unchanged when a reset of this side meets
   // a sink that is already loading it.
   always_ff @(posedge clk) begin
-    if (send && !busy) begin
+    if (load && !waiting) begin
       held_data <= send_data;
     end
   end
+
+  // Simulation check of the caller's order
+  logic loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else if (load && !waiting) begin
+      loaded <= 1'b1;
+    end else if (send && !busy) begin
+      loaded <= 1'b0;
+    end
+  end
+
+  property load_before_send;
+    @(posedge clk) disable iff (!rst_n || clear)
+      send && !busy |-> loaded && !load;
+  endproperty
+  assert property (load_before_send) else $error("send without an earlier load");
 
 endmodule

@@ -112,12 +112,12 @@ lanes receive the raw ports and synchronize them themselves.
 =====================
 
 A word crosses between clk_lc and clk_rf through a four-phase handshake. The
-source captures the word into its held register and raises ``request`` in
-the next cycle, so that a reset that meets the capture edge reaches every
-register of the source before ``request`` could rise. The
-sink synchronizes the request, loads the held word into its register in
-force in the cycle in which the synchronized request is first seen, and
-raises ``acknowledge``. The source lowers the request when it sees the
+caller loads the word into the source's held register at least one cycle
+before it sends, so that a reset that meets the load edge reaches every
+register of the source and of the caller before ``request`` could rise. On
+the send the source raises ``request``. The sink synchronizes the request,
+loads the held word into its register in force in the cycle in which the
+synchronized request is first seen, and raises ``acknowledge``. The source lowers the request when it sees the
 acknowledge, and the sink lowers the acknowledge in turn. The source is busy
 from the send until it sees the acknowledge low again. The ports are given in
 the following table.
@@ -127,9 +127,10 @@ Module       Port                   Dir   Width   Function
 ============ ====================== ===== ======= ===============================================================
 source       ``clk``, ``rst_n``     in    1       source clock, own-domain reset
 source       ``clear``              in    1       synchronous clear from the other domain's reset
-source       ``send``               in    1       capture ``send_data`` and start; ignored while ``busy``
+source       ``load``               in    1       capture ``send_data``; ignored while the sink may be loading
+source       ``send``               in    1       raise ``request``, a cycle or more after a load; ignored while ``busy``
 source       ``send_data``          in    WIDTH   word to send
-source       ``busy``               out   1       send taken, or request or acknowledge still high
+source       ``busy``               out   1       request or acknowledge still high
 source       ``request``            out   1       to the sink
 source       ``acknowledge``        in    1       from the sink, synchronized inside
 source       ``held_data``          out   WIDTH   held word, no reset, to the sink
@@ -186,9 +187,10 @@ reserved target (5 to 15)         never held, accepted in full with no effect
 
 A COMMIT to lane k takes effect when its header is released. In that one
 clk_lc cycle the shadow set is copied as follows: SYNC_LO into the lane's
-``cfg_data`` register, SYNC_HI and LINK into the commit register, and TUNE
-into the held word of the lane's clk_rf handshake. Both transfers then run
-at once:
+``cfg_data`` register and SYNC_HI and LINK into the commit register. TUNE
+is already in the held word of the lane's clk_rf handshake, loaded while the
+COMMIT header was decoded and while it waited for its lane, when no write
+can reach the shadow. Both transfers then run at once:
 
 - TUNE crosses into clk_rf and becomes the lane's ``tuning_word`` and
   ``xbar_entry`` in force (reset values 0 and k).
@@ -203,8 +205,9 @@ COMMIT are accepted after the commit has started and are discarded.
 5.3 Front-end group
 -------------------
 
-A WRITE to the front end ends with a transfer of the whole group into clk_rf,
-one cycle after the packet's last write so that the held word includes it. A
+A WRITE to the front end ends with a transfer of the whole group into clk_rf.
+The held word is loaded with the group as the packet's last write leaves it,
+in the cycle of that write, and the request follows one cycle later. A
 WRITE with COUNT 0 transfers the group unchanged. The 55-bit group in force
 feeds ``bbrx_dc_remove``, ``bbrx_iq_correct`` and ``bbrx_agc``, and its
 reset values are those of the Interface Description, section 4.1.

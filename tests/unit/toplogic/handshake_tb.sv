@@ -24,6 +24,7 @@ module handshake_tb;
   logic             rst_sink_n;
   logic             source_clear;
   logic             sink_clear;
+  logic             load_word = 1'b0;
   logic             send = 1'b0;
   logic [WIDTH-1:0] send_data = '0;
   logic             busy;
@@ -64,6 +65,7 @@ module handshake_tb;
     .clk         (clk_source),
     .rst_n       (rst_source_n),
     .clear       (source_clear),
+    .load        (load_word),
     .send        (send),
     .send_data   (send_data),
     .busy        (busy),
@@ -107,9 +109,13 @@ module handshake_tb;
     @(posedge clk_source);
     while (busy) @(posedge clk_source);
     #0.1;
-    send           = 1'b1;
+    load_word      = 1'b1;
     send_data      = word;
     word_in_flight = word;
+    @(posedge clk_source);
+    #0.1;
+    load_word = 1'b0;
+    send = 1'b1;
     @(posedge clk_source);
     #0.1;
     send      = 1'b0;
@@ -166,8 +172,11 @@ module handshake_tb;
       while (busy) @(posedge clk_source);
       word_in_flight = WIDTH'($urandom());
       @(negedge clk_source);
-      send      = 1'b1;
+      load_word = 1'b1;
       send_data = word_in_flight;
+      @(negedge clk_source);
+      load_word = 1'b0;
+      send = 1'b1;
       @(posedge clk_source);
       #0.1;
       send = 1'b0;
