@@ -1565,12 +1565,16 @@ scenario position, which the monitor now clears when it loads a case.
 ======================
 
 Every module whose RTL changed between release 1.2 (commit 1a13f57) and the
-clock-gated RTL is proved against its release 1.2 RTL, unit by unit, with
-``test_mode`` and ``scan_en`` held at 0. ``make gating-equivalence`` runs
-all proofs in turn and prints one line for each unit with its method,
-verdict and time. It fails unless every unit ends as PROVED within 30
-minutes, and it also fails when ``rtl/`` holds a change in a module that is
-not on its list. The release files are taken from the repository's history
+clock-gated RTL of release 1.3 (commit 98f148a) is proved against its
+release 1.2 RTL, unit by unit, with ``test_mode`` and ``scan_en`` held at 0.
+The proofs read release 1.3's RTL, since the later changes are functional
+mends that leave every gate as it was. ``make gating-equivalence`` first
+requires every clock gate instance, gate enable and register header on a
+gated clock in ``rtl/`` to equal release 1.3's, then runs all proofs in turn
+and prints one line for each unit with its method, verdict and time. It
+fails unless every unit ends as PROVED within 30 minutes, and it also fails
+when the two releases differ in a module that is not on its list. The
+release files are taken from the repository's history
 and written into the build folder with every module name given the suffix
 ``_r12``, so that both versions can be read together. Where a unit gained
 ``test_mode``, an unused input of that name is added to the release copy.

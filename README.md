@@ -114,7 +114,7 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 | `make clock-window` | scan_clk at each lane's clk_lc pin against its clk_lane pin in shift, at both corners and extraction corners, against the lane's clock window; `make clock-window-narrow` must fail |
 | `make clock-tree` | the top's clock tree parts, taps and division of the insertion delay |
 | `make check-shift-exceptions` | structural proof of the shift hold exceptions on the final netlists; `make check-shift-exceptions-broken` must fail |
-| `make gating-equivalence` | every unit that the clock gates changed, proved against its release 1.2 RTL with test mode off, one line a unit (doc/verification.rst, section 9); `make gating-equivalence-broken` must see both proof methods fail on a wrong enable |
+| `make gating-equivalence` | every unit that the clock gates of release 1.3 changed, proved against its release 1.2 RTL with test mode off, one line a unit, after a check that the clock gate lines of `rtl/` are release 1.3's (doc/verification.rst, section 9); `make gating-equivalence-broken` must see both proof methods fail on a wrong enable |
 | `make probe-bench` | the bench with probes bound beside the RTL, printing the figures of the survivor reasons; `make probe-check-perturbed` must fail |
 | `make survivor-checks` | the top's mutant 28 on a miter of the decode gate held open against the gate, bounded to 20 cycles from reset; a gate without `sync_found` must fail (doc/verification.rst, section 6.4) |
 | `make lane-ports` | the lane port bench on the lane RTL and on hand-made copies of the lane's survivors, one line a copy; a copy that the bench must catch and that survives fails it (doc/verification.rst, section 3.11) |
