@@ -1665,27 +1665,27 @@ unproved.
 -----------
 
 The results of one run of ``make gating-equivalence`` at three threads, at
-commit d06d6c8 with the RTL of commit f0a7729, are listed in the following
-table.
+commit d81a621, whose gate line check passed, on the RTL of release 1.3,
+are listed in the following table.
 
 ======================= =========================== ======== =======
 Unit                    Method                      Verdict  Time
 ======================= =========================== ======== =======
 bbrx_nco                register pairing            PROVED   4 s
 bbrx_halfband           register pairing            PROVED   4 s
-bbrx_channelizer        register pairing            PROVED   45 s
-bbrx_config_decode      register pairing            PROVED   35 s
-bbrx_access_correlator  register pairing            PROVED   27 s
-bbrx_lane_gain          register pairing            PROVED   8 s
+bbrx_channelizer        register pairing            PROVED   38 s
+bbrx_config_decode      register pairing            PROVED   32 s
+bbrx_access_correlator  register pairing            PROVED   21 s
+bbrx_lane_gain          register pairing            PROVED   7 s
 bbrx_lane_front         register pairing            PROVED   3 s
 bbrx_lane_back          register pairing            PROVED   3 s
-bbrx_lane               register pairing            PROVED   4 s
+bbrx_lane               register pairing            PROVED   3 s
 bbrx_top                register pairing            PROVED   3 s
-bbrx_channel_filter     miter induction, cut sums   PROVED   320 s
-bbrx_cordic_12          miter induction             PROVED   80 s
-bbrx_cordic_8           miter induction             PROVED   58 s
-bbrx_gfsk_discriminator miter induction             PROVED   63 s
-bbrx_dpsk_demod         miter induction             PROVED   96 s
+bbrx_channel_filter     miter induction, cut sums   PROVED   290 s
+bbrx_cordic_12          miter induction             PROVED   63 s
+bbrx_cordic_8           miter induction             PROVED   65 s
+bbrx_gfsk_discriminator miter induction             PROVED   48 s
+bbrx_dpsk_demod         miter induction             PROVED   78 s
 ======================= =========================== ======== =======
 
 No bank rests on the bench alone. ``make gating-equivalence-broken`` applies
