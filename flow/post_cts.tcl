@@ -66,6 +66,56 @@ if {$gap > 0.1} {
 }
 
 # ===========================================================================
+# Lane clock window
+# ===========================================================================
+# In shift each lane must see clk_lc within its clock window of clk_lane at
+# its pins. The register means above leave the lanes' clk_lc pins up to
+# 0.39 ns ahead of their clk_lane pins once extracted at maximum RC, so more
+# buffers go on the clk_lc root until the largest lead at the slow corner is
+# within LANE_LEAD_TARGET, a share of the window that leaves room for
+# extraction. LANE_CLOCK_PINS names the instances and the two pins.
+
+proc pin_arrival {pin} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $value]} { lappend values $value }
+  }
+  if {$values eq {}} { utl::error FLW 9024 "no clock arrival at [get_full_name $pin]" }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc largest_lead {instances leader follower} {
+  set lead {}
+  foreach inst [get_cells $instances] {
+    set name [get_full_name $inst]
+    set value [expr {[pin_arrival [get_pins $name/$leader]] - [pin_arrival [get_pins $name/$follower]]}]
+    if {$lead eq {} || $value > $lead} { set lead $value }
+  }
+  return $lead
+}
+
+if {[info exists ::env(LANE_CLOCK_PINS)] && $::env(LANE_CLOCK_PINS) ne ""} {
+  lassign $::env(LANE_CLOCK_PINS) lane_cells lane_leader lane_follower
+  set target $::env(LANE_LEAD_TARGET)
+  set lead [largest_lead $lane_cells $lane_leader $lane_follower]
+  utl::info FLW 9025 "lane clock pins: $lane_follower leads $lane_leader by up to [format %.3f $lead] ns"
+  set root_name [[clock_root_net $follower] getName]
+  set added 0
+  while {$lead > $target && $added < 12} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $root_name] \
+      -buffer_name ${follower}_window -net_name ${follower}_window
+    estimate_parasitics -placement
+    incr added
+    set lead [largest_lead $lane_cells $lane_leader $lane_follower]
+  }
+  if {$lead > $target} {
+    utl::error FLW 9026 "lane clock pins: lead [format %.3f $lead] ns still over $target after $added buffers"
+  }
+  utl::info FLW 9027 "lane clock pins: $added buffers on $root_name, lead now up to [format %.3f $lead] ns, $follower [format %.3f [tree_gap $follower $leader]] ns before $leader at the registers"
+}
+
+# ===========================================================================
 # Hold margin at output ports
 # ===========================================================================
 # The top times each lane through its timing view, and there the mean clock
