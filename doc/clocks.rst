@@ -142,7 +142,7 @@ one of that gate's registers. The report fails when a gate drives no
 register or its enable is not timed, and ``make clock-gates-broken`` must
 see it fail on an SDC without clocks, which it did on run 42.
 
-The layout measured is that of run 42 (commit da4edfd), built from a clean
+The layout measured in sections 3 to 6 is that of run 42 (commit da4edfd), built from a clean
 checkout by ``make signoff`` at eight threads, with the bank gates and with
 each CORDIC stage's registers in a stage of their own. Its lane was
 repaired by the ECO for the lane's clock window of 0.35 ns (BBRX Layout
@@ -602,7 +602,38 @@ max files, noted as made with open-source tools, commented out as an
 alternative to try. Which model is closer to silicon was not measured, and
 the misses under the kit's min and max files stay open.
 
-7. Not Measured
+7. Release 1.4
+==============
+
+The tables above are of run 42. The layout of release 1.4 (run 57, commit
+ecc01d7) has the same lane tree and outline, and a top whose clk_lc root
+carries two more buffers from the lane pin matching (BBRX Layout Flow,
+section 1). Its flat figures are listed in the following table, from
+``make flat-timing`` and ``make clock-window``, in ns.
+
+====================================== =============== =============== ======
+Figure                                 Slow            Fast            Limit
+====================================== =============== =============== ======
+Insertion delay of the family, largest 3.244           1.395           5.1
+Skew: clk_rf, clk_lane, clk_adc        0.259, 0.554,   0.070, 0.203,   0.8
+                                       0.070           0.032
+Skew: clk_lc                           0.224           0.068           0.8
+Alignment, clk_adc to clk_rf           0.047           0.028           0.5
+Alignment, clk_rf to clk_lane          0.118 to 0.322  0.066 to 0.093  0.5
+scan_clk spread in shift               0.624           0.224           0.8
+Lead of clk_lc at the lane pins, flow  0.028 to 0.110  0.042 to 0.060  0.35
+Lead at maximum (slow) or minimum RC   0.065 to 0.110  0.020 to 0.092  0.35
+Flat setup slack, functional           +1.295          +2.517          >= 0
+Flat hold slack, functional            +0.275          +0.095          >= 0
+====================================== =============== =============== ======
+
+The family's insertion delay is 0.27 ns longer than in run 42, and the
+largest clk_rf to clk_lane alignment, 0.322 ns at lane 1, is 0.223 ns
+larger. clk_lc now reaches its registers 0.108 ns after clk_rf's mean at
+the slow corner with the placement's estimates, where it came first
+before.
+
+8. Not Measured
 ===============
 
 The following were not measured:

@@ -52,6 +52,18 @@ moves every gate that drives no lane, which is the clk_adc divider and each
 bank gate, to the centre of the registers it drives. The lane gates stay
 where the floorplan fixed them, at the lanes' clock pins.
 
+After the tree the top's clk_lc is matched twice (``flow/post_cts.tcl``).
+Buffers on its root after the test mux first bring the mean arrival at its
+registers within 0.1 ns of clk_rf's, and then, since the lanes are closed
+for a clock window at their pins and not at the top's registers, more
+buffers go on the same root until each lane's clk_lc pin is within 0.12 ns
+of its clk_lane pin at the slow corner with the placement's estimates, a
+third of the window (``LANE_CLOCK_PINS`` and ``LANE_LEAD_TARGET`` in
+``flow/bbrx_top.mk``). On the layout of run 57 the first step added none
+(0.083 ns apart), and the second added two, from a lead of 0.229 ns to
+0.027 ns. Without the second step the routed top of run 56 read leads up
+to 0.387 ns at maximum RC.
+
 The scan stitch after the first global placement (``flow/scan_stitch.tcl``)
 starts and ends each chain on its tree's ungated branch, which it splits
 into two halves, one at each end of the chain. The scan ports are timed

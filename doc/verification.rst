@@ -1438,6 +1438,14 @@ released counts, so the top's release bars still need the proof of mutant
 13. Mutant 32 survived the pair bench in the sign-off, as its narrow margin
 on the hand-made copy allowed.
 
+The mends of release 1.4 changed the RTL's text again, and run 57 drew at
+both levels. The survivors are the same mutants: in the lane 2, 6, 9 and
+29 over all modules and 96 and 102 in control, with 14 caught by the lane
+port bench, and at the top 13, 28, 32 and 34 over all modules and the
+filtered gain in control, now numbered 109. In run 57 the proof of mutant
+13 did not finish, so the top caught 26 of 30 with the lane pair bench and
+25 by the bench as released.
+
 7. Checks Seen to Fail
 ======================
 

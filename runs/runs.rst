@@ -108,6 +108,11 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 55  a529d29 lane  release, FAIL (mutants)   +4.67    0   +0.071    --       0   641,621    31,019
 55  a529d29 top   release alone, FAIL       +1.65    0   +0.080    --       0   414,659    20,363
                   (mutants, levels)
+56  841d738 lane  sign-off, PASS            +4.67    0   +0.073    --       0   640,514    31,032
+56  841d738 top   sign-off, PASS; clock     --       --  --        --       0   --         --
+                  window FAIL
+57  ecc01d7 lane  sign-off, PASS            +4.67    0   +0.073    --       0   640,514    31,032
+57  ecc01d7 top   sign-off, PASS            +1.13    0   +0.103    --       0   416,006    20,447
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -120,7 +125,8 @@ only on a pending row that no longer matched a failure. Run 50 analysed the
 top's survivors without a sign-off run. Run 51 ran the top's function checks
 alone (``make signoff-function-top``), on no layout. Run 53 judged the
 layouts of run 52 with the release bars and built nothing, and run 55 those
-of run 54.
+of run 54. Run 56's top figures were not kept, since run 57 wrote over its
+build folder and console log.
 
 2. Records
 ==========
@@ -143,3 +149,4 @@ design or its set-up.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
 * Runs 51 to 55, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.
+* Runs 56 and 57, four design mends of release 1.4 and the lane clock window at the top: ``r56_lane_mends.rst``.

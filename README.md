@@ -9,92 +9,73 @@ top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
 ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 43 (run 47 built the same DEF)" width="640">
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 57" width="640">
 
-**Status: release 1.3 is signed off by `make signoff` at both levels, and
-fails the release bars on the lane's mutant score.** Release 1.3 is commit
-98f148a. Its design and layouts are those of commit 38558f6 (run 43, the
-same DEF files). The bank clock gates take the lane from 19.46 to 10.34 mW
-(goal 14.6 mW) and the top from 106.79 to 65.37 mW (goal 85.0 mW) on the
-bench's workload run. From a clean checkout of 98f148a, `make signoff`
-(run 47) gives SIGNOFF PASS on `bbrx_lane` (29 checks), with the lane port
-bench as an extra bench of its sign-off, and on `bbrx_top` (30 checks),
-and the project's own checks pass on the same layouts. Commit 17abc55 adds
-the lane pair bench (doc/verification.rst, section 3.12) as an extra bench
-of the top's sign-off, so that the top meets its mutant bar even where the
-sign-off's proof of the equivalent mutant 13 does not finish (26 of 30, and
-27 with the proof, run 51). From clean checkouts of commits 4c17aad and
-a529d29, `make signoff` (runs 52 and 54) built the DEF files of run 47
-again and gave SIGNOFF PASS at both levels, with the project's checks
-passing ([runs/excerpts/run52_signoff.txt](runs/excerpts/run52_signoff.txt),
-[runs/excerpts/run54_signoff.txt](runs/excerpts/run54_signoff.txt)).
-
-The release bars count only the bench held as released, which catches 25
-of the lane's 30 mutants against 26. `make release` on the layouts of run
-52 at commit 1d1d624 (run 53) failed on the lane's mutant score alone, and
-the top, run alone, failed on its levels check alone with 26 of 30 mutants
-([runs/excerpts/run53_release.txt](runs/excerpts/run53_release.txt)), as
-in runs 48 and 49. On the layouts of run 54 (run 55) the lane failed in the
-same way, and the top, again alone, failed on its levels check and on 25
-of 30 mutants, because the proof of mutant 13 did not finish
-([runs/excerpts/run55_release.txt](runs/excerpts/run55_release.txt)). Both
-misses are listed in [tb/pending](tb/pending). The
+**Status: release 1.4 is signed off by `make signoff` at both levels. Its
+release bars were not judged, and by the sign-off's own notes both levels
+would still miss them on the mutant score of the bench as released.**
+Release 1.4 mends four faults of release 1.3's design and states several
+rules of the documents more exactly (Release 1.4 below). From a clean
+checkout of commit ecc01d7 with `build/` empty, `make signoff
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` (run 57) built both levels to GDS
+and gave SIGNOFF PASS on `bbrx_lane` (29 checks) and on `bbrx_top` (30
+checks), with the lane port bench and the lane pair bench as extra benches,
+and the project's own checks passed on the same layouts
+([runs/excerpts/run57_signoff.txt](runs/excerpts/run57_signoff.txt)). The
+lane draws 10.15 mW and the top 64.71 mW on the bench's workload run. The
 test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
-in 29.2 minutes at commit 17abc55, in 33.5 minutes at commit 5cffcca and
-in 32.1 minutes at commit af4f055, each time with 26 of 30 mutants in the
-lane and 27 of 30 at the top, and in 36.2 minutes at commit 657c951, where
-the proof of mutant 13 did not finish and the top caught 26 of 30 with the
-lane pair bench
-([runs/excerpts/ci_17abc55.txt](runs/excerpts/ci_17abc55.txt),
-[runs/excerpts/ci_5cffcca.txt](runs/excerpts/ci_5cffcca.txt),
-[runs/excerpts/ci_af4f055.txt](runs/excerpts/ci_af4f055.txt),
-[runs/excerpts/ci_657c951.txt](runs/excerpts/ci_657c951.txt)). The CI run
-of commit f6723dc, before the pair bench, failed the top's function step
-at 25 of 30, because the proof of mutant 13 did not finish
-([runs/excerpts/ci_f6723dc.txt](runs/excerpts/ci_f6723dc.txt)). See
-Release 1.3 and the open items below.
+at commit ecc01d7 in 40.4 minutes, beside run 57 on the same machine, with
+26 of 30 mutants at each level
+([runs/excerpts/ci_ecc01d7.txt](runs/excerpts/ci_ecc01d7.txt)).
+
+`make release` was not run on release 1.4's layouts. The sign-off's notes
+of run 57 give 83.3% of the mutants caught by the bench as released at
+each level (25 of 30, against 85%): at the lane mutant 14 shows only at
+the lane's ports, as in release 1.3, and at the top the proof that mutant
+13 changes no output did not finish, as in runs 48 and 55. The release
+misses of release 1.3 (runs 48, 49, 53 and 55) are listed in
+[tb/pending](tb/pending). See the open items below.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Run 47 is `make signoff` from a clean checkout of
-commit 98f148a (both levels to GDS at eight threads, then the sign-off of
-each level and the project's checks), and run 48 the release bars on the
-same layouts. Runs 42, 43 and 47 built identical DEF files, so the figures
-of run 43 hold for run 47, and the flat figures measured on run 42 (BBRX
-Clock Tree Figures) hold for both. Timing is the
+commit it was built from. Run 57 is `make signoff` from a clean checkout of
+commit ecc01d7 (both levels to GDS at eight threads, then the sign-off of
+each level and the project's checks), the layout of release 1.4. Its flat
+clock figures are in BBRX Clock Tree Figures, section 7. Figures that name
+an earlier run are of release 1.3 and were not measured again. Timing is the
 sign-off command's, with extracted parasitics and 5% OCV, setup at the slow
 corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, with the lane pair bench | 47, 98f148a; 52, 4c17aad; 54, a529d29 |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released | FAIL on levels (the lane); mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55, where the proof of mutant 13 did not finish | 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
-| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.34 mW (19.46 in release 1.2) | 65.37 mW, four lanes included (106.79) | 47, 98f148a |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.65 ns, flat +1.63 | 47, 98f148a |
-| Hold, both modes, slow and fast | >= 0 | +0.071 ns | +0.080 ns, flat +0.084 | 47, 98f148a |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 47, 98f148a |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 47, 98f148a |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 47, 98f148a |
-| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.978 ns slow, 1.294 ns fast | | flat timing, 42 |
-| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.180, clk_lane 0.482, clk_adc 0.026, clk_lc 0.227 | | flat timing, 42 |
-| Related clocks at crossing registers | 0.5 ns | flat: clk_adc to clk_rf 0.099, clk_rf to clk_lane 0.046 to 0.099 (lane 0 0.046) | | flat timing, 42 |
-| scan_clk spread in shift | 0.8 ns | flat: 0.546 ns slow, 0.215 ns fast | | flat timing, 42 |
-| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.206 ns; margin 0.144 ns or more | | clock window, 42 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | PASS, 30 checks, with the lane pair bench | 57, ecc01d7 |
+| Release verdict | SIGNOFF PASS with --release | not run on release 1.4; the sign-off's note gives 25 of 30 mutants by the bench as released. Release 1.3: FAIL, mutants 25 of 30 | not run on release 1.4; note: 25 of 30 by the bench as released, mutant 13 unproved. Release 1.3: FAIL on levels; mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55 | 57, ecc01d7; 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
+| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.15 mW (19.46 in release 1.2) | 64.71 mW, four lanes included (106.79) | 57, ecc01d7 |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.13 ns, flat +1.30 | 57, ecc01d7 |
+| Hold, both modes, slow and fast | >= 0 | +0.073 ns | +0.103 ns, flat +0.095 | 57, ecc01d7 |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 57, ecc01d7 |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 57, ecc01d7 |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 57, ecc01d7 |
+| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 3.244 ns slow, 1.395 ns fast | | flat timing, 57 |
+| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.259, clk_lane 0.554, clk_adc 0.070, clk_lc 0.224 | | flat timing, 57 |
+| Related clocks at crossing registers | 0.5 ns | flat, slow: clk_adc to clk_rf 0.047, clk_rf to clk_lane 0.118 to 0.322 (lane 1 0.322) | | flat timing, 57 |
+| scan_clk spread in shift | 0.8 ns | flat: 0.624 ns slow, 0.224 ns fast | | flat timing, 57 |
+| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.110 ns; margin 0.240 ns or more | | clock window, 57 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 47 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 57 |
 | Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB, both signals on their nominal frequencies, the desired channel 1 MHz or more from the window centre | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
-| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3191.0 x 1988.3 um, 6.34 mm2, 1.605:1 | 47, 98f148a |
-| Utilization, routed | 62% lane, 64% top, within half a point | 62.3% | 64.1% | 47, 98f148a |
-| Channels between lanes | < 30 um | -- | floorplan check passes | 47 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 47 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 47 |
-| Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 47 |
-| DRC, LVS, antennas | clean | clean | clean | 47 |
-| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 47 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 27 of 30 with the lane pair bench (26 by the bench as released once mutant 13 is proved), 19 of 20 | 47 (lane), 51 and 52 (top) |
-| Coverage, lines and branches | 90% | 98.6%, 95.6% | 98.6%, 94.8% | 47 |
-| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,019 (35,725 placed after the ECO) | 20,363 (23,640 placed) | 47 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3196.8 x 1988.3 um, 6.36 mm2, 1.608:1 | 57, ecc01d7 |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.2% | 64.1% | 57, ecc01d7 |
+| Channels between lanes | < 30 um | -- | floorplan check passes | 57 |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 57 |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 57 |
+| Static IR drop per rail | 1.5% per level | 0.03% | 0.13% | 57 |
+| DRC, LVS, antennas | clean | clean | clean | 57 |
+| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 57 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 26 of 30 with the lane pair bench, mutant 13 unproved (25 by the bench as released), 19 of 20 | 57, ecc01d7 |
+| Coverage, lines and branches | 90% | 98.7%, 95.8% | 98.6%, 94.9% | 57 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,032 | 20,447 | 57 |
 
 ## Building
 
@@ -203,7 +184,8 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   lane's function step first, 33.5 at commit 5cffcca, 32.1 at commit
   af4f055 and 36.2 at commit 657c951 with the same steps and nothing else
   running, against 32.3 at
-  commit 5813096 (42.2 at commit 1e15797 beside a release run). The lane's
+  commit 5813096 (42.2 at commit 1e15797 beside a release run, and 40.4 at
+  commit ecc01d7 beside `make signoff`). The lane's
   and the top's function steps take 21 to 31 minutes each, almost all of it
   in the mutant checks. Each step's threads times its minutes add up to 372
   to 458 thread-minutes over the four runs, which is 27 to 33 minutes of
@@ -266,6 +248,51 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   run. The design is unchanged.
 - The 8DPSK decisions keep 48 phase units of margin against 256, limited
   by intersymbol interference without a pulse-matched filter.
+- The top-level bench, held as released, takes the first lane sample at
+  the release of `rst_rf_n`, while the channelizer and crossbar deliver it
+  61 to 68 clk_rf cycles later, so every AGE word reads 19 to 24 units
+  below the bench's measurement against its window of 24. The design's AGE
+  counts from the sample as the Interface Description, section 5.4,
+  defines it. A change of the commit timing by one clk_lc cycle moved one
+  ID record over the window (run record 56), so the top's configuration
+  crossings were mended without changing their cycle timing.
+- The reference model gives CRC_OK 0 for every packet with LENGTH_ERROR,
+  where the decoder checks the CRC over the stored limit and the 16 bits
+  after it (Lane Back End and Decoder, section 4.3). No case carries a
+  valid CRC there, so the difference is not tested.
+- The lane's tap check stops synthesis and the lane top unit run at any
+  count but 36. Verilator reports it as a warning, which a build with
+  `-Wno-fatal`, as the benches use, lets through.
+
+## Release 1.4
+
+Release 1.4 mends four faults of release 1.3's design, each with a test
+that fails on the design before it where a simulation can show the fault
+([runs/r56_lane_mends.rst](runs/r56_lane_mends.rst)):
+
+- a packet dropped for want of a payload buffer no longer gets an early
+  record (Interface Description, sections 5.3 and 7; lane port bench run
+  `drop_early`),
+- the LENGTH field of a DH3 or DH5 payload header is read from bits 12:3
+  (decoder unit bench),
+- the holding write of every configuration crossing comes at least one
+  clk_lc edge before the edge that raises its request, so a `rst_lc_n` at
+  that edge cannot offer a half-written set: the lane raises request a
+  cycle later, and the top loads its held words a cycle earlier, which
+  keeps the top's transfer timing (Lane Integration 3, Top Logic 4),
+- the lane is accepted at 36 channel filter taps only, with a check in its
+  RTL (Datasheet, section 7).
+
+The documents also state the early record bound at `lc_out`, the records
+after a reset, AGE across a family reset, DC_SHIFT near the window centre,
+the AGC window across AGC_ENABLE, the correlator's tolerance of a
+transmitter at the core specification's limits, the search across a commit
+and the scan port budgets. The top's clock tree step now also delays
+clk_lc at its root until each lane's pins are within a third of the lane's
+clock window (BBRX Layout Flow, section 1), since the first layout of the
+mended RTL (run 56) missed the window at maximum RC. The clock gating
+proofs read release 1.3's RTL after a check that `rtl/` keeps its gates
+(doc/verification.rst, section 9).
 
 ## Release 1.3
 
