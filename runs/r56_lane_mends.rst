@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r56_lane_mends.rst : runs 56 and 57, four design mends
+.. r56_lane_mends.rst : runs 56 to 58, four design mends
 .. ==========================================================================
 
 ====================================
-Runs 56 and 57: Four Design Mends
+Runs 56 to 58: Four Design Mends
 ====================================
 
 1. Cause
@@ -160,11 +160,30 @@ top caught 26 of 30 with the lane pair bench. The test command passed all
 35 steps at ecc01d7 in 40.4 minutes beside run 57 (``excerpts/ci_ecc01d7.txt``),
 and the sign-off's excerpt is ``excerpts/run57_signoff.txt``.
 
-4. Not Checked
+4. Release Bars
+===============
+
+Run 58 is ``signoff run`` with ``--release`` at eight jobs on the layouts of
+run 57. The lane failed on its mutant score alone, 29 checks passing:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2015 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+
+The survivors are those of run 57 with mutant 14, which only the lane port
+bench catches. The top's release run was started beside the lane's, at
+six jobs, once the lane's report was due before the top's levels check,
+and it was stopped at the end of the session before its mutant check
+ended. Its levels check would read the lane's failed verdict. The excerpt
+is ``excerpts/run58_release.txt``.
+
+5. Not Checked
 ==============
 
-* ``make release`` was not run on these layouts. The sign-off's notes give
-  83.3% by the bench as released at both levels, under the bar of 85%.
+* The top's release bars on these layouts (run 58 stopped). The
+  sign-off's note of run 57 gives 83.3% by the bench as released at the
+  top, under the bar of 85%, with mutant 13 unproved.
 * The decoder's CRC over the stored limit with a valid CRC there: the model
   gives CRC_OK 0 for every LENGTH_ERROR and no case has a valid CRC.
 * The tap count's ISI figure at 8 taps for 8DPSK was not measured; the

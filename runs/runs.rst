@@ -113,6 +113,8 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
                   window FAIL
 57  ecc01d7 lane  sign-off, PASS            +4.67    0   +0.073    --       0   640,514    31,032
 57  ecc01d7 top   sign-off, PASS            +1.13    0   +0.103    --       0   416,006    20,447
+58  ecc01d7 lane  release, FAIL (mutants)   +4.67    0   +0.073    --       0   640,514    31,032
+58  ecc01d7 top   release, stopped          +1.13    0   +0.103    --       0   416,006    20,447
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -126,7 +128,8 @@ top's survivors without a sign-off run. Run 51 ran the top's function checks
 alone (``make signoff-function-top``), on no layout. Run 53 judged the
 layouts of run 52 with the release bars and built nothing, and run 55 those
 of run 54. Run 56's top figures were not kept, since run 57 wrote over its
-build folder and console log.
+build folder and console log. Run 58 judged the layouts of run 57, and its
+top run was stopped before its mutant check ended.
 
 2. Records
 ==========
@@ -149,4 +152,4 @@ design or its set-up.
 * Runs 45 to 48, the lane port bench: ``r45_lane_port_bench.rst``.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
 * Runs 51 to 55, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.
-* Runs 56 and 57, four design mends of release 1.4 and the lane clock window at the top: ``r56_lane_mends.rst``.
+* Runs 56 to 58, four design mends of release 1.4, the lane clock window at the top and the release bars: ``r56_lane_mends.rst``.
