@@ -174,8 +174,8 @@ run 57. The lane failed on its mutant score alone, 29 checks passing:
 The survivors are those of run 57 with mutant 14, which only the lane port
 bench catches. The top's release run was started beside the lane's, at
 six jobs, once the lane's report was due before the top's levels check,
-and it was stopped at the end of the session before its mutant check
-ended. Its levels check would read the lane's failed verdict. The excerpt
+and it was stopped at the end of the session before its DRC and mutant
+checks ended. Its levels check would read the lane's failed verdict. The excerpt
 is ``excerpts/run58_release.txt``.
 
 5. Not Checked

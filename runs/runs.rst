@@ -129,7 +129,7 @@ alone (``make signoff-function-top``), on no layout. Run 53 judged the
 layouts of run 52 with the release bars and built nothing, and run 55 those
 of run 54. Run 56's top figures were not kept, since run 57 wrote over its
 build folder and console log. Run 58 judged the layouts of run 57, and its
-top run was stopped before its mutant check ended.
+top run was stopped before its DRC and mutant checks ended.
 
 2. Records
 ==========

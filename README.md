@@ -31,7 +31,7 @@ The lane's release bars on the layouts of run 57 (run 58) failed on its
 mutant score alone, 25 of 30 by the bench as released against 85%, since
 mutant 14 shows only at the lane's ports, as in release 1.3
 ([runs/excerpts/run58_release.txt](runs/excerpts/run58_release.txt)). The
-top's release run beside it was stopped before its mutant check ended, at
+top's release run beside it was stopped before its DRC and mutant checks ended, at
 the end of the session. The sign-off's notes of run 57 give 83.3% by the
 bench as released at the top too, since the proof that mutant 13 changes no
 output did not finish, and the top's levels check reads the lane's failed
@@ -52,7 +52,7 @@ corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | PASS, 30 checks, with the lane pair bench | 57, ecc01d7 |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released (29 checks pass) | run 58 stopped before its mutant check ended; run 57's note gives 25 of 30 by the bench as released, mutant 13 unproved. Release 1.3: FAIL on levels; mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55 | 58, ecc01d7; 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
+| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released (29 checks pass) | run 58 stopped before its DRC and mutant checks ended; run 57's note gives 25 of 30 by the bench as released, mutant 13 unproved. Release 1.3: FAIL on levels; mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55 | 58, ecc01d7; 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
 | Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.15 mW (19.46 in release 1.2) | 64.71 mW, four lanes included (106.79) | 57, ecc01d7 |
 | Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.13 ns, flat +1.30 | 57, ecc01d7 |
 | Hold, both modes, slow and fast | >= 0 | +0.073 ns | +0.103 ns, flat +0.095 | 57, ecc01d7 |
