@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # gfsk_signal.py : GFSK baseband packets for the lane front benches
 # ---------------------------------------------------------------------------
-"""Basic-rate GFSK at 16 MS/s: BT 0.5, modulation index 0.32, 1 Msym/s."""
+"""Basic-rate GFSK at 16 MS/s: BT 0.5, 1 Msym/s, modulation index 0.32 unless given."""
 
 import numpy as np
 
@@ -23,7 +23,7 @@ def gaussian_pulse(samples_per_symbol=SAMPLES_PER_SYMBOL, span=3):
 
 
 def modulate(bits, level_dbfs, offset_hz=0.0, lead_symbols=40, tail_symbols=40,
-             noise_dbfs=None, seed=1, start_phase=0.3, drift_hz=0.0):
+             noise_dbfs=None, seed=1, start_phase=0.3, drift_hz=0.0, modulation_index=MODULATION_INDEX):
     """Returns 12-bit I and Q and the sample at which the first bit starts.
 
     Symbol j occupies samples start + 16 j to start + 16 j + 15, so its centre
@@ -38,7 +38,7 @@ def modulate(bits, level_dbfs, offset_hz=0.0, lead_symbols=40, tail_symbols=40,
     # the pulse is centred on its own middle: drop the half that leads it
     delay = (len(pulse) - SAMPLES_PER_SYMBOL) // 2
     shaped = shaped[delay:delay + len(impulses)]
-    deviation_hz = MODULATION_INDEX / 2 * SAMPLE_RATE_HZ / SAMPLES_PER_SYMBOL
+    deviation_hz = modulation_index / 2 * SAMPLE_RATE_HZ / SAMPLES_PER_SYMBOL
     time = np.arange(len(impulses)) / SAMPLE_RATE_HZ
     frequency = shaped * deviation_hz + offset_hz + drift_hz * time / max(time[-1], 1e-9)
     phase = start_phase + 2 * np.pi * np.cumsum(frequency) / SAMPLE_RATE_HZ
@@ -53,6 +53,16 @@ def modulate(bits, level_dbfs, offset_hz=0.0, lead_symbols=40, tail_symbols=40,
     i_values = np.clip(np.round(signal.real), -2048, 2047).astype(int)
     q_values = np.clip(np.round(signal.imag), -2048, 2047).astype(int)
     return i_values, q_values, start
+
+
+def noise(count, noise_dbfs, seed):
+    """Complex Gaussian noise alone, as 12-bit I and Q."""
+    rng = np.random.default_rng(seed)
+    sigma = FULL_SCALE * 10 ** (noise_dbfs / 20.0) / np.sqrt(2)
+    signal = sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    i_values = np.clip(np.round(signal.real), -2048, 2047).astype(int)
+    q_values = np.clip(np.round(signal.imag), -2048, 2047).astype(int)
+    return i_values, q_values
 
 
 def access_code_bits(sync_word, trailer=True):

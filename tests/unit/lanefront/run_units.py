@@ -171,6 +171,8 @@ FRONT_SOURCES = [RTL / "bbrx_channel_coefficients.sv", RTL / "bbrx_channel_filte
 # A balanced word and one with 40 ones, which exercises the imbalance correction
 SYNC_WORDS = [0x4E2B_96C1_3A7D_58E4, 0xF7B3_5ED9_6A3F_C1E6]
 UNITS_PER_HZ = 4096 / 8.0e6
+# phase of one symbol that the correlator takes off per bit, 0.32 x 2048
+NOMINAL_SYMBOL_PHASE = 656
 # The channelizer gives 2 LSBs per ADC LSB, so ADC full scale is -6.02 dB at 12 bits
 ADC_TO_LANE_DB = -6.02
 
@@ -185,20 +187,37 @@ def parse_front(lines):
     return syncs, bits, hist, failures
 
 
-def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_bits=96, drift_hz=0.0):
+def offset_tolerances(sync_word, modulation_index):
+    """Allowed error of freq_offset at sync_found and after tracking, in units.
+
+    The estimate and the tracking loop both take off 656 units for each bit.
+    At another index a bit turns the phase by 2048 h, so the estimate at
+    sync_found moves by the sync word's excess of ones times the difference,
+    over its 512 samples. The tracked offset moves by at most an eighth of the
+    difference, which is reached when the recent bits all have one value.
+    """
+    symbol_error = abs(2048.0 * modulation_index - NOMINAL_SYMBOL_PHASE)
+    excess = abs(2 * bin(sync_word).count("1") - 64)
+    return 2.0 + excess * symbol_error / 512.0, 2.0 + symbol_error / 8.0
+
+
+def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_bits=96, drift_hz=0.0,
+                 threshold=58, modulation_index=gfsk_signal.MODULATION_INDEX):
     rng = np.random.default_rng(seed)
     payload = list(rng.integers(0, 2, payload_bits))
     bits = gfsk_signal.access_code_bits(sync_word) + payload
     lane_dbfs = level_dbfs + ADC_TO_LANE_DB
     i_values, q_values, start = gfsk_signal.modulate(bits, lane_dbfs, offset_hz, noise_dbfs=lane_dbfs - 40.0,
-                                                     seed=seed, drift_hz=drift_hz)
+                                                     seed=seed, drift_hz=drift_hz,
+                                                     modulation_index=modulation_index)
+    sync_tolerance, tracked_tolerance = offset_tolerances(sync_word, modulation_index)
     name = "front%d" % taps
     stimulus = BUILD / name / ("packet_%d.hex" % seed)
     write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
     expected_bits = bits[68:]
     lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % len(i_values),
                          "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
-                         "+threshold=58", "+bits=%d" % len(expected_bits)])
+                         "+threshold=%d" % threshold, "+bits=%d" % len(expected_bits)])
     syncs, received, hist, failures = parse_front(lines)
 
     centre = start + 16 * 67 + 7.5
@@ -206,6 +225,8 @@ def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_b
     report = {}
     if len(syncs) != 1:
         failures.append("%d detections" % len(syncs))
+        if syncs:
+            report["peaks"] = " ".join(str(sync[1]) for sync in syncs)
         return failures, report
     index, peak, offset, gain, sync_cycle = syncs[0]
     error = (index - expected_index + 256) % 512 - 256
@@ -216,8 +237,9 @@ def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_b
     report["gain"] = gain
     if abs(error) > 1.0:
         failures.append("sync_index %d, centre of the last sync symbol at %.1f" % (index, expected_index % 512))
-    if abs(offset - offset_hz * UNITS_PER_HZ) > 2.0:
-        failures.append("freq_offset %d, expected %.1f" % (offset, offset_hz * UNITS_PER_HZ))
+    if abs(offset - offset_hz * UNITS_PER_HZ) > sync_tolerance:
+        failures.append("freq_offset %d, expected %.1f +/- %.1f" % (offset, offset_hz * UNITS_PER_HZ,
+                                                                   sync_tolerance))
     # port timing against the history stream
     hist_cycles = {}
     for row in hist:
@@ -241,8 +263,9 @@ def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_b
         failures.append("%d of %d bits received, %d wrong" % (len(got), len(expected_bits), errors))
     if received:
         report["final_offset"] = received[-1][1]
-        if abs(received[-1][1] - offset_hz * UNITS_PER_HZ) > 2.0:
-            failures.append("tracked offset %d, expected %.1f" % (received[-1][1], offset_hz * UNITS_PER_HZ))
+        if abs(received[-1][1] - offset_hz * UNITS_PER_HZ) > tracked_tolerance:
+            failures.append("tracked offset %d, expected %.1f +/- %.1f" % (
+                received[-1][1], offset_hz * UNITS_PER_HZ, tracked_tolerance))
 
     # history level over the sync word, with the gain settled and held
     held = hist[(hist[:, 3] == gain)]
@@ -255,6 +278,11 @@ def check_packet(binary, taps, level_dbfs, offset_hz, sync_word, seed, payload_b
     return failures, report
 
 
+def report_text(report):
+    return " ".join("%s=%s" % (key, ("%.2f" % value) if isinstance(value, float) else value)
+                    for key, value in report.items())
+
+
 def check_front(taps, cases):
     binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
     results = []
@@ -264,9 +292,7 @@ def check_front(taps, cases):
             failures, report = check_packet(binary, taps, level, offset, sync_word, seed)
         except Exception as error:  # a bench that cannot run is a failure
             failures, report = [str(error)], {}
-        text = " ".join("%s=%s" % (key, ("%.2f" % value) if isinstance(value, float) else value)
-                        for key, value in report.items())
-        results.append((name, failures, text))
+        results.append((name, failures, report_text(report)))
     return results
 
 
@@ -278,6 +304,85 @@ PACKET_CASES = [
     (-50, 50e3, SYNC_WORDS[1]),
     (-50, -50e3, SYNC_WORDS[0]),
 ]
+
+
+# ---------------------------------------------------------------------------
+# Sync search at the transmitter limits
+# ---------------------------------------------------------------------------
+LIMIT_THRESHOLD = 54
+# A run that misses the packet is repeated at lower thresholds, down to this
+# one, and the first detection gives the highest count in the stream.
+PROBE_FLOOR = 40
+LIMIT_LEVEL_DBFS = -20
+
+# Sync words rich in alternating bits, whose hard decisions keep the least
+# margin at index 0.28 and 75 kHz
+EDGE_SYNC_WORDS = [0x4FAA_8AA0_B168_A96E, 0xB16F_B6A8_2B48_D56E, 0x4EAB_6F50_5974_4B51,
+                   0xB1F7_AB27_50E5_AEA0, 0x4E22_A6FF_5515_8CF0]
+# A word of 44 ones and its complement of 20 ones. The imbalance adds
+# 24 x 656 units to the phase over the sync word, so from 65 kHz up the total
+# passes the range of a 16-bit phase.
+HEAVY_SYNC_WORD = 0x4FFF_D6AB_D5FC_5F5A
+LIGHT_SYNC_WORD = HEAVY_SYNC_WORD ^ ((1 << 64) - 1)
+
+# modulation index, carrier offset (Hz) and sync word
+LIMIT_CASES = ([(0.28, sign * 75e3, word) for word in EDGE_SYNC_WORDS for sign in (1, -1)]
+               + [(0.30, sign * 75e3, word) for word in EDGE_SYNC_WORDS[:2] for sign in (1, -1)]
+               + [(0.35, sign * 75e3, word) for word in EDGE_SYNC_WORDS[:2] for sign in (1, -1)]
+               + [(0.32, offset, HEAVY_SYNC_WORD) for offset in (65e3, 70e3, 75e3)]
+               + [(0.32, -offset, LIGHT_SYNC_WORD) for offset in (65e3, 70e3, 75e3)])
+
+NOISE_SAMPLES = 24000
+NOISE_DBFS = -38
+NOISE_SYNC_WORDS = EDGE_SYNC_WORDS[:3] + [HEAVY_SYNC_WORD]
+
+
+def check_limit_packet(binary, taps, modulation_index, offset_hz, sync_word, seed):
+    failures, report = check_packet(binary, taps, LIMIT_LEVEL_DBFS, offset_hz, sync_word, seed,
+                                    threshold=LIMIT_THRESHOLD, modulation_index=modulation_index)
+    if "peak" in report:
+        return failures, report
+    for threshold in range(LIMIT_THRESHOLD - 1, PROBE_FLOOR - 1, -1):
+        _, probe = check_packet(binary, taps, LIMIT_LEVEL_DBFS, offset_hz, sync_word, seed,
+                                threshold=threshold, modulation_index=modulation_index)
+        if "peak" in probe:
+            return failures, {"peak": probe["peak"], "index_error": probe["index_error"]}
+        if "peaks" in probe:
+            return failures, {"peaks": probe["peaks"]}
+    return failures, {"peak": "under %d" % PROBE_FLOOR}
+
+
+def check_noise_alone(binary, taps, sync_word, seed):
+    i_values, q_values = gfsk_signal.noise(NOISE_SAMPLES, NOISE_DBFS, seed)
+    stimulus = BUILD / ("front%d" % taps) / ("noise_alone_%d.hex" % seed)
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % len(i_values),
+                         "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
+                         "+threshold=%d" % LIMIT_THRESHOLD, "+bits=96"])
+    syncs, _, _, failures = parse_front(lines)
+    if syncs:
+        failures.append("%d detections in noise, peaks %s" % (len(syncs), [sync[1] for sync in syncs]))
+    return failures, "%d detections in %d samples" % (len(syncs), len(i_values))
+
+
+def check_limits(taps):
+    binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
+    results = []
+    for seed, (modulation_index, offset, sync_word) in enumerate(LIMIT_CASES, start=101):
+        name = "front %d taps index %.2f %+d kHz sync %016x" % (taps, modulation_index, offset / 1e3, sync_word)
+        try:
+            failures, report = check_limit_packet(binary, taps, modulation_index, offset, sync_word, seed)
+        except Exception as error:  # a bench that cannot run is a failure
+            failures, report = [str(error)], {}
+        results.append((name, failures, report_text(report)))
+    for seed, sync_word in enumerate(NOISE_SYNC_WORDS, start=201):
+        name = "front %d taps noise alone sync %016x" % (taps, sync_word)
+        try:
+            failures, report = check_noise_alone(binary, taps, sync_word, seed)
+        except Exception as error:  # a bench that cannot run is a failure
+            failures, report = [str(error)], ""
+        results.append((name, failures, report))
+    return results
 
 
 # ---------------------------------------------------------------------------
@@ -680,7 +785,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", default="8,32,36,40")
     parser.add_argument("--only", default="",
-                        choices=["", "cordic", "filter", "front", "radio", "cases", "interference"])
+                        choices=["", "cordic", "filter", "front", "limits", "radio", "cases", "interference"])
     arguments = parser.parse_args()
     results = []
     if not arguments.only or arguments.only == "cordic":
@@ -703,6 +808,10 @@ def main():
             continue
         results += check_front(taps, PACKET_CASES)
         results += check_sequences(taps)
+    for taps in [int(value) for value in arguments.taps.split(",")]:
+        if arguments.only and arguments.only != "limits":
+            continue
+        results += check_limits(taps)
     for taps in [int(value) for value in arguments.taps.split(",")]:
         if arguments.only and arguments.only != "radio":
             continue
