@@ -75,13 +75,15 @@ def _ramp(times, start, rising):
 
 
 # Unit-power envelope of one packet, start_time at the first preamble bit
-def burst(gfsk_bits, dpsk_steps, start_time, modulation_index=MODULATION_INDEX):
+def burst(gfsk_bits, dpsk_steps, start_time, modulation_index=MODULATION_INDEX,
+          guard_time=None):
+    guard_time = GUARD_TIME if guard_time is None else guard_time
     gfsk_bits = np.asarray(gfsk_bits, dtype=np.uint8)
     gfsk_end = start_time + gfsk_bits.size / SYMBOL_RATE
     if dpsk_steps is None:
         stop_time = gfsk_end + 2.0 * RAMP_TIME
     else:
-        reference_time = gfsk_end + GUARD_TIME + 0.5 / SYMBOL_RATE
+        reference_time = gfsk_end + guard_time + 0.5 / SYMBOL_RATE
         stop_time = reference_time + (len(dpsk_steps) + RRC_SPAN) / SYMBOL_RATE
     first = math.floor((start_time - 2.0 * RAMP_TIME) * SAMPLE_RATE)
     count = math.ceil(stop_time * SAMPLE_RATE) - first

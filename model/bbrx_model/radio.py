@@ -21,6 +21,7 @@ class Transmission:
     level_dbfs: float
     carrier_offset_hz: float = 0.0
     phase: float = 0.0
+    guard_time: float = None           # EDR guard, None for the nominal 5 us
 
 
 @dataclass
@@ -35,7 +36,8 @@ class Impairments:
 def air_signal(sample_count, transmissions):
     signal = np.zeros(sample_count, dtype=complex)
     for item in transmissions:
-        first, samples = burst(item.gfsk_bits, item.dpsk_steps, item.start_time)
+        first, samples = burst(item.gfsk_bits, item.dpsk_steps, item.start_time,
+                               guard_time=item.guard_time)
         last = min(first + samples.size, sample_count)
         samples = samples[: last - first]
         index = np.arange(first, last)

@@ -22,7 +22,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from bbrx_model import coding, modulation, packet, radio  # noqa: E402
 
-RTL = ROOT / "rtl"
+# another RTL folder can be named to run the benches on a candidate copy
+RTL = Path(os.environ.get("DECODER_RTL", ROOT / "rtl"))
 BUILD = ROOT / "build" / "decoder"
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 TIMEOUT_S = 900
@@ -349,33 +350,29 @@ LANE_CARRIER_HZ = 25.0e3
 PACKET_GAP_S    = 150.0e-6
 
 
-def lane_vectors(folder, rng):
+def lane_stream(folder, link, items, rng, carrier_hz, guard_time=None, fractions=None):
     """16 MS/s 12-bit samples of a sequence of packets on one EDR link, as the
-    crossbar delivers them, and the words that the back end must give."""
-    link = packet.Link(lap=0x9E8B33, uap=0x6B, whiten_init=0x55, edr=True)
-    items = [packet.Packet("DM1", bytes(rng.integers(0, 256, 17, dtype=np.uint8))),
-             packet.Packet("2-DH1", bytes(rng.integers(0, 256, 54, dtype=np.uint8))),
-             packet.Packet("3-DH1", bytes(rng.integers(0, 256, 83, dtype=np.uint8))),
-             packet.Packet("HV1", bytes(rng.integers(0, 256, 10, dtype=np.uint8))),
-             packet.Packet("2-DH3", bytes(rng.integers(0, 256, 150, dtype=np.uint8))),
-             packet.Packet("NULL"),
-             packet.Packet("3-DH3", bytes(rng.integers(0, 256, 300, dtype=np.uint8)))]
+    crossbar delivers them, and the words that the back end must give. Each
+    burst starts on a whole microsecond plus its entry in fractions."""
+    fractions = [0.0] * len(items) if fractions is None else fractions
     transmissions = []
     expected = [len(items)]
     header_ends = []
-    start = 60.0e-6
-    for item in items:
+    slot = 60.0e-6
+    for item, fraction in zip(items, fractions):
+        start = slot + fraction
         air = packet.build_air(item, link)
         # access code with trailer (72 bits) and header (54 bits), 1 us each
         header_ends.append(int(round((start + 126.0e-6) * radio.SAMPLE_RATE / 2.0)))
         transmissions.append(radio.Transmission(air.gfsk_bits, air.dpsk_steps, start, 0.0,
-                                                LANE_LEVEL_DBFS, LANE_CARRIER_HZ,
-                                                float(rng.uniform(0.0, 2.0 * math.pi))))
+                                                LANE_LEVEL_DBFS, carrier_hz,
+                                                float(rng.uniform(0.0, 2.0 * math.pi)),
+                                                guard_time))
         words = packet.expected_words(item, link, 0, air, noise_free=True)
         expected += [len(words)] + [value for pair in words for value in pair]
         length = air.gfsk_bits.size + (0 if air.dpsk_steps is None else 6 + len(air.dpsk_steps))
-        start += length * 1.0e-6 + PACKET_GAP_S
-    count = int(start * radio.SAMPLE_RATE)
+        slot += length * 1.0e-6 + PACKET_GAP_S
+    count = int(slot * radio.SAMPLE_RATE)
     signal = radio.air_signal(count, transmissions)
     sigma = radio.FULL_SCALE * 10.0 ** (LANE_NOISE_DBFS / 20.0) / math.sqrt(2.0)
     signal = signal + rng.normal(0.0, sigma, count) + 1j * rng.normal(0.0, sigma, count)
@@ -387,6 +384,7 @@ def lane_vectors(folder, rng):
     halved = np.convolve(signal, lowpass, mode="same")[::2] * 4.0
     i_values = np.clip(np.round(halved.real), -2048, 2047).astype(int)
     q_values = np.clip(np.round(halved.imag), -2048, 2047).astype(int)
+    folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "lane_samples.hex",
               [((i & 0xFFF) << 12) | (q & 0xFFF) for i, q in zip(i_values, q_values)], 24)
     sync_word = link.sync_word
@@ -394,12 +392,65 @@ def lane_vectors(folder, rng):
               [link.link_word(), sync_word & 0xFFFFFFFF, sync_word >> 32, len(i_values)], 32)
     write_hex(folder / "lane_expected.hex", expected, 32)
     write_hex(folder / "lane_header_end.hex", header_ends, 32)
+
+
+def lane_vectors(folder, rng):
+    link = packet.Link(lap=0x9E8B33, uap=0x6B, whiten_init=0x55, edr=True)
+    items = [packet.Packet("DM1", bytes(rng.integers(0, 256, 17, dtype=np.uint8))),
+             packet.Packet("2-DH1", bytes(rng.integers(0, 256, 54, dtype=np.uint8))),
+             packet.Packet("3-DH1", bytes(rng.integers(0, 256, 83, dtype=np.uint8))),
+             packet.Packet("HV1", bytes(rng.integers(0, 256, 10, dtype=np.uint8))),
+             packet.Packet("2-DH3", bytes(rng.integers(0, 256, 150, dtype=np.uint8))),
+             packet.Packet("NULL"),
+             packet.Packet("3-DH3", bytes(rng.integers(0, 256, 300, dtype=np.uint8)))]
+    lane_stream(folder, link, items, rng, LANE_CARRIER_HZ)
     return [item.kind for item in items]
+
+
+# ===========================================================================
+# EDR guard time at the ends of its range
+# ===========================================================================
+GUARD_TIMES   = (4.75e-6, 5.25e-6)
+START_STEP_S  = 1.0e-6 / 64.0
+START_STEPS   = 8                      # one lane sample at 8 MS/s
+STEPS_PER_SET = 4
+
+
+def guard_vectors(folder, rng):
+    """Vector folders for EDR packets with the guard at each end of the
+    range that the Bluetooth Core Specification allows (Volume 2, Part B),
+    with the burst start moved across one lane sample. The bench counts an
+    early record for every packet but one, so each set opens with a NULL."""
+    link = packet.Link(lap=0x9E8B33, uap=0x6B, whiten_init=0x55, edr=True)
+    sets = []
+    for guard in GUARD_TIMES:
+        for first_step in range(0, START_STEPS, STEPS_PER_SET):
+            items = [packet.Packet("NULL")]
+            fractions = [0.0]
+            names = ["NULL"]
+            for step in range(first_step, first_step + STEPS_PER_SET):
+                for kind, low, high in (("3-DH3", 100, 140), ("3-DH1", 83, 83), ("2-DH3", 100, 200)):
+                    size = int(rng.integers(low, high + 1))
+                    items.append(packet.Packet(kind, bytes(rng.integers(0, 256, size, dtype=np.uint8))))
+                    fractions.append(step * START_STEP_S)
+                    names.append("%s %d bytes, start +%d/64 us" % (kind, size, step))
+            title = "guard %.2f us, starts %d-%d/64 us" % (guard * 1e6, first_step,
+                                                          first_step + STEPS_PER_SET - 1)
+            target = folder / ("guard_%d_start_%d" % (round(guard * 1e8), first_step))
+            lane_stream(target, link, items, rng, 0.0, guard, fractions)
+            sets.append((title, target, names))
+    return sets
 
 
 # ===========================================================================
 # Wrong vectors, which every bench must reject
 # ===========================================================================
+def corrupt_lane(target):
+    lines = (target / "lane_expected.hex").read_text().split()
+    lines[2] = "%08x" % (int(lines[2], 16) ^ 0x1)
+    (target / "lane_expected.hex").write_text("\n".join(lines) + "\n")
+
+
 def corrupt(source, target):
     if target.exists():
         shutil.rmtree(target)
@@ -407,9 +458,7 @@ def corrupt(source, target):
     lines = (target / "fec23.hex").read_text().split()
     lines[1] = "%08x" % (int(lines[1], 16) ^ (1 << 20))
     (target / "fec23.hex").write_text("\n".join(lines) + "\n")
-    lines = (target / "lane_expected.hex").read_text().split()
-    lines[2] = "%08x" % (int(lines[2], 16) ^ 0x1)
-    (target / "lane_expected.hex").write_text("\n".join(lines) + "\n")
+    corrupt_lane(target)
     lines = (target / "packets.hex").read_text().split()
     # First packet's first payload word: link, offset, bit count, bits,
     # sample count, sync offset, word count, header pair, timestamp pair.
@@ -443,10 +492,27 @@ def run(binary, vectors, plusargs=()):
     return passed, lines
 
 
+def print_guard(lines, names):
+    wrong = 0
+    for line in lines:
+        if line.startswith("- "):
+            continue
+        if line.startswith("  word "):
+            wrong += 1
+            continue
+        if line.startswith("packet "):
+            number = int(line.split()[1].rstrip(":"))
+            line = "%s (%s)" % (line, names[number])
+            if wrong:
+                line += ", %d wrong words" % wrong
+            wrong = 0
+        print("  " + line)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--only", choices=("coding", "lane_back", "front_back"))
+    parser.add_argument("--only", choices=("coding", "lane_back", "front_back", "guard"))
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
@@ -483,6 +549,29 @@ def main():
         rejected, _ = run(binary, wrong.relative_to(ROOT), plusargs)
         print("%-21s wrong vectors %s" % (name, "rejected" if not rejected else "ACCEPTED"))
         failures += (not passed) + rejected
+
+    # Guard time sets, on the lane front and back bench
+    if arguments.only in (None, "guard"):
+        # Their own generator keeps the vectors above as they were.
+        sets = guard_vectors(BUILD / "guard_vectors", np.random.default_rng([arguments.seed, 2]))
+        if "front_back_tb" not in binaries:
+            binaries["front_back_tb"] = build("front_back_tb",
+                                              FRONT_BACK_SOURCES + [HERE / "front_back_tb.sv"])
+        binary = binaries["front_back_tb"]
+        for title, folder, set_names in sets:
+            passed, lines = run(binary, folder.relative_to(ROOT))
+            print_guard(lines, set_names)
+            print("front_back_tb %-33s good vectors  %s" % (title, "PASS" if passed else "FAIL"))
+            failures += not passed
+        title, folder, _ = sets[0]
+        wrong = BUILD / "guard_vectors" / "wrong"
+        if wrong.exists():
+            shutil.rmtree(wrong)
+        shutil.copytree(folder, wrong)
+        corrupt_lane(wrong)
+        rejected, _ = run(binary, wrong.relative_to(ROOT))
+        print("front_back_tb %-33s wrong vectors %s" % (title, "rejected" if not rejected else "ACCEPTED"))
+        failures += rejected
     print("UNITS PASS" if failures == 0 else "UNITS FAIL")
     return 1 if failures else 0
 
