@@ -230,19 +230,33 @@ frequency sample the history index of the sample that it came from.
 
 For every 8 MS/s sample n the correlator forms the phase advance over the
 last eight samples (one symbol), s(n) = sum of the frequency over samples
-n-7 to n, from an unwrapped 16-bit phase. The hard decision is 1 when s(n) is
-greater than 0. The last 505 decisions are kept in one shift register, so
-that the decisions of each sample phase (n modulo 8), one symbol apart, form
-the eight 64-bit sync registers. The search makes no correction for frequency offset. An offset
-of 50 kHz takes about a third of the decision margin of the alternating
-preamble.
+n-7 to n, from an unwrapped 16-bit phase. Two hard decisions are kept for
+every sample. The first, d(n), is 1 when s(n) is greater than 0. The second,
+e(n), is 1 when s(n) is greater than 256 if d(n) is 1, and greater than -256
+if d(n) is 0. One symbol of a 62.5 kHz offset advances the phase by 256
+units, so the pair gives the decision against an offset of 0 (d), +62.5 kHz
+(d and e) or -62.5 kHz (d or e). The last 505 decisions of each kind are
+kept in a shift register, so that the decisions of each sample phase
+(n modulo 8), one symbol apart, form the eight 64-bit sync registers.
+
+The correction is needed at the core specification's transmitter limits.
+At modulation index 0.28 an isolated bit, shortened by the Gaussian pulse and
+the channel filter, advances the phase by about two thirds of the nominal 573
+units, while a 75 kHz offset adds 307 units per symbol. Decided against 0,
+such bits are lost when they oppose the offset, and some sync words then
+reached only 47 of 64 (section 8).
 
 6.2 Detection
 -------------
 
-At every sample the decisions of the current phase are compared with the
-sync word, the oldest with bit 0, and the agreeing bits are counted (0 to
-64). A count at or above ``corr_threshold`` opens a window of eight samples.
+At every sample the offset window of section 6.3, taken as if the sync word
+ended at that sample, chooses the decisions to count. Above 8,192 units (128
+units per symbol, 31 kHz) the decisions against +62.5 kHz are counted, below
+-8,192 those against -62.5 kHz, and otherwise those against 0, so the offset
+left in the decisions is at most 31 kHz for any offset up to 94 kHz. The
+decisions of the current phase are compared with the sync word, the oldest
+with bit 0, and the agreeing bits are counted (0 to 64). A count at or above
+``corr_threshold`` opens a window of eight samples.
 Within the window the highest count is kept, with the first and the last
 sample that reach it. At the end of the window the chosen sample is the one
 midway between them (rounded down), and the correlator:
@@ -269,7 +283,15 @@ symbol (bits 15:8 of the unwrapped phase, rounded), so the window starts at
 the nearest snapshot and is up to four samples longer or three shorter than
 the sync word. The sync word's excess of ones over zeros, multiplied by the
 nominal phase advance of one symbol (656 units, modulation index 0.32), is
-taken off first. The estimate covers offsets up to about +/-120 kHz.
+taken off within the 16-bit window, which then holds the offset alone. The
+estimate therefore covers offsets up to about +/-120 kHz for every sync
+word. Taken off after the window, the excess let the window wrap at 65 kHz
+for a sync word of 44 ones and at 55 kHz for one of 46 ones.
+
+The excess is taken off at the nominal deviation, so at another modulation
+index the estimate moves by the excess times the difference in advance per
+symbol, divided by 512. At index 0.28 and 75 kHz, a sync word of 44 ones
+gave 35 and -41 units against the true 38.4 and -38.4.
 
 6.4 Bits and tracking
 ---------------------
