@@ -30,8 +30,10 @@ module bbrx_dpsk_demod #(
   output logic [2:0]  symbol_bits
 );
 
-  // Reference and sync symbols, read at three timing phases each
+  // Reference and sync symbols, read at seven timing phases each
   localparam logic [3:0] SEARCH_SYMBOLS = 4'd11;
+  localparam int         PHASES         = 7;
+  localparam logic [2:0] ON_TIME        = 3'd3;
 
   // =========================================================================
   // Symbol timing
@@ -63,17 +65,19 @@ module bbrx_dpsk_demod #(
   // The reference symbol is centred 64 symbols after the last sync symbol
   // (trailer, header, 5 us guard and half a symbol), so REFERENCE_OFFSET of
   // 512 samples wraps onto the sync symbol's own history address. Once the
-  // sample after a symbol's centre is written, the reference and sync
-  // symbols are read one sample early, on time and one late. Payload
-  // symbols are read once, at the phase chosen over the sync sequence.
+  // third sample after a symbol's centre is written, the reference and sync
+  // symbols are read at every phase from three samples early to three late,
+  // which covers a guard of 4.75 to 5.25 us and one sample of error in
+  // sync_index. Payload symbols are read once, at the phase chosen over the
+  // sync sequence.
   logic [8:0] symbol_address;
-  logic [1:0] reads_left;
+  logic [2:0] reads_left;
   logic [3:0] symbols_read;
-  logic [1:0] chosen;
+  logic [2:0] chosen;
   logic       trigger;
 
-  assign trigger      = running && reads_left == 2'd0 && hist_valid && hist_index == symbol_address + 9'd1;
-  assign read_request = (reads_left != 2'd0);
+  assign trigger      = running && reads_left == 3'd0 && hist_valid && hist_index == symbol_address + 9'd3;
+  assign read_request = (reads_left != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,16 +93,16 @@ module bbrx_dpsk_demod #(
       reads_left <= '0;
     end else if (trigger) begin
       if (symbols_read < SEARCH_SYMBOLS) begin
-        reads_left <= 2'd3;
-        read_index <= symbol_address - 9'd1;
+        reads_left <= 3'(PHASES);
+        read_index <= symbol_address - 9'd3;
       end else begin
-        reads_left <= 2'd1;
-        read_index <= symbol_address - 9'd1 + {7'd0, chosen};
+        reads_left <= 3'd1;
+        read_index <= symbol_address - 9'd3 + {6'd0, chosen};
       end
     end else if (read_grant) begin
-      reads_left <= reads_left - 2'd1;
+      reads_left <= reads_left - 3'd1;
       read_index <= read_index + 9'd1;
-      if (reads_left == 2'd1) begin
+      if (reads_left == 3'd1) begin
         symbol_address <= symbol_address + 9'd8;
         if (symbols_read < SEARCH_SYMBOLS) begin
           symbols_read <= symbols_read + 4'd1;
@@ -146,13 +150,13 @@ module bbrx_dpsk_demod #(
   // Phases leave the CORDIC in read order, so a counter names the timing
   // phase of each during the search.
   logic [3:0]  symbols_done;
-  logic [1:0]  candidate;
-  logic [1:0]  phase_candidate;
+  logic [2:0]  candidate;
+  logic [2:0]  phase_candidate;
   logic        searching;
-  logic [11:0] previous_phase [3];
+  logic [11:0] previous_phase [PHASES];
   logic [11:0] previous;
   logic [11:0] difference;
-  logic [1:0]  difference_candidate;
+  logic [2:0]  difference_candidate;
   logic [3:0]  difference_symbol;
   logic        difference_valid;
 
@@ -160,11 +164,12 @@ module bbrx_dpsk_demod #(
   assign phase_candidate = searching ? candidate : chosen;
 
   always_comb begin
-    case (phase_candidate)
-      2'd0:    previous = previous_phase[0];
-      2'd1:    previous = previous_phase[1];
-      default: previous = previous_phase[2];
-    endcase
+    previous = previous_phase[PHASES-1];
+    for (int index = 0; index < PHASES - 1; index++) begin
+      if (phase_candidate == 3'(index)) begin
+        previous = previous_phase[index];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -187,8 +192,8 @@ module bbrx_dpsk_demod #(
         symbols_done <= '0;
         candidate    <= '0;
       end else if (phase_valid && running && searching) begin
-        candidate <= (candidate == 2'd2) ? 2'd0 : candidate + 2'd1;
-        if (candidate == 2'd2) begin
+        candidate <= (candidate == 3'(PHASES - 1)) ? 3'd0 : candidate + 3'd1;
+        if (candidate == 3'(PHASES - 1)) begin
           symbols_done <= symbols_done + 4'd1;
         end
       end
@@ -211,13 +216,13 @@ module bbrx_dpsk_demod #(
   // =========================================================================
   // The timing phase with the fewest sync mismatches wins, and among those
   // the one with the largest magnitude sum over the reference and sync
-  // symbols, the on-time phase on a tie. Without a matched filter the
+  // symbols, the phase nearest on time on a tie. Without a matched filter the
   // transmit pulse leaves enough intersymbol interference that a phase error
   // fit over the ten sync steps favoured the wrong phase, and at 36 taps the
   // largest magnitude alone once fell on a phase that missed 7 of 10 steps.
   logic [2:0]  expected_step;
-  logic [12:0] magnitude_sum [3];
-  logic [3:0]  mismatches [3];
+  logic [12:0] magnitude_sum [PHASES];
+  logic [3:0]  mismatches [PHASES];
   logic        last_sync;
   logic        decide;
 
@@ -229,20 +234,20 @@ module bbrx_dpsk_demod #(
     endcase
   end
 
-  assign last_sync = difference_symbol == SEARCH_SYMBOLS - 4'd1 && difference_candidate == 2'd2;
+  assign last_sync = difference_symbol == SEARCH_SYMBOLS - 4'd1 && difference_candidate == 3'(PHASES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < PHASES; index++) begin
         magnitude_sum[index] <= '0;
       end
     end else if (start) begin
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < PHASES; index++) begin
         magnitude_sum[index] <= '0;
       end
     end else if (phase_valid && running && searching) begin
-      for (int index = 0; index < 3; index++) begin
-        if (candidate == 2'(index)) begin
+      for (int index = 0; index < PHASES; index++) begin
+        if (candidate == 3'(index)) begin
           magnitude_sum[index] <= magnitude_sum[index] + {4'd0, magnitude};
         end
       end
@@ -251,19 +256,19 @@ module bbrx_dpsk_demod #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < PHASES; index++) begin
         mismatches[index] <= '0;
       end
       decide <= 1'b0;
     end else begin
       decide <= difference_valid && running && last_sync;
       if (start) begin
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < PHASES; index++) begin
           mismatches[index] <= '0;
         end
       end else if (difference_valid && difference_symbol < SEARCH_SYMBOLS) begin
-        for (int index = 0; index < 3; index++) begin
-          if (difference_candidate == 2'(index)) begin
+        for (int index = 0; index < PHASES; index++) begin
+          if (difference_candidate == 3'(index)) begin
             mismatches[index] <= mismatches[index] + {3'b000, step != expected_step};
           end
         end
@@ -271,34 +276,93 @@ module bbrx_dpsk_demod #(
     end
   end
 
-  logic [1:0] best;
-  logic [3:0] best_mismatches;
+  // Candidate order: fewer mismatches first, then the larger magnitude sum,
+  // then the phase nearest on time, the early one first. The rank in the
+  // key's low bits makes every key distinct, so a tree of comparisons picks
+  // the same phase as a scan in that order. The tree's last comparison is
+  // made a cycle after the count is complete, to keep it off the clock period.
+  function automatic logic [2:0] rank(input int index);
+    case (index)
+      3:       return 3'd6;
+      2:       return 3'd5;
+      4:       return 3'd4;
+      1:       return 3'd3;
+      5:       return 3'd2;
+      0:       return 3'd1;
+      default: return 3'd0;
+    endcase
+  endfunction
 
-  // Candidate order: fewer mismatches first, then the larger magnitude sum
-  logic [16:0] score [3];
+  logic [19:0] key [PHASES];
+  logic [19:0] pair_key [3];
+  logic [2:0]  pair_index [3];
+  logic [19:0] early_key;
+  logic [19:0] late_key;
+  logic [2:0]  early_index;
+  logic [2:0]  late_index;
+  logic [19:0] held_early_key;
+  logic [19:0] held_late_key;
+  logic [2:0]  held_early_index;
+  logic [2:0]  held_late_index;
+  logic [2:0]  best;
+  logic [3:0]  best_mismatches;
+  logic        decided;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      score[index] = {~mismatches[index], magnitude_sum[index]};
+    for (int index = 0; index < PHASES; index++) begin
+      key[index] = {~mismatches[index], magnitude_sum[index], rank(index)};
     end
-    if (score[1] >= score[0] && score[1] >= score[2]) begin
-      best            = 2'd1;
-      best_mismatches = mismatches[1];
-    end else if (score[0] >= score[2]) begin
-      best            = 2'd0;
-      best_mismatches = mismatches[0];
+    for (int pair = 0; pair < 3; pair++) begin
+      if (key[2*pair+1] > key[2*pair]) begin
+        pair_key[pair]   = key[2*pair+1];
+        pair_index[pair] = 3'(2 * pair + 1);
+      end else begin
+        pair_key[pair]   = key[2*pair];
+        pair_index[pair] = 3'(2 * pair);
+      end
+    end
+    if (pair_key[1] > pair_key[0]) begin
+      early_key   = pair_key[1];
+      early_index = pair_index[1];
     end else begin
-      best            = 2'd2;
-      best_mismatches = mismatches[2];
+      early_key   = pair_key[0];
+      early_index = pair_index[0];
+    end
+    if (key[PHASES-1] > pair_key[2]) begin
+      late_key   = key[PHASES-1];
+      late_index = 3'(PHASES - 1);
+    end else begin
+      late_key   = pair_key[2];
+      late_index = pair_index[2];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      held_early_key   <= early_key;
+      held_late_key    <= late_key;
+      held_early_index <= early_index;
+      held_late_index  <= late_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+    end else begin
+      decided <= decide;
+    end
+  end
+
+  assign best            = (held_late_key > held_early_key) ? held_late_index : held_early_index;
+  assign best_mismatches = (held_late_key > held_early_key) ? ~held_late_key[19:16] : ~held_early_key[19:16];
 
   // =========================================================================
   // Sync result, then payload symbols
   // =========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chosen       <= 2'd1;
+      chosen       <= ON_TIME;
       sync_done    <= 1'b0;
       sync_error   <= 1'b0;
       symbol_valid <= 1'b0;
@@ -306,10 +370,10 @@ module bbrx_dpsk_demod #(
     end else begin
       symbol_valid <= 1'b0;
       if (start) begin
-        chosen     <= 2'd1;
+        chosen     <= ON_TIME;
         sync_done  <= 1'b0;
         sync_error <= 1'b0;
-      end else if (decide) begin
+      end else if (decided) begin
         chosen     <= best;
         sync_done  <= 1'b1;
         sync_error <= best_mismatches != 4'd0;

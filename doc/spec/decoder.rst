@@ -242,16 +242,23 @@ the reference symbol's sample lands on the history address ``sync_index``
 itself. Symbol n after the reference is centred at t(n) = ``sync_index`` +
 8n, modulo 512.
 
-The reference symbol and the ten sync symbols are each read at three timing
-phases, t(n) - 1, t(n) and t(n) + 1, and every phase keeps its own previous
-phase, magnitude sum and count of wrong sync steps. The magnitude is the
-CORDIC's, and the sum runs over the reference and the ten sync symbols.
-After the tenth sync symbol the phase with the fewest wrong sync steps is
-chosen, among those the one with the largest magnitude sum (the on-time
-phase on a tie, then the early one), and every payload symbol is read at
-that phase alone. The sync sequence fails only when the chosen phase has a
-wrong step, that is when no phase decodes it. The search lets the demodulator accept a
-``sync_index`` up to two samples from the true symbol centre.
+The reference symbol and the ten sync symbols are each read at seven timing
+phases, t(n) - 3 to t(n) + 3, and every phase keeps its own previous phase,
+magnitude sum and count of wrong sync steps. The magnitude is the CORDIC's,
+and the sum runs over the reference and the ten sync symbols. After the
+tenth sync symbol the phase with the fewest wrong sync steps is chosen,
+among those the one with the largest magnitude sum (on a tie the phase
+nearest t(n), the early one before the late one), and every payload symbol
+is read at that phase alone. The sync sequence fails only when the chosen
+phase has a wrong step, that is when no phase decodes it.
+
+The core specification allows an EDR guard of 4.75 to 5.25 us, which puts
+the symbol centres up to two samples before or after t(n). The seven phases
+cover that with one sample to spare for the error of ``sync_index`` (at most
+one sample in the benches of Lane Receive Front, section 8), so some phase
+lies within half a sample of the true centre. With three phases and the
+guard at 5.25 us the best phase could lie about 1.5 samples from the centre,
+where the intersymbol interference is too large for 8DPSK.
 
 The lane has no filter matched to the transmit pulse, so the symbols reach
 the history with intersymbol interference of about 0.2 of the symbol
@@ -270,8 +277,8 @@ EDR_SYNC_ERR. The count of wrong steps therefore ranks the phases first.
 The demodulator starts at ``sync_found`` of a packet on an EDR link and is
 stopped by the decoder when the header does not name a DQPSK or 8DPSK type.
 It watches the history writes and requests its reads in the cycle after the
-sample at t(n) + 1 has been written. A read is granted in
-any cycle without a write. The symbol's decision follows 12 cycles after the
+sample at t(n) + 3 has been written, for the payload symbols too. A read is
+granted in any cycle without a write. The symbol's decision follows 12 cycles after the
 grant: two for the SRAM and its output register, eight for the CORDIC, and
 one each for the differential phase and the decision.
 
