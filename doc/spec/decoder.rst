@@ -445,6 +445,11 @@ Bench               Check                                                      R
                     EDR link at -20 dBFS, 25 kHz carrier offset, noise at
                     -55 dBFS over 32 MHz, and the time from the end of each
                     header on air to its early record
+``front_back_tb``   the same pair on four sets of 13 packets (3-DH3 of 100 to  pass,
+guard               140 bytes, 3-DH1, 2-DH3, and a NULL first) with the EDR    52 of 52
+                    guard at 4.75 and at 5.25 us, no carrier offset, the
+                    burst start stepped by 1/64 us over one lane sample;
+                    every payload as sent with CRC_OK 1
 =================== ========================================================== ==========
 
 For every packet ``lane_back_tb`` requires one early record exactly when the
@@ -458,6 +463,12 @@ a limit of 1,700 ns in the bench, which leaves 300 ns for the record output
 (section 7) inside the 2 us of the Interface Description. The samples of this
 bench start at the lane input, so the channelizer's delay at the top is not
 in that figure.
+
+On the RTL of release 1.4, whose search read three timing phases, the
+guard sets at 4.75 us passed and those at 5.25 us failed with 12 and 53 wrong
+words. 3-DH3 and 3-DH1 packets that started 2/64 to 5/64 us into a lane
+sample came out with CRC_OK 0, and the three packets that started at 6/64 us
+ended with EDR_SYNC_ERR.
 
 Each new check was seen to fail on a changed copy of the decoder: an early
 record for NULL and POLL, no ABORTED bit, ``abort`` ignored, the early

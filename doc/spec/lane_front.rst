@@ -373,6 +373,14 @@ drifting by 20 kHz              the carrier at the end
 noise 8 dB below it over 16 MHz bit error
 (about 20 dB in the channel)
 Packet with another sync word   no detection                                    3 of 3 pass
+Transmitter limits at           one detection within one sample, every bit      28 of 28 pass at each of
+CORR_THRESHOLD 54: five sync    right, ``freq_offset`` within 2 units plus the  8, 32, 36 and 40 taps,
+words at index 0.28 and         sync word's excess times the difference         every CORR_PEAK 64 at 36
++/-75 kHz, two at 0.30 and      between 2048 x index and 656, over 512, and     taps, offsets within 1.7
+0.35, a word of 44 ones at      tracked within 2 units plus an eighth of that   units at index 0.32
++65, +70, +75 kHz and its       difference. Noise alone at -38 dBFS, 24,000
+complement of 20 ones at        samples, four sync words: no detection
+-65, -70, -75 kHz
 Tone at -12 dBFS in the         gain code unchanged, history level after each   3 of 3 pass, levels
 history, gain held, smp_gain    step within 0.75 dB of the level before it,     within 0.17 dB, 3, 10
 stepping 32, 16, 32, 48, 32     every sample outside the steps' filter windows  and 11 samples off per
@@ -401,7 +409,13 @@ code without the centre delay (single sample one or two history samples
 early). A four-state
 simulation of one packet at 32 taps gave the same detection, offset and gain
 as the two-state run, with no unknown value at any output that was printed.
-The interference misses stand as measured. At 32 taps the filter gives
+The limits group failed 18 of its 28 cases at 36 taps on the RTL of release
+1.4, which decided every bit against 0 and took the excess off after the
+window. At index 0.28 and 0.30 and 75 kHz its counts were 47 to 53, and the
+unbalanced words' estimates wrapped (-94 units at +65 kHz, 41 to 61 of 100
+bits wrong). At 8 and 40 taps only the six unbalanced cases failed. The noise
+check was seen to fail at a threshold of 40, where noise alone reached counts
+of up to 43. The interference misses stand as measured. At 32 taps the filter gives
 10.6 dB at 1 MHz, where about 15 dB is needed, and 8 taps cannot reject a
 neighbouring channel at all. A run of the interference cases alone at 34 and
 38 taps passed all six at 38 and four at 34, where the interferer at +1 MHz
