@@ -39,12 +39,14 @@ export SCAN_CHAIN_ROOTS = clk_rf clk_lc
 # Clock tree
 # ===========================================================================
 
-# clk_lc is built to the insertion delay of the family's root clock, then
-# delayed at its root until each lane's clk_lc pin is within 0.12 ns of its
-# clk_lane pin at the slow corner, a third of the lane's clock window
-export CLOCK_MATCH      = clk_lc clk_rf
-export LANE_CLOCK_PINS  = u_lane* clk_lane clk_lc
-export LANE_LEAD_TARGET = 0.12
+# clk_lc is built to the insertion delay of the family's root clock. Each
+# lane's clk_lane pin is then delayed to within 0.06 ns of the latest, and
+# its clk_lc pin to within 0.12 ns of its clk_lane pin at the slow corner, a
+# third of the lane's clock window.
+export CLOCK_MATCH       = clk_lc clk_rf
+export LANE_CLOCK_PINS   = u_lane* clk_lane clk_lc
+export LANE_ALIGN_TARGET = 0.06
+export LANE_LEAD_TARGET  = 0.12
 
 # Before the tree the clock muxes go under the scan_clk pin and the clk_adc
 # gate among its registers. The builder may not copy the muxes, so that each

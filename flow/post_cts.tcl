@@ -15,7 +15,10 @@ estimate_parasitics -placement
 # ===========================================================================
 # In shift both trees carry scan_clk, so clk_lc must reach its registers as
 # late as the family's clock, or every crossing and chain link between the
-# trees misses hold. Buffers go on the clk_lc root after its test mux.
+# trees misses hold. Buffers go on the clk_lc root after its test mux, one
+# at a time, while another would bring the gap nearer to 0. A count taken
+# from the first buffer's step overshot by 0.107 ns, which made the top's
+# clk_lc registers the latest of scan_clk and its flat spread 0.823 ns.
 
 # The root is the net behind the port's clock mux, found through the
 # buffers and inverters that the tree put between port and mux.
@@ -50,19 +53,20 @@ set gap [tree_gap $follower $leader]
 utl::info FLW 9020 "clock trees: $follower reaches its registers [format %.3f $gap] ns before $leader"
 
 if {$gap > 0.1} {
-  set root [clock_root_net $follower]
-  set root_name [$root getName]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $root_name] \
-    -buffer_name ${follower}_match -net_name ${follower}_match
-  estimate_parasitics -placement
-  set step [expr {$gap - [tree_gap $follower $leader]}]
-  set count [expr {$step > 0.01 ? int(($gap - $step) / $step) : 0}]
-  for {set index 0} {$index < $count} {incr index} {
+  set root_name [[clock_root_net $follower] getName]
+  set added 0
+  set step $gap
+  while {$gap > $step / 2.0 && $added < 12} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $root_name] \
       -buffer_name ${follower}_match -net_name ${follower}_match
+    estimate_parasitics -placement
+    incr added
+    set next [tree_gap $follower $leader]
+    set step [expr {$gap - $next}]
+    set gap $next
+    if {$step <= 0.01} break
   }
-  estimate_parasitics -placement
-  utl::info FLW 9021 "clock trees: [expr {$count + 1}] buffers on $root_name, $follower now [format %.3f [tree_gap $follower $leader]] ns before $leader"
+  utl::info FLW 9021 "clock trees: $added buffers on $root_name, $follower now [format %.3f $gap] ns before $leader"
 }
 
 # ===========================================================================
@@ -70,10 +74,11 @@ if {$gap > 0.1} {
 # ===========================================================================
 # In shift each lane must see clk_lc within its clock window of clk_lane at
 # its pins. The register means above leave the lanes' clk_lc pins up to
-# 0.39 ns ahead of their clk_lane pins once extracted at maximum RC, so more
-# buffers go on the clk_lc root until the largest lead at the slow corner is
-# within LANE_LEAD_TARGET, a share of the window that leaves room for
-# extraction. LANE_CLOCK_PINS names the instances and the two pins.
+# 0.39 ns ahead of their clk_lane pins once extracted at maximum RC, so a
+# lane whose lead at the slow corner is over LANE_LEAD_TARGET, a share of
+# the window that leaves room for extraction, gets buffers in front of its
+# own clk_lc pin. Buffers on the shared root would also delay the top's own
+# clk_lc registers. LANE_CLOCK_PINS names the instances and the two pins.
 
 proc pin_arrival {pin} {
   set values {}
@@ -85,34 +90,51 @@ proc pin_arrival {pin} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-proc largest_lead {instances leader follower} {
-  set lead {}
-  foreach inst [get_cells $instances] {
-    set name [get_full_name $inst]
-    set value [expr {[pin_arrival [get_pins $name/$leader]] - [pin_arrival [get_pins $name/$follower]]}]
-    if {$lead eq {} || $value > $lead} { set lead $value }
-  }
-  return $lead
+proc pin_lead {name leader follower} {
+  expr {[pin_arrival [get_pins $name/$leader]] - [pin_arrival [get_pins $name/$follower]]}
 }
 
 if {[info exists ::env(LANE_CLOCK_PINS)] && $::env(LANE_CLOCK_PINS) ne ""} {
   lassign $::env(LANE_CLOCK_PINS) lane_cells lane_leader lane_follower
+
+  # The tree left the clk_lane pins of the two lanes nearest the root about
+  # 0.15 ns ahead of the others. In shift their SRAM clock pins were then the
+  # earliest of scan_clk, and in function their clk_rf crossings the widest.
+  # Each clk_lane pin more than LANE_ALIGN_TARGET ahead of the latest gets
+  # buffers in front of it.
+  set align $::env(LANE_ALIGN_TARGET)
+  set latest [tcl::mathfunc::max {*}[lmap inst [get_cells $lane_cells] {
+    pin_arrival [get_pins [get_full_name $inst]/$lane_leader]
+  }]]
+  foreach inst [get_cells $lane_cells] {
+    set name [get_full_name $inst]
+    set added 0
+    while {$latest - [pin_arrival [get_pins $name/$lane_leader]] > $align && $added < 6} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/$lane_leader] \
+        -buffer_name ${lane_leader}_align -net_name ${lane_leader}_align
+      estimate_parasitics -placement
+      incr added
+    }
+    utl::info FLW 9028 "lane clock pins: $added buffers at $name/$lane_leader, [format %.3f [expr {$latest - [pin_arrival [get_pins $name/$lane_leader]]}]] ns ahead of the latest"
+  }
+
   set target $::env(LANE_LEAD_TARGET)
-  set lead [largest_lead $lane_cells $lane_leader $lane_follower]
-  utl::info FLW 9025 "lane clock pins: $lane_follower leads $lane_leader by up to [format %.3f $lead] ns"
-  set root_name [[clock_root_net $follower] getName]
-  set added 0
-  while {$lead > $target && $added < 12} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $root_name] \
-      -buffer_name ${follower}_window -net_name ${follower}_window
-    estimate_parasitics -placement
-    incr added
-    set lead [largest_lead $lane_cells $lane_leader $lane_follower]
+  foreach inst [get_cells $lane_cells] {
+    set name [get_full_name $inst]
+    set lead [pin_lead $name $lane_leader $lane_follower]
+    set added 0
+    while {$lead > $target && $added < 8} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/$lane_follower] \
+        -buffer_name ${lane_follower}_window -net_name ${lane_follower}_window
+      estimate_parasitics -placement
+      incr added
+      set lead [pin_lead $name $lane_leader $lane_follower]
+    }
+    if {$lead > $target} {
+      utl::error FLW 9026 "lane clock pins: $name lead [format %.3f $lead] ns still over $target after $added buffers"
+    }
+    utl::info FLW 9027 "lane clock pins: $added buffers at $name/$lane_follower, lead [format %.3f $lead] ns"
   }
-  if {$lead > $target} {
-    utl::error FLW 9026 "lane clock pins: lead [format %.3f $lead] ns still over $target after $added buffers"
-  }
-  utl::info FLW 9027 "lane clock pins: $added buffers on $root_name, lead now up to [format %.3f $lead] ns, $follower [format %.3f [tree_gap $follower $leader]] ns before $leader at the registers"
 }
 
 # ===========================================================================
