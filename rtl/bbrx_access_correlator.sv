@@ -28,10 +28,9 @@ module bbrx_access_correlator (
   // Phase change of one symbol at the nominal 160 kHz deviation, in units of
   // 4096 per turn (0.32 * 2048)
   localparam logic signed [17:0] DEVIATION    = 18'sd656;
-  // Offset planes of the search: 256 units per symbol is 62.5 kHz, and a
-  // window advance beyond 8192 (half of that over 64 symbols) selects one.
-  localparam logic signed [15:0] PLANE_STEP   = 16'sd256;
-  localparam logic signed [15:0] PLANE_SWITCH = 16'sd8192;
+  // Search decisions are taken against an offset of +31.25 kHz at even sample
+  // phases and -31.25 kHz at odd ones (128 units per symbol).
+  localparam logic signed [15:0] PLANE_STEP   = 16'sd128;
   // Search needs 66 symbols of fresh decisions, so that every sync register
   // and the oldest phase snapshot were written after the search started.
   localparam logic [9:0]         FILL_SAMPLES = 10'd528;
@@ -104,20 +103,21 @@ module bbrx_access_correlator (
   // -------------------------------------------------------------------------
   // One shift register holds the last 505 decisions, newest in bit 0. The
   // decisions of the current sample phase sit at every eighth bit, so the
-  // eight per-phase sync registers need no read multiplexer. A second
-  // register holds the decision against 256 units on the same side of 0, so
-  // that the count can be taken against an offset of 0 or +/-62.5 kHz.
+  // eight per-phase sync registers need no read multiplexer. A transmitter
+  // at the core specification's limits (index 0.28, 75 kHz) loses isolated
+  // bits against 0, so the two sets of phases take their decisions against
+  // opposite offsets. Clean signals reach the top count at neighbouring
+  // phases, so one phase near the best timing always has the nearer offset.
   logic [504:0] decisions;
-  logic [504:0] shifted;
   logic         decision;
-  logic         shifted_decision;
   logic [2:0]   sample_phase;
+  logic signed [15:0] plane;
 
   logic clk_decisions;
 
-  assign sample_phase     = sample_index[2:0];
-  assign decision         = ~symbol_sum[15] & (symbol_sum != '0);
-  assign shifted_decision = decision ? (symbol_sum > PLANE_STEP) : (symbol_sum > -PLANE_STEP);
+  assign sample_phase = sample_index[2:0];
+  assign plane        = sample_phase[0] ? -PLANE_STEP : PLANE_STEP;
+  assign decision     = symbol_sum > plane;
 
   bbrx_clock_gate u_decision_gate (
     .clk         (clk),
@@ -129,7 +129,6 @@ module bbrx_access_correlator (
   always_ff @(posedge clk_decisions) begin
     if (symbol_valid & searching) begin
       decisions <= {decisions[503:0], decision};
-      shifted   <= {shifted[503:0], shifted_decision};
     end
   end
 
@@ -161,35 +160,15 @@ module bbrx_access_correlator (
   end
 
   // -------------------------------------------------------------------------
-  // Offset window: phase advance over the last 64 symbols
-  // -------------------------------------------------------------------------
-  // The snapshot nearest to 512 samples back is used, so the window is up to
-  // four samples longer or three shorter than the sync word. The advance of
-  // the sync word's excess of ones is taken off inside the 16-bit window,
-  // which then holds the offset alone and cannot wrap below about 125 kHz.
-  logic [7:0]         window_snapshot;
-  logic signed [15:0] window_phase;
-  logic signed [15:0] peak_window;
-  logic        [15:0] imbalance_phase;
-  logic [8:0]         count_index;
-  logic               plane_high;
-  logic               plane_low;
-
-  assign window_snapshot = (count_index[2:0] <= 3'd4) ? snapshot[64] : snapshot[63];
-  assign window_phase    = phase_sum - {window_snapshot, 8'b00000000} - imbalance_phase;
-  assign plane_high      = window_phase > PLANE_SWITCH;
-  assign plane_low       = window_phase < -PLANE_SWITCH;
-
-  // -------------------------------------------------------------------------
   // Correlation count
   // -------------------------------------------------------------------------
   logic [3:0]  partial_count [8];
   logic [6:0]  match_count;
+  logic [8:0]  count_index;
   logic [8:0]  peak_index;
   logic        partial_valid;
   logic        count_valid;
   logic [63:0] agreement;
-  logic [63:0] corrected;
   logic        clk_count;
 
   function automatic logic [3:0] ones8(input logic [7:0] value);
@@ -201,13 +180,9 @@ module bbrx_access_correlator (
     return total;
   endfunction
 
-  // The oldest decision, 63 symbols back, meets sync bit 0. Each decision is
-  // taken against the offset plane nearest the window's offset estimate.
+  // the oldest decision, 63 symbols back, meets sync bit 0
   for (genvar position = 0; position < 64; position++) begin : g_agreement
-    assign corrected[position] = plane_high ? decisions[8*(63-position)] & shifted[8*(63-position)]
-                               : plane_low  ? decisions[8*(63-position)] | shifted[8*(63-position)]
-                               :              decisions[8*(63-position)];
-    assign agreement[position] = ~(corrected[position] ^ sync_word[position]);
+    assign agreement[position] = ~(decisions[8*(63-position)] ^ sync_word[position]);
   end
 
   // One gate serves the registers that load on a symbol, a partial count
@@ -224,8 +199,7 @@ module bbrx_access_correlator (
       for (int group = 0; group < 8; group++) begin
         partial_count[group] <= ones8(agreement[8*group +: 8]);
       end
-      peak_index  <= count_index;
-      peak_window <= window_phase;
+      peak_index <= count_index;
     end
     if (symbol_valid) begin
       count_index <= sample_index;
@@ -238,6 +212,21 @@ module bbrx_access_correlator (
       match_count = match_count + 7'(partial_count[group]);
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Offset window: phase advance over the last 64 symbols
+  // -------------------------------------------------------------------------
+  // The snapshot nearest to 512 samples back is used, so the window is up to
+  // four samples longer or three shorter than the sync word.
+  // The advance of the sync word's excess of ones is taken off inside the
+  // 16-bit window, which then holds the offset alone and cannot wrap below
+  // about 125 kHz.
+  logic [7:0]         window_snapshot;
+  logic signed [15:0] window_phase;
+  logic        [15:0] imbalance_phase;
+
+  assign window_snapshot = (peak_index[2:0] <= 3'd4) ? snapshot[64] : snapshot[63];
+  assign window_phase    = phase_sum - {window_snapshot, 8'b00000000} - imbalance_phase;
 
   // -------------------------------------------------------------------------
   // Peak over up to eight neighbouring phases
@@ -265,11 +254,11 @@ module bbrx_access_correlator (
         best_count   <= match_count;
         first_index  <= peak_index;
         last_index   <= peak_index;
-        first_window <= peak_window;
-        last_window  <= peak_window;
+        first_window <= window_phase;
+        last_window  <= window_phase;
       end else if (window_open && equal) begin
         last_index  <= peak_index;
-        last_window <= peak_window;
+        last_window <= window_phase;
       end
     end
   end

@@ -230,33 +230,32 @@ frequency sample the history index of the sample that it came from.
 
 For every 8 MS/s sample n the correlator forms the phase advance over the
 last eight samples (one symbol), s(n) = sum of the frequency over samples
-n-7 to n, from an unwrapped 16-bit phase. Two hard decisions are kept for
-every sample. The first, d(n), is 1 when s(n) is greater than 0. The second,
-e(n), is 1 when s(n) is greater than 256 if d(n) is 1, and greater than -256
-if d(n) is 0. One symbol of a 62.5 kHz offset advances the phase by 256
-units, so the pair gives the decision against an offset of 0 (d), +62.5 kHz
-(d and e) or -62.5 kHz (d or e). The last 505 decisions of each kind are
-kept in a shift register, so that the decisions of each sample phase
-(n modulo 8), one symbol apart, form the eight 64-bit sync registers.
+n-7 to n, from an unwrapped 16-bit phase. The hard decision is 1 when s(n)
+is greater than 128 at even sample phases (n modulo 8) and greater than -128
+at odd ones, which is the decision against an offset of +31.25 kHz and
+-31.25 kHz. The last 505 decisions are kept in one shift register, so that
+the decisions of each sample phase, one symbol apart, form the eight 64-bit
+sync registers.
 
-The correction is needed at the core specification's transmitter limits.
-At modulation index 0.28 an isolated bit, shortened by the Gaussian pulse and
-the channel filter, advances the phase by about two thirds of the nominal 573
-units, while a 75 kHz offset adds 307 units per symbol. Decided against 0,
-such bits are lost when they oppose the offset, and some sync words then
-reached only 47 of 64 (section 8).
+At the core specification's transmitter limits a decision against 0 is not
+enough. At modulation index 0.28 an isolated bit, shortened by the Gaussian
+pulse and the channel filter, advances the phase by about two thirds of the
+nominal 573 units, while a 75 kHz offset adds 307 units per symbol. Decided
+against 0, such bits were lost when they opposed the offset, and some sync
+words reached only 47 of 64 (section 8). A clean signal reaches its top
+count at neighbouring sample phases, so one phase within a sample of the
+best timing is decided against the nearer of the two offsets. The offset
+left in its decisions is then at most 43.75 kHz up to 75 kHz, and 31.25 kHz
+at 0. Section 6.2 takes the
+timing midway between the first and the last phase at the top count, which
+held ``sync_index`` within one sample in every case of section 8.
 
 6.2 Detection
 -------------
 
-At every sample the offset window of section 6.3, taken as if the sync word
-ended at that sample, chooses the decisions to count. Above 8,192 units (128
-units per symbol, 31 kHz) the decisions against +62.5 kHz are counted, below
--8,192 those against -62.5 kHz, and otherwise those against 0, so the offset
-left in the decisions is at most 31 kHz for any offset up to 94 kHz. The
-decisions of the current phase are compared with the sync word, the oldest
-with bit 0, and the agreeing bits are counted (0 to 64). A count at or above
-``corr_threshold`` opens a window of eight samples.
+At every sample the decisions of the current phase are compared with the
+sync word, the oldest with bit 0, and the agreeing bits are counted (0 to
+64). A count at or above ``corr_threshold`` opens a window of eight samples.
 Within the window the highest count is kept, with the first and the last
 sample that reach it. At the end of the window the chosen sample is the one
 midway between them (rounded down), and the correlator:
@@ -376,7 +375,7 @@ Packet with another sync word   no detection                                    
 Transmitter limits at           one detection within one sample, every bit      28 of 28 pass at each of
 CORR_THRESHOLD 54: five sync    right, ``freq_offset`` within 2 units plus the  8, 32, 36 and 40 taps,
 words at index 0.28 and         sync word's excess times the difference         every CORR_PEAK 64 at 36
-+/-75 kHz, two at 0.30 and      between 2048 x index and 656, over 512, and     taps, offsets within 1.7
++/-75 kHz, two at 0.30 and      between 2048 x index and 656, over 512, and     taps, offsets within 1.2
 0.35, a word of 44 ones at      tracked within 2 units plus an eighth of that   units at index 0.32
 +65, +70, +75 kHz and its       difference. Noise alone at -38 dBFS, 24,000
 complement of 20 ones at        samples, four sync words: no detection
@@ -389,13 +388,14 @@ with the signal scaled by       within 0.75 dB, at most CHANNEL_TAPS/2 + 3      
 one sample at smp_gain 16       only at the output centred on it
 Interferer at -6 dBFS at the    one detection within one sample, at most one    36 and 40 taps: 6 of 6
 ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       pass. 32 taps: 5 of 6,
-2 MHz at -30 dB, 3 MHz at                                                       misses +1 MHz with 4
--40 dB, each side                                                               errors. 8 taps: misses
+2 MHz at -30 dB, 3 MHz at                                                       misses +1 MHz with 9
+-40 dB, each side                                                               errors (4 in release
+                                                                                1.4). 8 taps: misses
                                                                                 all 6
 Five project cases (basic,      every packet detected on its lane, sync end     20 of 20 pass, 45 packets
-edr_mix, r3_levels,             within 6 ADC samples of the transmitted one,    each, sync end -3 to 0
-r7_image_iq_corrected,          trailer correct, header passes its HEC with no  ADC samples
-workload) at 8, 32, 36, 40      triplet corrected (access codes alone only
+edr_mix, r3_levels,             within 6 ADC samples of the transmitted one,    each, sync end -3 to +3
+r7_image_iq_corrected,          trailer correct, header passes its HEC with no  ADC samples (-3 to 0 in
+workload) at 8, 32, 36, 40      triplet corrected (access codes alone only      release 1.4)
                                 detected)
 =============================== =============================================== =========================
 
@@ -456,6 +456,13 @@ whole front, 40 taps     19,269   3,316      0.80 ns
 
 With inferred clock gates the whole front comes to 8,962 cells at 8 taps,
 12,896 at 32 and 14,039 at 40.
+
+A second decision register of 505 bits, with which the count could be
+taken against 0 or +/-62.5 kHz chosen by the offset window, met every case
+of section 8 as well. Synthesized whole, that lane came to 34,196 cells and
+6,351 registers against 31,035 and 5,665 in release 1.4, and its outline to
+1.444 mm2 against the goal of 1.37 mm2, so the decisions of section 6.1,
+which add no register, were built instead.
 
 The rows above do not include the radio gain compensation. Synthesized the
 same way with and without it, the lane gain grows from 1,855 to 1,938 cells
