@@ -288,9 +288,8 @@ word. Taken off after the window, the excess let the window wrap at 65 kHz
 for a sync word of 44 ones and at 55 kHz for one of 46 ones.
 
 The excess is taken off at the nominal deviation, so at another modulation
-index the estimate moves by the excess times the difference in advance per
-symbol, divided by 512. At index 0.28 and 75 kHz, a sync word of 44 ones
-gave 35 and -41 units against the true 38.4 and -38.4.
+index the estimate can move by the excess times the difference in advance
+per symbol, divided by 512. The bench of section 8 allows for that.
 
 6.4 Bits and tracking
 ---------------------
