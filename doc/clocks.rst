@@ -633,7 +633,37 @@ larger. clk_lc now reaches its registers 0.108 ns after clk_rf's mean at
 the slow corner with the placement's estimates, where it came first
 before.
 
-8. Not Measured
+8. Release 1.5
+==============
+
+The layout of release 1.5 (run 61, commit edff7e3) has lanes of 777.6 x
+1,750.1 um, and the top's post-tree steps (BBRX Layout Flow, section 1)
+added no buffer to it. Its flat figures are listed in the following table,
+from ``make flat-timing``, ``make flat-timing-rc`` and ``make
+clock-window``, in ns.
+
+====================================== =============== =============== ======
+Figure                                 Slow            Fast            Limit
+====================================== =============== =============== ======
+Insertion delay of the family, largest 2.911           1.257           5.1
+Skew: clk_rf, clk_lane, clk_adc        0.237, 0.436,   0.080, 0.194,   0.8
+                                       0.015           0.014
+Skew: clk_lc                           0.378           0.135           0.8
+Alignment, clk_adc to clk_rf           0.092           0.030           0.5
+Alignment, clk_rf to clk_lane          0.153 to 0.179  0.043 to 0.073  0.5
+scan_clk spread in shift               0.729           0.300           0.8
+scan_clk spread, maximum or minimum RC 0.774           0.338           0.8
+Lead of clk_lc at the lane pins, flow  0.083 to 0.140  0.039 to 0.061  0.35
+Lead at maximum (slow) or minimum RC   0.083 to 0.115  0.028 to 0.065  0.35
+Flat setup slack, functional           +1.693          +2.582          >= 0
+Flat hold slack, functional            +0.254          +0.068          >= 0
+====================================== =============== =============== ======
+
+The family's insertion delay is 0.33 ns shorter than in run 57. The
+scan_clk spread grew by 0.105 ns, to 0.026 ns under its limit at maximum
+RC, and is the figure with the least margin.
+
+9. Not Measured
 ===============
 
 The following were not measured:

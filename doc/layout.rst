@@ -52,17 +52,34 @@ moves every gate that drives no lane, which is the clk_adc divider and each
 bank gate, to the centre of the registers it drives. The lane gates stay
 where the floorplan fixed them, at the lanes' clock pins.
 
-After the tree the top's clk_lc is matched twice (``flow/post_cts.tcl``).
-Buffers on its root after the test mux first bring the mean arrival at its
-registers within 0.1 ns of clk_rf's, and then, since the lanes are closed
-for a clock window at their pins and not at the top's registers, more
-buffers go on the same root until each lane's clk_lc pin is within 0.12 ns
-of its clk_lane pin at the slow corner with the placement's estimates, a
-third of the window (``LANE_CLOCK_PINS`` and ``LANE_LEAD_TARGET`` in
-``flow/bbrx_top.mk``). On the layout of run 57 the first step added none
-(0.083 ns apart), and the second added two, from a lead of 0.229 ns to
-0.027 ns. Without the second step the routed top of run 56 read leads up
-to 0.387 ns at maximum RC.
+After the tree the top's clocks are matched in three steps
+(``flow/post_cts.tcl``). Buffers on the clk_lc root after its test mux are
+added one at a time while another would bring the mean arrival at its
+registers nearer to clk_rf's. Each lane's clk_lane pin that arrives more
+than 0.06 ns before the latest lane's then gets buffers in front of it, and
+each lane's clk_lc pin that leads its clk_lane pin by more than 0.12 ns at
+the slow corner with the placement's estimates, a third of the lane's clock
+window, gets buffers in front of it (``LANE_ALIGN_TARGET``,
+``LANE_CLOCK_PINS`` and ``LANE_LEAD_TARGET`` in ``flow/bbrx_top.mk``). The
+last two steps touch only the lanes' pins, so the top's own registers keep
+the first step's match.
+
+The larger lanes of commit a88c64f, whose search kept a second decision
+register, left the top's clk_lc registers 0.462 ns ahead of clk_rf. The
+match then took its buffer count from the first buffer's step and stopped
+0.107 ns past zero, and the lane window step put its buffers on the same
+root. In shift the top's clk_lc registers became the latest of scan_clk,
+0.823 ns after the lanes' payload SRAM clock pins, against the 0.8 ns limit.
+On the same files with the three steps (commit 4eb0aad, built in a working
+tree) the first step added four buffers (0.014 ns left), the second one
+buffer at the clk_lane pins of lanes 2 and 3 and the third one buffer at
+the clk_lc pins of lanes 0, 1 and 3, and the spread came to 0.649 ns. In run
+61 (edff7e3), whose lanes are smaller, clk_lc already reached its registers
+0.256 ns after clk_rf, the lanes' pins were within 0.025 ns of each other
+and their leads 0.107 ns or less, so no step added a buffer, and the spread
+was 0.729 ns. In run 57 the match added none (0.083 ns apart), and two root
+buffers took the lead from 0.229 ns to 0.027 ns. Without the window step
+the routed top of run 56 read leads up to 0.387 ns at maximum RC.
 
 The scan stitch after the first global placement (``flow/scan_stitch.tcl``)
 starts and ends each chain on its tree's ungated branch, which it splits
