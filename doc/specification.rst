@@ -319,6 +319,10 @@ Payload channel          55.8 um                between the payload SRAMs
 Top strip                about 205 um high      routed utilization 63.9%
 ======================== ====================== =================================
 
+Release 1.5 (run 61) has a lane of 777.6 x 1,750.1 um (1.361 mm2, routed
+utilization 62.5%) and a top of 3,199.7 x 2,011.0 um (6.43 mm2, 1.591:1,
+routed utilization 63.9%).
+
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
 Metal5 straps across the SRAMs' Metal4 supply pins. The top routes signals on
 Metal1 to Metal5 and adds TopMetal2 straps over the lanes' TopMetal1 supply
