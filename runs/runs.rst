@@ -115,6 +115,14 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 57  ecc01d7 top   sign-off, PASS            +1.13    0   +0.103    --       0   416,006    20,447
 58  ecc01d7 lane  release, FAIL (mutants)   +4.67    0   +0.073    --       0   640,514    31,032
 58  ecc01d7 top   release, stopped          +1.13    0   +0.103    --       0   416,006    20,447
+59  a88c64f lane  sign-off, stopped         --       --  --        --       --  --         34,193
+59  a88c64f top   CI flat timing FAIL       --       --  --        --       --  --         --
+                  (scan_clk spread 0.823)
+60  4eb0aad lane  sign-off, FAIL (goals)    +4.67    0   +0.070    --       0   707,680    34,193
+61  edff7e3 lane  sign-off, PASS            +4.67    0   +0.082    --       0   661,660    32,298
+61  edff7e3 top   sign-off, FAIL (mutants)  +1.40    0   +0.077    --       0   414,600    20,447
+62  6acf0ee top   sign-off, OPEN (mutants   +1.40    0   +0.077    --       0   414,600    20,447
+                  listed)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -129,7 +137,13 @@ alone (``make signoff-function-top``), on no layout. Run 53 judged the
 layouts of run 52 with the release bars and built nothing, and run 55 those
 of run 54. Run 56's top figures were not kept, since run 57 wrote over its
 build folder and console log. Run 58 judged the layouts of run 57, and its
-top run was stopped before its DRC and mutant checks ended.
+top run was stopped before its DRC and mutant checks ended. Run 59 was
+stopped in the lane's sign-off once the CI of the same commit had failed its
+flat timing step, and that CI stopped with it. Run 60 stopped after the
+lane's FAIL, so its top was not signed off. Run 61 stopped after the top's
+FAIL, and its project checks were run by hand on its layouts. Run 62 judged
+the top of run 61 again with the top's mutant miss listed in tb/pending, and
+built nothing.
 
 2. Records
 ==========
@@ -153,3 +167,4 @@ design or its set-up.
 * Runs 49 and 50, the top's release bars run alone and its survivors of the gated draw: ``r49_top_survivors.rst``.
 * Runs 51 to 55, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.
 * Runs 56 to 58, four design mends of release 1.4, the lane clock window at the top and the release bars: ``r56_lane_mends.rst``.
+* Runs 59 to 62, the receive path at the transmitter limits and the EDR guard, the lane's outline goal, the top's post-tree clock matching and its mutant score: ``r59_receiver_limits.rst``.

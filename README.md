@@ -9,75 +9,74 @@ top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
 ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 57" width="640">
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 61" width="640">
 
-**Status: release 1.4 is signed off by `make signoff` at both levels, and
-fails the release bars on the lane's mutant score, as release 1.3 did.**
-Release 1.4 mends four faults of release 1.3's design and states several
-rules of the documents more exactly (Release 1.4 below). From a clean
-checkout of commit ecc01d7 with `build/` empty, `make signoff
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` (run 57) built both levels to GDS
-and gave SIGNOFF PASS on `bbrx_lane` (29 checks) and on `bbrx_top` (30
-checks), with the lane port bench and the lane pair bench as extra benches,
-and the project's own checks passed on the same layouts
-([runs/excerpts/run57_signoff.txt](runs/excerpts/run57_signoff.txt)). The
-lane draws 10.15 mW and the top 64.71 mW on the bench's workload run. The
-test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
-at commit ecc01d7 in 40.4 minutes, beside run 57 on the same machine, with
-26 of 30 mutants at each level
-([runs/excerpts/ci_ecc01d7.txt](runs/excerpts/ci_ecc01d7.txt)).
-
-The lane's release bars on the layouts of run 57 (run 58) failed on its
-mutant score alone, 25 of 30 by the bench as released against 85%, since
-mutant 14 shows only at the lane's ports, as in release 1.3
-([runs/excerpts/run58_release.txt](runs/excerpts/run58_release.txt)). The
-top's release run beside it was stopped before its DRC and mutant checks ended, at
-the end of the session. The sign-off's notes of run 57 give 83.3% by the
-bench as released at the top too, since the proof that mutant 13 changes no
-output did not finish, and the top's levels check reads the lane's failed
-release verdict. The release misses are listed in [tb/pending](tb/pending).
-See the open items below.
+**Status: release 1.5 is signed off at the lane and not at the top, whose
+mutant score misses its bar (24 of 30 against 26) and is listed in
+[tb/pending](tb/pending).** Release 1.5 mends three faults of release 1.4's
+receive path (Release 1.5 below). From a clean checkout of commit edff7e3
+with `build/` empty, `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`
+(run 61) built both levels to GDS and gave SIGNOFF PASS on `bbrx_lane` (29
+checks, with the lane port bench) and SIGNOFF FAIL on `bbrx_top` on its
+mutant check alone (29 checks passed, with the lane pair bench)
+([runs/excerpts/run61_signoff.txt](runs/excerpts/run61_signoff.txt)).
+Three of the top's survivors are low-bit faults of the channelizer that
+release 1.4's bench caught only through one AGE word at the edge of its
+window. With the miss listed, the top's sign-off of the same layouts gave SIGNOFF OPEN (run 62, [runs/excerpts/run62_top_open.txt](runs/excerpts/run62_top_open.txt)). The project's own checks, run by hand on the layouts
+of run 61 since make stopped at the top, all passed ([runs/excerpts/run61_checks.txt](runs/excerpts/run61_checks.txt)). The lane draws
+10.63 mW and the top 66.50 mW on the bench's workload run. The test command
+(`.ci/run` from a fresh clone, empty HOME) passed 34 of its 35 steps at
+commit edff7e3 in 52.4 minutes, beside run 61 on the same machine, and
+failed the top's function step on the same mutant score (23 of 30, mutant
+13 unproved) ([runs/excerpts/ci_edff7e3.txt](runs/excerpts/ci_edff7e3.txt)).
+The commits after edff7e3 change tb/pending, documents and records only.
+CI was not run to completion after the miss was listed. The release bars
+were not run on release 1.5. See the open items below.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Run 57 is `make signoff` from a clean checkout of
-commit ecc01d7 (both levels to GDS at eight threads, then the sign-off of
-each level and the project's checks), the layout of release 1.4. Its flat
-clock figures are in BBRX Clock Tree Figures, section 7. Figures that name
-an earlier run are of release 1.3 and were not measured again. Timing is the
-sign-off command's, with extracted parasitics and 5% OCV, setup at the slow
-corner (1.08 V, 125 C) and hold at the worst corner, over both modes.
+commit it was built from. Run 61 is `make signoff` from a clean checkout of
+commit edff7e3 (both levels to GDS at eight threads, then the sign-off of
+each level), the layout of release 1.5. Its project checks were run by hand
+on the same layouts, and the CI of the same commit built the same layouts
+(its flat clock figures equal run 61's). The flat clock figures are in BBRX
+Clock Tree Figures, section 8. Figures that name an earlier run
+were not measured again. Timing is the sign-off command's, with extracted
+parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
+the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | PASS, 30 checks, with the lane pair bench | 57, ecc01d7 |
-| Release verdict | SIGNOFF PASS with --release | FAIL, mutants 25 of 30 by the bench as released (29 checks pass) | run 58 stopped before its DRC and mutant checks ended; run 57's note gives 25 of 30 by the bench as released, mutant 13 unproved. Release 1.3: FAIL on levels; mutants 26 of 30 in runs 49 and 53, 25 of 30 in runs 48 and 55 | 58, ecc01d7; 55, a529d29; 53, 1d1d624; 48 and 49, 1e15797 |
-| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.15 mW (19.46 in release 1.2) | 64.71 mW, four lanes included (106.79) | 57, ecc01d7 |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.13 ns, flat +1.30 | 57, ecc01d7 |
-| Hold, both modes, slow and fast | >= 0 | +0.073 ns | +0.103 ns, flat +0.095 | 57, ecc01d7 |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 57, ecc01d7 |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 57, ecc01d7 |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 57, ecc01d7 |
-| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 3.244 ns slow, 1.395 ns fast | | flat timing, 57 |
-| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.259, clk_lane 0.554, clk_adc 0.070, clk_lc 0.224 | | flat timing, 57 |
-| Related clocks at crossing registers | 0.5 ns | flat, slow: clk_adc to clk_rf 0.047, clk_rf to clk_lane 0.118 to 0.322 (lane 1 0.322) | | flat timing, 57 |
-| scan_clk spread in shift | 0.8 ns | flat: 0.624 ns slow, 0.224 ns fast | | flat timing, 57 |
-| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.110 ns; margin 0.240 ns or more | | clock window, 57 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | FAIL on mutants alone (24 of 30), 29 checks pass, with the lane pair bench; OPEN with the miss listed in tb/pending | 61, edff7e3; 62, 6acf0ee |
+| Release verdict | SIGNOFF PASS with --release | not run on release 1.5; release 1.4: FAIL, mutants 25 of 30 by the bench as released | not run on release 1.5; release 1.4: run 58 stopped before its DRC and mutant checks ended | 58, ecc01d7 |
+| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.63 mW (10.15 in release 1.4) | 66.50 mW, four lanes included (64.71) | 61, edff7e3 |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.40 ns, flat +1.69 | 61, edff7e3 |
+| Hold, both modes, slow and fast | >= 0 | +0.082 ns | +0.077 ns, flat +0.068 | 61, edff7e3 |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 61, edff7e3 |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 61, edff7e3 |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 61, edff7e3 |
+| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.911 ns slow, 1.257 ns fast | | flat timing, 61 |
+| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.237, clk_lane 0.436, clk_adc 0.015, clk_lc 0.378 | | flat timing, 61 |
+| Related clocks at crossing registers | 0.5 ns | flat, slow: clk_adc to clk_rf 0.092, clk_rf to clk_lane 0.153 to 0.179 (lane 2 0.179) | | flat timing, 61 |
+| scan_clk spread in shift | 0.8 ns | flat: 0.729 ns slow, 0.300 ns fast (0.774 ns at maximum RC) | | flat timing, 61 |
+| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.140 ns; margin 0.210 ns or more | | clock window, 61 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 57 |
-| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB, both signals on their nominal frequencies, the desired channel 1 MHz or more from the window centre | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, 38558f6 |
-| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 770.4 x 1727.5 um, 1.331 mm2 | 3196.8 x 1988.3 um, 6.36 mm2, 1.608:1 | 57, ecc01d7 |
-| Utilization, routed | 62% lane, 64% top, within half a point | 62.2% | 64.1% | 57, ecc01d7 |
-| Channels between lanes | < 30 um | -- | floorplan check passes | 57 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | 57 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 57 |
-| Static IR drop per rail | 1.5% per level | 0.03% | 0.13% | 57 |
-| DRC, LVS, antennas | clean | clean | clean | 57 |
-| Scan chains | balanced within 10% | 2,810 and 2,809 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 57 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench (25 by the bench as released, which binds at a release), 18 of 20 | 26 of 30 with the lane pair bench, mutant 13 unproved (25 by the bench as released), 19 of 20 | 57, ecc01d7 |
-| Coverage, lines and branches | 90% | 98.7%, 95.8% | 98.6%, 94.9% | 57 |
-| Cells, synthesized | estimates 25,000 lane, 24,000 top | 31,032 | 20,447 | 57 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 61 |
+| Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB, both signals on their nominal frequencies, the desired channel 1 MHz or more from the window centre | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, edff7e3 |
+| Sync words at the transmitter limits (Interface Description, section 4) | found at CORR_THRESHOLD 54, index 0.28 to 0.35, up to 75 kHz | 28 of 28 at each of 8, 32, 36 and 40 taps, every CORR_PEAK 64 at 36 taps (lane front unit bench, `limits`) | | unit tests, edff7e3 |
+| EDR guard 4.75 to 5.25 us | every payload as sent | 52 of 52 packets (decoder unit bench, guard sets) | | unit tests, edff7e3 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 777.6 x 1750.1 um, 1.361 mm2 | 3199.7 x 2011.0 um, 6.43 mm2, 1.591:1 | 61, edff7e3 |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.5% | 63.9% | CI of edff7e3, the layouts of 61 |
+| Channels between lanes | < 30 um | -- | floorplan check passes | CI of edff7e3 |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | CI of edff7e3 |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 61 |
+| Static IR drop per rail | 1.5% per level | 0.03% | 0.13% | 61 |
+| DRC, LVS, antennas | clean | clean | clean | 61 |
+| Scan chains | balanced within 10% | 2,892 and 2,892 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 61 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench, 18 of 20 | 24 of 30 with the lane pair bench (FAIL, listed in tb/pending), 18 of 20 | 61, edff7e3 |
+| Coverage, lines and branches | 90% | 98.8%, 95.9% | 98.6%, 95.0% | 61 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 32,298 | 20,447 | 61 |
 
 ## Building
 
@@ -116,6 +115,16 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
+- The top misses its mutant bar in the normal sign-off of release 1.5, 24
+  of 30 in run 61 and 23 in the CI of edff7e3, against 26. Three of its
+  survivors (10, 14 and 17) change low bits of the channelizer, and release
+  1.4's bench caught them only because each moved one AGE word of
+  `reset_rf` one unit outside the bench's window (the bench's AGE offset
+  below). With release 1.5's detection timing that run prints the same
+  lines with and without them. The sample-level bench checks those bits
+  against a bit-true reference, but the sign-off cannot count it, and no
+  test at the top's ports that shows them was found. The miss is listed in
+  [tb/pending](tb/pending) (run record 59).
 - The release bars count only the bench held as released, which catches 25
   of the lane's 30 mutants against 26 (runs 43 and 48), so both levels fail
   `make release`. The gates changed the RTL's text, and the draw follows
@@ -133,8 +142,8 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   `release-bbrx_lane` and `release-bbrx_top`, which the sign-off does not
   judge. The other four survivors are release 1.2's
   (doc/verification.rst, section 6.4).
-- At a release the top meets its mutant bar by one (26 of 30 by the bench
-  as released), and only when the sign-off's proof that mutant 13 changes
+- In release 1.4, at a release the top met its mutant bar by one (26 of 30
+  by the bench as released), and only when the sign-off's proof that mutant 13 changes
   no output finishes within the sign-off's own limit. It did in runs 43, 47,
   49 and 53 and in the CI runs of commits 390f3ac, 98f148a and 5813096, and
   did not in runs 48 and 55 or in the CI runs of
@@ -215,8 +224,8 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 - The lane is accepted at 36 channel filter taps only, where the
   specification accepts 8 to 40, and its RTL stops elaboration at any
   other count. At
-  32 taps the channel filter misses the adjacent-channel test (4 errors in
-  1,004 bits), 34 taps misses the detection time in two interference
+  32 taps the channel filter misses the adjacent-channel test (9 errors in
+  1,004 bits, 4 before release 1.5's search decisions), 34 taps misses the detection time in two interference
   cases, and 8 taps misses all six. Those tap counts stay in the lane front
   unit bench as listed misses in [tests/pending](tests/pending). At 38 taps
   the top-level bench's early records came up to 2,114 ns after their
@@ -262,9 +271,52 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   where the decoder checks the CRC over the stored limit and the 16 bits
   after it (Lane Back End and Decoder, section 4.3). No case carries a
   valid CRC there, so the difference is not tested.
+- Release 1.5's search takes every decision against +31.25 or -31.25 kHz,
+  so a transmitter without offset meets its sync word with 31.25 kHz of
+  offset in each decision. The sensitivity of the search was not measured
+  against release 1.4's. The lane front's noise case (about 20 dB in the
+  channel) passes with no bit error and the count of 64, and no case below
+  it was run.
+- The noise-alone runs of the lane front's `limits` group cover 96,000
+  samples at each tap count, far too few to measure how often noise alone
+  reaches CORR_THRESHOLD 54. With independent decisions that is about
+  1e-8 per sample alignment (binomial), and no longer run was made.
+- The lane's outline is 1.361 mm2 against its goal of 1.37 mm2, which
+  leaves about 9,000 um2 for the lane's logic to grow.
 - The lane's tap check stops synthesis and the lane top unit run at any
   count but 36. Verilator reports it as a warning, which a build with
   `-Wno-fatal`, as the benches use, lets through.
+
+## Release 1.5
+
+Release 1.5 mends three faults of release 1.4's receive path, each with a
+test that fails on the design before it
+([runs/r59_receiver_limits.rst](runs/r59_receiver_limits.rst)):
+
+- sync words from a transmitter at the core specification's limits
+  (modulation index 0.28 to 0.35, carrier offset up to 75 kHz) are found at
+  CORR_THRESHOLD 54, as the Interface Description, section 4, states: the
+  search takes its decisions against +31.25 kHz at even sample phases and
+  -31.25 kHz at odd ones (Lane Receive Front, section 6.1), where release
+  1.4 decided every bit against 0 and some sync words counted only 47 of 64
+  (lane front unit bench, group `limits`),
+- the offset estimate takes the sync word's excess of ones off inside its
+  16-bit window, so it no longer wraps at 55 to 75 kHz for a sync word far
+  from balance (Lane Receive Front, section 6.3; the same group),
+- the EDR demodulator reads the reference and sync symbols at seven timing
+  phases, t(n) - 3 to t(n) + 3, which covers the guard of 4.75 to 5.25 us
+  with a sample to spare (Lane Back End, section 5.1; decoder unit bench,
+  guard sets). Its EDR symbols and the records of EDR packets come two lane
+  samples (250 ns) later than in release 1.4.
+
+The first form of the search mend, a second decision register with the
+count taken against 0 or +/-62.5 kHz, grew the lane to 1.444 mm2 against
+its goal of 1.37 mm2 and failed the lane's sign-off on that goal (run 60).
+The larger lanes also showed that the top's post-tree clock matching
+overshot, and the flat scan_clk spread in shift read 0.823 ns against
+0.8 ns. The matching now stops nearest zero, aligns the lanes' clk_lane
+pins and puts the lane window buffers at the lanes' own clk_lc pins (BBRX
+Layout Flow, section 1).
 
 ## Release 1.4
 
