@@ -1446,6 +1446,19 @@ filtered gain in control, now numbered 109. In run 57 the proof of mutant
 13 did not finish, so the top caught 26 of 30 with the lane pair bench and
 25 by the bench as released.
 
+Release 1.5 (run 61) drew the same mutants at the top as run 57. The
+lane's survivors are 2, 7, 9 and 30 over all modules and 96 and 102 in
+control (26 of 30 and 18 of 20). At the top, mutants 10, 14 and 17, which change low bits of the
+channelizer's half-band centre tap, mixer product and cosine address, now
+survive. Release 1.4's bench caught each of them only in ``reset_rf``,
+where it moved lane 3's ID record 5 to AGE 23 against the bench's
+measurement of 47.9 +/- 24, and with release 1.5's detection timing that
+run prints the same lines with each of them as without. The sample-level
+bench of section 3.9 checks those bits, but the sign-off cannot count it.
+The top caught 24 of 30 in run 61, where mutant 13 was set aside, and 23 in
+the CI of commit edff7e3. The miss is listed in ``tb/pending``, and the
+top's sign-off of the same layouts then gave SIGNOFF OPEN (run 62).
+
 7. Checks Seen to Fail
 ======================
 
