@@ -1456,7 +1456,9 @@ measurement of 47.9 +/- 24, and with release 1.5's detection timing that
 run prints the same lines with each of them as without. The sample-level
 bench of section 3.9 checks those bits, but the sign-off cannot count it.
 The top caught 24 of 30 in run 61, where mutant 13 was set aside, and 23 in
-the CI of commit edff7e3. The miss is listed in ``tb/pending``, and the
+the CI of commit edff7e3. In control, mutant 97, which stops the correlator
+from moving the last index of its top count, survives beside 109 (18 of
+20). Why the runs no longer show it was not traced. The miss is listed in ``tb/pending``, and the
 top's sign-off of the same layouts then gave SIGNOFF OPEN (run 62).
 
 7. Checks Seen to Fail
