@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r59_receiver_limits.rst : runs 59 to 61, receive path at its limits
+.. r59_receiver_limits.rst : runs 59 to 62, receive path at its limits
 .. ==========================================================================
 
 =============================================
-Runs 59 to 61: Receive Path at Its Limits
+Runs 59 to 62: Receive Path at Its Limits
 =============================================
 
 1. Cause
