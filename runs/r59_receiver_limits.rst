@@ -143,6 +143,10 @@ Run 62 is the top's sign-off alone (``signoff run signoff/bbrx_top.toml -j 8
 the same 29 checks passing and the same figures
 (``runs/excerpts/run62_top_open.txt``).
 
+The CI of commit d689eb3, which holds the listed miss, passed all 35 steps
+in 40.0 minutes alone on the machine, with the top's function step at 23 of
+30 as a listed miss (``runs/excerpts/ci_d689eb3.txt``).
+
 The project's checks were run by hand on the layouts of run 61, since make
 stopped at the top's FAIL. Flat timing at both corners and both
 RC corners, the clock gates, the power table (after run 62 had written the

@@ -30,8 +30,11 @@ commit edff7e3 in 52.4 minutes, beside run 61 on the same machine, and
 failed the top's function step on the same mutant score (23 of 30, mutant
 13 unproved) ([runs/excerpts/ci_edff7e3.txt](runs/excerpts/ci_edff7e3.txt)).
 The commits after edff7e3 change tb/pending, documents and records only.
-CI was not run to completion after the miss was listed. The release bars
-were not run on release 1.5. See the open items below.
+With the miss listed, CI passed all 35 steps at commit d689eb3 in 40.0
+minutes alone on the machine, the top's function step reading the same 23
+of 30 as a listed miss
+([runs/excerpts/ci_d689eb3.txt](runs/excerpts/ci_d689eb3.txt)). The
+release bars were not run on release 1.5. See the open items below.
 
 ## Targets
 
