@@ -165,8 +165,9 @@ mix, and the next hop's values can follow a commit without a gap.
 A commit that is taken into force in a lane while that lane is receiving a
 packet ends the packet at once (section 5.5). To keep a packet whose early
 record it has seen, the link controller must not commit to that lane before
-the packet's full record has arrived. After either reset no full record
-follows an early record delivered before it. A lane that has delivered no
+the packet's full record has arrived. After either reset the full record of
+an early record delivered before it arrives only as section 8 allows, so the
+link controller need not wait for it. A lane that has delivered no
 early record on ``lc_out`` within 2 us plus four clk_lc cycles of the end of
 a header slot can be committed at once. Cycles in which ``lc_out`` carries
 or holds a record of another lane, or ``lc_out_ready`` is 0, are not counted
