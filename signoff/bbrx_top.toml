@@ -31,7 +31,7 @@ lib  = { slow = "build/flow/bbrx_lane/views/bbrx_lane_slow.lib", typical = "buil
 [[extra_bench]]
 top      = "bbrx_lane_pairs_tb"
 files    = ["tb/bbrx_tb_radio.sv", "tb/bbrx_tb_lc_source.sv", "tests/lane_pairs/bbrx_lane_pairs_tb.sv"]
-plusargs = ["+case=edr_pairs +seed=1", "+case=reset_pairs +seed=2"]
+plusargs = ["+case=edr_pairs +seed=1", "+case=reset_pairs +seed=2", "+case=gfsk_pairs +seed=3"]
 
 # ===========================================================================
 # Port budgets that the specification sets beside the locked ones

@@ -28,6 +28,8 @@ QUIET_SAMPLES = 1536
 
 LINK_A = Link(lap=0x3C5A91, uap=0x6B, whiten_init=0x55, edr=True)
 LINK_B = Link(lap=0xB5170C, uap=0xC4, whiten_init=0x6A, edr=True)
+BASIC_A = Link(lap=0x3C5A91, uap=0x6B, whiten_init=0x55, edr=False)
+BASIC_B = Link(lap=0xB5170C, uap=0xC4, whiten_init=0x6A, edr=False)
 OTHER  = Link(lap=0x2D9F06, uap=0x9D, whiten_init=0x73)
 
 CONTEXT_OFFSET = {0: -6.0 * MHZ, 1: 3.0 * MHZ}
@@ -50,17 +52,17 @@ def front_end_words(manual):
             agc.front_end_agc_word(64, 10, enable=False, manual=manual)]
 
 
-def pair_scene(name, summary, seed, noise_dbfs):
-    """Lanes 0 and 2 on context 0 with link A, lanes 1 and 3 on context 1
-    with link B. Lanes 2 and 3 write their own contexts' tuning words too,
-    which nothing then reads."""
+def pair_scene(name, summary, seed, noise_dbfs, links=(LINK_A, LINK_B)):
+    """Lanes 0 and 2 on context 0 with the first link, lanes 1 and 3 on
+    context 1 with the second. Lanes 2 and 3 write their own contexts'
+    tuning words too, which nothing then reads."""
     scene = Scenario(name, summary, seed=seed,
                      impairments=radio.Impairments(noise_dbfs=noise_dbfs))
     scene.config += front_end_words(agc.UNITY_CODE)
-    scene.add_lane(0, "link", LINK_A, CONTEXT_OFFSET[0])
-    scene.add_lane(1, "link", LINK_B, CONTEXT_OFFSET[1])
-    scene.add_lane(2, "copy of 0", LINK_A, 7.0 * MHZ, crossbar=0)
-    scene.add_lane(3, "copy of 1", LINK_B, 9.0 * MHZ, crossbar=1)
+    scene.add_lane(0, "link", links[0], CONTEXT_OFFSET[0])
+    scene.add_lane(1, "link", links[1], CONTEXT_OFFSET[1])
+    scene.add_lane(2, "copy of 0", links[0], 7.0 * MHZ, crossbar=0)
+    scene.add_lane(3, "copy of 1", links[1], 9.0 * MHZ, crossbar=1)
     scene.events = []
     return scene
 
@@ -170,7 +172,26 @@ def case_reset_pairs():
     return scene
 
 
-CASES = [case_edr_pairs, case_reset_pairs]
+def case_gfsk_pairs():
+    scene = pair_scene(
+        "gfsk_pairs",
+        "DM1 packets from -44 to -51 dBFS in 1 dB steps on both contexts, with EDR "
+        "clear. At these levels the sync word reaches its top count at several "
+        "neighbouring sample phases, and the FEC 2/3 payload corrects a few bits, so "
+        "the sample phase chosen for the GFSK decisions shows in FEC_FIXED and in the "
+        "payload.",
+        seed=203, noise_dbfs=-50.0, links=(BASIC_A, BASIC_B))
+    for lane, start, offset in ((0, 60.0, 30.0e3), (1, 83.7, 45.0e3)):
+        time = start
+        for index in range(8):
+            sign = 1.0 if index % 2 else -1.0
+            end = scene.send(lane, Packet("DM1", scene.payload(17), lt_addr=lane + 1, seqn=index % 2),
+                             time, -44.0 - index, sign * offset, receivers=list(PAIRS[lane]))
+            time = end + GAP_US
+    return scene
+
+
+CASES = [case_edr_pairs, case_reset_pairs, case_gfsk_pairs]
 
 # ===========================================================================
 # Files

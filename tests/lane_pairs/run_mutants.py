@@ -26,7 +26,7 @@ CELL_MODELS = ROOT / "tests" / "unit" / "toplogic" / "cell_models.sv"
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 SRAM_FILES = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
               "RM_IHPSG13_1P_512x16_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-RUNS = ["+case=edr_pairs +seed=1", "+case=reset_pairs +seed=2"]
+RUNS = ["+case=edr_pairs +seed=1", "+case=reset_pairs +seed=2", "+case=gfsk_pairs +seed=3"]
 PERIOD_ARG = "+period_ns=7.8125"
 RUN_TIMEOUT_S = 300
 BUILD_TIMEOUT_S = 1800
@@ -69,6 +69,9 @@ GAIN_RESET_NEW = """      if (!mutant_on) begin
         end
       end"""
 CRC_ZERO = "  assign zero = (state == 16'h0000);"
+TOP_EQUAL = "  assign equal  = above & (match_count == best_count);"
+LAST_INDEX_OLD = "        last_index  <= peak_index;\n        last_window <= window_phase;"
+LAST_INDEX_NEW = "        if (!mutant_on)\n          last_index <= peak_index;\n        last_window <= window_phase;"
 
 MUTANTS = [
     {"name": "0", "must": "catch", "instances": 1,
@@ -86,6 +89,11 @@ MUTANTS = [
      "file": "bbrx_config_decode.sv",
      "edits": [("    assign tuning_word[lane] = rf_in_force[23:0];",
                 "    assign tuning_word[lane] = rf_in_force[23:0] & ~24'(lane == 1);")]},
+    {"name": "97", "must": "catch", "instances": 1,
+     "what": "u_lane1 correlator last index not moved at an equal count",
+     "file": "bbrx_access_correlator.sv",
+     "edits": [(TOP_EQUAL, guard("u_lane1.u_front.u_access_correlator") + TOP_EQUAL),
+               (LAST_INDEX_OLD, LAST_INDEX_NEW)]},
     {"name": "all0", "must": "pass", "instances": 0,
      "what": "every lane's history read_i[0] stuck at 0",
      "file": "bbrx_sample_history.sv",
