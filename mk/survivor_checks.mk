@@ -49,3 +49,22 @@ survivor-check-decode-gate-broken: $(DECODE_GATE_BUILD)/decode_gate.sby
 	test "$$(awk '{print $$1}' $(DECODE_GATE_BUILD)/run_broken/status 2>/dev/null)" = FAIL \
 	  || { echo "decode gate: the broken gate was not caught"; exit 1; }
 	echo "decode gate: a gate that misses the detection gives a counterexample, as it must"
+
+# ===========================================================================
+# Channelizer survivors at sample level
+# ===========================================================================
+# Copies of the top's RTL with the channelizer's low-bit survivors (mutants
+# 10, 14 and 17 of release 1.5), each played in run basic of the sample-level
+# bench, which must fail on a lane sample. The broken target plays a copy
+# whose change keeps every value, which must be reported.
+
+SAMPLE_COPY_THREADS ?= 4
+
+.PHONY: sample-copies sample-copies-broken
+sample-copies:
+	python3 tests/survivors/sample_copies.py --threads $(SAMPLE_COPY_THREADS)
+
+sample-copies-broken:
+	! python3 tests/survivors/sample_copies.py --threads $(SAMPLE_COPY_THREADS) --broken > build/sample_copies_broken.log 2>&1
+	grep -q "^none .*NOT CAUGHT" build/sample_copies_broken.log
+	echo "sample copies: a copy that changes nothing is reported, as it must"
