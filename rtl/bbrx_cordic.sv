@@ -7,6 +7,7 @@ module bbrx_cordic #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
+  input  logic                    clear,
   input  logic                    in_valid,
   input  logic signed [WIDTH-1:0] in_i,
   input  logic signed [WIDTH-1:0] in_q,
@@ -165,8 +166,12 @@ module bbrx_cordic #(
   // -------------------------------------------------------------------------
   // Valid pipeline
   // -------------------------------------------------------------------------
+  // A clock gate ahead of clk can stop with samples in flight. The user
+  // clears them when it starts again, or they would come out as new ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_pipe <= '0;
+    end else if (clear) begin
       valid_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[STAGES:0], in_valid};

@@ -136,6 +136,7 @@ module bbrx_dpsk_demod #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .clear     (start),
     .in_valid  (read_valid && running),
     .in_i      (read_i),
     .in_q      (read_q),

@@ -24,6 +24,7 @@ module bbrx_gfsk_discriminator (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .clear     (1'b0),
     .in_valid  (in_valid),
     .in_i      (in_i),
     .in_q      (in_q),

@@ -30,6 +30,7 @@ module cordic_tb;
 
   bbrx_cordic #(.WIDTH(12)) u_wide (
     .test_mode (1'b0),
+    .clear     (1'b0),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -42,6 +43,7 @@ module cordic_tb;
 
   bbrx_cordic #(.WIDTH(8)) u_narrow (
     .test_mode (1'b0),
+    .clear     (1'b0),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
