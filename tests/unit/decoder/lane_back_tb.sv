@@ -10,6 +10,10 @@ module lane_back_tb;
   localparam int DETECTION_CYCLES = 60;
   localparam int STREAM_WORDS    = 1 << 18;
 
+  // The reference symbol is centred 512 samples after the last sync symbol,
+  // and its reads start once the third sample after that centre is written.
+  localparam int SEARCH_TRIGGER = 515;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -21,9 +25,11 @@ module lane_back_tb;
   // =========================================================================
   // Stimulus and expected words
   // =========================================================================
-  // Per packet: link word, frequency offset, bit count and bits, sample
-  // count, sync offset and samples, expected word count and (word, mask)
-  // pairs: header, timestamp, payload words, trailer.
+  // Per packet: link word, frequency offset and abort point, bit count and
+  // bits, sample count, sync offset and samples, expected word count and
+  // (word, mask) pairs: header, timestamp, payload words, trailer. The abort
+  // point counts GFSK bits, or with bit 15 set clk_lane cycles after the one
+  // that presents the reference symbol's trigger sample on hist_valid.
   logic [31:0] stream [STREAM_WORDS];
 
   string folder;
@@ -149,6 +155,7 @@ module lane_back_tb;
   int          detection_timer = 0;
   int          bits_sent;
   int          abort_after = 0;
+  logic        abort_in_search = 1'b0;
   int          abort_timer = 0;
   int          header_end_cycle = -1;
 
@@ -188,6 +195,9 @@ module lane_back_tb;
         hist_i     <= value[15:8];
         hist_q     <= value[7:0];
         written    <= written + 1;
+        if (armed && abort_in_search && written == sync_sample + SEARCH_TRIGGER) begin
+          abort_timer <= abort_after;
+        end
       end
       since = written - 1 - sync_sample - DETECTION_DELAY;
       if (armed && tick == 3'd3 && since == 0) begin
@@ -209,7 +219,7 @@ module lane_back_tb;
         if (bits_sent == 58) begin
           header_end_cycle <= cycle;
         end
-        if (abort_after != 0 && bits_sent == abort_after) begin
+        if (!abort_in_search && abort_after != 0 && bits_sent == abort_after) begin
           abort_timer <= 6;
         end
       end
@@ -347,6 +357,7 @@ module lane_back_tb;
       reset_in_packet = stream[pointer][31];
       freq_offset = stream[pointer + 1][11:0];
       abort_after = stream[pointer + 1][31:16];
+      abort_in_search = stream[pointer + 1][15];
       bit_total   = stream[pointer + 2];
       bit_pointer = pointer + 3;
       pointer     = bit_pointer + (bit_total + 31) / 32;

@@ -7,6 +7,8 @@ vectors and on deliberately wrong ones, and fails unless the first pass and
 the second fail."""
 
 import argparse
+import concurrent.futures
+import dataclasses
 import math
 import os
 import shutil
@@ -24,7 +26,7 @@ from bbrx_model import coding, modulation, packet, radio  # noqa: E402
 
 # another RTL folder can be named to run the benches on a candidate copy
 RTL = Path(os.environ.get("DECODER_RTL", ROOT / "rtl"))
-BUILD = ROOT / "build" / "decoder"
+BUILD = Path(os.environ.get("DECODER_BUILD", ROOT / "build" / "decoder"))
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 TIMEOUT_S = 900
 CASES = 64
@@ -163,12 +165,16 @@ def trailer_mask():
 RESET_IN_PACKET = 1 << 31
 ABORT_IN_PACKET = 1 << 30
 ABORTED = 1 << 24
+ABORT_IN_SEARCH = 1 << 15
 
 
-def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0, abort_after=0):
+def packet_record(link, gfsk_bits, samples, words, offset=0, reset=False, early=0, abort_after=0,
+                  abort_cycle=None):
     bits = np.asarray(gfsk_bits[68:], dtype=np.uint8)
-    flags = (RESET_IN_PACKET if reset else 0) | (ABORT_IN_PACKET if abort_after else 0)
-    record = [link.link_word() | flags, (offset & 0xFFF) | (abort_after << 16), bits.size]
+    aborted = abort_after or abort_cycle is not None
+    flags = (RESET_IN_PACKET if reset else 0) | (ABORT_IN_PACKET if aborted else 0)
+    abort_point = (abort_after << 16) if abort_cycle is None else (abort_cycle << 16) | ABORT_IN_SEARCH
+    record = [link.link_word() | flags, (offset & 0xFFF) | abort_point, bits.size]
     padded = np.concatenate([bits, np.zeros((-bits.size) % 32, dtype=np.uint8)])
     record += [bits_value(chunk) for chunk in padded.reshape(-1, 32)]
     record += [len(samples), SYNC_OFFSET - early] + list(samples)
@@ -443,6 +449,77 @@ def guard_vectors(folder, rng):
 
 
 # ===========================================================================
+# Commit during the EDR sync search
+# ===========================================================================
+# Cycles after the one that presents the reference symbol's trigger sample,
+# over the reference symbol and the first sync symbol (64 cycles each)
+ABORT_CYCLES   = range(1, 129)
+ABORT_SETS     = 4
+SYNC_STEPS     = 10
+SEARCH_SAMPLES = SYNC_OFFSET + 512 + 8 * SYNC_STEPS + 16
+WORD_LIMIT     = 1 << 18               # STREAM_WORDS of lane_back_tb
+
+
+def abort_vectors(folder, rng):
+    """Vector folders in which a commit ends a 2-DH5 in its sync search at
+    each cycle of ABORT_CYCLES, and a 2-DH1 and a 3-DH1 follow on the same
+    link. Each set takes every ABORT_SETS-th cycle."""
+    link = packet.Link(lap=0x9E8B33, uap=0x3C, whiten_init=0x2D, edr=True)
+    sets = []
+    for part in range(ABORT_SETS):
+        records = []
+        names = []
+        delays = []
+        for delay in ABORT_CYCLES[part::ABORT_SETS]:
+            # The aborted record: header as sent with LENGTH 0, no payload words
+            item = packet.Packet("2-DH5", bytes(rng.integers(0, 256, 679, dtype=np.uint8)))
+            air = packet.build_air(item, link)
+            header, mask = packet.expected_words(item, link, 0, air, noise_free=True)[0]
+            words = [(header & ~0x7FF, mask), (0, 0),
+                     (packet.CRC_PRESENT | ABORTED, trailer_mask())]
+
+            # Only the samples up to the end of the search are sent, because
+            # the commit ends the packet inside it.
+            short = dataclasses.replace(air, dpsk_steps=air.dpsk_steps[:SYNC_STEPS + 2 * modulation.RRC_SPAN])
+            samples = edr_samples(short, rng)[:SEARCH_SAMPLES]
+            records.append(packet_record(link, air.gfsk_bits, samples, words, OFFSET_UNITS,
+                                         abort_cycle=delay))
+            names.append("2-DH5 aborted at +%d" % delay)
+            delays.append(delay)
+
+            for kind, size in (("2-DH1", 54), ("3-DH1", 83)):
+                item = packet.Packet(kind, bytes(rng.integers(0, 256, size, dtype=np.uint8)))
+                air = packet.build_air(item, link)
+                words = packet.expected_words(item, link, 0, air, noise_free=True)
+                records.append(packet_record(link, air.gfsk_bits, edr_samples(air, rng), words,
+                                             OFFSET_UNITS))
+                names.append("%s after the abort at +%d" % (kind, delay))
+                delays.append(delay)
+
+        stream = [len(records)] + [value for record in records for value in record]
+        if len(stream) > WORD_LIMIT:
+            raise RuntimeError("abort set %d needs %d words" % (part, len(stream)))
+        target = folder / ("abort_%d" % part)
+        target.mkdir(parents=True, exist_ok=True)
+        write_hex(target / "packets.hex", stream, 32)
+        sets.append((target, names, delays))
+    return sets
+
+
+def payload_position(lines, number):
+    """Line of the expected first payload word of packet number."""
+    position = 1
+    for index in range(number + 1):
+        position += 3 + (int(lines[position + 2], 16) + 31) // 32
+        position += 2 + int(lines[position], 16)
+        if index < number:
+            position += 1 + 2 * int(lines[position], 16)
+
+    # word count, header pair, timestamp pair
+    return position + 1 + 4
+
+
+# ===========================================================================
 # Wrong vectors, which every bench must reject
 # ===========================================================================
 def corrupt_lane(target):
@@ -509,10 +586,37 @@ def print_guard(lines, names):
         print("  " + line)
 
 
+def print_abort(lines, names, delays, failing):
+    """Prints the bench's lines of every packet that failed, with its name,
+    adds its abort cycle to failing, and returns the number of packets that
+    passed."""
+    good = 0
+    details = []
+    for line in lines:
+        if line.startswith("- "):
+            continue
+        if line.startswith("  "):
+            details.append(line)
+            continue
+        if line.startswith("packet "):
+            number = int(line.split()[1].rstrip(":"))
+            if line.endswith(" ok") and not details:
+                good += 1
+            else:
+                for detail in details:
+                    print("  " + detail)
+                print("  %s (%s)" % (line, names[number]))
+                failing.add(delays[number])
+            details = []
+            continue
+        print("  " + line)
+    return good
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--only", choices=("coding", "lane_back", "front_back", "guard"))
+    parser.add_argument("--only", choices=("coding", "lane_back", "front_back", "guard", "abort"))
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
@@ -537,7 +641,7 @@ def main():
             binaries[top] = build(top, sources)
         binary = binaries[top]
         name = " ".join([top] + plusargs)
-        passed, lines = run(binary, vectors.relative_to(ROOT), plusargs)
+        passed, lines = run(binary, vectors, plusargs)
         for line in lines:
             if line.startswith("- "):
                 continue
@@ -546,7 +650,7 @@ def main():
                 line = "%s (%s)" % (line, (lane_names if top == "front_back_tb" else names)[number])
             print("  " + line)
         print("%-21s good vectors  %s" % (name, "PASS" if passed else "FAIL"))
-        rejected, _ = run(binary, wrong.relative_to(ROOT), plusargs)
+        rejected, _ = run(binary, wrong, plusargs)
         print("%-21s wrong vectors %s" % (name, "rejected" if not rejected else "ACCEPTED"))
         failures += (not passed) + rejected
 
@@ -559,7 +663,7 @@ def main():
                                               FRONT_BACK_SOURCES + [HERE / "front_back_tb.sv"])
         binary = binaries["front_back_tb"]
         for title, folder, set_names in sets:
-            passed, lines = run(binary, folder.relative_to(ROOT))
+            passed, lines = run(binary, folder)
             print_guard(lines, set_names)
             print("front_back_tb %-33s good vectors  %s" % (title, "PASS" if passed else "FAIL"))
             failures += not passed
@@ -569,8 +673,48 @@ def main():
             shutil.rmtree(wrong)
         shutil.copytree(folder, wrong)
         corrupt_lane(wrong)
-        rejected, _ = run(binary, wrong.relative_to(ROOT))
+        rejected, _ = run(binary, wrong)
         print("front_back_tb %-33s wrong vectors %s" % (title, "rejected" if not rejected else "ACCEPTED"))
+        failures += rejected
+
+    # Commit during the EDR sync search, on the gated lane back bench
+    if arguments.only in (None, "abort"):
+        sets = abort_vectors(BUILD / "abort_vectors", np.random.default_rng([arguments.seed, 3]))
+        if "lane_back_tb" not in binaries:
+            binaries["lane_back_tb"] = build("lane_back_tb",
+                                             LANE_BACK_SOURCES + [HERE / "lane_back_tb.sv"])
+        binary = binaries["lane_back_tb"]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=ABORT_SETS) as pool:
+            results = list(pool.map(lambda item: run(binary, item[0], ["+gated"]), sets))
+        failing = set()
+        passed = True
+        for (folder, names, delays), (set_passed, lines) in zip(sets, results):
+            passed = passed and set_passed
+            good = print_abort(lines, names, delays, failing)
+            if good != len(names):
+                passed = False
+                print("  %s: %d of %d packets ok" % (folder.name, good, len(names)))
+        cycles = sorted(failing)
+        print("  %d of %d abort cycles fail%s" % (len(cycles), len(ABORT_CYCLES),
+                                                 ", first at +%d" % cycles[0] if cycles else ""))
+        if cycles:
+            print("  failing cycles: %s" % " ".join("+%d" % delay for delay in cycles))
+        print("lane_back_tb +gated abort in the sync search good vectors  %s" % ("PASS" if passed else "FAIL"))
+        failures += not passed
+
+        # One byte of the first 2-DH1's first payload word changed
+        folder = sets[0][0]
+        wrong = BUILD / "abort_vectors" / "wrong"
+        if wrong.exists():
+            shutil.rmtree(wrong)
+        shutil.copytree(folder, wrong)
+        lines = (wrong / "packets.hex").read_text().split()
+        position = payload_position(lines, 1)
+        lines[position] = "%08x" % (int(lines[position], 16) ^ 0x100)
+        (wrong / "packets.hex").write_text("\n".join(lines) + "\n")
+        rejected, _ = run(binary, wrong, ["+gated"])
+        print("lane_back_tb +gated abort in the sync search wrong vectors %s"
+              % ("rejected" if not rejected else "ACCEPTED"))
         failures += rejected
     print("UNITS PASS" if failures == 0 else "UNITS FAIL")
     return 1 if failures else 0
