@@ -98,6 +98,9 @@ The demodulator and the decoder may run on a gated copy of clk_lane whose
 enable is ``sync_found`` or ``rx_active``. Nothing in them has to survive
 between packets: every register that a packet uses is loaded at
 ``sync_found``, and the held output words change only when a packet ends.
+A packet that ends through ``abort`` can stop the gate with history reads
+still in the demodulator's CORDIC. The demodulator clears the CORDIC's valid
+pipeline at ``start``, so those samples never reach the next packet.
 ``rx_active`` falls one cycle after ``dec_done``, so the gate still passes
 the edge that clears the pulse. With no gate, ``clk_decode`` is tied to
 ``clk_lane``. Both clocks are one tree for timing, because the demodulator
@@ -450,6 +453,10 @@ guard               140 bytes, 3-DH1, 2-DH3, and a NULL first) with the EDR    5
                     guard at 4.75 and at 5.25 us, no carrier offset, the
                     burst start stepped by 1/64 us over one lane sample;
                     every payload as sent with CRC_OK 1
+``lane_back_tb``    a 2-DH5 ended by ``abort`` at each of the 128 clk_lane     pass,
++gated, abort       cycles after its reference symbol's trigger sample (the    128 of 128
+                    reference and first sync symbol's read bursts), then a
+                    clean 2-DH1 and 3-DH1 on the same link, each word as sent
 =================== ========================================================== ==========
 
 For every packet ``lane_back_tb`` requires one early record exactly when the
@@ -463,6 +470,12 @@ a limit of 1,700 ns in the bench, which leaves 300 ns for the record output
 (section 7) inside the 2 us of the Interface Description. The samples of this
 bench start at the lane input, so the channelizer's delay at the top is not
 in that figure.
+
+On the RTL of release 1.5 the set ``abort`` failed at 13 of its 128 abort
+cycles (+4 to +9 and +67 to +73), where the gate had stopped with read
+answers in the CORDIC. The 2-DH1 that followed came out with every payload
+word wrong, LENGTH_ERROR set and CRC_OK 0. The other nine of the eleven
+symbols that the search reads are not swept.
 
 On the RTL of release 1.4, whose search read three timing phases, the
 guard sets at 4.75 us passed and those at 5.25 us failed with 12 and 53 wrong
