@@ -206,6 +206,8 @@ Port         Dir   Width     Function
 ============ ===== ========= =================================================
 clk          in    1         clock
 rst_n        in    1         asynchronous reset of the valid pipeline
+test_mode    in    1         test enable of the stage clock gates
+clear        in    1         empties the valid pipeline at the next edge
 in_valid     in    1         input sample valid
 in_i, in_q   in    WIDTH     input sample, two's complement
 out_valid    out   1         8 cycles after in_valid
@@ -216,6 +218,9 @@ magnitude    out   WIDTH+1   1.6468 x sqrt(i^2 + q^2), rounded, not corrected
 Guard bits carry every input to at least 16 internal bits, so the phase
 error is at most one unit for any input of magnitude 256 or more at 12 bits,
 or 16 or more at 8 bits.
+
+The discriminator ties ``clear`` low. The EDR demodulator raises it at its
+start (Lane Back End and Decoder, section 3).
 
 The discriminator feeds the 12-bit gained sample to the CORDIC and outputs
 the difference between consecutive phases, wrapping as a 12-bit two's
