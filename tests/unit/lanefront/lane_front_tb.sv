@@ -69,6 +69,7 @@ module lane_front_tb #(
   int bits_seen;
   int offset_interval;
   int cycle;
+  bit hide_history;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -87,8 +88,40 @@ module lane_front_tb #(
         hold_gain <= 1'b0;
       end
     end
-    if (hist_valid) begin
+    if (hist_valid && !hide_history) begin
       $display("HIST %0d %0d %0d %0d %0d", hist_index, hist_i, hist_q, gain_code, cycle);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Match counts while searching
+  // -------------------------------------------------------------------------
+  // Every count that the search compares with the threshold is binned, and
+  // so is the highest count of each whole symbol (history indexes 8k to 8k + 7).
+  bit     count_matches;
+  longint sample_bins [65];
+  longint symbol_bins [65];
+  int     symbol_best;
+  int     symbol_samples;
+  int     match;
+
+  always @(posedge clk) begin
+    match = int'(dut.u_access_correlator.match_count);
+    if (count_matches && dut.u_access_correlator.count_valid && dut.u_access_correlator.filled &&
+        dut.u_access_correlator.searching) begin
+      sample_bins[match]++;
+      if (dut.u_access_correlator.peak_index[2:0] == 3'd0) begin
+        symbol_best = match;
+        symbol_samples = 1;
+      end else if (symbol_samples != 0) begin
+        symbol_best = (match > symbol_best) ? match : symbol_best;
+        symbol_samples++;
+      end
+      if (dut.u_access_correlator.peak_index[2:0] == 3'd7 && symbol_samples == 8) begin
+        symbol_bins[symbol_best]++;
+      end
+    end else if (!dut.u_access_correlator.searching) begin
+      symbol_samples = 0;
     end
   end
 
@@ -149,6 +182,13 @@ module lane_front_tb #(
     if (!$value$plusargs("hold_from=%d", hold_from)) hold_from = -1;
     gated_edges = 0;
     disabled_cycles = 0;
+    hide_history = $test$plusargs("hide_history");
+    count_matches = $test$plusargs("match_counts");
+    symbol_samples = 0;
+    for (int k = 0; k < 65; k++) begin
+      sample_bins[k] = 0;
+      symbol_bins[k] = 0;
+    end
     corr_threshold = 7'(threshold);
     $readmemh(stimulus_file, stimulus);
     for (int n = 0; n < MAX_SAMPLES; n++) radio_gain[n] = 6'd32;
@@ -174,6 +214,13 @@ module lane_front_tb #(
     end
     repeat (64) @(posedge clk);
     $display("GATED_EDGES %0d %0d", gated_edges, disabled_cycles);
+    if (count_matches) begin
+      for (int k = 0; k < 65; k++) begin
+        if (sample_bins[k] != 0 || symbol_bins[k] != 0) begin
+          $display("MATCH %0d %0d %0d", k, sample_bins[k], symbol_bins[k]);
+        end
+      end
+    end
     $display("DONE");
     $finish;
   end

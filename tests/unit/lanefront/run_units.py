@@ -5,9 +5,11 @@
 """Builds each lane front bench with Verilator, runs it and checks the result."""
 
 import argparse
+import math
 import os
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import numpy as np
@@ -25,6 +27,14 @@ import gfsk_signal  # noqa: E402
 RTL = Path(os.environ.get("LANEFRONT_RTL", ROOT / "rtl"))
 BUILD = ROOT / "build" / "lanefront"
 TIMEOUT_S = 600
+
+
+def use_folders(rtl, build_folder):
+    """Points the source lists and the builds at other folders."""
+    global RTL, BUILD, FILTER_SOURCES, FRONT_SOURCES
+    FILTER_SOURCES = [rtl / source.name if source.parent == RTL else source for source in FILTER_SOURCES]
+    FRONT_SOURCES = [rtl / source.name if source.parent == RTL else source for source in FRONT_SOURCES]
+    RTL, BUILD = rtl, build_folder
 
 
 # ---------------------------------------------------------------------------
@@ -779,15 +789,218 @@ def check_cases(taps):
 
 
 # ---------------------------------------------------------------------------
+# Sensitivity: sync search in noise, and noise alone
+# ---------------------------------------------------------------------------
+SENSITIVITY_TAPS = 36
+SENSITIVITY_LEVEL_DBFS = -20
+SENSITIVITY_PAYLOAD_BITS = 32
+SENSITIVITY_SEED = 5000
+NOISE_RUN_SAMPLES = 65536
+NOISE_RUN_SEED = 7000
+# Eb/N0 is the SNR in 1 MHz, and the noise is spread over 16 MHz
+NOISE_BANDWIDTH_DB = 10 * math.log10(gfsk_signal.SAMPLE_RATE_HZ / 1e6)
+
+
+def random_sync_word(rng):
+    return (int(rng.integers(0, 1 << 32)) << 32) | int(rng.integers(0, 1 << 32))
+
+
+def sensitivity_packet(binary, folder, ebn0_db, number, threshold):
+    """One packet of a random sync word, offset and timing at the given Eb/N0.
+
+    Every Eb/N0 point sends the same packets with the same noise, scaled.
+    """
+    seed = SENSITIVITY_SEED + number
+    rng = np.random.default_rng(seed)
+    sync_word = random_sync_word(rng)
+    offset_hz = rng.uniform(-75e3, 75e3)
+    lead = int(rng.integers(40, 48))
+    shift = int(rng.integers(0, 16))
+    start_phase = rng.uniform(0.0, 2 * np.pi)
+    bits = gfsk_signal.access_code_bits(sync_word) + list(rng.integers(0, 2, SENSITIVITY_PAYLOAD_BITS))
+    lane_dbfs = SENSITIVITY_LEVEL_DBFS + ADC_TO_LANE_DB
+    i_values, q_values, start = gfsk_signal.modulate(bits, lane_dbfs, offset_hz, lead_symbols=lead,
+                                                     start_phase=start_phase)
+    i_values = np.concatenate([np.zeros(shift, int), i_values])
+    q_values = np.concatenate([np.zeros(shift, int), q_values])
+    start += shift
+    noise_i, noise_q = gfsk_signal.noise(len(i_values), lane_dbfs + NOISE_BANDWIDTH_DB - ebn0_db, seed)
+    i_values = np.clip(i_values + noise_i, -2048, 2047)
+    q_values = np.clip(q_values + noise_q, -2048, 2047)
+
+    stimulus = folder / ("sensitivity_%g_%d.hex" % (ebn0_db, number))
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % len(i_values),
+                         "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
+                         "+threshold=%d" % threshold, "+bits=%d" % len(bits[68:]), "+hide_history"])
+    stimulus.unlink()
+    syncs, _, _, failures = parse_front(lines)
+    if failures:
+        raise RuntimeError("packet %d at %g dB: %s" % (number, ebn0_db, failures[0]))
+
+    # A hit is judged as in the limits group, within one sample of the centre
+    # of the last sync symbol. With a random start at 16 MS/s that centre can
+    # fall midway between two history samples, which leaves one on each side.
+    errors = [abs(index_error(sync[0], SENSITIVITY_TAPS, start)) for sync in syncs]
+    hits = [sync[1] for sync, error in zip(syncs, errors) if error <= 1.0]
+    near = [error for error in errors if 1.0 < error <= 8.0]
+    if hits:
+        return "found", hits[0], len(syncs) - 1
+    if near:
+        return "timing", None, len(syncs) - 1
+    return "missed", None, len(syncs)
+
+
+def binomial_tail(count, threshold):
+    """Chance that count independent fair bits give at least threshold ones."""
+    return sum(math.comb(count, k) for k in range(threshold, count + 1)) / 2.0 ** count
+
+
+def poisson_limit(mean, chance=1e-3):
+    """Smallest n with P(X > n) < chance for X Poisson of the given mean."""
+    total, term, n = 0.0, math.exp(-mean), 0
+    while True:
+        total += term
+        if 1.0 - total < chance:
+            return n
+        n += 1
+        term *= mean / n
+
+
+def peak_list(peaks):
+    if not peaks:
+        return ""
+    if len(peaks) > 8:
+        return " (CORR_PEAK %d to %d)" % (min(peaks), max(peaks))
+    return " (CORR_PEAK %s)" % " ".join(str(peak) for peak in sorted(peaks))
+
+
+def noise_run(binary, folder, number, threshold):
+    seed = NOISE_RUN_SEED + number
+    sync_word = random_sync_word(np.random.default_rng(seed))
+    i_values, q_values = gfsk_signal.noise(NOISE_RUN_SAMPLES, NOISE_DBFS, seed)
+    stimulus = folder / ("noise_run_%d.hex" % number)
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % NOISE_RUN_SAMPLES,
+                         "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
+                         "+threshold=%d" % threshold, "+bits=96", "+hide_history", "+match_counts"])
+    stimulus.unlink()
+    syncs, _, _, failures = parse_front(lines)
+    if failures:
+        raise RuntimeError("noise run %d: %s" % (number, failures[0]))
+    bins = np.zeros((65, 2), np.int64)
+    for line in lines:
+        if line.startswith("MATCH "):
+            count, samples, symbols = (int(word) for word in line.split()[1:])
+            bins[count] = samples, symbols
+    return [sync[1] for sync in syncs], bins
+
+
+def check_sensitivity(points, packets, expect_detected, noise_runs, threshold, jobs):
+    taps = SENSITIVITY_TAPS
+    binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
+    folder = BUILD / ("front%d" % taps)
+    results = []
+
+    # packets in noise
+    with ThreadPoolExecutor(jobs) as pool:
+        for ebn0_db in points:
+            failures = []
+            try:
+                outcomes = list(pool.map(
+                    lambda number: sensitivity_packet(binary, folder, ebn0_db, number, threshold), range(packets)))
+            except Exception as error:  # a bench that cannot run is a failure
+                results.append(("sensitivity Eb/N0 %g dB" % ebn0_db, [str(error)], ""))
+                continue
+            peaks = [peak for outcome, peak, _ in outcomes if outcome == "found"]
+            timing = sum(outcome == "timing" for outcome, _, _ in outcomes)
+            missed = sum(outcome == "missed" for outcome, _, _ in outcomes)
+            others = sum(other for _, _, other in outcomes)
+            report = "%d packets, %d within a sample, %d off by 1.5 to 8, %d missed, %d other detections, " \
+                     "mean CORR_PEAK %s" % (packets, len(peaks), timing, missed, others,
+                                            ("%.2f" % np.mean(peaks)) if peaks else "-")
+            if ebn0_db == max(points) and packets - missed < expect_detected:
+                failures.append("%d of %d packets detected at %g dB, %d expected" % (
+                    packets - missed, packets, ebn0_db, expect_detected))
+            results.append(("sensitivity Eb/N0 %g dB" % ebn0_db, failures, report))
+
+    # noise alone
+    if noise_runs == 0:
+        return results
+    try:
+        with ThreadPoolExecutor(jobs) as pool:
+            runs = list(pool.map(lambda number: noise_run(binary, folder, number, threshold), range(noise_runs)))
+    except Exception as error:  # a bench that cannot run is a failure
+        results.append(("sensitivity noise alone", [str(error)], ""))
+        return results
+    peaks = [peak for run_peaks, _ in runs for peak in run_peaks]
+    bins = sum(run_bins for _, run_bins in runs)
+    searched = int(bins[:, 0].sum())
+    symbols = int(bins[:, 1].sum())
+    if searched == 0:
+        results.append(("sensitivity noise alone", ["no match count was printed"], ""))
+        return results
+    counts = np.arange(65)
+    mean = float((counts * bins[:, 0]).sum()) / searched
+    deviation = math.sqrt(float((counts ** 2 * bins[:, 0]).sum()) / searched - mean ** 2)
+
+    # Tail of the counts against the binomial one of 64 fair, independent
+    # bits, fitted as log10(measured / binomial) = a + b k over the counts
+    # that at least ten samples reach, then carried to the threshold.
+    tails = np.cumsum(bins[::-1, 0])[::-1]
+    fitted = [k for k in range(40, 65) if tails[k] >= 10]
+    ratios = [math.log10(tails[k] / searched / binomial_tail(64, k)) for k in fitted]
+    slope, intercept = np.polyfit(fitted, ratios, 1, w=np.sqrt(tails[fitted])) if len(fitted) > 1 else (0.0, 0.0)
+    binomial = searched * binomial_tail(64, threshold)
+    extrapolated = binomial * 10 ** (intercept + slope * threshold)
+    per_second = extrapolated / searched * gfsk_signal.SAMPLE_RATE_HZ / 2
+    report = ("%d input samples, %d counts (%d whole symbols) searched, count mean %.3f sd %.3f, "
+              "%d detections%s, binomial %.3g, extrapolated %.3g (%.3g per second of search)" % (
+                  noise_runs * NOISE_RUN_SAMPLES, searched, symbols, mean, deviation, len(peaks),
+                  peak_list(peaks), binomial, extrapolated, per_second))
+    failures = []
+    allowed = poisson_limit(binomial)
+    if len(peaks) > allowed:
+        failures.append("%d detections in noise alone, at most %d allowed" % (len(peaks), allowed))
+    results.append(("sensitivity noise alone", failures, report))
+
+    print("count  samples at   symbols at   samples at or above   binomial")
+    for count in range(40, 65):
+        if tails[count]:
+            print("%5d  %10d   %10d   %.3e             %.3e" % (
+                count, bins[count, 0], bins[count, 1], tails[count] / searched, binomial_tail(64, count)))
+    return results
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", default="8,32,36,40")
     parser.add_argument("--only", default="",
-                        choices=["", "cordic", "filter", "front", "limits", "radio", "cases", "interference"])
+                        choices=["", "cordic", "filter", "front", "limits", "radio", "cases", "interference",
+                                 "sensitivity"])
+    parser.add_argument("--rtl", type=Path, default=RTL, help="RTL folder to build the benches from")
+    parser.add_argument("--build", type=Path, default=BUILD, help="folder for the bench builds")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations run at once")
+    sensitivity = parser.add_argument_group("sensitivity", "run only with --only sensitivity, at 36 taps")
+    sensitivity.add_argument("--points", default="4,6,8,10,12,14", help="Eb/N0 points (dB)")
+    sensitivity.add_argument("--packets", type=int, default=100, help="packets per point")
+    sensitivity.add_argument("--expect-detected", type=int, default=None,
+                             help="packets that must be detected within a symbol at the highest point "
+                                  "(default all)")
+    sensitivity.add_argument("--noise-runs", type=int, default=16,
+                             help="noise-alone runs of %d input samples" % NOISE_RUN_SAMPLES)
+    sensitivity.add_argument("--threshold", type=int, default=LIMIT_THRESHOLD, help="CORR_THRESHOLD")
     arguments = parser.parse_args()
+    use_folders(arguments.rtl.resolve(), arguments.build.resolve())
     results = []
+    if arguments.only == "sensitivity":
+        points = [float(value) for value in arguments.points.split(",")]
+        expect_detected = arguments.packets if arguments.expect_detected is None else arguments.expect_detected
+        results += check_sensitivity(points, arguments.packets, expect_detected, arguments.noise_runs,
+                                     arguments.threshold, arguments.jobs)
     if not arguments.only or arguments.only == "cordic":
         try:
             failures, report = check_cordic()
