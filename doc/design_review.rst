@@ -212,3 +212,8 @@ table. Every figure is from run 42 (BBRX Runs) unless the row names another.
      - low
      - The top's growth from the scan netlist to the routed layout is measured again (7.1%) and the floorplan takes it. Each chain changes gated branch once per branch and starts and ends on its ungated branch.
      - ``make check-routed``: utilization 62.3% in the lane and 64.1% at the top, chains and lockups counted.
+   * - G11
+     - A gate that closes while a pipeline behind it still holds valid samples keeps them until it opens again, and they then come out as new samples.
+     - high
+     - Seen in release 1.5: a commit that ended an EDR packet in its sync search stopped the decode gate with read answers in the demodulator's CORDIC, and the next EDR packet was read at a wrong timing phase. The demodulator now clears the CORDIC's valid pipeline at its start. The other registers on the decode clock that can load while the gate is shut were read one by one, and none carries a value into the next packet.
+     - Decoder bench set ``abort`` (Lane Back End and Decoder, section 8): 13 of 128 abort cycles fail on release 1.5's RTL, all pass on release 1.6's. BBRX Top-Level Verification Plan, section 6.4 (the top's mutant 28).
