@@ -424,8 +424,49 @@ of up to 43. The interference misses stand as measured. At 32 taps the filter gi
 neighbouring channel at all. A run of the interference cases alone at 34 and
 38 taps passed all six at 38 and four at 34, where the interferer at +1 MHz
 and at -3 MHz moved the detection two samples early (history index 354
-against 356). Not run yet: noise below 20 dB in the channel,
-the cases through the channelizer's RTL, and any bench of the netlist.
+against 356). Not run yet: the cases through the channelizer's RTL, and any
+bench of the netlist.
+
+The group ``sensitivity`` (``--only sensitivity``, outside the default run)
+measures the search in noise at 36 taps and CORR_THRESHOLD 54. Each packet
+has a random sync word, a carrier offset drawn within +/-75 kHz, a lead of
+40 to 47 symbols and a start anywhere within one symbol, at -20 dBFS at the
+ADC with index 0.32. Eb/N0 is the SNR in 1 MHz, with the noise spread over
+the lane's 16 MHz. Every point sends the same packets and noise, scaled,
+and so does the run on another RTL (``--rtl``). A hit is judged as in
+``limits``. The group fails when a packet at the highest point is not
+detected within a symbol. The results at commit 04552c5, 400 packets a
+point, are given in the following table beside those of release 1.4's RTL
+(commit 0075d28). Each cell gives the hits, the detections 1.5 to 8 samples
+off and the packets not detected.
+
+====== ============== ==============
+Eb/N0  Release 1.6    Release 1.4
+====== ============== ==============
+2 dB   15, 8, 377     12, 9, 379
+4 dB   103, 44, 253   89, 48, 263
+6 dB   244, 89, 67    220, 92, 88
+8 dB   319, 73, 8     299, 83, 18
+10 dB  342, 57, 1     330, 64, 6
+12 dB  358, 42, 0     348, 51, 1
+14 dB  370, 30, 0     361, 39, 0
+====== ============== ==============
+
+The search of release 1.5 and 1.6 therefore finds more packets than release
+1.4's at every point, and its mean CORR_PEAK at 14 dB is 63.36 against
+62.27. No detection fell more than 8 samples from a packet.
+
+Noise alone was run as 1,000 runs of 65,536 lane samples, each with its own
+random sync word, 4.1 s of search in all. On release 1.6 the search compared
+32.2 million counts with the threshold and detected once (CORR_PEAK 54), and
+on release 1.4 not at all. The binomial tail of 64 fair bits gives 9.98e-9
+a count at 54 and more, that is 0.32 detections. The counts had a mean of
+32.000 and a deviation of 4.001 on both RTLs, and their tail stayed within
+20% of the binomial one up to a count of 51, the last reached by ten
+counts. Carried to 54, the fitted tail gives 0.083 false detections per
+second of search in one lane. The group fails when noise alone gives more
+detections than the binomial figure allows at odds of 0.1%, which is three
+here.
 
 The packets are generated at 16 MS/s with BT 0.5 and modulation index 0.32,
 with noise 40 dB below the signal, and two sync words, one balanced and one
