@@ -500,6 +500,24 @@ sample of lane 0 (``sample 4 46 ... matches no candidate: context_id 0:
 passed all four runs, and ``make sample-bench-four-state`` passed ``reset_rf``
 in the four-state simulator.
 
+``make sample-copies`` builds the bench on copies of the RTL, each with one
+of the channelizer's low-bit survivors of the top's sign-off, and plays
+``basic`` on each. A copy must fail on a lane sample that no candidate
+gives, and the unchanged RTL must pass. At commit 1313db6 the three copies
+failed on lane 0's samples 29, 1,511 and 1,553 ADC samples after the family
+reset, as listed in the following table. ``make sample-copies-broken`` plays
+a copy whose change keeps every value, and the target then fails, as it
+must.
+
+==== ======================================================= ==================================
+No.  Change                                                  First lane sample that differs
+==== ======================================================= ==================================
+10   bit 1 of the Q half-band centre tap register stuck at 1 ADC sample 29
+14   bit 11 of the mixer's I x low-sine product stuck at 0   ADC sample 1,511
+17   bit 2 of the cosine address under its inversion stuck   ADC sample 1,553
+     at 1
+==== ======================================================= ==================================
+
 3.10 Survivor probes
 --------------------
 
@@ -721,17 +739,19 @@ and lanes 1 and 3 take context 1, each pair with one set of link settings.
 Two lanes on one context receive every sample of it, so they must deliver
 the same records. The bench compares the records of each pair word for word,
 except the LANE field and AGE, whose hit times must agree within 5 units.
-It also requires the record count that the case gives. Its two cases are
+It also requires the record count that the case gives. Its three cases are
 written from the reference model by ``make_pair_cases.py`` and committed
 with it. They are given in the following table.
 
 =============== ==================================================================== ======== =========
 Run             Stimulus                                                             Sim time Wall time
 =============== ==================================================================== ======== =========
-``edr_pairs``   three 3-DH3 on context 0 and two 3-DH5 on context 1, all at -44      5.41 ms  24.3 s
+``edr_pairs``   three 3-DH3 on context 0 and two 3-DH5 on context 1, all at -44      5.41 ms  22.6 s
                 dBFS, where most 8DPSK payloads fail their CRC
-``reset_pairs`` eight pulses of ``rst_rf_n``, each while rf_gain is 0 inside a       3.21 ms  12.3 s
+``reset_pairs`` eight pulses of ``rst_rf_n``, each while rf_gain is 0 inside a       3.21 ms  19.0 s
                 strong burst, each followed by a weak POLL on both contexts
+``gfsk_pairs``  eight DM1 on each context with EDR clear, from -44 to -51 dBFS, so    4.12 ms  22.1 s
+                that a changed GFSK sample phase shows in FEC_FIXED
 =============== ==================================================================== ======== =========
 
 Two lanes with the same samples behave the same only if they are enabled
@@ -749,27 +769,35 @@ run fail.
 
 The top's sign-off takes the bench as an extra bench, which counts for its
 coverage and mutant checks but not at a release. ``make lane-pairs`` runs
-both cases on the RTL and on hand-made copies of the top's survivors, each
+every case on the RTL and on hand-made copies of the top's survivors, each
 change guarded by its instance path so that it reaches one lane alone. The
-results at commit d71640f are given in the following table.
+results at commit 362c340 are given in the following table, with the wall
+times above from the same run beside a sign-off of the top.
 
 ====== ================================================ ====== =================================================
 Copy   Change                                           Must   Result
 ====== ================================================ ====== =================================================
-RTL    none                                             pass   both runs pass
+RTL    none                                             pass   every run passes
 0      lane 1's history ``read_i[0]`` stuck at 0        catch  caught by ``edr_pairs``: an 8DPSK payload word
                                                                differs from lane 3's
 32     lane 2's ``gain_line`` never reset               --     caught by ``reset_pairs``: LANE_GAIN 0x5b against
                                                                0x5a in one record
 34     bit 0 of lane 1's tuning word in force stuck     --     survived
        at 0
+97     lane 1's correlator never moves its last index   catch  caught by ``gfsk_pairs``: FEC_FIXED 1 in lane 1
+       at an equal count                                       against 0 in lane 3 in the first DM1
 all0   ``read_i[0]`` stuck at 0 in every lane           pass   survived, as a pair check must
 crc3   lane 3's CRC zero flag inverted                  catch  caught by ``edr_pairs``
 ====== ================================================ ====== =================================================
 
 Copy 32 is caught by a narrow margin. Lane 2's gain code meets lane 0's
 again before most detections, and it differed at 2 of the 8 detections of
-``reset_pairs``, so the target does not require it. Copy 34 cannot be seen
+``reset_pairs`` in probes at commit d71640f, so the target does not require
+it. Copy 97 takes the GFSK decisions at the first sample phase that reaches
+the top count instead of midway between the first and the last (Lane
+Receive Front, section 6.2). The EDR cases do not show it, because the
+demodulator searches three samples either side of the sync index that it is
+given. Copy 34 cannot be seen
 by lanes on one context, since both take the changed word, and lanes on two
 contexts are never paired because each context's NCO phase grows from its
 own commit. The bench's own page (``tests/lane_pairs/README.rst``) gives the
@@ -1361,7 +1389,9 @@ lane  14      ``sample_valid`` never reset                 caught by the lane po
                                                            runs, four lanes
 top   28      lane 3's decode gate enable stuck at 1       no output differed within 20 cycles of reset
                                                            with free inputs (``make survivor-checks``,
-                                                           bounded, see below)
+                                                           bounded). Later runs showed that the gate
+                                                           itself was at fault, mended in release 1.6
+                                                           (see below)
 top   32      lane 2's ``gain_line`` never reset           probe g32 of section 3.10: a different gain
                                                            code only in the first nine filter outputs
                                                            after a release, see below
@@ -1415,6 +1445,43 @@ at 0 and the reset asserted first. No output differed within 20 clock
 cycles, and a copy whose gate misses ``sync_found`` failed in the second
 cycle. This is a bounded check and no proof. Unbounded attempts on the
 same miter ended without a proof (record of runs 49 and 50).
+
+The bound hid a fault of the design, not of the mutant. In release 1.5 a
+commit that ended an EDR packet during its sync search stopped the gate
+with up to four history reads in the demodulator's CORDIC, whose valid
+pipeline then held them until the next packet opened the gate. They came
+out at that packet's sync search as new samples and moved its timing phase
+labels, so the next EDR packet was read at a wrong phase. With the gate held
+open, as in mutant 28, they drained while the demodulator was idle. A probe
+of the top bench, not kept, moved the commit of ``commit_mid_packet`` over
+361 ADC samples: at 30 of them the following 2-DH1 came out with 17 words
+and CRC_OK 0 where 11 words were sent, and the same runs with every decode
+gate held open gave the record as sent. Release 1.6 clears the CORDIC's
+valid pipeline at the demodulator's start (Lane Back End and Decoder,
+section 3). The decoder bench's set ``abort`` fails on release 1.5 at 13 of
+its 128 abort cycles and passes on release 1.6 (same document, section 8).
+
+The registers on the decode clock that can load while the gate is shut were
+read one by one in the RTL of release 1.5. They are given in the following
+table. With release 1.6's clear, none of them carries a value into a later
+packet, so mutant 28 is again expected to change no output. This rests on
+reading and on the runs named here, not on a proof.
+
+========================================== ===============================================================
+Registers                                  Why a value taken while the gate is shut goes nowhere
+========================================== ===============================================================
+pulses to the buffer and the demodulator   they load 0 in every cycle, as on the edge that closed the gate
+(``dec_start``, ``dec_done``,
+``early_valid``, ``difference_valid``,
+``symbol_valid`` and others)
+FEC 1/3 output bit                         read only with its valid, which loads in the same cycle
+FEC 2/3 ``remaining`` and ``corrected``    cleared at the next packet's start, read only in the header and
+                                           payload states
+decoder ``quiet_cycles``                   cleared at the next packet's start
+demodulator ``running``, ``reads_left``    already 0 on the edge that closes the gate
+demodulator ``decided``                    cleared by ``start`` on the next packet's first edges
+CORDIC valid pipeline                      cleared by ``start`` (release 1.6)
+========================================== ===============================================================
 
 The top meets its bar by one mutant. Its mutant 13 holds bit 0 of
 ``u_lane0.u_record.state`` at 0 after ``state <= IDLE``, which changes no
