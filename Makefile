@@ -341,7 +341,7 @@ flat-timing-kit-rc:
 CLOCK_WINDOW  := constraints/bbrx_lane.clock_window.tcl
 WINDOW_DIR    ?= build/clock_window
 WINDOW_RUNS   := slow.flow fast.flow slow.rc fast.rc
-NARROW_WINDOW ?= 0.1
+NARROW_WINDOW ?= 0.01
 window_label   = $(basename $(1)),$(if $(filter .rc,$(suffix $(1))),$(rc_of_$(basename $(1))) RC,flow)
 window_reports = $(foreach run,$(WINDOW_RUNS),"$(call window_label,$(run))=$(WINDOW_DIR)/$(run).tsv")
 
