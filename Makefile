@@ -144,6 +144,7 @@ TOP_ECO  := $(TOP)/orfs/results/ihp-sg13g2/bbrx_top/eco
 
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
+ECO_CAP_MARGIN   ?= 12
 ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ECO_SCRIPTS      := flow/eco.tcl flow/eco_timing.tcl flow/fastroute.tcl scripts/eco_record.py $(wildcard flow/*.eco.sdc) \
                     constraints/bbrx_lane.clock_window.tcl
@@ -185,7 +186,7 @@ define eco
 	  ECO_MODE=func ECO_SDC=constraints/$(1).func.sdc ECO_EXTRA_SDC="$(call eco_extra_sdc,$(1),func)" \
 	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
 	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3) \
 	  ECO_MEASURED=$(FLOW_BUILD)/$(1)/$(3))
 	mkdir -p $(FLOW_BUILD)/$(1)/$(3)/shift
@@ -195,7 +196,7 @@ define eco
 	  ECO_MODE=shift ECO_SDC=constraints/$(1).shift.sdc ECO_EXTRA_SDC="$(call eco_extra_sdc,$(1),shift)" \
 	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" \
 	  ECO_ROUTING_TCL=flow/fastroute.tcl ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_OUT=$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(3) ECO_WORK=$(FLOW_BUILD)/$(1)/$(3)/shift \
 	  ECO_MEASURED=$(FLOW_BUILD)/$(1)/$(3))
 	$(call layout,$(1),FLOW_VARIANT=$(3) do-gds) > $(FLOW_BUILD)/$(1)/$(3)/gds.log 2>&1 \

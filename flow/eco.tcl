@@ -62,6 +62,10 @@ proc measured {file key} {
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# Sign-off reads the slow corner at maximum RC, 1.12 times the extracted
+# wire capacitance here, so a net within that of its limit is repaired too.
+set cap_margin   $::env(ECO_CAP_MARGIN)
 set repair_setup 0
 set repair_hold  0
 set repair_rules 0
@@ -77,6 +81,9 @@ foreach corner {slow fast} {
     if {[measured $file $key] > 0} {
       set repair_rules 1
     }
+  }
+  if {[measured $file capacitance_slack_ratio] < $cap_margin / 100.0} {
+    set repair_rules 1
   }
 }
 
@@ -131,7 +138,7 @@ if {$repaired} {
   remove_fillers
   global_route -start_incremental
 
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin 0 -cap_margin $cap_margin
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_buffer_removal -verbose
   }

@@ -66,6 +66,7 @@ puts $report "hold_failing $failing"
 puts $report [format "hold_tns_ns %.4f" $total]
 puts $report "slew_violations [sta::max_slew_violation_count]"
 puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
+puts $report [format "capacitance_slack_ratio %.4f" [sta::max_capacitance_check_slack_limit]]
 puts $report "fanout_violations [sta::max_fanout_violation_count]"
 close $report
 
