@@ -110,7 +110,8 @@ decides from the figures of its own mode:
 * hold is repaired when the worst hold slack at either corner is below the
   hold margin,
 * design rules (slew, capacitance, fanout) are repaired when either corner
-  has a violation.
+  has a violation, or when a net's capacitance lies within the capacitance
+  margin of its limit. The repair then keeps that margin.
 
 The repair session loads both corners, so that a hold repair never breaks
 setup at the slow corner. The fillers are removed and the repair runs
@@ -128,13 +129,16 @@ flow variant ``eco``. The same four timing sessions are then run on the
 result.
 
 The margins are given in the following table. They are make variables
-(``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+(``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``, ``ECO_CAP_MARGIN``).
 
 ============ ======== ==========================================================
 Margin       Value    Reason
 ============ ======== ==========================================================
 Setup        0.05 ns  sign-off's extraction at maximum RC may read later wires
 Hold         0.03 ns  sign-off read the run 21 lane's hold 0.018 ns below the ECO
+Capacitance  12%      sign-off reads the slow corner with 1.12 times the wire
+                      capacitance of this extraction. A lane output of run 67
+                      at 280 fF here read 303.2 fF there, against 300 fF
 ============ ======== ==========================================================
 
 The shift pass repairs hold on the paths between the lane's two clock

@@ -1525,8 +1525,20 @@ bench of section 3.9 checks those bits, but the sign-off cannot count it.
 The top caught 24 of 30 in run 61, where mutant 13 was set aside, and 23 in
 the CI of commit edff7e3. In control, mutant 97, which stops the correlator
 from moving the last index of its top count, survives beside 109 (18 of
-20). Why the runs no longer show it was not traced. The miss is listed in ``tb/pending``, and the
-top's sign-off of the same layouts then gave SIGNOFF OPEN (run 62).
+20). The miss is listed in ``tb/pending``, and the top's sign-off of the
+same layouts then gave SIGNOFF OPEN (run 62).
+
+Mutant 97 moves only the GFSK sample phase, to the first phase at the top
+count, and the sync index given to the EDR demodulator, whose search of
+three samples either side covers it. The lane pair bench's run
+``gfsk_pairs`` (section 3.12), with DM1 payloads whose FEC 2/3 shows a
+changed phase in FEC_FIXED, catches it. Release 1.6 (run 65, commit
+cb47465, the RTL of runs 67 and 69) drew the same mutants. The lane caught 26 of 30
+over all modules, with the same survivors as run 61, and 17 of 20 in
+control, where 106 (bit 3 of the correlator's lock timer after a
+detection) joins 96 and 102. The lock timer's reason is that of section
+6.3. The top caught 23 of 30, the proof of mutant 13 not finishing, and 19
+of 20 in control, with 109 the only survivor there.
 
 7. Checks Seen to Fail
 ======================

@@ -123,6 +123,12 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 61  edff7e3 top   sign-off, FAIL (mutants)  +1.40    0   +0.077    --       0   414,600    20,447
 62  6acf0ee top   sign-off, OPEN (mutants   +1.40    0   +0.077    --       0   414,600    20,447
                   listed)
+65  cb47465 lane  sign-off, PASS            +4.67    0   +0.056    --       0   663,210    32,209
+65  cb47465 top   sign-off, OPEN (mutants   +1.57    0   +0.080    --       0   414,430    20,447
+                  listed)
+67  6bf0eae lane  sign-off, PASS            +4.67    0   +0.074    --       0   661,860    32,209
+67  6bf0eae top   sign-off, FAIL            +1.34    0   +0.104    --       0   415,830    20,447
+                  (electrical)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -143,7 +149,10 @@ flat timing step, and that CI stopped with it. Run 60 stopped after the
 lane's FAIL, so its top was not signed off. Run 61 stopped after the top's
 FAIL, and its project checks were run by hand on its layouts. Run 62 judged
 the top of run 61 again with the top's mutant miss listed in tb/pending, and
-built nothing.
+built nothing. Run 64 judged the top of run 61 with the lane pair bench's
+third run, and was stopped once the RTL changed. Runs 66, 68 and 70 are the
+CI runs of commits 2625530, 6bf0eae and 357dbcb. Run 67 stopped after the
+top's FAIL, so its project checks did not run.
 
 2. Records
 ==========
@@ -168,3 +177,4 @@ design or its set-up.
 * Runs 51 to 55, the lane pair bench in the top's mutant check, the sign-off with it and the release bars: ``r51_lane_pair_bench.rst``.
 * Runs 56 to 58, four design mends of release 1.4, the lane clock window at the top and the release bars: ``r56_lane_mends.rst``.
 * Runs 59 to 62, the receive path at the transmitter limits and the EDR guard, the lane's outline goal, the top's post-tree clock matching and its mutant score: ``r59_receiver_limits.rst``.
+* Runs 64 to 70, the decode gate fault of release 1.5, the lane's outline and the ECO's capacitance margin: ``r65_decode_gate.rst``.
