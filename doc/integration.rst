@@ -308,10 +308,11 @@ The following were not checked:
 
 The top's outline is 3,191.04 x 1,988.28 um and the lane's 770.40 x
 1,727.46 um (run 42). Both grew with the bank gates, from 3,159.84 x
-1,984.50 um and 768.00 x 1,723.68 um in release 1.2. In release 1.5 (run
-61) the top's outline is 3,199.68 x 2,010.96 um and the lane's 777.60 x
-1,750.14 um, so the positions below, which are of run 42, are not those of
-release 1.5's abstract. Every signal pin of the top is listed in the
+1,984.50 um and 768.00 x 1,723.68 um in release 1.2. In release 1.6 (run
+69) the top's outline is 3,199.20 x 2,014.74 um and the lane's 780.00 x
+1,753.92 um (release 1.5: 3,199.68 x 2,010.96 um and 777.60 x 1,750.14
+um), so the positions below, which are of run 42, are not those of
+release 1.6's abstract. Every signal pin of the top is listed in the
 following table with its edge, the position of its centre and its layer,
 as the abstract of run 42 gives them.
 

@@ -321,7 +321,10 @@ Top strip                about 205 um high      routed utilization 63.9%
 
 Release 1.5 (run 61) has a lane of 777.6 x 1,750.1 um (1.361 mm2, routed
 utilization 62.5%) and a top of 3,199.7 x 2,011.0 um (6.43 mm2, 1.591:1,
-routed utilization 63.9%).
+routed utilization 63.9%). Release 1.6 (run 69) has a lane of 780.0 x
+1,753.9 um (1.368 mm2, routed utilization 62.1%) and a top of 3,199.2 x
+2,014.7 um (6.45 mm2, 1.588:1, routed utilization 64.1% in the CI of the
+same layouts).
 
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
 Metal5 straps across the SRAMs' Metal4 supply pins. The top routes signals on

@@ -129,6 +129,9 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 67  6bf0eae lane  sign-off, PASS            +4.67    0   +0.074    --       0   661,860    32,209
 67  6bf0eae top   sign-off, FAIL            +1.34    0   +0.104    --       0   415,830    20,447
                   (electrical)
+69  357dbcb lane  sign-off, PASS            +4.67    0   +0.074    --       0   661,860    32,209
+69  357dbcb top   sign-off, OPEN (mutants   +1.34    0   +0.104    --       0   415,840    20,447
+                  listed)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final

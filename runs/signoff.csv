@@ -1,29 +1,29 @@
 name,figure,value
 bbrx_lane,bench_rf_cycles_per_lane_sample,8
-bbrx_lane,cell_area_um2,661663
-bbrx_lane,core_area_um2,1.33083e+06
-bbrx_lane,die_area_um2,1.36091e+06
+bbrx_lane,cell_area_um2,661857
+bbrx_lane,core_area_um2,1.3379e+06
+bbrx_lane,die_area_um2,1.36806e+06
 bbrx_lane,excepted_endpoints,848
 bbrx_lane,exceptions,13
-bbrx_lane,hold_slack_ns,0.081961
+bbrx_lane,hold_slack_ns,0.073944
 bbrx_lane,max_delays_ns,20.625
 bbrx_lane,period_ns,15.625
-bbrx_lane,power_mw,10.6258
-bbrx_lane,setup_slack_ns,4.67381
-bbrx_lane,synth_cells,32298
+bbrx_lane,power_mw,10.5291
+bbrx_lane,setup_slack_ns,4.67032
+bbrx_lane,synth_cells,32209
 bbrx_lane,timed_endpoints,25960
-bbrx_lane,wire_length_um,1.33899e+06
+bbrx_lane,wire_length_um,1.33397e+06
 bbrx_top,bench_rf_cycles_per_lane_sample,8
-bbrx_top,cell_area_um2,414599
-bbrx_top,core_area_um2,6.21004e+06
-bbrx_top,die_area_um2,6.43443e+06
+bbrx_top,cell_area_um2,415835
+bbrx_top,core_area_um2,6.22104e+06
+bbrx_top,die_area_um2,6.44556e+06
 bbrx_top,excepted_endpoints,567
 bbrx_top,exceptions,18
-bbrx_top,hold_slack_ns,0.077189
+bbrx_top,hold_slack_ns,0.104312
 bbrx_top,max_delays_ns,7.8125
 bbrx_top,period_ns,7.8125
-bbrx_top,power_mw,66.5041
-bbrx_top,setup_slack_ns,1.39713
+bbrx_top,power_mw,66.2656
+bbrx_top,setup_slack_ns,1.34209
 bbrx_top,synth_cells,20447
 bbrx_top,timed_endpoints,16552
-bbrx_top,wire_length_um,1.37556e+06
+bbrx_top,wire_length_um,1.38681e+06

@@ -9,77 +9,78 @@ top `bbrx_top`. The datasheet is in [doc/](doc/specification.rst), with the
 ports and packet formats in [doc/interface.rst](doc/interface.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 61" width="640">
+<img src="runs/bbrx_top.png" alt="bbrx_top, routed, run 69" width="640">
 
-**Status: release 1.5 is signed off at the lane and not at the top, whose
-mutant score misses its bar (24 of 30 against 26) and is listed in
-[tb/pending](tb/pending).** Release 1.5 mends three faults of release 1.4's
-receive path (Release 1.5 below). From a clean checkout of commit edff7e3
-with `build/` empty, `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`
-(run 61) built both levels to GDS and gave SIGNOFF PASS on `bbrx_lane` (29
-checks, with the lane port bench) and SIGNOFF FAIL on `bbrx_top` on its
-mutant check alone (29 checks passed, with the lane pair bench)
-([runs/excerpts/run61_signoff.txt](runs/excerpts/run61_signoff.txt)).
+**Status: release 1.6 is signed off at the lane and not at the top, whose
+mutant score misses its bar (23 of 30 against 26) and is listed in
+[tb/pending](tb/pending).** Release 1.6 mends a fault of release 1.5's
+lane back end, an EDR packet read at a wrong timing phase after a commit
+had ended the packet before it (Release 1.6 below). From a clean checkout
+of commit 357dbcb with `build/` empty, `make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` (run 69) built both levels to GDS and gave
+SIGNOFF PASS on `bbrx_lane` (29 checks, with the lane port bench) and
+SIGNOFF OPEN on `bbrx_top`, whose only failing check is the listed mutant
+miss (29 checks passed, with the lane pair bench)
+([runs/excerpts/run69_signoff.txt](runs/excerpts/run69_signoff.txt)).
 Three of the top's survivors are low-bit faults of the channelizer that
-release 1.4's bench caught only through one AGE word at the edge of its
-window. With the miss listed, the top's sign-off of the same layouts gave SIGNOFF OPEN (run 62, [runs/excerpts/run62_top_open.txt](runs/excerpts/run62_top_open.txt)). The project's own checks, run by hand on the layouts
-of run 61 since make stopped at the top, all passed ([runs/excerpts/run61_checks.txt](runs/excerpts/run61_checks.txt)). The lane draws
-10.63 mW and the top 66.50 mW on the bench's workload run. The test command
-(`.ci/run` from a fresh clone, empty HOME) passed 34 of its 35 steps at
-commit edff7e3 in 52.4 minutes, beside run 61 on the same machine, and
-failed the top's function step on the same mutant score (23 of 30, mutant
-13 unproved) ([runs/excerpts/ci_edff7e3.txt](runs/excerpts/ci_edff7e3.txt)).
-The commits after edff7e3 change tb/pending, documents and records only.
-With the miss listed, CI passed all 35 steps at commit d689eb3 in 40.0
-minutes alone on the machine, the top's function step reading the same 23
-of 30 as a listed miss
-([runs/excerpts/ci_d689eb3.txt](runs/excerpts/ci_d689eb3.txt)). The
-release bars were not run on release 1.5. See the open items below.
+only the sample-level bench shows, on copies of the RTL, and the sign-off
+cannot count a bench that reaches inside the design. The
+project's own checks of the same layouts all passed in the same make run
+([runs/excerpts/run69_checks.txt](runs/excerpts/run69_checks.txt)). The
+lane draws 10.53 mW and the top 66.27 mW on the bench's workload run. The test
+command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps at
+commit 357dbcb in 47.9 minutes, beside run 69 on the same machine, the
+top's function step reading its mutant score (23 of 30) as the listed miss
+([runs/excerpts/ci_357dbcb.txt](runs/excerpts/ci_357dbcb.txt)). The
+commits after 357dbcb change documents and records only. The release bars
+were not run on release 1.6. See the open items below.
 
 ## Targets
 
 Each figure below names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was built from. Run 61 is `make signoff` from a clean checkout of
-commit edff7e3 (both levels to GDS at eight threads, then the sign-off of
-each level), the layout of release 1.5. Its project checks were run by hand
-on the same layouts, and the CI of the same commit built the same layouts
-(its flat clock figures equal run 61's). The flat clock figures are in BBRX
-Clock Tree Figures, section 8. Figures that name an earlier run
-were not measured again. Timing is the sign-off command's, with extracted
-parasitics and 5% OCV, setup at the slow corner (1.08 V, 125 C) and hold at
-the worst corner, over both modes.
+commit it was built from. Run 69 is `make signoff` from a clean checkout of
+commit 357dbcb (both levels to GDS at eight threads, the sign-off of each
+level, then the project's checks of the same layouts), the layout of
+release 1.6. The CI of the same commit built the same layouts. The flat
+clock figures are in BBRX Clock Tree Figures, section 9. Figures that name
+an earlier run were not measured again. Timing is the sign-off command's,
+with extracted parasitics and 5% OCV, setup at the slow corner (1.08 V,
+125 C) and hold at the worst corner, over both modes.
 
 | Target | Limit | Lane | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | FAIL on mutants alone (24 of 30), 29 checks pass, with the lane pair bench; OPEN with the miss listed in tb/pending | 61, edff7e3; 62, 6acf0ee |
-| Release verdict | SIGNOFF PASS with --release | not run on release 1.5; release 1.4: FAIL, mutants 25 of 30 by the bench as released | not run on release 1.5; release 1.4: run 58 stopped before its DRC and mutant checks ended | 58, ecc01d7 |
-| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.63 mW (10.15 in release 1.4) | 66.50 mW, four lanes included (64.71) | 61, edff7e3 |
-| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.40 ns, flat +1.69 | 61, edff7e3 |
-| Hold, both modes, slow and fast | >= 0 | +0.082 ns | +0.077 ns, flat +0.068 | 61, edff7e3 |
-| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 61, edff7e3 |
-| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 61, edff7e3 |
-| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 61, edff7e3 |
-| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.911 ns slow, 1.257 ns fast | | flat timing, 61 |
-| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.237, clk_lane 0.436, clk_adc 0.015, clk_lc 0.378 | | flat timing, 61 |
-| Related clocks at crossing registers | 0.5 ns | flat, slow: clk_adc to clk_rf 0.092, clk_rf to clk_lane 0.153 to 0.179 (lane 2 0.179) | | flat timing, 61 |
-| scan_clk spread in shift | 0.8 ns | flat: 0.729 ns slow, 0.300 ns fast (0.774 ns at maximum RC) | | flat timing, 61 |
-| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | lead up to 0.140 ns; margin 0.210 ns or more | | clock window, 61 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, with the lane port bench | OPEN: mutants alone fail (23 of 30), listed in tb/pending; 29 checks pass, with the lane pair bench | 69, 357dbcb |
+| Release verdict | SIGNOFF PASS with --release | not run on release 1.6; release 1.4: FAIL, mutants 25 of 30 by the bench as released | not run on release 1.6; release 1.4: run 58 stopped before its DRC and mutant checks ended | 58, ecc01d7 |
+| Power, workload (goal) | lane <= 14.6 mW, top <= 85.0 mW | 10.53 mW (10.63 in release 1.5) | 66.27 mW, four lanes included (66.50) | 69, 357dbcb |
+| Setup, clk_rf 128 MHz and the divided clocks | >= 0 | +4.67 ns | +1.34 ns, flat +1.53 | 69, 357dbcb |
+| Hold, both modes, slow and fast | >= 0 | +0.074 ns | +0.104 ns, flat +0.093 | 69, 357dbcb |
+| Electrical: slew, capacitance, fanout at every corner | Liberty's and the SDC's | 19 of 19 items | 19 of 19 items (run 67: one lane output at 303.2 fF against 300) | 69, 357dbcb |
+| Uncertainty, setup and hold | 3% of period, 50 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | 69, 357dbcb |
+| ADC input and rf_gain output delay | 11.0 ns (ADC min 1.0) | -- | sdc check passes | 69, 357dbcb |
+| Link controller streams | 10.4 ns both ways | -- | sdc check passes | 69, 357dbcb |
+| Insertion delay from clk_rf, dividers included | <= 5.1 ns | flat across both levels: 2.872 ns slow, 1.251 ns fast (3.137 ns at maximum RC) | | flat timing, 69 |
+| Skew per clock | 0.8 ns | flat, slow: clk_rf 0.162, clk_lane 0.507, clk_adc 0.053, clk_lc 0.170 (clk_lane 0.551 at maximum RC) | | flat timing, 69 |
+| Related clocks at crossing registers | 0.5 ns | flat, slow: clk_adc to clk_rf 0.024, clk_rf to clk_lane 0.068 to 0.091 (lane 3 0.091) | | flat timing, 69 |
+| scan_clk spread in shift | 0.8 ns | flat: 0.733 ns slow, 0.309 ns fast (0.729 ns at maximum RC, 0.341 ns at minimum) | | flat timing, 69 |
+| clk_lc against clk_lane at each lane's pins in shift | the lane's clock window, 0.35 ns | clk_lc from 0.057 ns after to 0.054 ns before clk_lane; margin 0.293 ns or more | | clock window, 69 |
 | Channelizer to lane latency | <= 3 clk_rf, equal | -- | 3 for every lane and all 256 crossbar settings (crossbar unit bench) | unit bench, 9ccf547 |
-| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 61 |
+| Lane sample rate (bench figure) | <= 8.0 clk_rf per sample | 8.000 | 8.000 | 69 |
 | Adjacent and alternate channel rejection | 0.1% BER at C/I 0, -30, -40 dB, both signals on their nominal frequencies, the desired channel 1 MHz or more from the window centre | 6 of 6 at 36 taps (lane front unit bench) | | unit tests, edff7e3 |
 | Sync words at the transmitter limits (Interface Description, section 4) | found at CORR_THRESHOLD 54, index 0.28 to 0.35, up to 75 kHz | 28 of 28 at each of 8, 32, 36 and 40 taps, every CORR_PEAK 64 at 36 taps (lane front unit bench, `limits`) | | unit tests, edff7e3 |
+| Search in noise and noise alone (no limit given) | -- | 36 taps: every packet detected from 12 dB Eb/N0, 42 of 400 of them 1.5 to 8 samples off the centre at 12 dB; one detection in 65.5 million samples of noise (0.32 expected) (`sensitivity`) | | unit tests, 04552c5 |
 | EDR guard 4.75 to 5.25 us | every payload as sent | 52 of 52 packets (decoder unit bench, guard sets) | | unit tests, edff7e3 |
-| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 777.6 x 1750.1 um, 1.361 mm2 | 3199.7 x 2011.0 um, 6.43 mm2, 1.591:1 | 61, edff7e3 |
-| Utilization, routed | 62% lane, 64% top, within half a point | 62.5% | 63.9% | CI of edff7e3, the layouts of 61 |
-| Channels between lanes | < 30 um | -- | floorplan check passes | CI of edff7e3 |
-| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | CI of edff7e3 |
-| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 61 |
-| Static IR drop per rail | 1.5% per level | 0.03% | 0.13% | 61 |
-| DRC, LVS, antennas | clean | clean | clean | 61 |
-| Scan chains | balanced within 10% | 2,892 and 2,892 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | 61 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench, 18 of 20 | 24 of 30 with the lane pair bench (FAIL, listed in tb/pending), 18 of 20 | 61, edff7e3 |
-| Coverage, lines and branches | 90% | 98.8%, 95.9% | 98.6%, 95.0% | 61 |
-| Cells, synthesized | estimates 25,000 lane, 24,000 top | 32,298 | 20,447 | 61 |
+| EDR packet after one ended in its sync search | every word as sent | 128 of 128 abort cycles (decoder unit bench, set `abort`; 13 fail on release 1.5) | | unit tests, 25b14a0 |
+| Outline | 1.6:1, < 7 mm2; goals 1.37 and 6.5 mm2 | 780.0 x 1753.9 um, 1.368 mm2 | 3199.2 x 2014.7 um, 6.45 mm2, 1.588:1 | 69, 357dbcb |
+| Utilization, routed | 62% lane, 64% top, within half a point | 62.1% | 64.1% | CI of 357dbcb, the layouts of 69 |
+| Channels between lanes | < 30 um | -- | floorplan check passes | CI of 357dbcb |
+| Pins | ADC, gain, clk_rf NE; link controller W | lane pins on the north edge | floorplan check passes | CI of 357dbcb |
+| Routing layers | Metal1 to Metal5, grid TopMetal1 / TopMetal2 | routing check passes | routing check passes | 69 |
+| Static IR drop per rail | 1.5% per level | 0.03% | 0.14% | 69 |
+| DRC, LVS, antennas | clean | clean | clean | 69 |
+| Scan chains | balanced within 10% | 2,892 and 2,892 flops, 37 lockup latches | 1,838 and 1,837 flops, 23 lockup latches | CI of 357dbcb |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the lane port bench, 17 of 20 | 23 of 30 with the lane pair bench (listed in tb/pending), 19 of 20 | 69, 357dbcb |
+| Coverage, lines and branches | 90% | 98.8%, 95.9% | 98.6%, 95.0% | 69 |
+| Cells, synthesized | estimates 25,000 lane, 24,000 top | 32,209 | 20,447 | 69 |
 
 ## Building
 
@@ -118,16 +119,24 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
-- The top misses its mutant bar in the normal sign-off of release 1.5, 24
-  of 30 in run 61 and 23 in the CI of edff7e3, against 26. Three of its
-  survivors (10, 14 and 17) change low bits of the channelizer, and release
-  1.4's bench caught them only because each moved one AGE word of
-  `reset_rf` one unit outside the bench's window (the bench's AGE offset
-  below). With release 1.5's detection timing that run prints the same
-  lines with and without them. The sample-level bench checks those bits
-  against a bit-true reference, but the sign-off cannot count it, and no
-  test at the top's ports that shows them was found. The miss is listed in
-  [tb/pending](tb/pending) (run record 59).
+- The top misses its mutant bar in the normal sign-off of releases 1.5 and
+  1.6, 23 or 24 of 30 against 26 (24 in run 61, 23 in runs 65, 67 and 69
+  and in the CI of 357dbcb, where the proof of mutant 13 did not finish). Three of its survivors (10,
+  14 and 17) change low bits of the channelizer, and release 1.4's bench
+  caught them only because each moved one AGE word of `reset_rf` one unit
+  outside the bench's window (the bench's AGE offset below). With the
+  detection timing of release 1.5 that run prints the same lines with and
+  without them. The sample-level bench fails on a copy with each of them
+  (`make sample-copies`), but the sign-off cannot count a bench that
+  reaches inside the design, and no test at the top's ports that shows
+  them was found. They move lane samples by a unit or two, which only a
+  bit-true reference of the whole receive path could tell at the ports.
+  The miss is listed in [tb/pending](tb/pending) (run record 59). Mutant
+  28 (lane 3's decode gate held open) showed a fault of the gate itself,
+  mended in release 1.6, and is read from the RTL to change no output
+  since. Mutant 32 (lane 2's gain line without reset) shows only when a
+  detection falls where the two lanes' gain codes differ, which a probe of
+  weaker POLLs after each reset met in 2 of 11 case variants.
 - The release bars count only the bench held as released, which catches 25
   of the lane's 30 mutants against 26 (runs 43 and 48), so both levels fail
   `make release`. The gates changed the RTL's text, and the draw follows
@@ -274,21 +283,62 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   where the decoder checks the CRC over the stored limit and the 16 bits
   after it (Lane Back End and Decoder, section 4.3). No case carries a
   valid CRC there, so the difference is not tested.
-- Release 1.5's search takes every decision against +31.25 or -31.25 kHz,
-  so a transmitter without offset meets its sync word with 31.25 kHz of
-  offset in each decision. The sensitivity of the search was not measured
-  against release 1.4's. The lane front's noise case (about 20 dB in the
-  channel) passes with no bit error and the count of 64, and no case below
-  it was run.
-- The noise-alone runs of the lane front's `limits` group cover 96,000
-  samples at each tap count, far too few to measure how often noise alone
-  reaches CORR_THRESHOLD 54. With independent decisions that is about
-  1e-8 per sample alignment (binomial), and no longer run was made.
-- The lane's outline is 1.361 mm2 against its goal of 1.37 mm2, which
-  leaves about 9,000 um2 for the lane's logic to grow.
+- The search of releases 1.5 and 1.6 takes every decision against +31.25
+  or -31.25 kHz, so a transmitter without offset meets its sync word with
+  31.25 kHz of offset in each decision. Measured against release 1.4's
+  search at 36 taps, it found more packets at every Eb/N0 from 2 to 14 dB
+  (for example 244 against 220 of 400 at 6 dB), and the sensitivity group
+  was run at 36 taps and index 0.32 only. Noise alone reached
+  CORR_THRESHOLD 54 once in 65.5 million lane samples against 0.32
+  expected from the binomial tail, which extrapolates to about 0.08 false
+  detections per second in each searching lane (Lane Receive Front,
+  section 8).
+- The lane's outline is 1.368 mm2 against its goal of 1.37 mm2, which
+  leaves about 2,000 um2. Its cells grow about 7.0% from the scan netlist
+  to the routed lane, and the outline takes 6.1%, so the routed
+  utilization stands near the top of its band.
 - The lane's tap check stops synthesis and the lane top unit run at any
   count but 36. Verilator reports it as a warning, which a build with
   `-Wno-fatal`, as the benches use, lets through.
+
+## Release 1.6
+
+Release 1.6 mends one fault of release 1.5's lane back end, found while
+tracing the top's mutant 28 (lane 3's decode gate held open), whose copy
+delivered the right record where the design did not:
+
+- a commit that ended an EDR packet during its sync search (Interface
+  Description, section 5.5) stopped the decode clock gate with history
+  reads still in the demodulator's CORDIC. They came out at the next
+  packet's sync search as new samples, and that EDR packet was read at a
+  wrong timing phase. A probe of the top bench (not kept) moved the commit
+  of its `commit_mid_packet` case over 361 ADC samples, and at 30 of them
+  the 2-DH1 that followed came out with 17 words and CRC_OK 0 where 11 were
+  sent. The demodulator now clears the CORDIC's valid pipeline at its start
+  (Lane Back End and Decoder, section 3). The decoder bench's set `abort`
+  fails on release 1.5 at 13 of its 128 abort cycles and passes on release
+  1.6 (same document, section 8; design review G11).
+
+The lane's outline grew from 777.6 x 1750.1 um to 780.0 x 1753.9 um (1.368
+mm2 against the goal of 1.37 mm2), because on release 1.6's RTL the routed
+lane reached 62.6% utilization, over the half-point band around its 62%
+target (scripts/floorplan.py takes a growth of 6.1% from the scan netlist
+where 5.5% stood). On the larger outline the top failed the sign-off's
+electrical check on one lane output, 303.2 fF against 300 fF at the slow
+corner's maximum RC (run 67), which the flow's extraction had read as 280
+fF. The ECO now repairs every net within 12% of its capacitance limit (BBRX
+Layout Flow, section 2.1), and on run 69 it added one buffer there.
+
+The same release adds tests and measurements without changing the design:
+
+- the lane pair bench's run `gfsk_pairs` (DM1 packets from -44 to -51
+  dBFS) catches the top's control mutant 97, which moves the GFSK sample
+  phase to the first phase at the top count,
+- `make sample-copies` shows the sample-level bench failing on copies of
+  the top's three channelizer survivors (10, 14, 17),
+- the lane front bench's group `sensitivity` measures the search against
+  release 1.4's at Eb/N0 from 2 to 14 dB and on 65.5 million samples of
+  noise alone (Lane Receive Front, section 8).
 
 ## Release 1.5
 
