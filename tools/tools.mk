@@ -63,6 +63,10 @@ define pnr_script
 	  || { tail -30 $(2); exit 1; }
 endef
 
+# $(PNR_RUN) SCRIPT runs a Tcl script in the router and keeps its exit
+# status, for targets that must see the script fail.
+PNR_RUN = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit
+
 # ===========================================================================
 # Simulation and equivalence
 # ===========================================================================
