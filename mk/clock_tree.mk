@@ -51,6 +51,6 @@ clock-gates-broken:
 	mkdir -p $(GATES_DIR)/broken
 	printf 'set_case_analysis 0 [get_ports test_mode]\n' > $(GATES_DIR)/broken/no_clocks.sdc
 	! $(call gates_env,broken/lane,$(LANE_SRAM_LIB),$(LANE_ECO),$(GATES_DIR)/broken/no_clocks.sdc) \
-	  $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit scripts/clock_gates.tcl > $(GATES_DIR)/broken/lane.log 2>&1
+	  $(PNR_RUN) scripts/clock_gates.tcl > $(GATES_DIR)/broken/lane.log 2>&1
 	grep -m 1 "^clock_gates: enable of .* is not timed" $(GATES_DIR)/broken/lane.log
 	echo "clock gates: the report fails without clocks, as it must"
