@@ -33,7 +33,9 @@ commit 357dbcb in 47.9 minutes, beside run 69 on the same machine, the
 top's function step reading its mutant score (23 of 30) as the listed miss
 ([runs/excerpts/ci_357dbcb.txt](runs/excerpts/ci_357dbcb.txt)). The
 commits after 357dbcb change documents and records, and take the router's
-command line of the clock gate check's broken run from tools/. The release
+command line of the clock gate check's broken run from tools/. CI passed
+all 35 steps at commit 1d0189f in 37.4 minutes alone on the machine
+([runs/excerpts/ci_1d0189f.txt](runs/excerpts/ci_1d0189f.txt)). The release
 bars were not run on release 1.6. See the open items below.
 
 ## Targets
