@@ -28,9 +28,9 @@ module bbrx_access_correlator (
   // Phase change of one symbol at the nominal 160 kHz deviation, in units of
   // 4096 per turn (0.32 * 2048)
   localparam logic signed [17:0] DEVIATION    = 18'sd656;
-  // Search decisions are taken against an offset of +31.25 kHz at even sample
-  // phases and -31.25 kHz at odd ones (128 units per symbol).
-  localparam logic signed [15:0] PLANE_STEP   = 16'sd128;
+  // Each search decision is taken against a threshold of 128 units per
+  // symbol (31.25 kHz) on the side of the previous decision of its phase.
+  localparam logic signed [15:0] FEEDBACK_STEP = 16'sd128;
   // Search needs 66 symbols of fresh decisions, so that every sync register
   // and the oldest phase snapshot were written after the search started.
   localparam logic [9:0]         FILL_SAMPLES = 10'd528;
@@ -103,11 +103,12 @@ module bbrx_access_correlator (
   // -------------------------------------------------------------------------
   // One shift register holds the last 505 decisions, newest in bit 0. The
   // decisions of the current sample phase sit at every eighth bit, so the
-  // eight per-phase sync registers need no read multiplexer. A transmitter
-  // at the core specification's limits (index 0.28, 75 kHz) loses isolated
-  // bits against 0, so the two sets of phases take their decisions against
-  // opposite offsets. Clean signals reach the top count at neighbouring
-  // phases, so one phase near the best timing always has the nearer offset.
+  // eight per-phase sync registers need no read multiplexer. Bit 7 holds the
+  // previous decision of the current phase, one symbol back. Every phase
+  // decides against a threshold moved towards that decision, which takes
+  // off the previous bit's share of the symbol sum. The first eight samples
+  // of a search decide against 0, so that no decision from before it is fed
+  // back.
   logic [504:0] decisions;
   logic         decision;
   logic [2:0]   sample_phase;
@@ -116,7 +117,7 @@ module bbrx_access_correlator (
   logic clk_decisions;
 
   assign sample_phase = sample_index[2:0];
-  assign plane        = sample_phase[0] ? -PLANE_STEP : PLANE_STEP;
+  assign plane        = (fill[9:3] == '0) ? 16'sd0 : decisions[7] ? FEEDBACK_STEP : -FEEDBACK_STEP;
   assign decision     = symbol_sum > plane;
 
   bbrx_clock_gate u_decision_gate (
@@ -232,31 +233,37 @@ module bbrx_access_correlator (
   // Peak over up to eight neighbouring phases
   // -------------------------------------------------------------------------
   // Clean signals reach the top count at several neighbouring phases. The
-  // first and the last phase at the top count are kept, and the timing and
-  // the offset window are taken midway between them.
+  // first and the last phase at the top count within the first eight counts
+  // of the window are kept, and the offset window is taken midway between
+  // them. The feedback of the previous decision moves the run about one
+  // sample before the symbol centre, so the timing is the sample after the
+  // middle. The ninth count only lets that sample be counted before the
+  // detection.
   logic [6:0]         best_count;
   logic [8:0]         first_index;
   logic [8:0]         last_index;
   logic signed [15:0] first_window;
   logic signed [15:0] last_window;
   logic [2:0]         window_count;
+  logic               window_last;
   logic               above;
   logic               better;
   logic               equal;
 
+  assign window_last = (window_count == 3'd7);
   assign above  = filled & (match_count >= corr_threshold);
   assign better = above & (match_count > best_count);
   assign equal  = above & (match_count == best_count);
 
   always_ff @(posedge clk_count) begin
     if (count_valid) begin
-      if (window_open ? better : above) begin
+      if (window_open ? (better & ~window_last) : above) begin
         best_count   <= match_count;
         first_index  <= peak_index;
         last_index   <= peak_index;
         first_window <= window_phase;
         last_window  <= window_phase;
-      end else if (window_open && equal) begin
+      end else if (window_open && equal && !window_last) begin
         last_index  <= peak_index;
         last_window <= window_phase;
       end
@@ -272,6 +279,7 @@ module bbrx_access_correlator (
   logic signed [17:0] middle_window;
   logic signed [17:0] offset_phase;
   logic [8:0]         middle_index;
+  logic [8:0]         chosen_index;
   logic [8:0]         index_span;
 
   always_comb begin
@@ -289,6 +297,7 @@ module bbrx_access_correlator (
   assign offset_phase  = middle_window;
   assign index_span    = last_index - first_index;
   assign middle_index  = first_index + {1'b0, index_span[8:1]};
+  assign chosen_index  = middle_index + 9'd1;
 
   // -------------------------------------------------------------------------
   // Bit decisions and tracking after detection
@@ -386,7 +395,7 @@ module bbrx_access_correlator (
           window_count <= '0;
         end else begin
           window_count <= window_count + 3'd1;
-          finalize     <= (window_count == 3'd6);
+          finalize     <= window_last;
         end
       end
 
@@ -395,9 +404,9 @@ module bbrx_access_correlator (
         locked       <= 1'b1;
         seen_active  <= 1'b0;
         lock_timer   <= '0;
-        chosen_phase <= middle_index[2:0];
+        chosen_phase <= chosen_index[2:0];
         sync_found   <= 1'b1;
-        sync_index   <= middle_index - 9'd4;
+        sync_index   <= chosen_index - 9'd4;
         corr_peak    <= best_count;
       end else if (locked) begin
         if (rx_active) begin
