@@ -973,6 +973,194 @@ def check_sensitivity(points, packets, expect_detected, noise_runs, threshold, j
 
 
 # ---------------------------------------------------------------------------
+# Sync timing: chosen sample against the symbol centre
+# ---------------------------------------------------------------------------
+TIMING_TAPS = 36
+TIMING_LEVEL_DBFS = -20
+TIMING_EBN0_DB = 30.0
+TIMING_THRESHOLD = 54
+TIMING_PAYLOAD_BITS = 200
+TIMING_PACKETS = 100
+TIMING_SEED = 9100
+# modulation index and carrier offset (Hz)
+TIMING_CONDITIONS = [(index, offset) for index in (0.32, 0.28)
+                     for offset in (0.0, 31.25e3, -31.25e3, 75e3, -75e3)]
+
+
+def timing_packet(binary, folder, condition, number):
+    modulation_index, offset_hz = TIMING_CONDITIONS[condition]
+    rng = np.random.default_rng([TIMING_SEED, condition, number])
+    sync_word = random_sync_word(rng)
+    lead = int(rng.integers(40, 48))
+    shift = int(rng.integers(0, 16))
+    start_phase = rng.uniform(0.0, 2 * np.pi)
+    noise_seed = int(rng.integers(0, 1 << 31))
+    bits = gfsk_signal.access_code_bits(sync_word) + list(rng.integers(0, 2, TIMING_PAYLOAD_BITS))
+    lane_dbfs = TIMING_LEVEL_DBFS + ADC_TO_LANE_DB
+    i_values, q_values, start = gfsk_signal.modulate(bits, lane_dbfs, offset_hz, lead_symbols=lead,
+                                                     start_phase=start_phase, modulation_index=modulation_index)
+    i_values = np.concatenate([np.zeros(shift, int), i_values])
+    q_values = np.concatenate([np.zeros(shift, int), q_values])
+    start += shift
+    noise_i, noise_q = gfsk_signal.noise(len(i_values), lane_dbfs + NOISE_BANDWIDTH_DB - TIMING_EBN0_DB, noise_seed)
+    i_values = np.clip(i_values + noise_i, -2048, 2047)
+    q_values = np.clip(q_values + noise_q, -2048, 2047)
+
+    stimulus = folder / ("timing_%d_%d.hex" % (condition, number))
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % len(i_values),
+                         "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
+                         "+threshold=%d" % TIMING_THRESHOLD, "+bits=%d" % len(bits[68:]), "+hide_history"])
+    stimulus.unlink()
+    syncs, _, _, failures = parse_front(lines)
+    if failures:
+        raise RuntimeError("timing packet %d of condition %d: %s" % (number, condition, failures[0]))
+    return [index_error(sync[0], TIMING_TAPS, start) for sync in syncs]
+
+
+def check_timing(packets, jobs):
+    taps = TIMING_TAPS
+    binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
+    folder = BUILD / ("front%d" % taps)
+    cases = [(condition, number) for condition in range(len(TIMING_CONDITIONS)) for number in range(packets)]
+    try:
+        with ThreadPoolExecutor(jobs) as pool:
+            outcomes = list(pool.map(lambda case: timing_packet(binary, folder, *case), cases))
+    except Exception as error:  # a bench that cannot run is a failure
+        return [("timing", [str(error)], "")]
+
+    results = []
+    for condition, (modulation_index, offset_hz) in enumerate(TIMING_CONDITIONS):
+        errors = outcomes[condition * packets:(condition + 1) * packets]
+        failures = []
+        for number, packet_errors in enumerate(errors):
+            if len(packet_errors) != 1:
+                failures.append("packet %d: %d detections" % (number, len(packet_errors)))
+            # no packet timed after the symbol centre
+            elif not -1.0 <= packet_errors[0] <= 0.0:
+                failures.append("packet %d: index_error %+.1f" % (number, packet_errors[0]))
+        single = [packet_errors[0] for packet_errors in errors if len(packet_errors) == 1]
+        counts = {value: single.count(value) for value in sorted(set(single))}
+        report = "%d packets, index_error %s, mean %s" % (
+            packets, " ".join("%+.1f:%d" % item for item in counts.items()) or "-",
+            ("%+.3f" % np.mean(single)) if single else "-")
+        results.append(("timing index %.2f %+.2f kHz" % (modulation_index, offset_hz / 1e3), failures, report))
+    return results
+
+
+# ---------------------------------------------------------------------------
+# Adjacent channel: model ADC stream with a GFSK interferer 1 MHz away
+# ---------------------------------------------------------------------------
+ADJACENT_TAPS = 36
+ADJACENT_LANE = 3
+ADJACENT_LEVEL_DBFS = -40.0
+ADJACENT_THRESHOLD = 56
+ADJACENT_PAYLOAD_BYTES = 339
+ADJACENT_PACKETS = 48
+ADJACENT_SEED = 41000
+ADJACENT_GAP_US = 20.0
+# 0.1% BER, as bit errors in one packet and over the run
+ADJACENT_PACKET_ERRORS = 2
+ADJACENT_BER = 1e-3
+
+
+def adjacent_stream(number):
+    """Wanted DH5 and interfering DH1 packets as ADC samples; the lane registers and the wanted send."""
+    from bbrx_model.packet import Link, Packet
+    from bbrx_model.scenario import Scenario
+    from bbrx_model import receiver
+    seed = ADJACENT_SEED + number
+    rng = np.random.default_rng(seed)
+    link = Link(lap=int(rng.integers(0, 1 << 24)), uap=int(rng.integers(0, 256)),
+                whiten_init=int(rng.integers(0, 128)) | 0x40, threshold=ADJACENT_THRESHOLD)
+    other = Link(lap=int(rng.integers(0, 1 << 24)), uap=int(rng.integers(0, 256)),
+                 whiten_init=int(rng.integers(0, 128)) | 0x40)
+    channel_hz = float(rng.integers(-10, 11)) * 1e6
+    side = 1 if number % 2 == 0 else -1
+    scene = Scenario("adjacent%d" % number, "adjacent channel", seed=seed)
+    scene.add_lane(ADJACENT_LANE, "link", link, channel_hz)
+    start_us = 70.0 + float(rng.uniform(0.0, 1.0))
+    end_us = scene.send(ADJACENT_LANE, Packet("DH5", scene.payload(ADJACENT_PAYLOAD_BYTES), lt_addr=1, seqn=1),
+                        start_us, ADJACENT_LEVEL_DBFS)
+    wanted = scene.sends[-1]
+
+    # interferer from before the wanted preamble to after its last bit
+    time_us = 46.0
+    while time_us < end_us:
+        time_us = scene.send(None, Packet("DH1", scene.payload(27), lt_addr=2), time_us, ADJACENT_LEVEL_DBFS,
+                             float(rng.uniform(-20e3, 20e3)), link=other,
+                             offset_hz=channel_hz + side * 1e6) + ADJACENT_GAP_US
+    adc_i, adc_q = scene.adc()
+    committed, front = receiver.parse_config(scene.config)
+    return adc_i, adc_q, committed[ADJACENT_LANE], front[0], wanted, channel_hz + side * 1e6
+
+
+def adjacent_packet(binary, folder, number):
+    adc_i, adc_q, registers, front_word, wanted, _ = adjacent_stream(number)
+    i_values, q_values = lane_stream(np.asarray(adc_i, float), np.asarray(adc_q, float), front_word,
+                                     registers[3] & 0xFFFFFF)
+    sync_word = registers[0] | (registers[1] << 32)
+    threshold = (registers[2] >> 18) & 0x7F
+    bits = list(wanted.air.gfsk_bits[68:])
+    stimulus = folder / ("adjacent_%d.hex" % number)
+    write_hex(stimulus, pack_iq(i_values, q_values, 12), 24)
+    lines = run(binary, ["+stimulus=%s" % stimulus, "+count=%d" % len(i_values),
+                         "+sync_hi=%08x" % (sync_word >> 32), "+sync_lo=%08x" % (sync_word & 0xFFFFFFFF),
+                         "+threshold=%d" % threshold, "+bits=%d" % len(bits)])
+    stimulus.unlink()
+    syncs, received, hist, failures = parse_front(lines)
+    if failures:
+        raise RuntimeError("adjacent packet %d: %s" % (number, failures[0]))
+    if len(syncs) != 1:
+        return len(syncs), None, None, len(bits)
+
+    # timing in history samples, from the absolute history sample of the sync end
+    index, _, _, _, cycle = syncs[0]
+    ends = np.flatnonzero((hist[:, 0] == (index + 4) % 512) & (hist[:, 4] < cycle))
+    fast_sample = 2 * (ends[-1] - 4) + 1 - (ADJACENT_TAPS - 1) / 2.0
+    timing = (2 * fast_sample + 16 - wanted.sync_end_sample) / 4.0
+    got = [bit for bit, _, bit_cycle in received if bit_cycle > cycle][:len(bits)]
+    errors = sum(a != b for a, b in zip(got, bits)) + len(bits) - len(got)
+    return 1, timing, errors, len(bits)
+
+
+def check_adjacent(packets, jobs):
+    taps = ADJACENT_TAPS
+    binary = build("lane_front_tb", FRONT_SOURCES, {"CHANNEL_TAPS": taps}, "front%d" % taps)
+    folder = BUILD / ("front%d" % taps)
+    try:
+        with ThreadPoolExecutor(jobs) as pool:
+            outcomes = list(pool.map(lambda number: adjacent_packet(binary, folder, number), range(packets)))
+    except Exception as error:  # a bench that cannot run is a failure
+        return [("adjacent", [str(error)], "")]
+
+    failures = []
+    for number, (detections, _, errors, _) in enumerate(outcomes):
+        if detections != 1:
+            failures.append("packet %d: %d detections" % (number, detections))
+        elif errors > ADJACENT_PACKET_ERRORS:
+            failures.append("packet %d: %d wrong bits" % (number, errors))
+    found = [outcome for outcome in outcomes if outcome[0] == 1]
+    # a missed packet counts every one of its bits as wrong
+    total_errors = sum(errors for _, _, errors, _ in found)
+    total_errors += sum(length for detections, _, _, length in outcomes if detections != 1)
+    total_bits = sum(length for _, _, _, length in outcomes)
+    ber = total_errors / float(total_bits)
+    if ber > ADJACENT_BER:
+        failures.append("BER %.5f over %d bits" % (ber, total_bits))
+    timings = [timing for _, timing, _, _ in found]
+    wrong = [errors if detections == 1 else 0 for detections, _, errors, _ in outcomes]
+    worst = int(np.argmax(wrong))
+    report = ("%d packets, %d detected, %d with bit errors, worst %d in packet %d, %d wrong of %d bits, "
+              "BER %.5f, timing %s history samples" % (
+                  packets, len(found), sum(errors > 0 for errors in wrong),
+                  wrong[worst], worst, total_errors, total_bits, ber,
+                  ("%+.2f to %+.2f, mean %+.3f" % (min(timings), max(timings), np.mean(timings)))
+                  if timings else "-"))
+    return [("adjacent C/I 0 dB +-1 MHz", failures, report)]
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
@@ -980,7 +1168,7 @@ def main():
     parser.add_argument("--taps", default="8,32,36,40")
     parser.add_argument("--only", default="",
                         choices=["", "cordic", "filter", "front", "limits", "radio", "cases", "interference",
-                                 "sensitivity"])
+                                 "timing", "adjacent", "sensitivity"])
     parser.add_argument("--rtl", type=Path, default=RTL, help="RTL folder to build the benches from")
     parser.add_argument("--build", type=Path, default=BUILD, help="folder for the bench builds")
     parser.add_argument("--jobs", type=int, default=4, help="simulations run at once")
@@ -993,6 +1181,10 @@ def main():
     sensitivity.add_argument("--noise-runs", type=int, default=16,
                              help="noise-alone runs of %d input samples" % NOISE_RUN_SAMPLES)
     sensitivity.add_argument("--threshold", type=int, default=LIMIT_THRESHOLD, help="CORR_THRESHOLD")
+    parser.add_argument("--timing-packets", type=int, default=TIMING_PACKETS,
+                        help="packets per condition of the timing group")
+    parser.add_argument("--adjacent-packets", type=int, default=ADJACENT_PACKETS,
+                        help="packets of the adjacent group")
     arguments = parser.parse_args()
     use_folders(arguments.rtl.resolve(), arguments.build.resolve())
     results = []
@@ -1040,6 +1232,11 @@ def main():
         if arguments.only and arguments.only != "interference":
             continue
         results += check_interferers(taps)
+    tap_counts = [int(value) for value in arguments.taps.split(",")]
+    if arguments.only == "timing" or (not arguments.only and TIMING_TAPS in tap_counts):
+        results += check_timing(arguments.timing_packets, arguments.jobs)
+    if arguments.only == "adjacent" or (not arguments.only and ADJACENT_TAPS in tap_counts):
+        results += check_adjacent(arguments.adjacent_packets, arguments.jobs)
     passed = 0
     for name, failures, report in results:
         print("%-24s %s  %s" % (name, "PASS" if not failures else "FAIL", report))
