@@ -386,11 +386,15 @@ with EARLY = 0 and the same timestamp.
 5.4 AGE
 -------
 
-AGE is the time from the lane sample that the timestamp counts to the clk_lc
-edge at which ``lc_out_valid`` rises with the record's header word. The
-start is the clk_lane edge at which the lane's sample count takes the
-timestamp's value, which is within one lane sample (62.5 ns) of the sample
-that completed the detection. The unit
+AGE is the time from the hit to the clk_lc edge at which ``lc_out_valid``
+rises with the record's header word. The hit of a timestamp n is the time
+at which a count of lane sample periods (62.5 ns) from the release of
+``rst_rf_n`` would take the value n. The lane's sample count starts only
+with the first sample, 58 to 65 clk_rf cycles after the release, so the hit
+lies 22 units (458 ns, within 1.3 units for every crossbar context) before
+the clk_lane edge at which the count takes the timestamp's value, and that
+edge is within one lane sample of the sample that completed the detection.
+The unit
 is 1/48 MHz (20.833 ns), and the count saturates at 2^32 - 1. AGE is
 measured against the clk_rf family, so it does not follow the frequency error
 of clk_lc. For ages up to 10 ms and clk_lc within 100 ppm of 48 MHz, AGE is

@@ -304,7 +304,11 @@ Lane samples are taken every eight clk_rf cycles from the release of
    t_hit = t_release + 40 ns + T x 8 x clk_rf period
 
 where 40 ns stands for the reset synchronizer and the port register (the
-uncertainty is about 3 clk_lc cycles). The presentation time is the clk_lc
+uncertainty is about 3 clk_lc cycles). This is the hit of the Interface
+Description, section 5.4. The lane's sample count starts with the first
+sample, 58 to 65 clk_rf cycles after the release, so the lane adds 22 units
+to the age that it measures from its count. The presentation time is the
+clk_lc
 edge at which ``lc_out_valid`` rose with the header word. The AGE word must
 be within 24 cycles of (presentation - t_hit) / 20.8333 ns. The timestamp
 itself is checked against the case timing (section 3.2), so the detection

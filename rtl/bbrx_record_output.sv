@@ -2,7 +2,7 @@
 // bbrx_record_output.sv : early records, AGE word and pay port order
 // ---------------------------------------------------------------------------
 module bbrx_record_output #(
-  parameter logic [31:0] AGE_OFFSET = 32'd5
+  parameter logic [31:0] AGE_OFFSET = 32'd27
 ) (
   // lane side
   input  logic        clk_lane,
@@ -283,8 +283,12 @@ module bbrx_record_output #(
   // =========================================================================
   // AGE_OFFSET covers the delay of the time through its synchronizer and
   // register, half a sample of rounding, and the merge's one cycle from
-  // taking a header to presenting it on lc_out. The pop is registered
-  // first, so that pay_ready reaches only the queue and this one flop.
+  // taking a header to presenting it on lc_out (5 units). It also adds 22
+  // units, because AGE starts where a count of lane sample periods from the
+  // family reset's release would take the timestamp's value, and the sample
+  // count starts only with the first sample, 58 to 65 clk_rf cycles after
+  // the release. The pop is registered first, so that pay_ready reaches
+  // only the queue and this one flop.
   // The sample time restarts at a family reset, so a record under way
   // while the family clear is seen carries an AGE of all ones.
 

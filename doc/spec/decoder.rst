@@ -498,7 +498,7 @@ take sample counts from a 64 MHz clk_lane and records from stand-ins of the
 payload buffers, and clk_lc runs 100 ppm fast for the first half of the run
 and 100 ppm slow for the second. The bench checks every record on
 ``lc_out``: the words, the order rules of the Interface Description,
-section 6, and AGE against the simulated time from the sample count's edge
+section 6, and AGE against the simulated time from 22 units before the sample count's edge
 to the rise of ``lc_out_valid``. The results are given in the following
 table.
 

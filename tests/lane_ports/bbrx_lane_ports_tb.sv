@@ -17,6 +17,9 @@ module bbrx_lane_ports_tb;
   localparam int      STREAM_LEAD     = 16;
   localparam int      THRESHOLD       = 56;
   localparam int      AGE_TOLERANCE   = 24;
+  // AGE starts 22 units before the edge at which the count takes the
+  // timestamp, where a count from the family reset's release would take it
+  localparam real      COUNT_START_UNITS = 22.0;
   localparam real     AMPLITUDE       = 200.0;
   localparam [63:0]   SYNC_WORD       = 64'h4E7A_1C93_B2D5_8F06;
 
@@ -437,7 +440,7 @@ module bbrx_lane_ports_tb;
     longint count_edge;
     real    true_age;
     count_edge = first_taken + 4 * (longint'(timestamp) - 1) + 1;
-    true_age   = (header_time + lc_period - edge_time(count_edge)) / lc_period;
+    true_age   = (header_time + lc_period - edge_time(count_edge)) / lc_period + COUNT_START_UNITS;
     if (real'(age) > true_age + AGE_TOLERANCE || real'(age) < true_age - AGE_TOLERANCE) begin
       fail($sformatf("%s AGE %0d against %.1f units", name, age, true_age));
     end

@@ -8,6 +8,9 @@ module record_age_tb;
   localparam real LANE_HALF_NS   = 7.8125;
   localparam real AGE_UNIT_NS    = 1000.0 / 48.0;
   localparam int  AGE_LIMIT      = 24;
+  // AGE starts 22 units before the edge at which the count takes the
+  // timestamp, where a count from the family reset's release would take it
+  localparam real COUNT_START_UNITS = 22.0;
   localparam real EARLY_LIMIT_NS = 300.0;
 
   // =========================================================================
@@ -269,7 +272,7 @@ module record_age_tb;
       $display("ERROR %0t lane %0d record with unknown timestamp %h", $time, lane, timestamp);
       return;
     end
-    true_age   = (present_time - hit_time[lane][timestamp]) / AGE_UNIT_NS;
+    true_age   = (present_time - hit_time[lane][timestamp]) / AGE_UNIT_NS + COUNT_START_UNITS;
     difference = age - $rtoi(true_age + 0.5);
     if (difference > AGE_LIMIT || difference < -AGE_LIMIT) begin
       errors++;
