@@ -236,34 +236,40 @@ frequency sample the history index of the sample that it came from.
 For every 8 MS/s sample n the correlator forms the phase advance over the
 last eight samples (one symbol), s(n) = sum of the frequency over samples
 n-7 to n, from an unwrapped 16-bit phase. The hard decision is 1 when s(n)
-is greater than 128 at even sample phases (n modulo 8) and greater than -128
-at odd ones, which is the decision against an offset of +31.25 kHz and
--31.25 kHz. The last 505 decisions are kept in one shift register, so that
-the decisions of each sample phase, one symbol apart, form the eight 64-bit
-sync registers.
+is greater than a threshold of 128 units (31.25 kHz) on the side of the
+previous decision of the same sample phase, taken at sample n-8: +128 after
+a 1 and -128 after a 0. The first eight samples of a search decide against
+0, so no decision from before the search is fed back. The last 505
+decisions are kept in one shift register, so that the decisions of each
+sample phase, one symbol apart, form the eight 64-bit sync registers, and
+bit 7 of that register holds the previous decision of the current phase.
 
-At the core specification's transmitter limits a decision against 0 is not
-enough. At modulation index 0.28 an isolated bit, shortened by the Gaussian
-pulse and the channel filter, advances the phase by about two thirds of the
-nominal 573 units, while a 75 kHz offset adds 307 units per symbol. Decided
-against 0, such bits were lost when they opposed the offset, and some sync
-words reached only 47 of 64 (section 8). A clean signal reaches its top
-count at neighbouring sample phases, so one phase within a sample of the
-best timing is decided against the nearer of the two offsets. The offset
-left in its decisions is then at most 43.75 kHz up to 75 kHz, and 31.25 kHz
-at 0. Section 6.2 takes the
-timing midway between the first and the last phase at the top count, which
-held ``sync_index`` within one sample in every case of section 8.
+The Gaussian pulse and the channel filter spread each bit into its
+neighbours, so a bit that differs from the one before it is pulled towards
+the previous value. At the core specification's transmitter limits this
+decides the count. At modulation index 0.28 an isolated bit advances the
+phase by about two thirds of the nominal 573 units, and a 75 kHz offset
+adds 307 units per symbol, which leaves such a bit about 75 units from 0
+when it opposes the offset. The threshold that follows the previous
+decision takes the previous bit's share off, which gives that bit about
+200 units, while a run of bits against the offset keeps about 140. Every
+phase decides by the same rule, so the count at each phase depends on the
+signal alone and no sample phase is favoured.
 
 6.2 Detection
 -------------
 
 At every sample the decisions of the current phase are compared with the
 sync word, the oldest with bit 0, and the agreeing bits are counted (0 to
-64). A count at or above ``corr_threshold`` opens a window of eight samples.
-Within the window the highest count is kept, with the first and the last
-sample that reach it. At the end of the window the chosen sample is the one
-midway between them (rounded down), and the correlator:
+64). A count at or above ``corr_threshold`` opens a window of nine samples.
+Over its first eight samples the highest count is kept, with the first and
+the last sample that reach it. The threshold's feedback extends each bit's
+decisions into the transition from the previous bit and ends them early at
+the transition to the next, so the run of samples at the top count lies
+about one sample before the symbol centre. The chosen sample is therefore
+the one after the sample midway between the first and the last (rounded
+down). The ninth sample is counted only so that the chosen one has been
+counted before the detection. At the end of the window the correlator:
 
 * asserts ``sync_found`` for one cycle,
 * sets ``sync_index`` to the chosen sample's history index minus 4, the
@@ -281,16 +287,16 @@ restart the search.
 6.3 Offset estimate
 -------------------
 
-The estimate is the phase advance over the 512 samples that end at the chosen
-sample, divided by 512. The phase is taken from snapshots kept once per
-symbol (bits 15:8 of the unwrapped phase, rounded), so the window starts at
-the nearest snapshot and is up to four samples longer or three shorter than
-the sync word. The sync word's excess of ones over zeros, multiplied by the
-nominal phase advance of one symbol (656 units, modulation index 0.32), is
-taken off within the 16-bit window, which then holds the offset alone. The
-estimate therefore covers offsets up to about +/-120 kHz for every sync
-word. Taken off after the window, the excess let the window wrap at 65 kHz
-for a sync word of 44 ones and at 55 kHz for one of 46 ones.
+The estimate is the phase advance over the 512 samples that end at the
+sample midway between the first and the last at the top count, one before
+the chosen sample, divided by 512. The phase is taken from snapshots kept
+once per symbol (bits 15:8 of the unwrapped phase, rounded), so the window
+starts at the nearest snapshot and is up to four samples longer or three
+shorter than the sync word. The sync word's excess of ones over zeros,
+multiplied by the nominal phase advance of one symbol (656 units,
+modulation index 0.32), is taken off within the 16-bit window, which then
+holds the offset alone. The estimate therefore covers offsets up to about
++/-120 kHz for every sync word.
 
 The excess is taken off at the nominal deviation, so at another modulation
 index the estimate can move by the excess times the difference in advance
@@ -378,9 +384,9 @@ noise 8 dB below it over 16 MHz bit error
 Packet with another sync word   no detection                                    3 of 3 pass
 Transmitter limits at           one detection within one sample, every bit      28 of 28 pass at each of
 CORR_THRESHOLD 54: five sync    right, ``freq_offset`` within 2 units plus the  8, 32, 36 and 40 taps,
-words at index 0.28 and         sync word's excess times the difference         every CORR_PEAK 64 at 36
-+/-75 kHz, two at 0.30 and      between 2048 x index and 656, over 512, and     taps, offsets within 1.2
-0.35, a word of 44 ones at      tracked within 2 units plus an eighth of that   units at index 0.32
+words at index 0.28 and         sync word's excess times the difference         every CORR_PEAK 64,
++/-75 kHz, two at 0.30 and      between 2048 x index and 656, over 512, and     offsets within 1.8 units
+0.35, a word of 44 ones at      tracked within 2 units plus an eighth of that   at index 0.32
 +65, +70, +75 kHz and its       difference. Noise alone at -38 dBFS, 24,000
 complement of 20 ones at        samples, four sync words: no detection
 -65, -70, -75 kHz
@@ -392,14 +398,29 @@ with the signal scaled by       within 0.75 dB, at most CHANNEL_TAPS/2 + 3      
 one sample at smp_gain 16       only at the output centred on it
 Interferer at -6 dBFS at the    one detection within one sample, at most one    36 and 40 taps: 6 of 6
 ADC, 1 MHz away at C/I 0 dB,    bit error in 1,000 (0.1%)                       pass. 32 taps: 5 of 6,
-2 MHz at -30 dB, 3 MHz at                                                       misses +1 MHz with 9
--40 dB, each side                                                               errors (4 in release
-                                                                                1.4). 8 taps: misses
+2 MHz at -30 dB, 3 MHz at                                                       misses +1 MHz with 4
+-40 dB, each side                                                               errors. 8 taps: misses
                                                                                 all 6
-Five project cases (basic,      every packet detected on its lane, sync end     20 of 20 pass, 45 packets
-edr_mix, r3_levels,             within 6 ADC samples of the transmitted one,    each, sync end -3 to +3
-r7_image_iq_corrected,          trailer correct, header passes its HEC with no  ADC samples (-3 to 0 in
-workload) at 8, 32, 36, 40      triplet corrected (access codes alone only      release 1.4)
+Sync timing at 36 taps: 100     one detection per packet, ``sync_index`` no     10 of 10 pass, means
+packets in each of ten          later than the centre of the last sync symbol   -0.26 to -0.60 samples
+conditions (index 0.32 and      and at most one sample before it
+0.28, offsets 0, +/-31.25 and
++/-75 kHz), random sync word,
+lead and start, Eb/N0 30 dB,
+CORR_THRESHOLD 54
+Adjacent channel at 36 taps:    one detection per packet, at most 2 wrong bits  fails, listed miss: 13
+48 DH5 packets of 339 bytes at  of the 2,802 after the sync word in every       packets with errors, 4
+-40 dBFS from the reference     packet, BER at most 0.1% over the run           with 3 to 5, BER 0.019%
+model through the channelizer
+stand-in, random channel and
+sync word, a GFSK interferer of
+DH1 packets 1 MHz above or
+below at C/I 0 dB,
+CORR_THRESHOLD 56
+Five project cases (basic,      every packet detected on its lane, sync end     20 of 20 pass, 30 packets
+edr_mix, r3_levels,             within 6 ADC samples of the transmitted one,    each, sync end -3 to +1
+r7_image_iq_corrected,          trailer correct, header passes its HEC with no  ADC samples
+workload) at 8, 32, 36, 40      triplet corrected (access codes alone only
                                 detected)
 =============================== =============================================== =========================
 
@@ -413,13 +434,18 @@ code without the centre delay (single sample one or two history samples
 early). A four-state
 simulation of one packet at 32 taps gave the same detection, offset and gain
 as the two-state run, with no unknown value at any output that was printed.
-The limits group failed 18 of its 28 cases at 36 taps on the RTL of release
-1.4, which decided every bit against 0 and took the excess off after the
-window. At index 0.28 and 0.30 and 75 kHz its counts were 47 to 53, and the
-unbalanced words' estimates wrapped (-94 units at +65 kHz, 41 to 61 of 100
-bits wrong). At 8 and 40 taps only the six unbalanced cases failed. The noise
-check was seen to fail at a threshold of 40, where noise alone reached counts
-of up to 43. The interference misses stand as measured. At 32 taps the filter gives
+The timing group fails 7 of its 10 conditions on a copy of the RTL that
+decides even sample phases against +128 and odd ones against -128, where up
+to 17 of 100 packets at +/-75 kHz were timed half a sample after the centre,
+and 3 on a copy that decides every bit against 0 (two packets half a sample
+late, 15 not detected at index 0.28 and 75 kHz). On those two copies the
+adjacent group's worst packet has 32 and 11 wrong bits and its BER is
+0.057% and 0.020%. The adjacent miss therefore does not come from the
+search's timing alone, and the interference cases through the channelizer's
+RTL are run at the top (BBRX Top-Level Verification Plan). The limits group fails 12 of its 28 cases at 36 taps on a copy of the RTL
+that decides every bit against 0, with counts of 47 to 53 at index 0.28 and
+0.30. The noise check was seen to fail at a threshold of 40, where noise
+alone reached counts of up to 43. The interference misses stand as measured. At 32 taps the filter gives
 10.6 dB at 1 MHz, where about 15 dB is needed, and 8 taps cannot reject a
 neighbouring channel at all. A run of the interference cases alone at 34 and
 38 taps passed all six at 38 and four at 34, where the interferer at +1 MHz
@@ -435,38 +461,40 @@ ADC with index 0.32. Eb/N0 is the SNR in 1 MHz, with the noise spread over
 the lane's 16 MHz. Every point sends the same packets and noise, scaled,
 and so does the run on another RTL (``--rtl``). A hit is judged as in
 ``limits``. The group fails when a packet at the highest point is not
-detected within a symbol. The results at commit 04552c5, 400 packets a
-point, are given in the following table beside those of release 1.4's RTL
-(commit 0075d28). Each cell gives the hits, the detections 1.5 to 8 samples
-off and the packets not detected.
+detected within a symbol. The results at commit 5e28fb9, 400 packets a
+point, are given in the following table beside those of a copy of the RTL
+that decides every bit against 0. Each cell gives the hits, the detections
+1.5 to 8 samples off and the packets not detected.
 
-====== ============== ==============
-Eb/N0  Release 1.6    Release 1.4
-====== ============== ==============
-2 dB   15, 8, 377     12, 9, 379
-4 dB   103, 44, 253   89, 48, 263
-6 dB   244, 89, 67    220, 92, 88
-8 dB   319, 73, 8     299, 83, 18
-10 dB  342, 57, 1     330, 64, 6
-12 dB  358, 42, 0     348, 51, 1
-14 dB  370, 30, 0     361, 39, 0
-====== ============== ==============
+====== ============== ==================
+Eb/N0  Design         Decisions against 0
+====== ============== ==================
+2 dB   13, 5, 382     12, 9, 379
+4 dB   77, 33, 290    89, 48, 263
+6 dB   217, 73, 110   220, 92, 88
+8 dB   302, 79, 19    299, 83, 18
+10 dB  332, 66, 2     330, 64, 6
+12 dB  347, 53, 0     348, 51, 1
+14 dB  367, 33, 0     361, 39, 0
+====== ============== ==================
 
-The search of release 1.5 and 1.6 therefore finds more packets than release
-1.4's at every point, and its mean CORR_PEAK at 14 dB is 63.36 against
-62.27. No detection fell more than 8 samples from a packet.
+From 8 dB up the search finds as many packets as decisions against 0 or
+more, with fewer detections off the centre, and its mean CORR_PEAK at
+14 dB is 62.92 against 62.27. At 4 and 6 dB it misses 27 and 22 more
+packets of 400. A wrong decision there moves the next threshold of its
+phase the wrong way, so errors come in pairs, and the search loses about
+half a decibel. No detection fell more than 8 samples from a packet.
 
 Noise alone was run as 1,000 runs of 65,536 lane samples, each with its own
-random sync word, 4.1 s of search in all. On release 1.6 the search compared
-32.2 million counts with the threshold and detected once (CORR_PEAK 54), and
-on release 1.4 not at all. The binomial tail of 64 fair bits gives 9.98e-9
-a count at 54 and more, that is 0.32 detections. The counts had a mean of
-32.000 and a deviation of 4.001 on both RTLs, and their tail stayed within
-20% of the binomial one up to a count of 51, the last reached by ten
-counts. Carried to 54, the fitted tail gives 0.083 false detections per
-second of search in one lane. The group fails when noise alone gives more
-detections than the binomial figure allows at odds of 0.1%, which is three
-here.
+random sync word, 4.1 s of search in all. The search compared 32.2 million
+counts with the threshold and detected none. The binomial tail of 64 fair
+bits gives 9.98e-9 a count at 54 and more, that is 0.32 detections. The
+counts had a mean of 32.000 and a deviation of 3.999, and their tail stayed
+within 20% of the binomial one up to a count of 51. Eleven counts reached
+52 and none 53. Carried to 54, the fitted tail gives 0.083 false
+detections per second of search in one lane. The group fails when noise
+alone gives more detections than the binomial figure allows at odds of
+0.1%, which is three here.
 
 The packets are generated at 16 MS/s with BT 0.5 and modulation index 0.32,
 with noise 40 dB below the signal, and two sync words, one balanced and one
@@ -502,12 +530,10 @@ whole front, 40 taps     19,269   3,316      0.80 ns
 With inferred clock gates the whole front comes to 8,962 cells at 8 taps,
 12,896 at 32 and 14,039 at 40.
 
-A second decision register of 505 bits, with which the count could be
-taken against 0 or +/-62.5 kHz chosen by the offset window, met every case
-of section 8 as well. Synthesized whole, that lane came to 34,196 cells and
-6,351 registers against 31,035 and 5,665 in release 1.4, and its outline to
-1.444 mm2 against the goal of 1.37 mm2, so the decisions of section 6.1,
-which add no register, were built instead.
+The decision feedback of section 6.1 adds no register. A second register of
+505 decisions, which would let the count be taken against two thresholds,
+brings the synthesized lane to 34,196 cells and 6,351 registers and its
+outline to 1.444 mm2, over the goal of 1.37 mm2.
 
 The rows above do not include the radio gain compensation. Synthesized the
 same way with and without it, the lane gain grows from 1,855 to 1,938 cells
