@@ -121,7 +121,7 @@ following table.
      - Result
    * - S1
      - A multi-slot packet gives no record until it ends, so the link controller cannot tell it from an empty slot, commits the next hop and loses it. What a commit does to a packet in progress was not stated.
-     - Fixed. An early record (EARLY set, LENGTH 0) follows every payload-carrying header that passes its HEC, within 2 us at the lane port. A commit taken into force during a packet ends it with ABORTED.
+     - Fixed. An early record (EARLY set, LENGTH 0) follows every payload-carrying header that passes its HEC, within the bound of BBRX Interface Description, section 5.3, at the lane port. A commit taken into force during a packet ends it with ABORTED.
      - Bench: early records checked in every run against their full records. ``r6_commit`` commits during a 2-DH5. Decoder and record unit benches.
      - Before: the 2-DH5 ran to full length with wrong payload and no ABORTED. After: pass.
    * - S2

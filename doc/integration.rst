@@ -18,8 +18,8 @@ Receive Baseband Datasheet.
 
 The figures below come from run 42, the ``make signoff`` that built both
 levels from the RTL, constraints and layout scripts of commit da4edfd, with
-the bank clock gates of release 1.3 (BBRX Receive Baseband Datasheet, Power
-section). Run 42 is not signed off. The lane's sign-off gave SIGNOFF FAIL
+the bank clock gates (BBRX Receive Baseband Datasheet, section 10). Run 42
+is not signed off. The lane's sign-off gave SIGNOFF FAIL
 on its mutant score and its record of figures, and the top's gave SIGNOFF
 FAIL on the lane's verdict and its record of figures. Every other check of
 both levels passed, and so did the project's own checks that ``make
@@ -45,27 +45,25 @@ tree, shift exceptions, scan, reset-x, equivalence
 ``clock-gates``, ``clock-gates-broken``,
 ``clock-tree``, ``check-routed``, ``scan-lane``,
 ``scan-top``
-``make flat-timing-kit-rc``                         both  failed, as in release 1.2 (section 2.4)
+``make flat-timing-kit-rc``                         both  failed, a listed miss (section 2.4)
 =================================================== ===== =======================================================
 
 The lane's ``mutants`` check caught 25 of 30 mutants (83.3%), one short of
-the 26 that 85% needs, because the gated lane's draw holds a mutant that no
-run of the bench can show, where release 1.2's draw held one that was
-caught. From commit 98f148a on, the lane port bench (BBRX Top-Level
-Verification Plan, section 3.11) catches it as an extra bench of the lane's sign-off,
-and runs 47 and 52 built the DEF files of run 42 again and gave SIGNOFF
-PASS at both levels. An extra bench does not count at a release, so the
-release bars (runs 48, 49 and 53) still fail on the lane's 25 of 30, and
-the miss is listed in the testbench's pending list with its cause. The lane's ``rtl`` check, which ended in an error on run 41,
-passed on the CORDIC stage registers of commit da4edfd. The ``record``
-check compares each figure with the one recorded for release 1.2. In the
-lane it failed on the power (10.34 mW against 19.46 mW), the excepted
-endpoints (848 against 850) and the wire length (1.2996 against 1.2542
-million um), and at the top on the power (65.37 mW against 106.79 mW)
-and the worst setup slack (+1.654 ns against +1.418 ns). The top's
-``levels`` check fails because the lane's report says FAIL. The function,
-layout, timing, electrical, power, IR drop, DRC and LVS checks of both
-levels passed.
+the 26 that 85% needs, because the lane's draw holds a mutant that no run of
+the bench can show. From commit 98f148a on, the lane port bench (BBRX
+Top-Level Verification Plan, section 3.11) catches it as an extra bench of
+the lane's sign-off, and runs 47 and 52 built the DEF files of run 42 again
+and gave SIGNOFF PASS at both levels. An extra bench does not count at a
+release, so the release bars (runs 48, 49 and 53) still fail on the lane's
+25 of 30, and the miss is listed in the testbench's pending list with its
+cause. The lane's ``rtl`` check, which ended in an error on run 41, passed
+on the CORDIC stage registers of commit da4edfd. The ``record`` check
+compares each figure with the recorded one and failed on those that the bank
+gates moved: in the lane the power (10.34 mW), the excepted endpoints (848)
+and the wire length (1.2996 million um), and at the top the power (65.37 mW)
+and the worst setup slack (+1.654 ns). The top's ``levels`` check fails
+because the lane's report says FAIL. The function, layout, timing,
+electrical, power, IR drop, DRC and LVS checks of both levels passed.
 
 The views were made by ``make handoff`` at commit 38558f6, whose RTL,
 constraints and layout scripts equal those of commit da4edfd, from the ECO
@@ -76,10 +74,6 @@ and keep the figures of the run they name: the hold misses that the lane
 reads when it is timed alone with its hand-off shift SDC (section 9.3, run
 36) and the sign-off's refusal of the clock window in the lane's own SDC
 (section 9.3, run 33). The kit's nominal rules were not extracted.
-
-Release 1.2 (commit 1a13f57, runs 36 and 37) gave SIGNOFF PASS at both
-levels without the bank gates. Its figures appear below only where a table
-or sentence names it.
 
 2. Views
 ========
@@ -195,10 +189,6 @@ Flow's rules, hand-off SPEF     190 pF     216 pF     242 pF
 Sign-off command                184 pF     209 pF     234 pF
 =============================== ========== ========== ==========
 
-The hand-off of run 29 was extracted with the kit's rules (531 and 662 pF
-on its top), and the figures of its models and boundary SDC rested on
-them.
-
 ``make flat-timing-kit-rc`` keeps the kit's rules for comparison. It
 extracts both levels with the kit's minimum and maximum rules into
 ``build/handoff_kit`` and times the design flat with them. On the layout of
@@ -306,15 +296,12 @@ The following were not checked:
 4. Outline and Pins
 ===================
 
-The top's outline is 3,191.04 x 1,988.28 um and the lane's 770.40 x
-1,727.46 um (run 42). Both grew with the bank gates, from 3,159.84 x
-1,984.50 um and 768.00 x 1,723.68 um in release 1.2. In release 1.6 (run
-69) the top's outline is 3,199.20 x 2,014.74 um and the lane's 780.00 x
-1,753.92 um (release 1.5: 3,199.68 x 2,010.96 um and 777.60 x 1,750.14
-um), so the positions below, which are of run 42, are not those of
-release 1.6's abstract. Every signal pin of the top is listed in the
+The top's outline is 3,199.20 x 2,014.74 um and the lane's 780.00 x
+1,753.92 um (run 69). Every signal pin of the top is listed in the
 following table with its edge, the position of its centre and its layer,
-as the abstract of run 42 gives them.
+as the abstract of run 42 gives them, on outlines of 3,191.04 x 1,988.28 um
+and 770.40 x 1,727.46 um. The positions move with the outline and must be
+read from the abstract that is handed over.
 
 ========================= ========= =================================== =========
 Pins                      Edge      Position (um)                       Layer
@@ -600,25 +587,23 @@ times both pins with the one latency, and the window stands in the ECO's
 shift pass, in ``make clock-window`` and in the hand-off SDC.
 
 The top does not deliver the two pins exactly together. Its tree builder
-balances each lane's registers, reading the insertion delay of each pin
-from the lane's timing view. In release 1.2 the lane's clk_lc tree was 0.13
-to 0.47 ns longer than its clk_lane tree at the slow corner, so the top
-reached clk_lc earlier and clk_lc led at every lane by up to 0.254 ns. Two
-fixes were open: a top tree that delivers both pins within the old window
-of 0.2 ns, or a window wide enough for the lead. The window was widened,
-because the lead is what keeps the registers of the lane's two trees
-together. Moving the clk_lc pins 0.2 ns later would put each lane's clk_lc
-registers that much after the top's clk_lc registers in the functional
-mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on clk_lc between
-the two, and would cost the top's tree the buffers to do it. The window of
-0.35 ns covers the largest lead of run 33, 0.236 ns, with a margin of 0.114
-ns for a top built again, and the ECO's shift pass is run against it. On
-the lane of run 42 that pass started from 351 shift hold misses at the fast
-corner (worst -0.236 ns) and ended at +0.084 ns, with 384 cells added and
-34 resized (BBRX Layout Flow, section 2.1).
+balances each lane's registers, reading the insertion delay of each pin from
+the lane's timing view. The lane's clk_lc tree is longer than its clk_lane
+tree, so the top reaches clk_lc earlier and clk_lc leads at every lane. The
+window is wide enough for that lead, rather than the top's tree delivering
+both pins together, because the lead is what keeps the registers of the
+lane's two trees together. Delaying the clk_lc pins by the lead would put
+each lane's clk_lc registers that much after the top's clk_lc registers in
+the functional mode, where the lane's ``cfg_*`` and ``pay_*`` ports run on
+clk_lc between the two, and would cost the top's tree the buffers to do it.
+The window of 0.35 ns covers the largest lead of run 33, 0.236 ns, with a
+margin of 0.114 ns for a top built again, and the ECO's shift pass is run
+against it. On the lane of run 42 that pass started from 351 shift hold
+misses at the fast corner (worst -0.236 ns) and ended at +0.084 ns, with 384
+cells added and 34 resized (BBRX Layout Flow, section 2.1).
 
 In the lane of run 42 the clk_lc tree is 0.05 to 0.48 ns longer than the
-clk_lane tree, about as in release 1.2, and the top of run 42, built on
+clk_lane tree at the slow corner, and the top of run 42, built on
 that lane, reaches clk_lc first at every lane, by up to 0.206 ns. The lead
 of clk_lc at each lane pin (the clk_lane arrival less the clk_lc arrival),
 early and late, in ns, as ``make clock-window`` measures it at the first
@@ -640,17 +625,7 @@ Every lane is inside the window, by 0.144 ns at the least (lane 1, slow
 corner, maximum RC). clk_lc arrives first at every lane, so the window's
 late side is not used. ``make clock-window-narrow`` judges the same figures
 against a window of 0.1 ns and fails, with 11 figures outside, at every
-lane. The leads of release 1.2 (run 36) are given in the following table
-for comparison.
-
-======= ============= ============= ============= =============
-Lane    Slow, flow    Slow, max RC  Fast, flow    Fast, min RC
-======= ============= ============= ============= =============
-u_lane0 0.205 / 0.227 0.208 / 0.230 0.072 / 0.080 0.074 / 0.081
-u_lane1 0.208 / 0.230 0.207 / 0.228 0.068 / 0.075 0.064 / 0.070
-u_lane2 0.220 / 0.243 0.230 / 0.254 0.088 / 0.097 0.102 / 0.112
-u_lane3 0.100 / 0.111 0.116 / 0.128 0.059 / 0.065 0.097 / 0.107
-======= ============= ============= ============= =============
+lane.
 
 The flat timing of run 42 times the paths between the two trees across
 both levels with the real arrivals, and meets shift hold inside the lanes
@@ -668,8 +643,7 @@ kit's rules (``make flat-timing-kit-rc``)             +0.172 ns +0.074 ns
 
 The lane's hand-off shift SDC carries the window, with its port delays
 counted from the clk_lane pin so that the window moves only the clk_lc
-tree. Without the window that form gives the same setup and hold as the
-earlier file. With the window, the lane of run 36 timed alone with that
+tree. With the window, the lane of run 36 timed alone with that
 SDC read hold misses that its sign-off and the ECO do not: at the fast
 corner 40, all at synchronizer first stages (worst -0.346 ns), whose hold
 exception names inner pins and is left out of a boundary SDC (section

@@ -168,10 +168,12 @@ record it has seen, the link controller must not commit to that lane before
 the packet's full record has arrived. After either reset the full record of
 an early record delivered before it arrives only as section 8 allows, so the
 link controller need not wait for it. A lane that has delivered no
-early record on ``lc_out`` within 2 us plus four clk_lc cycles of the end of
-a header slot can be committed at once. Cycles in which ``lc_out`` carries
-or holds a record of another lane, or ``lc_out_ready`` is 0, are not counted
-in that time.
+early record on ``lc_out`` within 2.4 us plus eight clk_lc cycles of the end
+of the packet header at the ADC pins can be committed at once (BBRX Receive
+Baseband Datasheet, section 4.4). The header ends at the ADC pins when the
+radio launches the sample taken at the end of the header's last symbol.
+Cycles in which ``lc_out`` carries or holds a record of another lane, or
+``lc_out_ready`` is 0, are not counted in that time.
 
 3.2 Front-end writes
 --------------------
@@ -372,11 +374,11 @@ decoded. It tells the link controller that a payload follows, so that an
 occupied slot is not taken for an empty one.
 
 With clk_lc running and ``pay_ready`` at 1, the header word of an early
-record is offered at the lane's ``pay`` port within 2 us of the end of the
-packet header on air. It goes ahead of every buffered record that has not
-started. A record whose header word has already been offered at the port
-is finished first, and the 2 us then count from the cycle after its trailer
-is taken.
+record is offered at the lane's ``pay`` port within 2.4 us plus four clk_lc
+cycles of the end of the packet header at the ADC pins (section 3.1). It
+goes ahead of every buffered record that has not started. A record whose
+header word has already been offered at the port is finished first, and
+that time then counts from the cycle after its trailer is taken.
 
 A lane holds one early record that has not started. A header that passes
 while one is held gives no early record of its own. Its full record follows

@@ -267,6 +267,67 @@ period (15.625 ns) in the lane, with set_false_path -hold, because the held
 data is stable for at least two synchronizer periods before the request is
 seen, and a Gray code changes one bit at a time.
 
+4.4 Early record latency
+------------------------
+
+The Interface Description, section 3.1, bounds the time from the end of a
+packet header at the ADC pins to the rise of ``lc_out_valid`` with the
+header word of its early record. The bound is the sum of the worst case of
+each part of the path, given in the following table for the lane's 36 taps,
+with ``lc_out_ready`` at 1 and no record of another lane on ``lc_out``.
+
+================================================================ ================== ===========
+Part                                                             Worst case         Time
+================================================================ ================== ===========
+Last header bit decided past the end of its symbol               4 lane samples     500 ns
+Channel filter, newest input past the centre of its response     17.5 input samples 1,093.75 ns
+Half-band decimator, newest ADC sample past its centre tap       5 ADC samples      156.25 ns
+ADC pins to the lane input register: capture, DC removal, I/Q    34 clk_rf          265.625 ns
+correction, channelizer at context 3, crossbar
+Lane input register to the early record request: filter 6, lane  23 clk_lane        359.375 ns
+gain 2, CORDIC 8, discriminator 1, correlator 2, decoder 3,
+record output 1
+Sum of the rows above                                                               2,375 ns
+Request into clk_lc through a two-stage synchronizer             3 clk_lc
+Header word pushed into the ``pay`` port queue                   1 clk_lc
+Output merge: grant, ``pay_ready``, take, ``lc_out`` register    4 clk_lc
+Bound, with the sum rounded up                                   2.4 us + 8 clk_lc  2.567 us
+================================================================ ================== ===========
+
+The first three rows find the last ADC sample that the decision needs. The
+last header bit is decided from a filtered sample whose response is centred
+at most 500 ns after the end of the header, and that sample takes in ADC
+samples up to 1,250 ns past its centre. The next two rows carry that ADC
+sample from the pins to the early record request. The rows rest on the clock
+periods of section 2.1 (7.8125 ns, 15.625 ns and 20.833 ns), on three clk_lc
+edges for the request synchronizer because its input is asynchronous, on the
+early record's header being the first word that the record output pushes, so
+that no word stands ahead of it in the lane's two-slot queue, and on the
+four cycles in which the merge grants the lane and takes the header (Clock
+and Reset Generation, Configuration and Output Merge, section 6). The sum is
+rounded up to 2.4 us to cover the clock insertion delays and the port
+delays, which the cycle counts leave out. A lane's own earlier record has
+left ``lc_out`` long before, because the next header of a lane ends at least
+126 us after its last packet (access code and header), and the longest
+record takes about 11 us at the merge's rate of one word in two clk_lc
+cycles.
+
+The last header bit is the 58th bit after the sync word. It is decided at
+the sample whose eight-sample phase advance ends at the correlator's chosen
+timing phase, one symbol after the bit before it (Lane Receive Front,
+section 6). The chosen sample is the one after the middle of the run of
+phases at the top count, and that run lies within the first eight counts of
+the detection window. The window therefore lets the chosen sample fall as
+late as the sample of the ninth count, eight samples after the count that
+opened the window, wherever that count falls against the symbol, and it
+gives no bound of its own. The bound comes from the symbol instead. A phase whose window lies
+more than half a symbol from the symbol that it should decide takes most
+of its phase advance from the neighbouring symbol and decides that
+symbol's bits, so the header would be read one bit out of place. The table
+assumes that the chosen sample ends its window at most half a symbol (four
+lane samples) after the end of the last sync symbol, so that every header
+is decided from its own symbols.
+
 5. Floorplan
 ============
 
@@ -293,38 +354,33 @@ routing channel that holds the buffer logic, the lower one mirrored. The
 towards the demodulator.
 
 The outline is derived by the floorplan script from the synthesized cell
-area. The lane's cell area after scan insertion, plus 5.5% for the tree,
-repair and hold buffers (as measured on the routed lane), at 62% of the free
-area sets the lane's area. The free area is the core less the SRAMs and
-their 10 um halos. The channel between the payload SRAMs counts as free,
+area. The lane's cell area after scan insertion, plus 6.1% for the tree,
+repair, hold and antenna cells, at 62% of the free area sets the lane's
+area. The routed lane grows by about 7.0%, but at that figure the outline
+would exceed the lane's area goal of 1.37 mm2, and 6.1% still puts the
+routed utilization inside its band. The free area is the core less the SRAMs
+and their 10 um halos. The channel between the payload SRAMs counts as free,
 because its buffers are placed there. The lane's width is then chosen so
 that the die comes to 1.6:1. It may not fall below the payload SRAMs' width
 plus a 10 um halo and 16 um of routing room at each side, because every net
 of the payload channel must pass the SRAMs' sides on Metal2 or Metal4. The
-top's strip is sized at 64% from its own cell area plus 6.2% growth. The
-strip's height comes in whole rows, each almost 2% of its area, so the
-channels between lanes are trimmed in steps of one site until the strip's
-area matches, with the die kept within 1% of 1.6:1. The floorplan check
-requires the routed utilization to lie within half a point of each target.
-The sizes of the signed-off layout (run 33, whose lane equals that of run 30)
-are listed in the following table.
+top's strip is sized at 64% from its own cell area plus 7.1% growth, as
+measured on the routed top. The strip's height comes in whole rows, each
+almost 2% of its area, so the channels between lanes are trimmed in steps of
+one site until the strip's area matches, with the die kept within 1% of
+1.6:1. The floorplan check requires the routed utilization to lie within
+half a point of each target. The sizes of the current layout (run 69) are
+listed in the following table. The top's routed utilization was read in the
+CI of the same layouts.
 
-======================== ====================== =================================
+======================== ====================== ===========================================
 Item                     Size                   Note
-======================== ====================== =================================
-Lane outline             768.0 x 1,723.7 um     1.324 mm2, routed utilization 62.1%
-Top outline              3,159.8 x 1,984.5 um   6.27 mm2, 1.592:1
-Channels between lanes   15.8 um                limit 30 um
-Payload channel          55.8 um                between the payload SRAMs
-Top strip                about 205 um high      routed utilization 63.9%
-======================== ====================== =================================
-
-Release 1.5 (run 61) has a lane of 777.6 x 1,750.1 um (1.361 mm2, routed
-utilization 62.5%) and a top of 3,199.7 x 2,011.0 um (6.43 mm2, 1.591:1,
-routed utilization 63.9%). Release 1.6 (run 69) has a lane of 780.0 x
-1,753.9 um (1.368 mm2, routed utilization 62.1%) and a top of 3,199.2 x
-2,014.7 um (6.45 mm2, 1.588:1, routed utilization 64.1% in the CI of the
-same layouts).
+======================== ====================== ===========================================
+Lane outline             780.0 x 1,753.9 um     1.368 mm2, routed utilization 62.1%
+Top outline              3,199.2 x 2,014.7 um   6.45 mm2, 1.588:1, routed utilization 64.1%
+Channels between lanes   12.96 um               limit 30 um
+Payload channel          52.92 um               between the payload SRAMs, 14 rows
+======================== ====================== ===========================================
 
 Lane routing uses Metal1 to Metal5, and the lane's grid uses TopMetal1 with
 Metal5 straps across the SRAMs' Metal4 supply pins. The top routes signals on
@@ -378,20 +434,17 @@ The estimates are 25,000 cells per lane and 24,000 at the top, about 124,000
 in all, and the locked limits give each level twice its estimate. The
 channel filter's tap count ``CHANNEL_TAPS`` moves the lane's size most. It
 was planned at 32, nearest the estimate, but at 32 taps the lane misses the
-adjacent-channel test at +1 MHz and 0 dB C/I (4 errors in 1,004 bits), and
-8 taps misses all six interference cases. 34 taps misses the detection time
+adjacent-channel test at +1 MHz and 0 dB C/I (4 errors in 1,004 bits), and 8
+taps misses all six interference cases. 34 taps misses the detection time
 with the interferer at +1 MHz and at -3 MHz, and 36 is the smallest count
-that passes all six (Lane Receive Front, section 7). More taps delay the
-early record. At 36 taps the latest early record of the top-level bench's
-twelve runs is presented 2,004 ns after the end of its header on air, with
-``lc_out`` free, against the bench's limit of 2 us plus four clk_lc cycles
-(2,083 ns, Interface Description, sections 3.1 and 5.3). At 38 taps two
-early records of the run ``r1_3dh5`` came at 2,100 and 2,114 ns, and at 40
-taps one of ``r6_commit`` at 2,090 ns. The lane is therefore accepted at
-36 taps only, and its RTL stops elaboration at any other count. The
-channel filter and the lane front still build at 8 to 40 taps for their
-unit benches. The measured sizes are listed in the following
-table, in standard cells without fill, decap and antenna diodes.
+that passes all six (Lane Receive Front, section 7). Every two taps more
+delay the early record by one lane input sample (62.5 ns), past the bound of
+the Interface Description, section 3.1, which is derived for 36 taps
+(section 4.4). The lane is therefore accepted at 36 taps only, and its RTL
+stops elaboration at any other count. The channel filter and the lane front
+still build at 8 to 40 taps for their unit benches. The measured sizes are
+listed in the following table, in standard cells without fill, decap and
+antenna diodes.
 
 ================================== ========== ========= ====================
 Build                              Lane       Top       Source
@@ -450,15 +503,12 @@ failing test, and its commit message names that reason.
 10. Power
 =========
 
-Release 1.2 signs off at 19.46 mW in the lane and 106.79 mW at the top, the
-four lanes included, on the bench's workload run at the typical corner. Most
-of it is clock: in the lane the 5,665 registers take 13.07 mW and the clock
-tree 4.94 mW, against 1.29 mW of logic and 0.17 mW of SRAM (run 38, a
-rebuild of release 1.2). A lane register that is clocked every clk_lane
-cycle takes about 2.3 uW whatever its data do, and the lane takes one sample
-in four clk_lane cycles. The power goals are 14.6 mW for the lane and
-85.0 mW for the top. Both are met by clock gates on the register banks that
-load in few cycles.
+The power goals are 14.6 mW for the lane and 85.0 mW for the top, the four
+lanes included, on the bench's workload run at the typical corner. Without
+gates most of the power is clock. A lane register that is clocked in every
+clk_lane cycle takes about 2.3 uW whatever its data do, while the lane takes
+one sample in four clk_lane cycles. Both goals are therefore met by clock
+gates on the register banks that load in few cycles.
 
 10.1 Gated banks
 ----------------
@@ -477,32 +527,30 @@ The gate is then open during reset, which clears the bank in a simulation
 that starts from random values and sees no reset edge. In silicon the reset
 clears the bank whether the gate is open or not.
 
-Each register behind a gate keeps its own load condition as a multiplexer,
-as in release 1.2. A gate that opens in a cycle in which the bank should
-hold therefore changes no register, and the cell area stays that of release
-1.2 but for the gates themselves, so the floorplan's utilization holds.
-Only a gate that stays shut when its bank should load can change the
-function. The exceptions are the channel filter's pre-add and adder-tree
-stages and the CORDIC stages, which had no load condition in release 1.2
-because they load every cycle. Their gates open only in the cycles that
-carry a sample into the stage: the CORDIC's first stage on its input valid
-and stage k on ``valid_pipe[k]``, the valid of the sample that stage k
-holds, so a sample still moves one stage per clk_lane cycle. Between samples
-these stages hold the last sample, where release 1.2 held whatever the idle
-cycle computed. No reader takes a stage outside its valid cycles.
+Each register behind a gate keeps its own load condition as a multiplexer.
+A gate that opens in a cycle in which the bank should hold therefore changes
+no register, and the gates add no cells beyond themselves. Only a gate that
+stays shut when its bank should load can change the function. The
+exceptions are the channel filter's pre-add and adder-tree stages and the
+CORDIC stages, which have no load condition of their own. Their gates open
+only in the cycles that carry a sample into the stage: the CORDIC's first
+stage on its input valid and stage k on ``valid_pipe[k]``, the valid of the
+sample that stage k holds, so a sample still moves one stage per clk_lane
+cycle. Between samples these stages hold the last sample, and no reader
+takes a stage outside its valid cycles.
 
-The banks of the correlator already sat behind the correlator gate of
-release 1.2, which the workload kept open in 99.98% of clk_lane cycles, and
-the demodulator's behind the decode gate, open in 60.8% (make load-fractions
-on release 1.2). Their savings below are priced from those shares.
+The correlator's banks also sit behind the correlator gate, which the
+workload keeps open in 99.98% of clk_lane cycles, and the demodulator's
+behind the decode gate, open in 60.8% (make load-fractions). Their savings
+below are priced from those shares.
 
 The lane's gated banks are listed in the following table. Open is the share
 of clk_lane cycles in which the gate is open, by the schedule. Changes is the
-share of cycles in which the bank's value changed on release 1.2's workload
-run (make load-fractions, run 38's RTL), so a bank whose data rarely move
-changes less often than its gate opens. The saving is the expected drop in
-power on the workload, estimated from run 38's register and tree power per
-register.
+share of cycles in which the bank's value changes on the workload run,
+measured by make load-fractions on the RTL without bank gates (run 38), so a
+bank whose data rarely move changes less often than its gate opens. The
+saving is the expected drop in power on the workload, estimated from the
+register and tree power per register of that run.
 
 ================================ =============================================== ==== ================ =================================== =========== ============== ===========
 Unit                             Bank                                            Bits Gate             Enable                              Open        Changes        Saving (mW)
@@ -543,8 +591,8 @@ u_config_decode.gen_lane[n] cfg_data                      4 x 32  u_cfg_data_gat
 u_config_decode             front_end_shadow              55      u_front_end_shadow_gate front_end_write                per word   0       0.1
 =========================== ============================= ======= ======================= ============================== ========== ======= ===========
 
-The saving expected is about 8 mW in the lane and 4 mW in the top's own
-logic, which brings the lane to about 11.5 mW and the top to about 71 mW.
+The savings add up to about 8 mW in the lane and 4 mW in the top's own
+logic.
 
 10.2 Ungated registers
 ----------------------
@@ -595,84 +643,25 @@ and the loss is listed.
 10.4 Measured power
 -------------------
 
-The gates bring the lane to 10.34 mW against its goal of 14.6 mW, and the
-top to 65.37 mW against 85.0 mW, the four lanes counted at 10.34 mW each
-(run 42, whose layouts run 43 built again unchanged, the sign-off's power
-check on the bench's workload run at the
-typical corner, tabulated by ``make power-table``). The lane's power by class
-is compared with release 1.2's in the following table, in mW.
+The lane draws 10.53 mW against its goal of 14.6 mW, and the top 66.27 mW
+against 85.0 mW with the four lanes counted at 10.53 mW each (run 69, the
+sign-off's power check on the bench's workload run at the typical corner).
+The split by class was tabulated by ``make power-table`` on run 42, which
+has the same bank gates, and is given in the following table in mW.
 
-=========== ==================== ==================== ======
-Class       Release 1.2 (run 38) Release 1.3 (run 42) Change
-=========== ==================== ==================== ======
-registers   13.07                6.32                 -6.75
-clock tree  4.96                 2.73                 -2.22
-clock gates 0.01                 0.05                 +0.05
-logic       1.26                 1.07                 -0.19
-SRAM        0.17                 0.17                 +0.00
-total       19.46                10.34                -9.12
-=========== ==================== ==================== ======
+=============== ======= =======
+Class           Lane    Top
+=============== ======= =======
+registers       6.32    13.61
+clock tree      2.73    4.51
+clock gates     0.05    0.08
+logic           1.07    5.81
+SRAM            0.17    --
+hardened blocks --      41.36
+total           10.34   65.37
+=============== ======= =======
 
-The lane's largest units are compared in the following table, in mW. The
-flow's row holds the clock tree and the repair and hold buffers, which carry
-no unit in their names.
-
-================================ ==================== ==================== ======
-Unit                             Release 1.2 (run 38) Release 1.3 (run 42) Change
-================================ ==================== ==================== ======
-(flow: clock tree, repair, taps) 5.43                 3.22                 -2.21
-u_front.u_channel_filter         4.64                 2.12                 -2.52
-u_front.u_access_correlator      3.23                 0.52                 -2.72
-u_front.u_discriminator          0.98                 0.29                 -0.69
-u_back.u_demod                   0.87                 0.28                 -0.59
-u_back.u_decoder                 0.73                 0.73                 -0.00
-u_record                         0.67                 0.67                 +0.00
-u_payload                        0.65                 0.65                 -0.00
-u_config                         0.52                 0.52                 -0.00
-u_front.u_lane_gain              0.48                 0.33                 -0.15
-u_front                          0.27                 0.08                 -0.18
-u_payload.u_output               0.25                 0.25                 -0.00
-u_back.u_history                 0.22                 0.22                 -0.00
-================================ ==================== ==================== ======
-
-The top's power by class is compared in the following table, in mW.
-
-=============== ==================== ==================== ======
-Class           Release 1.2 (run 38) Release 1.3 (run 42) Change
-=============== ==================== ==================== ======
-registers       17.53                13.61                -3.92
-clock tree      5.73                 4.51                 -1.22
-clock gates     0.04                 0.08                 +0.05
-logic           5.65                 5.81                 +0.17
-hardened blocks 77.85                41.36                -36.49
-total           106.79               65.37                -41.42
-=============== ==================== ==================== ======
-
-The top's largest units are compared in the following table, in mW.
-
-================================ ==================== ==================== ======
-Unit                             Release 1.2 (run 38) Release 1.3 (run 42) Change
-================================ ==================== ==================== ======
-u_lane3                          19.46                10.34                -9.12
-u_lane2                          19.46                10.34                -9.12
-u_lane1                          19.46                10.34                -9.12
-u_lane0                          19.46                10.34                -9.12
-u_channelizer.u_halfband         8.96                 7.52                 -1.45
-(flow: clock tree, repair, taps) 8.04                 6.88                 -1.16
-u_channelizer.u_mixer            3.39                 3.45                 +0.06
-u_config_decode.gen_lane[*]      2.32                 0.90                 -1.42
-u_channelizer.u_table            1.06                 1.19                 +0.14
-u_channelizer                    0.98                 0.60                 -0.37
-u_channelizer.u_nco              0.85                 0.54                 -0.30
-u_crossbar.g_lane[*]             0.71                 0.68                 -0.03
-u_config_decode                  0.55                 0.17                 -0.38
-u_crossbar                       0.37                 0.32                 -0.05
-u_output_merge                   0.36                 0.36                 -0.00
-u_config_decode.u_front_end_sink 0.32                 0.32                 +0.00
-================================ ==================== ==================== ======
-
-The lane saved 9.12 mW where 7.8 mW was expected, most of it in the
-channel filter and the correlator, and the gated branches took 2.22 mW off
-the clock tree. The top's own logic saved 4.93 mW (28.94 to 24.01 mW)
-where about 4 mW was expected. The mixer and the sine table load in every
-clk_rf cycle and are unchanged, as planned.
+In that run the lane's largest parts were the flow's clock tree, repair and
+tap cells (3.22 mW) and the channel filter (2.12 mW). The top's own largest
+units were the half-band decimator (7.52 mW) and the mixer (3.45 mW), whose
+arithmetic computes one context in every clk_rf cycle (section 10.2).

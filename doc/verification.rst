@@ -342,11 +342,13 @@ monitor checks the following rules.
 The header ends on air 58 symbols (1,856 ADC samples) after the sync end of
 ``timing.hex``. The radio launches scenario sample n at the clk_rf edge
 4 (s + n) - 3 of the run, where s is the launch count at the start of the
-case, so the bench knows the air time to one clk_rf period. The 2 us limit
-applies at the lane's ``pay`` port, which the bench cannot see, so time that
-``lc_out`` spent on other lanes' records is not charged. On the design
-before early records, a POLL record was presented 1.85 us after its header
-ended on air.
+case, so the bench knows the air time to one clk_rf period. The bench's
+limit is tighter than the 2.4 us plus eight clk_lc cycles that the BBRX
+Interface Description, section 3.1, gives from the worst case of the path
+(BBRX Receive Baseband Datasheet, section 4.4), which assumes a timing up to
+half a symbol late. The lane's ``pay`` port, where the record is first
+offered, cannot be seen by the bench, so time that ``lc_out`` spent on other
+lanes' records is not charged.
 
 3.7 Assertions
 --------------
@@ -1643,7 +1645,7 @@ scenario position, which the monitor now clears when it loads a case.
   ``r1_3dh5``, and the ranking was not run at 32 taps.
 * Scan shift and test mode are covered by the scan shift simulation, not by
   this bench.
-* The 2 us limit of an early record is checked at ``lc_out``, where another
+* The early record's limit is checked at ``lc_out``, where another
   lane's record can stand ahead of it. Cycles in which the port carried
   other words are not charged, so a lane that holds its early record while
   the merge serves other lanes is not caught.

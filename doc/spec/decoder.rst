@@ -259,9 +259,7 @@ The core specification allows an EDR guard of 4.75 to 5.25 us, which puts
 the symbol centres up to two samples before or after t(n). The seven phases
 cover that with one sample to spare for the error of ``sync_index`` (at most
 one sample in the benches of Lane Receive Front, section 8), so some phase
-lies within half a sample of the true centre. With three phases and the
-guard at 5.25 us the best phase could lie about 1.5 samples from the centre,
-where the intersymbol interference is too large for 8DPSK.
+lies within half a sample of the true centre.
 
 The lane has no filter matched to the transmit pulse, so the symbols reach
 the history with intersymbol interference of about 0.2 of the symbol
@@ -466,28 +464,29 @@ last header bit. The two aborted packets are a DH3 stopped 5 bits into its
 24th byte (23 bytes, CRC_PRESENT and ABORTED) and a DH1 stopped after 5
 header bits (HEC_OK 0, ABORTED alone). In ``front_back_tb`` the early
 records came at most 1,438 ns after the end of the header on air, against
-a limit of 1,700 ns in the bench, which leaves 300 ns for the record output
-(section 7) inside the 2 us of the Interface Description. The samples of this
-bench start at the lane input, so the channelizer's delay at the top is not
-in that figure.
+a limit of 1,700 ns in the bench. The bench holds the lane front and back
+end alone, so neither the channelizer at the top nor the record output
+(section 7) is in that figure. The bound at ``lc_out`` is derived in the
+BBRX Receive Baseband Datasheet, section 4.4.
 
-On the RTL of release 1.5 the set ``abort`` failed at 13 of its 128 abort
-cycles (+4 to +9 and +67 to +73), where the gate had stopped with read
-answers in the CORDIC. The 2-DH1 that followed came out with every payload
-word wrong, LENGTH_ERROR set and CRC_OK 0. The other nine of the eleven
-symbols that the search reads are not swept.
-
-On the RTL of release 1.4, whose search read three timing phases, the
-guard sets at 4.75 us passed and those at 5.25 us failed with 12 and 53 wrong
-words. 3-DH3 and 3-DH1 packets that started 2/64 to 5/64 us into a lane
-sample came out with CRC_OK 0, and the three packets that started at 6/64 us
-ended with EDR_SYNC_ERR.
+The set ``abort`` sweeps the cycles of the reference symbol and the first
+sync symbol. The other nine of the eleven symbols that the search reads are
+not swept.
 
 Each new check was seen to fail on a changed copy of the decoder: an early
 record for NULL and POLL, no ABORTED bit, ``abort`` ignored, the early
 timestamp taken live instead of latched, and the early record sent at the
-flush. The early timing check of ``front_back_tb`` failed with the header
-ends moved 1 us earlier.
+flush. The set ``abort`` failed at 13 of its 128 abort cycles (+4 to +9
+and +67 to +73) on a demodulator that did not clear the CORDIC's valid
+pipeline at its start. The gate had then stopped with read answers in the
+CORDIC, and the 2-DH1 that followed came out with every payload word wrong,
+LENGTH_ERROR set and CRC_OK 0. The guard sets failed on a demodulator that
+read three timing phases, t(n) - 1 to t(n) + 1. Those at 4.75 us passed,
+those at 5.25 us had 12 and 53 wrong words, 3-DH3 and 3-DH1 packets that
+started 2/64 to 5/64 us into a lane sample ended with CRC_OK 0, and the
+three packets that started at 6/64 us ended with EDR_SYNC_ERR. The early
+timing check of ``front_back_tb`` failed with the header ends moved 1 us
+earlier.
 
 8.2 Record output
 -----------------
@@ -523,10 +522,10 @@ clk_lc slow
 AGE errors are in units of 1/48 MHz against the Interface Description's
 limit of 24. An early record's header reached the lane port at most 83 ns
 after the decoder's pulse. The bench failed on a changed copy of each of
-these: the merge as it was before this change (headers waiting inside the
-merge, 224 errors), the time taken when the header enters the queue rather
-than when it leaves the port, AGE_OFFSET 30 units high, a hold that never
-drops, and full records preferred over a held early record.
+these: a merge that lets headers wait inside it (224 errors), the time
+taken when the header enters the queue rather than when it leaves the port,
+AGE_OFFSET 30 units high, a hold that never drops, and full records
+preferred over a held early record.
 
 The packets of ``lane_back_tb`` are DH1, DM1 with nine single errors in
 nine code words, a short DM1, HV1 with one wrong bit in every triplet, DH3,
@@ -559,14 +558,10 @@ The 8DPSK margin through the lane front is small. In the passing run the
 largest phase error of the 811 symbols of the 3-DH3 packet was 96 units
 against a decision distance of 256. The waveforms of this bench gave the
 same timing phase with either choice of section 5.1, so the bench does not
-show the difference between them. An earlier version of the channel
-filter, with one array written both by a clocked and by a continuous
-assignment, gave results that changed with the build (one lost bit in
-3-DH3 in one build, a lane gain code one step apart in another). With the
-current filter, builds with and without monitors, the SRAM model in both
-its forms and the four-state simulator all give the result in the table.
-The history reads were also checked against a copy of the written samples
-(2,023 reads, no mismatch).
+show the difference between them. Builds with and without monitors, the
+SRAM model in both its forms and the four-state simulator all give the
+result in the table. The history reads were also checked against a copy of
+the written samples (2,023 reads, no mismatch).
 
 8.3 Top-level bench
 -------------------
