@@ -459,4 +459,5 @@ include mk/power.mk
 include mk/power_table.mk
 include mk/lane_ports.mk
 include mk/lane_pairs.mk
+include mk/adjacent.mk
 include mk/survivor_checks.mk
