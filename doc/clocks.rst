@@ -663,38 +663,36 @@ The family's insertion delay is 0.33 ns shorter than in run 57. The
 scan_clk spread grew by 0.105 ns, to 0.026 ns under its limit at maximum
 RC, and is the figure with the least margin.
 
-9. Release 1.6
-==============
+9. Current Layout
+=================
 
-The layout of release 1.6 (run 69, commit 357dbcb) has lanes of 780.0 x
-1,753.9 um. Its flat figures are listed in the following table, from
-``make flat-timing``, ``make flat-timing-rc`` and ``make clock-window``, in
-ns. A negative lead means that clk_lc arrives after clk_lane.
+The current layout (run 71, commit a35a0b0) has lanes of 780.0 x 1,753.9
+um. Its flat figures are listed in the following table, from ``make
+flat-timing``, ``make flat-timing-rc`` and ``make clock-window``, in ns. A
+positive lead means that clk_lc arrives before clk_lane.
 
 ====================================== =============== =============== ======
 Figure                                 Slow            Fast            Limit
 ====================================== =============== =============== ======
-Insertion delay of the family, largest 2.872           1.251           5.1
-Insertion delay at maximum or min. RC  3.137           1.361           5.1
-Skew: clk_rf, clk_lane, clk_adc        0.162, 0.507,   0.063, 0.207,   0.8
-                                       0.053           0.026
-Skew: clk_lc                           0.170           0.066           0.8
-Skew of clk_lane at maximum or min. RC 0.551           0.232           0.8
-Alignment, clk_adc to clk_rf           0.024           0.012           0.5
-Alignment, clk_rf to clk_lane          0.068 to 0.091  0.033 to 0.047  0.5
-scan_clk spread in shift               0.733           0.309           0.8
-scan_clk spread, maximum or minimum RC 0.729           0.341           0.8
-Lead of clk_lc at the lane pins, flow  -0.057 to 0.012 -0.008 to 0.017 0.35
-Lead at maximum (slow) or minimum RC   -0.040 to 0.018 0.030 to 0.054  0.35
-Flat setup slack, functional           +1.529          +2.472          >= 0
-Flat hold slack, functional            +0.237          +0.093          >= 0
+Insertion delay of the family, largest 3.127           1.387           5.1
+Insertion delay at maximum or min. RC  3.404           1.508           5.1
+Skew: clk_rf, clk_lane, clk_adc        0.135, 0.493,   0.072, 0.230,   0.8
+                                       0.020           0.014
+Skew: clk_lc                           0.221           0.074           0.8
+Skew of clk_lane at maximum or min. RC 0.517           0.244           0.8
+Alignment, clk_adc to clk_rf           0.035           0.022           0.5
+Alignment, clk_rf to clk_lane          0.075 to 0.129  0.020 to 0.061  0.5
+scan_clk spread in shift               0.690           0.281           0.8
+scan_clk spread, maximum or minimum RC 0.678           0.267           0.8
+Lead of clk_lc at the lane pins, flow  0.013 to 0.084  0.017 to 0.065  0.35
+Lead at maximum (slow) or minimum RC   0.007 to 0.087  0.032 to 0.084  0.35
+Flat setup slack, functional           +1.352          +2.525          >= 0
+Flat hold slack, functional            +0.248          +0.088          >= 0
 ====================================== =============== =============== ======
 
-The largest difference between clk_lc and clk_lane at a lane's pins fell
-from 0.140 ns in release 1.5 to 0.057 ns, and the least margin to the
-window rose from 0.210 ns to 0.293 ns. The skew of clk_lane grew by 0.071
-ns, to 0.249 ns under its limit at maximum RC, and the scan_clk spread in
-shift, 0.067 ns under its limit, is again the figure with the least margin.
+The scan_clk spread in shift, 0.110 ns under its limit, and the lane's
+clock window, with 0.263 ns of margin at lane 0 at maximum RC, keep the
+least margin.
 
 10. Not Measured
 ================

@@ -297,7 +297,7 @@ The following were not checked:
 ===================
 
 The top's outline is 3,199.20 x 2,014.74 um and the lane's 780.00 x
-1,753.92 um (run 69). Every signal pin of the top is listed in the
+1,753.92 um (run 71). Every signal pin of the top is listed in the
 following table with its edge, the position of its centre and its layer,
 as the abstract of run 42 gives them, on outlines of 3,191.04 x 1,988.28 um
 and 770.40 x 1,727.46 um. The positions move with the outline and must be

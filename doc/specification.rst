@@ -369,7 +369,7 @@ measured on the routed top. The strip's height comes in whole rows, each
 almost 2% of its area, so the channels between lanes are trimmed in steps of
 one site until the strip's area matches, with the die kept within 1% of
 1.6:1. The floorplan check requires the routed utilization to lie within
-half a point of each target. The sizes of the current layout (run 69) are
+half a point of each target. The sizes of the current layout (run 71) are
 listed in the following table. The top's routed utilization was read in the
 CI of the same layouts.
 
@@ -377,7 +377,7 @@ CI of the same layouts.
 Item                     Size                   Note
 ======================== ====================== ===========================================
 Lane outline             780.0 x 1,753.9 um     1.368 mm2, routed utilization 62.1%
-Top outline              3,199.2 x 2,014.7 um   6.45 mm2, 1.588:1, routed utilization 64.1%
+Top outline              3,199.2 x 2,014.7 um   6.45 mm2, 1.588:1, routed utilization 63.9%
 Channels between lanes   12.96 um               limit 30 um
 Payload channel          52.92 um               between the payload SRAMs, 14 rows
 ======================== ====================== ===========================================
@@ -643,8 +643,8 @@ and the loss is listed.
 10.4 Measured power
 -------------------
 
-The lane draws 10.53 mW against its goal of 14.6 mW, and the top 66.27 mW
-against 85.0 mW with the four lanes counted at 10.53 mW each (run 69, the
+The lane draws 10.64 mW against its goal of 14.6 mW, and the top 66.38 mW
+against 85.0 mW with the four lanes counted at 10.64 mW each (run 71, the
 sign-off's power check on the bench's workload run at the typical corner).
 The split by class was tabulated by ``make power-table`` on run 42, which
 has the same bank gates, and is given in the following table in mW.

@@ -1546,6 +1546,18 @@ detection) joins 96 and 102. The lock timer's reason is that of section
 6.3. The top caught 23 of 30, the proof of mutant 13 not finishing, and 19
 of 20 in control, with 109 the only survivor there.
 
+The search's decision feedback and the AGE offset (run 71, commit a35a0b0)
+drew again. The lane caught 26 of 30 over all modules, with 2, 7, 9 and 30
+surviving as before, and 17 of 20 in control. There 96 (the LINK holding
+register) and 103 (the DPSK symbol load, the mutant of the probe
+``bbrx_probe_symbol_load``) keep their reasons, and 101 lets the window's
+ninth count into the top-count run, which no run of the bench reaches: the
+ninth count meets the top count only when the run ends eight samples after
+the count that opened the window. No reason was written for it and no test
+catches it yet. The top caught 24 of 30 over all modules, with 10, 14, 17, 28, 32 and
+34 surviving and 13 set aside by the analysis, and 19 of 20 in control,
+with 109 the only survivor there.
+
 7. Checks Seen to Fail
 ======================
 

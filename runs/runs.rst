@@ -132,6 +132,11 @@ Run Commit  Level Stage reached             WNS (ns) TNS Hold (ns) Overflow DRC 
 69  357dbcb lane  sign-off, PASS            +4.67    0   +0.074    --       0   661,860    32,209
 69  357dbcb top   sign-off, OPEN (mutants   +1.34    0   +0.104    --       0   415,840    20,447
                   listed)
+70  5e28fb9 lane  sign-off, FAIL (bench,    +4.67    0   +0.090    --       0   661,215    32,298
+                  AGE)
+71  a35a0b0 lane  sign-off, PASS            +4.63    0   +0.084    --       0   661,570    32,283
+71  a35a0b0 top   sign-off, OPEN (mutants   +1.32    0   +0.092    --       0   414,950    20,447
+                  listed)
 === ======= ===== ========================= ======== === ========= ======== === ========== ======
 
 Runs 2, 4 and 7 give the slack of the project's layout check on the final
@@ -155,7 +160,8 @@ the top of run 61 again with the top's mutant miss listed in tb/pending, and
 built nothing. Run 64 judged the top of run 61 with the lane pair bench's
 third run, and was stopped once the RTL changed. Runs 66, 68 and 70 are the
 CI runs of commits 2625530, 6bf0eae and 357dbcb. Run 67 stopped after the
-top's FAIL, so its project checks did not run.
+top's FAIL, so its project checks did not run. Run 70 stopped after the lane's FAIL,
+so its top was not signed off. Run 72 is the CI run of commit a35a0b0.
 
 2. Records
 ==========
@@ -181,3 +187,4 @@ design or its set-up.
 * Runs 56 to 58, four design mends of release 1.4, the lane clock window at the top and the release bars: ``r56_lane_mends.rst``.
 * Runs 59 to 62, the receive path at the transmitter limits and the EDR guard, the lane's outline goal, the top's post-tree clock matching and its mutant score: ``r59_receiver_limits.rst``.
 * Runs 64 to 70, the decode gate fault of release 1.5, the lane's outline and the ECO's capacitance margin: ``r65_decode_gate.rst``.
+* Runs 70 to 72, the sync search's timing and the AGE offset: ``r70_search_timing.rst``.
