@@ -809,6 +809,24 @@ contexts are never paired because each context's NCO phase grows from its
 own commit. The bench's own page (``tests/lane_pairs/README.rst``) gives the
 checks, the bad inputs on which each was seen to fail and the figures.
 
+3.13 Adjacent-channel cases
+---------------------------
+
+``make adjacent`` (``tests/adjacent``, outside CI and the sign-off) plays
+GFSK packets beside a GFSK interferer one channel away at C/I 0 dB through
+the whole top with this bench, unchanged, and a module bound into
+``bbrx_top`` that prints every word on ``lc_out``. The cases are written
+from the reference model into the build folder: the DH5 of 339 bytes on
+lane 3 at -40 dBFS whose settings a measurement named, and seeded cases of
+two DH5 each with the interferer above or below. The runner keeps the
+bench's failures, except an early record within the bound of the BBRX
+Interface Description, section 3.1, and a packet whose wrong payload bits
+stay within 0.1% of its bits. The bench's own early limit (section 3.6) is
+tighter, and it requires every bit. The measured case and 180 seeded ones
+all pass on commit 5e28fb9 and fail 9 on the RTL of commit fd5db76, with
+up to 62 wrong bits in a packet. The cases, checks and results are given in
+the folder's README.
+
 4. Rate Measurement
 ===================
 
