@@ -161,7 +161,8 @@ built nothing. Run 64 judged the top of run 61 with the lane pair bench's
 third run, and was stopped once the RTL changed. Runs 66, 68 and 70 are the
 CI runs of commits 2625530, 6bf0eae and 357dbcb. Run 67 stopped after the
 top's FAIL, so its project checks did not run. Run 70 stopped after the lane's FAIL,
-so its top was not signed off. Run 72 is the CI run of commit a35a0b0.
+so its top was not signed off. Runs 72 and 73 are the CI runs of commits
+a35a0b0 and fa9ea8f.
 
 2. Records
 ==========

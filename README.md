@@ -31,8 +31,11 @@ test command (`.ci/run` from a fresh clone, empty HOME) passed all 35 steps
 at commit a35a0b0 in 56.8 minutes, beside run 71 on the same machine, the
 top's function step reading its mutant score (24 of 30) as the listed miss
 ([runs/excerpts/ci_a35a0b0.txt](runs/excerpts/ci_a35a0b0.txt)).
-The commits after a35a0b0 change documents, records and tests outside CI
-(the adjacent-channel cases of `make adjacent`).
+CI also passed all 35 steps at commit fa9ea8f, which adds the
+adjacent-channel cases (`make adjacent`, outside CI), documents and run
+71's records, in 35.5 minutes alone on the machine
+([runs/excerpts/ci_fa9ea8f.txt](runs/excerpts/ci_fa9ea8f.txt)). The
+commits after it change documents and records only.
 The release bars were not run on this design. See the open items below.
 
 ## Targets
@@ -200,7 +203,7 @@ use at chip level are described in [doc/integration.rst](doc/integration.rst).
   probe-bench`, in CI but outside the sign-off, section 3.10), which show
   where a survivor's register would differ from the RTL's and never play
   the mutant.
-- CI aims at 30 minutes. It took 37.4 minutes at commit 1d0189f alone on
+- CI aims at 30 minutes. It took 35.5 minutes at commit fa9ea8f alone on
   the machine and 56.8 at commit a35a0b0 beside `make signoff` and other
   runs. The top's function step alone takes 32.3 minutes and the lane's
   27.4 (CI of 1d0189f), mostly in their mutant checks, so the aim cannot be
